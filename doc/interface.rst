@@ -1,0 +1,413 @@
+RAPD interface
+==============
+
+The detector takes complex samples on an AXI4-Stream slave, processes a
+512-sample window every 256 samples and sends one 64-bit record for each packet
+that it finds on an AXI4-Stream master. Software configures it and loads the
+preamble spectrum through an AXI4-Lite slave. This note covers what is seen at
+the ports and registers. The arithmetic behind each record is given in the RAPD
+plan, section Numerics.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 12 44
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - processing clock, 80 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - reset of the ``clk`` domain, active low, asserted asynchronously
+   * - ``csr_clk``
+     - in
+     - 1
+     -
+     - register clock, 40 MHz
+   * - ``csr_rst_n``
+     - in
+     - 1
+     -
+     - reset of the ``csr_clk`` domain, active low, asserted asynchronously
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - clk
+     - sample, I in bits 15:0 and Q in bits 31:16, two's complement
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - sample valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - sample accepted
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - clk
+     - detection record
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk
+     - record valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk
+     - record taken
+   * - ``s_axil_awaddr``, ``s_axil_awvalid``, ``s_axil_awready``
+     - in, in, out
+     - 12, 1, 1
+     - csr_clk
+     - write address channel (byte address)
+   * - ``s_axil_wdata``, ``s_axil_wstrb``, ``s_axil_wvalid``, ``s_axil_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - csr_clk
+     - write data channel
+   * - ``s_axil_bresp``, ``s_axil_bvalid``, ``s_axil_bready``
+     - out, out, in
+     - 2, 1, 1
+     - csr_clk
+     - write response channel
+   * - ``s_axil_araddr``, ``s_axil_arvalid``, ``s_axil_arready``
+     - in, in, out
+     - 12, 1, 1
+     - csr_clk
+     - read address channel (byte address)
+   * - ``s_axil_rdata``, ``s_axil_rresp``, ``s_axil_rvalid``, ``s_axil_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - csr_clk
+     - read data channel
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     -
+     - scan chains 0 to 7
+
+The block has 228 signal pins. The AXI4-Lite protection signals are not
+ported. Every transfer follows the AXI rules: a transfer happens at a rising
+edge at which valid and ready are both high, and a source holds valid and its
+payload until then.
+
+Clocks
+------
+
+``clk`` runs at 80 MHz and ``csr_clk`` at 40 MHz. Both come from one source,
+so they are synchronous with rising edges aligned, and every ``csr_clk`` edge
+falls on every other ``clk`` edge. The stream ports are timed on ``clk`` and
+the AXI4-Lite port on ``csr_clk``. In scan shift both clocks run at 25 MHz.
+
+Sample input
+------------
+
+Samples are counted from the last time the capture was cleared. Sample ``n``
+belongs to window ``n / 256 - 1`` and window ``n / 256`` (integer division),
+so window ``w`` holds samples ``256w`` to ``256w + 511``. A window is taken
+for processing once its last sample has arrived. The window number in the
+records is ``w`` modulo 65536.
+
+The capture follows the clock-domain copy of ENABLE, which is ``CTRL.ENABLE``
+delayed by one ``clk`` cycle.
+
+* While ENABLE is 0, ``s_axis_tready`` is 1 and every sample is discarded.
+* While ENABLE is 0 and no window is in process, the capture is cleared. The
+  next sample taken after ENABLE is set again is sample 0 of window 0.
+* While ENABLE is 1, every sample is kept. ``s_axis_tready`` is 0 only while
+  the capture has no free slot for the next sample. A slot is free once both
+  windows that contain its sample have read it.
+* If ENABLE is cleared while a window is in process, that window completes and
+  its records are sent. Samples that arrive after the change are discarded.
+
+A sample transferred after the write response of the ``CTRL`` write that sets
+ENABLE, plus two ``clk`` cycles, is kept. A sample transferred before that
+write is accepted is discarded. Between the two the outcome is free, and a
+testbench must not depend on it. The same holds, the other way round, for the
+write that clears ENABLE.
+
+At the channel rate (one sample every 320 ``clk`` cycles) ``s_axis_tready``
+stays 1 while ENABLE is 1. Samples may also arrive back to back; the capture
+then holds the stream whenever the engine is behind.
+
+Records
+-------
+
+Each detection gives one record. Records leave in window order, and within a
+window in iteration order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - content
+   * - 8:0
+     - lag
+     - start of the packet in the window, in samples, 0 to 255
+   * - 11:9
+     - bin
+     - Doppler bin ``d`` in three-bit two's complement (-4 to +3)
+   * - 13:12
+     - iteration
+     - search of the window that found the packet, 0 to 3
+   * - 15:14
+     - zero
+     -
+   * - 31:16
+     - phase
+     - angle of the packet's gain, signed, in units of pi/32768
+   * - 47:32
+     - amplitude
+     - magnitude of the packet's gain, unsigned, in Q4 (value / 16)
+   * - 63:48
+     - window
+     - window number modulo 65536
+
+The gain is the complex factor by which the stored preamble spectrum, shifted
+to the packet's lag and bin, must be multiplied to give the packet's part of the
+window spectrum. A packet that starts at sample ``s`` is reported in window
+``s / 256`` only, because a window looks for packets at lags 0 to 255 alone.
+With LIMIT at most 4 a window is processed in at most 81,920 ``clk`` cycles,
+which is the time that 256 samples take at the channel rate.
+
+The report path holds four records. While it is full, the engine waits before
+it sends its next record, and the capture then fills and holds the sample
+stream. No record is lost, repeated or reordered by back-pressure on either
+stream.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 8 50 18
+
+   * - address
+     - name
+     - access
+     - fields
+     - reset
+   * - 0x000
+     - CTRL
+     - RW
+     - [0] ENABLE
+     - 0
+   * - 0x004
+     - STATUS
+     - RO
+     - [0] BUSY, [1] CORE_RESET, [2] CAPTURE_ACTIVE
+     - see below
+   * - 0x008
+     - THRESHOLD
+     - RW
+     - [28:0] detection threshold on the magnitude scale
+     - 0x0000_4000
+   * - 0x00C
+     - LIMIT
+     - RW
+     - [2:0] searches a window, 1 to 4
+     - 4
+   * - 0x010
+     - RECIP
+     - RW
+     - [15:0] reciprocal of the preamble energy
+     - 0x0400
+   * - 0x014
+     - ID
+     - RO
+     - 0x5241_5044
+     - 0x5241_5044
+   * - 0x400 to 0x7FC
+     - PREAMBLE
+     - WO
+     - word j: [7:0] I of P[2j], [15:8] Q of P[2j], [23:16] I of P[2j+1], [31:24] Q of P[2j+1]
+     - kept over both resets, undefined at power-up
+
+Bits outside the listed fields read 0 and ignore writes.
+
+* BUSY is 1 while the engine processes a window, from the window start until
+  its last search has ended and its last record is in the report path.
+* CORE_RESET is 1 while the ``clk`` domain is in reset, as seen through a
+  two-flop synchronizer on ``csr_clk``.
+* CAPTURE_ACTIVE is 1 from the first ``clk`` cycle in which the clock-domain
+  copy of ENABLE is 1 until the capture is next cleared.
+* A STATUS read returns the state of at most two ``csr_clk`` cycles before
+  the read data.
+* A register write updates only the bytes whose strobe is set.
+* LIMIT takes the 32-bit value that results from the write, as unsigned, and
+  stores 1 for 0, the value itself for 1 to 4 and 4 for anything above 4.
+  Reads return the stored value.
+* THRESHOLD, LIMIT, RECIP and ENABLE are copied into the engine at each window
+  start, and only the copies are used. A write during a window acts from the
+  next window start.
+* Reads of PREAMBLE and of unmapped addresses return 0 with OKAY. Writes to
+  STATUS, ID and unmapped addresses are ignored with OKAY.
+
+Preamble
+--------
+
+The preamble spectrum is 512 complex coefficients ``P[k]`` with signed 8-bit
+I and Q. Software takes the 512-point DFT of its 256-symbol preamble (zero
+padded) and scales it into 8 bits; -128 is allowed in either component. It then
+writes
+
+.. code-block:: text
+
+   E     = sum over k of (I[k]^2 + Q[k]^2)
+   RECIP = round(2^30 / E)
+
+into RECIP. E must lie in (2^14, 2^24], which keeps RECIP in 16 bits and the
+gain estimate in range. RECIP scales the correlation peak into the gain that
+the cancellation uses, so a wrong RECIP leaves a residual that can be detected
+again.
+
+A PREAMBLE write stores only its strobed bytes. It occupies the preamble memory
+for four ``csr_clk`` cycles (one byte a cycle, unstrobed bytes included) before
+BVALID. It is answered SLVERR and dropped while ENABLE is 1, BUSY is 1 or
+CORE_RESET is 1. The condition is taken at the ``csr_clk`` edge at which the
+write is accepted.
+
+AXI4-Lite behaviour
+-------------------
+
+* One write and one read are handled at a time. AW and W may arrive in either
+  order or together, and the write is accepted when both have arrived. AWREADY
+  and WREADY stay 0 from then until the B transfer.
+* A register write takes effect no later than the edge that raises BVALID.
+* BRESP is OKAY (0) or SLVERR (2). RRESP is always OKAY.
+* If a read and a write are accepted in the same cycle, the read returns the
+  value from before the write.
+
+Resets
+------
+
+Each reset input asserts asynchronously and is released inside the block after
+two edges of its own clock. The two domains can be reset separately.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - item
+     - ``rst_n`` alone
+     - ``csr_rst_n`` alone
+   * - registers
+     - kept
+     - back to their reset values, so ENABLE is 0
+   * - preamble memory
+     - kept
+     - kept
+   * - capture
+     - cleared, next window is number 0
+     - discards samples (ENABLE is 0), cleared once the engine is idle
+   * - engine
+     - stops at once, to idle
+     - finishes its window with its own copies, starts no new one
+   * - report path
+     - records in it are lost
+     - sends the records of that window
+   * - ``s_axis_tready``
+     - 0 from assertion through the second ``clk`` edge after release
+     - 1 (samples discarded)
+   * - ``m_axis_tvalid``
+     - 0 from assertion through the second ``clk`` edge after release
+     - unchanged
+   * - AXI4-Lite
+     - serves registers, STATUS shows CORE_RESET
+     - AWREADY, WREADY, ARREADY, BVALID and RVALID 0 from assertion through
+       the second ``csr_clk`` edge after release
+   * - PREAMBLE writes
+     - SLVERR while CORE_RESET is 1
+     - not accepted
+
+No port accepts a transfer while the logic behind it is in reset. A transfer
+offered from the first cycle after a reset ends is served by the normal rules.
+After ``rst_n`` alone with ENABLE at 1, every sample transferred after the
+release is kept, the first as sample 0 of window 0.
+
+An AXI4-Lite transfer that ``csr_rst_n`` cuts short is abandoned without a
+response. A PREAMBLE word whose write it cuts short holds any mix of its old
+and new bytes. A PREAMBLE write answered OKAY is completed even if ``rst_n``
+asserts during its four cycles.
+
+CORE_RESET follows ``rst_n`` through two flops, so a PREAMBLE write near an
+edge of ``rst_n`` can still see the old state. The exact window is given here
+in ``csr_clk`` cycles from the ``csr_clk`` edge that follows each ``rst_n``
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``rst_n`` edge
+     - PREAMBLE writes answered SLVERR
+   * - falling (assertion)
+     - first accepting edge that answers SLVERR: to be measured on the RTL
+   * - rising (release)
+     - last accepting edge that answers SLVERR: to be measured on the RTL
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - PREAMBLE write while ENABLE, BUSY or CORE_RESET is 1
+     - SLVERR, memory unchanged
+   * - PREAMBLE write near an ``rst_n`` edge
+     - SLVERR in the window given under Resets, OKAY outside it
+   * - PREAMBLE write after the write that clears ENABLE has been answered,
+       with no window in process
+     - OKAY, because no window starts after that answer and BUSY stays 0
+   * - PREAMBLE write while the engine reads the preamble
+     - cannot happen, since the SLVERR rule keeps them apart
+   * - register write while its domain is in reset
+     - not accepted (``csr_rst_n``); accepted and kept (``rst_n`` alone)
+   * - read and write accepted in the same cycle
+     - read returns the value from before the write
+   * - AW before W, W before AW, or both together
+     - same result, the write being accepted when both have arrived
+   * - THRESHOLD, LIMIT or RECIP written during a window
+     - acts from the next window start
+   * - ENABLE cleared while a window is in process
+     - the window completes and its records are sent
+   * - ENABLE set again before the engine is idle
+     - the capture is not cleared, the sample count and window number go on,
+       and the next window holds samples from before and after the gap.
+       Software waits for BUSY and CAPTURE_ACTIVE to read 0 to start again at
+       window 0.
+   * - ``m_axis_tready`` low with the report path full
+     - the engine waits, then the capture holds ``s_axis``, and nothing is lost
+   * - sample write and window load on the capture memory in one cycle
+     - the sample write goes first and the load waits a cycle; seen at the
+       ports only as time
