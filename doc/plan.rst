@@ -1,0 +1,558 @@
+RAPD plan
+=========
+
+The random-access preamble detector (RAPD) finds packets in one uplink channel
+of the gateway baseband. It captures 16-bit complex samples at 250 kS/s,
+transforms a 512-sample window every 256 samples, correlates the window
+spectrum with the stored preamble spectrum over eight Doppler bins and reports
+every packet it finds as one 64-bit record. After each detection it subtracts
+the packet's reconstructed spectrum from the window spectrum and searches
+again, so one window resolves up to four overlapping packets.
+
+The block is one hardened level on sky130 (sky130_fd_sc_hd) at 80 MHz, with
+seven SRAM macros. The IHP SG13G2 build is the synthesized reference and is
+not placed. What is seen at the ports and registers is specified in the RAPD
+interface note.
+
+Design
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - unit
+     - modules
+     - function
+   * - capture
+     - ``rapd_capture``
+     - AXI4-Stream slave and circular 512-sample window in ``u_capture_ram``
+   * - FFT engine
+     - ``rapd_fft``, ``rapd_lane`` (two), ``rapd_xbar``, ``rapd_twiddle``
+     - in-place radix-2 transform and inverse, pass sequencing, bank crossbar
+   * - correlator
+     - ``rapd_correlator``
+     - preamble product, plane fold, running peak
+   * - peak
+     - ``rapd_peak``
+     - threshold test, gain, CORDIC amplitude and phase, record
+   * - cancel
+     - ``rapd_cancel``
+     - reconstructs the detected packet's spectrum and subtracts it
+   * - report
+     - ``rapd_report``
+     - four-record FIFO and AXI4-Stream master
+   * - control
+     - ``rapd_csr``, ``rapd_ctrl``
+     - AXI4-Lite registers and preamble load on ``csr_clk``, window and
+       iteration sequencer on ``clk``
+   * - arithmetic
+     - ``rapd_booth_mul``
+     - radix-4 Booth multiplier with a carry-save tree, used by the lanes,
+       correlator and cancel
+   * - wrappers
+     - ``rapd_sram_*``, ``rapd_clock_gate``, ``rapd_reset_sync``
+     - the only modules that name kit cells, one set per kit
+
+The window spectrum and the inverse-transform workspace share four 256x32
+banks. Each array takes 128 rows of every bank: the window region in rows 0 to
+127 and the workspace in rows 128 to 255. An array position ``a`` (0 to 511)
+is placed at
+
+.. code-block:: text
+
+   bank = {parity(a & 9'h155), parity(a)}
+   row  = {region, a[8:2]}
+
+which gives every (region, position) its own word and lets two lanes read and
+write four distinct banks in every cycle of a two-lane stage.
+
+LANES is 2. One lane would need 23,721 cycles an iteration against the 18,000
+that the requirements allow (see Schedule), so the lane count is set by
+throughput and not by cell count.
+
+Numerics
+--------
+
+Complex values are pairs of signed integers. ``rnd(v, s)`` is
+``(v + 2^(s-1)) >> s`` with an arithmetic shift (round half up), and
+``satN(v)`` clamps to N-bit two's complement. Complex products are exact per
+component, then rounded, then saturated. The reference model
+``model/rapd_model.py`` implements every line below, and its results are the
+expected records of the test cases.
+
+Twiddles
+   ``W^m`` for m = 0 to 511 has real part ``rha(32767 cos(2 pi m / 512))`` and
+   imaginary part ``-rha(32767 sin(2 pi m / 512))``, where ``rha`` rounds half
+   away from zero. The inverse uses the conjugate. Note that ``W^0`` is
+   32767, not 32768.
+
+Butterfly
+   For inputs ``a``, ``b`` and twiddle ``w``:
+   ``A = sat16(rnd(a + b, 1))``, ``D = a - b`` (17 bits),
+   ``B = sat16(rnd(D w, 16))``. The Q15 twiddle and the halving share the
+   shift by 16. ``A`` cannot leave 16 bits, so its saturation never acts and
+   may be left out. ``B`` can reach 1.41 times full scale and saturates.
+
+Transform
+   Decimation in frequency over 9 stages s = 0 to 8 with span ``h = 256 >> s``.
+   The butterfly takes positions ``i`` and ``i + h`` where bit ``8 - s`` of
+   ``i`` is 0, with twiddle index ``(i mod h) << s``, and writes A to ``i`` and
+   B to ``i + h``. The input is in natural order. After stage 8 position ``p``
+   holds bin ``bitrev9(p)``, and the forward result is ``DFT(x) / 512`` up to
+   rounding.
+
+Window
+   ``x[i]`` is sample ``256w + i`` for i = 0 to 511.
+
+Hypotheses
+   Bin code ``c`` = 0 to 7 stands for Doppler shift ``d = c`` for c < 4 and
+   ``d = c - 8`` otherwise, and is processed in the order 0 to 7. The product
+   is ``Y[k] = sat16(rnd(X[(k + d) mod 512] conj(P[k]), 5))`` with the
+   conjugate formed inside the multiplier (``re = Xr Pr + Xi Pi``,
+   ``im = Xi Pr - Xr Pi``), because an 8-bit -128 has no 8-bit negation. The
+   inverse transform of ``Y`` leaves lag ``n = bitrev9(p)`` at position ``p``.
+
+Magnitude and plane
+   ``mag[n] = (yr^2 + yi^2) >> 3``, unsigned 29 bits. The plane holds
+   ``{c, mag}`` per lag. Hypothesis 0 writes it without reading, and later
+   hypotheses replace an entry only with a strictly larger magnitude.
+
+Peak
+   Only lags 0 to 255 compete. The peak is the largest magnitude over all
+   hypotheses. On equal magnitudes the earlier hypothesis wins, and within one
+   hypothesis the lower lag. The lags of stage 9 arrive in position order, so
+   the lag comparison is needed explicitly. The peak keeps its magnitude, lag,
+   code and complex value ``y``. A packet is detected when the peak magnitude
+   is strictly above THRESHOLD.
+
+Estimate
+   ``G = sat24(rnd(y R, 8))`` per component with ``R`` = RECIP. A vectoring
+   CORDIC runs on ``G`` with 26-bit signed ``x`` and ``y`` and a 16-bit angle
+   ``z`` that wraps (pi is 0x8000). If ``x < 0``, ``x`` and ``y`` are negated
+   and ``z`` starts at 0x8000. Each of 14 steps i = 0 to 13 rotates towards
+   ``y = 0`` with shifts by ``i`` (arithmetic) and adds or subtracts
+   ``A[i] = rha(atan(2^-i) 32768 / pi)``, which is 8192, 4836, 2555, 1297,
+   651, 326, 163, 81, 41, 20, 10, 5, 3, 1. The phase is ``z`` as signed 16-bit,
+   and the amplitude is ``sat16u(rnd(x 19898, 19))`` (19898 is
+   ``rha(32768 x 0.607253)``), which is ``|G|`` in Q4.
+
+Cancellation
+   For every k, with ``q = (k - d0) mod 512``:
+   ``T1 = sat18(rnd(G P[q], 8))``, ``T = rnd(T1 W^((q n0) mod 512), 15)``
+   without saturation, and ``X'[k] = sat16(X[k] - T)`` written back in place.
+
+Iteration control
+   After the forward transform, each search runs the eight hypotheses. A search
+   without a detection ends the window. A detection is estimated and its
+   record sent (waiting while the report FIFO is full), and unless it was the
+   last search allowed by LIMIT it is cancelled before the next search.
+   THRESHOLD, LIMIT, RECIP and ENABLE are copied at each window start.
+
+Gain and RECIP
+~~~~~~~~~~~~~~
+
+Let the packet be ``x[m] = a p[m - n0] e^(j 2 pi d0 m / 512)`` and the stored
+coefficients ``P = s F``, where ``F`` is the 512-point DFT of the preamble and
+``s`` the software's scale. The forward transform gives
+``X[k] = a F[k - d0] W^((k - d0) n0) / 512``. At hypothesis ``d0`` the product
+is ``a |P[k]|^2 W^(k n0) / (2^9 2^5 s)``, and the inverse, which divides by
+512 once more, gives at lag ``n0``
+
+.. code-block:: text
+
+   y = a E / (2^23 s),    E = sum |P[k]|^2
+
+so the packet's spectrum is ``X[k] = (y 2^14 / E) P[k - d0] W^((k - d0) n0)``.
+With ``R = 2^30 / E``, ``G = y R / 2^8`` is that gain in Q8, and
+``T1 W / 2^15`` rebuilds the packet's spectrum. E in (2^14, 2^24] keeps R in
+16 bits (64 to 65,532). Since ``|y| <= 2^15`` and ``R < 2^16``, ``|G|`` stays
+below 2^23 and the 24-bit saturation never acts, and the CORDIC's ``x`` stays
+below 2^25.
+
+For a packet of amplitude ``a`` per sample the peak magnitude is about
+``(a E / (2^23 s))^2 / 8``. The test preamble has ``s`` = 3.56 and
+E = 1,657,978, so ``y`` is about ``a / 18``, and a packet of amplitude 9,600
+gives a magnitude of about 35,000.
+
+Saturation sites
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - site
+     - width
+     - when it acts
+   * - butterfly ``B``
+     - 16
+     - inputs near full scale with opposite signs (the fullscale case: 508 times)
+   * - product ``Y``
+     - 16
+     - large spectrum values at large coefficients (fullscale case: 144 times)
+   * - gain ``G``
+     - 24
+     - never, for RECIP below 2^16
+   * - cancel ``T1``
+     - 18
+     - only for gains far above any packet that fits the input
+   * - cancel output
+     - 16
+     - a wrong estimate on a spectrum near full scale
+   * - amplitude
+     - 16 unsigned
+     - ``|G|`` above 2^20
+
+The counts come from the case generator's run (``model/gen_cases.py``), which
+prints them per case.
+
+Schedule
+--------
+
+The engine takes window ``w`` once sample ``256w + 511`` is in the capture
+memory, and processes windows in order. Every pass issues one slot a cycle.
+A lane's read address leaves its register at edge E0 and the bank takes the
+write at E8, so a write lands 8 cycles after its issue. Between passes the
+engine waits 9 idle cycles (the drain).
+
+Issue order
+~~~~~~~~~~~
+
+The RTL issues in this order, and the bank check (``model/check_banks.py``)
+enumerates exactly this order.
+
+* Two-lane stage with span bit ``b`` (stage s, ``b = 8 - s``, forward stages
+  2 to 9 and inverse stages 2 to 8): a 7-bit counter t = 0 to 127 is spread
+  over the address bits with zeros inserted at bit ``b`` and at the pairing
+  bit ``b + 1`` (bit 7 when b is 8), giving ``i``. Lane 0 takes ``i`` and
+  ``i + 2^b``, lane 1 takes ``i + 2^(b+1)`` and ``i + 2^(b+1) + 2^b``. Both
+  lanes use the same twiddle, because their ``i`` differ only above bit ``b``.
+* Forward stage 1 (from the capture): cycle ``2j`` loads sample ``j``, cycle
+  ``2j + 1`` loads sample ``j + 256``, and the butterfly writes positions
+  ``j`` and ``j + 256`` of the window region together.
+* Inverse stage 1 (with the product): cycle ``2j`` reads window position
+  ``bitrev9((j + d) mod 512)`` with ``P[j]``, cycle ``2j + 1`` reads
+  ``bitrev9((j + 256 + d) mod 512)`` with ``P[j + 256]``, and the butterfly
+  writes workspace positions ``j`` and ``j + 256``.
+* Inverse stage 9 (into the fold): cycle ``2j`` reads workspace position
+  ``2j`` and cycle ``2j + 1`` position ``2j + 1``. The two outputs go to the
+  plane at lags ``bitrev9(2j)`` and ``bitrev9(2j + 1)``, one a cycle.
+* Cancellation: cycle ``k`` reads window position ``bitrev9(k)`` with
+  ``P[(k - d0) mod 512]`` and twiddle index ``(q n0) mod 512``, and writes the
+  result back to the same position.
+
+The bank check issues two windows of four searches each in this order. It
+finds no cycle with two reads or two writes on one bank and no read that can
+miss the write of an earlier pass. Both reads of an inverse stage 1 also fall
+on different banks for every ``d``, so that stage could read them in one
+cycle. The closest read after a write of the same position is 32 edges with
+the drain of 9 (forward stage 9 into the first inverse stage 1), and 23 edges
+with no drain at all, so the drain is kept for a uniform pass boundary and
+not for ordering. A write latency of 40 cycles with no drain fails the check,
+and so does the mapping ``bank = a[1:0]``.
+
+Cycle budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - step
+     - 2 lanes, cycles
+     - 1 lane, cycles
+   * - forward transform: stage 1 from capture, 8 stages, 9 drains of 9
+     - 512 + 1,024 + 81 = 1,617
+     - 512 + 2,048 + 81 = 2,641
+   * - hypothesis: stage 1 with product, 7 stages, stage 9 with fold, drains
+     - 512 + 896 + 512 + 81 = 2,001
+     - 512 + 1,792 + 512 + 81 = 2,897
+   * - estimate (``rapd_peak``, fixed latency)
+     - 24 at most
+     - 24 at most
+   * - cancellation and its drain
+     - 521
+     - 521
+   * - search with cancellation
+     - 16,553
+     - 23,721
+   * - window: forward transform and four searches with detections (three
+       with one lane), the last without cancellation
+     - 67,308
+     - 73,283
+
+The requirements allow 18,000 cycles a search and 81,920 a window (256
+samples at 320 clock cycles each). With two lanes the margins are 8.0% and
+17.8%. When samples arrive back to back, every load read of a first-half
+sample frees a slot that a sample write then takes, which can add up to 256
+cycles to forward stage 1 and leaves 17.5% on the window. The schedule has no
+overlap between hypotheses and needs none to meet the limits. The testbench's
+workload run measures both figures (``iteration_cycles``, ``window_cycles``),
+not yet measured.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - action
+   * - E0
+     - read address leaves its register
+   * - E1
+     - bank samples the address
+   * - E2
+     - read register in the wrapper takes the data
+   * - E3
+     - read crossbar, and in inverse stage 1 the preamble product's partial
+       products and tree
+   * - E4
+     - product final adder (inverse stage 1 only), sum and difference
+   * - E5
+     - twiddle multiply, Booth partial products and tree to carry-save
+   * - E6
+     - final adder, rounding and saturation
+   * - E7
+     - write crossbar register, drives the data pins across the macro
+   * - E8
+     - bank samples the write
+
+Eight cycles from read address to write is one under the requirements' limit
+of nine. Every pass pays it once, in the drain.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+A stage at ss 1.60 V 100 C has 12.5 ns, less 0.375 ns of uncertainty, 5% OCV,
+the scan multiplexer and the flop's clock-to-output and setup. That leaves
+about 10.5 ns of logic, or about eight full adders or 4:1 multiplexers at
+1.2 ns each. A 16x16 Booth product needs one level for encoding and selection,
+four carry-save levels for its nine partial products and a 32-bit carry
+propagate adder with rounding and saturation, so it takes two stages (E5 and
+E6). The placed timing of these stages is not yet measured.
+
+The sky130 macros drive read data after the falling edge of their clock, 0.34
+to 0.48 ns later in their typical Liberty, which is the only one they have.
+The read register samples it at the next rising edge, with no logic between.
+Of the 6.25 ns half period this leaves about 5 ns, after uncertainty and
+setup, for the wire from ``dout1`` to the register and for slow-corner
+derating that the typical Liberty does not show. These figures are estimates.
+The placed slack on these paths is not yet measured.
+
+Clocks and resets
+-----------------
+
+``clk`` (80 MHz) and ``csr_clk`` (40 MHz) come from one source outside the
+block, synchronous with aligned rising edges, so every ``csr_clk`` edge is a
+``clk`` edge. Paths between them are timed as ordinary single-cycle paths of
+the faster clock and need no synchronizer for data. The block has no clock
+multiplexer.
+
+Each domain has one ``rapd_reset_sync``. It gives ``rst_async_n``, asserted
+asynchronously and released after two flops, and ``rst_sync_n``, asserted and
+released through two flops without asynchronous clear. With ``test_mode`` at
+1 both follow the pin.
+
+* Most registers use ``rst_async_n`` of their domain.
+* Registers that the other domain reads (CTRL, THRESHOLD, LIMIT and RECIP on
+  ``csr_clk``, BUSY and CAPTURE_ACTIVE on ``clk``) are reset by
+  ``rst_sync_n``, so a reset of one domain changes them only on a clock edge
+  that the other domain's timing covers.
+* Registers that drive SRAM pins (enable, write enable, address, data, mask)
+  have no reset, or a synchronous one from ``rst_sync_n``. An asynchronous
+  reset would move the pins between clock edges, for example in the middle of
+  a preamble read, and the preamble memory must survive ``rst_n``.
+* The clocks of both groups stay on while ``rst_sync_n`` is asserted, so the
+  synchronous reset reaches them.
+* Each domain sees the other's reset through its own two-flop synchronizer.
+  The ``csr_clk`` side shows it as STATUS.CORE_RESET and answers preamble
+  writes with SLVERR. The ``clk`` side treats ENABLE as 0.
+* The engine copies ENABLE, THRESHOLD, LIMIT and RECIP at each window start.
+
+The SLVERR window in ``csr_clk`` cycles around each ``rst_n`` edge is given in
+the interface note once it is measured on the RTL.
+
+Test and scan
+-------------
+
+* Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift``
+  holds both at 1 and runs both clocks at 40 ns.
+* Every flop is on one of eight chains, ``scan_in[i]`` to ``scan_out[i]``,
+  balanced within 5%. The flop count and chain lengths are not yet measured.
+* The ``csr_clk`` flops sit at the head of chain 7. The chain passes to the
+  ``clk`` flops through a lockup latch, which holds the last ``csr_clk`` bit for
+  half a cycle and so absorbs the skew between the two clock trees.
+* No chain ends on the first flop of a synchronizer.
+* Every unit's clock passes through ``rapd_clock_gate``, whose test enable is
+  ``scan_en``, so every gate is open during shift. Synthesis adds gates on
+  register enables.
+* A scan shift simulation through all eight chains and a four-state
+  simulation in which no control output is unknown after reset are project
+  scripts, not yet written.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.3:1 with the long edge north, sized at 45%
+starting utilization:
+
+.. code-block:: text
+
+   core area = (cell area + 1.535 mm2) / 0.45
+   width     = sqrt(1.3 x core area),   height = width / 1.3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 15 20
+
+   * - macro
+     - instances
+     - W x H, um
+     - area, mm2
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``u_capture_ram``, ``u_plane_ram``
+     - 683.1 x 416.5
+     - 2 x 0.2845
+   * - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``u_bank_ram[0..3]``
+     - 479.8 x 397.5
+     - 4 x 0.1907
+   * - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - ``u_preamble_ram``
+     - 455.3 x 446.5
+     - 0.2033
+   * - total
+     -
+     -
+     - 1.535
+
+At the planned 38,000 cells, about 0.46 mm2, the core is 4.43 mm2, or about
+2,400 x 1,850 um. The outline is fixed at RTL freeze from the measured cell
+area, which is not yet measured.
+
+* The north band, about 800 um deep, holds the logic. Interface logic sits
+  under its pins: capture to the west, report in the middle, control to the
+  east. Lanes, crossbar and twiddle table sit in the centre above the banks,
+  and correlator, peak and cancel to the east above the plane and preamble
+  memories.
+* Row 1 holds the four banks side by side in R0, 60 um apart (2,099 um in
+  all), with their read ports on the top edge facing the lanes and the read
+  registers at that edge. Addresses reach the side pins from the gaps, and
+  write data runs down the gaps to the data pins on the bottom edge.
+* A channel of about 100 um under row 1 holds the write drivers and the pins
+  of row 2.
+* Row 2 holds the capture memory in the west, then the plane and preamble
+  memories (1,822 um of macros). Each is turned so that its busier port faces
+  the channel. The capture memory uses one port and sits flush with the core
+  edge. The plane and preamble memories use both ports and keep a 60 um
+  channel below them, because rows under 14 um get no taps.
+* Halos and soft blockages keep cells out of the channel mouths, and macro top
+  edges sit on the routing pitch.
+
+The vertical stack is 800 + 397.5 + 100 + 446.5 + 60 = 1,804 um against the
+1,850 um core height, which leaves 46 um. The width is set by row 1 (2,099 of
+2,400 um).
+
+All 228 signal pins are on the north edge, west to east: ``s_axis_tdata[0]``
+to ``[31]``, ``s_axis_tvalid``, ``s_axis_tready``, ``clk``, ``rst_n``,
+``m_axis_tdata[0]`` to ``[63]``, ``m_axis_tvalid``, ``m_axis_tready``,
+``csr_clk``, ``csr_rst_n``, the AXI4-Lite signals in channel order (aw, w, b,
+ar, r, each bus LSB first), then ``scan_en``, ``test_mode``, ``scan_in[0..7]``
+and ``scan_out[0..7]``. Signals route on met1 to met4.
+
+Power
+-----
+
+* The grid has met1 rails, met4 straps running north to south and met5 straps
+  running east to west. The met5 straps are the block's supply pins and the
+  top continues them, so their pitch and offset go into the integration notes.
+  Strap pitch and width are not yet fixed.
+* Each SRAM's supply pins (``vccd1``, ``vssd1`` on met3 and met4) are joined
+  from met5 straps over the macro.
+* Static IR drop is at most 3% on each rail (54 mV at 1.80 V), with each SRAM
+  counted at 6 mW at full activity, 42 mW for the seven. The sign-off
+  configuration gives each SRAM a run-time copy of its typical Liberty without
+  internal power, so that each counts exactly 6 mW and not 8 to 10 mW.
+* The block is one level and takes the whole 3% from its met5 pins. The top's
+  own drop to those pins comes on top, and the integration notes say so.
+* Logic power comes from the workload run's activity and is not yet measured.
+
+Verification
+------------
+
+The reference model fixes every width, rounding and saturation above, and
+``model/gen_cases.py`` generates the test cases in ``tests/cases`` with their
+expected records. Its preamble is a 256-symbol QPSK sequence from a fixed
+seed, and its packets are placed so that each gives exactly one record and the
+threshold has margin on both sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 10 52
+
+   * - case
+     - samples
+     - packets
+     - records
+     - content
+   * - workload
+     - 1,536
+     - 20
+     - 20
+     - four packets a segment, four records in each of 5 windows
+   * - short
+     - 1,024
+     - 6
+     - 6
+     - two packets a segment
+   * - realrate
+     - 1,024
+     - 4
+     - 4
+     - one or two packets a segment, for the channel-rate run
+   * - limit_0, limit_5, limit_max
+     - 768
+     - 8
+     - 2, 8, 8
+     - the workload's first two windows, LIMIT written 0, 5 and 0xFFFFFFFF
+   * - threshold_high
+     - 768
+     - 8
+     - 4
+     - THRESHOLD between the second and third packet of each window
+   * - doppler
+     - 768
+     - 6
+     - 6
+     - packets at d = -4, +3 and -1
+   * - energy_low, energy_high
+     - 768
+     - 4
+     - 4, 4
+     - the same packets with the preamble at 32 and 127 of 127, RECIP to match
+   * - duplicate
+     - 768
+     - 1
+     - 1
+     - one packet at sample 300 (window 1, lag 44)
+   * - fullscale
+     - 768
+     -
+     - 8
+     - +-32767(1+j) square wave, five coefficients at (-128, -128)
+
+The threshold margins, as the generator prints them, are 4.5 dB each side in
+the workload (2.0 dB for threshold_high) and 6.4 to 9.9 dB in the other
+cases. With all 512 lags competing the duplicate case would give 2 records,
+and with RECIP at its reset value the energy cases give 8 records instead of 4.
+
+Note that limit_5 and limit_max carry four packets a window, so their records
+are the same with and without the clamp. The clamp itself is seen only in the
+LIMIT read-back and in the window time.
+
+The self-checking testbench is written from this specification and the
+interface note. Its runs are listed with the faults they cover in the design
+review table.
