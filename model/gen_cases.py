@@ -296,10 +296,18 @@ def counter_checks(cases):
                         "same" if records == case.records else "different"))
 
     case = found["doppler"]
-    mirrored = [Packet(p.start, p.amplitude, -p.shift, p.phase) for p in case.packets]
-    lines.append("doppler record bins: %s; with the Doppler sign reversed the bins would be %s"
-                 % (sorted({model.unpack_record(r)["code"] for r in case.records}),
-                    sorted({model.shift_to_bin_code(p.shift) & 7 for p in mirrored})))
+    product = model.hypothesis_product
+    model.hypothesis_product = lambda x_re, x_im, pre_re, pre_im, shift: product(x_re, x_im, pre_re, pre_im,
+                                                                                 -shift)
+    try:
+        windows = model.run(case.samples, case.pre_re, case.pre_im, case.threshold, case.limit, case.recip)
+    finally:
+        model.hypothesis_product = product
+    found_bins = [(model.unpack_record(r)["lag"], model.unpack_record(r)["code"]) for r in case.records]
+    mirrored_bins = [(model.unpack_record(r)["lag"], model.unpack_record(r)["code"])
+                     for r in model.records_of(windows)]
+    lines.append("doppler (lag, bin) records: %s" % found_bins)
+    lines.append("doppler with the product reading X[k - d]: %s" % mirrored_bins)
     return lines
 
 
