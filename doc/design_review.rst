@@ -146,7 +146,7 @@ Findings
      - ``rst_n`` asserts while the engine reads the preamble in an inverse
        stage 1. An asynchronously cleared enable or address register moves the
        macro pins between clock edges, and the preamble memory, which must
-       survive ``rst_n``, can be disturbed through its shared write port.
+       survive ``rst_n``, can be disturbed through port 0, which also writes.
      - Registers that drive SRAM pins have no reset or a synchronous one from
        ``rst_sync_n``.
      - reset_core run, records after ``rst_n`` without reloading the preamble

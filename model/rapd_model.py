@@ -21,7 +21,7 @@ CORDIC_SCALE = 19898
 saturations = Counter()
 
 
-# ARITHMETIC HELPERS
+# ARITHMETIC
 
 def rha(value):
     """Round half away from zero."""
