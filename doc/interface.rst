@@ -192,7 +192,9 @@ window in iteration order.
 
 The gain is the complex factor by which the stored preamble spectrum, shifted
 to the packet's lag and bin, must be multiplied to give the packet's part of the
-window spectrum. A packet that starts at sample ``s`` is reported in window
+window spectrum. It is relative to the stored coefficients, so the same packet
+reads four times the amplitude with a preamble stored at a quarter of the
+scale. A packet that starts at sample ``s`` is reported in window
 ``s / 256`` only, because a window looks for packets at lags 0 to 255 alone.
 With LIMIT at most 4 a window is processed in at most 81,920 ``clk`` cycles,
 which is the time that 256 samples take at the channel rate.
