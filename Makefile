@@ -1,0 +1,134 @@
+include tools/tools.mk
+
+TOP := rapd
+BUILD := build/$(TOP)
+
+ifeq ($(PDK_ROOT),)
+$(error PDK_ROOT is not set)
+endif
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth ihp-synth eqcheck views signoff
+
+PYTHON ?= python3
+STAMP := $(PYTHON) scripts/stamp.py
+DESIGN_FILES := $(PYTHON) scripts/design_files.py
+
+# SKY130 VIEWS
+SKY130 := $(PDK_ROOT)/sky130A/libs.ref
+CELL_LIB := $(SKY130)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(SKY130)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(SKY130)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+CLOCK_GATE_CELLS := sky130_fd_sc_hd__sdlclkp_*
+
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_KIT_LIB_DIR := $(SKY130)/sky130_sram_macros/lib
+SRAM_KIT_LIBS := $(foreach sram,$(SRAMS),$(SRAM_KIT_LIB_DIR)/$(sram)_TT_1p8V_25C.lib)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(SKY130)/sky130_sram_macros/lef/$(sram).lef)
+
+# Run-time copies of the SRAM Liberty: the flow's without the 0.04 ns pin
+# limit, sign-off's without internal power.
+SRAM_FLOW_DIR := $(BUILD)/flowviews
+SRAM_FLOW_LIBS := $(foreach sram,$(SRAMS),$(SRAM_FLOW_DIR)/$(sram).lib)
+SRAM_POWER_DIR := $(BUILD)/views
+SRAM_POWER_LIBS := $(foreach sram,$(SRAMS),$(SRAM_POWER_DIR)/$(sram).lib)
+
+$(SRAM_FLOW_DIR)/libs.sha: FORCE
+	@$(STAMP) $@ scripts/sram_views.py $(SRAM_KIT_LIBS)
+
+$(SRAM_FLOW_LIBS) &: $(SRAM_FLOW_DIR)/libs.sha
+	$(PYTHON) scripts/sram_views.py --kit $(SRAM_KIT_LIB_DIR) --out $(SRAM_FLOW_DIR) --mode flow
+
+$(SRAM_POWER_DIR)/libs.sha: FORCE
+	@$(STAMP) $@ scripts/sram_views.py $(SRAM_KIT_LIBS)
+
+$(SRAM_POWER_LIBS) &: $(SRAM_POWER_DIR)/libs.sha
+	$(PYTHON) scripts/sram_views.py --kit $(SRAM_KIT_LIB_DIR) --out $(SRAM_POWER_DIR) --mode power
+
+views: $(SRAM_FLOW_LIBS) $(SRAM_POWER_LIBS)
+
+# SYNTHESIS
+# Each stage keeps a hash of its inputs and command in inputs.sha, which is
+# rewritten only when that hash changes, so a stage is redone when the
+# content of its inputs changes and not when their dates do.
+FLOW_SDC := constraints/rapd_flow.sdc
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_LIBS := $(CELL_LIB) $(SRAM_FLOW_LIBS)
+SYNTH_LEFS := $(CELL_LEF) $(SRAM_LEFS)
+SYNTH_COMMAND = $(call synthesize,sky130,$(SYNTH_DIR),$(SYNTH_LIBS),$(TECH_LEF),$(SYNTH_LEFS),$$files,$(FLOW_SDC),$(CLOCK_GATE_CELLS))
+
+$(SYNTH_DIR)/inputs.sha: export STAMP_TEXT = $(SYNTH_COMMAND) $(SYNTH_VERSION)
+$(SYNTH_DIR)/inputs.sha: FORCE $(SRAM_FLOW_LIBS)
+	@files=$$($(DESIGN_FILES) --kit sky130) && $(STAMP) $@ --text-env STAMP_TEXT $$files constraints tools/synth.tcl $(SYNTH_LIBS) $(SYNTH_LEFS) $(TECH_LEF)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages
+	files=$$($(DESIGN_FILES) --kit sky130) && $(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(PYTHON) scripts/unit_cells.py $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $@ > $(SYNTH_DIR)/units.rpt
+	$(PYTHON) scripts/unit_cells.py --depth 2 $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $@ > $(SYNTH_DIR)/units_depth2.rpt
+	@grep -h "FLOW-04[012]" $(SYNTH_DIR)/synth.log || true
+	@tail -n 3 $(SYNTH_DIR)/units.rpt
+
+synth: $(SYNTH_NETLIST)
+
+# IHP REFERENCE SYNTHESIS
+# The same RTL with the IHP wrappers, at the slow corner and 80 MHz. It is
+# not placed.
+IHP := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IHP_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+IHP_LIBS := $(IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach sram,$(IHP_SRAMS),$(IHP)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+IHP_TECH_LEF := $(IHP)/sg13g2_stdcell/lef/sg13g2_tech.lef
+IHP_LEFS := $(IHP)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach sram,$(IHP_SRAMS),$(IHP)/sg13g2_sram/lef/$(sram).lef)
+IHP_DIR := $(BUILD)/ihp
+IHP_NETLIST := $(IHP_DIR)/$(TOP).v
+IHP_COMMAND = $(call synthesize,ihp,$(IHP_DIR),$(IHP_LIBS),$(IHP_TECH_LEF),$(IHP_LEFS),$$files,$(FLOW_SDC),sg13g2_slgcp_*)
+
+$(IHP_DIR)/inputs.sha: export STAMP_TEXT = $(IHP_COMMAND) $(SYNTH_VERSION)
+$(IHP_DIR)/inputs.sha: FORCE
+	@files=$$($(DESIGN_FILES) --kit ihp) && $(STAMP) $@ --text-env STAMP_TEXT $$files constraints tools/synth.tcl $(IHP_LIBS) $(IHP_LEFS) $(IHP_TECH_LEF)
+
+$(IHP_NETLIST): $(IHP_DIR)/inputs.sha
+	rm -rf $(IHP_DIR)/stages
+	files=$$($(DESIGN_FILES) --kit ihp) && $(IHP_COMMAND) > $(IHP_DIR)/synth.log 2>&1 || { tail -n 40 $(IHP_DIR)/synth.log; exit 1; }
+	$(PYTHON) scripts/unit_cells.py $(foreach lib,$(IHP_LIBS),--lib $(lib)) $@ > $(IHP_DIR)/units.rpt
+	@grep -h "FLOW-04[012]" $(IHP_DIR)/synth.log || true
+	@tail -n 3 $(IHP_DIR)/units.rpt
+
+ihp-synth: $(IHP_NETLIST)
+
+# EQUIVALENCE
+# The synthesized netlist by default; CI gives the placed one. The checker
+# runs in the real folder behind the build link, with its inputs in in/.
+EQ_NAME ?= synth
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_WALL_SECONDS ?= 1200
+EQ_DIR = $(shell realpath -m $(BUILD))/eqcheck/$(EQ_NAME)
+EQ_LIBS = $(abspath $(CELL_LIB) $(SRAM_FLOW_LIBS))
+EQ_REFERENCE = $(call equivalence_reference,$(EQ_LIBS),$(EQ_DIR)/in/ref.v,$$files)
+
+$(EQ_DIR)/inputs.sha: export STAMP_TEXT = $(EQ_REFERENCE) $(equivalence_job) $(EQUIVALENCE_RUN) $(EQUIVALENCE_VERSION)
+$(EQ_DIR)/inputs.sha: FORCE $(EQ_NETLIST) $(SRAM_FLOW_LIBS)
+	@files=$$($(DESIGN_FILES) --kit sky130) && $(STAMP) $@ --text-env STAMP_TEXT $$files $(EQ_NETLIST) $(SYNTH_DIR)/stages $(EQ_LIBS)
+
+$(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
+	rm -rf $(EQ_DIR)/in $(EQ_DIR)/pass
+	mkdir -p $(EQ_DIR)/in
+	files=$$($(DESIGN_FILES) --kit sky130) && $(EQ_REFERENCE) > $(EQ_DIR)/reference.log 2>&1 || { tail -n 20 $(EQ_DIR)/reference.log; exit 1; }
+	$(PYTHON) scripts/remove_ports.py --top $(TOP) --port scan_out $(EQ_NETLIST) $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(file >$(EQ_DIR)/job.yaml,$(call equivalence_job,$(EQ_LIBS),$(EQ_WALL_SECONDS)))
+	cd $(EQ_DIR) && $(EQUIVALENCE_RUN) > run.log 2>&1; status=$$?; tail -n 2 run.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status), see $(EQ_DIR)/run.log"; exit 1; fi
+	touch $@
+
+eqcheck: $(EQ_DIR)/pass
+
+# LAYOUT
+-include flow/flow.mk
+
+# SIGN-OFF
+signoff: $(SRAM_POWER_LIBS) $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
+	signoff run signoff/$(TOP).toml
