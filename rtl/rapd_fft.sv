@@ -370,22 +370,46 @@ module rapd_fft
   end
 
   // TWIDDLE
-  logic [8:0]  twiddle_index;
-  logic [8:0]  cancel_index;
-  logic [15:0] twiddle_re;
-  logic [15:0] twiddle_im;
-  logic [8:0]  bank_twiddle;
+  // The index is registered one stage ahead, so the table sees it straight from a register.
+  // Lanes take the twiddle at E4 and cancellation at E3. In the cancellation pass the index
+  // register steps through q * n0, starting from (-d0) * n0 at k = 0.
+  logic [8:0]        twiddle_index;
+  logic [15:0]       twiddle_re;
+  logic [15:0]       twiddle_im;
+  logic signed [9:0] start_lag;
+  logic signed [3:0] start_factor;
+  logic [13:0]       start_sum;
+  logic [13:0]       start_carry;
+  logic [8:0]        start_index;
 
-  assign bank_twiddle = {1'b0, 8'(count_e[3] << stage)};
+  assign start_lag = {1'b0, cancel_lag};
+  assign start_factor = -{cancel_code[2], cancel_code};
 
-  always_comb begin
-    case (pass)
-      PASS_LOAD:    twiddle_index = {1'b0, arrival[8:1]};
-      PASS_PRODUCT: twiddle_index = {1'b0, count_e[3][8:1]};
-      PASS_BANK:    twiddle_index = bank_twiddle;
-      PASS_CANCEL:  twiddle_index = cancel_index;
-      default:      twiddle_index = '0;
-    endcase
+  rapd_booth_mul #(.AW(10), .BW(4)) u_start_index (
+    .a     (start_lag),
+    .b     (start_factor),
+    .sum   (start_sum),
+    .carry (start_carry)
+  );
+
+  assign start_index = start_sum[8:0] + start_carry[8:0];
+
+  always_ff @(posedge clk) begin
+    if (start_cancel) begin
+      twiddle_index <= start_index;
+    end else begin
+      case (pass)
+        PASS_LOAD:    twiddle_index <= {1'b0, arrival[8:1]};
+        PASS_PRODUCT: twiddle_index <= {1'b0, count_e[2][8:1]};
+        PASS_BANK:    twiddle_index <= {1'b0, 8'(count_e[2] << stage)};
+        PASS_CANCEL: begin
+          if (issue_e[2]) begin
+            twiddle_index <= twiddle_index + cancel_lag;
+          end
+        end
+        default:      twiddle_index <= '0;
+      endcase
+    end
   end
 
   rapd_twiddle u_twiddle (
@@ -507,36 +531,11 @@ module rapd_fft
     preamble_e3 <= preamble_rd_data;
   end
 
-  // The twiddle exponent q * n0 starts from (-d0) * n0 at k = 0 and grows by n0 a point.
-  logic signed [9:0] start_lag;
-  logic signed [3:0] start_factor;
-  logic [13:0]       start_sum;
-  logic [13:0]       start_carry;
-  logic [8:0]        start_index;
-
-  assign start_lag = {1'b0, cancel_lag};
-  assign start_factor = -{cancel_code[2], cancel_code};
-
-  rapd_booth_mul #(.AW(10), .BW(4)) u_start_index (
-    .a     (start_lag),
-    .b     (start_factor),
-    .sum   (start_sum),
-    .carry (start_carry)
-  );
-
-  assign start_index = start_sum[8:0] + start_carry[8:0];
-
   always_ff @(posedge clk) begin
     if (start_cancel) begin
-      cancel_index <= start_index;
       cancel_write_count <= '0;
-    end else begin
-      if (pass == PASS_CANCEL && issue_e[2]) begin
-        cancel_index <= cancel_index + cancel_lag;
-      end
-      if (pass == PASS_CANCEL && cancel_out_valid) begin
-        cancel_write_count <= cancel_write_count + 9'd1;
-      end
+    end else if (pass == PASS_CANCEL && cancel_out_valid) begin
+      cancel_write_count <= cancel_write_count + 9'd1;
     end
   end
 
