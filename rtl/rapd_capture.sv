@@ -52,11 +52,18 @@ module rapd_capture (
   logic        load_accept;
   logic        load_done;
   logic        slot_freed;
+  logic [9:0]  sample_count_plus;
+  logic [9:0]  sample_count_hold;
   logic [9:0]  sample_count_next;
   logic [9:0]  free_limit_next;
   logic [15:0] next_window_next;
   logic [9:0]  window_end;
   logic        loading_next;
+  logic        run_next;
+  logic        complete_write;
+  logic        complete_hold;
+  logic        room_write;
+  logic        room_hold;
 
   // MODE
   // After a disable the pointers are kept until the engine has finished its
@@ -88,23 +95,30 @@ module rapd_capture (
   assign slot_freed = load_accept & ~load_index[8] & (load_index[7:0] == free_limit_q[7:0]);
 
   // COUNTERS
+  // The sample handshake comes late in the cycle from the port, so each result
+  // that depends on it is formed for both cases and selected last.
+  assign sample_count_plus = sample_count_q + 10'd1;
+  assign sample_count_hold = clear ? 10'd0 : sample_count_q;
+  assign sample_count_next = sample_write ? sample_count_plus : sample_count_hold;
+
   always_comb begin
-    sample_count_next = sample_count_q + {9'd0, sample_write};
-    free_limit_next   = free_limit_q + {9'd0, slot_freed};
-    next_window_next  = next_window_q + {15'd0, window_start};
+    free_limit_next  = free_limit_q + {9'd0, slot_freed};
+    next_window_next = next_window_q + {15'd0, window_start};
     if (load_done)
       free_limit_next = {window_number_q[1:0] + 2'd3, 8'h00};
     if (clear) begin
-      sample_count_next = 10'd0;
-      free_limit_next   = 10'd512;
-      next_window_next  = 16'd0;
+      free_limit_next  = 10'd512;
+      next_window_next = 16'd0;
     end
   end
 
   assign loading_next = window_start | (loading_q & ~window_done);
+  assign run_next     = state_next == RUN;
 
   // Window w is complete once sample 256w + 511 is written.
-  assign window_end = {next_window_next[1:0] ^ 2'b10, 8'h00};
+  assign window_end     = {next_window_next[1:0] ^ 2'b10, 8'h00};
+  assign complete_write = run_next & (sample_count_plus == window_end);
+  assign complete_hold  = run_next & (sample_count_q == window_end);
 
   always_ff @(posedge clk)
     if (!rst_sync_n) begin
@@ -124,7 +138,7 @@ module rapd_capture (
       sample_count_q  <= sample_count_next;
       free_limit_q    <= free_limit_next;
       next_window_q   <= next_window_next;
-      window_ready_q  <= (state_next == RUN) & (sample_count_next == window_end);
+      window_ready_q  <= sample_write ? complete_write : complete_hold;
       active_q        <= state_next != IDLE;
       if (window_start)
         window_number_q <= next_window_q;
@@ -132,28 +146,31 @@ module rapd_capture (
 
   // STREAM READY
   // Outside RUN the stream is discarded while disabled and stalled while enabled.
+  assign room_write = sample_count_plus != free_limit_next;
+  assign room_hold  = sample_count_q != free_limit_next;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       ready_q <= 1'b0;
-    else if (state_next == RUN)
-      ready_q <= sample_count_next != free_limit_next;
+    else if (run_next)
+      ready_q <= sample_write ? room_write : room_hold;
     else
       ready_q <= ~enable;
 
   // MEMORY PORT
   // Samples are written one cycle after their handshake and win the port over
-  // load reads. Nothing on these pins is reset asynchronously.
+  // load reads. The sample and its slot are taken every cycle, and the pending
+  // flag alone decides the write. Nothing on these pins is reset asynchronously.
   always_ff @(posedge clk)
     if (!rst_sync_n)
       write_pending_q <= 1'b0;
     else
       write_pending_q <= sample_write;
 
-  always_ff @(posedge clk)
-    if (sample_write) begin
-      write_slot_q <= sample_count_q[8:0];
-      write_data_q <= s_axis_tdata;
-    end
+  always_ff @(posedge clk) begin
+    write_slot_q <= sample_count_q[8:0];
+    write_data_q <= s_axis_tdata;
+  end
 
   assign sram_en    = write_pending_q | load_accept;
   assign sram_we    = write_pending_q;
