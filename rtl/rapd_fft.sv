@@ -106,7 +106,6 @@ module rapd_fft
   logic [8:0] count;
   logic [3:0] drain_count;
   logic [8:0] arrival;
-  logic       load_requests_done;
 
   logic [8:0] span;
   logic       issue;
@@ -117,7 +116,6 @@ module rapd_fft
   assign span = 9'd256 >> stage;
   assign issue = (phase == PHASE_RUN) && (pass != PASS_LOAD) && !(pass == PASS_FOLD && count[0]);
   assign last_issue = (pass == PASS_BANK) ? (count == BANK_LAST) : (count == 9'd511);
-  assign load_valid = (phase == PHASE_RUN) && (pass == PASS_LOAD) && !load_requests_done;
   assign load_index = {count[0], count[8:1]};
   assign load_accept = load_valid && load_ready;
   assign last_arrival = (phase == PHASE_RUN) && (pass == PASS_LOAD) && load_data_valid
@@ -129,10 +127,8 @@ module rapd_fft
       phase <= PHASE_IDLE;
       stage <= '0;
       inverse <= 1'b0;
-      count <= '0;
       drain_count <= '0;
       arrival <= '0;
-      load_requests_done <= 1'b0;
       done <= 1'b0;
       window_done <= 1'b0;
     end else begin
@@ -143,31 +139,21 @@ module rapd_fft
         phase <= PHASE_RUN;
         stage <= '0;
         inverse <= 1'b0;
-        count <= '0;
         arrival <= '0;
-        load_requests_done <= 1'b0;
       end else if (start_hypothesis) begin
         pass <= PASS_PRODUCT;
         phase <= PHASE_RUN;
         stage <= '0;
         inverse <= 1'b1;
-        count <= '0;
       end else if (start_cancel) begin
         pass <= PASS_CANCEL;
         phase <= PHASE_RUN;
         stage <= '0;
         inverse <= 1'b0;
-        count <= '0;
       end else begin
         case (phase)
           PHASE_RUN: begin
             if (pass == PASS_LOAD) begin
-              if (load_accept) begin
-                count <= count + 9'd1;
-              end
-              if (load_accept && count == 9'd511) begin
-                load_requests_done <= 1'b1;
-              end
               if (load_data_valid) begin
                 arrival <= arrival + 9'd1;
               end
@@ -176,7 +162,6 @@ module rapd_fft
                 drain_count <= '0;
               end
             end else begin
-              count <= count + 9'd1;
               if (last_issue) begin
                 phase <= PHASE_DRAIN;
                 drain_count <= '0;
@@ -187,7 +172,6 @@ module rapd_fft
           PHASE_DRAIN: begin
             drain_count <= drain_count + 4'd1;
             if (drain_count == 4'(DRAIN_CYCLES - 1)) begin
-              count <= '0;
               phase <= PHASE_RUN;
               case (pass)
                 PASS_LOAD,
@@ -217,6 +201,32 @@ module rapd_fft
           default: begin
           end
         endcase
+      end
+    end
+  end
+
+  // The issue counter and the load request reach the capture memory pins through the
+  // capture's port multiplexer, so they are reset on a clock edge only.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      count <= '0;
+      load_valid <= 1'b0;
+    end else begin
+      if (start_forward || start_hypothesis || start_cancel) begin
+        count <= '0;
+      end else if (phase == PHASE_RUN && pass == PASS_LOAD) begin
+        if (load_accept) begin
+          count <= count + 9'd1;
+        end
+      end else if (phase == PHASE_RUN) begin
+        count <= count + 9'd1;
+      end else begin
+        count <= '0;
+      end
+      if (start_forward) begin
+        load_valid <= 1'b1;
+      end else if (load_accept && count == 9'd511) begin
+        load_valid <= 1'b0;
       end
     end
   end
