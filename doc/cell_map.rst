@@ -2,10 +2,10 @@ Memory and clock cell map
 =========================
 
 The block uses seven SRAM macros and one kind of clock-gate cell, and every
-one of them sits inside a wrapper. The wrappers have the same module names and
-ports in both kits, so the rest of the RTL is shared. The sky130 set is in
-``rtl/sky130/`` and the IHP SG13G2 reference set in ``rtl/ihp/``. These are
-the only RTL files that name kit cells. The macro inside each memory wrapper
+one of them sits inside a wrapper. The wrappers have the same module names
+and ports in both kits, so the rest of the RTL is common to both. The sky130
+set is in ``rtl/sky130/`` and the IHP SG13G2 reference set in ``rtl/ihp/``.
+These are the only RTL files that name kit cells. The macro inside each memory wrapper
 is always named ``u_macro`` and the cell inside the clock gate ``u_gate``.
 
 Memories
@@ -127,7 +127,7 @@ Coefficient k has its I byte at byte address 2k and its Q byte at 2k+1, and
 ``rd_data`` is ``{Q, I}``. On sky130 the 8x1024 macro returns the two bytes
 from its two ports in one cycle. On IHP word k of the 512x16 macro holds
 ``{Q, I}`` directly and a byte is written through the bit mask. A write on
-``wr_en`` takes the shared port ahead of a read. The read data of that cycle
+``wr_en`` takes the common port ahead of a read. The read data of that cycle
 are then undefined: IHP reads nothing, and sky130 still returns the Q byte
 but not the I byte. The engine never reads in such a cycle, because a
 preamble write is answered SLVERR and dropped while ENABLE or BUSY is set.
