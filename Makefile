@@ -9,7 +9,7 @@ endif
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth ihp-synth eqcheck views signoff
+.PHONY: FORCE synth ihp-synth eqcheck views signoff ci ci-bench ci-model check-floorplan
 
 PYTHON ?= python3
 STAMP := $(PYTHON) scripts/stamp.py
@@ -129,6 +129,47 @@ eqcheck: $(EQ_DIR)/pass
 # LAYOUT
 -include flow/flow.mk
 
+# PLACED CHECKS
+# The placed database must hold legal, fixed macros and no supply pin off
+# its net. The same run writes the placed netlist for the equivalence check.
+CI_DIR := $(BUILD)/ci
+PLACED_DB := $(LAYOUT_DIR)/place/$(TOP).odb
+PLACED_DEF := $(LAYOUT_DIR)/place/$(TOP).def
+PLACED_NETLIST := $(CI_DIR)/placed.v
+
+$(CI_DIR)/placed.sha: FORCE
+	@$(STAMP) $@ $(PLACED_DB) scripts/check_placed.tcl
+
+$(PLACED_NETLIST): $(CI_DIR)/placed.sha
+	PLACED_DB=$(PLACED_DB) PLACED_NETLIST=$@ $(PNR) scripts/check_placed.tcl > $(CI_DIR)/check_placed.log 2>&1 \
+	  || { grep -E "^PLACED|rror" $(CI_DIR)/check_placed.log; exit 1; }
+	@grep "^PLACED" $(CI_DIR)/check_placed.log
+
+# The floorplan and scan targets, on the placed layout and the flow's
+# settings; each planted fault must fail its check too.
+check-floorplan: $(PLACED_DB) $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl --netlist $(SYNTH_NETLIST) \
+	  $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --faults
+
 # SIGN-OFF
-signoff: $(SRAM_POWER_LIBS) $(SYNTH_NETLIST) $(SIGNOFF_INPUTS)
+signoff: $(SRAM_POWER_LIBS) finish
 	signoff run signoff/$(TOP).toml
+
+# CI
+# Bench and model, then synthesis and the flow through placement with the
+# placed database's own checks, equivalence of the placed netlist, the early
+# sign-off of its constraints and taps, and the floorplan targets.
+ci-bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_DIR)/bench
+
+ci-model:
+	$(PYTHON) model/check_banks.py
+
+ci: ci-bench ci-model
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) $(PLACED_NETLIST)
+	$(MAKE) eqcheck EQ_NAME=placed EQ_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) $(SRAM_POWER_LIBS)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(CI_DIR)/early
+	$(MAKE) check-floorplan

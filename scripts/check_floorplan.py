@@ -1,0 +1,511 @@
+#!/usr/bin/env python3
+"""Hold a placed layout and the flow's settings to the floorplan and scan targets."""
+import argparse
+import collections
+import copy
+import re
+import sys
+
+import unit_cells
+
+# PIN ORDER
+# West to east along the north edge, each bus LSB first.
+PIN_ORDER = [
+    "s_axis_tdata", "s_axis_tvalid", "s_axis_tready", "clk", "rst_n",
+    "m_axis_tdata", "m_axis_tvalid", "m_axis_tready", "csr_clk", "csr_rst_n",
+    "s_axil_awaddr", "s_axil_awvalid", "s_axil_awready",
+    "s_axil_wdata", "s_axil_wstrb", "s_axil_wvalid", "s_axil_wready",
+    "s_axil_bresp", "s_axil_bvalid", "s_axil_bready",
+    "s_axil_araddr", "s_axil_arvalid", "s_axil_arready",
+    "s_axil_rdata", "s_axil_rresp", "s_axil_rvalid", "s_axil_rready",
+    "scan_en", "test_mode", "scan_in", "scan_out",
+]
+
+ASPECT = 1.3
+ASPECT_TOLERANCE = 0.01
+UTILISATION_TOLERANCE = 0.02          # absolute, around the settings' figure
+CHAIN_BALANCE = 0.05                  # (longest - shortest) / longest
+SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
+
+# DEF orientations by their usual names
+ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+FLIPS_Y = {"R0": False, "MY": False, "MX": True, "R180": True}
+
+# Each planted fault and the check that must catch it.
+MUTATIONS = {
+    "pin_order": "pin_order",
+    "pin_edge": "pin_edge",
+    "bank_orientation": "macro_orientation",
+    "utilisation": "utilisation",
+    "aspect": "outline",
+    "blockage": "blockages",
+    "halo": "halo",
+    "chain_break": "scan_chains",
+    "chain_balance": "scan_chains",
+    "signal_layer": "routing_layers",
+}
+
+
+class Results:
+    def __init__(self):
+        self.items = []
+
+    def check(self, name, ok, detail):
+        self.items.append((name, ok, detail))
+
+    def failed(self):
+        return [name for name, ok, _ in self.items if not ok]
+
+    def show(self):
+        for name, ok, detail in self.items:
+            print(f"{'PASS' if ok else 'FAIL'}  {name:18s} {detail}")
+
+
+# SETTINGS
+def read_settings(path):
+    settings = {}
+    text = open(path).read()
+    for match in re.finditer(r"^\s*set\s+(\w+)\((\w+)\)\s+(\{[^}]*\}|\"[^\"]*\"|\S+)", text, re.M):
+        array, key, value = match.groups()
+        settings[f"{array}({key})"] = value.strip("{}\"").split()
+    return settings
+
+
+def setting(settings, name, count=1):
+    if name not in settings:
+        sys.exit(f"settings: {name} is not set")
+    value = settings[name]
+    return value[0] if count == 1 and value else value
+
+
+# DEF
+def statements(section):
+    return [s.strip() for s in section.split(";") if s.strip()]
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {}
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    scale = float(units.group(1))
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    design["die"] = [int(v) / scale for v in die.groups()]
+
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        x, y = int(x) / scale, int(y) / scale
+        width = int(count_x) * int(step_x) / scale
+        rows.append((x, y, x + width, y + 2.72))
+    design["rows"] = rows
+
+    def section(name):
+        found = re.search(r"^" + name + r"\s+\d+\s*;(.*?)^END\s+" + name, text, re.M | re.S)
+        return found.group(1) if found else ""
+
+    components = {}
+    for item in statements(section("COMPONENTS")):
+        match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", rest)
+        components[name] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": ORIENT.get(place.group(4), place.group(4)) if place else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for item in statements(section("PINS")):
+        match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        name, net, rest = match.groups()
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        use = re.search(r"\+\s+USE\s+(\S+)", rest)
+        pins[name] = {
+            "net": net,
+            "layer": layer.group(1) if layer else None,
+            "box": [int(v) / scale for v in layer.groups()[1:]] if layer else None,
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "use": use.group(1) if use else "SIGNAL",
+        }
+    design["pins"] = pins
+
+    blockages = []
+    for item in statements(section("BLOCKAGES")):
+        if not item.startswith("- PLACEMENT"):
+            continue
+        for box in re.finditer(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
+            blockages.append([int(v) / scale for v in box.groups()])
+    design["blockages"] = blockages
+
+    nets = {}
+    wire_layers = collections.defaultdict(set)
+    for item in statements(section("NETS")):
+        match = re.match(r"-\s+(\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        head = rest.split("+", 1)[0]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        for layer in re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)", rest):
+            wire_layers[name].add(layer)
+    design["nets"] = nets
+    design["wire_layers"] = wire_layers
+    return design
+
+
+# LEF
+def read_macro_lefs(paths):
+    """Size of each SRAM, and the y of each port's data pins as a share of its height, in its own frame."""
+    sizes, edges = {}, {}
+    for path in paths:
+        text = open(path).read()
+        for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            name, body = macro.groups()
+            size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", body)
+            width, height = float(size.group(1)), float(size.group(2))
+            sizes[name] = (width, height)
+            ys = collections.defaultdict(list)
+            for pin in re.finditer(r"PIN\s+(d(?:in|out)([01])\[\d+\])(.*?)END\s+\1", body, re.S):
+                for box in re.finditer(r"RECT\s+\S+\s+(\S+)\s+\S+\s+(\S+)", pin.group(3)):
+                    ys[int(pin.group(2))].append((float(box.group(1)) + float(box.group(2))) / 2)
+            edges[name] = {port: sum(v) / len(v) / height for port, v in ys.items()}
+    return sizes, edges
+
+
+def bus_bits(names, base):
+    bits = []
+    for name in names:
+        match = re.fullmatch(re.escape(base) + r"(?:\[(\d+)\])?", name)
+        if match:
+            bits.append((int(match.group(1) or 0), name))
+    return [name for _, name in sorted(bits)]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+# MUTATIONS
+# Each plants one fault in what was read, to see the check that covers it fail.
+def mutate(design, settings, name, macros):
+    pins = design["pins"]
+    if name == "pin_order":
+        first, second = pins["s_axis_tdata[0]"], pins["s_axis_tdata[1]"]
+        first["x"], second["x"] = second["x"], first["x"]
+    elif name == "pin_edge":
+        pins["m_axis_tvalid"]["y"] = design["die"][1]
+    elif name == "bank_orientation":
+        bank = sorted(m for m in macros if "u_bank_ram" in m)[0]
+        design["components"][bank]["orient"] = "R180"
+    elif name == "utilisation":
+        settings["floorplan(utilisation)"] = ["0.35"]
+    elif name == "aspect":
+        design["die"][2] *= 1.1
+    elif name == "blockage":
+        design["blockages"] = []
+    elif name == "halo":
+        macro = design["components"][sorted(macros)[0]]
+        design["rows"].append((macro["x"], macro["y"] - 2.72, macro["x"] + 20, macro["y"]))
+    elif name == "chain_break":
+        for net, connections in design["nets"].items():
+            if ("PIN", "scan_in[0]") in connections:
+                design["nets"][net] = [c for c in connections if c[0] == "PIN"]
+    elif name == "chain_balance":
+        design["shift_chain"] = True
+    elif name == "signal_layer":
+        net = next(iter(design["nets"]))
+        design["wire_layers"][net].add("met5")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
+    parser.add_argument("--settings", required=True, help="the flow's settings (Tcl)")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilisation")
+    parser.add_argument("--lib", action="append", required=True, help="Liberty of cells and macros")
+    parser.add_argument("--lef", action="append", required=True, help="LEF of the SRAM macros")
+    parser.add_argument("--top", default="rapd")
+    parser.add_argument("--mutate", choices=sorted(MUTATIONS), help="plant one fault before checking")
+    parser.add_argument("--faults", action="store_true", help="also plant each fault in turn and require its check to fail")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    design = read_def(args.def_file)
+    cells = {}
+    for path in args.lib:
+        unit_cells.read_liberty(path, cells)
+    views = {
+        "cells": cells,
+        "pins": unit_cells.read_pin_directions(args.lib),
+        "lefs": read_macro_lefs(args.lef),
+        "synthesized_area": unit_cells.count_netlist(args.netlist, args.top, cells, depth=1)["area"],
+    }
+
+    if args.mutate:
+        print(f"NOTE  fault {args.mutate} planted")
+    result = run_checks(copy.deepcopy(design) if args.mutate else design, settings, views, args.mutate)
+    result.show()
+    failed = result.failed()
+    print(f"FLOORPLAN CHECK {'FAIL: ' + ', '.join(failed) if failed else 'PASS'}")
+
+    # FAULTS
+    # Each fault must turn its passing check into a failing one.
+    missed = []
+    if args.faults:
+        for fault, expected in MUTATIONS.items():
+            planted = run_checks(copy.deepcopy(design), copy.deepcopy(settings), views, fault)
+            caught = expected in planted.failed() and expected not in failed
+            print(f"{'CAUGHT' if caught else 'MISSED'}  fault {fault:18s} by {expected}")
+            if not caught:
+                missed.append(fault)
+        print(f"FLOORPLAN FAULTS {'MISSED: ' + ', '.join(missed) if missed else 'ALL CAUGHT'}")
+    if failed or missed:
+        sys.exit(1)
+
+
+def run_checks(design, settings, views, fault):
+    cells = views["cells"]
+    pin_directions = views["pins"]
+    macro_sizes, port_edges = views["lefs"]
+    components = design["components"]
+    macros = {name: c for name, c in components.items() if cells.get(c["master"], (0, ""))[1] == "macro"}
+    if len(macros) != 7:
+        sys.exit(f"expected 7 SRAM macros, found {len(macros)}")
+    if fault:
+        mutate(design, settings, fault, macros)
+
+    result = Results()
+    die = design["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+
+    # OUTLINE
+    aspect = die_width / die_height
+    result.check("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
+                 f"die {die_width:.1f} x {die_height:.1f} um, {aspect:.3f}:1 with the long edge north (target {ASPECT}:1)")
+
+    # UTILISATION
+    # Synthesized cells and macros over the core, which the rows span.
+    rows = design["rows"]
+    core = [min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows)]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    synthesized_area = views["synthesized_area"]
+    target = float(setting(settings, "floorplan(utilisation)"))
+    utilisation = synthesized_area / core_area
+    result.check("utilisation", abs(utilisation - target) <= UTILISATION_TOLERANCE,
+                 f"{synthesized_area:.0f} um2 of synthesized cells and macros over a core of {core_area:.0f} um2:"
+                 f" {100 * utilisation:.1f}% (target {100 * target:.0f} +- {100 * UTILISATION_TOLERANCE:.0f} points)")
+
+    # KEEP-OUTS
+    # Rows stay clear of every macro by the halo, and each channel between
+    # neighbouring macros of a row is under a placement blockage.
+    halo = float(setting(settings, "floorplan(halo)"))
+    boxes = {}
+    for name, macro in macros.items():
+        if macro["master"] not in macro_sizes:
+            sys.exit(f"no LEF for {macro['master']}")
+        width, height = macro_sizes[macro["master"]]
+        if macro["orient"] in ("R90", "R270", "MX90", "MY90"):
+            width, height = height, width
+        boxes[name] = [macro["x"], macro["y"], macro["x"] + width, macro["y"] + height]
+    intruded = [name for name, box in boxes.items()
+                if any(overlaps(row, [box[0] - halo + 0.01, box[1] - halo + 0.01, box[2] + halo - 0.01, box[3] + halo - 0.01])
+                       for row in rows)]
+    result.check("halo", not intruded,
+                 f"rows kept {halo} um from every macro" if not intruded else f"rows within {halo} um of {', '.join(sorted(intruded))}")
+    gaps = []
+    for a in boxes:
+        for b in boxes:
+            box_a, box_b = boxes[a], boxes[b]
+            if box_a[2] <= box_b[0] and min(box_a[3], box_b[3]) > max(box_a[1], box_b[1]):
+                between = [x for x in boxes.values() if x[0] >= box_a[2] and x[2] <= box_b[0]
+                           and min(x[3], box_a[3]) > max(x[1], box_a[1])]
+                if not between and box_b[0] - box_a[2] > 0:
+                    gaps.append((a, b, [box_a[2], max(box_a[1], box_b[1]), box_b[0], min(box_a[3], box_b[3])]))
+    uncovered = [f"{a} | {b}" for a, b, gap in gaps if not any(overlaps(gap, blockage) for blockage in design["blockages"])]
+    result.check("blockages", bool(gaps) and not uncovered,
+                 f"{len(gaps)} channels between macros, each under a placement blockage" if not uncovered
+                 else f"channels without a blockage: {'; '.join(uncovered)}")
+
+    # PINS
+    pins = design["pins"]
+    signal_pins = [name for name, pin in pins.items() if pin["use"] in ("SIGNAL", "CLOCK")]
+    expected = []
+    for base in PIN_ORDER:
+        bits = bus_bits(signal_pins, base)
+        if not bits:
+            sys.exit(f"no port {base} in the layout")
+        expected.extend(bits)
+    missing = sorted(set(signal_pins) - set(expected))
+    off_edge = [name for name in expected if pins[name]["y"] is None
+                or abs(pins[name]["y"] + pins[name]["box"][3] - die[3]) > 0.005]
+    result.check("pin_edge", not off_edge and not missing,
+                 f"all {len(expected)} signal pins on the north edge" if not off_edge and not missing
+                 else f"off the north edge: {', '.join(off_edge[:8])}; not in the order: {', '.join(missing[:8])}")
+    placed = [name for name in expected if pins[name]["x"] is not None]
+    by_x = sorted(placed, key=lambda name: pins[name]["x"])
+    wrong = [f"{want} at place {index} holds {got}" for index, (want, got) in enumerate(zip(expected, by_x)) if want != got]
+    result.check("pin_order", not wrong and len(placed) == len(expected),
+                 "west to east: stream in, report out, AXI4-Lite, test; each bus LSB first" if not wrong
+                 else "; ".join(wrong[:4]))
+    pin_layers = sorted({pins[name]["layer"] for name in expected})
+    bad_pin_layers = [layer for layer in pin_layers if layer not in SIGNAL_LAYERS]
+
+    # MACRO ORIENTATION
+    # Banks stand in R0 with their read port (dout1) to the north. Every
+    # other macro turns its busier port, by connected pins, to the north
+    # where the channel is; at a tie either way serves.
+    bank_names = sorted(name for name in macros if "u_bank_ram" in name)
+    wrong = [f"{name} is {macros[name]['orient']}" for name in bank_names if macros[name]["orient"] != "R0"]
+    if len(bank_names) != 4:
+        wrong.append(f"{len(bank_names)} banks")
+    used = used_port_pins(design, components, cells, macros)
+    for name in sorted(set(macros) - set(bank_names)):
+        macro = macros[name]
+        if macro["orient"] not in FLIPS_Y:
+            wrong.append(f"{name} is {macro['orient']}")
+            continue
+        edges = port_edges[macro["master"]]
+        facing = [port for port in (0, 1) if (edges[port] > 0.5) != FLIPS_Y[macro["orient"]]]
+        busiest = max(used[name].values())
+        if not any(used[name][port] == busiest for port in facing):
+            wrong.append(f"{name} ({macro['orient']}) turns port {1 - facing[0]} with {used[name][1 - facing[0]]}"
+                         f" pins away from the channel and port {facing[0]} with {used[name][facing[0]]} to it")
+    others = ", ".join(f"{name.split('.')[0]} {macros[name]['orient']}" for name in sorted(set(macros) - set(bank_names)))
+    result.check("macro_orientation", not wrong, f"banks R0, {others}" if not wrong else "; ".join(wrong))
+
+    # SCAN CHAINS
+    chain_count = int(setting(settings, "scan(chains)"))
+    lockup = setting(settings, "scan(lockup_cell)")
+    chains, problems, on_chain = trace_chains(design, cells, pin_directions, lockup, chain_count)
+    if design.get("shift_chain") and len(chains) > 1:
+        moved = len(chains[0]) // 10
+        chains[1].extend(chains[0][:moved])
+        del chains[0][:moved]
+    lengths = [len(chain) for chain in chains]
+    flops = [name for name, c in components.items() if cells.get(c["master"], (0, ""))[1] == "register"
+             and not c["master"].startswith(lockup)]
+    off_chain = sorted(set(flops) - on_chain)
+    if not problems and off_chain:
+        problems.append(f"{len(off_chain)} flip-flops on no chain, such as {', '.join(off_chain[:3])}")
+    balance = (max(lengths) - min(lengths)) / max(lengths) if lengths and max(lengths) else 1.0
+    result.check("scan_chains", not problems and len(chains) == chain_count and balance <= CHAIN_BALANCE,
+                 f"{len(chains)} chains of {', '.join(map(str, lengths))} flip-flops, spread {100 * balance:.1f}%"
+                 f" (at most {100 * CHAIN_BALANCE:.0f}%), all {len(flops)} flip-flops on them"
+                 if not problems else "; ".join(problems[:4]))
+
+    # ROUTING LAYERS
+    layers = setting(settings, "route(signal_layers)")
+    wire_layers = sorted({layer for net, found in design["wire_layers"].items() for layer in found})
+    bad_wires = sorted(set(wire_layers) - set(SIGNAL_LAYERS))
+    result.check("routing_layers", layers == "met1-met4" and not bad_pin_layers and not bad_wires,
+                 f"settings {layers}, pins on {', '.join(pin_layers)}, signal wires on {', '.join(wire_layers) or 'none yet'}")
+
+    return result
+
+
+def used_port_pins(design, components, cells, macros):
+    """Signal pins of each macro port that reach another pin and are not tied to a constant."""
+    used = {name: {0: 0, 1: 0} for name in macros}
+    for net, connections in design["nets"].items():
+        if len(connections) < 2:
+            continue
+        tied = any(components.get(inst, {}).get("master", "").endswith("conb_1") for inst, pin in connections)
+        if tied:
+            continue
+        for inst, pin in connections:
+            if inst in used:
+                match = re.match(r"(?:din|dout|addr|wmask|csb|web|clk)([01])", pin)
+                if match:
+                    used[inst][int(match.group(1))] += 1
+    return used
+
+
+def next_stages(nets, loads, outputs, components, cells, lockup):
+    """The scan flops, lockup latches and scan outputs that these nets reach through buffers alone."""
+    stages, seen, queue = [], set(), list(nets)
+    while queue:
+        net = queue.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in loads[net]:
+            if inst == "PIN":
+                if pin.startswith("scan_out"):
+                    stages.append(("end", pin))
+                continue
+            master = components[inst]["master"]
+            if pin == "SCD":
+                stages.append(("flop", inst))
+            elif master.startswith(lockup) and pin == "D":
+                stages.append(("latch", inst))
+            elif cells.get(master, (0, ""))[1] == "buffer":
+                queue.extend(outputs[inst])
+    return stages
+
+
+def trace_chains(design, cells, pin_directions, lockup, chain_count):
+    """Follow each scan input through scan data pins, lockup latches and buffers to its scan output."""
+    components = design["components"]
+    loads = collections.defaultdict(list)
+    drivers = collections.defaultdict(list)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                direction = "input" if pin.startswith("scan_in") else "output"
+                (drivers if direction == "input" else loads)[net].append((inst, pin))
+                continue
+            master = components.get(inst, {}).get("master")
+            direction = pin_directions.get(master, {}).get(pin)
+            (drivers if direction == "output" else loads)[net].append((inst, pin))
+    outputs = collections.defaultdict(list)
+    for net, driven in drivers.items():
+        for inst, pin in driven:
+            outputs[inst].append(net)
+
+    chains, problems, on_chain = [], [], set()
+    for index in range(chain_count):
+        start = [net for net, found in drivers.items() if ("PIN", f"scan_in[{index}]") in found and loads[net]]
+        if not start:
+            problems.append(f"scan_in[{index}] drives no net: chains not stitched")
+            continue
+        chain, nets, end = [], list(start), None
+        seen = set()
+        while nets and end is None:
+            hops = next_stages(nets, loads, outputs, components, cells, lockup)
+            if len(hops) != 1:
+                where = chain[-1] if chain else f"scan_in[{index}]"
+                problems.append(f"chain {index} has {len(hops)} next stages after {where}")
+                break
+            kind, name = hops[0]
+            if kind == "end":
+                end = name
+                break
+            if name in seen:
+                problems.append(f"chain {index} loops at {name}")
+                break
+            seen.add(name)
+            if kind == "flop":
+                chain.append(name)
+            nets = outputs[name]
+        if end is None:
+            if not any(p.startswith(f"chain {index} ") for p in problems):
+                problems.append(f"chain {index} reaches no scan output")
+            continue
+        if end != f"scan_out[{index}]":
+            problems.append(f"scan_in[{index}] ends at {end}")
+        chains.append(chain)
+        on_chain.update(chain)
+    return chains, problems, on_chain
+
+
+if __name__ == "__main__":
+    main()
