@@ -289,9 +289,11 @@ module rapd_correlator (
 
   // RUNNING PEAK
   // Lags 0 to 255 compete. An equal magnitude wins only within the same hypothesis at a lower lag.
+  // The peak is the largest plane entry of those lags, so only a lag that raises its plane
+  // entry can move it.
   logic peak_better;
 
-  assign peak_better = valid_f2 && !lag_f2[8]
+  assign peak_better = valid_f2 && !lag_f2[8] && plane_better
                        && ((mag_f2 > peak_mag)
                            || (mag_f2 == peak_mag && code == peak_bin && lag_f2 < peak_lag));
 
