@@ -1,0 +1,80 @@
+# DESIGN
+set design(top) rapd
+set design(srams) {
+    sky130_sram_2kbyte_1rw1r_32x512_8
+    sky130_sram_1kbyte_1rw1r_32x256_8
+    sky130_sram_1kbyte_1rw1r_8x1024_8
+}
+set design(power_net) vccd1
+set design(ground_net) vssd1
+set design(dont_use) {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+}
+
+# FLOORPLAN
+# The outline follows the netlist until RTL freeze. Then die_height is set
+# from the measured area and the die stays fixed.
+set floorplan(utilisation) 0.45        ;# cells and macros over the core, before scan
+set floorplan(aspect) 1.3              ;# die width over height, long edge north
+set floorplan(die_height) ""           ;# um; empty derives it from the netlist
+set floorplan(core_margin) 10.0        ;# die edge to core, um
+set floorplan(macro_spacing) 60.0      ;# between macros in a row
+set floorplan(bank_channel) 100.0      ;# between the two macro rows
+set floorplan(under_channel) 60.0      ;# below a row 2 macro whose other port is used
+set floorplan(macro_pitch) 6.9         ;# macro top edges sit this far apart...
+set floorplan(macro_top_offset) 0.8    ;# ...plus this much
+set floorplan(halo) 5.0                ;# rows kept clear around macros, um
+set floorplan(mouth) 20.0              ;# soft blockage beyond each channel end, um
+
+# PINS
+set pins(layer) met2
+set pins(edge_margin) 60.0             ;# north edge kept free at each corner, um
+set pins(depth) 2.0                    ;# pin length into the die, um
+
+# TAPS
+set taps(cell) sky130_fd_sc_hd__tapvpwrvgnd_1
+set taps(distance) 14.0
+
+# POWER GRID
+set pdn(rail_width) 0.48
+set pdn(met4_width) 1.6
+set pdn(met4_pitch) 41.4
+set pdn(met4_offset) 20.7
+set pdn(met5_width) 1.6
+set pdn(met5_pitch) 27.6
+set pdn(met5_offset) 13.8
+set pdn(macro_halo) 2.0
+
+# SCAN
+set scan(chains) 8
+set scan(csr_chain) 7
+set scan(lockup_cell) sky130_fd_sc_hd__dlxtn_1
+set scan(sync_pattern) {*reset_sync*}  ;# synchroniser flops, stitched stage after stage
+set scan(enable_buffer) sky130_fd_sc_hd__buf_4
+set scan(enable_cluster) 24            ;# scan enable loads per leaf buffer
+set scan(first_density) 0.55
+
+# PLACEMENT
+set place(density) 0.55
+set place(padded_masters) sky130_fd_sc_hd__conb_1
+set place(setup_margin) 0.0
+
+# CLOCK TREE
+set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
+set cts(sink_cluster) 20
+set cts(sink_diameter) 60
+set cts(hold_margin) 0.1
+
+# ROUTING
+set route(signal_layers) met1-met4
+set route(clock_layers) met3-met4
+set route(adjustment) {met1 0.45 met2 0.35 met3 0.2 met4 0.15}
+set route(allow_congestion) 0
+set route(diode) sky130_fd_sc_hd__diode_2
+set route(antenna_margin) 30
+
+# FINISHING
+set finish(fillers) {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set finish(metal_fill) 1

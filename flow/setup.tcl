@@ -1,0 +1,84 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+}
+
+foreach name {LAYOUT_DIR LAYOUT_SDC LAYOUT_THREADS SRAM_LIB_DIR SRAM_LEF_DIR PDK_ROOT FLOW_HOME} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "environment variable $name is not set"
+    }
+}
+set layout_dir $::env(LAYOUT_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+set_thread_count $::env(LAYOUT_THREADS)
+
+# LIBRARIES
+# The SRAMs have a typical view only, so it stands in at both corners.
+proc read_libraries {} {
+    global cell_lib_dir design
+    define_corners slow fast
+    read_liberty -corner slow $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+    read_liberty -corner fast $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+    foreach macro $design(srams) {
+        read_liberty -corner slow $::env(SRAM_LIB_DIR)/$macro.lib
+        read_liberty -corner fast $::env(SRAM_LIB_DIR)/$macro.lib
+    }
+}
+
+# Run-time copies of the SRAM LEFs carry antenna gate areas (flow/sram_lef.tcl).
+proc read_technology {} {
+    global platform_dir design
+    read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+    read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+    foreach macro $design(srams) {
+        read_lef $::env(SRAM_LEF_DIR)/$macro.lef
+    }
+}
+
+proc read_constraints {} {
+    global platform_dir design
+    if {![info exists ::clock_tree_built]} {
+        set ::clock_tree_built 0
+    }
+    read_sdc $::env(LAYOUT_SDC)
+    source $platform_dir/setRC.tcl
+    set_dont_use $design(dont_use)
+}
+
+# STAGES
+proc load_stage {stage} {
+    global layout_dir design
+    read_libraries
+    read_db $layout_dir/$stage/$design(top).odb
+    read_constraints
+}
+
+proc save_stage {stage} {
+    global layout_dir design
+    set folder $layout_dir/$stage
+    file mkdir $folder
+    write_db $folder/$design(top).odb
+    write_def $folder/$design(top).def
+}
+
+# REPORTS
+proc report_stage {stage {parasitics placement}} {
+    global layout_dir
+    if {$parasitics ne "none"} {
+        estimate_parasitics -$parasitics
+    }
+    set report $layout_dir/$stage/timing.rpt
+    file mkdir [file dirname $report]
+    set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
+    set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
+    set tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]
+    puts "STAGE $stage setup_wns_ns [format %.3f $setup] setup_tns_ns [format %.2f $tns]\
+        hold_wns_ns [format %.3f $hold]"
+    report_design_area
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $report
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
