@@ -1,0 +1,112 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, clocked ahead
+# of the registers that take their read data half a cycle later. Their clock
+# pins leave the clock nets for the build, and afterwards each joins the
+# nearest leaf net of the registers that shared its net.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![regexp {^clk[01]$} [[$iterm getMTerm] getName]] || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set sinks {}
+        foreach other [$net getITerms] {
+            set master [[$other getInst] getMaster]
+            if {![$master isBlock] && [[$other getMTerm] getName] eq "CLK"} {
+                lappend sinks $other
+            }
+        }
+        if {$sinks eq ""} {
+            puts "CLOCK [$inst getName]/[[$iterm getMTerm] getName] stays on [$net getName], which clocks no register"
+            continue
+        }
+        lappend sram_pins [list $iterm $net $sinks]
+        $iterm disconnect
+    }
+}
+
+# TREE ROOTS
+# Each clock enters at its north edge pin. Its root buffer sits at the
+# centre of the registers that it clocks, and the tree is built from there.
+foreach clock {clk csr_clk} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        lassign [centre $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    set x [expr {double($sum_x) / $count / $dbu}]
+    set y [expr {double($sum_y) / $count / $dbu}]
+    set port_net [[$block findBTerm $clock] getNet]
+    set root [insert_buffer -buffer_cell $cts(root_buffer) -net [get_nets [$port_net getName]] \
+        -location [list $x $y] -buffer_name ${clock}_root -net_name ${clock}_root]
+    puts [format "CLOCK %s: root %s at (%.1f %.1f) for %d registers" $clock [get_full_name $root] $x $y $count]
+}
+detailed_placement
+
+# TREES
+clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+    -sink_clustering_size $cts(sink_cluster) -sink_clustering_max_diameter $cts(sink_diameter) \
+    {*}$::env(CTS_ARGS)
+
+foreach entry $sram_pins {
+    lassign $entry iterm net sinks
+    lassign [centre $iterm] x y
+    set best ""
+    foreach sink $sinks {
+        set leaf [$sink getNet]
+        foreach point [list $sink [$leaf getFirstOutput]] {
+            lassign [centre $point] px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+    }
+    $iterm connect $best
+    puts [format "CLOCK %s/%s on %s, %.0f um from it" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# TIMING BEHIND THE TREE
+# Port budgets count from the mean arrival at the registers, so the
+# constraints are read again now that the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+repair_timing -setup
+repair_timing -hold -hold_margin $cts(hold_margin)
+
+set_placement_padding -masters $place(padded_masters) -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+
+save_stage cts
+report_stage cts
