@@ -158,14 +158,12 @@ module rapd #(
   );
 
   // ENABLE COPY
+  // CTRL is kept over rst_n, and so is this copy. Clearing it with rst_n would let the
+  // capture take the stream as disabled for a cycle after the release and drop a sample.
   logic enable_q;
 
-  always_ff @(posedge clk or negedge rst_async_n) begin
-    if (!rst_async_n) begin
-      enable_q <= 1'b0;
-    end else begin
-      enable_q <= csr_enable && csr_in_reset_n;
-    end
+  always_ff @(posedge clk) begin
+    enable_q <= csr_enable && csr_in_reset_n;
   end
 
   // CAPTURE
