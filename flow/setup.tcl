@@ -82,3 +82,13 @@ proc report_stage {stage {parasitics placement}} {
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
+
+proc count_violations {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    return $count
+}
