@@ -42,9 +42,17 @@ puts "SCAN [llength $registers] registers, [llength $csr_registers] on csr_clk, 
 # The flops of one synchroniser are stitched stage after stage, so that a
 # first stage feeds its second stage alone and never ends a chain.
 array set unit_flops {}
+proc synchroniser {name} {
+    foreach pattern $::scan(synchronisers) {
+        if {[string match $pattern [string map {\\ {}} $name]]} {
+            return 1
+        }
+    }
+    return 0
+}
 foreach inst $registers {
     set name [$inst getName]
-    if {[string match $scan(sync_pattern) $name] && [regexp {^(.*?)(\d+)(\D*)$} $name -> head index tail]} {
+    if {[synchroniser $name] && [regexp {^(.*?)(\d+)(\D*)$} $name -> head index tail]} {
         set key "$head#$tail"
         lappend unit_flops($key) [list $index $inst]
     } else {

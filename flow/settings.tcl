@@ -49,7 +49,7 @@ set pdn(macro_halo) 2.0
 set scan(chains) 8
 set scan(csr_chain) 7
 set scan(lockup_cell) sky130_fd_sc_hd__dlxtn_1
-set scan(sync_pattern) {*reset_sync*}  ;# synchroniser flops, stitched stage after stage
+set scan(synchronisers) {*reset_sync.* *reset_seen.*}  ;# flops stitched stage after stage
 set scan(enable_buffer) sky130_fd_sc_hd__buf_4
 set scan(enable_cluster) 24            ;# scan enable loads per leaf buffer
 set scan(first_density) 0.55
