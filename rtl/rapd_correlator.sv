@@ -322,10 +322,13 @@ module rapd_correlator (
 
   assign fold_busy = valid_f0 || valid_f1 || valid_f2;
 
-  // The fold reads a lag two cycles before it may write it.
+  // READ AFTER WRITE
+  // A lag read at F0 must not have a write pending from the three points ahead of it.
   always_ff @(posedge clk) begin
-    if (rst_sync_n && valid_f2 && valid_f1) begin
-      assert (lag_f1 != lag_f2);
+    if (rst_sync_n && valid_f0) begin
+      assert (!(valid_f1 && lag_f1 == lag_f0));
+      assert (!(valid_f2 && lag_f2 == lag_f0));
+      assert (!(plane_wr_en && plane_wr_addr == lag_f0));
     end
   end
 

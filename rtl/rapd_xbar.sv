@@ -133,6 +133,9 @@ module rapd_xbar
           assert (!(wr_valid[p] && wr_valid[q] && wr_bank[p] == wr_bank[q]));
         end
       end
+      for (int j = 0; j < 4; j++) begin
+        assert (!(bank_rd_en[j] && bank_wr_en[j] && bank_rd_addr[j] == bank_wr_addr[j]));
+      end
     end
   end
 
