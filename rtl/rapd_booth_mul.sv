@@ -12,7 +12,7 @@ module rapd_booth_mul #(
   localparam int N = AW + BW;
   localparam int BWE = BW + BW % 2;      // b widened to an even count of bits
   localparam int ROWS = BWE / 2;
-  localparam int MAX_LEVELS = 7;        // enough for columns up to 42 bits high
+  localparam int MAX_LEVELS = 7;        // enough for columns up to 28 bits high
   localparam int FIELD = 6;
   localparam int PLAN_BITS = (MAX_LEVELS + 1) * N * 3 * FIELD;
 

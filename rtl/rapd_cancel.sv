@@ -22,7 +22,8 @@ module rapd_cancel (
   localparam int TERM_WIDTH = 35;        // T1*W sums with X<<15 reach 2^34
 
   // VALID PIPELINE
-  // No reset: the engine holds in_valid low, and this clock runs, while the block is in reset.
+  // The unit has no reset port. The pipeline empties four edges after in_valid falls, and the
+  // engine holds in_valid low in reset.
   logic [CANCEL_LATENCY-1:0] valid;
 
   always_ff @(posedge clk) begin
