@@ -94,9 +94,24 @@ module rapd #(
 
   assign core_reset = !core_in_reset_n;
 
-  // Unit clocks stay on while either form of their domain's reset is asserted.
-  assign reset_active = !rst_async_n || !rst_sync_n;
-  assign csr_reset_active = !csr_rst_async_n || !csr_rst_sync_n;
+  // Unit clocks stay on while either form of their domain's reset is asserted. The flag
+  // is set with the asynchronous reset and cleared one edge after the synchronous one,
+  // so the gate enables see a register instead of the reset trees.
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      reset_active <= 1'b1;
+    end else begin
+      reset_active <= !rst_sync_n;
+    end
+  end
+
+  always_ff @(posedge csr_clk or negedge csr_rst_async_n) begin
+    if (!csr_rst_async_n) begin
+      csr_reset_active <= 1'b1;
+    end else begin
+      csr_reset_active <= !csr_rst_sync_n;
+    end
+  end
 
   // REGISTERS
   logic        csr_enable;
