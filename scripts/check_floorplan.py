@@ -384,7 +384,8 @@ def run_checks(design, settings, views, fault):
 
     # SCAN CHAINS
     chain_count = int(setting(settings, "scan(chains)"))
-    lockup = setting(settings, "scan(lockup_cell)")
+    # Repair may resize the lockup latch, so any drive of its cell counts.
+    lockup = re.sub(r"_\d+$", "_", setting(settings, "scan(lockup_cell)"))
     chains, problems, on_chain = trace_chains(design, cells, pin_directions, lockup, chain_count)
     if design.get("shift_chain") and len(chains) > 1:
         moved = len(chains[0]) // 10
