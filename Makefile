@@ -152,15 +152,17 @@ check-floorplan: $(PLACED_DB) $(SYNTH_NETLIST)
 	  $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --faults
 
 # SIGN-OFF
+SIGNOFF_JOBS ?= $(TOOL_THREADS)
+
 signoff: $(SRAM_POWER_LIBS) finish
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
 
 # CI
 # Bench and model, then synthesis and the flow through placement with the
 # placed database's own checks, equivalence of the placed netlist, the early
 # sign-off of its constraints and taps, and the floorplan targets.
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_DIR)/bench
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_DIR)/bench
 
 ci-model:
 	$(PYTHON) model/check_banks.py
@@ -171,5 +173,5 @@ ci: ci-bench ci-model
 	$(MAKE) $(PLACED_NETLIST)
 	$(MAKE) eqcheck EQ_NAME=placed EQ_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) $(SRAM_POWER_LIBS)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) --out $(CI_DIR)/early
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(CI_DIR)/early
 	$(MAKE) check-floorplan
