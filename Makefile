@@ -105,7 +105,7 @@ ihp-synth: $(IHP_NETLIST)
 EQ_NAME ?= synth
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_WALL_SECONDS ?= 1200
-EQ_DIR = $(shell realpath -m $(BUILD))/eqcheck/$(EQ_NAME)
+EQ_DIR = $(shell realpath -m $(BUILD))/equivalence/$(EQ_NAME)
 EQ_LIBS = $(abspath $(CELL_LIB) $(SRAM_FLOW_LIBS))
 EQ_REFERENCE = $(call equivalence_reference,$(EQ_LIBS),$(EQ_DIR)/in/ref.v,$$files)
 
