@@ -171,7 +171,7 @@ ci: ci-bench ci-model
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) $(PLACED_NETLIST)
-	$(MAKE) eqcheck EQ_NAME=placed EQ_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) eqcheck EQ_NAME=placed EQ_NETLIST=$(PLACED_NETLIST) EQ_WALL_SECONDS=600
 	$(MAKE) $(SRAM_POWER_LIBS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(CI_DIR)/early
 	$(MAKE) check-floorplan
