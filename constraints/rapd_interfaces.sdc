@@ -77,7 +77,8 @@ set_output_delay {*}$clk_edge -min 0.0 [get_ports scan_out*]
 # RESETS
 # rst_n and csr_rst_n assert asynchronously and are released through each
 # domain's synchronizer. They carry no budget against a clock edge, but a
-# bound of one clk period from the pin to every register they reach.
+# bound of one clk period from the pin to every register they reach. The
+# zero input delays only name each pin's clock, and the bound replaces them.
 set_input_delay {*}$clk_edge 0.0 [get_ports rst_n]
 set_input_delay {*}$csr_edge 0.0 [get_ports csr_rst_n]
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n csr_rst_n}]
