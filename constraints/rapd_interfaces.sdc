@@ -75,12 +75,14 @@ set_output_delay {*}$clk_edge -max 5.0 [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min 0.0 [get_ports scan_out*]
 
 # RESETS
-# rst_n and csr_rst_n assert asynchronously and are released through each
-# domain's synchronizer. They carry no budget against a clock edge, but a
-# bound of one clk period from the pin to every register they reach. The
-# zero input delays only name each pin's clock, and the bound replaces them.
+# The zero input delays only name each reset pin's clock. The bound below
+# replaces them.
 set_input_delay {*}$clk_edge 0.0 [get_ports rst_n]
 set_input_delay {*}$csr_edge 0.0 [get_ports csr_rst_n]
+
+# rst_n and csr_rst_n assert asynchronously and are released through each
+# domain's synchronizer. They carry no budget against a clock edge, but a
+# bound of one clk period from the pin to every register they reach.
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n csr_rst_n}]
 
 # Release is synchronized inside the block, so the pins have no removal or
