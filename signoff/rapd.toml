@@ -30,3 +30,33 @@ lib = "build/rapd/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib"
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lib = "build/rapd/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lib"
+
+# PORTS
+# Scan ports carry the same 5 ns budget as the stream input, on both modes.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM views' 0.04 ns transition limit is met by no cell; the SDC holds these pins to 0.5 ns, the views' own default"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the lockup latch are added by the layout flow after synthesis"
