@@ -41,28 +41,18 @@ foreach inst [$block getInsts] {
 }
 
 # TREE ROOTS
-# Each clock enters at its north edge pin. Its root buffer sits at the
-# centre of the registers that it clocks, and the tree is built from there.
+# Each clock enters at its north edge pin, where a root buffer takes it
+# from the port's driver; the tree is built below that buffer.
+set core [$block getCoreArea]
 foreach clock {clk csr_clk} {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
-            continue
-        }
-        lassign [centre $iterm] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-    }
-    set x [expr {double($sum_x) / $count / $dbu}]
-    set y [expr {double($sum_y) / $count / $dbu}]
+    set pin [[$block findBTerm $clock] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set y [expr {[$core yMax] / double($dbu) - $cts(root_depth)}]
     set port_net [[$block findBTerm $clock] getNet]
     set root [insert_buffer -buffer_cell $cts(root_buffer) -net [get_nets [$port_net getName]] \
         -location [list $x $y] -buffer_name ${clock}_root -net_name ${clock}_root]
-    puts [format "CLOCK %s: root %s at (%.1f %.1f) for %d registers" $clock [get_full_name $root] $x $y $count]
+    puts [format "CLOCK %s: root %s at (%.1f %.1f), %d registers" $clock [get_full_name $root] $x $y \
+        [llength [all_registers -clock $clock -edge_triggered]]]
 }
 detailed_placement
 

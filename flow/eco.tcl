@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+set_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup

@@ -278,6 +278,15 @@ proc gaps_between {row mouth} {
 gaps_between $banks $floorplan(mouth)
 gaps_between $row2 $floorplan(mouth)
 
+# CHANNEL DENSITY
+# The channel under the banks holds their write pins and the row 2 macros'
+# pins. Left free, the placer draws the lanes into it towards the write
+# pins, and every bank read then crosses row 1 through the gaps. A low
+# density limit keeps room there for the write and read registers only.
+set channel [odb::dbBlockage_create $block [dbu $core_lx] [dbu [expr {$row2_top + $floorplan(halo)}]] \
+    [dbu $core_ux] [dbu [expr {$bank_y - $floorplan(halo)}]]]
+$channel setMaxDensity $floorplan(channel_density)
+
 # TAPS
 tapcell -distance $taps(distance) -tapcell_master $taps(cell) \
     -halo_width_x $floorplan(halo) -halo_width_y $floorplan(halo)

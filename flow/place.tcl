@@ -2,11 +2,73 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage scan
 
 set block [ord::get_db_block]
+set db [ord::get_db]
+set core [$block getCoreArea]
 
 # GLOBAL PLACEMENT
-# Timing driven, from the places the chains were stitched on.
+# Timing driven, from the places the chains were stitched on. scan_en is
+# left alone here and gets its own tree from the final places below.
+set enable_net [[$block findBTerm scan_en] getNet]
+$enable_net setDoNotTouch 1
 set_placement_padding -masters $place(padded_masters) -left 1 -right 1
-global_placement -timing_driven -skip_initial_place -density $place(density)
+global_placement -timing_driven -skip_initial_place -density $place(density) \
+    {*}[expr {$place(routability) ? "-routability_driven" : ""}]
+
+# The channel's density limit has shaped the placement; the checks of later
+# steps would take it for a hard blockage over the tap cells.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate. Its loads are split into
+# compact groups by place, each behind a buffer, level after level, until the
+# port drives one group.
+$enable_net setDoNotTouch 0
+set buffer_master [$db findMaster $scan(enable_buffer)]
+set level 0
+while {[llength [$enable_net getITerms]] > $scan(enable_cluster)} {
+    incr level
+    set loads [$enable_net getITerms]
+    set grid [expr {int(ceil(sqrt([llength $loads] / double($scan(enable_cluster)))))}]
+    set cell_width [expr {([$core xMax] - [$core xMin]) / double($grid) + 1}]
+    set cell_height [expr {([$core yMax] - [$core yMin]) / double($grid) + 1}]
+    array unset groups
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set column [expr {int(($x - [$core xMin]) / $cell_width)}]
+        set row [expr {int(($y - [$core yMin]) / $cell_height)}]
+        lappend groups($column,$row) [list $x $iterm]
+    }
+    set count 0
+    foreach key [lsort [array names groups]] {
+        set members [lsort -integer -index 0 $groups($key)]
+        for {set start 0} {$start < [llength $members]} {incr start $scan(enable_cluster)} {
+            set group [lrange $members $start [expr {$start + $scan(enable_cluster) - 1}]]
+            set name scan_en_${level}_$count
+            set buffer [odb::dbInst_create $block $buffer_master $name]
+            set net [odb::dbNet_create $block $name]
+            set sum_x 0
+            set sum_y 0
+            foreach member $group {
+                set iterm [lindex $member 1]
+                lassign [[$iterm getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$buffer findITerm A] connect $enable_net
+            [$buffer findITerm X] connect $net
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            incr count
+        }
+    }
+    puts "SCAN scan_en level $level: $count buffers"
+}
 
 # REPAIR
 estimate_parasitics -placement
@@ -26,8 +88,6 @@ report_stage place
 
 # CONGESTION ESTIMATE
 # A global route on the placed cells, for its overflow alone.
-set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
-foreach {layer adjustment} $route(adjustment) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_routing
 global_route -allow_congestion -congestion_report_file $layout_dir/place/congestion.rpt
+puts "STAGE place congested gcell edges [count_violations $layout_dir/place/congestion.rpt]"

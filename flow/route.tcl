@@ -8,10 +8,7 @@ set block [ord::get_db_block]
 # GLOBAL ROUTE
 # Signals stay on met1 to met4 below the met5 supply straps. The lower
 # layers lose more capacity, since pin access and the rails crowd them.
-set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
-foreach {layer adjustment} $route(adjustment) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_routing
 set_placement_padding -masters $place(padded_masters) -left 1 -right 1
 global_route -congestion_report_file $layout_dir/route/congestion.rpt \
     {*}[expr {$route(allow_congestion) ? "-allow_congestion" : ""}]

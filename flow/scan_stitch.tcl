@@ -52,7 +52,7 @@ proc synchroniser {name} {
 }
 foreach inst $registers {
     set name [$inst getName]
-    if {[synchroniser $name] && [regexp {^(.*?)(\d+)(\D*)$} $name -> head index tail]} {
+    if {[synchroniser $name] && [regexp {^(.*)\[(\d+)\]([^\[]*)$} [string map {\\ {}} $name] -> head index tail]} {
         set key "$head#$tail"
         lappend unit_flops($key) [list $index $inst]
     } else {
@@ -285,59 +285,6 @@ puts [format "SCAN %d chains of %d to %d flops, spread %.1f%% of the mean" [llen
     [expr {100.0 * ($longest - $shortest) / $mean}]]
 if {[tcl::mathop::+ {*}$lengths] != $total} {
     error "chains hold [tcl::mathop::+ {*}$lengths] of $total flops"
-}
-
-# SCAN ENABLE TREE
-# scan_en reaches every scan flop and clock gate. Its loads are split into
-# compact groups by place, each behind a buffer, level after level, until the
-# port drives one group. The tree is kept out of later repairs.
-set enable_net [bterm_net scan_en]
-set buffer_master [$db findMaster $scan(enable_buffer)]
-set level 0
-set tree {}
-while {[llength [$enable_net getITerms]] > $scan(enable_cluster)} {
-    incr level
-    set loads [$enable_net getITerms]
-    set grid [expr {int(ceil(sqrt([llength $loads] / double($scan(enable_cluster)))))}]
-    set cell_width [expr {([$core xMax] - [$core xMin]) / double($grid) + 1}]
-    set cell_height [expr {([$core yMax] - [$core yMin]) / double($grid) + 1}]
-    array unset groups
-    foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        set column [expr {int(($x - [$core xMin]) / $cell_width)}]
-        set row [expr {int(($y - [$core yMin]) / $cell_height)}]
-        lappend groups($column,$row) [list $x $iterm]
-    }
-    set count 0
-    foreach key [lsort [array names groups]] {
-        set members [lsort -integer -index 0 $groups($key)]
-        for {set start 0} {$start < [llength $members]} {incr start $scan(enable_cluster)} {
-            set group [lrange $members $start [expr {$start + $scan(enable_cluster) - 1}]]
-            set name scan_en_${level}_$count
-            set buffer [odb::dbInst_create $block $buffer_master $name]
-            set net [odb::dbNet_create $block $name]
-            set sum_x 0
-            set sum_y 0
-            foreach member $group {
-                set iterm [lindex $member 1]
-                lassign [[$iterm getInst] getLocation] x y
-                incr sum_x $x
-                incr sum_y $y
-                $iterm disconnect
-                $iterm connect $net
-            }
-            [$buffer findITerm A] connect $enable_net
-            [$buffer findITerm X] connect $net
-            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-            $buffer setPlacementStatus PLACED
-            lappend tree $buffer $net
-            incr count
-        }
-    }
-    puts "SCAN scan_en level $level: $count buffers"
-}
-foreach object $tree {
-    $object setDoNotTouch 1
 }
 
 global_connect

@@ -25,6 +25,7 @@ set floorplan(macro_pitch) 6.9         ;# macro top edges sit this far apart...
 set floorplan(macro_top_offset) 0.8    ;# ...plus this much
 set floorplan(halo) 5.0                ;# rows kept clear around macros, um
 set floorplan(mouth) 20.0              ;# soft blockage beyond each channel end, um
+set floorplan(channel_density) 20      ;# percent, between the macro rows
 
 # PINS
 set pins(layer) met2
@@ -50,18 +51,20 @@ set scan(chains) 8
 set scan(csr_chain) 7
 set scan(lockup_cell) sky130_fd_sc_hd__dlxtn_1
 set scan(synchronisers) {*reset_sync.* *reset_seen.*}  ;# flops stitched stage after stage
-set scan(enable_buffer) sky130_fd_sc_hd__buf_4
-set scan(enable_cluster) 24            ;# scan enable loads per leaf buffer
+set scan(enable_buffer) sky130_fd_sc_hd__buf_8
+set scan(enable_cluster) 20            ;# scan enable loads per leaf buffer
 set scan(first_density) 0.55
 
 # PLACEMENT
-set place(density) 0.55
+set place(density) 0.35
+set place(routability) 1
 set place(padded_masters) sky130_fd_sc_hd__conb_1
 set place(setup_margin) 0.0
 
 # CLOCK TREE
 set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
+set cts(root_depth) 10.0               ;# root buffer below the core's north edge, um
 set cts(sink_cluster) 20
 set cts(sink_diameter) 60
 set cts(hold_margin) 0.1
@@ -70,6 +73,7 @@ set cts(hold_margin) 0.1
 set route(signal_layers) met1-met4
 set route(clock_layers) met3-met4
 set route(adjustment) {met1 0.45 met2 0.35 met3 0.2 met4 0.15}
+set route(gap_adjustment) 0.05         ;# in the gaps between macros, which hold few cells
 set route(allow_congestion) 0
 set route(diode) sky130_fd_sc_hd__diode_2
 set route(antenna_margin) 30

@@ -64,6 +64,49 @@ proc save_stage {stage} {
     write_def $folder/$design(top).def
 }
 
+# ROUTING LAYERS
+# The gaps between neighbouring macros hold few cells and no pins of their
+# own, so they lose less capacity than the rows.
+proc set_routing {} {
+    global route
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+    foreach {layer adjustment} $route(adjustment) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    foreach left $macros {
+        foreach right $macros {
+            set y1 [expr {max([$left yMin], [$right yMin])}]
+            set y2 [expr {min([$left yMax], [$right yMax])}]
+            if {[$left xMax] >= [$right xMin] || $y1 >= $y2} {
+                continue
+            }
+            set between 0
+            foreach other $macros {
+                if {[$other xMin] >= [$left xMax] && [$other xMax] <= [$right xMin]
+                        && min([$other yMax], $y2) > max([$other yMin], $y1)} {
+                    set between 1
+                }
+            }
+            if {$between} {
+                continue
+            }
+            set region [list [expr {[$left xMax] / double($dbu)}] [expr {$y1 / double($dbu)}] \
+                [expr {[$right xMin] / double($dbu)}] [expr {$y2 / double($dbu)}]]
+            foreach {layer adjustment} $route(adjustment) {
+                set_global_routing_region_adjustment $region -layer $layer -adjustment $route(gap_adjustment)
+            }
+        }
+    }
+}
+
 # REPORTS
 proc report_stage {stage {parasitics placement}} {
     global layout_dir
