@@ -34,6 +34,7 @@ module rapd_axil_master (
   int          hold_percent = 0;      // chance of holding bready or rready low in a cycle
   longint      edges = 0;             // csr_clk rising edges so far
   bit          write_busy = 0;        // one write and one read at a time
+  bit          abandon = 0;           // end accesses in flight without a response
   bit          read_busy = 0;
 
   // accepted transfers, counted at the edge that takes them
@@ -197,6 +198,11 @@ module rapd_axil_master (
       if (wait_gap >= 0)
         wait_gap--;
 
+      if (abandon) begin
+        awvalid = 0;
+        wvalid = 0;
+        break;
+      end
       cycles++;
       if (cycles > TIMEOUT) begin
         fail($sformatf("write to 0x%03h not answered within %0d cycles (address %s, data %s)", address, TIMEOUT,
@@ -243,6 +249,10 @@ module rapd_axil_master (
         arvalid = 0;
       end
 
+      if (abandon) begin
+        arvalid = 0;
+        break;
+      end
       cycles++;
       if (cycles > TIMEOUT) begin
         fail($sformatf("read of 0x%03h not answered within %0d cycles (address %s)", address, TIMEOUT,

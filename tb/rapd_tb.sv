@@ -447,13 +447,16 @@ module rapd_tb;
 
   // Streams the loaded case into an enabled design and checks its records.
   // Streams the first `count` samples, all by default, and expects the
-  // records of the windows that they fill.
+  // records of the windows that they fill, or the first `records` of the
+  // list where given.
   task automatic stream_case(input stream_mode_t mode = BACK_TO_BACK, input int param = 0,
-                             input bit strict = 0, input int count = 0);
+                             input bit strict = 0, input int count = 0, input int records = -1);
     if (count == 0)
       count = case_samples;
+    if (records < 0)
+      records = count >= 512 ? u_sink.window_count((count - 512) / 256) : 0;
     u_sink.restart();
-    u_sink.limit(count >= 512 ? u_sink.window_count((count - 512) / 256) : 0);
+    u_sink.limit(records);
     fork
       u_source.send(0, count, mode, param, strict);
       collect_records();
@@ -667,9 +670,28 @@ module rapd_tb;
     disable_and_idle();
   endtask
 
-  // window 0 only, to keep the runs short
+  // THRESHOLD written to its largest value during window 0 acts from window
+  // 1, which then finds nothing.
   task automatic run_threshold();
-    play_case("threshold_high", BACK_TO_BACK, 0, 0, 512);
+    logic [31:0] status;
+
+    load_case("threshold_high");
+    set_phase("case threshold_high", case_budget() + 200_000);
+    configure_case();
+    enable_capture();
+    fork
+      stream_case(BACK_TO_BACK, 0, 0, 768, u_sink.window_count(0));
+      begin
+        do
+          read_status(status);
+        while (!status[BUSY_BIT]);
+        reg_write(THRESHOLD, THRESHOLD_MASK);
+        read_status(status);
+        if (!status[BUSY_BIT] || u_source.accepted > 768)
+          fail("window 0 ended before THRESHOLD was written in it");
+      end
+    join
+    disable_and_idle();
   endtask
 
   task automatic run_fullscale();
@@ -1148,13 +1170,31 @@ module rapd_tb;
       u_source.send(0, case_samples, BACK_TO_BACK);
     join_none
     until_received(1);
+    released = csr_cycle;
+
+    // a write and a read whose responses are held cut short: no response
+    // may come after the reset
+    u_axil.hold_percent = 100;
+    fork
+      u_axil.write(THRESHOLD, 32'h0000_0055, 4'hF, resp, write_taken);
+      u_axil.read(ID, data, resp, read_taken);
+    join_none
+    do
+      @(posedge csr_sample);
+    while (!(s_axil_bvalid && s_axil_rvalid) && csr_cycle < released + 50);
+    if (!(s_axil_bvalid && s_axil_rvalid))
+      fail("write and read responses not offered before the csr reset");
+
     @(posedge csr_drive);
     csr_rst_n = 0;
     u_axil.expect_quiet = 1;
+    u_axil.abandon = 1;
     u_axil.clear_counts();
     clk_drives(16);
     tready_high = 1;
     csr_drives(30);
+    u_axil.abandon = 0;
+    u_axil.hold_percent = 0;
 
     // access in the first cycle after the reset ends
     @(posedge csr_drive);
