@@ -16,6 +16,7 @@ module rapd_record_sink (
   int          loaded_count = 0;    // records in the loaded list
   int          expected_count = 0;  // records the current case may give
   int          received = 0;
+  int          held_cycles = 0;     // cycles with tvalid high and tready low
   int          errors = 0;
   bit          checking = 0;
   int          ready_percent = 100;
@@ -76,6 +77,7 @@ module rapd_record_sink (
   function automatic void restart();
     received = 0;
     held = 0;
+    held_cycles = 0;
   endfunction
 
   function automatic int window_count(input int window);
@@ -104,6 +106,8 @@ module rapd_record_sink (
                        held_data, tvalid, tdata));
       held = tvalid && !tready;
       held_data = tdata;
+      if (held)
+        held_cycles++;
 
       if (tvalid && tready) begin
         if (received >= expected_count)

@@ -461,6 +461,8 @@ module rapd_tb;
       u_source.send(0, count, mode, param, strict);
       collect_records();
     join
+    $display("%0t case %s: %0d samples sent with %0d cycles held, %0d records taken with %0d cycles held",
+             $realtime, case_name, u_source.accepted, u_source.stall_cycles, u_sink.received, u_sink.held_cycles);
   endtask
 
   // A whole case from a disabled, idle design: configuration, preamble,
@@ -715,7 +717,7 @@ module rapd_tb;
     load_case("short");
     set_phase("stalls", case_budget(8) + 200_000);
     configure_case();
-    u_sink.ready_percent = 30;
+    u_sink.ready_percent = 10;
     u_axil.hold_percent = 50;
     enable_capture();
     stream_case(RANDOM_GAPS, 50, 0, 768);
