@@ -12,8 +12,7 @@ proc centre {iterm} {
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked ahead
 # of the registers that take their read data half a cycle later. Their clock
-# pins leave the clock nets for the build, and afterwards each joins the
-# nearest leaf net of the registers that shared its net.
+# pins leave the clock nets for the build and join the tree afterwards.
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -61,6 +60,9 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
     -sink_clustering_size $cts(sink_cluster) -sink_clustering_max_diameter $cts(sink_diameter) \
     {*}$::env(CTS_ARGS)
 
+# Each SRAM clock pin gets a copy of the nearest leaf buffer of its own net,
+# fed from the same branch, so it is clocked with those registers without
+# loading their leaf.
 foreach entry $sram_pins {
     lassign $entry iterm net sinks
     lassign [centre $iterm] x y
@@ -76,10 +78,25 @@ foreach entry $sram_pins {
             }
         }
     }
-    $iterm connect $best
-    puts [format "CLOCK %s/%s on %s, %.0f um from it" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$best getName] [expr {double($best_distance) / $dbu}]]
+    set driver [[$best getFirstOutput] getInst]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[[$driver getMaster] getName] ni $cts(buffers) || [[$driver findITerm A] getNet] eq "NULL"} {
+        $iterm connect $best
+        puts [format "CLOCK %s on leaf %s, %.0f um away" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+        continue
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_sram_[llength [$block getInsts]]]
+    set copy_net [odb::dbNet_create $block [$copy getName]]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    $iterm connect $copy_net
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts [format "CLOCK %s on a copy of %s, whose leaf is %.0f um away" $name [$driver getName] \
+        [expr {double($best_distance) / $dbu}]]
 }
+detailed_placement
 
 # TIMING BEHIND THE TREE
 # Port budgets count from the mean arrival at the registers, so the

@@ -28,3 +28,35 @@ foreach corner {slow fast} {
     read_spef -corner $corner $layout_dir/final/$design(top).$corner.spef
 }
 report_stage final none
+
+# STATIC IR DROP
+# An estimate at the slow corner with the libraries' default activity and
+# each SRAM at 6 mW: fed over the met5 pins, as sign-off feeds the block,
+# and fed only at the ends of the met5 straps, as a top that reaches the
+# block from its sides would.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power $pdn(sram_power) -corner slow
+    }
+}
+set die_east [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
+foreach {net volts} [list $design(power_net) 1.8 $design(ground_net) 0.0] {
+    set_pdnsim_net_voltage -net $net -voltage $volts -corner slow
+    set sources $layout_dir/final/$net.sources.csv
+    set file [open $sources w]
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "met5"} {
+                set y [expr {([$wire yMin] + [$wire yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+                puts $file "2.0, $y, $pdn(met5_width), $volts"
+                puts $file "[expr {$die_east - 2.0}], $y, $pdn(met5_width), $volts"
+            }
+        }
+    }
+    close $file
+    with_output_to_variable at_pins {analyze_power_grid -net $net -corner slow -fed_at_ports}
+    with_output_to_variable at_edges {analyze_power_grid -net $net -corner slow -vsrc $sources}
+    regexp {Percentage drop\s*:\s*([0-9.]+)} $at_pins -> pins_drop
+    regexp {Percentage drop\s*:\s*([0-9.]+)} $at_edges -> edges_drop
+    puts "GRID $net static IR drop ${pins_drop}% fed at its met5 pins, ${edges_drop}% fed at the strap ends"
+}

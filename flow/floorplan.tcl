@@ -237,6 +237,8 @@ if {$x - $floorplan(macro_spacing) > $core_ux} {
 }
 
 # Row 1: the banks side by side, centred, read port (dout1) to the north.
+# The lanes sit over the middle of the row, so most nets between them and
+# the channel pass between the two middle banks, which stand further apart.
 set bank_master [[lindex $banks 0] getMaster]
 lassign [port_edges $bank_master 1] read_edge read_side
 if {$read_edge ne "north"} {
@@ -244,12 +246,16 @@ if {$read_edge ne "north"} {
 }
 set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
-set row1_width [expr {4 * $bank_width + 3 * $floorplan(macro_spacing)}]
+set gaps [list $floorplan(macro_spacing) $floorplan(centre_gap) $floorplan(macro_spacing)]
+set row1_width [expr {4 * $bank_width + [tcl::mathop::+ {*}$gaps]}]
 set x [snap_down [expr {($core_lx + $core_ux - $row1_width) / 2.0}] $site_width]
 set bank_y [top_on_pitch [expr {$row2_top + $floorplan(bank_channel)}] $bank_height]
-foreach inst $banks {
+foreach inst $banks gap [concat $gaps 0] {
     place_sram $inst $x $bank_y R0
-    set x [snap_up [expr {$x + $bank_width + $floorplan(macro_spacing)}] $site_width]
+    set x [snap_up [expr {$x + $bank_width + $gap}] $site_width]
+}
+if {$x - $site_width > $core_ux} {
+    error "row 1 needs $row1_width um of [expr {$core_ux - $core_lx}]"
 }
 set north_band [expr {$core_uy - $bank_y - $bank_height}]
 puts [format "FLOORPLAN channel %.1f um, north band %.1f um" [expr {$bank_y - $row2_top}] $north_band]

@@ -30,7 +30,7 @@ define layout_stage
 	@echo "layout stage $(1)"
 	@$(LAYOUT_ENV) $(PNR) flow/$(2).tcl > $(LAYOUT_DIR)/$(1)/$(2).log 2>&1 \
 		|| { tail -40 $(LAYOUT_DIR)/$(1)/$(2).log; echo "layout stage $(1) failed: $(LAYOUT_DIR)/$(1)/$(2).log"; exit 1; }
-	@grep -E "^(STAGE|FLOORPLAN|SCAN|GRID|CLOCK|ROUTE|ECO) " $(LAYOUT_DIR)/$(1)/$(2).log || true
+	@grep -E "^(STAGE|FLOORPLAN|SCAN|GRID|PLACE|CLOCK|ROUTE|ECO) " $(LAYOUT_DIR)/$(1)/$(2).log || true
 endef
 
 $(LAYOUT_SRAM_LEF_DIR)/%.lef: $(LAYOUT_SRAM_KIT)/lef/%.lef flow/sram_lef.tcl

@@ -22,6 +22,37 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# SRAM READ REGISTERS
+# An SRAM drives its read data after the falling edge, so the register that
+# takes them has half a cycle. Each one is moved to its data pin, just off
+# the macro's edge, and the full-cycle wire after it is left to repair.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set offset [expr {round(($floorplan(halo) + 3.0) * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match dout* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {[$pin yMin] <= [$box yMin] ? [$box yMin] - $offset - $row_height : [$box yMax] + $offset}]
+        foreach load [$net getITerms] {
+            set register [$load getInst]
+            if {$load ne $iterm && [[$load getMTerm] getName] eq "D" && [[$register getMaster] findMTerm CLK] ne "NULL"} {
+                $register setLocation $x $y
+                incr moved
+            }
+        }
+    }
+}
+puts "PLACE $moved SRAM read registers moved to their data pins"
+
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate. Its loads are split into
 # compact groups by place, each behind a buffer, level after level, until the
@@ -73,7 +104,7 @@ while {[llength [$enable_net getITerms]] > $scan(enable_cluster)} {
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -max_wire_length $place(max_wire)
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 repair_timing -setup -setup_margin $place(setup_margin)

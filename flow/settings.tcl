@@ -19,6 +19,7 @@ set floorplan(aspect) 1.3              ;# die width over height, long edge north
 set floorplan(die_height) ""           ;# um; empty derives it from the netlist
 set floorplan(core_margin) 10.0        ;# die edge to core, um
 set floorplan(macro_spacing) 60.0      ;# between macros in a row
+set floorplan(centre_gap) 120.0        ;# between the two middle banks, under the lanes
 set floorplan(bank_channel) 100.0      ;# between the two macro rows
 set floorplan(under_channel) 60.0      ;# below a row 2 macro whose other port is used
 set floorplan(macro_pitch) 6.9         ;# macro top edges sit this far apart...
@@ -45,6 +46,7 @@ set pdn(met5_width) 1.6
 set pdn(met5_pitch) 27.6
 set pdn(met5_offset) 13.8
 set pdn(macro_halo) 2.0
+set pdn(sram_power) 0.006              ;# W each, for the drop estimate
 
 # SCAN
 set scan(chains) 8
@@ -60,6 +62,7 @@ set place(density) 0.35
 set place(routability) 1
 set place(padded_masters) sky130_fd_sc_hd__conb_1
 set place(setup_margin) 0.0
+set place(max_wire) 400.0              ;# longest unbuffered wire, um
 
 # CLOCK TREE
 set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -75,6 +78,7 @@ set route(clock_layers) met3-met4
 set route(adjustment) {met1 0.45 met2 0.35 met3 0.2 met4 0.15}
 set route(gap_adjustment) 0.05         ;# in the gaps between macros, which hold few cells
 set route(allow_congestion) 0
+set route(slew_margin) 20              ;# percent of the slew and load limits kept for extraction
 set route(diode) sky130_fd_sc_hd__diode_2
 set route(antenna_margin) 30
 
