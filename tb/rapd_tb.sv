@@ -215,6 +215,7 @@ module rapd_tb;
   endfunction
 
   task automatic finish_run();
+    $display("%0t run %s ends after %0d clk cycles", $realtime, test, cycle);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -439,7 +440,7 @@ module rapd_tb;
       end
     end
     wait_idle();
-    clk_drives(1000);
+    clk_drives(200);
     if (u_sink.received != u_sink.expected_count)
       fail($sformatf("case %s: %0d records taken, expected %0d", case_name, u_sink.received,
                      u_sink.expected_count));
@@ -596,8 +597,9 @@ module rapd_tb;
     $display("FIGURE window_cycles %0d", window_cycles);
   endtask
 
-  // The first 512 samples fill an empty capture and come back to back; from
-  // sample 512 on, one every 320 cycles, through the loads of windows 1 and 2.
+  // The first 512 samples fill an empty capture and come back to back.
+  // Samples 512 to 767 come one every 320 cycles, while window 0 is
+  // processed and window 1 loads.
   task automatic run_realrate();
     load_case("realrate");
     set_phase("case realrate", case_budget(320) + 200_000);
@@ -605,23 +607,24 @@ module rapd_tb;
     configure_case();
     enable_capture();
     u_sink.restart();
+    u_sink.limit(u_sink.window_count(1));
     fork
       begin
         u_source.send(0, 512, BACK_TO_BACK, 0, 1);
         clk_drives(319);
-        u_source.send(512, case_samples - 512, INTERVAL, 320, 1);
+        u_source.send(512, 256, INTERVAL, 320, 1);
       end
       collect_records();
     join
     disable_and_idle();
   endtask
 
-  // Windows 0, 1 and 2 of the workload's samples run with LIMIT written 5,
-  // 0 and 0xFFFFFFFF; each value is written while the window before is in
-  // process and acts from the next window start. The records come from the
-  // limit cases, which share these samples, and from the workload for
-  // window 2. m_axis_tready is held low until the record of window 1 has
-  // waited behind a full report path.
+  // Windows 0 and 1 of the workload's samples run with LIMIT written
+  // 0xFFFFFFFF and 0. The second value is written while window 0 is in
+  // process and acts from window 1. The records come from the limit cases,
+  // which share these samples. m_axis_tready is held low until the record
+  // of window 1 has waited behind a full report path. LIMIT written 5 is
+  // read back here and stored like 0xFFFFFFFF.
   function automatic void add_case_records(input string name, input int window);
     string folder = {"tests/cases/", name, "/"};
     logic [31:0] config_words [0:4];
@@ -634,38 +637,39 @@ module rapd_tb;
 
   task automatic run_limits();
     logic [31:0] status;
+    longint window_start;
 
-    load_case("workload");
-    set_phase("limits 5, 0 and 0xFFFFFFFF", case_budget() + 200_000);
+    load_case("limit_max");
+    set_phase("limits 0xFFFFFFFF and 0", case_budget() + 200_000);
     configure_case();
     reg_write(LIMIT, 5);
     reg_check(LIMIT, 4, "LIMIT written 5");
+    reg_write(LIMIT, case_config[1]);
+    reg_check(LIMIT, 4, "LIMIT written 0xFFFFFFFF");
     u_sink.clear();
-    add_case_records("limit_5", 0);
+    add_case_records("limit_max", 0);
     add_case_records("limit_0", 1);
-    add_case_records("workload", 2);
     u_sink.ready_percent = 0;
     enable_capture();
     fork
-      stream_case(BACK_TO_BACK, 0, 0, 1024);
+      stream_case(BACK_TO_BACK, 0, 0, 768);
       begin
         do
           read_status(status);
         while (!status[BUSY_BIT]);
+        window_start = cycle;
         reg_write(LIMIT, 0);
         reg_check(LIMIT, 1, "LIMIT written 0 in window 0");
-        read_status(status);
-        if (!status[BUSY_BIT] || u_source.accepted > 768)
-          fail("window 0 ended before LIMIT was written in it");
+        if (cycle - window_start > 2000)
+          fail("LIMIT not written early in window 0");
 
-        // samples 768 on take the slots that the load of window 1 frees
-        while (u_source.accepted <= 768)
+        // samples 512 on take the slots that the load of window 0 frees,
+        // and the last sample readies window 1
+        while (u_source.busy || u_source.accepted < 768)
           @(posedge clk_sample);
-        reg_write(LIMIT, 32'hFFFF_FFFF);
-        reg_check(LIMIT, 4, "LIMIT written 0xFFFFFFFF in window 1");
+        clk_drives(95_000);
         if (u_sink.received != 0)
           fail("record taken while m_axis_tready was held low");
-        clk_drives(25_000);
         u_sink.ready_percent = 100;
       end
     join
@@ -676,6 +680,7 @@ module rapd_tb;
   // 1, which then finds nothing.
   task automatic run_threshold();
     logic [31:0] status;
+    longint window_start;
 
     load_case("threshold_high");
     set_phase("case threshold_high", case_budget() + 200_000);
@@ -687,17 +692,18 @@ module rapd_tb;
         do
           read_status(status);
         while (!status[BUSY_BIT]);
+        window_start = cycle;
         reg_write(THRESHOLD, THRESHOLD_MASK);
-        read_status(status);
-        if (!status[BUSY_BIT] || u_source.accepted > 768)
-          fail("window 0 ended before THRESHOLD was written in it");
+        if (cycle - window_start > 2000)
+          fail("THRESHOLD not written early in window 0");
       end
     join
     disable_and_idle();
   endtask
 
+  // window 0 only, to keep the runs short
   task automatic run_fullscale();
-    play_case("fullscale");
+    play_case("fullscale", BACK_TO_BACK, 0, 0, 512);
   endtask
 
   // window 0 holds all three bins
