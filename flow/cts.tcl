@@ -60,22 +60,19 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
     -sink_clustering_size $cts(sink_cluster) -sink_clustering_max_diameter $cts(sink_diameter) \
     {*}$::env(CTS_ARGS)
 
-# Each SRAM clock pin gets a copy of the nearest leaf buffer of its own net,
-# fed from the same branch, so it is clocked with those registers without
-# loading their leaf.
+# Each SRAM clock pin gets a copy of the leaf buffer of its own net that
+# stands nearest, beside that buffer and fed from the same branch, so it is
+# clocked with those registers without loading their leaf.
 foreach entry $sram_pins {
     lassign $entry iterm net sinks
     lassign [centre $iterm] x y
     set best ""
-    foreach sink $sinks {
-        set leaf [$sink getNet]
-        foreach point [list $sink [$leaf getFirstOutput]] {
-            lassign [centre $point] px py
-            set distance [expr {abs($px - $x) + abs($py - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
-            }
+    foreach leaf [lsort -unique [lmap sink $sinks {$sink getNet}]] {
+        lassign [centre [$leaf getFirstOutput]] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
         }
     }
     set driver [[$best getFirstOutput] getInst]
@@ -91,10 +88,9 @@ foreach entry $sram_pins {
     [$copy findITerm A] connect [[$driver findITerm A] getNet]
     [$copy findITerm X] connect $copy_net
     $iterm connect $copy_net
-    $copy setLocation $x $y
+    $copy setLocation {*}[$driver getLocation]
     $copy setPlacementStatus PLACED
-    puts [format "CLOCK %s on a copy of %s, whose leaf is %.0f um away" $name [$driver getName] \
-        [expr {double($best_distance) / $dbu}]]
+    puts [format "CLOCK %s on a copy of %s, %.0f um away" $name [$driver getName] [expr {double($best_distance) / $dbu}]]
 }
 detailed_placement
 
