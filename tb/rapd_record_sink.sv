@@ -1,5 +1,4 @@
 module rapd_record_sink (
-  input  logic        clk,
   input  logic        drive,
   input  logic        sample,
   input  logic [63:0] cycle,

@@ -1,7 +1,6 @@
 module rapd_stream_source
   import rapd_tb_pkg::*;
 (
-  input  logic        clk,
   input  logic        drive,
   input  logic        sample,
   input  logic [63:0] cycle,

@@ -147,7 +147,6 @@ module rapd_tb;
 
   // AGENTS
   rapd_stream_source u_source (
-    .clk    (clk),
     .drive  (clk_drive),
     .sample (clk_sample),
     .cycle  (cycle),
@@ -157,7 +156,6 @@ module rapd_tb;
   );
 
   rapd_record_sink u_sink (
-    .clk    (clk),
     .drive  (clk_drive),
     .sample (clk_sample),
     .cycle  (cycle),
