@@ -94,6 +94,6 @@ place: $(LAYOUT_DIR)/place/rapd.odb
 cts: $(LAYOUT_DIR)/cts/rapd.odb
 route: $(LAYOUT_DIR)/route/rapd.odb
 finish: $(LAYOUT_DIR)/final/rapd.gds
-eco: $(LAYOUT_DIR)/eco/rapd.gds
+eco: finish $(LAYOUT_DIR)/eco/rapd.gds
 layout: finish
 layout_picture: $(LAYOUT_DIR)/final/rapd.png
