@@ -19,16 +19,21 @@ sdc = ["constraints/rapd_shift.sdc"]
 # SRAMS
 # Each SRAM counts exactly the specification's 6 mW: the run-time copy of its
 # typical Liberty has no internal power, since sign-off adds the 6 mW on top.
+# The LEF copies carry an antenna gate area on every input pin, which the
+# kit's views lack, so the antenna check sees the nets into the macros.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/rapd/sram_lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 lib = "build/rapd/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/rapd/sram_lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 lib = "build/rapd/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/rapd/sram_lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 lib = "build/rapd/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lib"
 
 # PORTS
