@@ -1,7 +1,7 @@
 # NETLIST CHECKS
-# Included at the end of the Makefile, since
-# the rules below name the netlists and views that it and flow/flow.mk set.
-# Each check also plants its own faults (--faults) and fails if one is missed.
+# Included at the end of the Makefile, since the rules below name the
+# netlists and views that it and flow/flow.mk set. Each check also plants
+# its own faults (--faults) and fails if one is missed.
 .PHONY: own-checks check-scan check-xprop check-ihp check-final-floorplan check-structure
 
 CHECK_DIR := build/own
