@@ -226,10 +226,26 @@ module rapd #(
     .gclk        (capture_gclk)
   );
 
+  // The capture has a reset synchronizer of its own with the bypass held off. Its port
+  // ready is then formed from the last flop of each chain, so it can rise right after
+  // the edge that ends the reset with no path from the rst_n or test_mode pins. The
+  // capture has no asynchronously reset register, so scan shift does not need the
+  // bypass here.
+  logic capture_rst_async_n;
+  logic capture_rst_sync_n;
+
+  rapd_reset_sync u_capture_reset_sync (
+    .clk         (clk),
+    .rst_in_n    (rst_n),
+    .test_mode   (1'b0),
+    .rst_async_n (capture_rst_async_n),
+    .rst_sync_n  (capture_rst_sync_n)
+  );
+
   rapd_capture u_capture (
     .clk             (capture_gclk),
-    .rst_n           (rst_async_n),
-    .rst_sync_n      (rst_sync_n),
+    .rst_n           (capture_rst_async_n),
+    .rst_sync_n      (capture_rst_sync_n),
     .enable          (enable_q),
     .engine_idle     (engine_idle),
     .s_axis_tdata    (s_axis_tdata),

@@ -48,6 +48,7 @@ module rapd_capture (
   logic [1:0]  read_pipe_q;
 
   logic        clear;
+  logic        stream_ready;
   logic        sample_write;
   logic        load_accept;
   logic        load_done;
@@ -82,7 +83,12 @@ module rapd_capture (
   end
 
   // HANDSHAKES
-  assign sample_write = s_axis_tvalid & ready_q & (state_q == RUN);
+  // The asynchronous reset closes the port at once, and in reset the register takes
+  // the value that follows a clear, so the port is ready in the cycle after the edge
+  // that ends the reset. The synchronous reset also holds the port closed, in case its
+  // chain releases an edge after the other one. Only handshakes seen at the port count.
+  assign stream_ready = ready_q & rst_n & rst_sync_n;
+  assign sample_write = s_axis_tvalid & stream_ready & (state_q == RUN);
   assign load_ready   = loading_q & ~write_pending_q;
   assign load_accept  = load_valid & load_ready;
   assign load_done    = window_done & loading_q;
@@ -120,10 +126,14 @@ module rapd_capture (
   assign complete_write = run_next & (sample_count_plus == window_end);
   assign complete_hold  = run_next & (sample_count_q == window_end);
 
+  // The enable copy is kept over rst_n, as CTRL is, so an enabled capture
+  // leaves its reset already running and keeps the first sample after it.
+  always_ff @(posedge clk)
+    enable_q <= enable;
+
   always_ff @(posedge clk)
     if (!rst_sync_n) begin
-      state_q         <= IDLE;
-      enable_q        <= 1'b0;
+      state_q         <= enable_q ? RUN : IDLE;
       loading_q       <= 1'b0;
       sample_count_q  <= 10'd0;
       free_limit_q    <= 10'd512;
@@ -133,7 +143,6 @@ module rapd_capture (
       active_q        <= 1'b0;
     end else begin
       state_q         <= state_next;
-      enable_q        <= enable;
       loading_q       <= loading_next;
       sample_count_q  <= sample_count_next;
       free_limit_q    <= free_limit_next;
@@ -149,9 +158,9 @@ module rapd_capture (
   assign room_write = sample_count_plus != free_limit_next;
   assign room_hold  = sample_count_q != free_limit_next;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      ready_q <= 1'b0;
+  always_ff @(posedge clk)
+    if (!rst_sync_n)
+      ready_q <= enable_q | ~enable;
     else if (run_next)
       ready_q <= sample_write ? room_write : room_hold;
     else
@@ -185,7 +194,7 @@ module rapd_capture (
       read_pipe_q <= {read_pipe_q[0], load_accept};
 
   // OUTPUTS
-  assign s_axis_tready   = ready_q;
+  assign s_axis_tready   = stream_ready;
   assign window_ready    = window_ready_q;
   assign window_number   = window_number_q;
   assign capture_active  = active_q;
