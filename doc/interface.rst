@@ -311,7 +311,12 @@ Resets
 ------
 
 Each reset input asserts asynchronously and is released inside the block after
-two edges of its own clock. The two domains can be reset separately.
+two edges of its own clock. The two domains can be reset separately. A pulse
+of ``rst_n`` must span at least one rising ``clk`` edge, and one rising
+``csr_clk`` edge for the ``csr_clk`` side to see it. A shorter pulse resets
+only the asynchronously reset part of the ``clk`` domain and is not supported.
+One that cuts a window load short leaves the capture waiting for the rest of
+the load, and the stream is then held until the next full reset.
 
 .. list-table::
    :header-rows: 1
@@ -336,44 +341,59 @@ two edges of its own clock. The two domains can be reset separately.
      - records in it are lost
      - sends the records of that window
    * - ``s_axis_tready``
-     - 0 from assertion through the second ``clk`` edge after release
+     - 0 from assertion through the second ``clk`` edge after release, then 1
+       with ENABLE at 0 or 1
      - 1 (samples discarded)
    * - ``m_axis_tvalid``
-     - 0 from assertion through the second ``clk`` edge after release
+     - 0 from assertion until the first record found after the release
      - unchanged
    * - AXI4-Lite
      - serves registers, STATUS shows CORE_RESET
      - AWREADY, WREADY, ARREADY, BVALID and RVALID 0 from assertion through
-       the second ``csr_clk`` edge after release
+       the second ``csr_clk`` edge after release. AWREADY, WREADY and
+       ARREADY rise at the third edge.
    * - PREAMBLE writes
      - SLVERR while CORE_RESET is 1
      - not accepted
 
 No port accepts a transfer while the logic behind it is in reset. A transfer
 offered from the first cycle after a reset ends is served by the normal rules.
-After ``rst_n`` alone with ENABLE at 1, every sample transferred after the
-release is kept, the first as sample 0 of window 0.
+A sample offered from the first cycle after the release of ``rst_n`` is
+transferred at the third ``clk`` edge after the release. After ``rst_n`` alone
+with ENABLE at 1, every sample transferred after the release is kept, the
+first as sample 0 of window 0.
 
 An AXI4-Lite transfer that ``csr_rst_n`` cuts short is abandoned without a
 response. A PREAMBLE word whose write it cuts short holds any mix of its old
 and new bytes. A PREAMBLE write answered OKAY is completed even if ``rst_n``
 asserts during its four cycles.
 
-CORE_RESET follows ``rst_n`` through two flops, so a PREAMBLE write near an
-edge of ``rst_n`` can still see the old state. The exact window is given here
-in ``csr_clk`` cycles from the ``csr_clk`` edge that follows each ``rst_n``
-edge.
+CORE_RESET follows ``rst_n`` through two flops on ``csr_clk``, so a PREAMBLE
+write near an edge of ``rst_n`` can still see the old state. Edges are counted
+below from the first rising ``csr_clk`` edge that samples ``rst_n`` at its new
+level (edge 1), and a write belongs to the edge that accepts it (the edge that
+completes its AW and W handshakes).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 35 35
 
    * - ``rst_n`` edge
-     - PREAMBLE writes answered SLVERR
+     - edges 1 and 2
+     - edge 3 and later
    * - falling (assertion)
-     - first accepting edge that answers SLVERR: to be measured on the RTL
+     - as before the edge: OKAY and completed unless ENABLE or BUSY is 1
+     - SLVERR, memory unchanged
    * - rising (release)
-     - last accepting edge that answers SLVERR: to be measured on the RTL
+     - SLVERR, memory unchanged
+     - judged by ENABLE and BUSY alone
+
+With ``test_mode`` at 1, CORE_RESET follows the ``rst_n`` pin, and a write is
+refused if the pin is low at its accepting edge. The testbench's reset_core
+run sweeps writes across both edges at two phases of ``rst_n`` and measures
+this window: first SLVERR at edge 3 after the fall and last at edge 2 after
+the rise, in the sign-off run of the testbench at commit dfcb1b4 and again at
+commit d0f13eb.
 
 Requests that meet
 ------------------
@@ -387,7 +407,8 @@ Requests that meet
    * - PREAMBLE write while ENABLE, BUSY or CORE_RESET is 1
      - SLVERR, memory unchanged
    * - PREAMBLE write near an ``rst_n`` edge
-     - SLVERR in the window given under Resets, OKAY outside it
+     - SLVERR in the window given under Resets, judged by ENABLE and BUSY
+       outside it
    * - PREAMBLE write after the write that clears ENABLE has been answered,
        with no window in process
      - OKAY, because no window starts after that answer and BUSY stays 0

@@ -67,9 +67,62 @@ is placed at
 which gives every (region, position) its own word and lets two lanes read and
 write four distinct banks in every cycle of a two-lane stage.
 
-LANES is 2. One lane would need 23,721 cycles an iteration against the 18,000
+LANES is 2. One lane takes about a third more than the 18,000 cycles a search
 that the requirements allow (see Schedule), so the lane count is set by
 throughput and not by cell count.
+
+Size
+~~~~
+
+The plan first put the block at about 38,000 cells. Synthesis at commit
+9c4f249 gives 22,248 cells including the seven macros, of which 3,260 are
+registers, with 231,831 um2 of standard cells. The planned size is corrected
+to this figure, and the design is neither padded nor cut to reach the old one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - unit
+     - cells
+     - of which
+   * - ``u_fft``
+     - 9,413
+     - lane 0 3,149, lane 1 2,882, crossbar 1,457, sequencer 1,206,
+       twiddle table 719
+   * - ``u_cancel``
+     - 5,401
+     -
+   * - ``u_correlator``
+     - 2,988
+     -
+   * - ``u_peak``
+     - 2,278
+     -
+   * - ``u_csr``
+     - 548
+     -
+   * - ``u_report``
+     - 506
+     -
+   * - top level glue
+     - 330
+     -
+   * - ``u_capture``
+     - 326
+     -
+   * - ``u_ctrl``
+     - 179
+     -
+   * - memory wrappers
+     - 252
+     - read registers, and the seven macros
+   * - clock gates and reset synchronizers
+     - 27
+     -
+   * - total
+     - 22,248
+     -
 
 Numerics
 --------
@@ -125,6 +178,13 @@ Peak
    the lag comparison is needed explicitly. The peak keeps its magnitude, lag,
    code and complex value ``y``. A packet is detected when the peak magnitude
    is strictly above THRESHOLD.
+
+   The running peak moves only on a lag that raises its plane entry, which
+   every lag does at hypothesis 0. A magnitude that does not raise its entry
+   is at most equal to an entry that an earlier hypothesis set, and that
+   entry has already competed and wins a tie. The result is therefore the
+   largest plane entry among lags 0 to 255 after hypothesis 7, with the same
+   tie rule.
 
 Estimate
    ``G = sat24(rnd(y R, 8))`` per component with ``R`` = RECIP. A vectoring
@@ -287,9 +347,36 @@ samples at 320 clock cycles each). With two lanes the margins are 8.0% and
 17.8%. When samples arrive back to back, every load read of a first-half
 sample frees a slot that a sample write then takes, which can add up to 256
 cycles to forward stage 1 and leaves 17.5% on the window. The schedule has no
-overlap between hypotheses and needs none to meet the limits. The testbench's
-workload run measures both figures (``iteration_cycles``, ``window_cycles``),
-not yet measured.
+overlap between hypotheses and needs none to meet the limits.
+
+The testbench's workload run measures both figures (``iteration_cycles``,
+``window_cycles``) with samples back to back and four records a window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure, cycles
+     - budget, 2 lanes
+     - measured, 2 lanes
+     - measured, 1 lane
+     - limit
+   * - search
+     - 16,553
+     - 16,578
+     - 23,746
+     - 18,000
+   * - window of four searches
+     - 67,308
+     - 67,666
+     - 97,362
+     - 81,920
+
+The two-lane figures come from the sign-off run of the testbench at commit
+dfcb1b4, and the run at commit d0f13eb gives the same. They leave margins of
+7.9% and 17.4%. The one-lane figures come from a
+harness run of the RTL built with LANES = 1, which is not signed off. One lane
+misses both limits, which is why LANES is 2.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -351,10 +438,11 @@ block, synchronous with aligned rising edges, so every ``csr_clk`` edge is a
 the faster clock and need no synchronizer for data. The block has no clock
 multiplexer.
 
-Each domain has one ``rapd_reset_sync``. It gives ``rst_async_n``, asserted
-asynchronously and released after two flops, and ``rst_sync_n``, asserted and
-released through two flops without asynchronous clear. With ``test_mode`` at
-1 both follow the pin.
+Each domain has one ``rapd_reset_sync`` for its logic. It gives
+``rst_async_n``, asserted asynchronously and released after two flops, and
+``rst_sync_n``, asserted and released through two flops without asynchronous
+clear. With ``test_mode`` at 1 both follow the pin. The capture has a
+synchronizer of its own, described below.
 
 * Most registers use ``rst_async_n`` of their domain.
 * Registers that the other domain reads (CTRL, THRESHOLD, LIMIT and RECIP on
@@ -371,9 +459,20 @@ released through two flops without asynchronous clear. With ``test_mode`` at
   The ``csr_clk`` side shows it as STATUS.CORE_RESET and answers preamble
   writes with SLVERR. The ``clk`` side treats ENABLE as 0.
 * The engine copies ENABLE, THRESHOLD, LIMIT and RECIP at each window start.
+* The capture takes both resets from its own ``rapd_reset_sync`` on ``clk``,
+  with the bypass held off. Its ready register has only the synchronous
+  reset, which sets it to the value that follows a clear, and
+  ``s_axis_tready`` is that register gated by both reset outputs. The port
+  then closes at once on assertion and opens in the cycle after the second
+  ``clk`` edge after release, and no path runs from the ``rst_n`` or
+  ``test_mode`` pins to it. The synchronous output in the gate keeps the
+  port closed if its chain releases an edge after the other one. The capture
+  has no asynchronously reset register, so scan shift needs no bypass there,
+  and with ``test_mode`` at 1 its port follows this synchronizer and not the
+  pin.
 
 The SLVERR window in ``csr_clk`` cycles around each ``rst_n`` edge is given in
-the interface note once it is measured on the RTL.
+the interface note.
 
 Test and scan
 -------------
@@ -429,19 +528,31 @@ starting utilization:
      -
      - 1.535
 
-At the planned 38,000 cells, about 0.46 mm2, the core is 4.43 mm2, or about
-2,400 x 1,850 um. The outline is fixed at RTL freeze from the measured cell
-area, which is not yet measured.
+With the measured 0.232 mm2 of standard cells (synthesis at commit 9c4f249)
+the core is 3.93 mm2, or about 2,260 x 1,740 um, where the first plan had
+4.43 mm2 for 38,000 cells. The outline follows the netlist until RTL freeze
+and is then fixed from the measured area. The current floorplan (layout flow
+at commit eb55a08, on the netlist of commit 9c4f249) is:
 
-* The north band, about 800 um deep, holds the logic. Interface logic sits
+* die 2,282.41 x 1,755.70 um (1.3:1), with a 10 um margin to the core
+* core from (10.12, 19.04) to (2,272.40, 1,743.52) um, 2,262.28 x
+  1,724.48 um or 3.90 mm2, which puts the utilization at 45.3%
+* the core's lower edge raised to 19.04 um, so that the flush capture memory's
+  top edge sits on the macro pitch
+
+Logic and macros are arranged from north to south.
+
+* The north band, 708 um deep, holds the logic. Interface logic sits
   under its pins: capture to the west, report in the middle, control to the
   east. Lanes, crossbar and twiddle table sit in the centre above the banks,
   and correlator, peak and cancel to the east above the plane and preamble
   memories.
-* Row 1 holds the four banks side by side in R0, 60 um apart (2,099 um in
-  all), with their read ports on the top edge facing the lanes and the read
-  registers at that edge. Addresses reach the side pins from the gaps, and
-  write data runs down the gaps to the data pins on the bottom edge.
+* Row 1 holds the four banks side by side in R0, 60 um apart and 120 um
+  between the middle two, under the lanes, where most nets to the channel
+  pass (2,160 um in all). Their read ports are on the top edge facing the
+  lanes, with the read registers at that edge. Addresses reach the side pins
+  from the gaps, and write data runs down the gaps to the data pins on the
+  bottom edge.
 * A channel of about 100 um under row 1 holds the write drivers and the pins
   of row 2.
 * Row 2 holds the capture memory in the west, then the plane and preamble
@@ -452,9 +563,10 @@ area, which is not yet measured.
 * Halos and soft blockages keep cells out of the channel mouths, and macro top
   edges sit on the routing pitch.
 
-The vertical stack is 800 + 397.5 + 100 + 446.5 + 60 = 1,804 um against the
-1,850 um core height, which leaves 46 um. The width is set by row 1 (2,099 of
-2,400 um).
+The vertical stack is the north band of 707.7 um, row 1 of 397.5 um, a
+channel of 106.2 um and row 2 of 446.5 um over its 60 um channel and 6.6 um of
+pitch alignment, 1,724.5 um in all, which is the core height. The width is set
+by row 1 (2,160 of 2,262 um).
 
 All 228 signal pins are on the north edge, west to east: ``s_axis_tdata[0]``
 to ``[31]``, ``s_axis_tvalid``, ``s_axis_tready``, ``clk``, ``rst_n``,
