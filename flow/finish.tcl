@@ -54,7 +54,7 @@ foreach {net volts} [list $design(power_net) 1.8 $design(ground_net) 0.0] {
         }
     }
     close $file
-    with_output_to_variable at_pins {analyze_power_grid -net $net -corner slow -fed_at_ports}
+    with_output_to_variable at_pins {analyze_power_grid -net $net -corner slow -source_type FULL}
     with_output_to_variable at_edges {analyze_power_grid -net $net -corner slow -vsrc $sources}
     regexp {Percentage drop\s*:\s*([0-9.]+)} $at_pins -> pins_drop
     regexp {Percentage drop\s*:\s*([0-9.]+)} $at_edges -> edges_drop
