@@ -25,6 +25,10 @@ SYNTH_VERSION = $(shell $(GATESYN) --version)
 # LAYOUT
 # The layout scripts run in the place-and-route tool with its Tcl.
 PNR := $(LAYPNR) -no_splash -threads $(TOOL_THREADS) -exit
+
+# The tree builder trades skew for slack unless it is bounded; 0.2 ns keeps
+# the port registers within the sign-off skew window.
+CTS_ARGS := -max_skew 0.2
 PNR_VERSION = $(shell $(LAYPNR) --version)
 
 # SIMULATION
