@@ -9,7 +9,7 @@ endif
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth ihp-synth eqcheck views signoff ci ci-bench ci-model check-floorplan
+.PHONY: FORCE synth ihp-synth equivalence views signoff ci ci-bench ci-model check-floorplan
 
 PYTHON ?= python3
 STAMP := $(PYTHON) scripts/stamp.py
@@ -124,10 +124,14 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
 	  if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status), see $(EQ_DIR)/run.log"; exit 1; fi
 	touch $@
 
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 # LAYOUT
 -include flow/flow.mk
+
+# OWN CHECKS
+# Scan shift, four-state, IHP record, final floorplan and register checks.
+include tools/checks.mk
 
 # PLACED CHECKS
 # The placed database must hold legal, fixed macros and no supply pin off
@@ -154,8 +158,11 @@ check-floorplan: $(PLACED_DB) $(SYNTH_NETLIST)
 # SIGN-OFF
 SIGNOFF_JOBS ?= $(TOOL_THREADS)
 
+# The project's own checks run after sign-off whatever its verdict, and
+# either failing fails the target.
 signoff: $(SRAM_POWER_LIBS) finish
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS); status=$$?; \
+	  $(MAKE) -k own-checks || status=1; exit $$status
 
 # CI
 # Bench and model, then synthesis and the flow through placement with the
@@ -171,7 +178,7 @@ ci: ci-bench ci-model
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) $(PLACED_NETLIST)
-	$(MAKE) eqcheck EQ_NAME=placed EQ_NETLIST=$(PLACED_NETLIST) EQ_WALL_SECONDS=600
+	$(MAKE) equivalence EQ_NAME=placed EQ_NETLIST=$(PLACED_NETLIST) EQ_WALL_SECONDS=600
 	$(MAKE) $(SRAM_POWER_LIBS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(CI_DIR)/early
 	$(MAKE) check-floorplan
