@@ -4,8 +4,8 @@ related_clocks = [["clk", "csr_clk"]]
 
 [files]
 synth = "build/rapd/synth/rapd.v"
-def = "build/rapd/final/rapd.def"
-gds = "build/rapd/final/rapd.gds"
+def = "build/rapd/eco/rapd.def"
+gds = "build/rapd/eco/rapd.gds"
 
 # MODES
 [[mode]]
