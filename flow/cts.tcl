@@ -49,7 +49,7 @@ foreach clock {clk csr_clk} {
     set y [expr {[$core yMax] / double($dbu) - $cts(root_depth)}]
     set port_net [[$block findBTerm $clock] getNet]
     set root [insert_buffer -buffer_cell $cts(root_buffer) -net [get_nets [$port_net getName]] \
-        -location [list $x $y] -buffer_name ${clock}_root -net_name ${clock}_root]
+        -location [list $x $y] -buffer_name ${clock}_root_buffer -net_name ${clock}_root]
     puts [format "CLOCK %s: root %s at (%.1f %.1f), %d registers" $clock [get_full_name $root] $x $y \
         [llength [all_registers -clock $clock -edge_triggered]]]
 }
@@ -63,6 +63,7 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
 # Each SRAM clock pin gets a copy of the leaf buffer of its own net that
 # stands nearest, beside that buffer and fed from the same branch, so it is
 # clocked with those registers without loading their leaf.
+set copies 0
 foreach entry $sram_pins {
     lassign $entry iterm net sinks
     lassign [centre $iterm] x y
@@ -82,15 +83,17 @@ foreach entry $sram_pins {
         puts [format "CLOCK %s on leaf %s, %.0f um away" $name [$best getName] [expr {double($best_distance) / $dbu}]]
         continue
     }
-    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_sram_[llength [$block getInsts]]]
-    set copy_net [odb::dbNet_create $block [$copy getName]]
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_$copies]
+    set copy_net [odb::dbNet_create $block clknet_sram_$copies]
+    incr copies
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect [[$driver findITerm A] getNet]
     [$copy findITerm X] connect $copy_net
     $iterm connect $copy_net
     $copy setLocation {*}[$driver getLocation]
     $copy setPlacementStatus PLACED
-    puts [format "CLOCK %s on a copy of %s, %.0f um away" $name [$driver getName] [expr {double($best_distance) / $dbu}]]
+    puts [format "CLOCK %s on %s, a copy of %s, %.0f um away" $name [$copy getName] [$driver getName] \
+        [expr {double($best_distance) / $dbu}]]
 }
 detailed_placement
 

@@ -78,9 +78,8 @@ while {[llength [$enable_net getITerms]] > $scan(enable_cluster)} {
         set members [lsort -integer -index 0 $groups($key)]
         for {set start 0} {$start < [llength $members]} {incr start $scan(enable_cluster)} {
             set group [lrange $members $start [expr {$start + $scan(enable_cluster) - 1}]]
-            set name scan_en_${level}_$count
-            set buffer [odb::dbInst_create $block $buffer_master $name]
-            set net [odb::dbNet_create $block $name]
+            set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_${level}_$count]
+            set net [odb::dbNet_create $block scan_en_${level}_$count]
             set sum_x 0
             set sum_y 0
             foreach member $group {

@@ -56,8 +56,28 @@ proc load_stage {stage} {
     read_constraints
 }
 
+# A netlist in which a cell and a net share a name can't be read by every
+# tool, so a stage that makes one fails before it saves.
+proc check_names {} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach net [$block getNets] {
+        dict set nets [$net getName] 1
+    }
+    set clashes {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $nets [$inst getName]]} {
+            lappend clashes [$inst getName]
+        }
+    }
+    if {[llength $clashes]} {
+        error "[llength $clashes] cells share their name with a net, such as [lrange $clashes 0 4]"
+    }
+}
+
 proc save_stage {stage} {
     global layout_dir design
+    check_names
     set folder $layout_dir/$stage
     file mkdir $folder
     write_db $folder/$design(top).odb
