@@ -218,6 +218,95 @@ proc connect_output {name net} {
     }
 }
 
+# ORDER OF EACH CHAIN
+# The csr_clk part of the last chain runs from its scan input, and the clk
+# part of every chain from where it is entered.
+for {set i 0} {$i < $chain_count} {incr i} {
+    lassign [pin_location "scan_in\[$i\]"] x y
+    set csr_cells($i) {}
+    if {$i == $last} {
+        set csr_part [orient_part $csr_units $x $y]
+        lassign [[lindex $csr_part end end] getLocation] x y
+        set csr_cells($i) [concat {*}$csr_part]
+    }
+    set clk_order($i) [orient_part $clk_part($i) $x $y]
+}
+
+# CHAIN ENDS
+# Each chain ends on a flop with an asynchronous reset, so that its scan
+# output is known in functional mode as soon as the reset is asserted. The
+# one nearest the end of the part is moved there. A part without one takes
+# the nearest from a part that has two or more.
+proc tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *conb* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc reset_end {unit} {
+    set inst [lindex $unit 0]
+    if {[llength $unit] != 1 || [synchroniser [$inst getName]]} {
+        return 0
+    }
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![tied [$iterm getNet]]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc nearest {units x y} {
+    set best ""
+    foreach unit $units {
+        set d [distance [lindex $unit 0] $x $y]
+        if {$best eq "" || $d < $best_distance} {
+            set best $unit
+            set best_distance $d
+        }
+    }
+    return $best
+}
+for {set i 0} {$i < $chain_count} {incr i} {
+    set candidates($i) {}
+    foreach unit $clk_order($i) {
+        if {[reset_end $unit]} {
+            lappend candidates($i) $unit
+        }
+    }
+}
+for {set i 0} {$i < $chain_count} {incr i} {
+    lassign [[lindex $clk_order($i) end 0] getLocation] x y
+    set end [nearest $candidates($i) $x $y]
+    set from $i
+    if {$end eq ""} {
+        set spare {}
+        for {set j 0} {$j < $chain_count} {incr j} {
+            if {[llength $candidates($j)] > 1} {
+                lappend spare {*}$candidates($j)
+            }
+        }
+        set end [nearest $spare $x $y]
+        if {$end eq ""} {
+            error "no flop with an asynchronous reset is left to end chain $i"
+        }
+        for {set j 0} {$j < $chain_count} {incr j} {
+            if {[lsearch -exact $candidates($j) $end] >= 0} {
+                set from $j
+            }
+        }
+    }
+    set candidates($from) [lsearch -all -inline -exact -not $candidates($from) $end]
+    set clk_order($from) [lsearch -all -inline -exact -not $clk_order($from) $end]
+    lappend clk_order($i) $end
+    set chain_end($i) [[lindex $end 0] getName]
+    if {$from != $i} {
+        puts "SCAN chain $i takes its end from chain $from"
+    }
+}
+
 file mkdir $layout_dir/scan
 set list [open $layout_dir/scan/chains.txt w]
 puts $list "# chain, then one line a cell from scan_in to scan_out: instance, cell, clock (lockup: a latch, no shift stage)"
@@ -225,18 +314,8 @@ set lengths {}
 for {set i 0} {$i < $chain_count} {incr i} {
     set scan_in "scan_in\[$i\]"
     set scan_out "scan_out\[$i\]"
-    lassign [pin_location $scan_in] x y
-    set cells {}
-    if {$i == $last} {
-        set csr_part [orient_part $csr_units $x $y]
-        set head [lindex $csr_part end end]
-        lassign [$head getLocation] x y
-        set cells [concat {*}$csr_part]
-        set clk_units_here [orient_part $clk_part($i) $x $y]
-    } else {
-        set clk_units_here [orient_part $clk_part($i) $x $y]
-    }
-    set clk_cells [concat {*}$clk_units_here]
+    set cells $csr_cells($i)
+    set clk_cells [concat {*}$clk_order($i)]
 
     set previous [bterm_net $scan_in]
     set lines {}
@@ -274,7 +353,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
     foreach line $lines {
         puts $list "  [string map {\\ {}} [join $line]]"
     }
-    puts "SCAN chain $i: $index flops, [llength $cells] on csr_clk"
+    puts "SCAN chain $i: $index flops, [llength $cells] on csr_clk, ending on [string map {\\ {}} $chain_end($i)]"
 }
 close $list
 
