@@ -30,23 +30,12 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $floorplan(utilisation)}]
-puts [format "FLOORPLAN cell area %.0f um2, macro area %.0f um2 (%d macros), core for %.0f%%: %.0f um2" \
-    $cell_area $macro_area [llength $macros] [expr {100 * $floorplan(utilisation)}] $core_area]
+puts [format "FLOORPLAN cell area %.0f um2, macro area %.0f um2 (%d macros)" $cell_area $macro_area [llength $macros]]
 
 # OUTLINE
-# Die height from (aspect * h - 2m) * (h - 2m) = core area, on a 0.1 um
-# step so that the width stays on the manufacturing grid.
 set margin $floorplan(core_margin)
-set aspect $floorplan(aspect)
-if {$floorplan(die_height) eq ""} {
-    set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-    set c [expr {4.0 * $margin * $margin - $core_area}]
-    set die_height [snap_up [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}] 0.1]
-} else {
-    set die_height $floorplan(die_height)
-}
-set die_width [expr {round($aspect * $die_height * 1000.0) / 1000.0}]
+set die_width $floorplan(die_width)
+set die_height $floorplan(die_height)
 
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite unithd]
@@ -195,6 +184,9 @@ foreach {name value} [list core_lx [$core xMin] core_ly [$core yMin] core_ux [$c
 }
 puts [format "FLOORPLAN die %.3f x %.3f um (%.4f:1), core (%.3f %.3f) to (%.3f %.3f), %d rows" \
     $die_width $die_height [expr {$die_width / $die_height}] $core_lx $core_ly $core_ux $core_uy [llength [$block getRows]]]
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+puts [format "FLOORPLAN core %.0f um2, starting utilisation %.1f%% (target %.0f%%)" $core_area \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $floorplan(utilisation)}]]
 
 # MACRO PLACEMENT
 proc top_on_pitch {bottom height} {

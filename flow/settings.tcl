@@ -12,11 +12,11 @@ set design(dont_use) {
 }
 
 # FLOORPLAN
-# The outline follows the netlist until RTL freeze. Then die_height is set
-# from the measured area and the die stays fixed.
-set floorplan(utilisation) 0.45        ;# cells and macros over the core, before scan
-set floorplan(aspect) 1.3              ;# die width over height, long edge north
-set floorplan(die_height) ""           ;# um; empty derives it from the netlist
+# The outline was fixed at RTL freeze from the measured area: 1.3:1, and
+# 45.3% of the core taken by synthesized cells and macros.
+set floorplan(die_width) 2282.41       ;# um
+set floorplan(die_height) 1755.70      ;# um
+set floorplan(utilisation) 0.45        ;# target for cells and macros over the core, before scan
 set floorplan(core_margin) 10.0        ;# die edge to core, um
 set floorplan(macro_spacing) 60.0      ;# between macros in a row
 set floorplan(centre_gap) 120.0        ;# between the two middle banks, under the lanes
