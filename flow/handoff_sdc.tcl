@@ -15,7 +15,7 @@ read_spef $handoff_dir/spef/$design(top)_ss_100C_1v60.spef
 # CONSTRAINTS
 # The mode's SDC as sign-off reads it, port drivers included. Port delays
 # are written against the register that sits at the mean clock arrival of
-# this layout, so the written file needs no helper.
+# this layout, so the written file reads with the netlist alone.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set sdc $handoff_dir/sdc/$design(top)_$mode.sdc
