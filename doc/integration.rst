@@ -1,0 +1,567 @@
+RAPD integration notes
+======================
+
+The random-access preamble detector (RAPD) finds packets in one uplink channel
+of the gateway baseband. It takes 16-bit complex samples on an AXI4-Stream
+slave, transforms and correlates a 512-sample window every 256 samples, and
+sends one 64-bit record for each packet it finds on an AXI4-Stream master.
+Software sets it up and loads the preamble spectrum over AXI4-Lite. The block
+is one hardened level on sky130 (sky130_fd_sc_hd) at 80 MHz, with seven SRAM
+macros inside, and the chip carries four instances of it, one per channel.
+What is seen at its ports is specified in the RAPD interface note.
+
+Figures below that come from a layout are from the current layout, which is
+the ECO stage's output built from the netlist of commit 9c4f249 with the layout
+flow of commit df00917. The hand-off views of that layout were written by the
+targets of commit 8c4eddf. Figures that only the whole sign-off run gives are
+left as "to be filled from the sign-off run".
+
+Views
+-----
+
+``make handoff`` writes the views from the ECO stage's database
+(``build/rapd/eco``) into ``build/rapd/handoff``. It builds that layout first
+if it is out of date.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - view
+     - file
+     - contents
+   * - GDS
+     - ``rapd.gds``
+     - the signed-off GDS, with every pin shape on datatype 20 as well as 16
+       so that the top's wires reach it
+   * - LEF
+     - ``rapd.lef``
+     - abstract of the block: outline, 228 signal pins on met2 at the north
+       edge, ``vccd1`` and ``vssd1`` as pins on their met5 straps,
+       obstructions over the whole die on the wells, li1 and met1 to met4, and the
+       antenna figures of each pin's net
+   * - Liberty
+     - ``lib/rapd_ss_100C_1v60.lib``, ``lib/rapd_tt_025C_1v80.lib``,
+       ``lib/rapd_ff_n40C_1v95.lib``
+     - one cell ``rapd`` a corner, with setup and hold at the inputs,
+       clock-to-output arcs, clock tree delays, pin loads and limits, and
+       ``vccd1`` and ``vssd1`` as supply pins
+   * - netlist
+     - ``rapd.v``
+     - the ECO stage's netlist, without taps and fill cells
+   * - SPEF
+     - ``spef/rapd_ss_100C_1v60.spef`` and the same for the other corners
+     - parasitics extracted with the PDK's RC rules, maximum at the slow
+       corner, nominal at the typical and minimum at the fast one
+   * - SDC
+     - ``sdc/rapd_func.sdc``, ``sdc/rapd_shift.sdc``
+     - each mode's constraints as read on the layout at the slow corner, with
+       every port delay tied to the register at the mean clock arrival, so
+       they read with the netlist and nothing else
+   * - SDC sources
+     - ``sdc/source/``
+     - the committed constraint files of both modes. They source
+       ``/opt/signoff/sdc.tcl`` for the port budgets against the mean clock
+       arrival.
+   * - pin check
+     - ``pins.rpt``
+     - the result of the check below
+
+Each corner's Liberty and SPEF come from a router session with that corner
+alone loaded. With several corners loaded, a fast view would take the slow
+clock-to-output and hide hold misses at the top. The Liberty is written from
+the functional SDC without its port drivers, since a driver from the slow
+library would count in every arc, and the session stops if the SDC it read
+sets one. The views keep the SDC's derates (5% on cells and nets, 10% on the
+SRAMs), so a top that derates the block instance again counts them twice.
+``scan_en`` and ``test_mode`` are held at 0 in that mode and have no arcs in
+the views. ``rst_n`` and ``csr_rst_n`` have setup arcs only, because their
+release is synchronized inside.
+
+``make handoff`` ends with a check of the views against the ports of the RTL
+top. The LEF and each Liberty file must have the 228 signal pins with the RTL's
+directions and the two supplies, and the Liberty files must mark ``clk`` and
+``csr_clk`` as clocks. In the LEF every signal pin must sit on met2 at the north
+edge and every supply strap on met5, with met1 to met4 blocked and met5 open.
+The GDS must label every pin where the LEF draws it and repeat each pin shape
+on datatype 20. The check also plants fourteen faults in the views it read and
+fails if one of them passes. We have seen it fail on the abstract as first
+written (met5 blocked), on an SRAM's Liberty given in place of the block's, and
+on a GDS without the datatype 20 copies.
+
+Not checked by the target: the Liberty arcs against flat timing of the block
+in the top, and the abstract's obstructions against the GDS. Sign-off of the
+top reads the views as given.
+
+Outline and pins
+----------------
+
+The outline and pins below are those of the current layout. The outline is
+fixed at RTL freeze, and the pin check holds every later build to the RTL's
+ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value, um
+   * - die
+     - 2,282.41 x 1,755.70, origin at the lower left corner
+   * - core
+     - (10.12, 19.04) to (2,272.40, 1,743.52)
+   * - signal pins
+     - 228 on met2, 0.28 wide and 2.00 deep, from y = 1,753.70 to the die's
+       north edge, centres 9.20 apart from x = 97.29 to 2,185.69
+   * - routing inside the block
+     - signals on met1 to met4 only
+
+All signal pins are on the north edge, west to east in the order below. Each
+bus runs LSB first, so bit i of a bus lies 9.20 i um east of its first centre.
+The centres are those of the current layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 8 12 21 21
+
+   * - port
+     - dir
+     - bits
+     - clock
+     - first centre x
+     - last centre x
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - clk
+     - 97.29
+     - 382.49
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - 391.69
+     -
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - 400.89
+     -
+   * - ``clk``
+     - in
+     - 1
+     -
+     - 410.09
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - 419.29
+     -
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - clk
+     - 428.49
+     - 1,008.09
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk
+     - 1,017.29
+     -
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk
+     - 1,026.49
+     -
+   * - ``csr_clk``
+     - in
+     - 1
+     -
+     - 1,035.69
+     -
+   * - ``csr_rst_n``
+     - in
+     - 1
+     -
+     - 1,044.89
+     -
+   * - ``s_axil_awaddr``
+     - in
+     - 12
+     - csr_clk
+     - 1,054.09
+     - 1,155.29
+   * - ``s_axil_awvalid``
+     - in
+     - 1
+     - csr_clk
+     - 1,164.49
+     -
+   * - ``s_axil_awready``
+     - out
+     - 1
+     - csr_clk
+     - 1,173.69
+     -
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - csr_clk
+     - 1,182.89
+     - 1,468.09
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - csr_clk
+     - 1,477.29
+     - 1,504.89
+   * - ``s_axil_wvalid``
+     - in
+     - 1
+     - csr_clk
+     - 1,514.09
+     -
+   * - ``s_axil_wready``
+     - out
+     - 1
+     - csr_clk
+     - 1,523.29
+     -
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - csr_clk
+     - 1,532.49
+     - 1,541.69
+   * - ``s_axil_bvalid``
+     - out
+     - 1
+     - csr_clk
+     - 1,550.89
+     -
+   * - ``s_axil_bready``
+     - in
+     - 1
+     - csr_clk
+     - 1,560.09
+     -
+   * - ``s_axil_araddr``
+     - in
+     - 12
+     - csr_clk
+     - 1,569.29
+     - 1,670.49
+   * - ``s_axil_arvalid``
+     - in
+     - 1
+     - csr_clk
+     - 1,679.69
+     -
+   * - ``s_axil_arready``
+     - out
+     - 1
+     - csr_clk
+     - 1,688.89
+     -
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - csr_clk
+     - 1,698.09
+     - 1,983.29
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - csr_clk
+     - 1,992.49
+     - 2,001.69
+   * - ``s_axil_rvalid``
+     - out
+     - 1
+     - csr_clk
+     - 2,010.89
+     -
+   * - ``s_axil_rready``
+     - in
+     - 1
+     - csr_clk
+     - 2,020.09
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 2,029.29
+     -
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 2,038.49
+     -
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - 2,047.69
+     - 2,112.09
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - 2,121.29
+     - 2,185.69
+
+``s_axil_bresp[0]`` and both bits of ``s_axil_rresp`` are tied low inside, so
+they have no arcs in the views.
+
+Power grid
+----------
+
+The met5 straps are the block's supply pins, and the top continues them at the
+same pitch and offset. The top may use met5 over the block too, since the block
+puts nothing on it but these straps and the LEF leaves the layer open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 16 48
+
+   * - net
+     - layer
+     - width, um
+     - pitch, um
+     - centres, um
+   * - ``vccd1``
+     - met5
+     - 1.60
+     - 27.60
+     - y = 32.84 + 27.6 k for k = 0 to 61, each strap across the full die
+       width
+   * - ``vssd1``
+     - met5
+     - 1.60
+     - 27.60
+     - y = 46.64 + 27.6 k for k = 0 to 61, each strap across the full die
+       width
+   * - ``vccd1``
+     - met4
+     - 1.60
+     - 41.40
+     - x = 30.82 + 41.4 k, inside the core, broken over the macros
+   * - ``vssd1``
+     - met4
+     - 1.60
+     - 41.40
+     - x = 51.52 + 41.4 k, inside the core, broken over the macros
+
+The met4 straps, the met1 rails and the SRAMs' own supply pins are reached from
+the met5 straps inside the block. The top connects to met5 only.
+
+IR drop
+~~~~~~~
+
+The specification allows a static drop of 3% on each rail (54 mV at 1.80 V),
+with each SRAM counted at 6 mW at full activity. The block is one level and
+takes that whole 3% itself, measured from its met5 pins. The top's own drop
+from its supply to those pins comes on top of it, so the top must budget its
+drop separately and must not count on any share of the 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - static drop of the block from its met5 pins, each rail
+     - to be filled from the sign-off run
+   * - block power at the workload
+     - to be filled from the sign-off run
+
+Sign-off feeds the block over all its met5 pins. A top that reaches the straps
+only from the block's east and west edges sees more drop inside the block. The
+finish stage of the layout flow prints an estimate for that case beside the
+one fed over the pins (lines ``GRID`` in its log).
+
+Clocks
+------
+
+``clk`` runs at 80 MHz and ``csr_clk`` at 40 MHz. Both must come from one
+source, synchronous and rising-edge aligned, so that every ``csr_clk`` edge
+coincides with every other ``clk`` edge, and they must arrive edge-aligned at
+the block's two clock pins. Paths between the two clocks are ordinary
+single-cycle paths inside the block, with no synchronizer. In scan shift both
+clocks run at 25 MHz.
+
+The block's own clock trees add the latency below, from the clock pin to the
+registers. The top's clock tree must allow for it, so that the top's interface
+registers are clocked together with the block's. The figures are the clock
+tree delays of the Liberty views of the current layout, at the sharpest input
+edge. They are to be confirmed from the sign-off clocks report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - clock
+     - corner
+     - latency, min to max, ns
+     - source
+   * - ``clk``
+     - ss_100C_1v60
+     - 3.55 to 4.21
+     - Liberty views, current layout
+   * - ``clk``
+     - tt_025C_1v80
+     - 1.93 to 2.32
+     - Liberty views, current layout
+   * - ``clk``
+     - ff_n40C_1v95
+     - 1.28 to 1.55
+     - Liberty views, current layout
+   * - ``csr_clk``
+     - ss_100C_1v60
+     - 1.70 to 1.74
+     - Liberty views, current layout
+   * - ``csr_clk``
+     - tt_025C_1v80
+     - 0.92 to 0.95
+     - Liberty views, current layout
+   * - ``csr_clk``
+     - ff_n40C_1v95
+     - 0.60 to 0.63
+     - Liberty views, current layout
+   * - both
+     - all
+     - to be filled from the sign-off run
+     - sign-off clocks report
+
+Port budgets
+------------
+
+Sign-off holds the block to the budgets below in functional mode at every
+corner. Each delay counts from the
+mean clock arrival at the block's own registers, not from the clock pin, so a
+top whose interface registers are clocked together with the block's sees these
+budgets unchanged. The minimum delays are 0 ns. In the block's sign-off every
+input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 12 15 15
+
+   * - interface
+     - ports
+     - clock
+     - input delay, ns
+     - output delay, ns
+   * - stream in
+     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tready``
+     - clk
+     - 5.0
+     - 5.0
+   * - report out
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tready``
+     - clk
+     - 6.25
+     - 6.25
+   * - AXI4-Lite
+     - ``s_axil_*``
+     - csr_clk
+     - 11.0
+     - 12.0
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - clk
+     - 5.0
+     - 5.0
+
+The input delay is the time that the top's logic takes after the clock edge
+before the block's pin, and the output delay the time that the top needs after
+the block's pin before its own capturing edge.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``csr_rst_n`` the ``csr_clk`` domain.
+Each asserts asynchronously and is released inside the block after two edges
+of its own clock, so the top needs no synchronizer for them. Both pins are
+bounded at 12.5 ns from the pin to every register they reach and have no hold
+requirement. What each reset does alone, and when each port accepts transfers
+again, is given in the RAPD interface note, section Resets.
+
+Test
+----
+
+The block has full scan in eight chains, ``scan_in[i]`` to ``scan_out[i]``,
+with ``scan_en`` as shift enable and ``test_mode`` bypassing the reset
+synchronizers so that the tester holds the resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 30 30
+
+   * - mode
+     - ``scan_en``, ``test_mode``
+     - clocks
+     - constraints
+   * - func
+     - 0, 0
+     - ``clk`` 12.5 ns, ``csr_clk`` 25 ns
+     - ``sdc/rapd_func.sdc``
+   * - shift
+     - 1, 1
+     - both at 40 ns
+     - ``sdc/rapd_shift.sdc``
+
+Every flop is on one of the chains, balanced within 5%. The ``csr_clk`` flops
+sit at the head of chain 7, which passes to the ``clk`` flops through a lockup
+latch. The scan stage of the layout flow writes the chain list to
+``build/rapd/scan/chains.txt``: a line for each chain with its scan input,
+scan output and length, then one line for each cell from scan input to scan
+output with its instance, cell and clock. The lockup latch is listed with the
+clock ``lockup`` and takes no shift cycle. ``make check-scan`` shifts a
+pattern through every chain of the final netlist.
+
+Memories and clock cells
+------------------------
+
+The seven SRAM macros and the clock gates sit behind wrappers, and the map
+from the IHP SG13G2 reference cells to the sky130 ones is given in the Memory
+and clock cell map. The block has no clock multiplexer.
+
+The sky130 SRAM macros have a typical Liberty view only. It stands in at every
+corner of the block's timing views, derated by 10%, and the block's power and
+IR drop count each macro at the specification's 6 mW. Every timing, power and
+drop figure that involves an SRAM is therefore an estimate.
+
+IHP reference
+-------------
+
+The same RTL is synthesized for IHP SG13G2 with the IHP wrappers, at the slow
+corner (1.08 V, 125 C) and 80 MHz, and is not placed. ``make ihp-synth`` writes
+the netlist to ``build/rapd/ihp/rapd.v``. ``make check-ihp`` runs every
+testbench run on that netlist and on the sky130 final netlist and compares
+their detection records run by run, bit for bit. One run with a record bit
+inverted on the IHP side must differ, or the check fails. The report is
+``build/own/ihp/ihp.rpt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - figure
+     - value
+   * - IHP netlist, commit 9c4f249
+     - 35,586 cells, of which 3,260 registers and 7 macros
+   * - record comparison, sign-off netlists
+     - to be filled from the sign-off run
+
+A first comparison on the netlists of commit 9c4f249 gave equal records (54 in
+all) in eleven of the twelve runs. The reset_core run failed on both netlists
+alike, because they predate commit d0f13eb, which opens the sample port in the
+cycle after ``rst_n`` ends.
