@@ -147,7 +147,7 @@ def read_def(path):
     design["blockages"] = blockages
 
     nets = {}
-    wire_layers = collections.defaultdict(set)
+    paths = collections.defaultdict(list)
     for item in statements(section("NETS")):
         match = re.match(r"-\s+(\S+)(.*)", item, re.S)
         if not match:
@@ -155,11 +155,28 @@ def read_def(path):
         name, rest = match.groups()
         head = rest.split("+", 1)[0]
         nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-        for layer in re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)", rest):
-            wire_layers[name].add(layer)
+        use = re.search(r"\+\s+USE\s+(\S+)", rest)
+        if use and use.group(1) not in ("SIGNAL", "CLOCK"):
+            continue
+        for path in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+", rest)[1:]:
+            paths[name].append(read_path(path))
     design["nets"] = nets
-    design["wire_layers"] = wire_layers
+    design["paths"] = paths
     return design
+
+
+def read_path(text):
+    """Layer, number of points and whether a patch rectangle is given, of one path of a routed net."""
+    layer = text.split(None, 1)[0]
+    rect = re.search(r"RECT\s*\([^)]*\)", text) is not None
+    points = re.findall(r"\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d]+)?\s*\)", re.sub(r"RECT\s*\([^)]*\)", "", text))
+    return layer, len(points), rect
+
+
+def wire_layers(paths):
+    """Layers that carry wires or patches of signal nets. A path of one point only places a via,
+    which DEF names with the layer it starts from, so it counts for no layer."""
+    return sorted({layer for found in paths.values() for layer, points, rect in found if points >= 2 or rect})
 
 
 # LEF
@@ -222,8 +239,8 @@ def mutate(design, settings, name, macros):
     elif name == "chain_balance":
         design["shift_chain"] = True
     elif name == "signal_layer":
-        net = next(iter(design["nets"]))
-        design["wire_layers"][net].add("met5")
+        net = pins["s_axis_tdata[0]"]["net"]
+        design["paths"][net].append(read_path("met5 ( 100000 1700000 ) ( * 1660000 )"))
 
 
 def main():
@@ -288,9 +305,13 @@ def run_checks(design, settings, views, fault):
     die_width, die_height = die[2] - die[0], die[3] - die[1]
 
     # OUTLINE
+    # Fixed at RTL freeze, so the die must be the one the settings give.
     aspect = die_width / die_height
-    result.check("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
-                 f"die {die_width:.1f} x {die_height:.1f} um, {aspect:.3f}:1 with the long edge north (target {ASPECT}:1)")
+    fixed = [float(setting(settings, "floorplan(die_width)")), float(setting(settings, "floorplan(die_height)"))]
+    result.check("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE
+                 and abs(die_width - fixed[0]) < 0.005 and abs(die_height - fixed[1]) < 0.005,
+                 f"die {die_width:.2f} x {die_height:.2f} um (settings {fixed[0]:.2f} x {fixed[1]:.2f}),"
+                 f" {aspect:.3f}:1 with the long edge north (target {ASPECT}:1)")
 
     # UTILISATION
     # Synthesized cells and macros over the core, which the rows span.
@@ -405,10 +426,13 @@ def run_checks(design, settings, views, fault):
 
     # ROUTING LAYERS
     layers = setting(settings, "route(signal_layers)")
-    wire_layers = sorted({layer for net, found in design["wire_layers"].items() for layer in found})
-    bad_wires = sorted(set(wire_layers) - set(SIGNAL_LAYERS))
+    used = wire_layers(design["paths"])
+    bad_wires = sorted(set(used) - set(SIGNAL_LAYERS))
+    vias = sum(1 for found in design["paths"].values() for _, points, rect in found if points == 1 and not rect)
     result.check("routing_layers", layers == "met1-met4" and not bad_pin_layers and not bad_wires,
-                 f"settings {layers}, pins on {', '.join(pin_layers)}, signal wires on {', '.join(wire_layers) or 'none yet'}")
+                 f"settings {layers}, pins on {', '.join(pin_layers)}, "
+                 + (f"signal wires on {', '.join(used)} ({vias} via statements not counted)" if used
+                    else "no signal wires yet"))
 
     return result
 
