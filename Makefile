@@ -165,11 +165,11 @@ signoff: $(SRAM_POWER_LIBS) eco
 	  $(MAKE) -k own-checks || status=1; exit $$status
 
 # CI
-# Bench and model, then synthesis and the flow through placement with the
+# Bench, coverage and mutants, the model, then synthesis and the flow through placement with the
 # placed database's own checks, equivalence of the placed netlist, the early
 # sign-off of its constraints and taps, and the floorplan targets.
 ci-bench:
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_DIR)/bench
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
 
 ci-model:
 	$(PYTHON) model/check_banks.py
