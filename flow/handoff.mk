@@ -2,9 +2,10 @@
 # The views that the top takes, written from the signed-off layout of the
 # ECO stage. Included after flow/flow.mk, whose settings and router
 # environment it uses. HANDOFF_SOURCE may name another stage's folder to try
-# the targets on an older layout.
+# the targets on an older layout. Those views go into that folder, so that
+# they never stand in build/rapd/handoff as if they were the ECO stage's.
 HANDOFF_SOURCE ?= $(LAYOUT_DIR)/eco
-HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff
+HANDOFF_DIR ?= $(if $(filter $(LAYOUT_DIR)/eco,$(HANDOFF_SOURCE)),$(LAYOUT_DIR)/handoff,$(HANDOFF_SOURCE)/handoff)
 HANDOFF_DB := $(HANDOFF_SOURCE)/rapd.odb
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
