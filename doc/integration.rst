@@ -10,11 +10,11 @@ is one hardened level on sky130 (sky130_fd_sc_hd) at 80 MHz, with seven SRAM
 macros inside, and the chip carries four instances of it, one per channel.
 What is seen at its ports is specified in the RAPD interface note.
 
-Figures below that come from a layout are from the current layout, which is
-the ECO stage's output built from the netlist of commit 9c4f249 with the layout
-flow of commit df00917. The hand-off views of that layout were written by the
-targets of commit 8c4eddf. Figures that only the whole sign-off run gives are
-left as "to be filled from the sign-off run".
+Figures below that come from a layout are from layout r9, the ECO stage's
+output at commit c051fdb, built from the netlist of commit 9c4f249. Its
+hand-off views were written by the targets of commit 8c4eddf. Figures that
+only the whole sign-off run gives are left as "to be filled from the sign-off
+run".
 
 Views
 -----
@@ -38,8 +38,8 @@ if it is out of date.
      - ``rapd.lef``
      - abstract of the block: outline, 228 signal pins on met2 at the north
        edge, ``vccd1`` and ``vssd1`` as pins on their met5 straps,
-       obstructions over the whole die on the wells, li1 and met1 to met4, and the
-       antenna figures of each pin's net
+       obstructions over the whole die on the wells, li1 and met1 to met4,
+       and the antenna figures of each pin's net
    * - Liberty
      - ``lib/rapd_ss_100C_1v60.lib``, ``lib/rapd_tt_025C_1v80.lib``,
        ``lib/rapd_ff_n40C_1v95.lib``
@@ -96,7 +96,7 @@ top reads the views as given.
 Outline and pins
 ----------------
 
-The outline and pins below are those of the current layout. The outline is
+The outline and pins below are those of layout r9. The outline is
 fixed at RTL freeze, and the pin check holds every later build to the RTL's
 ports.
 
@@ -118,7 +118,7 @@ ports.
 
 All signal pins are on the north edge, west to east in the order below. Each
 bus runs LSB first, so bit i of a bus lies 9.20 i um east of its first centre.
-The centres are those of the current layout.
+The centres are those of layout r9.
 
 .. list-table::
    :header-rows: 1
@@ -400,8 +400,8 @@ clocks run at 25 MHz.
 The block's own clock trees add the latency below, from the clock pin to the
 registers. The top's clock tree must allow for it, so that the top's interface
 registers are clocked together with the block's. The figures are the clock
-tree delays of the Liberty views of the current layout, at the sharpest input
-edge. They are to be confirmed from the sign-off clocks report.
+tree delays of the Liberty views of layout r9, at the sharpest input edge.
+They are to be confirmed from the sign-off clocks report.
 
 .. list-table::
    :header-rows: 1
@@ -414,27 +414,27 @@ edge. They are to be confirmed from the sign-off clocks report.
    * - ``clk``
      - ss_100C_1v60
      - 3.55 to 4.21
-     - Liberty views, current layout
+     - Liberty views, layout r9
    * - ``clk``
      - tt_025C_1v80
      - 1.93 to 2.32
-     - Liberty views, current layout
+     - Liberty views, layout r9
    * - ``clk``
      - ff_n40C_1v95
      - 1.28 to 1.55
-     - Liberty views, current layout
+     - Liberty views, layout r9
    * - ``csr_clk``
      - ss_100C_1v60
      - 1.70 to 1.74
-     - Liberty views, current layout
+     - Liberty views, layout r9
    * - ``csr_clk``
      - tt_025C_1v80
      - 0.92 to 0.95
-     - Liberty views, current layout
+     - Liberty views, layout r9
    * - ``csr_clk``
      - ff_n40C_1v95
      - 0.60 to 0.63
-     - Liberty views, current layout
+     - Liberty views, layout r9
    * - both
      - all
      - to be filled from the sign-off run
@@ -444,11 +444,11 @@ Port budgets
 ------------
 
 Sign-off holds the block to the budgets below in functional mode at every
-corner. Each delay counts from the
-mean clock arrival at the block's own registers, not from the clock pin, so a
-top whose interface registers are clocked together with the block's sees these
-budgets unchanged. The minimum delays are 0 ns. In the block's sign-off every
-input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output drives 10 fF.
+corner. Each delay counts from the mean clock arrival at the block's own
+registers, not from the clock pin, so a top whose interface registers are
+clocked together with the block's sees these budgets unchanged. The minimum
+delays are 0 ns. In the block's sign-off every input is driven by a
+``sky130_fd_sc_hd__buf_4`` and every output drives 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +561,8 @@ inverted on the IHP side must differ, or the check fails. The report is
    * - record comparison, sign-off netlists
      - to be filled from the sign-off run
 
-A first comparison on the netlists of commit 9c4f249 gave equal records (54 in
-all) in eleven of the twelve runs. The reset_core run failed on both netlists
-alike, because they predate commit d0f13eb, which opens the sample port in the
-cycle after ``rst_n`` ends.
+A first comparison on the netlists of commit 9c4f249 found all 54 records of
+the twelve runs equal, and reported a failure all the same: its reset_core run
+failed on both netlists alike, on when the sample port opens after ``rst_n``.
+Those netlists predate commit d0f13eb, which opens the port in the cycle after
+``rst_n`` ends.
