@@ -128,6 +128,7 @@ equivalence: $(EQ_DIR)/pass
 
 # LAYOUT
 -include flow/flow.mk
+include flow/handoff.mk
 
 # OWN CHECKS
 # Scan shift, four-state, IHP record, final floorplan and register checks.
