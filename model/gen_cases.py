@@ -271,6 +271,14 @@ def build_cases():
     fs_samples = words_from_components(level, level)
     cases.append(Case("fullscale", fs_samples, fs_re, fs_im, 0x2000, LIMIT_WRITTEN, fs_recip, None,
                       "+-32767(1+j) square wave, five -128 coefficients"))
+
+    # one search of the last window of short, whose first record turns on one LSB of the spectrum
+    short = next(case for case in cases if case.name == "short")
+    rounding_packets = [Packet(p.start - 512, p.amplitude, p.shift, p.phase)
+                        for p in short.packets if p.start >= 512]
+    facts["rounding_margins"] = facts["short_margins"]
+    cases.append(Case("rounding", short.samples[512:], pre_re, pre_im, short.threshold, 1, recip, rounding_packets,
+                      "window 2 of short alone, LIMIT written 1", counts=[1]))
     return cases, facts
 
 
@@ -308,7 +316,27 @@ def counter_checks(cases):
                      for r in model.records_of(windows)]
     lines.append("doppler (lag, bin) records: %s" % found_bins)
     lines.append("doppler with the product reading X[k - d]: %s" % mirrored_bins)
+
+    case = found["rounding"]
+    window_re, window_im = model.split_samples(case.samples)
+    x_re, x_im = model.dif(window_re, window_im, False)
+    first = first_record(x_re, x_im, case)
+    bins = []
+    for position in range(model.POINTS):
+        lowered = x_re.copy()
+        lowered[position] -= 1
+        if first_record(lowered, x_im, case) != first:
+            bins.append(model.bitrev9(position))
+    lines.append("rounding: the record changes when any one of spectrum bins %s has its real part one lower"
+                 % ", ".join(str(k) for k in sorted(bins)))
     return lines
+
+
+def first_record(x_re, x_im, case):
+    """Record of the first search of window 0 from a given spectrum."""
+    peak, _ = model.search(x_re, x_im, case.pre_re, case.pre_im)
+    est = model.estimate(peak, case.recip)
+    return model.pack_record(peak.lag, peak.code, 0, est["phase"], est["amplitude"], 0)
 
 
 def main(argv):
