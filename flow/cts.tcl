@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage place
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 proc centre {iterm} {
@@ -60,9 +61,11 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
     -sink_clustering_size $cts(sink_cluster) -sink_clustering_max_diameter $cts(sink_diameter) \
     {*}$::env(CTS_ARGS)
 
-# Each SRAM clock pin gets a copy of the leaf buffer of its own net that
-# stands nearest, beside that buffer and fed from the same branch, so it is
-# clocked with those registers without loading their leaf.
+# Each SRAM clock pin gets a buffer of its own beside the leaf buffer of
+# its net that stands nearest, fed from the same branch, so it is clocked
+# with those registers without loading their leaf. It alone drives the wire
+# to the pin, up to 960 um for the south row, so it is the strongest clock
+# buffer.
 set copies 0
 foreach entry $sram_pins {
     lassign $entry iterm net sinks
@@ -83,7 +86,7 @@ foreach entry $sram_pins {
         puts [format "CLOCK %s on leaf %s, %.0f um away" $name [$best getName] [expr {double($best_distance) / $dbu}]]
         continue
     }
-    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_$copies]
+    set copy [odb::dbInst_create $block [$db findMaster $cts(sram_buffer)] clkbuf_sram_$copies]
     set copy_net [odb::dbNet_create $block clknet_sram_$copies]
     incr copies
     $copy_net setSigType CLOCK
@@ -92,7 +95,7 @@ foreach entry $sram_pins {
     $iterm connect $copy_net
     $copy setLocation {*}[$driver getLocation]
     $copy setPlacementStatus PLACED
-    puts [format "CLOCK %s on %s, a copy of %s, %.0f um away" $name [$copy getName] [$driver getName] \
+    puts [format "CLOCK %s on %s beside %s, %.0f um away" $name [$copy getName] [$driver getName] \
         [expr {double($best_distance) / $dbu}]]
 }
 detailed_placement

@@ -68,6 +68,7 @@ set place(max_wire) 400.0              ;# longest unbuffered wire, um
 set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(root_depth) 10.0               ;# root buffer below the core's north edge, um
+set cts(sram_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(sink_cluster) 20
 set cts(sink_diameter) 60
 set cts(hold_margin) 0.1
