@@ -90,6 +90,7 @@ if {$finish(metal_fill)} {
 
 save_stage eco
 write_verilog -remove_cells [list $taps(cell) {*}$finish(fillers)] $layout_dir/eco/$design(top).v
+write_sdc $layout_dir/eco/$design(top).sdc
 
 foreach {corner rules} {slow max fast min} {
     extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
