@@ -699,9 +699,12 @@ module rapd_tb;
     disable_and_idle();
   endtask
 
-  // window 0 only, to keep the runs short
+  // Window 0 of each, to keep the runs short. The record of the rounding
+  // case changes with one LSB of a single spectrum bin, so it checks the
+  // rounding of both transforms bit for bit.
   task automatic run_fullscale();
     play_case("fullscale", BACK_TO_BACK, 0, 0, 512);
+    play_case("rounding");
   endtask
 
   // window 0 holds all three bins
