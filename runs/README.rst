@@ -1,0 +1,198 @@
+Layout runs
+===========
+
+Every layout run of ``rapd`` is listed below, failed and dropped ones too. Runs named
+r went through the whole flow as far as it got, and runs named t were trials of the
+placement that stopped there. Each run that decided something has a record of its own in
+this folder.
+
+The commit is the last one before the run ended. A ``+`` marks a flow with edits that were
+not committed yet; the record says where they went. WNS, TNS and hold are the flow's own
+figures at the slow corner (setup) and at both corners (hold), in ns, from the last stage
+that reported timing. Congestion is the count of congested gcell edges in the global route
+that follows placement, unless the router failed. DRC is the router's violation count after
+detailed routing. Area is cells and macros of the routed layout before fill, over the core
+of 3,901,257 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow / congestion
+     - DRC
+     - area (um2)
+   * - r1
+     - 9534439+
+     - global route failed
+     - +0.23 (CTS)
+     - 0
+     - +0.10
+     - GRT-0116: 492 nets over 296 tracks in the middle bank gap
+     - not routed
+     - not recorded
+   * - t2
+     - 9534439+
+     - placement
+     - +1.01
+     - 0
+     - +0.11
+     - 2,543 edges
+     - not routed
+     - not recorded
+   * - t3
+     - not recorded
+     - placement, dropped
+     - -7.1
+     - not recorded
+     - not recorded
+     - not measured
+     - not routed
+     - not recorded
+   * - t3b
+     - 9c4f249+
+     - placement
+     - +1.18
+     - 0
+     - +0.11
+     - 613 edges
+     - not routed
+     - not recorded
+   * - r3
+     - c6023d8+
+     - global route failed
+     - -0.45 (CTS)
+     - -2.12
+     - +0.10
+     - GRT-0232: overflow 5,023
+     - not routed
+     - not recorded
+   * - r4
+     - 6c462ed+
+     - finished
+     - +0.47
+     - 0
+     - +0.10
+     - 663 edges
+     - 0
+     - not recorded
+   * - r5
+     - b281f38+
+     - finished
+     - +0.52
+     - 0
+     - +0.10
+     - 673 edges
+     - 0
+     - not recorded
+   * - r6
+     - 5290ef0+
+     - global route failed
+     - +0.37 (CTS)
+     - 0
+     - +0.10
+     - GRT-0232: overflow 3,916
+     - not routed
+     - not recorded
+   * - r7
+     - 5290ef0+
+     - ECO
+     - -10.35
+     - -494.73
+     - +0.10
+     - 1,667 edges
+     - 0
+     - not recorded
+   * - r8
+     - dfcb1b4+
+     - ECO
+     - +0.32
+     - 0
+     - +0.10
+     - 1,709 edges
+     - 0
+     - not recorded
+   * - r9
+     - eb55a08+
+     - ECO, whole sign-off
+     - +0.33
+     - 0
+     - +0.10
+     - 1,709 edges
+     - 0 (KLayout DRC passed)
+     - 1,928,314 (49.4%)
+   * - r10
+     - b00a41f+
+     - ECO, part of sign-off
+     - +0.49
+     - 0
+     - +0.10
+     - 1,432 edges
+     - 0
+     - 1,934,224 (49.6%)
+   * - r11
+     - 1a184d8
+     - ECO, part of sign-off
+     - +0.44
+     - 0
+     - +0.10
+     - 1,432 edges
+     - 0
+     - 1,933,318 (49.6%)
+
+Sign-off's own slack is better than the flow's, since it times each corner alone. On r9 it
+gave setup +1.77 ns and hold +0.090 ns, and on r11 setup +1.71 ns (ss_100C_1v60) and hold
++0.096 ns (ff_n40C_1v95). KLayout's DRC and LVS were run on r9 only.
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - record
+     - what it decided
+   * - r1
+     - `r1.rst <r1.rst>`_
+     - the lanes must not draw the bank traffic through the middle gap
+   * - t2
+     - `t2.rst <t2.rst>`_
+     - routability-driven placement at a density of 0.35 alone leaves the lanes under the banks
+   * - t3
+     - `t3.rst <t3.rst>`_
+     - no fence for the FFT engine
+   * - t3b
+     - `t3b.rst <t3b.rst>`_
+     - a 20% density limit over the channel keeps the engine in the north band
+   * - r3
+     - `r3.rst <r3.rst>`_
+     - clock roots under their pins, and a buffer tree for scan_en
+   * - r4
+     - `r4.rst <r4.rst>`_
+     - SRAM clock pins join the register tree after it is built
+   * - r5
+     - `r5.rst <r5.rst>`_
+     - long wires across the gaps need buffering
+   * - r6
+     - `r6.rst <r6.rst>`_
+     - the wire length limit stays at placement, and the middle gap widens
+   * - r7
+     - `r7.rst <r7.rst>`_
+     - no long-wire buffering in the ECO, and SRAM read registers at their data pins
+   * - r8
+     - `r8.rst <r8.rst>`_
+     - SRAM clock buffers stand beside the leaf buffer, not at the pin
+   * - r9
+     - `r9.rst <r9.rst>`_
+     - the first whole sign-off and the faults it found
+   * - r10
+     - `r10.rst <r10.rst>`_
+     - distinct names, chain ends on reset flops, fixed outline
+   * - r11
+     - `r11.rst <r11.rst>`_
+     - a clkbuf_16 for every SRAM clock pin
