@@ -65,3 +65,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the lockup latch are added by the layout flow after synthesis"
+
+# NETLIST
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch between the csr_clk head and the clk flops of scan chain 7"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp"]
+reason = "the block answers only OKAY and SLVERR to writes and only OKAY to reads, so these bits are always 0"
+
+# CROSSINGS
+# Each reset pin asserts asynchronously and is released through its own
+# domain's two-flop synchroniser; each domain also sees the other's reset
+# through a synchroniser of its own.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset: asynchronous assertion, release through the clk synchronisers of the core and the capture, and the csr_clk copy that gives CORE_RESET"
+
+[[crossing]]
+scheme = "reset"
+from = ["csr_rst_n"]
+modes = ["func"]
+reason = "register reset: asynchronous assertion, release through the csr_clk synchroniser, and the clk copy that holds ENABLE low"
+
+# In shift mode test_mode bypasses the synchronisers, so the tester drives
+# every reset directly while the clocks are stopped.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "csr_rst_n"]
+modes = ["shift"]
+reason = "test_mode routes the reset pins around the synchronisers; the tester holds them steady while it shifts"
