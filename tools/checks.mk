@@ -5,8 +5,8 @@
 .PHONY: own-checks check-scan check-xprop check-ihp check-final-floorplan check-structure
 
 CHECK_DIR := build/own
-CHECK_FINAL_NETLIST := $(LAYOUT_DIR)/final/rapd.v
-CHECK_FINAL_DEF := $(LAYOUT_DIR)/final/rapd.def
+CHECK_FINAL_NETLIST := $(LAYOUT_DIR)/eco/rapd.v
+CHECK_FINAL_DEF := $(LAYOUT_DIR)/eco/rapd.def
 CHECK_CHAINS := $(LAYOUT_DIR)/scan/chains.txt
 
 # SIMULATION MODELS
@@ -30,14 +30,14 @@ IHP_SIM_ARGS = $(IHP_MODELS:%=--model %) $(IHP_SRAM_MODELS:%=--sram-model %) --s
 # SCAN SHIFT
 # A random pattern through all eight chains at 40 ns, each delayed by its
 # length in the chain list.
-check-scan: $(LAYOUT_DIR)/final/rapd.odb
+check-scan: $(LAYOUT_DIR)/eco/rapd.odb
 	$(PYTHON) scripts/check_scan.py --netlist $(CHECK_FINAL_NETLIST) --chains $(CHECK_CHAINS) \
 	  --lib $(CELL_LIB) $(SKY130_SIM_ARGS) --out $(CHECK_DIR)/scan --faults
 
 # FOUR-STATE RUN
 # Both resets, then register, stream and single-reset traffic, from an
 # unknown start.
-check-xprop: $(LAYOUT_DIR)/final/rapd.odb $(SYNTH_NETLIST)
+check-xprop: $(LAYOUT_DIR)/eco/rapd.odb $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_xprop.py --netlist final=$(CHECK_FINAL_NETLIST) --netlist synth=$(SYNTH_NETLIST) \
 	  --lib $(CELL_LIB) $(SKY130_SIM_ARGS) --out $(CHECK_DIR)/xprop --faults
 
@@ -47,7 +47,7 @@ check-xprop: $(LAYOUT_DIR)/final/rapd.odb $(SYNTH_NETLIST)
 # inverted must differ from sky130's.
 CHECK_FAULT_RUN := test=threshold
 
-check-ihp: $(LAYOUT_DIR)/final/rapd.odb $(IHP_NETLIST)
+check-ihp: $(LAYOUT_DIR)/eco/rapd.odb $(IHP_NETLIST)
 	status=0; \
 	$(PYTHON) scripts/check_ihp.py capture --label sky130 --netlist $(CHECK_FINAL_NETLIST) $(SKY130_SIM_ARGS) \
 	  --out $(CHECK_DIR)/ihp/sky130 || status=1; \
@@ -61,7 +61,7 @@ check-ihp: $(LAYOUT_DIR)/final/rapd.odb $(IHP_NETLIST)
 
 # FINAL FLOORPLAN
 # The floorplan and scan targets on the routed layout.
-check-final-floorplan: $(LAYOUT_DIR)/final/rapd.odb $(SYNTH_NETLIST)
+check-final-floorplan: $(LAYOUT_DIR)/eco/rapd.odb $(SYNTH_NETLIST)
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_FINAL_DEF) --settings flow/settings.tcl --netlist $(SYNTH_NETLIST) \
 	  $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
