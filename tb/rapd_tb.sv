@@ -110,6 +110,7 @@ module rapd_tb;
   logic        s_axil_rvalid;
   logic        s_axil_rready;
   logic [7:0]  scan_out;
+  logic        test_mode = 0;
 
   rapd dut (
     .clk            (clk),
@@ -140,7 +141,7 @@ module rapd_tb;
     .s_axil_rvalid  (s_axil_rvalid),
     .s_axil_rready  (s_axil_rready),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (8'h00),
     .scan_out       (scan_out)
   );
@@ -700,8 +701,8 @@ module rapd_tb;
   endtask
 
   // Window 0 of each, to keep the runs short. The record of the rounding
-  // case changes with one LSB of a single spectrum bin, so it checks the
-  // rounding of both transforms bit for bit.
+  // case changes when any one of five spectrum bins is one LSB off, so it
+  // sees a single rounding step lost in the transforms.
   task automatic run_fullscale();
     play_case("fullscale", BACK_TO_BACK, 0, 0, 512);
     play_case("rounding");
@@ -974,7 +975,9 @@ module rapd_tb;
   // where edge 1 is the csr_clk edge that follows it. The rst_n edge comes
   // 5/8 of a clk period after a csr_clk edge, or with `late` set 1 1/2 clk
   // periods after it, on either side of the clk edge between two csr_clk
-  // edges. Returns the response and the edge that took the write.
+  // edges. Returns the response and the edge that took the write. In test
+  // mode the stream ports are judged only while rst_n is low, since the
+  // specification gives their release timing through the synchronizers.
   task automatic sweep_trial(input bit late, input bit rising, input int offset, input int word,
                              input logic [31:0] data, output logic [1:0] resp, output longint taken);
     longint edge_cycle;
@@ -993,10 +996,14 @@ module rapd_tb;
         if (late)
           @(posedge clk_drive);
         rst_n = 1;
-        @(posedge clk);
-        @(posedge clk);
-        @(posedge clk_drive);
-        stream_quiet = 0;
+        if (test_mode) begin
+          stream_quiet = 0;
+        end else begin
+          @(posedge clk);
+          @(posedge clk);
+          @(posedge clk_drive);
+          stream_quiet = 0;
+        end
       end
       begin
         until_csr_sample(edge_cycle + longint'(offset - accept_latency) - 1);
@@ -1104,6 +1111,34 @@ module rapd_tb;
         end
   endtask
 
+  // With test_mode at 1, CORE_RESET follows the rst_n pin itself, so of the
+  // writes at the last csr_clk edge before an rst_n edge and at the first
+  // edge after it, the one that sees rst_n low is refused. Refused writes
+  // carry junk, and the records of window 0 show that none of it landed.
+  task automatic test_mode_writes(input int first_word);
+    logic [1:0] resp;
+    logic [1:0] expected;
+    longint taken;
+    int word = first_word;
+
+    test_mode = 1;
+    for (int late = 0; late < 2; late++)
+      for (int rising = 0; rising < 2; rising++)
+        for (int offset = 0; offset <= 1; offset++) begin
+          expected = (offset == 1) != (rising != 0) ? SLVERR : OKAY;
+          sweep_trial(late != 0, rising != 0, offset, word,
+                      expected == SLVERR ? ~case_preamble[word] : case_preamble[word], resp, taken);
+          if (taken != offset)
+            fail($sformatf("test mode: preamble write offered for edge %0d after rst_n %s taken at edge %0d", offset,
+                           rising ? "rise" : "fall", taken));
+          if (resp !== expected)
+            fail($sformatf("test mode: preamble write at edge %0d after rst_n %s, phase %0d, answered %s, expected %s",
+                           offset, rising ? "rise" : "fall", late, response_name(resp), response_name(expected)));
+          word++;
+        end
+    test_mode = 0;
+  endtask
+
   task automatic run_reset_core();
     sweep_t junk_responses;
     sweep_t good_responses;
@@ -1131,6 +1166,9 @@ module rapd_tb;
     if (fall_first != SLVERR_FALL_FIRST || rise_last != SLVERR_RISE_LAST)
       fail($sformatf("SLVERR from edge %0d after the rst_n fall through edge %0d after the rise, expected %0d and %0d",
                      fall_first, rise_last, SLVERR_FALL_FIRST, SLVERR_RISE_LAST));
+
+    set_phase("preamble writes around rst_n edges in test mode", 20_000);
+    test_mode_writes(200);
 
     // reset while samples flow in
     set_phase("core reset while streaming", 100_000);
