@@ -139,11 +139,16 @@ delayed by one ``clk`` cycle.
 * While ENABLE is 0, ``s_axis_tready`` is 1 and every sample is discarded.
 * While ENABLE is 0 and no window is in process, the capture is cleared. The
   next sample taken after ENABLE is set again is sample 0 of window 0.
+* If ENABLE is set again before the capture has been cleared, ``s_axis_tready``
+  is 0 until the window in process has completed and the capture is cleared.
+  The stream is held, not discarded, and the first sample taken after that is
+  sample 0 of window 0.
 * While ENABLE is 1, every sample is kept. ``s_axis_tready`` is 0 only while
   the capture has no free slot for the next sample. A slot is free once both
   windows that contain its sample have read it.
 * If ENABLE is cleared while a window is in process, that window completes and
-  its records are sent. Samples that arrive after the change are discarded.
+  its records are sent. Samples that arrive after the change are discarded,
+  and a window that is complete but not yet started is dropped.
 
 A sample transferred after the write response of the ``CTRL`` write that sets
 ENABLE, plus two ``clk`` cycles, is kept. A sample transferred before that
@@ -258,19 +263,26 @@ Bits outside the listed fields read 0 and ignore writes.
   its last search has ended and its last record is in the report path.
 * CORE_RESET is 1 while the ``clk`` domain is in reset, as seen through a
   two-flop synchronizer on ``csr_clk``.
-* CAPTURE_ACTIVE is 1 from the first ``clk`` cycle in which the clock-domain
-  copy of ENABLE is 1 until the capture is next cleared.
+* CAPTURE_ACTIVE rises two ``clk`` cycles after the clock-domain copy of
+  ENABLE. A STATUS read accepted from the second ``csr_clk`` edge after the
+  edge that accepts the CTRL write setting ENABLE returns it as 1. It stays 1
+  until the capture is next cleared.
 * A STATUS read returns the state of at most two ``csr_clk`` cycles before
   the read data.
 * A register write updates only the bytes whose strobe is set.
-* LIMIT takes the 32-bit value that results from the write, as unsigned, and
-  stores 1 for 0, the value itself for 1 to 4 and 4 for anything above 4.
-  Reads return the stored value.
+* A LIMIT write forms a 32-bit value from the strobed bytes of WDATA and the
+  other bytes of the stored value, whose bytes 1 to 3 are always 0. Taken as
+  unsigned, 0 stores 1, 1 to 4 store themselves and anything above 4 stores 4.
+  A write with no strobe set leaves LIMIT unchanged. Reads return the stored
+  value.
 * THRESHOLD, LIMIT, RECIP and ENABLE are copied into the engine at each window
   start, and only the copies are used. A write during a window acts from the
   next window start.
 * Reads of PREAMBLE and of unmapped addresses return 0 with OKAY. Writes to
   STATUS, ID and unmapped addresses are ignored with OKAY.
+* An address whose bits 1:0 are not 0 is unmapped, in the register range and
+  in the PREAMBLE range alike. A PREAMBLE write to such an address is ignored
+  with OKAY even while ENABLE, BUSY or CORE_RESET is 1.
 
 Preamble
 --------
@@ -313,10 +325,19 @@ Resets
 Each reset input asserts asynchronously and is released inside the block after
 two edges of its own clock. The two domains can be reset separately. A pulse
 of ``rst_n`` must span at least one rising ``clk`` edge, and one rising
-``csr_clk`` edge for the ``csr_clk`` side to see it. A shorter pulse resets
-only the asynchronously reset part of the ``clk`` domain and is not supported.
-One that cuts a window load short leaves the capture waiting for the rest of
-the load, and the stream is then held until the next full reset.
+``csr_clk`` edge for the ``csr_clk`` side to see it.
+
+A shorter pulse is not supported, and the testbench applies none. It clears
+only the asynchronously reset registers. The sequencer, the transform engine
+and the report path return to idle and the records in the report path are
+lost. The capture and the synchronously reset registers are not reset,
+CORE_RESET stays 0, and BUSY follows the sequencer from the next edge.
+``s_axis_tready`` is 0 during the pulse and through the second ``clk`` edge
+after it. A pulse during the load of a window leaves the capture waiting for
+the rest of that load, so no further window starts and, while ENABLE is 1, the
+stream is held once the free slots are filled, until a reset that spans a
+``clk`` edge. A pulse at any other time ends the window in process, if any,
+without its remaining records, and later windows are processed as usual.
 
 .. list-table::
    :header-rows: 1
@@ -359,9 +380,11 @@ the load, and the stream is then held until the next full reset.
 No port accepts a transfer while the logic behind it is in reset. A transfer
 offered from the first cycle after a reset ends is served by the normal rules.
 A sample offered from the first cycle after the release of ``rst_n`` is
-transferred at the third ``clk`` edge after the release. After ``rst_n`` alone
-with ENABLE at 1, every sample transferred after the release is kept, the
-first as sample 0 of window 0.
+transferred at the third ``clk`` edge after the release, and an AXI4-Lite
+request offered from the first cycle after the release of ``csr_rst_n`` is
+accepted at the fourth ``csr_clk`` edge after the release. After ``rst_n``
+alone with ENABLE at 1, every sample transferred after the release is kept,
+the first as sample 0 of window 0.
 
 An AXI4-Lite transfer that ``csr_rst_n`` cuts short is abandoned without a
 response. A PREAMBLE word whose write it cuts short holds any mix of its old
@@ -392,8 +415,8 @@ With ``test_mode`` at 1, CORE_RESET follows the ``rst_n`` pin, and a write is
 refused if the pin is low at its accepting edge. The testbench's reset_core
 run sweeps writes across both edges at two phases of ``rst_n`` and measures
 this window: first SLVERR at edge 3 after the fall and last at edge 2 after
-the rise, in the sign-off run of the testbench at commit dfcb1b4 and again at
-commit d0f13eb.
+the rise, in the sign-off run of the testbench at commit dfcb1b4, again at
+commit d0f13eb and in the whole sign-off run on layout r11 (commit 87e5c56).
 
 Requests that meet
 ------------------
@@ -423,12 +446,12 @@ Requests that meet
    * - THRESHOLD, LIMIT or RECIP written during a window
      - acts from the next window start
    * - ENABLE cleared while a window is in process
-     - the window completes and its records are sent
+     - the window completes and its records are sent, and a window that is
+       complete but not yet started is dropped
    * - ENABLE set again before the engine is idle
-     - the capture is not cleared, the sample count and window number go on,
-       and the next window holds samples from before and after the gap.
-       Software waits for BUSY and CAPTURE_ACTIVE to read 0 to start again at
-       window 0.
+     - ``s_axis_tready`` is 0 until the window in process has completed and
+       the capture is cleared. The held sample is then taken as sample 0 of
+       window 0, and no sample from before the gap is used again.
    * - ``m_axis_tready`` low with the report path full
      - the engine waits, then the capture holds ``s_axis``, and nothing is lost
    * - sample write and window load on the capture memory in one cycle
