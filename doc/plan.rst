@@ -74,54 +74,75 @@ throughput and not by cell count.
 Size
 ~~~~
 
-The plan first put the block at about 38,000 cells. Synthesis at commit
-9c4f249 gives 22,248 cells including the seven macros, of which 3,260 are
-registers, with 231,831 um2 of standard cells. The planned size is corrected
-to this figure, and the design is neither padded nor cut to reach the old one.
+The RTL was frozen at commit d0f13eb. The plan first put the block at about
+38,000 cells. The sign-off size check of the whole run on layout r11 (commit
+87e5c56) counts 22,354 cells, the seven macros included, in the synthesized
+netlist of the frozen RTL. The netlist has 3,264 registers and 233,441 um2 of
+standard cells. At commit 9c4f249, before the capture got its own reset
+synchronizer, synthesis gave 22,248 cells. The planned size is corrected to
+the measured one, and the design is neither padded nor cut to reach the old
+figure.
+
+The table is the synthesis unit report of the same netlist, the one that
+layouts r10 and r11 start from. It counts 22,374 instances, 20 more than the
+size check, and we have not traced which 20 the check leaves out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 34 12 12 42
 
    * - unit
      - cells
+     - registers
      - of which
    * - ``u_fft``
-     - 9,413
-     - lane 0 3,149, lane 1 2,882, crossbar 1,457, sequencer 1,206,
-       twiddle table 719
+     - 9,468
+     - 1,194
+     - lane 0 3,137, lane 1 2,886, crossbar 1,447, sequencer 1,255,
+       twiddle table 743
    * - ``u_cancel``
-     - 5,401
+     - 5,419
+     - 504
      -
    * - ``u_correlator``
-     - 2,988
+     - 3,025
+     - 444
      -
    * - ``u_peak``
-     - 2,278
+     - 2,308
+     - 306
      -
    * - ``u_csr``
-     - 548
+     - 540
+     - 160
      -
    * - ``u_report``
-     - 506
+     - 501
+     - 261
      -
    * - top level glue
-     - 330
+     - 336
+     - 7
      -
    * - ``u_capture``
-     - 326
+     - 324
+     - 103
      -
    * - ``u_ctrl``
-     - 179
+     - 167
+     - 64
      -
    * - memory wrappers
-     - 252
+     - 254
+     - 205
      - read registers, and the seven macros
    * - clock gates and reset synchronizers
-     - 27
+     - 32
+     - 16
      -
    * - total
-     - 22,248
+     - 22,374
+     - 3,264
      -
 
 Numerics
@@ -373,10 +394,11 @@ The testbench's workload run measures both figures (``iteration_cycles``,
      - 81,920
 
 The two-lane figures come from the sign-off run of the testbench at commit
-dfcb1b4, and the run at commit d0f13eb gives the same. They leave margins of
-7.9% and 17.4%. The one-lane figures come from a
-harness run of the RTL built with LANES = 1, which is not signed off. One lane
-misses both limits, which is why LANES is 2.
+dfcb1b4, and the runs at commit d0f13eb and in the whole sign-off run on
+layout r11 (commit 87e5c56) give the same. They leave margins of 7.9% and
+17.4%. The one-lane figures come from a harness run of the RTL built with
+LANES = 1, which is not signed off. One lane misses both limits, which is why
+LANES is 2.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -419,7 +441,13 @@ about 10.5 ns of logic, or about eight full adders or 4:1 multiplexers at
 1.2 ns each. A 16x16 Booth product needs one level for encoding and selection,
 four carry-save levels for its nine partial products and a 32-bit carry
 propagate adder with rounding and saturation, so it takes two stages (E5 and
-E6). The placed timing of these stages is not yet measured.
+E6).
+
+On layout r11 the sign-off run of the timing checks gives a worst setup slack
+of +1.710 ns at ss 1.60 V 100 C and a worst hold slack of +0.096 ns at
+ff -40 C 1.95 V, in both modes. The worst setup path runs from the preamble
+product's carry-save register through its final adder into the difference
+register of lane 0 (stage E4).
 
 The sky130 macros drive read data after the falling edge of their clock, 0.34
 to 0.48 ns later in their typical Liberty, which is the only one they have.
@@ -427,7 +455,9 @@ The read register samples it at the next rising edge, with no logic between.
 Of the 6.25 ns half period this leaves about 5 ns, after uncertainty and
 setup, for the wire from ``dout1`` to the register and for slow-corner
 derating that the typical Liberty does not show. These figures are estimates.
-The placed slack on these paths is not yet measured.
+On layout r11 no setup path at the slow corner has less than +1.710 ns, so the
+read paths keep at least that much. Sign-off marks every path through an SRAM
+as an estimate, since the macros' timing views are typical only.
 
 Clocks and resets
 -----------------
@@ -454,7 +484,9 @@ synchronizer of its own, described below.
   reset would move the pins between clock edges, for example in the middle of
   a preamble read, and the preamble memory must survive ``rst_n``.
 * The clocks of both groups stay on while ``rst_sync_n`` is asserted, so the
-  synchronous reset reaches them.
+  synchronous reset reaches them. Every unit clock gate is held open by a
+  reset flag register of its domain, set with ``rst_async_n`` and cleared one
+  edge after ``rst_sync_n`` releases.
 * Each domain sees the other's reset through its own two-flop synchronizer.
   The ``csr_clk`` side shows it as STATUS.CORE_RESET and answers preamble
   writes with SLVERR. The ``clk`` side treats ENABLE as 0.
@@ -474,34 +506,97 @@ synchronizer of its own, described below.
 The SLVERR window in ``csr_clk`` cycles around each ``rst_n`` edge is given in
 the interface note.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock enters at a ``clkbuf_16`` root buffer placed under its pin, 10 um
+inside the core's north edge, and its tree is built below that buffer from
+``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with sinks in clusters of 20. The
+SRAM clock pins are kept off the nets while the trees are built, because the
+tree builder would otherwise clock the SRAMs ahead of the registers that take
+their read data half a cycle later. Each SRAM clock pin then gets a
+``clkbuf_16`` of its own beside the leaf buffer of its net that stands nearest,
+which drives the wire to the pin (up to 960 um for the south row) without
+loading that leaf.
+
+The sign-off run of the timing checks on layout r11 gives the figures below.
+The arrivals are means over the port registers, which is the clock latency
+that the top sees at the interfaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - figure
+     - r11
+     - limit
+   * - ``clk`` arrival at the port registers, ss
+     - 4.32 ns
+     -
+   * - ``csr_clk`` arrival at the port registers, ss
+     - 1.96 ns
+     -
+   * - port register skew, ``clk``, ss
+     - 0.095 ns
+     - 0.5 ns
+   * - port register skew, ``csr_clk``, ss
+     - 0.046 ns
+     - 0.75 ns
+   * - worst clock slew at a register, tt
+     - 99.8 ps
+     - 150 ps
+   * - spread of ``clk`` arrivals over all registers, ss
+     - 0.383 ns
+     - none
+   * - setup slack, ss 1.60 V 100 C
+     - +1.710 ns
+     - 0
+   * - hold slack, ff -40 C 1.95 V
+     - +0.096 ns
+     - 0
+
+The spread is set by the SRAM read registers at the bank and plane data pins.
+No check bounds it, and the hold slack above includes it.
+
 Test and scan
 -------------
 
 * Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift``
   holds both at 1 and runs both clocks at 40 ns.
 * Every flop is on one of eight chains, ``scan_in[i]`` to ``scan_out[i]``,
-  balanced within 5%. The flop count and chain lengths are not yet measured.
-* The ``csr_clk`` flops sit at the head of chain 7. The chain passes to the
-  ``clk`` flops through a lockup latch, which holds the last ``csr_clk`` bit for
-  half a cycle and so absorbs the skew between the two clock trees.
-* No chain ends on the first flop of a synchronizer.
+  balanced within 5%. The chains are stitched by place after a first global
+  placement. On the frozen netlist (layouts r10 and r11) they hold 407 to 409
+  flops, 3,264 in all, a spread of 0.5% of the mean.
+* The 167 ``csr_clk`` flops sit at the head of chain 7. The chain passes to
+  the ``clk`` flops through a lockup latch, which holds the last ``csr_clk``
+  bit for half a cycle and so absorbs the skew between the two clock trees.
+* Every chain ends on a flop with an asynchronous reset or set, the one that
+  lies nearest the end of its part of the placement, and never on a
+  synchronizer's flop. ``scan_out`` is then known after reset in functional
+  mode. Chain 1 has no such flop of its own and takes its end from chain 2.
 * Every unit's clock passes through ``rapd_clock_gate``, whose test enable is
   ``scan_en``, so every gate is open during shift. Synthesis adds gates on
   register enables.
-* A scan shift simulation through all eight chains and a four-state
-  simulation in which no control output is unknown after reset are project
-  scripts, not yet written.
+* The scan shift simulation (``scripts/check_scan.py``) shifts a pattern
+  through every chain of the final netlist and checks each chain's delay. The
+  four-state simulation (``scripts/check_xprop.py``) runs the synthesized and
+  final netlists from an unknown state through both resets and some traffic
+  and fails on any unknown control output. Both pass on the ECO stage's
+  netlist of layout r11, and each fails on the faults it plants (see
+  Project checks).
 
 Floorplan
 ---------
 
 The outline is a rectangle of 1.3:1 with the long edge north, sized at 45%
-starting utilization:
+starting utilization. With a margin of 10 um from die to core on every side,
+the die height ``h`` solves
 
 .. code-block:: text
 
-   core area = (cell area + 1.535 mm2) / 0.45
-   width     = sqrt(1.3 x core area),   height = width / 1.3
+   (1.3 h - 20 um) (h - 20 um) = (cell area + 1.535 mm2) / 0.45
+
+on a 0.1 um step, and the die width is 1.3 h.
 
 .. list-table::
    :header-rows: 1
@@ -528,15 +623,17 @@ starting utilization:
      -
      - 1.535
 
-With the measured 0.232 mm2 of standard cells (synthesis at commit 9c4f249)
-the core is 3.93 mm2, or about 2,260 x 1,740 um, where the first plan had
-4.43 mm2 for 38,000 cells. The outline follows the netlist until RTL freeze
-and is then fixed from the measured area. The current floorplan (layout flow
-at commit eb55a08, on the netlist of commit 9c4f249) is:
+The outline was fixed at RTL freeze (commit d0f13eb) from the measured area
+and is set in the layout settings. It is the solution for 231,831 um2 of
+standard cells, measured on the last netlist before the freeze (commit
+9c4f249). The frozen netlist's 233,441 um2 would give 2,283.45 x 1,756.50 um,
+0.8 um taller, and it fills 45.3% of the fixed core, so the outline was kept.
+The floorplan of layouts r10 and r11 is:
 
 * die 2,282.41 x 1,755.70 um (1.3:1), with a 10 um margin to the core
 * core from (10.12, 19.04) to (2,272.40, 1,743.52) um, 2,262.28 x
-  1,724.48 um or 3.90 mm2, which puts the utilization at 45.3%
+  1,724.48 um or 3.90 mm2, which puts the starting utilization at 45.3%
+  (1.769 mm2 of synthesized cells and macros)
 * the core's lower edge raised to 19.04 um, so that the flush capture memory's
   top edge sits on the macro pitch
 
@@ -553,6 +650,11 @@ Logic and macros are arranged from north to south.
   lanes, with the read registers at that edge. Addresses reach the side pins
   from the gaps, and write data runs down the gaps to the data pins on the
   bottom edge.
+* The first plan had 60 um between every pair of banks. Global routing then
+  failed in the middle gap, with 492 nets over 296 tracks in layout r1 and an
+  overflow of 3,916 in layout r6, so the middle gap is 120 um from commit
+  eb55a08 on. Layouts r7 to r11 pass global and detailed routing with no
+  router violations.
 * A channel of about 100 um under row 1 holds the write drivers and the pins
   of row 2.
 * Row 2 holds the capture memory in the west, then the plane and preamble
@@ -565,23 +667,29 @@ Logic and macros are arranged from north to south.
 
 The vertical stack is the north band of 707.7 um, row 1 of 397.5 um, a
 channel of 106.2 um and row 2 of 446.5 um over its 60 um channel and 6.6 um of
-pitch alignment, 1,724.5 um in all, which is the core height. The width is set
-by row 1 (2,160 of 2,262 um).
+pitch alignment, 1,724.5 um in all, which is the core height. Row 1 takes
+2,160 um of the 2,262 um core width.
 
 All 228 signal pins are on the north edge, west to east: ``s_axis_tdata[0]``
 to ``[31]``, ``s_axis_tvalid``, ``s_axis_tready``, ``clk``, ``rst_n``,
 ``m_axis_tdata[0]`` to ``[63]``, ``m_axis_tvalid``, ``m_axis_tready``,
 ``csr_clk``, ``csr_rst_n``, the AXI4-Lite signals in channel order (aw, w, b,
 ar, r, each bus LSB first), then ``scan_en``, ``test_mode``, ``scan_in[0..7]``
-and ``scan_out[0..7]``. Signals route on met1 to met4.
+and ``scan_out[0..7]``. They are on met2 at a pitch of 9.2 um. Signals route
+on met1 to met4.
 
 Power
 -----
 
-* The grid has met1 rails, met4 straps running north to south and met5 straps
-  running east to west. The met5 straps are the block's supply pins and the
-  top continues them, so their pitch and offset go into the integration notes.
-  Strap pitch and width are not yet fixed.
+* The grid has met1 rails 0.48 um wide, met4 straps running north to south
+  and met5 straps running east to west, every strap 1.6 um wide. The met5
+  straps of each net are 27.6 um apart and run across the whole die: 62 for
+  ``vccd1`` with centres at y = 32.84 + 27.6 k um and 62 for ``vssd1`` 13.8 um
+  above them (power grid stage of layout r11). The met4 straps of each net are
+  41.4 um apart inside the core, with the two nets 20.7 um apart, and break
+  over the macros.
+* The met5 straps are the block's supply pins and the top continues them at
+  the same pitch and offset, which the integration notes give.
 * Each SRAM's supply pins (``vccd1``, ``vssd1`` on met3 and met4) are joined
   from met5 straps over the macro.
 * Static IR drop is at most 3% on each rail (54 mV at 1.80 V), with each SRAM
@@ -590,7 +698,11 @@ Power
   internal power, so that each counts exactly 6 mW and not 8 to 10 mW.
 * The block is one level and takes the whole 3% from its met5 pins. The top's
   own drop to those pins comes on top, and the integration notes say so.
-* Logic power comes from the workload run's activity and is not yet measured.
+* The layout flow's estimate on layout r11, with each SRAM at 6 mW, is 0.15%
+  on ``vccd1`` fed at the met5 pins and 1.21% fed only at the strap ends. It
+  leaves 2.85 points of the 3% in hand. The sign-off figure, and the logic
+  power from the workload run's activity, wait for the whole sign-off run on
+  layout r11, and the first whole run (layout r9) could not compute either.
 
 Verification
 ------------
@@ -655,16 +767,129 @@ threshold has margin on both sides.
      -
      - 8
      - +-32767(1+j) square wave, five coefficients at (-128, -128)
+   * - rounding
+     - 512
+     - 2
+     - 1
+     - the last window of short alone, LIMIT written 1
 
 The threshold margins, as the generator prints them, are 4.5 dB each side in
 the workload (2.0 dB for threshold_high) and 6.4 to 9.9 dB in the other
 cases. With all 512 lags competing the duplicate case would give 2 records,
 and with RECIP at its reset value the energy cases give 8 records instead of 4.
 
+The record of the rounding case changes when any one of spectrum bins 0, 93,
+160, 222 and 478 has its real part one lower, as the generator prints, so it
+checks the rounding of both transforms bit for bit where the other cases'
+records do not depend on it.
+
 Note that limit_5 and limit_max carry four packets a window, so their records
 are the same with and without the clamp. The clamp itself is seen only in the
 LIMIT read-back and in the window time.
 
+Testbench
+~~~~~~~~~
+
 The self-checking testbench is written from this specification and the
-interface note. Its runs are listed with the faults they cover in the design
-review table.
+interface note. Every run compares each record bit for bit and in order with
+its case, checks that ``s_axis_tready`` and ``m_axis_tvalid`` are known and
+low in reset, and has a watchdog. The design review table lists the faults
+that each run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it plays and checks
+   * - workload
+     - The workload case back to back, five windows of four records. It prints
+       the figures ``iteration_cycles`` and ``window_cycles``.
+   * - realrate
+     - The realrate case, 512 samples back to back and then 256 at one every
+       320 ``clk`` cycles, with ``s_axis_tready`` required at 1 whenever a
+       sample is offered. Records of windows 0 and 1.
+   * - limits
+     - LIMIT written 5 and 0xFFFFFFFF reads 4. LIMIT written 0 early in window
+       0 reads 1 and acts from window 1. ``m_axis_tready`` is held low until
+       the report path is full and the engine waits.
+   * - threshold
+     - The threshold_high case, with THRESHOLD written to its largest value
+       early in window 0, which acts from window 1.
+   * - regs
+     - Reset values, patterns, byte strobes, the LIMIT clamp over twelve
+       values and with strobes, read-only and unmapped addresses, AW and W in
+       either order, a read and a write taken at one edge, held responses,
+       strobed preamble writes, and SLVERR while ENABLE and while BUSY. Window
+       0 of short then checks the preamble contents.
+   * - stalls (seed 1)
+     - Windows 0 and 1 of short with random gaps on both streams and held
+       AXI4-Lite responses.
+   * - reset_core
+     - Preamble writes at every ``csr_clk`` edge from 6 before to 8 after each
+       ``rst_n`` edge at two phases, which give the SLVERR window, and the
+       same in ``test_mode``. ``rst_n`` in mid-stream and with records
+       waiting, with a sample in the first cycle after the release taken at
+       the third edge. Window 0 after the resets, without reloading the
+       preamble.
+   * - reset_csr
+     - ``csr_rst_n`` in window 0 with a write and a read response pending,
+       which must not come. A read and a write in the first cycle after the
+       release. The engine finishes window 0 and starts no other.
+   * - fullscale
+     - Window 0 of the fullscale case, then the rounding case.
+   * - doppler
+     - Window 0 of the doppler case, bins -4, +3 and -1.
+   * - energy
+     - Window 0 of energy_low and of energy_high.
+   * - duplicate_disable
+     - 1,536 samples offered while disabled, with ``s_axis_tready`` required
+       at 1, then the duplicate case, which gives exactly one record.
+
+All twelve runs pass at commit d0f13eb and in the whole sign-off run on
+layout r11 (commit 87e5c56), which includes the rounding case. Sign-off's
+coverage and mutant checks at commit 34ce24f, before the rounding case was
+added, give 97.7% of lines and 97.0% of branches, and catch 27 of 30 mutants
+and 18 of 20 in control logic, with five survivors.
+
+Project checks
+~~~~~~~~~~~~~~
+
+Each of these checks is seen to fail on a bad input. The bank check is given
+the bad mapping or latency on its command line, and each of the others plants
+its own faults in a copy of what it reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - check
+     - what it holds
+   * - ``model/check_banks.py``
+     - No two reads or two writes on one bank in a cycle, and no read that can
+       miss an earlier pass's write, over the issue order of two windows of
+       four searches. It fails on the mapping ``bank = a[1:0]`` and on a write
+       latency of 40 cycles with no drain.
+   * - ``scripts/check_structure.py``
+     - No asynchronous reset or set on the 335 registers at SRAM pins or on
+       the 70 registers that the other clock domain reads, in the sky130 and
+       IHP netlists of the frozen RTL.
+   * - ``scripts/check_scan.py``
+     - The scan shift simulation above, over the eight chains of the final
+       netlist.
+   * - ``scripts/check_xprop.py``
+     - The four-state simulation above, 321 ``clk`` cycles and 2,492 output
+       checks on the synthesized and on the final netlist.
+   * - ``scripts/check_ihp.py``
+     - Every run on the IHP and on the sky130 netlist, with their records
+       compared run by run.
+   * - ``scripts/check_floorplan.py``
+     - Outline, starting utilization, halos, channel blockages, pin edge and
+       order, macro orientation, chain balance and routing layers of the
+       placed or routed layout, against the settings.
+
+The bank check runs in CI. The other five pass on the frozen netlists and
+the ECO stage's layout of r11, run at commit eb0c754. There the IHP netlist
+and the sky130 final netlist give the same 55 records over the twelve runs,
+and every run passes on both. The previous comparison, before the capture's
+reset fix, had failed reset_core on both netlists.
