@@ -6,16 +6,18 @@ and who had only the requirements and the plan. They worked concrete cases
 through it (area and pin counts against the floorplan, timing budgets, the
 clock, reset and power plans, and the design's own hazards) and reported only
 faults they could show. A second review of the fixed plan added six cases on
-windowing, numerics and resets (S1 to S6). The table keeps each fault, its
-fix and what covers it. Bench runs are named as in the testbench's run list.
-"Planned" marks a run or check that does not exist yet.
+windowing, numerics and resets (S1 to S6). Our own runs later found five more
+faults, one of which changed the floorplan (F1 to F5). The tables keep each
+fault, its fix and what covers it. Bench runs are named as in the testbench's
+run list, and each figure names the run that gave it. What is still open is
+listed after the tables.
 
 Findings
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 34 30 23
+   :widths: 5 8 30 27 30
 
    * - id
      - severity
@@ -29,15 +31,21 @@ Findings
        about 97,000 for a window of four packets against 81,920.
      - LANES is 2, set by throughput. If the count at two lanes is off
        38,000, the planned size is corrected and the design is not changed.
-     - workload run, iteration and window figures (planned); first synthesis
-       record with cells per unit (planned)
+     - The sign-off size check of the whole run on layout r11 (commit
+       87e5c56) counts 22,354 cells at the frozen RTL, against 22,248 in
+       synthesis at commit 9c4f249, and the plan's size is corrected to it.
+       The workload run gives 16,578 cycles a search and 67,666 a window with
+       two lanes. One lane gives 23,746 and 97,362 in an RTL harness run,
+       which is not signed off.
    * - R2
      - high
      - The cell ceiling in the locked limits is twice the estimate, so a
        netlist of three times the planned size would pass the size check.
      - None to the ceiling, which allows for synthesis settings. The 38,000
        target is held against measured counts in the README's target table.
-     - README target table and each synthesis record (planned)
+     - The sign-off size check against the locked ceiling of 76,000 cells
+       (22,354 in the whole run on layout r11), and the README's target
+       table.
    * - R3
      - high
      - With samples back to back, window 0 has loaded slots 256 to 511, so
@@ -45,7 +53,9 @@ Findings
        256 to 511 of window 1. Every window after the first is wrong.
      - A slot is free only once both windows that contain its sample have
        read it.
-     - workload run over five windows, samples back to back (planned)
+     - workload run, 1,536 samples back to back over five windows with 20
+       records compared bit for bit. stalls run, with random gaps on both
+       streams.
    * - R4
      - high
      - ``csr_rst_n`` falls just before the ``clk`` edge at which the sequencer
@@ -58,9 +68,15 @@ Findings
        synchronizer. The engine copies its settings at window start. The
        interface note gives the SLVERR window in ``csr_clk`` cycles around
        each ``rst_n`` edge.
-     - reset_core and reset_csr runs with preamble writes in every cycle
-       around each edge and an access in the first cycle after each reset
-       (planned); SLVERR window measured on the RTL (planned)
+     - ``scripts/check_structure.py`` finds no asynchronous reset or set on
+       the 70 registers that the other domain reads, in the sky130 and IHP
+       netlists of the frozen RTL, and catches a planted one. The reset_core
+       run takes preamble writes at every ``csr_clk`` edge from 6 before to 8
+       after each ``rst_n`` edge at two phases, and measures SLVERR from edge
+       3 after the fall to edge 2 after the rise. It also takes a sample in
+       the first cycle after the release, at edge 3. The reset_csr run resets
+       the registers while window 0 is processed and takes a read and a write
+       in the first cycle after the release, at edge 4.
    * - R5
      - medium
      - LIMIT has no range. At 5 with four packets a window takes about 84,000
@@ -68,8 +84,10 @@ Findings
        undefined.
      - LIMIT holds 1 to 4. A write is clamped (0 to 1, above 4 to 4) and reads
        return the clamped value.
-     - cases limit_0, limit_5, limit_max (exist); limits run and LIMIT
-       read-back in the regs run (planned)
+     - The regs run checks the clamp over twelve written values and after
+       byte strobes. The limits run reads 4 after LIMIT 5 and 0xFFFFFFFF,
+       and LIMIT 0 written in window 0 gives one record in window 1 (cases
+       limit_max and limit_0).
    * - R6
      - medium
      - The proposed overlap of the fold of one hypothesis with stage 1 of the
@@ -78,8 +96,9 @@ Findings
      - The overlap is not built. The schedule meets the limits without it
        (16,553 cycles a search). If it is ever built, its schedule is
        enumerated first.
-     - bank check over the built schedule (``model/check_banks.py``, exists);
-       workload run's iteration figure (planned)
+     - ``model/check_banks.py`` enumerates the built issue order and fails on
+       the mapping ``bank = a[1:0]``. The workload run gives 16,578 cycles a
+       search without the overlap, 7.9% under the limit.
    * - R7
      - medium
      - Full-scale input ``32767(1+j)`` for 256 samples and its negative after
@@ -89,8 +108,10 @@ Findings
      - Every rounding step saturates. The conjugate is formed inside the
        product. The plane holds the squared magnitude shifted right by 3 in
        29 bits, and the threshold uses that scale.
-     - fullscale case (exists, 508 butterfly and 144 product saturations in
-       the model); fullscale run (planned)
+     - The fullscale run compares window 0 of the fullscale case bit for bit
+       (508 butterfly and 144 product saturations over the case in the
+       model). It then plays the rounding case, whose record changes with one
+       LSB of any of five spectrum bins.
    * - R8
      - medium
      - Sign-off adds the locked 6 mW to each SRAM's own Liberty power, so the
@@ -98,30 +119,39 @@ Findings
      - Each SRAM gets a run-time copy of its typical Liberty without internal
        power, so it counts exactly 6 mW. The block takes the whole 3% from its
        met5 pins, and the integration notes add the top's drop.
-     - sign-off power and IR reports, per SRAM instance (planned)
+     - Open. Sign-off's power and IR checks could not read the netlist of the
+       first whole run (layout r9, see F4) and wait for the whole run on
+       layout r11. The layout flow's estimate on r11, with each SRAM at 6 mW,
+       is 0.15% on ``vccd1`` from the met5 pins.
    * - R9
      - low
      - The capture memory has one port. The load reads slot 2 in the cycle in
        which sample ``256n + 512`` is written to slot 0.
      - Sample writes take priority and the load waits a cycle, so at the
        channel rate the stream is never held.
-     - workload run; realrate run checking that ``s_axis_tready`` stays 1
-       (planned)
+     - The realrate run sends samples 512 to 767 at one every 320 ``clk``
+       cycles and requires ``s_axis_tready`` at 1 whenever a sample is
+       offered. The workload run covers samples back to back.
    * - R10
      - low
      - The plane is never cleared. A gate-level simulation starts memories at
        all ones, so the first peak is stale, and a later search could find a
        cancelled packet again in old plane entries.
      - Hypothesis 0 of every search writes the plane without reading it.
-     - gate-level simulation from all ones in sign-off (planned); later
-       searches of the workload run (planned)
+     - Sign-off's gate simulation runs every run from all ones and from three
+       random starts. In the whole run on layout r9 (commit c051fdb) every
+       run passed on the synthesized netlist except reset_core (F3), and the
+       final netlist could not be read (F4). The later searches of the
+       workload run, and an RTL assertion on the plane's read after write.
    * - R11
      - low
      - The project's own scripts would measure port register skew, which
        sign-off's clock checks already judge.
      - Dropped from the project's scripts. The integration notes take skew
        and latency from the sign-off report.
-     - sign-off clock checks (planned)
+     - Sign-off's clocks check, passed in the whole run on layout r9 and on
+       layout r11 (port register skew 0.095 ns on ``clk`` at the slow corner,
+       limit 0.5 ns).
    * - S1
      - high
      - A packet starting at sample 300 lies whole in window 1 at lag 44, and
@@ -129,8 +159,8 @@ Findings
        512 lags reports it in both windows.
      - Only lags 0 to 255 compete for the peak. A packet is reported in the
        window in which it starts within the first half.
-     - duplicate case (exists, 1 record, and 2 records in the model with all
-       512 lags competing); duplicate_disable run (planned)
+     - The duplicate_disable run plays the duplicate case, which gives
+       exactly one record (two in the model with all 512 lags competing).
    * - S2
      - high
      - The gain that rebuilds a packet's spectrum is ``y 2^14 / E`` and depends
@@ -139,8 +169,9 @@ Findings
        (RECIP 0x0400), cancellation leaves residuals that are detected again.
      - RECIP register, written by software as ``round(2^30 / E)`` for E in
        (2^14, 2^24].
-     - energy_low and energy_high cases (exist, 4 records each, and 8 in the
-       model with RECIP at 0x0400); energy run (planned)
+     - The energy run plays window 0 of energy_low and of energy_high, two
+       records each. With RECIP at 0x0400 the model gives 8 records instead
+       of 4 for each case.
    * - S3
      - high
      - ``rst_n`` asserts while the engine reads the preamble in an inverse
@@ -149,9 +180,11 @@ Findings
        survive ``rst_n``, can be disturbed through port 0, which also writes.
      - Registers that drive SRAM pins have no reset or a synchronous one from
        ``rst_sync_n``.
-     - reset_core run, records after ``rst_n`` without reloading the preamble
-       (planned); a check of the reset connections of SRAM pin registers,
-       which zero-delay simulation cannot show (planned)
+     - ``scripts/check_structure.py`` finds no asynchronous reset or set on
+       the 335 registers at SRAM pins, in the sky130 and IHP netlists of the
+       frozen RTL, and catches a planted one. The reset_core run asserts
+       ``rst_n`` twice in traffic and then checks window 0 without
+       reloading the preamble.
    * - S4
      - high
      - ``csr_rst_n`` asserts just before the ``clk`` edge at which the engine
@@ -160,8 +193,11 @@ Findings
        register whose clock is gated off during reset never sees the reset.
      - Registers read by the other domain are reset by ``rst_sync_n``, and
        their clocks stay on while it is asserted.
-     - reset_csr and reset_core runs (planned); a check of these registers'
-       reset and clock-gate connections (planned)
+     - ``scripts/check_structure.py`` for the reset connections of the 70
+       registers. The reset_core run reads STATUS as 0x2 in ``rst_n`` after
+       BUSY was 1, which needs BUSY's gated clock to run in reset, and the
+       reset_csr run reads the register defaults after ``csr_rst_n``. No
+       check covers the clock gate enables structurally.
    * - S5
      - high
      - The product's index shift, the record's bin and the cancellation's
@@ -172,7 +208,8 @@ Findings
      - ``d = c`` for c < 4 and ``c - 8`` otherwise, the product reads
        ``X[(k + d) mod 512]``, the record holds ``d`` in two's complement and
        cancellation uses ``P[(k - d0) mod 512]``.
-     - doppler case (exists, bins 3, 4 and 7); doppler run (planned)
+     - The doppler run plays window 0 of the doppler case, whose records
+       hold bins 4, 3 and 7 (d = -4, +3 and -1).
    * - S6
      - medium
      - Software clears ENABLE to load a new preamble while samples flow. A
@@ -182,17 +219,112 @@ Findings
      - While ENABLE is 0 the capture accepts and discards samples. When it is
        0 and the engine is idle, the capture is cleared and the next window is
        number 0.
-     - duplicate_disable run (planned)
+     - The duplicate_disable run offers 1,536 samples while disabled with
+       ``s_axis_tready`` required at 1, and the duplicate case that follows
+       gives its single record unchanged. The regs run clears ENABLE in
+       window 0, which completes with its records.
+
+Found in our own runs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - Synthesis removed the plane memory together with the fold's compare
+       and write. The running peak compared every magnitude, so the plane's
+       read data reached no output.
+     - The running peak moves only on a lag that raises its plane entry,
+       which gives the same records (commit e84c5d2, plan section Numerics,
+       Peak).
+     - The floorplan stage stops unless it finds seven macros. The synthesis
+       unit report of the frozen RTL lists ``u_plane_ram`` with its macro.
+       Every bench run compares its records.
+   * - F2
+     - high
+     - The plan put 60 um between the middle banks. Global routing failed in
+       that gap in layout r1 (492 nets over 296 tracks) and in layout r6
+       (overflow 3,916), since most nets between the lanes and the channel
+       pass there.
+     - A 20% density limit over the channel keeps the lanes over the banks
+       (commit fcd7093), and the middle gap is 120 um (commit eb55a08). Row 1
+       grows from 2,100 to 2,160 um of the 2,262 um core width.
+     - Layouts r7 to r11 pass global and detailed routing with no router
+       violations.
+   * - F3
+     - medium
+     - In the first whole sign-off run (layout r9, commit c051fdb) the
+       reset_core run failed. A sample offered in the first cycle after
+       ``rst_n`` ends was taken at ``clk`` edge 5, not 3, because the ready
+       register had an asynchronous reset and loaded one edge after the
+       synchronizer released, and the capture's ENABLE copy was cleared by
+       ``rst_n``.
+     - The capture has its own reset synchronizer, its ready register takes
+       in the synchronous reset the value that follows a clear, the port is
+       that register gated by both reset outputs, and its ENABLE copy is kept
+       over ``rst_n`` (commit d0f13eb).
+     - The reset_core run takes the sample at edge 3 at commit d0f13eb and in
+       the whole run on layout r11 (commit 87e5c56). ``scripts/check_ihp.py``
+       passes reset_core on the final netlist of r11 and on the IHP netlist.
+   * - F4
+     - high
+     - In the first whole sign-off run (layout r9) 141 cells that the flow
+       inserted, 128 scan enable buffers and 13 SRAM clock buffers, had the
+       names of the nets they drive. The netlist could not be read, so the
+       rtl, equiv, structure, crossings, power and IR checks and the final
+       netlist's gate simulation did not run, and 137 nets lacked parasitics.
+     - Every inserted cell has a name apart from its net's, and every layout
+       stage fails before it saves a database in which a cell shares its name
+       with a net (commit eb47c9a).
+     - Layouts r10 and r11 have no such cell, and sign-off's parasitics,
+       equiv and rtl checks pass on both.
+   * - F5
+     - medium
+     - The four-state simulation of the final netlist of layout r9 found
+       ``scan_out[7:1]`` unknown after reset in functional mode, because
+       chains 1 to 7 ended on data flops without reset.
+     - Every chain ends on the flop with an asynchronous reset or set that
+       lies nearest the end of its part, never on a synchronizer's flop
+       (commit 183424c).
+     - ``scripts/check_xprop.py`` finds no unknown output on the final
+       netlists of r10 and r11, and ``scripts/check_scan.py`` shifts all
+       eight chains.
+
+Open
+----
+
+* R8: sign-off's power and IR figures wait for the whole run on layout r11.
+  Until then the only drop figure is the layout flow's estimate.
+* R10 and F3: sign-off's gate simulation of the frozen netlists waits for the
+  same run.
+* S4: the clock gate enables that keep the synchronously reset registers
+  clocked are seen only through the reset runs. No structural check holds
+  them.
+* S6: ENABLE set again before the engine is idle holds the stream until the
+  capture is cleared. No run sets ENABLE again that early.
+* What the interface note says of addresses that are not word aligned and of
+  ``rst_n`` pulses that span no ``clk`` edge rests on the RTL alone. No run
+  applies either.
 
 Checked and found sound
 -----------------------
 
 * The bank mapping gives four distinct banks to the two lanes at every span,
   and the pass schedule has no read-after-write hazard between passes. The
-  bank check (``model/check_banks.py``) now enumerates both in the specified
+  bank check (``model/check_banks.py``) enumerates both in the specified
   issue order, and fails on the mapping ``bank = a[1:0]``.
-* The block has 228 signal pins and the seven macros take 1.535 mm2.
-* The floorplan's vertical stack is 1,804 um against a core height of
-  1,850 um.
-* The SRAM read leaves about 5 ns of the half cycle for wire and derating,
-  an estimate from typical-only Liberty.
+* The block has 228 signal pins and the seven macros take 1.535 mm2. The
+  floorplan check finds the 228 pins on the north edge in the specified order
+  on layout r11.
+* The floorplan's vertical stack of 1,724.5 um fills the core height of the
+  fixed outline (1,724.48 um), and row 1 takes 2,160 um of its 2,262 um width.
+* The SRAM read leaves about 5 ns of the half cycle for wire and derating, an
+  estimate from typical-only Liberty. On layout r11 no setup path at the slow
+  corner has less than +1.710 ns.
