@@ -847,7 +847,9 @@ that each run covers.
        at 1, then the duplicate case, which gives exactly one record.
 
 All twelve runs pass at commit d0f13eb and in the whole sign-off run on
-layout r11 (commit 87e5c56), which includes the rounding case. Sign-off's
+layout r11 (commit 87e5c56), which includes the rounding case. The
+``test_mode`` writes of reset_core came later, at commit 9db5cfa, and no
+sign-off run has played them yet. Sign-off's
 coverage and mutant checks at commit 34ce24f, before the rounding case was
 added, give 97.7% of lines and 97.0% of branches, and catch 27 of 30 mutants
 and 18 of 20 in control logic, with five survivors.
