@@ -196,3 +196,38 @@ Records
    * - r11
      - `r11.rst <r11.rst>`_
      - a clkbuf_16 for every SRAM clock pin
+
+Whole sign-off runs
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - commit
+     - verdict
+     - setup
+     - hold
+     - drop
+     - DRC
+     - record
+   * - so1
+     - r9
+     - c051fdb
+     - FAIL: netlist name clash, parasitics, bench reset_core
+     - +1.77
+     - +0.090
+     - not run
+     - 0
+     - `r9.rst <r9.rst>`_
+   * - so3
+     - r11
+     - e6202f9
+     - PASS
+     - +1.71
+     - +0.096
+     - 0.030%
+     - 0
+     - `so3.rst <so3.rst>`_
+
