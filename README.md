@@ -16,37 +16,61 @@ the reference, which is not placed.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `so1` (layout r9, commit c051fdb),
-the bench's workload run and the synthesis at commit 9c4f249, unless a row
-says otherwise. SRAM timing and power rest on typical-only Liberty and are
+Figures come from the whole sign-off run `so3` (signoff 1.6d, commit e6202f9,
+layout r11, recorded in `runs/signoff.csv`) unless a row names another source.
+Paths through the SRAMs and their power rest on typical-only Liberty and are
 estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk | 80 MHz at ss 1.60 V 100 C, 5% OCV, uncertainty 0.375 ns setup, 0.05 ns hold | setup slack +1.77 ns, hold slack +0.090 ns, both modes, all corners | so1 slack |
-| csr_clk | 40 MHz, synchronous with clk | included above | so1 slack |
-| size | about 38,000 cells, seven SRAMs | 22,241 cells, seven SRAMs (planned size corrected, neither padded nor cut) | synthesis, so1 size |
-| iteration | at most 18,000 cycles | 16,578 cycles | bench workload |
-| window | at most 81,920 cycles | 67,666 cycles | bench workload |
-| outline | rectangle 1.3:1, long edge north, 45% starting utilisation | 2,282.41 x 1,755.70 um (1.300:1), 45.3% | floorplan |
-| pins | north edge, stream in, report out, AXI4-Lite, LSB first | 228 signal pins on met2 in that order | floorplan check |
-| routing | signals met1 to met4, power met4 and met5 | as specified | so1 routing |
-| static IR drop | at most 3% per rail, SRAMs at 6 mW | not yet measured by sign-off; layout estimate 0.15% | layout r9 |
-| port budgets | stream 5.0 ns, report 6.25 ns, AXI4-Lite 11 ns in, 12 ns out | met | so1 sdc, slack |
-| DRC, LVS | clean | clean | so1 drc, lvs |
-| coverage | 90% of lines and branches | 97.7% lines, 97.0% branches | sign-off coverage at 34ce24f |
-| mutants | sign-off's bars | 90% of 30, 90% of 20 in control, five survivors | sign-off mutants at 34ce24f |
-| IHP reference | records bit-identical to sky130's | all 54 records of the twelve runs equal | own check, before the capture fix |
+| clk | 80 MHz at ss 1.60 V 100 C, 5% OCV (10% on SRAMs), uncertainty 0.375 ns setup, 0.05 ns hold | setup slack +1.71 ns at ss, hold slack +0.096 ns at ff, functional and shift modes | so3 slack |
+| csr_clk | 40 MHz, synchronous with clk | included above | so3 slack |
+| size | about 38,000 cells as placed, seven SRAMs | 39,105 placed cells (22,354 from synthesis, the rest clock tree, repair and scan enable buffers), seven SRAMs | so3 placement, size |
+| iteration | at most 18,000 cycles | 16,578 cycles | so3 bench, workload run |
+| window | at most 81,920 cycles | 67,666 cycles | so3 bench, workload run |
+| outline | rectangle 1.3:1, long edge north, 45% starting utilisation | 2,282.41 x 1,755.70 um (1.300:1), 45.3% at the start, 49.6% routed | floorplan check, so3 placement |
+| pins | all on the north edge: stream in, report out, AXI4-Lite, LSB first | 228 signal pins on met2 in that order | floorplan check on the signed-off DEF |
+| routing | signals met1 to met4, power met4 and met5 | no signal above met4, no supply above met5 | so3 routing |
+| static IR drop | at most 3% per rail, each SRAM at 6 mW | 0.030% (vssd1), 0.029% (vccd1), fed at the block's met5 pins | so3 ir |
+| power | | 77.4 mW on the workload at tt, 42.1 mW of it the SRAMs | so3 power |
+| port budgets | stream 5.0 ns, report 6.25 ns, AXI4-Lite 11 ns in and 12 ns out | met; port register skew 0.095 ns (clk), 0.046 ns (csr_clk) | so3 sdc, slack, clocks |
+| DRC, LVS | clean | 0 markers, LVS clean (SRAMs as the kit's black boxes) | so3 drc, lvs |
+| coverage | 90% of lines and branches | 97.7% lines, 97.5% branches | so3 coverage |
+| mutants | sign-off's bars | 93.3% of 30, 90% of 20 in control logic | so3 mutants |
+| scan | eight chains, full scan | eight chains of 407 to 409 flops, spread 0.5%, shift simulation through all of them passes | floorplan and scan checks |
+| IHP reference | records bit-identical to sky130's | 55 records of the twelve runs equal on the IHP netlist and the signed-off sky130 netlist | own IHP check at eb0c754 |
 
 ## Status
 
-The design is not signed off. The first whole sign-off run gave SIGNOFF FAIL:
-the final netlist named some inserted clock buffers like nets, which stopped
-the logic, power, drop and gate-simulation checks, and one bench run failed.
-Both are fixed in the RTL and the flow and wait for the next whole run. What
-is still open stands in `signoff/pending` and in `runs/`.
+The block is signed off: run `so3` gave SIGNOFF PASS, and the project's own
+checks (scan shift, four-state, IHP records, final floorplan, register
+structure) passed on the same layout at commit eb0c754. A clean checkout's
+`make signoff`, which rebuilds the layout and runs both, is recorded in
+`runs/` once it has run end to end.
 
-RTL freeze: commit d0f13eb. The outline is fixed from its measured area.
+RTL freeze is at commit d0f13eb. The outline is fixed from its measured area
+and does not change with later work.
+
+Open points and known weaknesses, none of which a check fails on:
+
+- The plan's 38,000 cells counted a larger twiddle table and lanes than were
+  built; synthesis gives 22,354 cells and the design was neither padded nor cut.
+- Four surviving mutants change no port within the specification: two clock
+  gate enables held on (power only) and two registers that are reloaded before
+  any output reads them. One-LSB faults in the transforms show only through
+  the records, so the bench catches them only where a record moves.
+- The spread of clk arrivals between SRAM read registers is 0.38 ns at ss. No
+  limit bounds it and hold passes.
+- In shift mode the SRAMs see the chain contents on their select and write
+  enable, so a scan test overwrites them.
+- On the IHP netlist the reset bypass mux is built from gates and could glitch
+  if `test_mode` and a reset change together.
+- A `rst_n` pulse that spans no clk edge is not supported (see the interface
+  note).
+- The hand-off Liberty views are functional mode only and carry the 5% OCV
+  inside their arcs.
+- DRC ran without the density rules, and the SRAMs are checked at their edges
+  only.
 
 ## Building
 
