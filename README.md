@@ -25,7 +25,7 @@ estimates.
 |---|---|---|---|
 | clk | 80 MHz at ss 1.60 V 100 C, 5% OCV (10% on SRAMs), uncertainty 0.375 ns setup, 0.05 ns hold | setup slack +1.71 ns at ss, hold slack +0.096 ns at ff, functional and shift modes | so3 slack |
 | csr_clk | 40 MHz, synchronous with clk | included above | so3 slack |
-| size | about 38,000 cells as placed, seven SRAMs | 39,105 placed cells (22,354 from synthesis, the rest clock tree, repair and scan enable buffers), seven SRAMs | so3 placement, size |
+| size | about 38,000 cells as placed, seven SRAMs | 39,105 placed cells without taps and fill (22,354 from synthesis; about 15,300 buffers, inverters and delay cells added by the clock tree, repair and the scan enable tree), seven SRAMs | so3 placement, size |
 | iteration | at most 18,000 cycles | 16,578 cycles | so3 bench, workload run |
 | window | at most 81,920 cycles | 67,666 cycles | so3 bench, workload run |
 | outline | rectangle 1.3:1, long edge north, 45% starting utilisation | 2,282.41 x 1,755.70 um (1.300:1), 45.3% at the start, 49.6% routed | floorplan check, so3 placement |
