@@ -10,18 +10,46 @@ is one hardened level on sky130 (sky130_fd_sc_hd) at 80 MHz, with seven SRAM
 macros inside, and the chip carries four instances of it, one per channel.
 What is seen at its ports is specified in the RAPD interface note.
 
-Figures below that come from a layout are from layout r9, the ECO stage's
-output at commit c051fdb, built from the netlist of commit 9c4f249. Its
-hand-off views were written by the targets of commit 8c4eddf. Figures that
-only the whole sign-off run gives are left as "to be filled from the sign-off
-run".
+Figures below that come from a layout are from layout r11, the ECO stage's
+output with the flow of commit 1a184d8, built from the netlist of the frozen RTL
+(commit d0f13eb). The whole sign-off run so3 (sign-off 1.6d, at commit e6202f9)
+checked that layout and gave SIGNOFF PASS. Timing, clock, power and drop
+figures are from so3, and its main results are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - setup slack, functional mode, ss_100C_1v60
+     - +1.710 ns
+   * - hold slack, ff_n40C_1v95, both modes
+     - +0.096 ns
+   * - DRC
+     - 0 markers
+   * - LVS
+     - clean, with the SRAMs as black boxes
+   * - router violations
+     - 0
+   * - placed cells, taps, fill and macros aside
+     - 39,105
+   * - logic cells of the synthesized netlist
+     - 22,354
+   * - utilisation
+     - 49.6%
+
+DRC and LVS do not look inside the SRAMs, which are the PDK's own macros, and
+DRC ran without the density rules.
 
 Views
 -----
 
 ``make handoff`` writes the views from the ECO stage's database
 (``build/rapd/eco``) into ``build/rapd/handoff``. It builds that layout first
-if it is out of date.
+if it is out of date. The views depend on that database, so views left from
+an older ECO database are written again, and the views to hand over are those
+that ``make handoff`` rebuilds from the signed-off layout r11.
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +124,9 @@ top reads the views as given.
 Outline and pins
 ----------------
 
-The outline and pins below are those of layout r9. The outline is
-fixed at RTL freeze, and the pin check holds every later build to the RTL's
-ports.
+The outline and pins below are those of layout r11, as read from its DEF.
+The outline is fixed at RTL freeze, and the pin check holds every later build
+to the RTL's ports.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +146,7 @@ ports.
 
 All signal pins are on the north edge, west to east in the order below. Each
 bus runs LSB first, so bit i of a bus lies 9.20 i um east of its first centre.
-The centres are those of layout r9.
+The centres are those of layout r11.
 
 .. list-table::
    :header-rows: 1
@@ -377,10 +405,15 @@ drop separately and must not count on any share of the 3%.
 
    * - figure
      - value
-   * - static drop of the block from its met5 pins, each rail
-     - to be filled from the sign-off run
-   * - block power at the workload
-     - to be filled from the sign-off run
+   * - static drop of the block from its met5 pins, ``vccd1``
+     - 0.0285% (0.513 mV), worst at ``u_plane_ram``
+   * - static drop of the block from its met5 pins, ``vssd1``
+     - 0.0302% (0.544 mV), worst at ``u_preamble_ram``
+   * - block power on the workload run, tt_025C_1v80
+     - 77.37 mW, of which the SRAMs 42.07 mW and the clock tree 8.12 mW
+
+The power comes from the activity of a simulation without cell delays, so it
+leaves out glitch power.
 
 Sign-off feeds the block over all its met5 pins. A top that reaches the straps
 only from the block's east and west edges sees more drop inside the block. The
@@ -399,9 +432,12 @@ clocks run at 25 MHz.
 
 The block's own clock trees add the latency below, from the clock pin to the
 registers. The top's clock tree must allow for it, so that the top's interface
-registers are clocked together with the block's. The figures are the clock
-tree delays of the Liberty views of layout r9, at the sharpest input edge.
-They are to be confirmed from the sign-off clocks report.
+registers are clocked together with the block's. The figures come from the
+clocks check of run so3. The latency is the mean clock arrival over the port
+registers, which is also the point that the port budgets count from, and the
+port skew is the largest distance of a port register's arrival from that mean.
+The Liberty views carry clock tree delays of their own, but the figures to use
+are these.
 
 .. list-table::
    :header-rows: 1
@@ -409,36 +445,38 @@ They are to be confirmed from the sign-off clocks report.
 
    * - clock
      - corner
-     - latency, min to max, ns
-     - source
+     - latency, ns
+     - port skew, ns
    * - ``clk``
      - ss_100C_1v60
-     - 3.55 to 4.21
-     - Liberty views, layout r9
+     - 4.321
+     - 0.095
    * - ``clk``
      - tt_025C_1v80
-     - 1.93 to 2.32
-     - Liberty views, layout r9
+     - 2.390
+     - 0.062
    * - ``clk``
      - ff_n40C_1v95
-     - 1.28 to 1.55
-     - Liberty views, layout r9
+     - 1.592
+     - 0.043
    * - ``csr_clk``
      - ss_100C_1v60
-     - 1.70 to 1.74
-     - Liberty views, layout r9
+     - 1.959
+     - 0.046
    * - ``csr_clk``
      - tt_025C_1v80
-     - 0.92 to 0.95
-     - Liberty views, layout r9
+     - 1.075
+     - 0.024
    * - ``csr_clk``
      - ff_n40C_1v95
-     - 0.60 to 0.63
-     - Liberty views, layout r9
-   * - both
-     - all
-     - to be filled from the sign-off run
-     - sign-off clocks report
+     - 0.714
+     - 0.015
+
+The specification allows a port skew of 0.5 ns on ``clk`` and 0.75 ns on
+``csr_clk``. The worst clock slew at a register is 99.8 ps at tt, against the
+specification's 150 ps. Over all registers the ``clk`` arrivals at ss spread
+over 0.383 ns, set by the SRAM read registers at the bank and plane data pins.
+No check bounds that spread, and the hold slack includes it.
 
 Port budgets
 ------------
@@ -558,8 +596,11 @@ inverted on the IHP side must differ, or the check fails. The report is
      - value
    * - IHP netlist, commit 9c4f249
      - 35,586 cells, of which 3,260 registers and 7 macros
-   * - record comparison, sign-off netlists
-     - to be filled from the sign-off run
+   * - record comparison, IHP netlist against the ECO netlist of layout r11
+     - all 55 records of the twelve runs equal (own check at commit eb0c754)
+
+Sign-off makes no comparison with the IHP netlist, so the record comparison
+comes from ``make check-ihp`` and not from run so3.
 
 A first comparison on the netlists of commit 9c4f249 found all 54 records of
 the twelve runs equal, and reported a failure all the same: its reset_core run
