@@ -231,3 +231,5 @@ Whole sign-off runs
      - 0
      - `so3.rst <so3.rst>`_
 
+The cell count of each unit at the first synthesis and at the RTL freeze is in
+`synth.rst <synth.rst>`_.
