@@ -230,6 +230,15 @@ Whole sign-off runs
      - 0.030%
      - 0
      - `so3.rst <so3.rst>`_
+   * - so4
+     - r11, rebuilt by ``make signoff`` on a clean checkout
+     - 924ea61
+     - PASS, record within 2%, own checks pass
+     - +1.71
+     - +0.096
+     - 0.030%
+     - 0
+     - `so3.rst <so3.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.

@@ -68,3 +68,16 @@ the reset crossings; commit 826bb90 added them, and so3 passed both.
 Not checked by this run: the SRAMs' insides (black boxes for DRC and LVS), density rules
 (sign-off's deck runs without them), and the SRAMs' timing and power beyond their
 typical-only Liberty, so every path through an SRAM is an estimate.
+
+A clean checkout of commit 924ea61 then ran ``make signoff`` end to end (run so4). It
+rebuilt the synthesized netlist and the ECO stage's DEF byte for byte equal to those of
+so3, gave SIGNOFF PASS with the record check comparing all 19 figures within 2% of
+``signoff.csv``, and the project's own checks passed::
+
+   PASS  drc          3 of 3 items passed, 2325 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rapd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   IHP PASS 12 runs, 55 records compared, 0 runs differ or failed (ihp against sky130)
+
+The whole command took 49 minutes on ten jobs, most of it the DRC deck.
+

@@ -42,11 +42,13 @@ estimates.
 
 ## Status
 
-The block is signed off: run `so3` gave SIGNOFF PASS, and the project's own
-checks (scan shift, four-state, IHP records, final floorplan, register
-structure) passed on the same layout at commit eb0c754. A clean checkout's
-`make signoff`, which rebuilds the layout and runs both, is recorded in
-`runs/` once it has run end to end.
+The block is signed off. `make signoff` on a clean checkout of commit
+924ea61 rebuilt synthesis and the layout to GDS with the ECO stage (its DEF
+and netlist are byte-identical to layout r11), gave SIGNOFF PASS with every
+figure within 2% of `runs/signoff.csv`, and the project's own checks (scan
+shift, four-state, IHP records, final floorplan, register structure) passed,
+in 49 minutes on ten jobs. The figures above are those of that run and of
+`so3`, which agree.
 
 RTL freeze is at commit d0f13eb. The outline is fixed from its measured area
 and does not change with later work.
