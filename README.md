@@ -38,7 +38,7 @@ estimates.
 | coverage | 90% of lines and branches | 97.7% lines, 97.5% branches | so3 coverage |
 | mutants | sign-off's bars | 93.3% of 30, 90% of 20 in control logic | so3 mutants |
 | scan | eight chains, full scan | eight chains of 407 to 409 flops, spread 0.5%, shift simulation through all of them passes | floorplan and scan checks |
-| IHP reference | records bit-identical to sky130's | 55 records of the twelve runs equal on the IHP netlist and the signed-off sky130 netlist | own IHP check at eb0c754 |
+| IHP reference | records bit-identical to sky130's | 55 records of the twelve runs equal on the IHP netlist and the signed-off sky130 netlist | own IHP check in `make signoff` at 924ea61 |
 
 ## Status
 
@@ -82,7 +82,7 @@ under `$PDK_ROOT` and the flow scripts under `$FLOW_HOME`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the bank model check, synthesis, layout through placement, equivalence of the placed netlist, early sign-off and the floorplan check |
+| `make ci` | the test command (17 minutes on a clean clone at e6202f9): bench, coverage and mutants, the bank model check, synthesis, layout through placement, equivalence of the placed netlist, early sign-off and the floorplan check |
 | `make signoff` | synthesis and layout to GDS with the ECO stage, the whole sign-off, then the project's own checks |
 | `make synth`, `make ihp-synth` | sky130 netlist, IHP reference netlist |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC for chip integration |
