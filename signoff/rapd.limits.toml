@@ -72,3 +72,8 @@ max = 18000
 [[goal]]
 figure = "bench_window_cycles"
 max = 81920
+
+# Outline fixed at RTL freeze: 2,282.41 x 1,755.70 um, 1.3:1, 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4007300
