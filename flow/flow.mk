@@ -15,7 +15,8 @@ LAYOUT_SRAM_LEF_DIR ?= $(LAYOUT_DIR)/sram_lef
 LAYOUT_SRAM_LIBS := $(LAYOUT_SRAMS:%=$(LAYOUT_SRAM_LIB_DIR)/%.lib)
 LAYOUT_SRAM_LEFS := $(LAYOUT_SRAMS:%=$(LAYOUT_SRAM_LEF_DIR)/%.lef)
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
-LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC)
+LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(dir $(LAYOUT_SDC))rapd_interfaces.sdc \
+	$(LAYOUT_SRAM_LIBS) $(LAYOUT_SRAM_LEFS)
 PYTHON ?= python3
 STAMP ?= $(PYTHON) scripts/stamp.py
 
@@ -135,3 +136,18 @@ finish: $(LAYOUT_DIR)/final/rapd.odb
 eco: $(LAYOUT_DIR)/eco/rapd.gds
 layout: eco
 layout_picture: $(LAYOUT_DIR)/eco/rapd.png
+
+# REPORTS
+# The clock trees level by level at the slow corner, and the cells that each
+# stage added, by step and cell type.
+$(LAYOUT_DIR)/eco/clock_tree.rpt: $(LAYOUT_DIR)/eco/rapd.odb flow/clock_report.tcl
+	@$(LAYOUT_ENV) REPORT_STAGE=eco $(PNR) flow/clock_report.tcl > $(LAYOUT_DIR)/eco/clock_report.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/eco/clock_report.log; exit 1; }
+	@grep "^CLOCK " $(LAYOUT_DIR)/eco/clock_report.log
+
+$(LAYOUT_DIR)/eco/inserted_cells.rpt: $(LAYOUT_DIR)/eco/rapd.odb scripts/inserted_cells.py
+	$(PYTHON) scripts/inserted_cells.py --layout $(LAYOUT_DIR) \
+		--lef $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef > $@
+
+.PHONY: layout-reports
+layout-reports: $(LAYOUT_DIR)/eco/clock_tree.rpt $(LAYOUT_DIR)/eco/inserted_cells.rpt
