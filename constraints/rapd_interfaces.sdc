@@ -35,10 +35,13 @@ if {[llength $typical_only_cells]} {
 }
 
 # TRANSITION
-# The SRAM views limit every input pin to 0.5 ns, except address and mask,
-# whose 0.04 ns no cell meets. The flow reads views without that figure and
-# this limit holds those pins to the same 0.5 ns as the rest.
-set_max_transition 0.5 [current_design]
+# Data transitions are held to 1.0 ns at the slow corner, two thirds of the
+# cells' own 1.5 ns, so that no delay is read from the edge of the tables.
+# A tighter limit over the whole block cost about 10,000 buffers. The SRAM
+# views limit their pins to 0.5 ns, except address and mask, whose 0.04 ns
+# no cell meets: the flow's copy of the views gives every SRAM input 0.5 ns,
+# and the ECO stage checks each one against it.
+set_max_transition 1.0 [current_design]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

@@ -27,6 +27,10 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $cts(hold_margin)
 
+# A hold buffer can land at the far end of a long net, such as one to an
+# SRAM pin, and break its transition limit.
+repair_design
+
 # Only new and resized cells move: the rest is locked while they are legalised.
 set held {}
 foreach inst [$block getInsts] {
@@ -100,4 +104,35 @@ foreach corner {slow fast} {
     read_spef -corner $corner $layout_dir/eco/$design(top).$corner.spef
 }
 puts "ECO violations [count_violations $layout_dir/eco/drc.rpt], antenna nets $antennas"
+
+# SRAM PIN TRANSITIONS
+# Sign-off holds the SRAM address and mask pins to the SDC's limit only, so
+# every SRAM input is held to the views' own limit here.
+set worst 0.0
+set worst_pin ""
+set sram_inputs 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        set slew [get_property [get_pins $pin] slew_max]
+        if {![string is double -strict $slew]} {
+            error "no transition at $pin"
+        }
+        incr sram_inputs
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $pin
+        }
+    }
+}
+puts [format "ECO SRAM input transition at most %.3f ns over %d pins, at %s" $worst $sram_inputs $worst_pin]
+if {$sram_inputs == 0 || $worst > $route(sram_pin_slew)} {
+    error "SRAM input transition over $route(sram_pin_slew) ns, or no SRAM pin found"
+}
 report_stage eco none

@@ -65,13 +65,25 @@ def main():
             print(f"{macro}: removed {groups} internal_power and {leakage_groups} leakage_power groups")
 
         # FLOW VIEW
-        # The 40 ps pin transition limit is met by no cell; the flow uses the
-        # SDC's max transition instead and sign-off lists the pins.
+        # The 40 ps pin transition limit is met by no cell, and the view's
+        # 0.5 ns default reaches no input pin in the timer. Every input of
+        # the flow's copy gets 0.5 ns of its own.
         else:
-            text, limits = re.subn(r"\n\s*max_transition\s*:\s*0\.04\s*;", "", text)
+            text, limits = re.subn(r"(\n\s*max_transition\s*:\s*)0\.04(\s*;)", r"\g<1>0.5\g<2>", text)
             if limits == 0:
                 sys.exit(f"{source}: no 0.04 ns max_transition found")
-            print(f"{macro}: removed {limits} pin transition limits")
+            groups = re.split(r"(?m)^(?=    (?:bus|pin)\()", text)
+            added = 0
+            for index, group in enumerate(groups):
+                head = group.split("pin(", 2)
+                own = head[0] if group.startswith("    bus(") else group
+                if re.search(r"direction\s*:\s*input", own) and "max_transition" not in own:
+                    groups[index] = re.sub(r"(direction\s*:\s*input\s*;)", r"\1\n        max_transition : 0.5 ;", group, count=1)
+                    added += 1
+            if added == 0:
+                sys.exit(f"{source}: no input pin without a transition limit found")
+            text = "".join(groups)
+            print(f"{macro}: set {limits} pin transition limits to 0.5 ns and gave {added} inputs the same")
 
         (out_dir / f"{macro}.lib").write_text(text)
 

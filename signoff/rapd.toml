@@ -57,7 +57,7 @@ load_ff = 10
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM views' 0.04 ns transition limit is met by no cell; the SDC holds these pins to 0.5 ns, the views' own default"
+reason = "the SRAM views' 0.04 ns transition limit is met by no cell; the flow holds these pins to 0.5 ns, the limit of the views' other pins, and its ECO stage fails above it"
 
 # SCAN
 [[inserted]]
