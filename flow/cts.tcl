@@ -54,6 +54,37 @@ foreach clock {clk csr_clk} {
     puts [format "CLOCK %s: root %s at (%.1f %.1f), %d registers" $clock [get_full_name $root] $x $y \
         [llength [all_registers -clock $clock -edge_triggered]]]
 }
+
+# CLOCK GATES
+# Each unit's registers sit behind one clock gate, and the placer leaves the
+# gates in a heap near the middle, up to 700 um from the centre of their
+# registers. The tree below a gate starts from the gate, so each gate moves
+# to the centre of the registers it clocks.
+if {$cts(gates_at_sinks)} {
+    foreach inst [$block getInsts] {
+        if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm getInst] eq $inst} {
+                continue
+            }
+            lassign [centre $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        set x [expr {round($sum_x / $count)}]
+        set y [expr {round($sum_y / $count)}]
+        puts [format "CLOCK gate %s moved from (%.1f %.1f) to the centre of its %d registers (%.1f %.1f)" \
+            [$inst getName] {*}[lmap value [$inst getLocation] {expr {$value / double($dbu)}}] $count \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        $inst setLocation $x $y
+    }
+}
 detailed_placement
 
 # TREES

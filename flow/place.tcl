@@ -11,8 +11,15 @@ set core [$block getCoreArea]
 set enable_net [[$block findBTerm scan_en] getNet]
 $enable_net setDoNotTouch 1
 set_placement_padding -masters $place(padded_masters) -left 1 -right 1
+if {$place(functional_timing)} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 global_placement -timing_driven -skip_initial_place -density $place(density) \
+    -keep_resize_below_overflow $place(keep_resize) \
     {*}[expr {$place(routability) ? "-routability_driven" : ""}]
+if {$place(functional_timing)} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
 
 # The channel's density limit has shaped the placement; the checks of later
 # steps would take it for a hard blockage over the tap cells.

@@ -63,6 +63,8 @@ set place(routability) 1
 set place(padded_masters) sky130_fd_sc_hd__conb_1
 set place(setup_margin) 0.0
 set place(max_wire) 400.0              ;# longest unbuffered wire, um
+set place(keep_resize) 0.0            ;# placement keeps none of its own repairs
+set place(functional_timing) 1        ;# scan_en and test_mode held at 0 while placing
 
 # CLOCK TREE
 set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -70,8 +72,9 @@ set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(root_depth) 10.0               ;# root buffer below the core's north edge, um
 set cts(sram_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(sink_cluster) 20
-set cts(sink_diameter) 60
+set cts(sink_diameter) 150
 set cts(hold_margin) 0.1
+set cts(gates_at_sinks) 1
 
 # ROUTING
 set route(signal_layers) met1-met4
@@ -82,6 +85,7 @@ set route(allow_congestion) 0
 set route(slew_margin) 20              ;# percent of the slew and load limits kept for extraction
 set route(diode) sky130_fd_sc_hd__diode_2
 set route(antenna_margin) 30
+set route(sram_pin_slew) 0.5          ;# ns, the SRAM views' own limit
 
 # FINISHING
 set finish(fillers) {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
