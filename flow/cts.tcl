@@ -140,7 +140,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
-repair_timing -setup
+repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 
 set_placement_padding -masters $place(padded_masters) -left 1 -right 1

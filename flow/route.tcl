@@ -21,7 +21,7 @@ check_antennas -report_file $layout_dir/route/antenna_global.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $route(slew_margin) -cap_margin $route(slew_margin)
-repair_timing -setup
+repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement
 global_route -end_incremental

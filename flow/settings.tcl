@@ -61,7 +61,7 @@ set scan(first_density) 0.55
 set place(density) 0.35
 set place(routability) 1
 set place(padded_masters) sky130_fd_sc_hd__conb_1
-set place(setup_margin) 0.0
+set place(setup_margin) 0.6
 set place(max_wire) 400.0              ;# longest unbuffered wire, um
 set place(keep_resize) 0.0            ;# placement keeps none of its own repairs
 set place(functional_timing) 1        ;# scan_en and test_mode held at 0 while placing
@@ -74,6 +74,7 @@ set cts(sram_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(sink_cluster) 20
 set cts(sink_diameter) 150
 set cts(hold_margin) 0.1
+set cts(setup_margin) 0.6
 set cts(gates_at_sinks) 1
 
 # ROUTING
@@ -82,6 +83,7 @@ set route(clock_layers) met3-met4
 set route(adjustment) {met1 0.45 met2 0.35 met3 0.2 met4 0.15}
 set route(gap_adjustment) 0.05         ;# in the gaps between macros, which hold few cells
 set route(allow_congestion) 0
+set route(setup_margin) 0.6
 set route(slew_margin) 20              ;# percent of the slew and load limits kept for extraction
 set route(diode) sky130_fd_sc_hd__diode_2
 set route(antenna_margin) 30
