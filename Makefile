@@ -128,11 +128,11 @@ equivalence: $(EQ_DIR)/pass
 
 # LAYOUT
 -include flow/flow.mk
-include flow/handoff.mk
 
 # OWN CHECKS
 # Scan shift, four-state, IHP record, final floorplan and register checks.
 include tools/checks.mk
+include flow/handoff.mk
 
 # PLACED CHECKS
 # The placed database must hold legal, fixed macros and no supply pin off

@@ -1,22 +1,42 @@
 # HAND-OFF VIEWS
-# The views that the top takes, written from the signed-off layout of the
-# ECO stage. Included after flow/flow.mk, whose settings and router
-# environment it uses. HANDOFF_SOURCE may name another stage's folder to try
-# the targets on an older layout. Those views go into that folder, so that
-# they never stand in build/rapd/handoff as if they were the ECO stage's.
-HANDOFF_SOURCE ?= $(LAYOUT_DIR)/eco
-HANDOFF_DIR ?= $(if $(filter $(LAYOUT_DIR)/eco,$(HANDOFF_SOURCE)),$(LAYOUT_DIR)/handoff,$(HANDOFF_SOURCE)/handoff)
+# The views that the top takes, written from the layout that sign-off
+# judges: the folder of files.def in the sign-off configuration, unless
+# HANDOFF_SOURCE names another. That layout is taken as it stands and is
+# never rebuilt here, so the views are those of the signed-off database.
+# Included after flow/flow.mk and tools/checks.mk, whose settings, router
+# environment and own-check reports it uses.
+HANDOFF_SIGNOFF ?= signoff/$(TOP).toml
+ifeq ($(origin HANDOFF_SOURCE),undefined)
+HANDOFF_SOURCE := $(shell $(PYTHON) scripts/handoff_manifest.py source --config $(HANDOFF_SIGNOFF))
+endif
+ifeq ($(HANDOFF_SOURCE),)
+$(error no hand-off source: $(HANDOFF_SIGNOFF) names no layout folder)
+endif
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_DB := $(HANDOFF_SOURCE)/rapd.odb
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
 HANDOFF_CONSTRAINTS := rapd_func.sdc rapd_shift.sdc rapd_interfaces.sdc
 
-HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lib/rapd_%.lib)
+HANDOFF_FUNC_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lib/rapd_func_%.lib)
+HANDOFF_SHIFT_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lib/rapd_shift_%.lib)
+HANDOFF_LIBS := $(HANDOFF_FUNC_LIBS) $(HANDOFF_SHIFT_LIBS)
 HANDOFF_SPEFS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/spef/rapd_%.spef)
 HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/sdc/rapd_%.sdc) $(HANDOFF_CONSTRAINTS:%=$(HANDOFF_DIR)/sdc/source/%)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/rapd.gds $(HANDOFF_DIR)/rapd.lef $(HANDOFF_DIR)/rapd.v \
 	$(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 HANDOFF_REPORT := $(HANDOFF_DIR)/pins.rpt
+HANDOFF_DOCS := $(HANDOFF_DIR)/doc/cell_map.rst
+HANDOFF_IHP := $(HANDOFF_DIR)/ihp/rapd.v $(HANDOFF_DIR)/ihp/units.rpt $(HANDOFF_DIR)/ihp/ihp.rpt
+HANDOFF_PACKAGE := $(HANDOFF_VIEWS) $(HANDOFF_REPORT) $(HANDOFF_DOCS) $(HANDOFF_IHP)
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.tsv
+
+# The layout's files enter only through this stamp, so that no rule of the
+# layout flow is asked to remake them.
+HANDOFF_STAMP := $(HANDOFF_DIR)/logs/source.sha
+
+$(HANDOFF_STAMP): FORCE
+	@$(STAMP) $@ $(addprefix $(HANDOFF_SOURCE)/rapd.,odb def gds v)
 
 HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR)
 
@@ -33,26 +53,33 @@ define handoff_session
 endef
 
 # LAYOUT VIEWS
-$(HANDOFF_DIR)/rapd.gds: $(HANDOFF_SOURCE)/rapd.gds flow/handoff_gds.py
+$(HANDOFF_DIR)/rapd.gds: $(HANDOFF_STAMP) flow/handoff_gds.py
 	@mkdir -p $(@D)
-	$(PYTHON) flow/handoff_gds.py --gds $< --out $@
+	$(PYTHON) flow/handoff_gds.py --gds $(HANDOFF_SOURCE)/rapd.gds --out $@
 
-$(HANDOFF_DIR)/rapd.lef: $(HANDOFF_DB) flow/handoff_abstract.tcl $(LAYOUT_COMMON)
+$(HANDOFF_DIR)/rapd.lef: $(HANDOFF_STAMP) flow/handoff_abstract.tcl $(LAYOUT_COMMON)
 	$(call handoff_session,abstract,handoff_abstract,)
 
-$(HANDOFF_DIR)/rapd.v: $(HANDOFF_DB)
+$(HANDOFF_DIR)/rapd.v: $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
 	cp $(HANDOFF_SOURCE)/rapd.v $@
 
 # TIMING VIEWS
-# Parasitics and Liberty of one corner in each session.
-$(HANDOFF_DIR)/lib/rapd_%.lib $(HANDOFF_DIR)/spef/rapd_%.spef: $(HANDOFF_DB) $(LAYOUT_SRAM_LIBS) \
-		constraints/rapd_func.sdc constraints/rapd_interfaces.sdc flow/handoff.tcl $(LAYOUT_COMMON)
-	$(call handoff_session,$*,handoff,HANDOFF_CORNER=$* HANDOFF_SDC=constraints/rapd_func.sdc)
+# One corner and one mode a session, without the block's derates. The
+# functional session of a corner also extracts its parasitics.
+HANDOFF_VIEW_INPUTS := $(HANDOFF_STAMP) $(LAYOUT_SRAM_LIBS) constraints/rapd_interfaces.sdc flow/handoff.tcl $(LAYOUT_COMMON)
+
+$(HANDOFF_DIR)/lib/rapd_func_%.lib $(HANDOFF_DIR)/spef/rapd_%.spef: $(HANDOFF_VIEW_INPUTS) constraints/rapd_func.sdc
+	$(call handoff_session,func_$*,handoff,HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_SDC=constraints/rapd_func.sdc \
+		HANDOFF_LIB=$(HANDOFF_DIR)/lib/rapd_func_$*.lib HANDOFF_EXTRACT=1)
+
+$(HANDOFF_DIR)/lib/rapd_shift_%.lib: $(HANDOFF_DIR)/spef/rapd_%.spef $(HANDOFF_VIEW_INPUTS) constraints/rapd_shift.sdc
+	$(call handoff_session,shift_$*,handoff,HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_SDC=constraints/rapd_shift.sdc \
+		HANDOFF_LIB=$@ HANDOFF_EXTRACT=0)
 
 # CONSTRAINTS
-# Each mode's SDC as read on the slow corner's parasitics, and the
-# committed files that it comes from.
+# Each mode's SDC as sign-off reads it on the slow corner's parasitics, and
+# the committed files that it comes from.
 $(HANDOFF_DIR)/sdc/rapd_%.sdc: $(HANDOFF_DIR)/spef/rapd_ss_100C_1v60.spef constraints/rapd_%.sdc \
 		constraints/rapd_interfaces.sdc flow/handoff_sdc.tcl $(LAYOUT_COMMON)
 	$(call handoff_session,sdc_$*,handoff_sdc,HANDOFF_MODE=$* HANDOFF_SDC=constraints/rapd_$*.sdc)
@@ -61,15 +88,102 @@ $(HANDOFF_DIR)/sdc/source/%: constraints/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# PIN CHECK
+# VIEW CHECK
 # The LEF, every Liberty view and the GDS against the ports of the RTL top,
-# with each planted fault caught.
+# with the arcs that each mode must have, and each planted fault caught.
+HANDOFF_HELD := scan_en test_mode
+HANDOFF_TIED := s_axil_bresp[0] s_axil_rresp[0] s_axil_rresp[1]
+HANDOFF_SCAN := scan_en test_mode scan_in* scan_out*
+
 $(HANDOFF_REPORT): $(HANDOFF_DIR)/rapd.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/rapd.gds rtl/rapd.sv flow/handoff_check.py
 	$(PYTHON) flow/handoff_check.py --rtl rtl/rapd.sv --top rapd --signal-pins 228 \
-	  --lef $(HANDOFF_DIR)/rapd.lef $(HANDOFF_LIBS:%=--lib %) --gds $(HANDOFF_DIR)/rapd.gds \
-	  --clock clk --clock csr_clk --supply vccd1:POWER --supply vssd1:GROUND \
+	  --lef $(HANDOFF_DIR)/rapd.lef $(HANDOFF_FUNC_LIBS:%=--lib %) $(HANDOFF_SHIFT_LIBS:%=--shift-lib %) \
+	  --gds $(HANDOFF_DIR)/rapd.gds --clock clk --clock csr_clk --supply vccd1:POWER --supply vssd1:GROUND \
+	  $(HANDOFF_HELD:%=--held %) $(HANDOFF_TIED:%=--tied '%') $(HANDOFF_SCAN:%=--scan '%') \
 	  --pin-layer met2:69 --supply-layer met5:72 --blocked met1 --blocked met2 --blocked met3 --blocked met4 \
 	  --faults --report $@
 
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORT)
+# PACKAGE
+# The memory and clock-cell map, and the IHP reference netlist with the
+# report of its record comparison. That report must pass, be newer than both
+# netlists it compares, and compare this layout's netlist.
+$(HANDOFF_DIR)/doc/cell_map.rst: doc/cell_map.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/ihp/rapd.v: $(IHP_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/ihp/units.rpt: $(IHP_NETLIST)
+	@mkdir -p $(@D)
+	cp $(IHP_DIR)/units.rpt $@
+
+HANDOFF_IHP_REPORT := $(CHECK_DIR)/ihp/ihp.rpt
+HANDOFF_IHP_CAPTURE := $(CHECK_DIR)/ihp/sky130/records.json
+
+$(HANDOFF_DIR)/ihp/ihp.rpt: $(HANDOFF_IHP_REPORT) $(IHP_NETLIST) $(HANDOFF_STAMP)
+	@mkdir -p $(@D)
+	@grep -q '"netlist": "$(HANDOFF_SOURCE)/rapd.v"' $(HANDOFF_IHP_CAPTURE) \
+		|| { echo "$(HANDOFF_IHP_CAPTURE) compares another sky130 netlist than $(HANDOFF_SOURCE)/rapd.v"; exit 1; }
+	@test $(HANDOFF_IHP_REPORT) -nt $(IHP_NETLIST) -a $(HANDOFF_IHP_REPORT) -nt $(HANDOFF_SOURCE)/rapd.v \
+		|| { echo "$(HANDOFF_IHP_REPORT) is older than a netlist it compares: run make check-ihp"; exit 1; }
+	@tail -n 1 $(HANDOFF_IHP_REPORT) | grep "^IHP PASS" \
+		|| { echo "$(HANDOFF_IHP_REPORT) does not end in a pass"; exit 1; }
+	cp $(HANDOFF_IHP_REPORT) $@
+
+# MANIFEST
+# Every file of the folder with its size, hash and the commit of the tree,
+# marked dirty when the tree has changes.
+$(HANDOFF_MANIFEST): FORCE $(HANDOFF_PACKAGE)
+	$(PYTHON) scripts/handoff_manifest.py write --dir $(HANDOFF_DIR) $(HANDOFF_PACKAGE:%=--file %) \
+	  --source $(HANDOFF_SOURCE) --config $(HANDOFF_SIGNOFF) --out $@
+
+.PHONY: handoff handoff-compare
+handoff: $(HANDOFF_MANIFEST)
+
+# TOP-LEVEL COMPARISON
+# The functional view at ss in a wrapper, timed with the written SDC and its
+# 5% derate, against flat timing of the layout with sign-off's constraints.
+# A second pair without any derate leaves the abstract's own error. Every
+# port slack must agree within the tolerance.
+HANDOFF_COMPARE_DIR ?= $(BUILD)/handoff_compare
+TOP_STA := sta -no_splash -threads $(TOOL_THREADS) -exit
+HANDOFF_TOLERANCE := 0.025
+HANDOFF_COMPARE_CORNER := ss_100C_1v60
+HANDOFF_TOP_ENV = HANDOFF_COMPARE_DIR=$(HANDOFF_COMPARE_DIR) \
+	HANDOFF_CELL_LIB=$(CELL_LIB) HANDOFF_BLOCK_LIB=$(HANDOFF_DIR)/lib/rapd_func_$(HANDOFF_COMPARE_CORNER).lib HANDOFF_WRAPPER=rapd_wrapper
+HANDOFF_ARCS := s_axis_tdata[0]:setup_rising:rise_constraint s_axis_tdata[0]:hold_rising:rise_constraint \
+	m_axis_tdata[0]:rising_edge:cell_rise
+
+handoff-compare: $(HANDOFF_DIR)/lib/rapd_func_$(HANDOFF_COMPARE_CORNER).lib $(HANDOFF_DIR)/sdc/rapd_func.sdc \
+		flow/handoff_flat.tcl flow/handoff_top.tcl scripts/handoff_compare.py
+	@mkdir -p $(HANDOFF_COMPARE_DIR)
+	@echo "hand-off comparison view with derates"
+	@$(HANDOFF_ENV) HANDOFF_CORNER=$(HANDOFF_COMPARE_CORNER) HANDOFF_MODE=func HANDOFF_SDC=constraints/rapd_func.sdc \
+	  HANDOFF_LIB=$(HANDOFF_COMPARE_DIR)/rapd_func_derated.lib HANDOFF_EXTRACT=0 HANDOFF_KEEP_DERATES=1 \
+	  $(PNR) flow/handoff.tcl > $(HANDOFF_COMPARE_DIR)/derated.log 2>&1 && grep "^HANDOFF " $(HANDOFF_COMPARE_DIR)/derated.log
+	$(PYTHON) scripts/handoff_compare.py arcs --cell rapd --plain $(HANDOFF_DIR)/lib/rapd_func_$(HANDOFF_COMPARE_CORNER).lib \
+	  --derated $(HANDOFF_COMPARE_DIR)/rapd_func_derated.lib $(HANDOFF_ARCS:%=--arc '%') --report $(HANDOFF_COMPARE_DIR)/arcs.rpt
+	@echo "hand-off flat timing"
+	@$(HANDOFF_ENV) HANDOFF_CORNER=$(HANDOFF_COMPARE_CORNER) HANDOFF_COMPARE_DIR=$(HANDOFF_COMPARE_DIR) \
+	  HANDOFF_WRITTEN_SDC=$(HANDOFF_DIR)/sdc/rapd_func.sdc \
+	  $(PNR) flow/handoff_flat.tcl > $(HANDOFF_COMPARE_DIR)/flat.log 2>&1 && grep "^HANDOFF " $(HANDOFF_COMPARE_DIR)/flat.log
+	$(PYTHON) scripts/handoff_compare.py wrapper --lib $(HANDOFF_DIR)/lib/rapd_func_$(HANDOFF_COMPARE_CORNER).lib \
+	  --cell rapd --top rapd_wrapper --out $(HANDOFF_COMPARE_DIR)/wrapper.v
+	$(PYTHON) scripts/handoff_compare.py sdc --written $(HANDOFF_DIR)/sdc/rapd_func.sdc \
+	  --references $(HANDOFF_COMPARE_DIR)/references.tsv --out $(HANDOFF_COMPARE_DIR)/wrapper.sdc
+	$(PYTHON) scripts/handoff_compare.py sdc --plain --written $(HANDOFF_DIR)/sdc/rapd_func.sdc \
+	  --references $(HANDOFF_COMPARE_DIR)/references.tsv --out $(HANDOFF_COMPARE_DIR)/wrapper_plain.sdc
+	@echo "hand-off top timing"
+	@$(HANDOFF_TOP_ENV) HANDOFF_TOP_SDC=$(HANDOFF_COMPARE_DIR)/wrapper.sdc HANDOFF_TOP_PORTS=$(HANDOFF_COMPARE_DIR)/top_ports.tsv \
+	  $(TOP_STA) flow/handoff_top.tcl > $(HANDOFF_COMPARE_DIR)/top.log 2>&1 && grep "^HANDOFF " $(HANDOFF_COMPARE_DIR)/top.log
+	@$(HANDOFF_TOP_ENV) HANDOFF_TOP_SDC=$(HANDOFF_COMPARE_DIR)/wrapper_plain.sdc HANDOFF_TOP_PORTS=$(HANDOFF_COMPARE_DIR)/top_plain_ports.tsv \
+	  $(TOP_STA) flow/handoff_top.tcl > $(HANDOFF_COMPARE_DIR)/top_plain.log 2>&1 && grep "^HANDOFF " $(HANDOFF_COMPARE_DIR)/top_plain.log
+	status=0; \
+	$(PYTHON) scripts/handoff_compare.py compare --flat $(HANDOFF_COMPARE_DIR)/flat_ports.tsv --top $(HANDOFF_COMPARE_DIR)/top_ports.tsv \
+	  --tolerance $(HANDOFF_TOLERANCE) --faults --report $(HANDOFF_COMPARE_DIR)/compare.rpt > /dev/null || status=1; \
+	$(PYTHON) scripts/handoff_compare.py compare --flat $(HANDOFF_COMPARE_DIR)/flat_ports.tsv --flat-columns setup_plain_ns,hold_plain_ns \
+	  --top $(HANDOFF_COMPARE_DIR)/top_plain_ports.tsv --tolerance $(HANDOFF_TOLERANCE) \
+	  --report $(HANDOFF_COMPARE_DIR)/compare_plain.rpt > /dev/null || status=1; \
+	grep -hv "^BEYOND" $(HANDOFF_COMPARE_DIR)/compare.rpt $(HANDOFF_COMPARE_DIR)/compare_plain.rpt; exit $$status

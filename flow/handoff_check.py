@@ -19,6 +19,9 @@ FAULTS = {
     "lib_direction": "lib/directions",
     "lib_supply_missing": "lib/supplies",
     "lib_clock": "lib/clocks",
+    "lib_arc_removed": "lib/arcs",
+    "lib_held_arc": "lib/arcs",
+    "lib_shift_arc_removed": "lib/scan_arcs",
     "gds_twin_missing": "gds/drawing_twins",
     "gds_label_missing": "gds/labels",
     "gds_pin_moved": "gds/lef_agreement",
@@ -198,8 +201,14 @@ def read_liberty(path):
             kind, name = group.groups()
             stack.append((kind, name))
             if kind == "cell" and len(stack) == 2:
-                cell = {"pins": {}, "pg_pins": {}, "clocks": set()}
+                cell = {"pins": {}, "pg_pins": {}, "clocks": set(), "arcs": {}}
                 cells[name] = cell
+            elif kind == "timing" and cell is not None:
+                pin = next((label for group, label in reversed(stack) if group == "pin"), None)
+                if pin is None:
+                    raise ValueError(f"{path}:{number}: timing group outside a pin")
+                arc = {"timing_type": None, "related_pin": None}
+                cell["arcs"].setdefault(pin, []).append(arc)
             continue
         bare = re.sub(r'"[^"]*"', '""', line)
         opens, closes = bare.count("{"), bare.count("}")
@@ -218,7 +227,9 @@ def read_liberty(path):
             continue
         key, value = attribute.groups()
         kind, name = stack[-1]
-        if kind == "pin" and key == "direction":
+        if kind == "timing" and key in ("timing_type", "related_pin"):
+            cell["arcs"][next(label for group, label in reversed(stack) if group == "pin")][-1][key] = value
+        elif kind == "pin" and key == "direction":
             cell["pins"][name] = value
         elif kind == "pin" and key == "clock" and value == "true":
             cell["clocks"].add(name)
@@ -252,6 +263,68 @@ def check_liberty(results, cells, path, top, rtl, supplies, clocks):
 
     results.check("lib/clocks", cell["clocks"] == set(clocks),
                   f"{name}: clock pins {listed(cell['clocks']) or 'none'}")
+
+
+CHECK_TYPES = ("setup", "hold", "recovery", "removal")
+EDGE_TYPES = ("rising_edge", "falling_edge", "combinational")
+
+
+def timed(arcs, direction, clocks):
+    """The kinds of arc that a pin has against a clock: setup, hold or edge."""
+    kinds = set()
+    for arc in arcs:
+        kind = arc["timing_type"] or ""
+        if arc["related_pin"] not in clocks:
+            continue
+        if direction == "input" and kind.startswith(("setup", "recovery")):
+            kinds.add("setup")
+        elif direction == "input" and kind.startswith(("hold", "removal")):
+            kinds.add("hold")
+        elif direction == "output" and kind in EDGE_TYPES:
+            kinds.add("edge")
+    return kinds
+
+
+def check_arcs(results, cells, path, top, rtl, clocks, mode, held, tied, scan):
+    """Every pin is timed against a clock, but pins held in the mode and outputs tied inside."""
+    cell = cells.get(top)
+    name = path.rsplit("/", 1)[-1]
+    if cell is None:
+        results.check("lib/arcs", False, f"{name}: no cell {top}")
+        return
+    held = set(held) if mode == "func" else set()
+    untimed, extra = [], []
+    counted = 0
+    for pin, direction in sorted(rtl.items()):
+        if pin in clocks:
+            continue
+        kinds = timed(cell["arcs"].get(pin, []), direction, clocks)
+        if pin in held or pin in tied:
+            if cell["arcs"].get(pin):
+                extra.append(pin)
+        elif not kinds:
+            untimed.append(pin)
+        else:
+            counted += 1
+    results.check("lib/arcs", not untimed and not extra,
+                  f"{name} ({mode}): {counted} pins timed against {listed(clocks)}, {len(held | set(tied))} held or tied without arcs"
+                  + (f"; no arcs on {listed(untimed)}" if untimed else "")
+                  + (f"; arcs on held or tied {listed(extra)}" if extra else ""))
+    if mode != "shift":
+        return
+
+    # Shift views: each scan input has setup and hold, each scan output an edge.
+    wanted = [pin for pin in sorted(rtl)
+              if any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), pin) for pattern in scan)]
+    short = []
+    for pin in wanted:
+        kinds = timed(cell["arcs"].get(pin, []), rtl[pin], clocks)
+        need = {"setup", "hold"} if rtl[pin] == "input" else {"edge"}
+        if not need <= kinds:
+            short.append(f"{pin} without {'/'.join(sorted(need - kinds))}")
+    results.check("lib/scan_arcs", wanted and not short,
+                  f"{name}: {len(wanted) - len(short)} of {len(wanted)} scan pins with setup and hold or a clock edge"
+                  + (f"; {listed(short)}" if short else ""))
 
 
 # GDS
@@ -333,6 +406,7 @@ def plant(fault, views, rtl, args):
     output = next(name for name in signal if rtl.get(name) == "output")
     first = next(iter(libraries))
     cell = libraries[first][args.top]
+    shift = next(path for path in libraries if path in args.shift_lib) if args.shift_lib else first
     if fault == "lef_pin_missing":
         del pins[signal[0]]
     elif fault == "lef_pin_extra":
@@ -355,6 +429,13 @@ def plant(fault, views, rtl, args):
         cell["pg_pins"].popitem()
     elif fault == "lib_clock":
         cell["clocks"].pop()
+    elif fault == "lib_arc_removed":
+        del cell["arcs"][output]
+    elif fault == "lib_held_arc":
+        cell["arcs"][args.held[0]] = copy.deepcopy(cell["arcs"][signal[0]])
+    elif fault == "lib_shift_arc_removed":
+        arcs = libraries[shift][args.top]["arcs"]
+        arcs["scan_in[3]"] = [arc for arc in arcs["scan_in[3]"] if not arc["timing_type"].startswith("hold")]
     elif fault == "gds_twin_missing":
         entry = gds[args.pin_name]
         entry["drawing"].discard(entry["pins"][0])
@@ -375,6 +456,8 @@ def run_checks(views, args, rtl):
     check_lef(results, lef, args.lef, args.top, rtl, args.supplies, args.pin_name, args.supply_name, args.blocked)
     for path, cells in libraries.items():
         check_liberty(results, cells, path, args.top, rtl, args.supplies, args.clock)
+        mode = "shift" if path in args.shift_lib else "func"
+        check_arcs(results, cells, path, args.top, rtl, args.clock, mode, args.held, args.tied, args.scan)
     if gds is not None:
         check_gds(results, gds, args.gds, rtl, args.supplies, args.pin_name, args.supply_name, lef, args.top)
     return results
@@ -386,7 +469,11 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--signal-pins", type=int, required=True, help="the specification's count")
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--lib", action="append", required=True, help="a functional view")
+    parser.add_argument("--shift-lib", action="append", default=[], help="a shift view")
+    parser.add_argument("--held", action="append", default=[], help="an input held by case analysis in the functional mode")
+    parser.add_argument("--tied", action="append", default=[], help="an output tied inside, which has no arcs")
+    parser.add_argument("--scan", action="append", default=[], help="scan pins, * allowed, that shift views must time")
     parser.add_argument("--gds")
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--supply", action="append", required=True, help="NET:POWER or NET:GROUND")
@@ -403,7 +490,7 @@ def main():
 
     rtl = read_rtl_ports(args.rtl, args.top)
     lef = read_lef(args.lef)
-    libraries = {path: read_liberty(path) for path in args.lib}
+    libraries = {path: read_liberty(path) for path in args.lib + args.shift_lib}
     gds = None
     if args.gds:
         # sky130 pin, drawing and label datatypes
