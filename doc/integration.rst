@@ -45,15 +45,16 @@ DRC ran without the density rules.
 Views
 -----
 
-``make handoff`` writes the views from the ECO stage's database
-(``build/rapd/eco``) into ``build/rapd/handoff``. It builds that layout first
-if it is out of date. The views depend on that database, so views left from
-an older ECO database are written again, and the views to hand over are those
-that ``make handoff`` rebuilds from the signed-off layout r11.
+``make handoff`` writes the views into ``build/rapd/handoff`` from the layout
+that the sign-off configuration names (the folder of its ``files.def``, today
+``build/rapd/eco``, layout r11). ``HANDOFF_SOURCE`` may name another layout
+folder. The layout is read as it stands and is never rebuilt by the target,
+so the views always belong to the database that sign-off judged. On layout
+r11 a full build takes 70 s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 54
+   :widths: 16 34 50
 
    * - view
      - file
@@ -68,58 +69,159 @@ that ``make handoff`` rebuilds from the signed-off layout r11.
        edge, ``vccd1`` and ``vssd1`` as pins on their met5 straps,
        obstructions over the whole die on the wells, li1 and met1 to met4,
        and the antenna figures of each pin's net
-   * - Liberty
-     - ``lib/rapd_ss_100C_1v60.lib``, ``lib/rapd_tt_025C_1v80.lib``,
-       ``lib/rapd_ff_n40C_1v95.lib``
+   * - Liberty, functional
+     - ``lib/rapd_func_ss_100C_1v60.lib``, ``lib/rapd_func_tt_025C_1v80.lib``,
+       ``lib/rapd_func_ff_n40C_1v95.lib``
      - one cell ``rapd`` a corner, with setup and hold at the inputs,
        clock-to-output arcs, clock tree delays, pin loads and limits, and
        ``vccd1`` and ``vssd1`` as supply pins
+   * - Liberty, shift
+     - ``lib/rapd_shift_ss_100C_1v60.lib`` and the same for the other corners
+     - the same cell timed with both clocks at 40 ns and ``scan_en`` and
+       ``test_mode`` free
    * - netlist
      - ``rapd.v``
-     - the ECO stage's netlist, without taps and fill cells
+     - the layout's netlist, without taps and fill cells
    * - SPEF
      - ``spef/rapd_ss_100C_1v60.spef`` and the same for the other corners
      - parasitics extracted with the PDK's RC rules, maximum at the slow
        corner, nominal at the typical and minimum at the fast one
    * - SDC
      - ``sdc/rapd_func.sdc``, ``sdc/rapd_shift.sdc``
-     - each mode's constraints as read on the layout at the slow corner, with
-       every port delay tied to the register at the mean clock arrival, so
-       they read with the netlist and nothing else
+     - each mode's constraints as sign-off reads them on the layout at the
+       slow corner, port drivers and derates included, with every port delay
+       tied to the register nearest the mean clock arrival
    * - SDC sources
      - ``sdc/source/``
      - the committed constraint files of both modes. They source
        ``/opt/signoff/sdc.tcl`` for the port budgets against the mean clock
        arrival.
-   * - pin check
+   * - view check
      - ``pins.rpt``
      - the result of the check below
 
-Each corner's Liberty and SPEF come from a router session with that corner
-alone loaded. With several corners loaded, a fast view would take the slow
-clock-to-output and hide hold misses at the top. The Liberty is written from
-the functional SDC without its port drivers, since a driver from the slow
-library would count in every arc, and the session stops if the SDC it read
-sets one. The views keep the SDC's derates (5% on cells and nets, 10% on the
-SRAMs), so a top that derates the block instance again counts them twice.
-``scan_en`` and ``test_mode`` are held at 0 in that mode and have no arcs in
-the views. ``rst_n`` and ``csr_rst_n`` have setup arcs only, because their
-release is synchronized inside.
+Each Liberty view comes from a router session with one corner and one mode
+loaded. With several corners loaded, a fast view would take the slow
+clock-to-output and hide hold misses at the top. The SPEF of a corner is
+extracted in its functional session and read by its shift session.
+
+Modes
+~~~~~
+
+In the functional views ``scan_en`` and ``test_mode`` are held at 0, as in
+the functional SDC, so they have no arcs. ``scan_in`` still has setup and
+hold arcs there and ``scan_out`` a clock-to-output arc, because the scan
+flops keep their scan data pins timed. The shift views are written from the
+shift SDC with the case analysis on ``scan_en`` and ``test_mode`` taken out,
+so that both pins carry setup and hold arcs to the scan flops, the clock
+gates and the reset bypass against both clocks. They therefore also hold the
+capture paths at the shift clocks. ``rst_n`` and ``csr_rst_n`` have setup
+arcs only in both modes, because their release is synchronized inside.
+``s_axil_bresp[0]`` and both bits of ``s_axil_rresp`` are tied low inside
+and have no arcs.
+
+Derates
+~~~~~~~
+
+The block is signed off with 5% on cell and net delays (early 0.95, late
+1.05) and 10% on the SRAMs, which have a typical view only (early 0.90,
+late 1.10), as set in the constraints. The Liberty views carry neither. They
+are written from the SDC without its port drivers, since a driver from the
+slow library would count in every arc, and with the derates taken out. The
+session stops if the SDC that it used still sets either.
+
+The top applies the block's own 5% to the ``rapd`` instance, early 0.95
+and late 1.05 on cell delay, which a global ``set_timing_derate`` of the top
+already does. The SRAMs' 10% does not apply there, because no port path of
+the block passes through an SRAM pin (flat timing at ss finds none in either
+direction). The effect on one arc at ss, at the smallest slews and load
+(run record Hand-off views and top-level timing):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - arc
+     - without derate, ns
+     - with derate, ns
+     - difference, ns
+   * - ``s_axis_tdata[0]`` setup to ``clk``
+     - -3.109
+     - -2.867
+     - +0.242
+   * - ``s_axis_tdata[0]`` hold to ``clk``
+     - 3.190
+     - 3.432
+     - +0.242
+   * - ``clk`` to ``m_axis_tdata[0]``
+     - 5.550
+     - 5.550
+     - 0
+
+Note that a derate applied to the instance scales the clock-to-output arcs,
+which then agree with flat timing, but not the setup and hold arcs of the
+inputs. Those hold the block's clock latency and data delay folded into one
+number, and the block's derate moves that number by 5% of their sum (about
+0.24 ns at ss). A top that times the block by its views alone is therefore
+optimistic on the block's inputs. Against flat timing with the derates the
+top read the input slacks 0.10 to 0.40 ns better at setup and 0.10 to
+0.30 ns better at hold at ss, and the output slacks 0.11 to 0.27 ns worse.
+Until the interface is timed flat, the top should keep that margin on every
+path into the block. The reset bounds of ``rst_n`` and ``csr_rst_n`` ignore
+clock latency inside the block and cannot be carried by an arc at all. The
+top reads them 1.9 and 2.9 ns looser than they are, and their figures are
+the block's sign-off ones.
+
+Checks
+~~~~~~
 
 ``make handoff`` ends with a check of the views against the ports of the RTL
-top. The LEF and each Liberty file must have the 228 signal pins with the RTL's
-directions and the two supplies, and the Liberty files must mark ``clk`` and
-``csr_clk`` as clocks. In the LEF every signal pin must sit on met2 at the north
-edge and every supply strap on met5, with met1 to met4 blocked and met5 open.
-The GDS must label every pin where the LEF draws it and repeat each pin shape
-on datatype 20. The check also plants fourteen faults in the views it read and
-fails if one of them passes. We have seen it fail on the abstract as first
-written (met5 blocked), on an SRAM's Liberty given in place of the block's, and
-on a GDS without the datatype 20 copies.
+top. The LEF and each Liberty file must have the 228 signal pins with the
+RTL's directions and the two supplies, and the Liberty files must mark
+``clk`` and ``csr_clk`` as clocks. Every signal pin must have an arc against
+one of the clocks, except the tied outputs and, in the functional views,
+``scan_en`` and ``test_mode``, which must have none. In the shift views each
+of ``scan_en``, ``test_mode`` and ``scan_in`` must have a setup and a hold
+arc and each ``scan_out`` a clock-to-output arc. In the LEF every signal pin
+must sit on met2 at the north edge and every supply strap on met5, with met1
+to met4 blocked and met5 open. The GDS must label every pin where the LEF
+draws it and repeat each pin shape on datatype 20. The check also plants
+seventeen faults in the views it read and fails if one of them passes, and
+it failed on a shift view with the arcs of ``scan_out[2]`` removed.
 
-Not checked by the target: the Liberty arcs against flat timing of the block
-in the top, and the abstract's obstructions against the GDS. Sign-off of the
-top reads the views as given.
+``make handoff-compare`` times the functional ss view in a wrapper with the
+written SDC and compares every port slack with flat timing of the layout
+(run record Hand-off views and top-level timing). Without any derate on
+either side the two agree within 12 ps on every data port. With the derates
+the target fails at its 25 ps tolerance, for the reasons given above.
+
+Not checked: the fast and typical views against flat timing, the abstract's
+obstructions against the GDS, and whether each arc has both its early and
+its late group (the check needs one). Sign-off of the top reads the views
+as given.
+
+Package
+~~~~~~~
+
+Beside the views, ``make handoff`` places in the folder:
+
+- ``doc/cell_map.rst``, the map of IHP memory and clock cells to sky130
+  cells,
+- ``ihp/rapd.v``, the IHP reference netlist built by ``make ihp-synth``, with
+  its cell count by unit in ``ihp/units.rpt``,
+- ``ihp/ihp.rpt``, the report of ``make check-ihp``, which runs the
+  testbench on that netlist and on the layout's netlist and compares their
+  records. The target stops unless that report passes, is newer than both
+  netlists, and compared the netlist of the layout being handed off.
+- ``manifest.tsv``, which lists every file of the folder with its size in
+  bytes, its SHA-256 and the commit of the tree that built it, marked
+  ``dirty`` when the tree had changes. Its header names the layout folder
+  and the sign-off configuration. The manifest is written anew on every
+  run and is not committed.
+
+Make rebuilds every file whose inputs changed before the manifest is
+written, so the one commit that it names holds for all files. The target
+refuses files in the folder that it does not build, logs aside.
 
 Outline and pins
 ----------------
@@ -344,9 +446,6 @@ The centres are those of layout r11.
      -
      - 2,121.29
      - 2,185.69
-
-``s_axil_bresp[0]`` and both bits of ``s_axil_rresp`` are tied low inside, so
-they have no arcs in the views.
 
 Power grid
 ----------
@@ -582,11 +681,12 @@ IHP reference
 
 The same RTL is synthesized for IHP SG13G2 with the IHP wrappers, at the slow
 corner (1.08 V, 125 C) and 80 MHz, and is not placed. ``make ihp-synth`` writes
-the netlist to ``build/rapd/ihp/rapd.v``. ``make check-ihp`` runs every
-testbench run on that netlist and on the sky130 final netlist and compares
-their detection records run by run, bit for bit. One run with a record bit
-inverted on the IHP side must differ, or the check fails. The report is
-``build/own/ihp/ihp.rpt``.
+the netlist to ``build/rapd/ihp/rapd.v``, and ``make handoff`` copies it to
+``ihp/rapd.v``. ``make check-ihp`` runs every testbench run on that netlist
+and on the sky130 netlist of the layout and compares their detection records
+run by run, bit for bit. One run with a record bit inverted on the IHP side
+must differ, or the check fails. The report is ``build/own/ihp/ihp.rpt``, and
+the hand-off carries it as ``ihp/ihp.rpt``.
 
 .. list-table::
    :header-rows: 1
@@ -594,10 +694,10 @@ inverted on the IHP side must differ, or the check fails. The report is
 
    * - figure
      - value
-   * - IHP netlist, commit 9c4f249
-     - 35,586 cells, of which 3,260 registers and 7 macros
-   * - record comparison, IHP netlist against the ECO netlist of layout r11
-     - all 55 records of the twelve runs equal (own check at commit eb0c754)
+   * - IHP netlist of the frozen RTL, commit d0f13eb (synthesis record)
+     - 35,449 cells, of which 3,264 registers and 7 macros
+   * - record comparison (``ihp/ihp.rpt``), IHP netlist against the ECO netlist of layout r11
+     - all 55 records of the twelve runs equal
 
 Sign-off makes no comparison with the IHP netlist, so the record comparison
 comes from ``make check-ihp`` and not from run so3.

@@ -1,0 +1,152 @@
+Hand-off views and top-level timing
+===================================
+
+The hand-off views were written again from layout r11 (``build/rapd/eco``,
+the folder that the sign-off configuration names) with the scripts of
+commits d827420 and 088eb2b, before they were committed, on a tree at
+commit cc0df45 with other people's bench edits open. ``make handoff`` took
+70 s from an empty folder and ``make handoff-compare`` 15 s, each session on
+four threads.
+
+The earlier views kept the block's 5% and 10% derates in their setup and
+hold arcs, so a top that derated the instance as sign-off asks would count
+them twice, and they had no shift mode. The views are now written one mode
+and one corner a session, without port drivers and with the derates taken
+out, and the shift views leave ``scan_en`` and ``test_mode`` free so that
+they carry arcs.
+
+View check
+----------
+
+All 43 checks of ``pins.rpt`` passed on the six Liberty views, the LEF and
+the GDS, and all seventeen planted faults were caught::
+
+   PASS  lib/arcs: rapd_func_ss_100C_1v60.lib (func): 221 pins timed against clk, csr_clk, 5 held or tied without arcs
+   PASS  lib/arcs: rapd_shift_ss_100C_1v60.lib (shift): 223 pins timed against clk, csr_clk, 3 held or tied without arcs
+   PASS  lib/scan_arcs: rapd_shift_ss_100C_1v60.lib: 18 of 18 scan pins with setup and hold or a clock edge
+   caught  fault lib_shift_arc_removed: expected lib/scan_arcs to fail, failed lib/scan_arcs
+   43 passed, 0 failed
+
+Given a copy of the shift ss view with both timing groups of ``scan_out[2]``
+removed, the check failed as it should, and it exits with an error on a view
+file that is missing::
+
+   FAIL  lib/arcs: rapd_shift_ss_100C_1v60.lib (shift): 222 pins timed against clk, csr_clk, 3 held or tied without arcs; no arcs on scan_out[2]
+   FAIL  lib/scan_arcs: rapd_shift_ss_100C_1v60.lib: 17 of 18 scan pins with setup and hold or a clock edge; scan_out[2] without edge
+
+With only one of the two groups removed (the view keeps an early and a late
+group for each arc) it still passed, since it asks for one arc a pin.
+
+Derate
+------
+
+One input and one output arc of the functional ss view, at the smallest
+slews and load, written with and without the block's derates (``arcs.rpt``)::
+
+   pin                  arc            related  table              without      with   change
+   s_axis_tdata[0]      setup_rising   clk      rise_constraint    -3.1088   -2.8665  +0.2423
+   s_axis_tdata[0]      hold_rising    clk      rise_constraint     3.1901    3.4324  +0.2423
+   m_axis_tdata[0]      rising_edge    clk      cell_rise           5.5501    5.5500  -0.0000
+
+The derate moves a setup or hold arc by 5% of the clock latency and data
+delay that it folds together. The clock-to-output arcs are written without
+derate in either case, and the top's 5% on the instance scales them.
+
+Top against flat
+----------------
+
+A wrapper with the block's ports around one ``rapd`` cell of the functional
+ss view was timed with the written SDC, whose port delays count from a
+register inside the block. Each delay was moved to the clock pin by that
+register's arrival in flat timing (``clk`` 4.109 ns early, 4.542 late;
+``csr_clk`` 1.858 and 2.054). Flat timing read the layout with its ss SPEF
+and the functional SDC as sign-off reads it. Flat timing found no port path
+through an SRAM pin. The tolerance is 25 ps on every port slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - check
+     - flat worst, ns
+     - top minus flat, with derates, ns
+     - top minus flat, no derate, ns
+   * - ``s_axis_tdata``, ``s_axis_tvalid``
+     - setup
+     - 2.105
+     - +0.242 to +0.401
+     - +0.001 to +0.002
+   * - ``s_axis_tdata``, ``s_axis_tvalid``
+     - hold
+     - 0.471
+     - +0.240 to +0.269
+     - -0.002 to 0.000
+   * - ``m_axis_tready``
+     - setup, hold
+     - 2.001, 0.740
+     - +0.329, +0.261
+     - +0.002, -0.002
+   * - AXI4-Lite inputs
+     - setup
+     - 6.897
+     - +0.097 to +0.372
+     - -0.010 to +0.002
+   * - AXI4-Lite inputs
+     - hold
+     - 0.534
+     - +0.104 to +0.170
+     - -0.002 to +0.012
+   * - ``scan_in``
+     - setup, hold
+     - 3.121, 0.660
+     - +0.121 to +0.302
+     - -0.002 to +0.002
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``s_axis_tready``
+     - setup, hold
+     - 3.273, 0.915
+     - -0.178 to -0.112
+     - -0.007 to +0.002
+   * - AXI4-Lite outputs
+     - setup, hold
+     - 10.687, 1.017
+     - -0.201 to -0.135
+     - -0.006 to +0.002
+   * - ``scan_out``
+     - setup, hold
+     - 4.046, 1.590
+     - -0.266 to -0.117
+     - -0.006 to +0.001
+   * - ``rst_n``, ``csr_rst_n``
+     - setup (bound)
+     - 5.285, 8.245
+     - +2.900, +1.898
+     - +2.797, +1.818
+
+Without any derate the abstract matches flat timing within 12 ps on every
+data port, so the view itself is right. With the derates all 440 slacks
+differ by more than 25 ps and the target fails (``compare.rpt`` lists each
+one). The differences have three causes:
+
+- Inputs, top optimistic by 0.10 to 0.40 ns: the setup and hold arcs fold
+  the block's clock latency and data delay into one number, and the top's
+  5% on the instance does not scale a check. Flat timing derates both parts.
+- Outputs, top pessimistic by 0.11 to 0.27 ns: flat timing against a
+  reference register inside the block credits the clock path that the
+  launching register shares with it (clock reconvergence), which the top
+  cannot see behind the arc.
+- Reset bounds, top optimistic by 1.9 and 2.9 ns: the bound ignores clock
+  latency inside the block, but the arc holds it, so the top subtracts the
+  capture latency from the bound.
+
+Sign-off's own slack run (``signoff run --only slack``) agreed on the inputs
+where its table holds the worst path (``s_axis_tdata[0]`` setup 5.331
+against 5.336 ns), but gave output slacks up to 0.43 ns better than this
+flat run (``m_axis_tdata[0]`` setup 4.135 against 3.717 ns). Its session chose other reference registers
+(``u_correlator.y_f0[31]`` and ``u_csr.aw_addr_q[4]``, mean 4.321 and
+1.959 ns) than the session that writes the hand-off SDC
+(``u_fft.g_lane[0].u_lane.im_carry_e5[25]`` and ``u_csr.pre_byte_q[0]``),
+and the clock reconvergence credit follows that choice. Its table keeps
+paths by endpoint, so it does not give the worst path from every input.
+
+Not run: the comparison at tt and ff, where hold at the top matters most,
+and the shift views against flat timing.
