@@ -9,9 +9,6 @@ HANDOFF_SIGNOFF ?= signoff/$(TOP).toml
 ifeq ($(origin HANDOFF_SOURCE),undefined)
 HANDOFF_SOURCE := $(shell $(PYTHON) scripts/handoff_manifest.py source --config $(HANDOFF_SIGNOFF))
 endif
-ifeq ($(HANDOFF_SOURCE),)
-$(error no hand-off source: $(HANDOFF_SIGNOFF) names no layout folder)
-endif
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_DB := $(HANDOFF_SOURCE)/rapd.odb
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -36,6 +33,7 @@ HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.tsv
 HANDOFF_STAMP := $(HANDOFF_DIR)/logs/source.sha
 
 $(HANDOFF_STAMP): FORCE
+	@test -n "$(HANDOFF_SOURCE)" || { echo "no hand-off source: $(HANDOFF_SIGNOFF) names no layout folder"; exit 1; }
 	@$(STAMP) $@ $(addprefix $(HANDOFF_SOURCE)/rapd.,odb def gds v)
 
 HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR)
