@@ -1,3 +1,5 @@
+`include "rapd_clock_check.sv"
+
 module rapd_tb;
   import rapd_tb_pkg::*;
 
@@ -199,7 +201,7 @@ module rapd_tb;
   bit          tready_high = 0;       // s_axis_tready must be high
 
   function automatic int total_errors();
-    return errors + u_source.errors + u_sink.errors + u_axil.errors;
+    return errors + u_source.errors + u_sink.errors + u_axil.errors + clock_errors;
   endfunction
 
   function automatic void fail(input string message);
@@ -215,6 +217,7 @@ module rapd_tb;
 
   task automatic finish_run();
     $display("%0t run %s ends after %0d clk cycles", $realtime, test, cycle);
+    report_clock_gates();
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -247,6 +250,67 @@ module rapd_tb;
       fail("s_axis_tready low while the capture is disabled");
   end
 
+  // IDLE UNITS
+  // A group of units is idle while the ports and the bench's own state show
+  // that it has nothing to do, and its clock gate must then close. The
+  // register block is idle with no AXI4-Lite request offered or in progress
+  // and no response waiting. The engine is idle from the time BUSY reads 0
+  // after ENABLE was cleared until ENABLE is set again, and the report path
+  // is idle in that time whenever no record is offered. The capture is idle
+  // while ENABLE is 1, no sample is offered and the engine has finished its
+  // last window. It is not judged while ENABLE is 0, because its clock then
+  // runs.
+  bit engine_parked = 0;
+  bit capture_parked = 0;
+  bit enable_written = 0;       // the last CTRL write set ENABLE, and no csr reset came since
+
+  always @(negedge csr_rst_n)
+    enable_written = 0;
+
+  function automatic void count_idle(input clock_group_t group, input bit idle);
+    idle_cycles[group] = idle ? idle_cycles[group] + 1 : 0;
+    if (idle_cycles[group] > longest_idle[group])
+      longest_idle[group] = idle_cycles[group];
+  endfunction
+
+  always @(posedge clk_sample) begin
+    if (rst_n !== 1)
+      capture_parked = 0;
+    count_idle(CLOCK_ENGINE, engine_parked && rst_n === 1);
+    count_idle(CLOCK_REPORT, engine_parked && rst_n === 1 && m_axis_tvalid === 0);
+    count_idle(CLOCK_CAPTURE, capture_parked && s_axis_tvalid === 0 && !u_source.busy);
+  end
+
+  always @(posedge csr_sample)
+    count_idle(CLOCK_CSR, csr_rst_n === 1
+               && {s_axil_awvalid, s_axil_wvalid, s_axil_arvalid, s_axil_bvalid, s_axil_rvalid} === 5'b00000
+               && {s_axil_awready, s_axil_wready, s_axil_arready} === 3'b111);
+
+  // The checkers bind to the unit clock gate cells, which gate-level
+  // simulation inlines and the layout may resize, so a netlist run checks
+  // some gates or none and says which.
+  task automatic report_clock_gates();
+    string missing = "";
+
+    for (int i = 0; i < UNIT_CLOCK_GATES; i++)
+      if (!clock_gates_seen[i])
+        missing = {missing, " ", GATE_NAMES[i]};
+    if (clock_gates_bound > $countones(clock_gates_seen)) begin
+      errors++;
+      $display("BENCH FAIL: %0d clock gate checkers bound for %0d unit clock gates", clock_gates_bound,
+               $countones(clock_gates_seen));
+    end
+    if (clock_gates_bound == 0)
+      $display("idle clock check not applied: no unit clock gate cell in this simulation");
+    else if (missing != "")
+      $display("idle clock check applied to %0d unit clock gates, not to%s", $countones(clock_gates_seen), missing);
+    else
+      $display("idle clock check applied to all %0d unit clock gates", UNIT_CLOCK_GATES);
+    $display("longest idle stretches, cycles of each clock: registers %0d, capture %0d, engine %0d, report %0d",
+             longest_idle[CLOCK_CSR], longest_idle[CLOCK_CAPTURE], longest_idle[CLOCK_ENGINE],
+             longest_idle[CLOCK_REPORT]);
+  endtask
+
   // WAITS
   task automatic clk_drives(input int n);
     repeat (n) @(posedge clk_drive);
@@ -271,6 +335,12 @@ module rapd_tb;
     logic [1:0] resp;
     longint accepted;
 
+    if (address == CTRL && strobe[0]) begin
+      capture_parked = 0;
+      enable_written = data[0];
+      if (data[0])
+        engine_parked = 0;
+    end
     u_axil.write(address, data, strobe, resp, accepted, order, gap);
     if (resp !== expected)
       fail($sformatf("write 0x%08h (strobe %b) to 0x%03h answered %b, expected %b", data, strobe, address, resp,
@@ -406,6 +476,7 @@ module rapd_tb;
   task automatic disable_and_idle();
     set_enable(0);
     wait_idle(1);
+    engine_parked = 1;
   endtask
 
   // Samples sent from two clk cycles after the response are kept; four
@@ -439,6 +510,7 @@ module rapd_tb;
       end
     end
     wait_idle();
+    capture_parked = enable_written && !u_source.busy;
     clk_drives(200);
     if (u_sink.received != u_sink.expected_count)
       fail($sformatf("case %s: %0d records taken, expected %0d", case_name, u_sink.received,
@@ -509,6 +581,7 @@ module rapd_tb;
       end
     join
     csr_samples(2);
+    engine_parked = 1;
   endtask
 
   // CYCLE TARGETS
