@@ -62,6 +62,16 @@ module rapd_record_sink (
     expected_count = loaded_count;
   endfunction
 
+  // The records of window `window` of a list, expected under window number
+  // `number`, as when the same samples arrive after the capture was cleared.
+  function automatic void add_renumbered(input string path, input int n, input int window, input int number);
+    int first = loaded_count;
+
+    add(path, n, window);
+    for (int i = first; i < loaded_count; i++)
+      expected[i][63:48] = 16'(number);
+  endfunction
+
   function automatic void load(input string path, input int n);
     clear();
     add(path, n);

@@ -1360,6 +1360,167 @@ module rapd_tb;
     disable_and_idle();
   endtask
 
+  // ENABLE SET AGAIN IN A WINDOW
+  // ENABLE is cleared and set again while window 0 of short is processed.
+  // The capture must hold the stream until that window has completed and
+  // the capture is cleared, and then take the held sample as sample 0 of
+  // window 0. The stream after the gap is samples 256 to 767 of short, so
+  // its window 0 holds what window 1 of the case holds, and its records are
+  // those of window 1 under window number 0. A sample taken before BUSY
+  // was last seen at 1, or one from before the gap, shows in these checks.
+  task automatic run_reenable();
+    logic [31:0] status;
+    longint window_seen = -1;     // a clk cycle at which window 0 was surely still in process
+    longint offered_at;
+    int polls = 0;
+
+    load_case("short");
+    set_phase("window 0 of short", 50_000);
+    configure_case();
+    u_sink.clear();
+    u_sink.add({"tests/cases/short/expected.hex"}, case_records, 0);
+    u_sink.add_renumbered({"tests/cases/short/expected.hex"}, case_records, 1, 0);
+    u_sink.restart();
+    enable_capture();
+    u_source.send(0, 512, BACK_TO_BACK);
+    do begin
+      read_status(status);
+      polls++;
+    end while (!status[BUSY_BIT] && polls < 100);
+    if (!status[BUSY_BIT])
+      fail("BUSY not seen after window 0 was sent");
+
+    set_phase("ENABLE set again in window 0", case_budget() + 200_000);
+    set_enable(0);
+    set_enable(1);
+    read_status(status);
+    if (!status[BUSY_BIT])
+      fail("window 0 had ended before ENABLE was set again, so the case is not played");
+
+    // A STATUS read shows the state of at most two csr_clk cycles before
+    // its data, so each BUSY of 1 places window 0 in process no earlier
+    // than four clk cycles before the read was offered.
+    fork
+      u_source.send(256, 512, BACK_TO_BACK);
+      begin
+        polls = 0;
+        do begin
+          offered_at = cycle;
+          read_status(status);
+          if (status[BUSY_BIT])
+            window_seen = offered_at - 4;
+          polls++;
+          csr_drives(8);
+        end while (status[BUSY_BIT] && polls < 20_000);
+        if (status[BUSY_BIT])
+          fail("window 0 did not end after ENABLE was set again");
+      end
+      collect_records();
+    join
+    $display("%0t window 0 last seen in process at clk cycle %0d, first sample after the gap taken at cycle %0d",
+             $realtime, window_seen, u_source.first_taken);
+    if (u_source.first_taken <= window_seen)
+      fail($sformatf("sample taken at clk cycle %0d, while window 0 was still in process at cycle %0d",
+                     u_source.first_taken, window_seen));
+    disable_and_idle();
+  endtask
+
+  // ADDRESSES NOT WORD ALIGNED
+  // Such an address is unmapped in the register and PREAMBLE ranges alike:
+  // reads give 0 with OKAY, writes are ignored with OKAY, and PREAMBLE
+  // writes are answered OKAY even while ENABLE, BUSY or CORE_RESET is 1.
+  // Every write carries the inverse of the stored value, and the records of
+  // window 0 show whether any PREAMBLE write landed.
+  localparam logic [11:0] ALIGNED_REGISTERS [6] = '{CTRL, STATUS, THRESHOLD, LIMIT, RECIP, ID};
+
+  task automatic unaligned_preamble_writes(input int offset, input int first, input int last, input string when);
+    logic [1:0] resp;
+    longint accepted;
+
+    for (int j = first; j <= last; j++) begin
+      u_axil.write(PREAMBLE + 12'(4 * j + offset), ~case_preamble[j], 4'hF, resp, accepted);
+      if (resp !== OKAY)
+        fail($sformatf("PREAMBLE write to 0x%03h %s answered %s, expected OKAY", PREAMBLE + 12'(4 * j + offset),
+                       when, response_name(resp)));
+    end
+  endtask
+
+  task automatic run_unaligned();
+    logic [31:0] status;
+    int polls = 0;
+
+    load_case("short");
+    set_phase("unaligned register addresses", 50_000);
+    configure_case();
+    foreach (ALIGNED_REGISTERS[i])
+      for (int offset = 1; offset < 4; offset++) begin
+        reg_check(ALIGNED_REGISTERS[i] + 12'(offset), 0, "unaligned read");
+        reg_write(ALIGNED_REGISTERS[i] + 12'(offset), 32'hFFFF_FFFF);
+      end
+    reg_check(CTRL, 0, "CTRL after unaligned writes");
+    reg_check(THRESHOLD, case_config[0] & THRESHOLD_MASK, "THRESHOLD after unaligned writes");
+    reg_check(LIMIT, limit_clamp(case_config[1]), "LIMIT after unaligned writes");
+    reg_check(RECIP, case_config[2] & RECIP_MASK, "RECIP after unaligned writes");
+    reg_check(ID, ID_VALUE, "ID after unaligned writes");
+
+    set_phase("unaligned PREAMBLE addresses while idle", 100_000);
+    for (int offset = 1; offset < 4; offset++) begin
+      unaligned_preamble_writes(offset, 0, 255, "while idle");
+      reg_check(PREAMBLE + 12'(4 * 37 + offset), 0, "unaligned PREAMBLE read");
+    end
+
+    set_phase("unaligned PREAMBLE addresses in core reset", 100_000);
+    @(posedge clk_drive);
+    rst_n = 0;
+    stream_quiet = 1;
+    u_sink.checking = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (!status[CORE_RESET_BIT] && polls < 20);
+    if (!status[CORE_RESET_BIT])
+      fail("CORE_RESET not seen with rst_n low");
+    reg_write(PREAMBLE + 12'(4 * 64), ~case_preamble[64], 4'hF, SLVERR);
+    unaligned_preamble_writes(1, 0, 255, "in core reset");
+    read_status(status);
+    if (!status[CORE_RESET_BIT])
+      fail("CORE_RESET fell during the writes in core reset");
+    @(posedge clk_drive);
+    rst_n = 1;
+    @(posedge clk);
+    @(posedge clk);
+    @(posedge clk_drive);
+    stream_quiet = 0;
+    u_sink.checking = 1;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[CORE_RESET_BIT] && polls < 20);
+
+    set_phase("unaligned PREAMBLE addresses while enabled and busy", case_budget() + 100_000);
+    enable_capture();
+    reg_write(PREAMBLE + 12'(4 * 65), ~case_preamble[65], 4'hF, SLVERR);
+    unaligned_preamble_writes(2, 0, 127, "while enabled");
+    fork
+      stream_case(BACK_TO_BACK, 0, 0, 512);
+      begin
+        polls = 0;
+        do begin
+          read_status(status);
+          polls++;
+        end while (!status[BUSY_BIT] && polls < 1000);
+        unaligned_preamble_writes(3, 0, 127, "while enabled and busy");
+        set_enable(0);
+        unaligned_preamble_writes(3, 128, 255, "while busy");
+        read_status(status);
+        if (!status[BUSY_BIT])
+          fail("BUSY fell during the unaligned PREAMBLE writes, so they did not test BUSY");
+      end
+    join
+    disable_and_idle();
+  endtask
+
   // MAIN
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -1385,6 +1546,8 @@ module rapd_tb;
       "doppler": run_doppler();
       "energy": run_energy();
       "duplicate_disable": run_duplicate_disable();
+      "reenable": run_reenable();
+      "unaligned": run_unaligned();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
