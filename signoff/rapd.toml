@@ -100,3 +100,13 @@ scheme = "other"
 from = ["rst_n", "csr_rst_n"]
 modes = ["shift"]
 reason = "test_mode routes the reset pins around the synchronisers; the tester holds them steady while it shifts"
+
+# EXTRA RUNS
+# The design file holds the twelve runs that a bench may have, so the runs
+# that set ENABLE again while a window is processed and that use addresses
+# that are not word aligned stand here, on the same bench.
+[[extra_bench]]
+top = "rapd_tb"
+files = ["tb/rapd_tb_pkg.sv", "tb/rapd_axil_master.sv", "tb/rapd_stream_source.sv", "tb/rapd_record_sink.sv",
+         "tb/rapd_tb.sv"]
+plusargs = ["+test=reenable", "+test=unaligned"]
