@@ -1,5 +1,3 @@
-`include "rapd_clock_check.sv"
-
 module rapd_tb;
   import rapd_tb_pkg::*;
 
@@ -286,8 +284,9 @@ module rapd_tb;
                && {s_axil_awvalid, s_axil_wvalid, s_axil_arvalid, s_axil_bvalid, s_axil_rvalid} === 5'b00000
                && {s_axil_awready, s_axil_wready, s_axil_arready} === 3'b111);
 
-  // The checkers bind to the unit clock gate cells, which gate-level
-  // simulation inlines and the layout may resize, so a netlist run checks
+  // The checkers bind to the unit clock gate cells in the extra bench
+  // alone, since a bench that gate-level simulation runs may not reach
+  // inside the design. Where the cells are inlined or resized, a run checks
   // some gates or none and says which.
   task automatic report_clock_gates();
     string missing = "";
@@ -301,7 +300,7 @@ module rapd_tb;
                $countones(clock_gates_seen));
     end
     if (clock_gates_bound == 0)
-      $display("idle clock check not applied: no unit clock gate cell in this simulation");
+      $display("idle clock check not applied: no clock gate checker bound in this simulation");
     else if (missing != "")
       $display("idle clock check applied to %0d unit clock gates, not to%s", $countones(clock_gates_seen), missing);
     else
