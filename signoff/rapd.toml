@@ -108,5 +108,5 @@ reason = "test_mode routes the reset pins around the synchronisers; the tester h
 [[extra_bench]]
 top = "rapd_tb"
 files = ["tb/rapd_tb_pkg.sv", "tb/rapd_axil_master.sv", "tb/rapd_stream_source.sv", "tb/rapd_record_sink.sv",
-         "tb/rapd_tb.sv"]
+         "tb/rapd_tb.sv", "tb/rapd_clock_check.sv"]
 plusargs = ["+test=reenable", "+test=unaligned"]
