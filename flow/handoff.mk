@@ -141,13 +141,18 @@ $(HANDOFF_MANIFEST): FORCE $(HANDOFF_PACKAGE)
 handoff: $(HANDOFF_MANIFEST)
 
 # TOP-LEVEL COMPARISON
-# The functional view at ss in a wrapper, timed with the written SDC and its
-# 5% derate, against flat timing of the layout with sign-off's constraints.
-# A second pair without any derate leaves the abstract's own error. Every
-# port slack must agree within the tolerance.
+# The functional view at ss in a wrapper, timed with the written SDC, against
+# flat timing of the layout, both without derate: every port slack must agree
+# within the tolerance, but for the reset inputs, whose bound leaves out the
+# clock latency that an arc can't carry. A second pair with the 5% derate on
+# the instance and in the flat timing is reported, not judged: an arc folds
+# clock and data delay into one figure, which a derate on the instance
+# scales otherwise than flat timing does.
 HANDOFF_COMPARE_DIR ?= $(BUILD)/handoff_compare
 TOP_STA := sta -no_splash -threads $(TOOL_THREADS) -exit
 HANDOFF_TOLERANCE := 0.025
+HANDOFF_RESETS := rst_n csr_rst_n
+HANDOFF_RESET_REASON := the reset bound leaves out the clock latency inside the block, which an arc cannot carry
 HANDOFF_COMPARE_CORNER := ss_100C_1v60
 HANDOFF_TOP_ENV = HANDOFF_COMPARE_DIR=$(HANDOFF_COMPARE_DIR) \
 	HANDOFF_CELL_LIB=$(CELL_LIB) HANDOFF_BLOCK_LIB=$(HANDOFF_DIR)/lib/rapd_func_$(HANDOFF_COMPARE_CORNER).lib HANDOFF_WRAPPER=rapd_wrapper
@@ -178,10 +183,11 @@ handoff-compare: $(HANDOFF_DIR)/lib/rapd_func_$(HANDOFF_COMPARE_CORNER).lib $(HA
 	  $(TOP_STA) flow/handoff_top.tcl > $(HANDOFF_COMPARE_DIR)/top.log 2>&1 && grep "^HANDOFF " $(HANDOFF_COMPARE_DIR)/top.log
 	@$(HANDOFF_TOP_ENV) HANDOFF_TOP_SDC=$(HANDOFF_COMPARE_DIR)/wrapper_plain.sdc HANDOFF_TOP_PORTS=$(HANDOFF_COMPARE_DIR)/top_plain_ports.tsv \
 	  $(TOP_STA) flow/handoff_top.tcl > $(HANDOFF_COMPARE_DIR)/top_plain.log 2>&1 && grep "^HANDOFF " $(HANDOFF_COMPARE_DIR)/top_plain.log
-	status=0; \
 	$(PYTHON) scripts/handoff_compare.py compare --flat $(HANDOFF_COMPARE_DIR)/flat_ports.tsv --top $(HANDOFF_COMPARE_DIR)/top_ports.tsv \
-	  --tolerance $(HANDOFF_TOLERANCE) --faults --report $(HANDOFF_COMPARE_DIR)/compare.rpt > /dev/null || status=1; \
+	  --tolerance $(HANDOFF_TOLERANCE) --report $(HANDOFF_COMPARE_DIR)/compare.rpt > /dev/null \
+	  || echo "hand-off derated comparison: differences listed in $(HANDOFF_COMPARE_DIR)/compare.rpt"
 	$(PYTHON) scripts/handoff_compare.py compare --flat $(HANDOFF_COMPARE_DIR)/flat_ports.tsv --flat-columns setup_plain_ns,hold_plain_ns \
-	  --top $(HANDOFF_COMPARE_DIR)/top_plain_ports.tsv --tolerance $(HANDOFF_TOLERANCE) \
-	  --report $(HANDOFF_COMPARE_DIR)/compare_plain.rpt > /dev/null || status=1; \
-	grep -hv "^BEYOND" $(HANDOFF_COMPARE_DIR)/compare.rpt $(HANDOFF_COMPARE_DIR)/compare_plain.rpt; exit $$status
+	  --top $(HANDOFF_COMPARE_DIR)/top_plain_ports.tsv --tolerance $(HANDOFF_TOLERANCE) --faults \
+	  $(HANDOFF_RESETS:%=--known '%=$(HANDOFF_RESET_REASON)') --report $(HANDOFF_COMPARE_DIR)/compare_plain.rpt > /dev/null \
+	  || { grep -v "^ " $(HANDOFF_COMPARE_DIR)/compare_plain.rpt | tail -20; exit 1; }
+	@grep -v "^BEYOND" $(HANDOFF_COMPARE_DIR)/compare_plain.rpt

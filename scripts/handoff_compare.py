@@ -252,9 +252,17 @@ def run_compare(args):
     flat = read_slacks(args.flat, args.flat_columns.split(","))
     top = read_slacks(args.top, ["setup_ns", "hold_ns"])
     rows, beyond, missing = compare(flat, top, args.tolerance)
+    known = dict(entry.split("=", 1) for entry in args.known)
+    explained = [row for row in beyond if row[0] in known]
+    beyond = [row for row in beyond if row[0] not in known]
+    unused = sorted(set(known) - {row[0] for row in explained})
     lines = [f"flat: {args.flat} ({args.flat_columns})", f"top:  {args.top}", f"tolerance {args.tolerance * 1000:.0f} ps on every port slack", ""]
     lines += summary_lines(rows, args.tolerance)
     lines.append("")
+    for port, direction, check, a, b, difference in explained:
+        lines.append(f"KNOWN  {port} {direction} {check}: flat {a:.3f}, top {b:.3f}, top-flat {difference:+.3f} ns; {known[port]}")
+    for port in unused:
+        lines.append(f"UNUSED  {port}: listed as a known difference but within the tolerance or not timed")
     for port, direction, check, a, b, difference in beyond:
         lines.append(f"BEYOND  {port} {direction} {check}: flat {a:.3f}, top {b:.3f}, top-flat {difference:+.3f} ns")
     for port in missing:
@@ -280,10 +288,10 @@ def run_compare(args):
         if not caught:
             missed.append("lost")
 
-    failed = bool(beyond or missing or missed)
+    failed = bool(beyond or missing or missed or unused)
     lines.append("")
     lines.append(f"{'FAIL' if failed else 'PASS'}  {len(rows)} port slacks compared, {len(beyond)} beyond "
-                 f"{args.tolerance * 1000:.0f} ps, {len(missing)} ports on one side only"
+                 f"{args.tolerance * 1000:.0f} ps, {len(explained)} known differences, {len(missing)} ports on one side only"
                  + (f", {len(missed)} planted faults missed" if missed else ""))
     with open(args.report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
@@ -325,6 +333,7 @@ def main():
     check.add_argument("--tolerance", type=float, required=True, help="ns")
     check.add_argument("--report", required=True)
     check.add_argument("--faults", action="store_true", help="also plant a moved slack and a lost port")
+    check.add_argument("--known", action="append", default=[], help="PORT=REASON, a difference with a known cause")
 
     args = parser.parse_args()
     run = {"wrapper": write_wrapper, "sdc": write_wrapper_sdc, "arcs": show_arcs, "signoff": signoff_slacks,
