@@ -199,7 +199,7 @@ module rapd_tb;
   bit          tready_high = 0;       // s_axis_tready must be high
 
   function automatic int total_errors();
-    return errors + u_source.errors + u_sink.errors + u_axil.errors;
+    return errors + u_source.errors + u_sink.errors + u_axil.errors + clock_errors;
   endfunction
 
   function automatic void fail(input string message);
@@ -215,6 +215,7 @@ module rapd_tb;
 
   task automatic finish_run();
     $display("%0t run %s ends after %0d clk cycles", $realtime, test, cycle);
+    report_clock_gates();
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -247,6 +248,68 @@ module rapd_tb;
       fail("s_axis_tready low while the capture is disabled");
   end
 
+  // IDLE UNITS
+  // A group of units is idle while the ports and the bench's own state show
+  // that it has nothing to do, and its clock gate must then close. The
+  // register block is idle with no AXI4-Lite request offered or in progress
+  // and no response waiting. The engine is idle from the time BUSY reads 0
+  // after ENABLE was cleared until ENABLE is set again, and the report path
+  // is idle in that time whenever no record is offered. The capture is idle
+  // while ENABLE is 1, no sample is offered and the engine has finished its
+  // last window. It is not judged while ENABLE is 0, because its clock then
+  // runs.
+  bit engine_parked = 0;
+  bit capture_parked = 0;
+  bit enable_written = 0;       // the last CTRL write set ENABLE, and no csr reset came since
+
+  always @(negedge csr_rst_n)
+    enable_written = 0;
+
+  function automatic void count_idle(input clock_group_t group, input bit idle);
+    idle_cycles[group] = idle ? idle_cycles[group] + 1 : 0;
+    if (idle_cycles[group] > longest_idle[group])
+      longest_idle[group] = idle_cycles[group];
+  endfunction
+
+  always @(posedge clk_sample) begin
+    if (rst_n !== 1)
+      capture_parked = 0;
+    count_idle(CLOCK_ENGINE, engine_parked && rst_n === 1);
+    count_idle(CLOCK_REPORT, engine_parked && rst_n === 1 && m_axis_tvalid === 0);
+    count_idle(CLOCK_CAPTURE, capture_parked && s_axis_tvalid === 0 && !u_source.busy);
+  end
+
+  always @(posedge csr_sample)
+    count_idle(CLOCK_CSR, csr_rst_n === 1
+               && {s_axil_awvalid, s_axil_wvalid, s_axil_arvalid, s_axil_bvalid, s_axil_rvalid} === 5'b00000
+               && {s_axil_awready, s_axil_wready, s_axil_arready} === 3'b111);
+
+  // The checkers bind to the unit clock gate cells in the extra bench
+  // alone, since a bench that gate-level simulation runs may not reach
+  // inside the design. Where the cells are inlined or resized, a run checks
+  // some gates or none and says which.
+  task automatic report_clock_gates();
+    string missing = "";
+
+    for (int i = 0; i < UNIT_CLOCK_GATES; i++)
+      if (!clock_gates_seen[i])
+        missing = {missing, " ", GATE_NAMES[i]};
+    if (clock_gates_bound > $countones(clock_gates_seen)) begin
+      errors++;
+      $display("BENCH FAIL: %0d clock gate checkers bound for %0d unit clock gates", clock_gates_bound,
+               $countones(clock_gates_seen));
+    end
+    if (clock_gates_bound == 0)
+      $display("idle clock check not applied: no clock gate checker bound in this simulation");
+    else if (missing != "")
+      $display("idle clock check applied to %0d unit clock gates, not to%s", $countones(clock_gates_seen), missing);
+    else
+      $display("idle clock check applied to all %0d unit clock gates", UNIT_CLOCK_GATES);
+    $display("longest idle stretches, cycles of each clock: registers %0d, capture %0d, engine %0d, report %0d",
+             longest_idle[CLOCK_CSR], longest_idle[CLOCK_CAPTURE], longest_idle[CLOCK_ENGINE],
+             longest_idle[CLOCK_REPORT]);
+  endtask
+
   // WAITS
   task automatic clk_drives(input int n);
     repeat (n) @(posedge clk_drive);
@@ -271,6 +334,12 @@ module rapd_tb;
     logic [1:0] resp;
     longint accepted;
 
+    if (address == CTRL && strobe[0]) begin
+      capture_parked = 0;
+      enable_written = data[0];
+      if (data[0])
+        engine_parked = 0;
+    end
     u_axil.write(address, data, strobe, resp, accepted, order, gap);
     if (resp !== expected)
       fail($sformatf("write 0x%08h (strobe %b) to 0x%03h answered %b, expected %b", data, strobe, address, resp,
@@ -406,6 +475,7 @@ module rapd_tb;
   task automatic disable_and_idle();
     set_enable(0);
     wait_idle(1);
+    engine_parked = 1;
   endtask
 
   // Samples sent from two clk cycles after the response are kept; four
@@ -439,6 +509,7 @@ module rapd_tb;
       end
     end
     wait_idle();
+    capture_parked = enable_written && !u_source.busy;
     clk_drives(200);
     if (u_sink.received != u_sink.expected_count)
       fail($sformatf("case %s: %0d records taken, expected %0d", case_name, u_sink.received,
@@ -509,6 +580,7 @@ module rapd_tb;
       end
     join
     csr_samples(2);
+    engine_parked = 1;
   endtask
 
   // CYCLE TARGETS
@@ -1287,6 +1359,167 @@ module rapd_tb;
     disable_and_idle();
   endtask
 
+  // ENABLE SET AGAIN IN A WINDOW
+  // ENABLE is cleared and set again while window 0 of short is processed.
+  // The capture must hold the stream until that window has completed and
+  // the capture is cleared, and then take the held sample as sample 0 of
+  // window 0. The stream after the gap is samples 256 to 767 of short, so
+  // its window 0 holds what window 1 of the case holds, and its records are
+  // those of window 1 under window number 0. A sample taken before BUSY
+  // was last seen at 1, or one from before the gap, shows in these checks.
+  task automatic run_reenable();
+    logic [31:0] status;
+    longint window_seen = -1;     // a clk cycle at which window 0 was surely still in process
+    longint offered_at;
+    int polls = 0;
+
+    load_case("short");
+    set_phase("window 0 of short", 50_000);
+    configure_case();
+    u_sink.clear();
+    u_sink.add({"tests/cases/short/expected.hex"}, case_records, 0);
+    u_sink.add_renumbered({"tests/cases/short/expected.hex"}, case_records, 1, 0);
+    u_sink.restart();
+    enable_capture();
+    u_source.send(0, 512, BACK_TO_BACK);
+    do begin
+      read_status(status);
+      polls++;
+    end while (!status[BUSY_BIT] && polls < 100);
+    if (!status[BUSY_BIT])
+      fail("BUSY not seen after window 0 was sent");
+
+    set_phase("ENABLE set again in window 0", case_budget() + 200_000);
+    set_enable(0);
+    set_enable(1);
+    read_status(status);
+    if (!status[BUSY_BIT])
+      fail("window 0 had ended before ENABLE was set again, so the case is not played");
+
+    // A STATUS read shows the state of at most two csr_clk cycles before
+    // its data, so each BUSY of 1 places window 0 in process no earlier
+    // than four clk cycles before the read was offered.
+    fork
+      u_source.send(256, 512, BACK_TO_BACK);
+      begin
+        polls = 0;
+        do begin
+          offered_at = cycle;
+          read_status(status);
+          if (status[BUSY_BIT])
+            window_seen = offered_at - 4;
+          polls++;
+          csr_drives(8);
+        end while (status[BUSY_BIT] && polls < 20_000);
+        if (status[BUSY_BIT])
+          fail("window 0 did not end after ENABLE was set again");
+      end
+      collect_records();
+    join
+    $display("%0t window 0 last seen in process at clk cycle %0d, first sample after the gap taken at cycle %0d",
+             $realtime, window_seen, u_source.first_taken);
+    if (u_source.first_taken <= window_seen)
+      fail($sformatf("sample taken at clk cycle %0d, while window 0 was still in process at cycle %0d",
+                     u_source.first_taken, window_seen));
+    disable_and_idle();
+  endtask
+
+  // ADDRESSES NOT WORD ALIGNED
+  // Such an address is unmapped in the register and PREAMBLE ranges alike:
+  // reads give 0 with OKAY, writes are ignored with OKAY, and PREAMBLE
+  // writes are answered OKAY even while ENABLE, BUSY or CORE_RESET is 1.
+  // Every write carries the inverse of the stored value, and the records of
+  // window 0 show whether any PREAMBLE write landed.
+  localparam logic [11:0] ALIGNED_REGISTERS [6] = '{CTRL, STATUS, THRESHOLD, LIMIT, RECIP, ID};
+
+  task automatic unaligned_preamble_writes(input int offset, input int first, input int last, input string when);
+    logic [1:0] resp;
+    longint accepted;
+
+    for (int j = first; j <= last; j++) begin
+      u_axil.write(PREAMBLE + 12'(4 * j + offset), ~case_preamble[j], 4'hF, resp, accepted);
+      if (resp !== OKAY)
+        fail($sformatf("PREAMBLE write to 0x%03h %s answered %s, expected OKAY", PREAMBLE + 12'(4 * j + offset),
+                       when, response_name(resp)));
+    end
+  endtask
+
+  task automatic run_unaligned();
+    logic [31:0] status;
+    int polls = 0;
+
+    load_case("short");
+    set_phase("unaligned register addresses", 50_000);
+    configure_case();
+    foreach (ALIGNED_REGISTERS[i])
+      for (int offset = 1; offset < 4; offset++) begin
+        reg_check(ALIGNED_REGISTERS[i] + 12'(offset), 0, "unaligned read");
+        reg_write(ALIGNED_REGISTERS[i] + 12'(offset), 32'hFFFF_FFFF);
+      end
+    reg_check(CTRL, 0, "CTRL after unaligned writes");
+    reg_check(THRESHOLD, case_config[0] & THRESHOLD_MASK, "THRESHOLD after unaligned writes");
+    reg_check(LIMIT, limit_clamp(case_config[1]), "LIMIT after unaligned writes");
+    reg_check(RECIP, case_config[2] & RECIP_MASK, "RECIP after unaligned writes");
+    reg_check(ID, ID_VALUE, "ID after unaligned writes");
+
+    set_phase("unaligned PREAMBLE addresses while idle", 100_000);
+    for (int offset = 1; offset < 4; offset++) begin
+      unaligned_preamble_writes(offset, 0, 255, "while idle");
+      reg_check(PREAMBLE + 12'(4 * 37 + offset), 0, "unaligned PREAMBLE read");
+    end
+
+    set_phase("unaligned PREAMBLE addresses in core reset", 100_000);
+    @(posedge clk_drive);
+    rst_n = 0;
+    stream_quiet = 1;
+    u_sink.checking = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (!status[CORE_RESET_BIT] && polls < 20);
+    if (!status[CORE_RESET_BIT])
+      fail("CORE_RESET not seen with rst_n low");
+    reg_write(PREAMBLE + 12'(4 * 64), ~case_preamble[64], 4'hF, SLVERR);
+    unaligned_preamble_writes(1, 0, 255, "in core reset");
+    read_status(status);
+    if (!status[CORE_RESET_BIT])
+      fail("CORE_RESET fell during the writes in core reset");
+    @(posedge clk_drive);
+    rst_n = 1;
+    @(posedge clk);
+    @(posedge clk);
+    @(posedge clk_drive);
+    stream_quiet = 0;
+    u_sink.checking = 1;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[CORE_RESET_BIT] && polls < 20);
+
+    set_phase("unaligned PREAMBLE addresses while enabled and busy", case_budget() + 100_000);
+    enable_capture();
+    reg_write(PREAMBLE + 12'(4 * 65), ~case_preamble[65], 4'hF, SLVERR);
+    unaligned_preamble_writes(2, 0, 127, "while enabled");
+    fork
+      stream_case(BACK_TO_BACK, 0, 0, 512);
+      begin
+        polls = 0;
+        do begin
+          read_status(status);
+          polls++;
+        end while (!status[BUSY_BIT] && polls < 1000);
+        unaligned_preamble_writes(3, 0, 127, "while enabled and busy");
+        set_enable(0);
+        unaligned_preamble_writes(3, 128, 255, "while busy");
+        read_status(status);
+        if (!status[BUSY_BIT])
+          fail("BUSY fell during the unaligned PREAMBLE writes, so they did not test BUSY");
+      end
+    join
+    disable_and_idle();
+  endtask
+
   // MAIN
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -1312,6 +1545,8 @@ module rapd_tb;
       "doppler": run_doppler();
       "energy": run_energy();
       "duplicate_disable": run_duplicate_disable();
+      "reenable": run_reenable();
+      "unaligned": run_unaligned();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
