@@ -162,7 +162,7 @@ SIGNOFF_JOBS ?= $(TOOL_THREADS)
 # The project's own checks run after sign-off whatever its verdict, and
 # either failing fails the target.
 signoff: $(SRAM_POWER_LIBS) eco
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS); status=$$?; \
+	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS); status=$$?; \
 	  $(MAKE) -k own-checks || status=1; exit $$status
 
 # CI
