@@ -143,6 +143,19 @@ of 3,901,257 um2.
      - 1,432 edges
      - 0
      - 1,933,318 (49.6%)
+   * - r12
+     - 6175b05
+     - ECO, whole sign-off
+     - +0.35
+     - 0
+     - +0.10
+     - 1,870 edges
+     - 0
+     - 1,880,292 (48.2%)
+
+The trials that led to r12 are listed in their records: placement trials t0 and tA to tH
+in p12, clock tree trials c0 to c17 in c12, and the setup margin trials s1 and s2, which
+went through the ECO stage, in r12.
 
 Sign-off's own slack is better than the flow's, since it times each corner alone. On r9 it
 gave setup +1.77 ns and hold +0.090 ns, and on r11 setup +1.71 ns (ss_100C_1v60) and hold
@@ -196,6 +209,15 @@ Records
    * - r11
      - `r11.rst <r11.rst>`_
      - a clkbuf_16 for every SRAM clock pin
+   * - t0, tA to tH
+     - `p12.rst <p12.rst>`_
+     - a 1.0 ns data transition limit in place of 0.5 ns, and no repair kept from global placement
+   * - c0 to c17
+     - `c12.rst <c12.rst>`_
+     - each clock gate at the centre of its registers, and leaf clusters up to 150 um
+   * - s1, s2, r12
+     - `r12.rst <r12.rst>`_
+     - a setup margin of 0.6 ns in each repair, and r12 as the layout to sign off
 
 Whole sign-off runs
 -------------------
