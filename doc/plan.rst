@@ -75,17 +75,23 @@ Size
 ~~~~
 
 The RTL was frozen at commit d0f13eb. The plan first put the block at about
-38,000 cells. The sign-off size check of the whole run on layout r11 (commit
-87e5c56) counts 22,354 cells, the seven macros included, in the synthesized
-netlist of the frozen RTL. The netlist has 3,264 registers and 233,441 um2 of
-standard cells. At commit 9c4f249, before the capture got its own reset
-synchronizer, synthesis gave 22,248 cells. The planned size is corrected to
-the measured one, and the design is neither padded nor cut to reach the old
-figure.
+38,000 cells as placed. Synthesis of the frozen RTL at commit 6175b05, with
+data transitions held to 1.0 ns, gives 21,445 cells, among them 3,264
+registers and the seven macros, and 225,202 um2 of standard cells. Sign-off's
+size check of run so5 counts 21,425, because it leaves out the macros and the
+13 buffer and tie cells. With the earlier 0.5 ns limit over the whole block
+the same RTL gave 22,374 cells, 22,354 by the size check of run so3.
 
-The table is the synthesis unit report of the same netlist, the one that
-layouts r10 and r11 start from. It counts 22,374 instances, 20 more than the
-size check, and we have not traced which 20 the check leaves out.
+As placed, layout r12 holds 28,909 cells (taps, fill and decap aside, antenna
+diodes and macros counted), 20,702 of them from synthesis, with 306,878 um2 of
+standard cells. Layout r11 held 39,112 cells and 359,904 um2 by the same
+count. Most of that difference is buffering that the 0.5 ns limit drew into
+placement (run record p12). The 38,000 of the specification remains an
+estimate. The plan's size is corrected to the measured counts, and the design
+is neither padded nor cut to reach the old figure.
+
+The table is the synthesis unit report of commit 6175b05, the netlist that
+layout r12 starts from.
 
 .. list-table::
    :header-rows: 1
@@ -96,44 +102,44 @@ size check, and we have not traced which 20 the check leaves out.
      - registers
      - of which
    * - ``u_fft``
-     - 9,468
+     - 9,084
      - 1,194
-     - lane 0 3,137, lane 1 2,886, crossbar 1,447, sequencer 1,255,
-       twiddle table 743
+     - lane 0 3,062, lane 1 2,827, crossbar 1,352, sequencer 1,161,
+       twiddle table 682
    * - ``u_cancel``
-     - 5,419
+     - 5,190
      - 504
      -
    * - ``u_correlator``
-     - 3,025
+     - 2,933
      - 444
      -
    * - ``u_peak``
-     - 2,308
+     - 2,188
      - 306
      -
    * - ``u_csr``
-     - 540
+     - 511
      - 160
      -
    * - ``u_report``
-     - 501
+     - 490
      - 261
      -
-   * - top level glue
-     - 336
-     - 7
-     -
    * - ``u_capture``
-     - 324
+     - 314
      - 103
+     -
+   * - top level glue
+     - 284
+     - 7
      -
    * - ``u_ctrl``
      - 167
      - 64
      -
    * - memory wrappers
-     - 254
+     - 252
      - 205
      - read registers, and the seven macros
    * - clock gates and reset synchronizers
@@ -141,7 +147,7 @@ size check, and we have not traced which 20 the check leaves out.
      - 16
      -
    * - total
-     - 22,374
+     - 21,445
      - 3,264
      -
 
@@ -394,9 +400,9 @@ The testbench's workload run measures both figures (``iteration_cycles``,
      - 81,920
 
 The two-lane figures come from the sign-off run of the testbench at commit
-dfcb1b4, and the runs at commit d0f13eb and in the whole sign-off run on
-layout r11 (commit 87e5c56) give the same. They leave margins of 7.9% and
-17.4%. The one-lane figures come from a harness run of the RTL built with
+dfcb1b4, and the runs at commit d0f13eb and in the whole sign-off runs so3
+(layout r11) and so5 (layout r12) give the same. They leave margins of 7.9%
+and 17.4%. The one-lane figures come from a harness run of the RTL built with
 LANES = 1, which is not signed off. One lane misses both limits, which is why
 LANES is 2.
 
@@ -443,11 +449,37 @@ four carry-save levels for its nine partial products and a 32-bit carry
 propagate adder with rounding and saturation, so it takes two stages (E5 and
 E6).
 
-On layout r11 the sign-off run of the timing checks gives a worst setup slack
-of +1.710 ns at ss 1.60 V 100 C and a worst hold slack of +0.096 ns at
-ff -40 C 1.95 V, in both modes. The worst setup path runs from the preamble
-product's carry-save register through its final adder into the difference
-register of lane 0 (stage E4).
+The whole sign-off run so5 on layout r12 gives the slacks below. The worst
+setup path at ss runs from the correlator's peak bin register into the FFT
+engine's twiddle index register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - slack, ns
+     - mode
+     - r11 (so3)
+     - r12 (so5)
+   * - setup, ss 1.60 V 100 C
+     - func
+     - +1.710
+     - +1.869
+   * - setup, ss 1.60 V 100 C
+     - shift
+     - +2.644
+     - +2.377
+   * - hold, ff -40 C 1.95 V
+     - func
+     - +0.096
+     - +0.106
+   * - hold, ff -40 C 1.95 V
+     - shift
+     - +0.096
+     - +0.106
+
+Layout r12 repairs setup to a margin of 0.6 ns at placement, after the tree
+and after routing (run record r12).
 
 The sky130 macros drive read data after the falling edge of their clock, 0.34
 to 0.48 ns later in their typical Liberty, which is the only one they have.
@@ -455,9 +487,10 @@ The read register samples it at the next rising edge, with no logic between.
 Of the 6.25 ns half period this leaves about 5 ns, after uncertainty and
 setup, for the wire from ``dout1`` to the register and for slow-corner
 derating that the typical Liberty does not show. These figures are estimates.
-On layout r11 no setup path at the slow corner has less than +1.710 ns, so the
-read paths keep at least that much. Sign-off marks every path through an SRAM
-as an estimate, since the macros' timing views are typical only.
+On layout r12 no setup path at the slow corner has less than +1.869 ns
+(run so5), so the read paths keep at least that much. Sign-off marks every
+path through an SRAM as an estimate, since the macros' timing views are
+typical only.
 
 Clocks and resets
 -----------------
@@ -506,57 +539,132 @@ synchronizer of its own, described below.
 The SLVERR window in ``csr_clk`` cycles around each ``rst_n`` edge is given in
 the interface note.
 
+Unit clocks
+~~~~~~~~~~~
+
+Each unit clock gate passes its clock only while the unit has work, and
+while the reset flag of its domain is set. The enables are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - gate
+     - clock, units
+     - clock runs while
+   * - ``u_csr_clock_gate``
+     - ``csr_clk``, register block
+     - an AXI4-Lite valid is offered, a ready output is 0 (from a transfer
+       until its response is taken), or BVALID or RVALID is 1
+   * - ``u_capture_clock_gate``
+     - ``clk``, capture
+     - a sample is offered, the ENABLE copy is 0, or the engine is in the
+       forward transform, a search or cancellation, and for four cycles after
+       the last of these
+   * - ``u_ctrl_clock_gate``
+     - ``clk``, sequencer
+     - the sequencer is not idle, or a window is ready
+   * - ``u_fft_clock_gate``
+     - ``clk``, FFT engine
+     - the sequencer is in the forward transform, a search or cancellation
+   * - ``u_correlator_clock_gate``
+     - ``clk``, correlator
+     - the sequencer is in a search
+   * - ``u_peak_clock_gate``
+     - ``clk``, estimate
+     - the sequencer is in the estimate
+   * - ``u_cancel_clock_gate``
+     - ``clk``, cancel
+     - the sequencer is in cancellation
+   * - ``u_report_clock_gate``
+     - ``clk``, report path
+     - a record is offered to the report path, or ``m_axis_tvalid`` is 1
+
+Note that the capture's clock runs all the time ENABLE is 0, because the
+capture then takes and discards samples and clears itself.
+
+From the ports a unit is idle as below, and its gate must pass no more than
+8 edges of its clock after it became idle. The capture's four-cycle tail and
+the edge past each reset release fit within that.
+
+* The register block is idle while no AXI4-Lite request is offered or in
+  progress, no response waits and ``csr_rst_n`` is high.
+* The sequencer, FFT engine, correlator, estimate and cancel are idle from a
+  STATUS read that finds BUSY at 0 after ENABLE was cleared until the next
+  write that sets ENABLE, while ``rst_n`` is high.
+* The report path is idle in the same time whenever ``m_axis_tvalid`` is 0.
+* The capture is idle while ENABLE is 1, no sample is offered and the engine
+  has finished its last window. It is not judged while ENABLE is 0.
+
+The idle clock checker of the testbench holds every gate to this rule in the
+runs of the extra bench (see Testbench). It judges the engine's units only
+between cases, not whether one unit's clock runs during another unit's step
+inside a window, and it does not run on a netlist.
+
 Clock trees
 ~~~~~~~~~~~
 
 Each clock enters at a ``clkbuf_16`` root buffer placed under its pin, 10 um
-inside the core's north edge, and its tree is built below that buffer from
-``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` with sinks in clusters of 20. The
-SRAM clock pins are kept off the nets while the trees are built, because the
+inside the core's north edge. Before the trees are built, each unit clock
+gate is moved to the centre of the registers it clocks. The tree below the
+root and below each gate is then built from ``clkbuf_4``, ``clkbuf_8`` and
+``clkbuf_16``, with sinks in clusters of 20 up to 150 um across. The SRAM
+clock pins are kept off the nets while the trees are built, because the
 tree builder would otherwise clock the SRAMs ahead of the registers that take
 their read data half a cycle later. Each SRAM clock pin then gets a
-``clkbuf_16`` of its own beside the leaf buffer of its net that stands nearest,
-which drives the wire to the pin (up to 960 um for the south row) without
-loading that leaf.
+``clkbuf_16`` of its own beside the leaf buffer of its net that stands
+nearest, which drives the wire to the pin (up to 960 um for the south row)
+without loading that leaf.
 
-The sign-off run of the timing checks on layout r11 gives the figures below.
-The arrivals are means over the port registers, which is the clock latency
-that the top sees at the interfaces.
+In layout r11 the placer left the eight gates in a heap near the middle of
+the die, up to 700 um from their registers, and leaf clusters were held to
+60 um. The ``clk`` tree had 959 cells in up to 15 levels. With the gates at
+their registers and wider clusters, r12 has 490 (run record c12). The
+``clk`` latency still comes to about 4 ns at ss. The clock enters at the
+north-west corner of the die, and the FFT engine's single gate must reach
+its 1,194 registers across the north band and down to the bank pins, about
+1.9 ns to the gate and 2.1 ns below it. A shorter tree needs the engine's
+registers behind more than one gate, which is an RTL change, or a clock pin
+nearer the middle of the north edge, which the pin order does not allow.
+
+The figures below come from the clocks check of the whole sign-off runs so3
+(layout r11) and so5 (layout r12). The arrivals are means over the port
+registers, which is the clock latency that the top sees at the interfaces.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 46 18 18 18
 
    * - figure
-     - r11
+     - r11 (so3)
+     - r12 (so5)
      - limit
    * - ``clk`` arrival at the port registers, ss
-     - 4.32 ns
+     - 4.321 ns
+     - 3.870 ns
      -
    * - ``csr_clk`` arrival at the port registers, ss
-     - 1.96 ns
+     - 1.959 ns
+     - 1.738 ns
      -
    * - port register skew, ``clk``, ss
      - 0.095 ns
+     - 0.054 ns
      - 0.5 ns
    * - port register skew, ``csr_clk``, ss
      - 0.046 ns
+     - 0.010 ns
      - 0.75 ns
    * - worst clock slew at a register, tt
      - 99.8 ps
+     - 96.7 ps
      - 150 ps
    * - spread of ``clk`` arrivals over all registers, ss
      - 0.383 ns
+     - 0.181 ns
      - none
-   * - setup slack, ss 1.60 V 100 C
-     - +1.710 ns
-     - 0
-   * - hold slack, ff -40 C 1.95 V
-     - +0.096 ns
-     - 0
 
-The spread is set by the SRAM read registers at the bank and plane data pins.
-No check bounds it, and the hold slack above includes it.
+No check bounds the spread, and the hold slack includes it.
 
 Test and scan
 -------------
@@ -565,7 +673,7 @@ Test and scan
   holds both at 1 and runs both clocks at 40 ns.
 * Every flop is on one of eight chains, ``scan_in[i]`` to ``scan_out[i]``,
   balanced within 5%. The chains are stitched by place after a first global
-  placement. On the frozen netlist (layouts r10 and r11) they hold 407 to 409
+  placement. On the frozen netlist (layouts r10 to r12) they hold 407 to 409
   flops, 3,264 in all, a spread of 0.5% of the mean.
 * The 167 ``csr_clk`` flops sit at the head of chain 7. The chain passes to
   the ``clk`` flops through a lockup latch, which holds the last ``csr_clk``
@@ -582,7 +690,7 @@ Test and scan
   four-state simulation (``scripts/check_xprop.py``) runs the synthesized and
   final netlists from an unknown state through both resets and some traffic
   and fails on any unknown control output. Both pass on the ECO stage's
-  netlist of layout r11, and each fails on the faults it plants (see
+  netlist of layout r12, and each fails on the faults it plants (see
   Project checks).
 
 Floorplan
@@ -626,14 +734,15 @@ on a 0.1 um step, and the die width is 1.3 h.
 The outline was fixed at RTL freeze (commit d0f13eb) from the measured area
 and is set in the layout settings. It is the solution for 231,831 um2 of
 standard cells, measured on the last netlist before the freeze (commit
-9c4f249). The frozen netlist's 233,441 um2 would give 2,283.45 x 1,756.50 um,
-0.8 um taller, and it fills 45.3% of the fixed core, so the outline was kept.
-The floorplan of layouts r10 and r11 is:
+9c4f249). The frozen netlist's 233,441 um2 of that time would have given
+2,283.45 x 1,756.50 um, 0.8 um taller, and filled 45.3% of the fixed core, so
+the outline was kept. The netlist of commit 6175b05, 225,202 um2, fills
+45.1%. The floorplan of layouts r10 to r12 is:
 
 * die 2,282.41 x 1,755.70 um (1.3:1), with a 10 um margin to the core
 * core from (10.12, 19.04) to (2,272.40, 1,743.52) um, 2,262.28 x
-  1,724.48 um or 3.90 mm2, which puts the starting utilization at 45.3%
-  (1.769 mm2 of synthesized cells and macros)
+  1,724.48 um or 3.90 mm2, which puts the starting utilization at 45.1%
+  (1.760 mm2 of synthesized cells and macros, floorplan check of layout r12)
 * the core's lower edge raised to 19.04 um, so that the flush capture memory's
   top edge sits on the macro pitch
 
@@ -653,7 +762,7 @@ Logic and macros are arranged from north to south.
 * The first plan had 60 um between every pair of banks. Global routing then
   failed in the middle gap, with 492 nets over 296 tracks in layout r1 and an
   overflow of 3,916 in layout r6, so the middle gap is 120 um from commit
-  eb55a08 on. Layouts r7 to r11 pass global and detailed routing with no
+  eb55a08 on. Layouts r7 to r12 pass global and detailed routing with no
   router violations.
 * A channel of about 100 um under row 1 holds the write drivers and the pins
   of row 2.
@@ -685,9 +794,9 @@ Power
   and met5 straps running east to west, every strap 1.6 um wide. The met5
   straps of each net are 27.6 um apart and run across the whole die: 62 for
   ``vccd1`` with centres at y = 32.84 + 27.6 k um and 62 for ``vssd1`` 13.8 um
-  above them (power grid stage of layout r11). The met4 straps of each net are
-  41.4 um apart inside the core, with the two nets 20.7 um apart, and break
-  over the macros.
+  above them (power grid stage of layouts r11 and r12). The met4 straps of
+  each net are 41.4 um apart inside the core, with the two nets 20.7 um
+  apart, and break over the macros.
 * The met5 straps are the block's supply pins and the top continues them at
   the same pitch and offset, which the integration notes give.
 * Each SRAM's supply pins (``vccd1``, ``vssd1`` on met3 and met4) are joined
@@ -698,11 +807,39 @@ Power
   internal power, so that each counts exactly 6 mW and not 8 to 10 mW.
 * The block is one level and takes the whole 3% from its met5 pins. The top's
   own drop to those pins comes on top, and the integration notes say so.
-* The layout flow's estimate on layout r11, with each SRAM at 6 mW, is 0.15%
-  on ``vccd1`` fed at the met5 pins and 1.21% fed only at the strap ends. It
-  leaves 2.85 points of the 3% in hand. The sign-off figure, and the logic
-  power from the workload run's activity, wait for the whole sign-off run on
-  layout r11, and the first whole run (layout r9) could not compute either.
+* Sign-off's static analysis, fed over all met5 pins, gives the drops
+  below. The power is that of the workload run at tt, from activity without
+  cell delays, so glitch power is left out. SRAM figures rest on the
+  specification's 6 mW and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - r11 (so3)
+     - r12 (so5)
+   * - static drop, ``vccd1``
+     - 0.0285% (0.513 mV)
+     - 0.0285% (0.513 mV)
+   * - static drop, ``vssd1``
+     - 0.0302% (0.544 mV)
+     - 0.0302% (0.543 mV)
+   * - power on the workload run, tt_025C_1v80
+     - 77.37 mW
+     - 74.24 mW
+   * - of which the seven SRAMs
+     - 42.07 mW
+     - 42.04 mW
+   * - of which the clock network
+     - 8.12 mW
+     - 7.20 mW
+
+The worst drop on each rail is at an SRAM, ``u_plane_ram`` on ``vccd1`` and
+``u_preamble_ram`` on ``vssd1``, as in r11, and leaves 2.97 points of the 3%.
+A top that reaches the straps only from the block's east and west edges sees
+more drop inside the block. The layout flow's estimate for that case on
+layout r11 was 1.21% on ``vccd1``, against 0.15% fed at the met5 pins.
 
 Verification
 ------------
@@ -845,14 +982,65 @@ that each run covers.
    * - duplicate_disable
      - 1,536 samples offered while disabled, with ``s_axis_tready`` required
        at 1, then the duplicate case, which gives exactly one record.
+   * - reenable (extra bench)
+     - ENABLE cleared and set again while window 0 of short is processed,
+       then samples 256 to 767 of the case. No sample may be taken while a
+       STATUS read still finds BUSY at 1 (less the four ``clk`` cycles by
+       which the read may lag), and the records must be those of window 1
+       under window number 0.
+   * - unaligned (extra bench)
+     - Reads and writes at every register address plus 1, 2 and 3, which give
+       0, OKAY and unchanged registers. Writes of the inverse of every
+       preamble word to its unaligned addresses while idle, in core reset,
+       while enabled and while busy, each answered OKAY where the aligned
+       write is answered SLVERR. Window 0 of short then gives its records.
 
-All twelve runs pass at commit d0f13eb and in the whole sign-off run on
-layout r11 (commit 87e5c56), which includes the rounding case. The
-``test_mode`` writes of reset_core came later, at commit 9db5cfa, and no
-sign-off run has played them yet. Sign-off's
-coverage and mutant checks at commit 34ce24f, before the rounding case was
-added, give 97.7% of lines and 97.0% of branches, and catch 27 of 30 mutants
-and 18 of 20 in control logic, with five survivors.
+The main bench holds at most twelve runs, and sign-off's design check
+rejects a bench that binds to a kit cell inside the design. The two runs that
+apply the re-enable of the capture and the unaligned addresses, and the idle
+clock checker (see Unit clocks), which is bound to the clock gate cell, are
+therefore in an extra bench of the sign-off configuration. Sign-off runs it
+for coverage and mutants, which require both runs to pass, but not in the
+bench check or at gate level, and it does not count at a release. The twelve
+main runs report that no clock gate checker is bound.
+
+All twelve runs pass at commit d0f13eb and in the whole sign-off runs so3
+(layout r11) and so5 (layout r12), on the RTL and in gate-level simulation of
+the synthesized and final netlists. Run so5 is the first whole run to play
+the ``test_mode`` writes of reset_core (commit 9db5cfa). Its coverage and
+mutant checks, with the extra bench, give the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - so3 (twelve runs)
+     - so5 (with the extra bench)
+   * - line coverage
+     - 97.72%
+     - 97.72%
+   * - branch coverage
+     - 97.47%
+     - 97.47%
+   * - mutants caught, all modules
+     - 28 of 30
+     - 30 of 30
+   * - mutants caught, control logic
+     - 18 of 20
+     - 18 of 20
+   * - main bench on the RTL
+     - 33 s
+     - 40.1 s
+
+The main runs alone, which is what binds at a release, give the same
+coverage and catch 28 of 30 mutants and 18 of 20 in control logic. The
+unaligned run of the extra bench catches the two clock gate mutants. The
+main runs took 40.1 s on the RTL in so5, just over the 40 s they are meant
+to keep to. The two survivors in control logic, 104 and 108,
+change registers of ``rapd_peak`` that are reloaded before every read, so no
+port can see them (run record mutants). The design is not changed to remove
+them.
 
 Project checks
 ~~~~~~~~~~~~~~
@@ -891,7 +1079,7 @@ its own faults in a copy of what it reads.
        placed or routed layout, against the settings.
 
 The bank check runs in CI. The other five pass on the frozen netlists and
-the ECO stage's layout of r11, run at commit eb0c754. There the IHP netlist
-and the sky130 final netlist give the same 55 records over the twelve runs,
-and every run passes on both. The previous comparison, before the capture's
-reset fix, had failed reset_core on both netlists.
+the ECO stage's layout of r12, run by ``make signoff`` beside run so5. There
+the IHP netlist and the sky130 final netlist give the same 55 records over the
+twelve runs, and every run passes on both. The comparison before the
+capture's reset fix had failed reset_core on both netlists.
