@@ -6,9 +6,10 @@ and who had only the requirements and the plan. They worked concrete cases
 through it (area and pin counts against the floorplan, timing budgets, the
 clock, reset and power plans, and the design's own hazards) and reported only
 faults they could show. A second review of the fixed plan added six cases on
-windowing, numerics and resets (S1 to S6). Our own runs later found five more
-faults, one of which changed the floorplan (F1 to F5). The tables keep each
-fault, its fix and what covers it. Bench runs are named as in the testbench's
+windowing, numerics and resets (S1 to S6). Our own runs later found seven
+more faults (F1 to F7), one of which changed the floorplan and one the
+constraints and placement. The tables keep each fault, its fix and what
+covers it. Bench runs are named as in the testbench's
 run list, and each figure names the run that gave it. What is still open is
 listed after the tables.
 
@@ -31,12 +32,12 @@ Findings
        about 97,000 for a window of four packets against 81,920.
      - LANES is 2, set by throughput. If the count at two lanes is off
        38,000, the planned size is corrected and the design is not changed.
-     - The sign-off size check of the whole run on layout r11 (commit
-       87e5c56) counts 22,354 cells at the frozen RTL, against 22,248 in
-       synthesis at commit 9c4f249, and the plan's size is corrected to it.
-       The workload run gives 16,578 cycles a search and 67,666 a window with
-       two lanes. One lane gives 23,746 and 97,362 in an RTL harness run,
-       which is not signed off.
+     - The sign-off size check of run so5 counts 21,425 cells at the frozen
+       RTL with data transitions held to 1.0 ns (22,354 in run so3 with
+       0.5 ns), and the plan's size is corrected to it. Layout r12 places
+       28,909 cells. The workload run gives 16,578 cycles a search and 67,666
+       a window with two lanes in runs so3 and so5. One lane gives 23,746
+       and 97,362 in an RTL harness run, which is not signed off.
    * - R2
      - high
      - The cell ceiling in the locked limits is twice the estimate, so a
@@ -44,8 +45,7 @@ Findings
      - None to the ceiling, which allows for synthesis settings. The 38,000
        target is held against measured counts in the README's target table.
      - The sign-off size check against the locked ceiling of 76,000 cells
-       (22,354 in the whole run on layout r11), and the README's target
-       table.
+       (21,425 in run so5), and the README's target table.
    * - R3
      - high
      - With samples back to back, window 0 has loaded slots 256 to 511, so
@@ -119,10 +119,11 @@ Findings
      - Each SRAM gets a run-time copy of its typical Liberty without internal
        power, so it counts exactly 6 mW. The block takes the whole 3% from its
        met5 pins, and the integration notes add the top's drop.
-     - Open. Sign-off's power and IR checks could not read the netlist of the
-       first whole run (layout r9, see F4) and wait for the whole run on
-       layout r11. The layout flow's estimate on r11, with each SRAM at 6 mW,
-       is 0.15% on ``vccd1`` from the met5 pins.
+     - Sign-off's power and IR checks in runs so3 (layout r11) and so5
+       (layout r12). In so5 the seven SRAMs count 42.04 mW of 74.24 mW on
+       the workload run at tt, and the static drop from the met5 pins is
+       0.0285% on ``vccd1`` and 0.0302% on ``vssd1``, against 3%. SRAM power
+       and drop are estimates.
    * - R9
      - low
      - The capture memory has one port. The load reads slot 2 in the cycle in
@@ -139,18 +140,17 @@ Findings
        cancelled packet again in old plane entries.
      - Hypothesis 0 of every search writes the plane without reading it.
      - Sign-off's gate simulation runs every run from all ones and from three
-       random starts. In the whole run on layout r9 (commit c051fdb) every
-       run passed on the synthesized netlist except reset_core (F3), and the
-       final netlist could not be read (F4). The later searches of the
-       workload run, and an RTL assertion on the plane's read after write.
+       random starts. In runs so3 and so5 all twelve runs pass on the
+       synthesized and the final netlist. The later searches of the workload
+       run, and an RTL assertion on the plane's read after write.
    * - R11
      - low
      - The project's own scripts would measure port register skew, which
        sign-off's clock checks already judge.
      - Dropped from the project's scripts. The integration notes take skew
        and latency from the sign-off report.
-     - Sign-off's clocks check, passed in the whole run on layout r9 and on
-       layout r11 (port register skew 0.095 ns on ``clk`` at the slow corner,
+     - Sign-off's clocks check, passed in runs so1, so3 and so5 (port
+       register skew 0.054 ns on ``clk`` at the slow corner in so5,
        limit 0.5 ns).
    * - S1
      - high
@@ -196,8 +196,10 @@ Findings
      - ``scripts/check_structure.py`` for the reset connections of the 70
        registers. The reset_core run reads STATUS as 0x2 in ``rst_n`` after
        BUSY was 1, which needs BUSY's gated clock to run in reset, and the
-       reset_csr run reads the register defaults after ``csr_rst_n``. No
-       check covers the clock gate enables structurally.
+       reset_csr run reads the register defaults after ``csr_rst_n``. The
+       idle clock checker of the extra bench holds every gate closed when
+       its unit is idle, but does not judge a clock in reset, so the gates'
+       reset term is seen only through these runs.
    * - S5
      - high
      - The product's index shift, the record's bin and the cancellation's
@@ -222,7 +224,11 @@ Findings
      - The duplicate_disable run offers 1,536 samples while disabled with
        ``s_axis_tready`` required at 1, and the duplicate case that follows
        gives its single record unchanged. The regs run clears ENABLE in
-       window 0, which completes with its records.
+       window 0, which completes with its records. The reenable run of the
+       extra bench sets ENABLE again while window 0 is processed and checks
+       that no sample is taken until the engine is idle and that the next
+       records are numbered from window 0. It failed on a capture that
+       resumes from its old pointers.
 
 Found in our own runs
 ---------------------
@@ -271,8 +277,9 @@ Found in our own runs
        that register gated by both reset outputs, and its ENABLE copy is kept
        over ``rst_n`` (commit d0f13eb).
      - The reset_core run takes the sample at edge 3 at commit d0f13eb and in
-       the whole run on layout r11 (commit 87e5c56). ``scripts/check_ihp.py``
-       passes reset_core on the final netlist of r11 and on the IHP netlist.
+       the whole runs so3 (layout r11) and so5 (layout r12), on the RTL and in
+       gate-level simulation. ``scripts/check_ihp.py`` passes reset_core on
+       the final netlist of r12 and on the IHP netlist.
    * - F4
      - high
      - In the first whole sign-off run (layout r9) 141 cells that the flow
@@ -283,8 +290,8 @@ Found in our own runs
      - Every inserted cell has a name apart from its net's, and every layout
        stage fails before it saves a database in which a cell shares its name
        with a net (commit eb47c9a).
-     - Layouts r10 and r11 have no such cell, and sign-off's parasitics,
-       equiv and rtl checks pass on both.
+     - Layouts r10 to r12 have no such cell, and sign-off's parasitics,
+       equiv and rtl checks pass on r11 and r12 (runs so3 and so5).
    * - F5
      - medium
      - The four-state simulation of the final netlist of layout r9 found
@@ -294,24 +301,49 @@ Found in our own runs
        lies nearest the end of its part, never on a synchronizer's flop
        (commit 183424c).
      - ``scripts/check_xprop.py`` finds no unknown output on the final
-       netlists of r10 and r11, and ``scripts/check_scan.py`` shifts all
+       netlists of r10 to r12, and ``scripts/check_scan.py`` shifts all
        eight chains.
+   * - F6
+     - medium
+     - Layout r11 placed 39,112 cells on a netlist of 22,374. A 0.5 ns
+       transition limit over the whole block, written to hold the SRAM
+       inputs, put 2,868 nets over it once placed, and timing-driven
+       placement kept the buffers of its early repairs while ``scan_en``
+       showed 73 ns unbuffered (run record p12).
+     - Data transitions are held to 1.0 ns, and every SRAM input keeps
+       0.5 ns through the flow's copy of the SRAM views. Placement holds
+       ``scan_en`` and ``test_mode`` at 0 and keeps none of its own repairs
+       (commits 6bc3bd1 and 5716eb7).
+     - Layout r12 places 28,909 cells. The ECO stage fails on an SRAM input
+       above 0.5 ns. Sign-off's electrical check of run so5 finds no pin over
+       its limit at any corner, and the slowest SRAM input at ss is 0.331 ns.
+   * - F7
+     - medium
+     - Two mutants held a unit clock gate open (the register block's enable
+       and the cancel gate's test enable) and survived, because no run looked
+       at a unit clock (run record mutants).
+     - An idle clock checker, bound to the clock gate cell, fails a run when a
+       gate passes an edge more than 8 cycles after its unit became idle.
+       Sign-off rejects that bind in the main bench, so the checker runs in
+       the extra bench.
+     - The unaligned run of the extra bench catches both mutants. The checker
+       failed on copies of the RTL with either fault. It does not run on a
+       netlist and does not count at a release.
 
 Open
 ----
 
-* R8: sign-off's power and IR figures wait for the whole run on layout r11.
-  Until then the only drop figure is the layout flow's estimate.
-* R10 and F3: sign-off's gate simulation of the frozen netlists waits for the
-  same run.
 * S4: the clock gate enables that keep the synchronously reset registers
-  clocked are seen only through the reset runs. No structural check holds
-  them.
-* S6: ENABLE set again before the engine is idle holds the stream until the
-  capture is cleared. No run sets ENABLE again that early.
-* What the interface note says of addresses that are not word aligned and of
-  ``rst_n`` pulses that span no ``clk`` edge rests on the RTL alone. No run
-  applies either.
+  clocked in reset are seen only through the reset runs. No structural
+  check holds them, and the idle clock checker does not judge a clock in
+  reset.
+* S6 and unaligned addresses are applied only by the extra bench, which
+  sign-off runs for coverage and mutants but not at a release or at gate
+  level.
+* What the interface note says of ``rst_n`` pulses that span no ``clk`` edge
+  rests on the RTL alone. No run applies one.
+* The idle clock checker judges the engine's units only between cases, not
+  whether one unit's clock runs during another unit's step inside a window.
 
 Checked and found sound
 -----------------------
@@ -322,9 +354,9 @@ Checked and found sound
   issue order, and fails on the mapping ``bank = a[1:0]``.
 * The block has 228 signal pins and the seven macros take 1.535 mm2. The
   floorplan check finds the 228 pins on the north edge in the specified order
-  on layout r11.
+  on layout r12.
 * The floorplan's vertical stack of 1,724.5 um fills the core height of the
   fixed outline (1,724.48 um), and row 1 takes 2,160 um of its 2,262 um width.
 * The SRAM read leaves about 5 ns of the half cycle for wire and derating, an
-  estimate from typical-only Liberty. On layout r11 no setup path at the slow
-  corner has less than +1.710 ns.
+  estimate from typical-only Liberty. On layout r12 no setup path at the slow
+  corner has less than +1.869 ns (run so5).
