@@ -10,34 +10,45 @@ is one hardened level on sky130 (sky130_fd_sc_hd) at 80 MHz, with seven SRAM
 macros inside, and the chip carries four instances of it, one per channel.
 What is seen at its ports is specified in the RAPD interface note.
 
-Figures below that come from a layout are from layout r11, the ECO stage's
-output with the flow of commit 1a184d8, built from the netlist of the frozen RTL
-(commit d0f13eb). The whole sign-off run so3 (sign-off 1.6d, at commit e6202f9)
-checked that layout and gave SIGNOFF PASS. Timing, clock, power and drop
-figures are from so3, and its main results are these.
+Figures below that come from a layout are from layout r12, the ECO stage's
+output with the flow of commit 6175b05, built from the netlist of the frozen
+RTL (commit d0f13eb) synthesized with data transitions held to 1.0 ns. It
+replaces layout r11 as the layout to sign off. The whole sign-off run so5
+(sign-off 1.6d) checked layout r12 and gave SIGNOFF PASS with 29 checks
+passed. Timing, clock, power and drop figures are from so5, and its main
+results are these, beside those of run so3 on layout r11.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 44 28 28
 
    * - figure
-     - value
+     - r11 (so3)
+     - r12 (so5)
    * - setup slack, functional mode, ss_100C_1v60
      - +1.710 ns
+     - +1.869 ns
    * - hold slack, ff_n40C_1v95, both modes
      - +0.096 ns
+     - +0.106 ns
    * - DRC
+     - 0 markers
      - 0 markers
    * - LVS
      - clean, with the SRAMs as black boxes
+     - clean, with the SRAMs as black boxes
    * - router violations
+     - 0
      - 0
    * - placed cells, taps, fill and macros aside
      - 39,105
+     - 28,902
    * - logic cells of the synthesized netlist
      - 22,354
+     - 21,425
    * - utilisation
      - 49.6%
+     - 48.2%
 
 DRC and LVS do not look inside the SRAMs, which are the PDK's own macros, and
 DRC ran without the density rules.
@@ -47,10 +58,10 @@ Views
 
 ``make handoff`` writes the views into ``build/rapd/handoff`` from the layout
 that the sign-off configuration names (the folder of its ``files.def``, today
-``build/rapd/eco``, layout r11). ``HANDOFF_SOURCE`` may name another layout
+``build/rapd/eco``, layout r12). ``HANDOFF_SOURCE`` may name another layout
 folder. The layout is read as it stands and is never rebuilt by the target,
 so the views always belong to the database that sign-off judged. On layout
-r11 a full build takes 70 s.
+r11 a full build took 70 s.
 
 .. list-table::
    :header-rows: 1
@@ -134,8 +145,8 @@ The top applies the block's own 5% to the ``rapd`` instance, early 0.95
 and late 1.05 on cell delay, which a global ``set_timing_derate`` of the top
 already does. The SRAMs' 10% does not apply there, because no port path of
 the block passes through an SRAM pin (flat timing at ss finds none in either
-direction). The effect on one arc at ss, at the smallest slews and load
-(run record Hand-off views and top-level timing):
+direction). The effect on one arc at ss, at the smallest slews and load, on
+the views of layout r11 (run record Hand-off views and top-level timing):
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +174,10 @@ which then agree with flat timing, but not the setup and hold arcs of the
 inputs. Those hold the block's clock latency and data delay folded into one
 number, and the block's derate moves that number by 5% of their sum (about
 0.24 ns at ss). A top that times the block by its views alone is therefore
-optimistic on the block's inputs. Against flat timing with the derates the
-top read the input slacks 0.10 to 0.40 ns better at setup and 0.10 to
-0.30 ns better at hold at ss, and the output slacks 0.11 to 0.27 ns worse.
+optimistic on the block's inputs. On layout r11, against flat timing with
+the derates, the top read the input slacks 0.10 to 0.40 ns better at setup
+and 0.10 to 0.30 ns better at hold at ss, and the output slacks 0.11 to
+0.27 ns worse.
 Until the interface is timed flat, the top should keep that margin on every
 path into the block. The reset bounds of ``rst_n`` and ``csr_rst_n`` ignore
 clock latency inside the block and cannot be carried by an arc at all. The
@@ -190,10 +202,12 @@ seventeen faults in the views it read and fails if one of them passes, and
 it failed on a shift view with the arcs of ``scan_out[2]`` removed.
 
 ``make handoff-compare`` times the functional ss view in a wrapper with the
-written SDC and compares every port slack with flat timing of the layout
-(run record Hand-off views and top-level timing). Without any derate on
-either side the two agree within 12 ps on every data port. With the derates
-the target fails at its 25 ps tolerance, for the reasons given above.
+written SDC and compares every port slack with flat timing of the layout,
+both without derate, at a tolerance of 25 ps. ``rst_n`` and ``csr_rst_n``
+are listed as known differences, for the reason given above, and the target
+fails if either of them agrees. The pair with the 5% derate on both sides is
+reported but not judged. On layout r11 the pair without derate agreed within
+12 ps on every data port (run record Hand-off views and top-level timing).
 
 Not checked: the fast and typical views against flat timing, the abstract's
 obstructions against the GDS, and whether each arc has both its early and
@@ -226,9 +240,9 @@ refuses files in the folder that it does not build, logs aside.
 Outline and pins
 ----------------
 
-The outline and pins below are those of layout r11, as read from its DEF.
-The outline is fixed at RTL freeze, and the pin check holds every later build
-to the RTL's ports.
+The outline and pins below are those of layout r12, as read from its DEF,
+and are the same as those of layout r11. The outline is fixed at RTL freeze,
+and the pin check holds every later build to the RTL's ports.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +262,7 @@ to the RTL's ports.
 
 All signal pins are on the north edge, west to east in the order below. Each
 bus runs LSB first, so bit i of a bus lies 9.20 i um east of its first centre.
-The centres are those of layout r11.
+The centres are those of layout r12.
 
 .. list-table::
    :header-rows: 1
@@ -507,12 +521,13 @@ drop separately and must not count on any share of the 3%.
    * - static drop of the block from its met5 pins, ``vccd1``
      - 0.0285% (0.513 mV), worst at ``u_plane_ram``
    * - static drop of the block from its met5 pins, ``vssd1``
-     - 0.0302% (0.544 mV), worst at ``u_preamble_ram``
+     - 0.0302% (0.543 mV), worst at ``u_preamble_ram``
    * - block power on the workload run, tt_025C_1v80
-     - 77.37 mW, of which the SRAMs 42.07 mW and the clock tree 8.12 mW
+     - 74.24 mW, of which the SRAMs 42.04 mW and the clock tree
+       7.20 mW
 
-The power comes from the activity of a simulation without cell delays, so it
-leaves out glitch power.
+These figures come from run so5. The power comes from the activity of a
+simulation without cell delays, so it leaves out glitch power.
 
 Sign-off feeds the block over all its met5 pins. A top that reaches the straps
 only from the block's east and west edges sees more drop inside the block. The
@@ -532,11 +547,11 @@ clocks run at 25 MHz.
 The block's own clock trees add the latency below, from the clock pin to the
 registers. The top's clock tree must allow for it, so that the top's interface
 registers are clocked together with the block's. The figures come from the
-clocks check of run so3. The latency is the mean clock arrival over the port
-registers, which is also the point that the port budgets count from, and the
-port skew is the largest distance of a port register's arrival from that mean.
-The Liberty views carry clock tree delays of their own, but the figures to use
-are these.
+clocks check of run so5 on layout r12. The latency is the mean clock arrival
+over the port registers, which is also the point that the port budgets count
+from, and the port skew is the largest distance of a port register's arrival
+from that mean. The Liberty views carry clock tree delays of their own, but
+the figures to use are these.
 
 .. list-table::
    :header-rows: 1
@@ -548,34 +563,39 @@ are these.
      - port skew, ns
    * - ``clk``
      - ss_100C_1v60
-     - 4.321
-     - 0.095
+     - 3.870
+     - 0.054
    * - ``clk``
      - tt_025C_1v80
-     - 2.390
-     - 0.062
+     - 2.136
+     - 0.036
    * - ``clk``
      - ff_n40C_1v95
-     - 1.592
-     - 0.043
+     - 1.426
+     - 0.027
    * - ``csr_clk``
      - ss_100C_1v60
-     - 1.959
-     - 0.046
+     - 1.738
+     - 0.010
    * - ``csr_clk``
      - tt_025C_1v80
-     - 1.075
-     - 0.024
+     - 0.962
+     - 0.005
    * - ``csr_clk``
      - ff_n40C_1v95
-     - 0.714
-     - 0.015
+     - 0.639
+     - 0.003
 
 The specification allows a port skew of 0.5 ns on ``clk`` and 0.75 ns on
-``csr_clk``. The worst clock slew at a register is 99.8 ps at tt, against the
-specification's 150 ps. Over all registers the ``clk`` arrivals at ss spread
-over 0.383 ns, set by the SRAM read registers at the bank and plane data pins.
-No check bounds that spread, and the hold slack includes it.
+``csr_clk``. The worst clock slew at a register is 96.7 ps at tt, against
+the specification's 150 ps. Over all registers the ``clk`` arrivals at ss
+spread over 0.181 ns. No check bounds that spread, and the hold slack
+includes it. At the port registers layout r12's ``clk`` latency is 0.45 ns
+shorter at ss than r11's (4.321 ns in run so3), because each unit clock gate
+now stands at the centre of its registers. It stays near 4 ns at ss, since
+the clock pin lies near the west end of the north edge and the FFT engine's
+single gate serves 1,194 registers across the north band and down to the
+bank pins.
 
 Port budgets
 ------------
@@ -672,9 +692,10 @@ from the IHP SG13G2 reference cells to the sky130 ones is given in the Memory
 and clock cell map. The block has no clock multiplexer.
 
 The sky130 SRAM macros have a typical Liberty view only. It stands in at every
-corner of the block's timing views, derated by 10%, and the block's power and
-IR drop count each macro at the specification's 6 mW. Every timing, power and
-drop figure that involves an SRAM is therefore an estimate.
+corner of the block's sign-off timing, derated by 10%, and the block's power
+and IR drop count each macro at the specification's 6 mW. The hand-off views
+carry no derate (see Derates), and no port path passes through an SRAM. Every
+timing, power and drop figure that involves an SRAM is an estimate.
 
 IHP reference
 -------------
@@ -696,11 +717,12 @@ the hand-off carries it as ``ihp/ihp.rpt``.
      - value
    * - IHP netlist of the frozen RTL, commit d0f13eb (synthesis record)
      - 35,449 cells, of which 3,264 registers and 7 macros
-   * - record comparison (``ihp/ihp.rpt``), IHP netlist against the ECO netlist of layout r11
+   * - record comparison (``ihp/ihp.rpt``), IHP netlist against the ECO netlist of layout r12
      - all 55 records of the twelve runs equal
 
 Sign-off makes no comparison with the IHP netlist, so the record comparison
-comes from ``make check-ihp`` and not from run so3.
+comes from ``make check-ihp``, run by ``make signoff`` beside run so5, and
+not from so5 itself.
 
 A first comparison on the netlists of commit 9c4f249 found all 54 records of
 the twelve runs equal, and reported a failure all the same: its reset_core run
