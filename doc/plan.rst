@@ -1037,10 +1037,9 @@ The main runs alone, which is what binds at a release, give the same
 coverage and catch 28 of 30 mutants and 18 of 20 in control logic. The
 unaligned run of the extra bench catches the two clock gate mutants. The
 main runs took 40.1 s on the RTL in so5, just over the 40 s they are meant
-to keep to. The two survivors in control logic, 104 and 108,
-change registers of ``rapd_peak`` that are reloaded before every read, so no
-port can see them (run record mutants). The design is not changed to remove
-them.
+to keep to. The two survivors in control logic, 104 and 108, change
+registers of ``rapd_peak`` that are reloaded before every read, so no port
+can see them (run record mutants). The design is not changed to remove them.
 
 Project checks
 ~~~~~~~~~~~~~~
