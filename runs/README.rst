@@ -261,6 +261,15 @@ Whole sign-off runs
      - 0.030%
      - 0
      - `so3.rst <so3.rst>`_
+   * - so5
+     - r12
+     - bbda236
+     - PASS, recorded
+     - +1.87
+     - +0.106
+     - 0.030%
+     - 0
+     - `r12.rst <r12.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.
