@@ -61,7 +61,7 @@ that the sign-off configuration names (the folder of its ``files.def``, today
 ``build/rapd/eco``, layout r12). ``HANDOFF_SOURCE`` may name another layout
 folder. The layout is read as it stands and is never rebuilt by the target,
 so the views always belong to the database that sign-off judged. On layout
-r11 a full build took 70 s.
+r12 a full build took 67 s.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +146,7 @@ and late 1.05 on cell delay, which a global ``set_timing_derate`` of the top
 already does. The SRAMs' 10% does not apply there, because no port path of
 the block passes through an SRAM pin (flat timing at ss finds none in either
 direction). The effect on one arc at ss, at the smallest slews and load, on
-the views of layout r11 (run record Hand-off views and top-level timing):
+the views of layout r12 (run record Hand-off views and top-level timing):
 
 .. list-table::
    :header-rows: 1
@@ -157,16 +157,16 @@ the views of layout r11 (run record Hand-off views and top-level timing):
      - with derate, ns
      - difference, ns
    * - ``s_axis_tdata[0]`` setup to ``clk``
-     - -3.109
-     - -2.867
-     - +0.242
+     - -2.410
+     - -2.170
+     - +0.241
    * - ``s_axis_tdata[0]`` hold to ``clk``
-     - 3.190
-     - 3.432
-     - +0.242
+     - 2.496
+     - 2.737
+     - +0.241
    * - ``clk`` to ``m_axis_tdata[0]``
-     - 5.550
-     - 5.550
+     - 5.335
+     - 5.335
      - 0
 
 Note that a derate applied to the instance scales the clock-to-output arcs,
@@ -174,15 +174,15 @@ which then agree with flat timing, but not the setup and hold arcs of the
 inputs. Those hold the block's clock latency and data delay folded into one
 number, and the block's derate moves that number by 5% of their sum (about
 0.24 ns at ss). A top that times the block by its views alone is therefore
-optimistic on the block's inputs. On layout r11, against flat timing with
-the derates, the top read the input slacks 0.10 to 0.40 ns better at setup
-and 0.10 to 0.30 ns better at hold at ss, and the output slacks 0.11 to
-0.27 ns worse.
+optimistic on the block's inputs. On layout r12, against flat timing with
+the derates, the top read the input slacks 0.12 to 0.36 ns better at setup
+and 0.10 to 0.34 ns better at hold at ss, and the output slacks 0.09 to
+0.23 ns worse.
 Until the interface is timed flat, the top should keep that margin on every
 path into the block. The reset bounds of ``rst_n`` and ``csr_rst_n`` ignore
 clock latency inside the block and cannot be carried by an arc at all. The
-top reads them 1.9 and 2.9 ns looser than they are, and their figures are
-the block's sign-off ones.
+top reads them 2.1 ns (``csr_rst_n``) and 2.9 ns (``rst_n``) looser than they
+are, and their figures are the block's sign-off ones.
 
 Checks
 ~~~~~~
@@ -206,8 +206,8 @@ written SDC and compares every port slack with flat timing of the layout,
 both without derate, at a tolerance of 25 ps. ``rst_n`` and ``csr_rst_n``
 are listed as known differences, for the reason given above, and the target
 fails if either of them agrees. The pair with the 5% derate on both sides is
-reported but not judged. On layout r11 the pair without derate agreed within
-12 ps on every data port (run record Hand-off views and top-level timing).
+reported but not judged. On layout r12 the pair without derate agreed within
+9 ps on every data port (run record Hand-off views and top-level timing).
 
 Not checked: the fast and typical views against flat timing, the abstract's
 obstructions against the GDS, and whether each arc has both its early and

@@ -150,3 +150,23 @@ paths by endpoint, so it does not give the worst path from every input.
 
 Not run: the comparison at tt and ff, where hold at the top matters most,
 and the shift views against flat timing.
+
+Layout r12
+----------
+
+The views were written again from layout r12 at commit e2035ab (``make handoff``, 67 s,
+44 files in the manifest), and ``make handoff-compare`` now judges only the pair without
+derate, with the reset inputs listed as known differences::
+
+   s_axis_tdata[0]      setup_rising   clk      rise_constraint    -2.4102   -2.1695  +0.2407
+   s_axis_tdata[0]      hold_rising    clk      rise_constraint     2.4960    2.7367  +0.2407
+   m_axis_tdata[0]      rising_edge    clk      cell_rise           5.3345    5.3345  +0.0000
+   KNOWN  csr_rst_n input setup: flat 8.873, top 10.979, top-flat +2.106 ns
+   KNOWN  rst_n input setup: flat 5.438, top 8.324, top-flat +2.886 ns
+   caught  fault: csr_rst_n setup moved by 0.050 ns
+   caught  fault: csr_rst_n left out of the top
+   PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+
+Without derate every data port agrees within 9 ps. With the derates on both sides, the
+reported pair reads the inputs 0.10 to 0.36 ns better than flat timing and the outputs
+0.09 to 0.23 ns worse, for the causes above.
