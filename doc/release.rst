@@ -1,0 +1,84 @@
+RAPD release 1.0
+================
+
+Release 1.0 of ``rapd`` is layout r12 of the frozen RTL (commit d0f13eb). The
+release run rebuilds it on a clean checkout with ``make signoff``, which gives
+sign-off's verdict with the release bars and runs the project's own checks,
+and then writes the package below with ``make handoff`` (run record Release
+1.0, which names the commit).
+
+Contents
+--------
+
+``make handoff`` writes the package to ``build/rapd/handoff``, with a
+``manifest.tsv`` that lists every file with its size, SHA-256 and the commit it
+was built from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - contents
+   * - ``rapd.gds``
+     - layout with the kit's cells and SRAMs merged, pins on datatypes 16 and 20
+   * - ``rapd.lef``
+     - abstract: 228 signal pins on met2 at the north edge, ``vccd1`` and
+       ``vssd1`` on the met5 straps, met1 to met4 blocked
+   * - ``rapd.v``
+     - the ECO stage's netlist, with the scan ports
+   * - ``lib/rapd_func_*.lib``, ``lib/rapd_shift_*.lib``
+     - timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, one for the
+       functional mode and one for scan shift, each written alone and without the
+       block's derate
+   * - ``spef/rapd_*.spef``
+     - parasitics of each corner
+   * - ``sdc/rapd_func.sdc``, ``sdc/rapd_shift.sdc``, ``sdc/source/``
+     - the constraints of each mode as the views were written, and the files
+       they come from
+   * - ``pins.rpt``
+     - the view check
+   * - ``doc/cell_map.rst``
+     - the memory and clock-cell map of both kits
+   * - ``ihp/rapd.v``, ``ihp/units.rpt``, ``ihp/ihp.rpt``
+     - the IHP SG13G2 reference netlist of the frozen RTL, its cells per unit,
+       and the report of its testbench runs and record comparison against the
+       sky130 netlist
+
+What the top must do
+--------------------
+
+* Clock: balance the top's interface registers to the block's clock latency at
+  the port registers: ``clk`` 3.87 ns at ss, 2.14 ns at tt and 1.43 ns at ff,
+  ``csr_clk`` 1.74, 0.96 and 0.64 ns, with a port register skew under
+  0.06 ns (run so5). The latency comes from the clock pin at the west end
+  of the north edge and from the transform engine's gated tree (run record
+  c12).
+* Derate: apply the block's sign-off derate to the instance, 0.95 early and
+  1.05 late on cell delay. The views carry none. Keep 0.36 ns of setup and
+  0.34 ns of hold margin on the block's inputs at ss, or time the interface
+  flat, since a derate on the instance scales the folded arcs otherwise than
+  flat timing does (integration notes, Derates).
+* Resets: ``rst_n`` and ``csr_rst_n`` are bounded by the block's SDC without
+  clock latency, which no arc carries. Their arcs read 2.1 and 2.9 ns looser
+  than flat timing; time them with the block's own bound.
+* Power: feed ``vccd1`` and ``vssd1`` on the met5 straps at their pitch and
+  offset. The block's own static drop is 0.030% of the supply on
+  each rail (run so5) with each SRAM at 6 mW, fed at
+  its met5 pins; the top's grid and bumps add theirs to it within the
+  specification's 3%.
+* Pins: keep the north edge free for the 228 signal pins in the order of the
+  integration notes (stream in, records out, AXI4-Lite, scan, each bus LSB
+  first), and route to them on met2 or above.
+* Scan: the eight chains shift at 25 MHz in the shift views. A shift
+  overwrites the SRAMs, so no memory contents survive a scan test.
+
+Known limits
+------------
+
+The README's list of open points and known weaknesses holds for this release:
+the surviving mutants, the one-LSB transform faults seen only through the
+records, the SRAMs' typical-only timing and power, the SRAM writes during
+shift, the IHP reset bypass built from gates, the unsupported short ``rst_n``
+pulse, DRC without density rules, and the idle-clock check that runs in the
+extra bench only.
