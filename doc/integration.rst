@@ -715,8 +715,12 @@ the hand-off carries it as ``ihp/ihp.rpt``.
 
    * - figure
      - value
-   * - IHP netlist of the frozen RTL, commit d0f13eb (synthesis record)
-     - 35,449 cells, of which 3,264 registers and 7 macros
+   * - IHP netlist of the frozen RTL (commit d0f13eb) with the constraints of
+       release 1.0 (commit 6175b05), as compared below
+     - 35,218 cells, of which 3,264 registers and 7 macros
+   * - IHP netlist of the frozen RTL with the earlier 0.5 ns transition limit
+       (synthesis record)
+     - 35,449 cells
    * - record comparison (``ihp/ihp.rpt``), IHP netlist against the ECO netlist of layout r12
      - all 55 records of the twelve runs equal
 
