@@ -270,6 +270,15 @@ Whole sign-off runs
      - 0.030%
      - 0
      - `r12.rst <r12.rst>`_
+   * - release 1.0
+     - r12, rebuilt by ``make signoff`` on a clean checkout
+     - d778e38
+     - PASS with the release bars, record within 2%, own checks pass
+     - +1.87
+     - +0.106
+     - 0.030%
+     - 0
+     - `release.rst <release.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.

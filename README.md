@@ -44,10 +44,15 @@ typical-only Liberty and are estimates.
 
 ## Status
 
-Release 1.0 is layout r12 with the flow of this commit. Run so5 gave SIGNOFF
-PASS on it and recorded its figures; the release run, `make signoff` with the
-release bars and then `make handoff` on a clean checkout, is recorded in
-`runs/release.rst`.
+Release 1.0 is signed off: layout r12, built by the flow of commit d778e38.
+On a clean checkout of that commit with no `build/` folder, `make signoff`
+rebuilt the netlist and the ECO stage's DEF byte for byte as in run so5, gave
+SIGNOFF PASS with the release bars (29 checks, all 19 recorded figures within
+2% of `runs/signoff.csv`, nothing left out), and the project's own checks
+(register structure, scan shift, four-state, final floorplan, IHP records)
+passed; `make handoff` then wrote and checked the package and its manifest.
+Both took 50 minutes together (`runs/release.rst`). Later commits change
+documents and run records only.
 
 Layout r12 replaced r11, which had passed the whole sign-off as well (runs so3
 and so4). r12 places 28,902 cells where r11 placed 39,105: a 0.5 ns
@@ -104,7 +109,7 @@ under `$PDK_ROOT` and the flow scripts under `$FLOW_HOME`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command (its time on a clean clone is in `runs/release.rst`): bench, coverage and mutants, the bank model check, synthesis, layout through placement, equivalence of the placed netlist, early sign-off and the floorplan check |
+| `make ci` | the test command (32.5 minutes on a clean clone of 4281785 on a loaded machine, 15 minutes for the previous release of it): bench, coverage and mutants, the bank model check, synthesis, layout through placement, equivalence of the placed netlist, early sign-off and the floorplan check |
 | `make signoff` | synthesis and layout to GDS with the ECO stage, the whole sign-off with the release bars, then the project's own checks |
 | `make synth`, `make ihp-synth` | sky130 netlist, IHP reference netlist |
 | `make layout-reports` | the clock trees level by level and the cells each layout stage added |
