@@ -52,12 +52,12 @@ SIGNOFF PASS with the release bars (29 checks, all 19 recorded figures within
 (register structure, scan shift, four-state, final floorplan, IHP records)
 passed; `make handoff` then wrote and checked the package and its manifest.
 Both took 50 minutes together (`runs/release.rst`). Later commits change
-documents and run records only.
+documents, run records and the tools' README only.
 
 Layout r12 replaced r11, which had passed the whole sign-off as well (runs so3
 and so4). r12 places 28,902 cells where r11 placed 39,105: a 0.5 ns
 transition limit over the whole block and repairs kept from global placement
-had added about 11,000 buffers that no timing or electrical need asked for
+had added about 10,000 cells that no timing or electrical need asked for
 (`runs/p12.rst`). The clk tree has half the cells and 0.45 ns less latency at
 ss (`runs/c12.rst`). r12 is at least as good as r11 on every figure above.
 
