@@ -26,6 +26,11 @@ their limit once placed: most drivers that synthesis had sized for the estimate 
 0.5 ns at ss with a few loads. The limit was written to hold the SRAM pins to their views'
 0.5 ns and reached every net.
 
+The rebuilt logic (4,617 cells over placement and the tree) is setup repair writing
+cones anew after the tree shifted the clocks, mostly the lanes' and the cancellation's
+adders; it replaced 2,938 synthesized cells, so it adds fewer cells than it shows. The
+980 clock buffers are the subject of record c12.
+
 Trials
 ------
 
