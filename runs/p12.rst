@@ -27,9 +27,10 @@ their limit once placed: most drivers that synthesis had sized for the estimate 
 0.5 ns and reached every net.
 
 The rebuilt logic (4,617 cells over placement and the tree) is setup repair writing
-cones anew after the tree shifted the clocks, mostly the lanes' and the cancellation's
-adders; it replaced 2,938 synthesized cells, so it adds fewer cells than it shows. The
-980 clock buffers are the subject of record c12.
+cones anew, at placement and again after the tree shifted the clocks, mostly in the
+transform engine, the cancellation and the correlator. It replaced 2,938 synthesized
+cells, so it adds fewer cells than it shows. The 980 clock buffers are the subject of
+record c12.
 
 Trials
 ------
