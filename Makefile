@@ -159,6 +159,10 @@ check-floorplan: $(PLACED_DB) $(SYNTH_NETLIST)
 # SIGN-OFF
 SIGNOFF_JOBS ?= $(TOOL_THREADS)
 
+# The mutant check repeats all fourteen bench runs for each mutant and took
+# 26 of CI's 29 minutes on four jobs.
+CI_BENCH_JOBS ?= 8
+
 # The project's own checks run after sign-off whatever its verdict, and
 # either failing fails the target.
 signoff: $(SRAM_POWER_LIBS) eco
@@ -170,7 +174,7 @@ signoff: $(SRAM_POWER_LIBS) eco
 # placed database's own checks, equivalence of the placed netlist, the early
 # sign-off of its constraints and taps, and the floorplan targets.
 ci-bench:
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
+	signoff run signoff/$(TOP).toml -j $(CI_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
 
 ci-model:
 	$(PYTHON) model/check_banks.py
