@@ -69,7 +69,10 @@ with no local changes.
 The test command ``.ci/run`` passed on a clean clone of commit 4281785 (the same flow and
 bench; later commits changed documents, run records and ``runs/signoff.csv`` only) with
 an empty ``HOME`` in 32.5 minutes,
-while runs so5 and this release run shared the machine. On an idle machine the previous
-release of the command took 15 minutes; the mutant check now also runs the extra bench.
+while runs so5 and this release run shared the machine, and in 29 minutes on a clean
+clone of 36754a6 on an idle machine, 26 of them in the mutant check, which now also runs
+the extra bench. With that check on eight jobs (commit 8b8ccf2) it passed on a clean
+clone of 8b8ccf2 with an empty ``HOME`` in 19 minutes.
 
-Commits after d778e38 change documents, run records and the tools' README only.
+Commits after d778e38 change documents, run records, the tools' README and the job count
+of the CI target only.

@@ -52,7 +52,8 @@ SIGNOFF PASS with the release bars (29 checks, all 19 recorded figures within
 (register structure, scan shift, four-state, final floorplan, IHP records)
 passed; `make handoff` then wrote and checked the package and its manifest.
 Both took 50 minutes together (`runs/release.rst`). Later commits change
-documents, run records and the tools' README only.
+documents, run records, the tools' README and the job count of the CI target
+only.
 
 Layout r12 replaced r11, which had passed the whole sign-off as well (runs so3
 and so4). r12 places 28,902 cells where r11 placed 39,105: a 0.5 ns
@@ -109,7 +110,7 @@ under `$PDK_ROOT` and the flow scripts under `$FLOW_HOME`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command (32.5 minutes on a clean clone of 4281785 on a loaded machine, 15 minutes for the previous release of it): bench, coverage and mutants, the bank model check, synthesis, layout through placement, equivalence of the placed netlist, early sign-off and the floorplan check |
+| `make ci` | the test command (19 minutes on a clean clone of 8b8ccf2 with an empty HOME): bench, coverage and mutants, the bank model check, synthesis, layout through placement, equivalence of the placed netlist, early sign-off and the floorplan check |
 | `make signoff` | synthesis and layout to GDS with the ECO stage, the whole sign-off with the release bars, then the project's own checks |
 | `make synth`, `make ihp-synth` | sky130 netlist, IHP reference netlist |
 | `make layout-reports` | the clock trees level by level and the cells each layout stage added |
