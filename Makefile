@@ -133,6 +133,7 @@ equivalence: $(EQ_DIR)/pass
 # Scan shift, four-state, IHP record, final floorplan and register checks.
 include tools/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # PLACED CHECKS
 # The placed database must hold legal, fixed macros and no supply pin off

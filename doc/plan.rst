@@ -1082,3 +1082,37 @@ the ECO stage's layout of r12, run by ``make signoff`` beside run so5. There
 the IHP netlist and the sky130 final netlist give the same 55 records over the
 twelve runs, and every run passes on both. The comparison before the
 capture's reset fix had failed reset_core on both netlists.
+
+ECO 1: SRAM deselect in scan shift
+----------------------------------
+
+In release 1.0 every SRAM select and write enable comes from scan flops, so
+in shift mode the chain contents select the macros at random at 25 MHz. A
+chain flush then overwrites the preamble spectrum that the host loaded, and
+the seven macros draw access current in every shift cycle, which no power or
+IR figure counts. Release 1.1 fixes this as a functional ECO on the routed
+database of layout r12.
+
+* While ``scan_en`` is 1 no SRAM port is selected. On sky130 ``csb0`` and
+  ``csb1`` are held at 1, which is 13 pins, since port 1 of the capture
+  macro is tied off already. On IHP the active-high memory enables are held
+  at 0, which is 12 pins, since capture and preamble are single-port there.
+  With ``scan_en`` at 0 the function is that of release 1.0.
+* ``scan_en`` gates the selects, not ``test_mode``, because the reset_core
+  run writes the preamble with ``test_mode`` at 1 and expects the writes to
+  land.
+* Each wrapper takes ``scan_en`` as a port, and ``rapd.sv`` connects it. The
+  frozen RTL stays as released; the change is a patch that make applies to a
+  copy, with its own design description.
+* The layout change keeps every select driver of r12 and inserts one OR gate
+  between it and its pin, fed from the nearest buffer of the ``scan_en``
+  tree. No cell of r12 is moved or removed. The ECO adds at most 26 cells:
+  the 13 gates and at most one buffer for each, if hold, transition or the
+  router asks for it.
+* Each select path gains one gate, about 0.2 ns at ss against 1.87 ns of
+  setup slack in r12. The gates switch only with the selects, so power and
+  IR drop stay within a few tenths of a percent of r12's.
+* Both sign-off modes hold ``scan_en`` by case analysis, so no path from it
+  is timed there. The ECO's sign-off adds a mode ``capture``: both clocks at
+  40 ns, ``test_mode`` at 1 and ``scan_en`` free with its [0, 5] ns input
+  delay. It is run on r12 first and then on the ECO.
