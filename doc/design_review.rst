@@ -8,7 +8,8 @@ clock, reset and power plans, and the design's own hazards) and reported only
 faults they could show. A second review of the fixed plan added six cases on
 windowing, numerics and resets (S1 to S6). Our own runs later found seven
 more faults (F1 to F7), one of which changed the floorplan and one the
-constraints and placement. The tables keep each fault, its fix and what
+constraints and placement. The plan of ECO 1 had a review of its own (E1 to
+E4). The tables keep each fault, its fix and what
 covers it. Bench runs are named as in the testbench's
 run list, and each figure names the run that gave it. What is still open is
 listed after the tables.
@@ -329,6 +330,98 @@ Found in our own runs
      - The unaligned run of the extra bench catches both mutants. The checker
        failed on copies of the RTL with either fault. It does not run on a
        netlist and does not count at a release.
+
+ECO 1: SRAM deselect in scan shift
+----------------------------------
+
+ECO 1 is the change of release 1.1: no SRAM port is selected while
+``scan_en`` is 1. Its plan was read against the requirements and the
+released project (the RTL wrappers, constraints, sign-off configuration,
+testbench and scan shift simulation) by an engineer who had no part in it,
+and no flow was run for the review.
+
+The review found these points sound. With ``scan_en`` at 0 the function is
+that of release 1.0. sky130 has 13 select pins to gate, because port 1 of the
+capture macro is tied off already. ``scan_en`` is the right input to gate
+with, and ``test_mode`` is not, because the reset_core run writes the
+preamble with ``test_mode`` at 1 and expects the writes to land. One gate on
+each select path fits in the +1.87 ns of setup slack that layout r12 has at
+the slow corner (run so5). No unknown from a deselected macro enters the
+scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The last load can leave the preamble write enable register at 1, with
+       chain data in its address and data registers, which have no reset.
+       The tester then lowers ``scan_en`` with ``csr_rst_n`` low. The
+       enable's synchronous reset clears it only at the first ``csr_clk``
+       edge, and at the ``clk`` edge that comes with it the macro, no longer
+       deselected, writes a byte of chain data. About half of all random
+       loads would still corrupt the preamble with the ECO in place.
+     - The interface note specifies the exit from shift: the last load is
+       the reset state, and both resets are held low through the first
+       ``clk`` edge with ``scan_en`` at 0. A capture cycle can still access
+       the macros, so the preamble is reloaded after any scan test with
+       capture.
+     - The ECO's shift simulation (``make eco-check-scan``) requires that no
+       SRAM port is selected in any shift cycle, nor at the exit edge after
+       a reset-state load with both resets low. Its bad input is the final
+       netlist of layout r12. The exit sequence and the reload stand in the
+       interface note (section Scan test) and in the integration notes'
+       test program.
+   * - E2
+     - medium
+     - Both sign-off modes of release 1.0 hold ``scan_en`` by case analysis
+       (1 in shift, 0 in func), so no path from it is timed, neither to the
+       13 new gates nor to the scan enables and clock gate test enables that
+       r12 already has. A late fall of ``scan_en`` before the capture edge,
+       or a hold miss after it, would pass sign-off.
+     - The ECO's sign-off adds a mode ``capture``: both clocks at 40 ns,
+       ``test_mode`` at 1 and ``scan_en`` free with its input delay of 0 to
+       5 ns, so both of its edges are timed at the slow and fast corners.
+     - Mode ``capture`` in run so6, on layout r12 itself, for the paths that
+       r12 already has, and in run so7, the whole sign-off of the ECO layout.
+   * - E3
+     - low
+     - The IHP macros have active-high memory enables and no ``csb``. A gate
+       copied from sky130 (``A_MEN = wr_en | scan_en``) would select the
+       port in every shift cycle and, with its write enable tied active,
+       write in each. IHP has 12 enables, not 13. Nothing else would catch
+       it, because the IHP netlist has no chains and every compared run
+       holds ``scan_en`` at 0.
+     - The IHP wrappers gate each enable with ``~scan_en``, and the plan
+       names both pin counts.
+     - The IHP enable check (``make eco-check-ihp-enables``) requires every
+       memory enable of the IHP netlist to be inactive with ``scan_en`` at
+       1, and its bad input is the IHP netlist of release 1.0. The IHP
+       record comparison runs again on the IHP netlist of the patched RTL.
+   * - E4
+     - low
+     - Taking in the resynthesized select cone would sweep each inverter
+       that drove a select pin in r12, which removes a start cell and fails
+       the frozen placement check of the ECO's sign-off.
+     - The ECO keeps every select driver of r12 and inserts one gate between
+       it and its pin, so no cell is removed.
+     - The frozen check of run so7 against layout r12 (ports, pins, pin
+       order, outline, clock tree, placement and logic), with its goals of
+       no cell moved or removed (``cells_moved`` and ``cells_removed`` at
+       most 0) and at most 26 cells added.
+
+No bench run can see ECO 1. Every run holds ``scan_en`` at 0, where the new
+gates pass each select unchanged, and a run with ``scan_en`` at 1 would shift
+the scan chains of the netlists on which sign-off repeats the bench. A mutant
+drawn in the new gating that survives the benches is therefore listed as a
+survivor for this reason. The ECO's shift simulation on the final netlist is
+the test that sees the gates.
 
 Open
 ----
