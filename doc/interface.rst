@@ -99,7 +99,7 @@ Ports
      - in
      - 1
      -
-     - scan shift enable, 0 in functional mode
+     - scan shift enable, 0 in functional mode (see Scan test)
    * - ``test_mode``
      - in
      - 1
@@ -122,7 +122,8 @@ Clocks
 ``clk`` runs at 80 MHz and ``csr_clk`` at 40 MHz. Both come from one source,
 so they are synchronous with rising edges aligned, and every ``csr_clk`` edge
 falls on every other ``clk`` edge. The stream ports are timed on ``clk`` and
-the AXI4-Lite port on ``csr_clk``. In scan shift both clocks run at 25 MHz.
+the AXI4-Lite port on ``csr_clk``. In a scan test, in shift and capture alike,
+both clocks run at 25 MHz.
 
 Sample input
 ------------
@@ -255,7 +256,8 @@ Registers
      - PREAMBLE
      - WO
      - word j: [7:0] I of P[2j], [15:8] Q of P[2j], [23:16] I of P[2j+1], [31:24] Q of P[2j+1]
-     - kept over both resets, undefined at power-up
+     - kept over both resets, undefined at power-up and after a scan test
+       with capture cycles
 
 Bits outside the listed fields read 0 and ignore writes.
 
@@ -457,3 +459,40 @@ Requests that meet
    * - sample write and window load on the capture memory in one cycle
      - the sample write goes first and the load waits a cycle; seen at the
        ports only as time
+
+Scan test
+---------
+
+The block has full scan in eight chains, ``scan_in[i]`` to ``scan_out[i]``.
+A scan test loads the chains with ``scan_en`` at 1, gives capture cycles with
+``scan_en`` at 0, and unloads them, with ``test_mode`` at 1 throughout. While
+``test_mode`` is 1 the reset synchronizers are bypassed, so ``rst_n`` and
+``csr_rst_n`` act on the registers directly.
+
+From release 1.1, no SRAM port is selected while ``scan_en`` is 1, whatever
+the chains hold. Shifting then neither reads nor writes any memory, and the
+preamble is kept through the shift. In release 1.0 the chain contents reach
+the SRAM selects and write enables, so any shift can overwrite the preamble.
+The IHP reference netlist behaves in the same way at its memory enables.
+
+The first ``clk`` edge with ``scan_en`` at 0 acts on whatever the last load
+left in the registers that drive the SRAM pins. The preamble write enable is
+reset synchronously on ``csr_clk``, and its address and data registers have
+no reset. A load that leaves the enable at 1 therefore writes a byte of chain
+data into the preamble at that edge, even while ``csr_rst_n`` is low. At the
+end of a scan test the tester therefore leaves shift in this order:
+
+#. The last load is the reset state, in which every register that has a
+   reset holds its reset value, so every SRAM select and write enable
+   register is 0.
+#. ``rst_n`` and ``csr_rst_n`` are low before ``scan_en`` falls, and stay
+   low through the first rising edge of ``clk`` and ``csr_clk`` with
+   ``scan_en`` at 0.
+#. ``test_mode`` falls while both resets are still low. The resets are then
+   released as after power-up, and software sets up the registers again.
+
+A capture cycle runs the function on the loaded state, so it can read and
+write every macro, the preamble included. After a scan test with capture
+cycles the preamble is undefined, and software must load it again before it
+sets ENABLE. A test that only shifts, and leaves shift as above, keeps the
+preamble.
