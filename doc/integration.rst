@@ -53,6 +53,10 @@ results are these, beside those of run so3 on layout r11.
 DRC and LVS do not look inside the SRAMs, which are the PDK's own macros, and
 DRC ran without the density rules.
 
+Release 1.1 is handed off from the database of ECO 1, which is layout r12 with
+one gate added in front of each SRAM select pin (see Test). Its whole sign-off
+is run so7. The figures in these notes are those of layout r12 and run so5.
+
 Views
 -----
 
@@ -674,6 +678,10 @@ synchronizers so that the tester holds the resets.
      - 1, 1
      - both at 40 ns
      - ``sdc/rapd_shift.sdc``
+   * - capture
+     - free, 1
+     - both at 40 ns
+     - mode ``capture`` of the release 1.1 sign-off
 
 Every flop is on one of the chains, balanced within 5%. The ``csr_clk`` flops
 sit at the head of chain 7, which passes to the ``clk`` flops through a lockup
@@ -683,6 +691,28 @@ scan output and length, then one line for each cell from scan input to scan
 output with its instance, cell and clock. The lockup latch is listed with the
 clock ``lockup`` and takes no shift cycle. ``make check-scan`` shifts a
 pattern through every chain of the final netlist.
+
+Mode ``capture`` times both edges of ``scan_en`` to the scan flops, the clock
+gates' test enables and, from release 1.1, the SRAM select gates, with the
+test ports' input delay of 0 to 5 ns (see Port budgets). The tester must
+switch ``scan_en`` within that window.
+
+From release 1.1 no SRAM port is selected while ``scan_en`` is 1, so a shift
+leaves the memories as they were. The first clock edge with ``scan_en`` at 0
+still acts on the loaded enable registers, and a capture cycle can read and
+write every macro. The test program therefore ends every scan test in this
+order (the reasons are in the RAPD interface note, section Scan test):
+
+#. Shift in the reset state as the last load, so that every SRAM select and
+   write enable register is 0.
+#. Pull ``rst_n`` and ``csr_rst_n`` low, then lower ``scan_en``, and keep
+   both resets low through the next rising edge of ``clk`` and ``csr_clk``.
+#. Lower ``test_mode`` with both resets still low, then release the resets.
+
+After a scan test with capture cycles the preamble is undefined. Software
+loads the preamble and sets up the registers again before it sets ENABLE.
+With release 1.0 this also holds after a test that only shifts, because
+there the chain contents select the macros in every shift cycle.
 
 Memories and clock cells
 ------------------------
@@ -724,6 +754,10 @@ the hand-off carries it as ``ihp/ihp.rpt``.
    * - record comparison (``ihp/ihp.rpt``), IHP netlist against the ECO netlist of layout r12
      - all 55 records of the twelve runs equal
 
+For release 1.1 the IHP reference is synthesized from the RTL with ECO 1
+applied, in which every IHP memory enable is held inactive while ``scan_en``
+is 1, and its records are compared again.
+
 Sign-off makes no comparison with the IHP netlist, so the record comparison
 comes from ``make check-ihp``, run by ``make signoff`` beside run so5, and
 not from so5 itself.
@@ -733,3 +767,94 @@ the twelve runs equal, and reported a failure all the same: its reset_core run
 failed on both netlists alike, on when the sample port opens after ``rst_n``.
 Those netlists predate commit d0f13eb, which opens the port in the cycle after
 ``rst_n`` ends.
+
+Cell count
+~~~~~~~~~~
+
+The IHP netlist has 35,218 cells where the sky130 synthesis of the same RTL
+and constraints gives 21,445. Both counts include the seven macros and the
+3,264 registers, and both come from the flat cell reports of the release 1.0
+synthesis runs (the 21,425 logic cells in the first table are sign-off's
+count of the same sky130 netlist). The difference lies in the two cell
+libraries, not in the design, and the table gives the cell types that differ
+most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - cell type
+     - sky130
+     - IHP
+     - difference
+   * - full adder
+     - 2,544
+     - 0
+     - -2,544
+   * - majority
+     - 27
+     - 0
+     - -27
+   * - XOR, XNOR
+     - 3,339
+     - 6,194
+     - +2,855
+   * - two-input NAND, NOR (also with one inverted input)
+     - 2,653
+     - 9,627
+     - +6,974
+   * - other AND, OR, NAND, NOR
+     - 669
+     - 1,194
+     - +525
+   * - AND-OR, OR-AND
+     - 6,967
+     - 10,331
+     - +3,364
+   * - buffer
+     - 11
+     - 2,909
+     - +2,898
+   * - inverter
+     - 1,947
+     - 1,677
+     - -270
+   * - flip-flop without reset pin, with or without enable
+     - 3,086
+     - 0
+     - -3,086
+   * - flip-flop with reset or set pin
+     - 178
+     - 3,264
+     - +3,086
+   * - mux, tie cell, clock gate, SRAM macro
+     - 24
+     - 22
+     - -2
+   * - total
+     - 21,445
+     - 35,218
+     - +13,773
+
+* The IHP library has no full adder and no majority cell. The sky130 netlist
+  uses 2,544 full adders, 2,338 of them in the two lanes, cancel and the
+  correlator, whose Booth multipliers sum their partial products in Wallace
+  trees. On IHP the same sums and carries are built from XOR, XNOR and
+  two-input gates. These four modules hold 10,039 of the 13,773 extra cells.
+* The IHP library has five AND-OR and OR-AND cells (``a21o``, ``a21oi``,
+  ``a221oi``, ``a22oi``, ``o21ai``), where the sky130 netlist uses about
+  forty kinds. Functions such as ``o22ai``, ``a22o`` and ``a221o`` (2,224
+  cells on sky130) are built from two-input gates on IHP.
+* The IHP library sets a default fanout limit of 8, and synthesis buffers the
+  nets above it, which accounts for most of the 2,909 buffers. The sky130
+  library sets no fanout limit, so its synthesis leaves high-fanout nets to
+  the layout, whose repair steps add their buffers (run record r12).
+* Every IHP flip-flop has a reset pin. The registers without a reset, 2,490
+  plain and 596 with an enable on sky130, become flip-flops with reset on
+  IHP, and each enable becomes gates in front of the flip-flop. Their 3,086
+  reset pins are tied high by one tie cell, which the synthesis check report
+  lists with 3,109 loads against the limit of 8. The reference is not
+  placed, so that net is left as synthesized.
+
+Multiplexers and tie cells are not where the difference lies: both netlists
+use fewer than ten of each.
