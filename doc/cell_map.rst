@@ -117,6 +117,30 @@ On every IHP macro ``A_DLY`` and ``B_DLY`` are tied to 1, as the datasheets
 require. The BIST interface is held inactive: ``A_BIST_EN`` and ``B_BIST_EN``
 are 0, and the BIST clocks, enables, addresses, data and masks are 0.
 
+From release 1.1 every memory wrapper also has a ``scan_en`` input, which
+gates the select or enable of each port in the tables above, so that no port
+is selected while ``scan_en`` is 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit
+     - Gating
+     - Pins
+   * - sky130
+     - ``csb = (as above) | scan_en``
+     - 13: ``csb0`` of the capture macro, ``csb0`` and ``csb1`` of each bank,
+       the plane and the preamble
+   * - IHP SG13G2
+     - ``MEN = (as above) & !scan_en``
+     - 12: ``A_MEN`` of the capture and preamble macros, ``A_MEN`` and
+       ``B_MEN`` of each bank and the plane
+
+The sky130 capture macro's ``csb1`` is tied to 1 already. Write enables,
+addresses and data are not gated, because a deselected port ignores them. In
+the sky130 layout each gate stands between the select driver of layout r12
+and its macro pin.
+
 Supply pins are not connected in the RTL. The flow joins them (sky130
 ``vccd1``/``vssd1``, IHP ``VDD``/``VSS``/``VDDARRAY``).
 
