@@ -341,8 +341,8 @@ testbench and scan shift simulation) by an engineer who had no part in it,
 and no flow was run for the review.
 
 The review found these points sound. With ``scan_en`` at 0 the function is
-that of release 1.0. sky130 has 13 select pins to gate, because port 1 of the
-capture macro is tied off already. ``scan_en`` is the right input to gate
+that of release 1.0. On sky130 there are 13 select pins to gate, because
+port 1 of the capture macro is tied off already. ``scan_en`` is the right input to gate
 with, and ``test_mode`` is not, because the reset_core run writes the
 preamble with ``test_mode`` at 1 and expects the writes to land. One gate on
 each select path fits in the +1.87 ns of setup slack that layout r12 has at
