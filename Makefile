@@ -9,7 +9,7 @@ endif
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth ihp-synth equivalence views signoff ci ci-bench ci-model check-floorplan
+.PHONY: FORCE synth ihp-synth equivalence views signoff ci ci-bench ci-eco-bench ci-model check-floorplan
 
 PYTHON ?= python3
 STAMP := $(PYTHON) scripts/stamp.py
@@ -132,8 +132,8 @@ equivalence: $(EQ_DIR)/pass
 # OWN CHECKS
 # Scan shift, four-state, IHP record, final floorplan and register checks.
 include tools/checks.mk
-include flow/handoff.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # PLACED CHECKS
 # The placed database must hold legal, fixed macros and no supply pin off
@@ -164,14 +164,18 @@ SIGNOFF_JOBS ?= $(TOOL_THREADS)
 # 26 of CI's 29 minutes on four jobs.
 CI_BENCH_JOBS ?= 8
 
-# The project's own checks run after sign-off whatever its verdict, and
-# either failing fails the target.
-signoff: $(SRAM_POWER_LIBS) eco
-	signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS); status=$$?; \
-	  $(MAKE) -k own-checks || status=1; exit $$status
+# Release 1.0 (layout r12) and release 1.1 (r12 with ECO 1) are signed off
+# one after the other. The project's own checks run on both layouts whatever
+# the verdicts, and any failure fails the target.
+signoff: $(SRAM_POWER_LIBS) eco eco-layout
+	status=0; \
+	  signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/$(TOP)_eco1.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) -k own-checks eco-checks || status=1; exit $$status
 
 # CI
-# Bench, coverage and mutants, the model, then synthesis and the flow through placement with the
+# Bench, coverage and mutants, the model, the ECO's bench on its patched copy,
+# then synthesis and the flow through placement with the
 # placed database's own checks, equivalence of the placed netlist, the early
 # sign-off of its constraints and taps, and the floorplan targets.
 ci-bench:
@@ -180,8 +184,13 @@ ci-bench:
 ci-model:
 	$(PYTHON) model/check_banks.py
 
+# The ECO's lock, design description and bench, on the patched copy.
+ci-eco-bench: eco-rtl
+	signoff run signoff/$(TOP)_eco1.toml -j $(CI_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/eco1_bench
+
+# The ECO's bench runs beside synthesis, which takes four threads.
 ci: ci-bench ci-model
-	$(MAKE) synth
+	$(MAKE) -j 2 --output-sync=target ci-eco-bench synth
 	$(MAKE) place
 	$(MAKE) $(PLACED_NETLIST)
 	$(MAKE) equivalence EQ_NAME=placed EQ_NETLIST=$(PLACED_NETLIST) EQ_WALL_SECONDS=600

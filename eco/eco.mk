@@ -60,3 +60,49 @@ $(ECO_IHP_NETLIST): $(ECO_IHP_DIR)/inputs.sha
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 eco-ihp-synth: $(ECO_IHP_NETLIST)
+
+# ECO LAYOUT FILES
+ECO_NETLIST := $(ECO_DIR)/$(TOP).v
+ECO_DEF := $(ECO_DIR)/$(TOP).def
+ECO_DB := $(ECO_DIR)/$(TOP).odb
+
+# OWN CHECKS ON THE ECO
+# The release 1.0 checks, run on the ECO's netlists and layout, beside the
+# ECO's shift check with the SRAM select watch and the IHP enable proof.
+ECO_CHECK_DIR := $(ECO_DIR)/own
+
+.PHONY: eco-check-structure eco-check-xprop eco-check-final-floorplan eco-check-ihp
+
+eco-check-structure: $(ECO_SYNTH_NETLIST) $(ECO_IHP_NETLIST) $(SRAM_FLOW_LIBS)
+	$(PYTHON) scripts/check_structure.py --netlist $(ECO_SYNTH_NETLIST) $(SYNTH_LIBS:%=--lib %) \
+	  --out $(ECO_CHECK_DIR)/structure/sky130 --faults
+	$(PYTHON) scripts/check_structure.py --netlist $(ECO_IHP_NETLIST) $(IHP_LIBS:%=--lib %) \
+	  --out $(ECO_CHECK_DIR)/structure/ihp --faults
+
+eco-check-xprop: $(ECO_DB) $(ECO_SYNTH_NETLIST)
+	$(PYTHON) scripts/check_xprop.py --netlist final=$(ECO_NETLIST) --netlist synth=$(ECO_SYNTH_NETLIST) \
+	  --lib $(CELL_LIB) $(SKY130_SIM_ARGS) --out $(ECO_CHECK_DIR)/xprop --faults
+
+eco-check-final-floorplan: $(ECO_DB) $(ECO_SYNTH_NETLIST)
+	@mkdir -p $(ECO_CHECK_DIR)
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_DEF) --settings flow/settings.tcl --netlist $(ECO_SYNTH_NETLIST) \
+	  $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
+	  > $(ECO_CHECK_DIR)/final_floorplan.rpt 2>&1; status=$$?; cat $(ECO_CHECK_DIR)/final_floorplan.rpt; exit $$status
+
+# Every bench run on the ECO's sky130 netlist and on the IHP netlist of the
+# patched RTL, their records compared run by run.
+eco-check-ihp: $(ECO_DB) $(ECO_IHP_NETLIST)
+	status=0; \
+	$(PYTHON) scripts/check_ihp.py capture --label sky130 --netlist $(ECO_NETLIST) $(SKY130_SIM_ARGS) \
+	  --out $(ECO_CHECK_DIR)/ihp/sky130 || status=1; \
+	$(PYTHON) scripts/check_ihp.py capture --label ihp --netlist $(ECO_IHP_NETLIST) $(IHP_SIM_ARGS) \
+	  --out $(ECO_CHECK_DIR)/ihp/ihp || status=1; \
+	$(PYTHON) scripts/check_ihp.py capture --label ihp-fault --netlist $(ECO_IHP_NETLIST) $(IHP_SIM_ARGS) \
+	  --runs '$(CHECK_FAULT_RUN)' --invert-output 'm_axis_tdata[9]' --out $(ECO_CHECK_DIR)/ihp/fault; \
+	$(PYTHON) scripts/check_ihp.py compare --reference $(ECO_CHECK_DIR)/ihp/sky130 --other $(ECO_CHECK_DIR)/ihp/ihp \
+	  --report $(ECO_CHECK_DIR)/ihp/ihp.rpt --faults --fault-capture $(ECO_CHECK_DIR)/ihp/fault || status=1; \
+	exit $$status
+
+include eco/layout.mk
+
+eco-checks: eco-check-structure eco-check-scan eco-check-xprop eco-check-final-floorplan eco-check-ihp eco-check-ihp-enables
