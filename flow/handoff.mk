@@ -3,13 +3,17 @@
 # judges: the folder of files.def in the sign-off configuration, unless
 # HANDOFF_SOURCE names another. That layout is taken as it stands and is
 # never rebuilt here, so the views are those of the signed-off database.
-# Included after flow/flow.mk and tools/checks.mk, whose settings, router
+# Release 1.1 is layout r12 with ECO 1, so the package comes from the ECO's
+# configuration, IHP netlist and record comparison. Included after
+# flow/flow.mk, tools/checks.mk and eco/eco.mk, whose settings, router
 # environment and own-check reports it uses.
-HANDOFF_SIGNOFF ?= signoff/$(TOP).toml
+HANDOFF_SIGNOFF ?= signoff/$(TOP)_eco1.toml
+HANDOFF_IHP_NETLIST ?= $(ECO_IHP_NETLIST)
+HANDOFF_CHECK_DIR ?= $(ECO_CHECK_DIR)
 ifeq ($(origin HANDOFF_SOURCE),undefined)
 HANDOFF_SOURCE := $(shell $(PYTHON) scripts/handoff_manifest.py source --config $(HANDOFF_SIGNOFF))
 endif
-HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_DIR ?= $(ECO_DIR)/handoff
 HANDOFF_DB := $(HANDOFF_SOURCE)/rapd.odb
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
@@ -109,23 +113,23 @@ $(HANDOFF_DIR)/doc/cell_map.rst: doc/cell_map.rst
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/ihp/rapd.v: $(IHP_NETLIST)
+$(HANDOFF_DIR)/ihp/rapd.v: $(HANDOFF_IHP_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/ihp/units.rpt: $(IHP_NETLIST)
+$(HANDOFF_DIR)/ihp/units.rpt: $(HANDOFF_IHP_NETLIST)
 	@mkdir -p $(@D)
-	cp $(IHP_DIR)/units.rpt $@
+	cp $(dir $(HANDOFF_IHP_NETLIST))units.rpt $@
 
-HANDOFF_IHP_REPORT := $(CHECK_DIR)/ihp/ihp.rpt
-HANDOFF_IHP_CAPTURE := $(CHECK_DIR)/ihp/sky130/records.json
+HANDOFF_IHP_REPORT := $(HANDOFF_CHECK_DIR)/ihp/ihp.rpt
+HANDOFF_IHP_CAPTURE := $(HANDOFF_CHECK_DIR)/ihp/sky130/records.json
 
-$(HANDOFF_DIR)/ihp/ihp.rpt: $(HANDOFF_IHP_REPORT) $(IHP_NETLIST) $(HANDOFF_STAMP)
+$(HANDOFF_DIR)/ihp/ihp.rpt: $(HANDOFF_IHP_REPORT) $(HANDOFF_IHP_NETLIST) $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
 	@grep -q '"netlist": "$(HANDOFF_SOURCE)/rapd.v"' $(HANDOFF_IHP_CAPTURE) \
 		|| { echo "$(HANDOFF_IHP_CAPTURE) compares another sky130 netlist than $(HANDOFF_SOURCE)/rapd.v"; exit 1; }
-	@test $(HANDOFF_IHP_REPORT) -nt $(IHP_NETLIST) -a $(HANDOFF_IHP_REPORT) -nt $(HANDOFF_SOURCE)/rapd.v \
-		|| { echo "$(HANDOFF_IHP_REPORT) is older than a netlist it compares: run make check-ihp"; exit 1; }
+	@test $(HANDOFF_IHP_REPORT) -nt $(HANDOFF_IHP_NETLIST) -a $(HANDOFF_IHP_REPORT) -nt $(HANDOFF_SOURCE)/rapd.v \
+		|| { echo "$(HANDOFF_IHP_REPORT) is older than a netlist it compares: run make eco-check-ihp"; exit 1; }
 	@tail -n 1 $(HANDOFF_IHP_REPORT) | grep "^IHP PASS" \
 		|| { echo "$(HANDOFF_IHP_REPORT) does not end in a pass"; exit 1; }
 	cp $(HANDOFF_IHP_REPORT) $@

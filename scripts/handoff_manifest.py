@@ -4,6 +4,7 @@ import argparse
 import hashlib
 import os
 import pathlib
+import re
 import subprocess
 import sys
 import tomllib
@@ -13,12 +14,25 @@ class ManifestError(Exception):
     pass
 
 
+def expand(path, variables):
+    """A path with the configuration's [vars] put in, as sign-off reads it."""
+    def value(match):
+        name = match.group(1) or match.group(2)
+        if name in ("PDK_ROOT", "FLOW_HOME"):
+            return match.group(0)
+        if name not in variables:
+            raise ManifestError(f"{path}: ${name} is not among the configuration's [vars]")
+        return str(variables[name])
+    return re.sub(r"\$\{(\w+)\}|\$(\w+)", value, path)
+
+
 def source(args):
     """The folder of the layout that the sign-off configuration names."""
     with open(args.config, "rb") as stream:
         config = tomllib.load(stream)
     files = config.get("files", {})
-    folders = {os.path.dirname(files[key]) for key in ("def", "gds") if key in files}
+    variables = config.get("vars", {})
+    folders = {os.path.dirname(expand(files[key], variables)) for key in ("def", "gds") if key in files}
     if len(folders) != 1:
         raise ManifestError(f"{args.config}: [files] def and gds name {sorted(folders) or 'no'} folders, need one")
     print(folders.pop())
