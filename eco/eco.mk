@@ -7,6 +7,7 @@ ECO_DIR := build/rapd_eco1
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := eco/design.json
 ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES += eco/scan_check.patch
 
 .PHONY: eco-rtl eco-synth eco-ihp-synth eco-layout eco-signoff eco-checks
 
