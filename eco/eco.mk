@@ -107,3 +107,5 @@ eco-check-ihp: $(ECO_DB) $(ECO_IHP_NETLIST)
 include eco/layout.mk
 
 eco-checks: eco-check-structure eco-check-scan eco-check-xprop eco-check-final-floorplan eco-check-ihp eco-check-ihp-enables
+
+include eco/checks.mk
