@@ -129,8 +129,9 @@ plusargs = ["+test=reenable", "+test=unaligned"]
 [frozen]
 start = "build/rapd/eco/rapd.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = ["eco1_*"]
-reason = "eco1_* are the thirteen OR gates that hold each SRAM select high while scan_en is 1, between each select's old driver and its pin, with their nets and any buffer that their timing needs"
+except = ["u_bank_ram[0].u_macro", "u_bank_ram[1].u_macro", "u_bank_ram[2].u_macro", "u_bank_ram[3].u_macro",
+          "u_capture_ram.u_macro", "u_plane_ram.u_macro", "u_preamble_ram.u_macro"]
+reason = "each SRAM's select pins now come through one of the thirteen eco1_deselect_* OR gates, which hold the select high while scan_en is 1; each gate sits between the select's old driver and its pin, so the macro's select logic differs from r12's on purpose"
 
 # GOALS
 # No cell of r12 moves or goes. The plan allows thirteen gates and at most
