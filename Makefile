@@ -167,7 +167,7 @@ CI_BENCH_JOBS ?= 8
 # Release 1.0 (layout r12) and release 1.1 (r12 with ECO 1) are signed off
 # one after the other. The project's own checks run on both layouts whatever
 # the verdicts, and any failure fails the target.
-signoff: $(SRAM_POWER_LIBS) eco eco-layout
+signoff: $(SRAM_POWER_LIBS) eco eco-synth eco-layout
 	status=0; \
 	  signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/$(TOP)_eco1.toml --release -j $(SIGNOFF_JOBS) || status=1; \

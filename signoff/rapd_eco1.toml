@@ -147,3 +147,26 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 26
+
+# Layout r12 (run so5) gave setup +1.869 ns at ss, hold +0.106 ns at ff,
+# 74.24 mW on the workload and 0.030% of IR drop. The new gates lie on
+# select paths with at least 7 ns of setup and 0.24 ns of hold slack, so
+# only the extraction of the 45 rerouted nets can move the worst paths:
+# 0.01 ns of setup and hold is allowed for it. The gates switch only with
+# their selects, which adds well under 0.1 mW and nothing to the drop that
+# the grid would show.
+[[goal]]
+figure = "setup_slack_ns"
+min = 1.86
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.096
+
+[[goal]]
+figure = "power_mw"
+max = 74.35
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.031
