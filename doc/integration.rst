@@ -10,27 +10,34 @@ is one hardened level on sky130 (sky130_fd_sc_hd) at 80 MHz, with seven SRAM
 macros inside, and the chip carries four instances of it, one per channel.
 What is seen at its ports is specified in the RAPD interface note.
 
-Figures below that come from a layout are from layout r12, the ECO stage's
-output with the flow of commit 6175b05, built from the netlist of the frozen
-RTL (commit d0f13eb) synthesized with data transitions held to 1.0 ns. It
-replaces layout r11 as the layout to sign off. The whole sign-off run so5
-(sign-off 1.6d) checked layout r12 and gave SIGNOFF PASS with 29 checks
-passed. Timing, clock, power and drop figures are from so5, and its main
-results are these, beside those of run so3 on layout r11.
+Release 1.1 is layout r12 with ECO 1, which adds one OR gate with
+``scan_en`` in front of each SRAM select pin (see Test) and moves no cell of
+r12. Its whole sign-off, run so7 (sign-off 1.6d), passed every check. Layout
+r12 is the ECO stage's output with the flow of commit 6175b05, built from the
+netlist of the frozen RTL (commit d0f13eb), and was signed off as release 1.0
+by run so5. Figures below that come from a layout are from r12 and so5 where
+the text says so; the ECO changed them by less than their last digit, as the
+table shows.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 28 28
 
    * - figure
-     - r11 (so3)
      - r12 (so5)
+     - r12 with ECO 1 (so7)
    * - setup slack, functional mode, ss_100C_1v60
-     - +1.710 ns
      - +1.869 ns
-   * - hold slack, ff_n40C_1v95, both modes
-     - +0.096 ns
+     - +1.868 ns
+   * - hold slack, ff_n40C_1v95, every mode
      - +0.106 ns
+     - +0.105 ns
+   * - power on the workload, tt
+     - 74.24 mW
+     - 74.25 mW
+   * - static IR drop, worst rail
+     - 0.030%
+     - 0.030%
    * - DRC
      - 0 markers
      - 0 markers
@@ -41,29 +48,27 @@ results are these, beside those of run so3 on layout r11.
      - 0
      - 0
    * - placed cells, taps, fill and macros aside
-     - 39,105
      - 28,902
+     - 28,915
    * - logic cells of the synthesized netlist
-     - 22,354
      - 21,425
+     - 21,503
    * - utilisation
-     - 49.6%
+     - 48.2%
      - 48.2%
 
 DRC and LVS do not look inside the SRAMs, which are the PDK's own macros, and
-DRC ran without the density rules.
-
-Release 1.1 is handed off from the database of ECO 1, which is layout r12 with
-one gate added in front of each SRAM select pin (see Test). Its whole sign-off
-is run so7. The figures in these notes are those of layout r12 and run so5.
+DRC ran without the density rules. Run so7 also times the mode ``capture``
+(see Test), which so5 did not have.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/rapd/handoff`` from the layout
-that the sign-off configuration names (the folder of its ``files.def``, today
-``build/rapd/eco``, layout r12). ``HANDOFF_SOURCE`` may name another layout
-folder. The layout is read as it stands and is never rebuilt by the target,
+``make handoff`` writes the views into ``build/rapd_eco1/handoff`` from the
+layout that the ECO's sign-off configuration names (the folder of its
+``files.def``, ``build/rapd_eco1``, layout r12 with ECO 1). ``HANDOFF_SOURCE``
+may name another layout folder, and ``HANDOFF_SIGNOFF`` another
+configuration. The layout is read as it stands and is never rebuilt by the target,
 so the views always belong to the database that sign-off judged. On layout
 r12 a full build took 67 s.
 
@@ -753,10 +758,18 @@ the hand-off carries it as ``ihp/ihp.rpt``.
      - 35,449 cells
    * - record comparison (``ihp/ihp.rpt``), IHP netlist against the ECO netlist of layout r12
      - all 55 records of the twelve runs equal
+   * - IHP netlist of the patched RTL of release 1.1, same constraints
+     - 35,283 cells, of which 3,264 registers and 7 macros
+   * - record comparison of release 1.1, against the netlist of r12 with ECO 1
+     - all 55 records of the twelve runs equal
 
 For release 1.1 the IHP reference is synthesized from the RTL with ECO 1
 applied, in which every IHP memory enable is held inactive while ``scan_en``
-is 1, and its records are compared again.
+is 1. ``make eco-check-ihp`` compares its records with those of the ECO's
+sky130 netlist, and its report (``build/rapd_eco1/own/ihp/ihp.rpt``) is the
+one that the hand-off of release 1.1 carries. ``make eco-check-ihp-enables``
+proves that no memory enable of that netlist can be 1 while ``scan_en`` is 1,
+from any register state.
 
 Sign-off makes no comparison with the IHP netlist, so the record comparison
 comes from ``make check-ihp``, run by ``make signoff`` beside run so5, and

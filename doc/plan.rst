@@ -1116,3 +1116,12 @@ database of layout r12.
   is timed there. The ECO's sign-off adds a mode ``capture``: both clocks at
   40 ns, ``test_mode`` at 1 and ``scan_en`` free with its [0, 5] ns input
   delay. It is run on r12 first and then on the ECO.
+* Two checks of the project's own see the change. The ECO's copy of the
+  shift simulation (``make eco-check-scan``) requires every used sky130
+  select to be 1 at each edge of a shift, of an unload and reload of the
+  reset state, and at the exit edge with both resets low; the final netlist
+  of r12 is its bad input. ``eco/check_ihp_enables.py`` proves with Yosys
+  that no IHP memory enable can be 1 while ``scan_en`` is 1, from any
+  register state; the IHP netlist of release 1.0 is its bad input.
+* Run e1 added 13 gates and no other cell, and run so7 signed off its layout
+  (run record e1).

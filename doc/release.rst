@@ -1,5 +1,56 @@
-RAPD release 1.0
-================
+RAPD releases
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 of ``rapd`` is layout r12 with ECO 1: while ``scan_en`` is 1 no
+SRAM port is selected, so a scan shift leaves the memories as they were and
+draws no access current. With ``scan_en`` at 0 the block is release 1.0. The
+ECO adds 13 OR gates to the routed database of r12 and moves or removes no
+cell (run record e1). The release run rebuilds r12 and the ECO on a clean
+checkout with ``make signoff``, which signs off both layouts with the release
+bars and runs the project's own checks on both, and then writes the package
+with ``make handoff`` (run record Release 1.1, which names the commit).
+
+Changes
+~~~~~~~
+
+* Each SRAM wrapper takes ``scan_en``. On sky130 it holds the 13 used
+  ``csb`` pins at 1, on IHP the 12 memory enables at 0 (cell map).
+* The test program ends a scan test with a reset-state load and both resets
+  low through the first edge with ``scan_en`` at 0, and reloads the preamble
+  after a test with capture cycles (interface note, Scan test; integration
+  notes, Test).
+* Sign-off times the new mode ``capture``, with ``scan_en`` free. Layout r12
+  passed it without change (run so6).
+* The IHP reference netlist is synthesized from the patched RTL.
+
+Against release 1.0 (runs so5 and so7) setup is 0.4 ps lower and hold 1 ps,
+both on paths of r12 whose parasitics moved beside the rerouted nets; power
+is 0.004 mW higher and the IR drop is unchanged. Clock latency, port budgets,
+pins, LEF and the power grid are those of release 1.0.
+
+Contents
+~~~~~~~~
+
+``make handoff`` writes the package of release 1.1 to
+``build/rapd_eco1/handoff``, with the same files as release 1.0 below, taken
+from the ECO's database, and a ``manifest.tsv`` that names the commit. The
+IHP netlist and its record comparison are those of the patched RTL. The
+timing views cover the functional and shift modes. Mode ``capture`` has no
+view.
+
+What the top must do
+~~~~~~~~~~~~~~~~~~~~
+
+As for release 1.0 below, except for scan: a shift no longer writes the
+SRAMs, but a capture cycle can, so the preamble is loaded again after any
+scan test with capture cycles, and every test ends with the exit sequence of
+the integration notes.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``rapd`` is layout r12 of the frozen RTL (commit d0f13eb). The
 release run rebuilds it on a clean checkout with ``make signoff``, which gives
@@ -8,9 +59,9 @@ and then writes the package below with ``make handoff`` (run record Release
 1.0, which names the commit).
 
 Contents
---------
+~~~~~~~~
 
-``make handoff`` writes the package to ``build/rapd/handoff``, with a
+At release 1.0, ``make handoff`` wrote the package to ``build/rapd/handoff``, with a
 ``manifest.tsv`` that lists every file with its size, SHA-256 and the commit it
 was built from.
 
@@ -46,7 +97,7 @@ was built from.
        sky130 netlist
 
 What the top must do
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 * Clock: balance the top's interface registers to the block's clock latency at
   the port registers: ``clk`` 3.87 ns at ss, 2.14 ns at tt and 1.43 ns at ff,
@@ -74,7 +125,7 @@ What the top must do
   overwrites the SRAMs, so no memory contents survive a scan test.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 The README's list of open points and known weaknesses holds for this release:
 the surviving mutants, the one-LSB transform faults seen only through the

@@ -152,6 +152,15 @@ of 3,901,257 um2.
      - 1,870 edges
      - 0
      - 1,880,292 (48.2%)
+   * - e1
+     - 02ffa17
+     - ECO 1 on r12's routed database, whole sign-off
+     - +0.35
+     - 0
+     - +0.10
+     - incremental, 39 nets
+     - 0
+     - 1,880,374 (48.2%)
 
 The trials that led to r12 are listed in their records: placement trials t0 and tA to tH
 in p12, clock tree trials c0 to c17 in c12, and the setup margin trials s1 and s2, which
@@ -218,6 +227,9 @@ Records
    * - s1, s2, r12
      - `r12.rst <r12.rst>`_
      - a setup margin of 0.6 ns in each repair, and r12 as the layout to sign off
+   * - so6, e1, so7
+     - `eco1.rst <eco1.rst>`_
+     - mode ``capture`` on r12, and ECO 1: an OR gate with ``scan_en`` before each SRAM select
 
 Whole sign-off runs
 -------------------
@@ -279,6 +291,24 @@ Whole sign-off runs
      - 0.030%
      - 0
      - `release.rst <release.rst>`_
+   * - so6
+     - r12, slack check alone, modes func, shift and capture
+     - 652ec5a
+     - PASS (slack only)
+     - +1.87
+     - +0.106
+     - not run
+     - not run
+     - `eco1.rst <eco1.rst>`_
+   * - so7
+     - e1 (r12 with ECO 1)
+     - 2964923
+     - PASS, recorded
+     - +1.87
+     - +0.105
+     - 0.030%
+     - 0
+     - `eco1.rst <eco1.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.

@@ -10,50 +10,62 @@ overlapping packets. Registers and the preamble are loaded over AXI4-Lite.
 
 The block is one hardened level, `rapd`, on sky130 (sky130_fd_sc_hd) at
 80 MHz, with seven SRAM macros. The same RTL is synthesized for IHP SG13G2 as
-the reference, which is not placed.
+the reference, which is not placed. Release 1.1 is layout r12 of release 1.0
+with ECO 1, which deselects every SRAM port while `scan_en` is 1.
 
 ![layout](doc/rapd_layout.png)
 
 ## Targets and results
 
-Release 1.0 is layout r12. Figures come from the whole sign-off run `so5`
-(signoff 1.6d, commit bbda236, layout r12, recorded in `runs/signoff.csv`)
-unless a row names another source; the release run on a clean checkout is
-described under Status. Paths through the SRAMs and their power rest on
+Release 1.1 is layout r12 with ECO 1. Figures come from the whole sign-off run
+`so7` of the ECO layout (signoff 1.6d, configuration `signoff/rapd_eco1.toml`
+of commit 2964923, recorded in `runs/signoff.csv` at commit 7a9ce38) unless a
+row names another source; the release run on a clean checkout is described
+under Status. Release 1.0's figures (run so5) are kept in `runs/README.rst`
+and `doc/release.rst`. Paths through the SRAMs and their power rest on
 typical-only Liberty and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk | 80 MHz at ss 1.60 V 100 C, 5% OCV (10% on SRAMs), uncertainty 0.375 ns setup, 0.05 ns hold | setup slack +1.87 ns at ss, hold slack +0.106 ns at ff, functional and shift modes | so5 slack |
-| csr_clk | 40 MHz, synchronous with clk | included above | so5 slack |
-| size | about 38,000 cells as placed (an estimate), seven SRAMs | 28,902 placed cells without taps and fill, 306,878 um2 (21,438 from synthesis; the clock tree, repair, scan enable tree and port buffers add the rest, by step in `runs/r12.rst`), seven SRAMs | so5 placement, size |
-| iteration | at most 18,000 cycles | 16,578 cycles | so5 bench, workload run |
-| window | at most 81,920 cycles | 67,666 cycles | so5 bench, workload run |
-| outline | rectangle 1.3:1, long edge north, 45% starting utilisation; die at most 4,007,300 um2 | 2,282.41 x 1,755.70 um (1.300:1), 4,007,227 um2, 45.1% at the start, 48.2% routed | so5 goals, floorplan check |
-| pins | all on the north edge: stream in, report out, AXI4-Lite, LSB first | 228 signal pins on met2 in that order | floorplan check on the signed-off DEF |
-| routing | signals met1 to met4, power met4 and met5 | no signal above met4, no supply above met5 | so5 routing |
-| static IR drop | at most 3% per rail, each SRAM at 6 mW | 0.030% (vssd1), 0.029% (vccd1), fed at the block's met5 pins | so5 ir |
-| power | | 74.2 mW on the workload at tt, 42.0 mW of it the SRAMs, 7.2 mW the clock | so5 power |
-| port budgets | stream 5.0 ns, report 6.25 ns, AXI4-Lite 11 ns in and 12 ns out | met; port register skew 0.054 ns (clk), 0.010 ns (csr_clk) | so5 sdc, slack, clocks |
-| clock latency | | clk 3.87 ns at ss, 2.14 at tt, 1.43 at ff at the port registers; csr_clk 1.74, 0.96, 0.64 | so5 clocks |
-| DRC, LVS | clean | 0 markers, LVS clean (SRAMs as the kit's black boxes) | so5 drc, lvs |
-| coverage | 90% of lines and branches | 97.7% lines, 97.5% branches, by the main bench alone | so5 coverage |
-| mutants | sign-off's bars | 100% of 30 and 90% of 20 in control logic with the extra bench; 93.3% and 90% by the main bench alone, which binds at a release | so5 mutants |
-| scan | eight chains, full scan | eight chains of 407 to 409 flops, spread 0.5%, shift simulation through all of them passes | floorplan and scan checks on r12 |
-| IHP reference | records bit-identical to sky130's | 55 records of the twelve runs equal on the IHP netlist (35,218 cells) and the final sky130 netlist of r12 | own IHP check on r12 |
+| clk | 80 MHz at ss 1.60 V 100 C, 5% OCV (10% on SRAMs), uncertainty 0.375 ns setup, 0.05 ns hold | setup slack +1.868 ns at ss, hold slack +0.105 ns at ff, in the functional, shift and capture modes | so7 slack |
+| csr_clk | 40 MHz, synchronous with clk | included above | so7 slack |
+| size | about 38,000 cells as placed (an estimate), seven SRAMs | 28,915 placed cells without taps and fill, 306,959 um2 (21,516 from synthesis of the patched RTL; the clock tree, repair, scan enable tree, port buffers and the ECO's 13 gates add the rest), seven SRAMs | so7 placement, size |
+| iteration | at most 18,000 cycles | 16,578 cycles | so7 bench, workload run |
+| window | at most 81,920 cycles | 67,666 cycles | so7 bench, workload run |
+| outline | rectangle 1.3:1, long edge north, 45% starting utilisation; die at most 4,007,300 um2 | 2,282.41 x 1,755.70 um (1.300:1), 4,007,227 um2, 45.1% at the start, 48.2% routed | so7 goals, floorplan check |
+| pins | all on the north edge: stream in, report out, AXI4-Lite, LSB first | 228 signal pins on met2 in that order | floorplan check on the ECO's DEF |
+| routing | signals met1 to met4, power met4 and met5 | no signal above met4, no supply above met5 | so7 routing |
+| static IR drop | at most 3% per rail, each SRAM at 6 mW | 0.030% (vssd1), 0.029% (vccd1), fed at the block's met5 pins | so7 ir |
+| power | | 74.2 mW on the workload at tt, 42.0 mW of it the SRAMs, 7.2 mW the clock | so7 power |
+| port budgets | stream 5.0 ns, report 6.25 ns, AXI4-Lite 11 ns in and 12 ns out | met; port register skew 0.054 ns (clk), 0.010 ns (csr_clk) in the functional mode | so7 sdc, slack, clocks |
+| clock latency | | clk 3.87 ns at ss, 2.14 at tt, 1.43 at ff at the port registers; csr_clk 1.74, 0.96, 0.64 | so7 clocks |
+| DRC, LVS | clean | 0 markers, LVS clean (SRAMs as the kit's black boxes) | so7 drc, lvs |
+| coverage | 90% of lines and branches | 97.7% lines, 97.5% branches, by the main bench alone | so7 coverage |
+| mutants | sign-off's bars | 100% of 30 and 90% of 20 in control logic with the extra bench; 93.3% and 90% by the main bench alone, which binds at a release | so7 mutants |
+| scan | eight chains, full scan | eight chains of 407 to 409 flops, spread 0.5%, shift simulation through all of them passes | floorplan and scan checks on the ECO layout |
+| SRAMs in scan shift | no port selected while `scan_en` is 1 | the 13 used sky130 selects held at 1 at all 1,484 edges of shift, unload, reload and the exit edge; the 12 IHP memory enables proved 0 with `scan_en` at 1 | ECO shift check and IHP enable proof |
+| ECO 1 | no cell of r12 moved or removed, at most 26 cells added, slack, power and IR as r12's | 13 cells added, none moved, removed or resized, 45 nets rerouted; setup -0.4 ps, hold -1 ps, power +0.004 mW, IR unchanged against so5 | so7 frozen, goals |
+| capture mode | both edges of `scan_en` timed | from `scan_en` to 3,272 scan and clock gate enables and the 13 new gates: setup at least +29.2 ns at ss, hold at least +0.361 ns at ff, alike on r12 (so6) and the ECO | so6, so7 slack, `runs/eco1.rst` |
+| IHP reference | records bit-identical to sky130's | 55 records of the twelve runs equal on the IHP netlist of the patched RTL (35,283 cells) and the ECO's sky130 netlist | own IHP check on the ECO |
 
 ## Status
 
-Release 1.0 is signed off: layout r12, built by the flow of commit d778e38.
-On a clean checkout of that commit with no `build/` folder, `make signoff`
-rebuilt the netlist and the ECO stage's DEF byte for byte as in run so5, gave
-SIGNOFF PASS with the release bars (29 checks, all 19 recorded figures within
-2% of `runs/signoff.csv`, nothing left out), and the project's own checks
-(register structure, scan shift, four-state, final floorplan, IHP records)
-passed; `make handoff` then wrote and checked the package and its manifest.
-Both took 50 minutes together (`runs/release.rst`). Later commits change
-documents, run records, the tools' README and the job count of the CI target
-only.
+Release 1.1 is signed off: layout r12 with ECO 1. RELEASE_RUN
+
+ECO 1 is a stage on the routed database of r12 (`eco/eco1.tcl`). It keeps
+every cell of r12 where it was and adds one OR gate with `scan_en` in front
+of each of the 13 SRAM selects, fed from the nearest buffer of the `scan_en`
+tree. The RTL change is a patch (`eco/rtl.patch`) that make applies to a copy
+under `build/rapd_eco1/src`, so the frozen RTL, bench, constraints and flow
+stay as released. The ECO's sign-off configuration, `signoff/rapd_eco1.toml`,
+includes the same limits, compares the layout with r12 in its `[frozen]`
+table, has its own goals, and adds the mode `capture`, in which `scan_en` is
+free and both of its edges are timed. Run so6 timed r12 in that mode first and
+found nothing to fix (`runs/eco1.rst`).
+
+Release 1.0 stands as released: `make signoff` still rebuilds layout r12 byte
+for byte and signs it off with `signoff/rapd.toml`, and its package is
+rebuilt from commit d778e38 (`doc/release.rst`).
 
 Layout r12 replaced r11, which had passed the whole sign-off as well (runs so3
 and so4). r12 places 28,902 cells where r11 placed 39,105: a 0.5 ns
@@ -68,8 +80,8 @@ and is one of the specification's goals.
 Open points and known weaknesses, none of which a check fails on:
 
 - The plan's 38,000 cells counted a larger twiddle table and lanes than were
-  built; synthesis gives 21,438 cells and the design was neither padded nor
-  cut.
+  built; synthesis gives 21,438 cells (21,516 with ECO 1) and the design was
+  neither padded nor cut.
 - Two mutants survive every bench, a CORDIC step condition and a lost reset
   in the estimate, and change no port: the registers are reloaded before any
   output reads them (`runs/mutants.rst`). Two more, a clock gate enable and a
@@ -86,8 +98,24 @@ Open points and known weaknesses, none of which a check fails on:
   ff. The pin sits at the west end of the north edge and the transform
   engine's single clock gate drives 1,194 registers across the die, so a
   lower latency needs an RTL change or another pin order.
-- In shift mode the SRAMs see the chain contents on their select and write
-  enable, so a scan test overwrites them.
+- No bench run can see ECO 1: every run holds `scan_en` at 0, and a run with
+  it at 1 would shift the netlists' chains. The ECO's shift check sees the
+  gates with one random pattern at zero delay. Its exit-edge check is seen to
+  fail only on its planted fault, since r12 also deselects at that edge after
+  a reset-state load.
+- The exit from shift is the tester's to keep: the last load is the reset
+  state and both resets stay low through the first clk edge with `scan_en`
+  at 0. A capture cycle can still access the macros, so the preamble must be
+  reloaded after a scan test with capture (interface note, Scan test). The
+  step of the integration notes that lowers `test_mode` before the resets
+  rise is not simulated.
+- The hand-off has timing views of the functional and shift modes only. Mode
+  `capture` is timed at sign-off but has no view.
+- The ECO's `[frozen]` table excepts the seven SRAMs from its logic
+  comparison, so every input of theirs rests on the equivalence checks, which
+  compare the functional mode only.
+- Three of the new `scan_en` branches run 208 to 331 um without a buffer.
+  They meet the transition limit and timing with room.
 - On the IHP netlist the reset bypass mux is built from gates and could glitch
   if `test_mode` and a reset change together.
 - A `rst_n` pulse that spans no clk edge is not supported (see the interface
@@ -110,11 +138,13 @@ under `$PDK_ROOT` and the flow scripts under `$FLOW_HOME`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command (19 minutes on a clean clone of 8b8ccf2 with an empty HOME): bench, coverage and mutants, the bank model check, synthesis, layout through placement, equivalence of the placed netlist, early sign-off and the floorplan check |
-| `make signoff` | synthesis and layout to GDS with the ECO stage, the whole sign-off with the release bars, then the project's own checks |
+| `make ci` | the test command (CI_TIME): bench, coverage and mutants, the bank model check, the ECO's lock, design and bench checks on its patched copy, synthesis, layout through placement, equivalence of the placed netlist, early sign-off and the floorplan check |
+| `make signoff` | synthesis and layout to GDS of r12 with its ECO stage, the ECO 1 stage on that database, the whole sign-off of both layouts with the release bars, then the project's own checks on both |
 | `make synth`, `make ihp-synth` | sky130 netlist, IHP reference netlist |
+| `make eco-rtl`, `make eco-synth`, `make eco-ihp-synth` | the patched copy of the RTL and its sky130 and IHP netlists |
+| `make eco-layout`, `make eco-checks` | the ECO 1 layout and GDS in `build/rapd_eco1`, and the own checks on it |
 | `make layout-reports` | the clock trees level by level and the cells each layout stage added |
-| `make handoff` | the hand-off package: GDS, LEF, Liberty of both modes at three corners, netlist, SPEF, SDC, cell map, IHP netlist and its report, and a manifest (`doc/release.rst`) |
+| `make handoff` | the hand-off package of release 1.1, from the ECO layout: GDS, LEF, Liberty of both modes at three corners, netlist, SPEF, SDC, cell map, IHP netlist and its report, and a manifest (`doc/release.rst`) |
 | `make handoff-compare` | the ss view in a wrapper against flat timing of the layout |
 
 ## Layout
@@ -127,7 +157,8 @@ under `$PDK_ROOT` and the flow scripts under `$FLOW_HOME`.
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and ECO |
+| `eco/` | ECO 1: RTL and shift-check patches, the patched design description, the ECO stage, the capture-mode SDC, the IHP enable proof and their make rules |
 | `tools/` | tool command lines and synthesis script |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `signoff/` | sign-off configurations of release 1.0 (`rapd.toml`) and of ECO 1 (`rapd_eco1.toml`), and the specification's limits |
 | `doc/` | specification, interface, design review, cell map, integration notes, release note |
 | `runs/` | run table and run records |
