@@ -442,8 +442,6 @@ Open
   fail only on its planted fault (an exit straight from shifted data), which
   selected five ports but not the preamble's. Capture cycles after the exit
   edge are not checked, since the specification lets them access the macros.
-* E2: the hand-off carries timing views of the functional and shift modes
-  only, so a top that times capture cycles has no view of mode ``capture``.
 * E4: the frozen check of run so7 excepts the seven SRAMs from its logic
   comparison, so their inputs rest on the equivalence checks, which compare
   the functional mode only.

@@ -38,8 +38,9 @@ Contents
 ``build/rapd_eco1/handoff``, with the same files as release 1.0 below, taken
 from the ECO's database, and a ``manifest.tsv`` that names the commit. The
 IHP netlist and its record comparison are those of the patched RTL. The
-timing views cover the functional and shift modes. Mode ``capture`` has no
-view.
+shift views leave ``scan_en`` and ``test_mode`` free at the shift period, so
+they also carry the arcs of the mode ``capture``, which has no view of its
+own.
 
 What the top must do
 ~~~~~~~~~~~~~~~~~~~~

@@ -184,4 +184,6 @@ Not checked
   functional mode only.
 * No bench run sees the new gates (every run holds ``scan_en`` at 0). The ECO's shift
   check sees them with one random pattern and zero delay.
-* The hand-off has no timing view of mode ``capture``.
+* The hand-off has no view of mode ``capture`` of its own. Its shift views leave
+  ``scan_en`` and ``test_mode`` free at 40 ns and so carry the capture arcs too; no
+  top-level timing of capture cycles was run with them.

@@ -109,8 +109,6 @@ Open points and known weaknesses, none of which a check fails on:
   reloaded after a scan test with capture (interface note, Scan test). The
   step of the integration notes that lowers `test_mode` before the resets
   rise is not simulated.
-- The hand-off has timing views of the functional and shift modes only. Mode
-  `capture` is timed at sign-off but has no view.
 - The ECO's `[frozen]` table excepts the seven SRAMs from its logic
   comparison, so every input of theirs rests on the equivalence checks, which
   compare the functional mode only.
