@@ -309,6 +309,15 @@ Whole sign-off runs
      - 0.030%
      - 0
      - `eco1.rst <eco1.rst>`_
+   * - release 1.1
+     - r12 and e1, rebuilt by ``make signoff`` on a clean checkout
+     - 7a9ce38
+     - PASS with the release bars for both, record within 2%, own checks pass
+     - +1.87
+     - +0.105
+     - 0.030%
+     - 0
+     - `release.rst <release.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.

@@ -1,5 +1,54 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+A clean clone of commit 7a9ce38, with no ``build/`` folder, ran ``make signoff
+SIGNOFF_JOBS=10`` and then ``make handoff``. Synthesis and the layout stages ran on
+their default four threads. Both targets passed, in 110 minutes together; the two
+sign-offs ran one after the other, 41 and 44 minutes, most of each the DRC deck.
+
+The synthesized netlist and the DEF of r12's ECO stage were byte for byte those of the
+release 1.0 run, and the patched netlist, the ECO 1 netlist and its DEF byte for byte
+those of run so7. Both configurations passed with the release bars, each with every
+recorded figure within 2% of ``runs/signoff.csv``::
+
+   SIGNOFF PASS rapd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  frozen       8 of 8 items passed, 358 s
+   PASS  drc          3 of 3 items passed, 2640 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=21516 ... cell_area_um2=3.0696e+05 ... power_mw=74.248
+            setup_slack_ns=1.8684 hold_slack_ns=0.10535 ...
+   SIGNOFF PASS rapd_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Both reports give ``"release": true`` and leave nothing out. The clone stood beside
+the specification's lock, so the lock check ran and passed for both.
+
+The project's own checks passed on both layouts::
+
+   STRUCTURE PASS build/rapd/synth/rapd.v
+   STRUCTURE PASS build/rapd/ihp/rapd.v
+   SCAN PASS 8 chains, 3264 registers, 1 lockup latches, shift 1 s
+   XPROP PASS 2 netlists
+   FLOORPLAN CHECK PASS
+   IHP PASS 12 runs, 55 records compared, 0 runs differ or failed (ihp against sky130)
+   STRUCTURE PASS build/rapd_eco1/synth/rapd.v
+   STRUCTURE PASS build/rapd_eco1/ihp/rapd.v
+   SCAN PASS 8 chains, 3264 registers, 1 lockup latches, 13 SRAM selects (1 tied high left out) at 1484 edges, simulation 1 s
+   FAULT netlist build/rapd/eco/rapd.v: caught, selected in shift 665 of 665 edges; unload 408 of 409 edges; load 406 of 409 edges
+   XPROP PASS 2 netlists
+   FLOORPLAN CHECK PASS
+   IHP PASS 12 runs, 55 records compared, 0 runs differ or failed (ihp against sky130)
+   ENABLES PASS 12 memory enables and 12 BIST enables of 7 macros, 0 not proved, build/rapd_eco1/ihp/rapd.v
+
+``make handoff`` wrote the package of release 1.1 from the ECO database, checked the
+views (43 checks, 17 planted faults caught) and wrote a manifest of 38 files that names
+commit 7a9ce38 with no local changes.
+
 Release 1.0
-===========
+-----------
 
 A clean clone of commit d778e38, with no ``build/`` folder, ran ``make signoff
 SIGNOFF_JOBS=10`` and then ``make handoff``. Synthesis and the layout stages ran on

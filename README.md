@@ -50,7 +50,17 @@ typical-only Liberty and are estimates.
 
 ## Status
 
-Release 1.1 is signed off: layout r12 with ECO 1. RELEASE_RUN
+Release 1.1 is signed off: layout r12 with ECO 1, built by the flow of
+commit 7a9ce38. On a clean checkout of that commit with no `build/` folder,
+`make signoff` rebuilt r12 byte for byte as released, applied ECO 1 with the
+same netlist and DEF as run so7, and gave SIGNOFF PASS with the release bars
+for both `rapd` (30 checks) and `rapd_eco1` (31 checks), every recorded
+figure within 2% of `runs/signoff.csv` and nothing left out. The project's
+own checks passed on both layouts, among them the ECO's shift check with its
+SRAM select watch and the IHP enable proof. `make handoff` then wrote and
+checked the package of release 1.1 and its manifest. Both took 110 minutes
+together (`runs/release.rst`). Later commits change documents and run
+records only.
 
 ECO 1 is a stage on the routed database of r12 (`eco/eco1.tcl`). It keeps
 every cell of r12 where it was and adds one OR gate with `scan_en` in front
