@@ -75,14 +75,14 @@ found nothing to fix (`runs/eco1.rst`).
 
 Release 1.0 stands as released: `make signoff` still rebuilds layout r12 byte
 for byte and signs it off with `signoff/rapd.toml`, and its package is
-rebuilt from commit d778e38 (`doc/release.rst`).
+built from a checkout of commit d778e38 (`doc/release.rst`).
 
 Layout r12 replaced r11, which had passed the whole sign-off as well (runs so3
 and so4). r12 places 28,902 cells where r11 placed 39,105: a 0.5 ns
 transition limit over the whole block and repairs kept from global placement
 had added about 10,000 cells that no timing or electrical need asked for
 (`runs/p12.rst`). The clk tree has half the cells and 0.45 ns less latency at
-ss (`runs/c12.rst`). r12 is at least as good as r11 on every figure above.
+ss (`runs/c12.rst`). r12 was at least as good as r11 on every figure of so3.
 
 RTL freeze is at commit d0f13eb. The outline is fixed from its measured area
 and is one of the specification's goals.
