@@ -9,7 +9,7 @@ endif
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth ihp-synth equivalence views signoff ci ci-bench ci-eco-bench ci-model check-floorplan
+.PHONY: FORCE synth ihp-synth equivalence views signoff ci ci-bench ci-eco-bench ci-flow ci-model check-floorplan
 
 PYTHON ?= python3
 STAMP := $(PYTHON) scripts/stamp.py
@@ -188,12 +188,16 @@ ci-model:
 ci-eco-bench: eco-rtl
 	signoff run signoff/$(TOP)_eco1.toml -j $(CI_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/eco1_bench
 
-# The ECO's bench runs beside synthesis, which takes four threads.
-ci: ci-bench ci-model
-	$(MAKE) -j 2 --output-sync=target ci-eco-bench synth
+ci-flow:
+	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) $(PLACED_NETLIST)
 	$(MAKE) equivalence EQ_NAME=placed EQ_NETLIST=$(PLACED_NETLIST) EQ_WALL_SECONDS=600
 	$(MAKE) $(SRAM_POWER_LIBS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(CI_DIR)/early
 	$(MAKE) check-floorplan
+
+# The ECO's bench runs beside the flow, which takes four threads. Run after
+# synthesis alone, it added four minutes to CI.
+ci: ci-bench ci-model
+	$(MAKE) -j 2 --output-sync=target ci-eco-bench ci-flow
