@@ -161,8 +161,10 @@ check-floorplan: $(PLACED_DB) $(SYNTH_NETLIST)
 SIGNOFF_JOBS ?= $(TOOL_THREADS)
 
 # The mutant check repeats all fourteen bench runs for each mutant and took
-# 26 of CI's 29 minutes on four jobs.
-CI_BENCH_JOBS ?= 8
+# 26 of CI's 29 minutes on four jobs, and 18 of 23 on eight. The ECO's bench
+# runs beside the four-thread flow, so it takes eight.
+CI_BENCH_JOBS ?= 12
+CI_ECO_BENCH_JOBS ?= 8
 
 # Release 1.0 (layout r12) and release 1.1 (r12 with ECO 1) are signed off
 # one after the other. The project's own checks run on both layouts whatever
@@ -186,7 +188,7 @@ ci-model:
 
 # The ECO's lock, design description and bench, on the patched copy.
 ci-eco-bench: eco-rtl
-	signoff run signoff/$(TOP)_eco1.toml -j $(CI_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/eco1_bench
+	signoff run signoff/$(TOP)_eco1.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/eco1_bench
 
 ci-flow:
 	$(MAKE) synth
