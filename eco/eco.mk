@@ -6,8 +6,7 @@
 ECO_DIR := build/rapd_eco1
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := eco/design.json
-ECO_PATCHES := eco/rtl.patch
-ECO_PATCHES += eco/scan_check.patch
+ECO_PATCHES := eco/rtl.patch eco/scan_check.patch
 
 .PHONY: eco-rtl eco-synth eco-ihp-synth eco-layout eco-signoff eco-checks
 
@@ -107,5 +106,9 @@ eco-check-ihp: $(ECO_DB) $(ECO_IHP_NETLIST)
 include eco/layout.mk
 
 eco-checks: eco-check-structure eco-check-scan eco-check-xprop eco-check-final-floorplan eco-check-ihp eco-check-ihp-enables
+
+# The ECO's whole sign-off alone, without the release bars.
+eco-signoff: $(SRAM_POWER_LIBS) eco-synth eco-layout
+	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS)
 
 include eco/checks.mk
