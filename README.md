@@ -146,11 +146,11 @@ under `$PDK_ROOT` and the flow scripts under `$FLOW_HOME`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command (CI_TIME): bench, coverage and mutants, the bank model check, the ECO's lock, design and bench checks on its patched copy, synthesis, layout through placement, equivalence of the placed netlist, early sign-off and the floorplan check |
+| `make ci` | the test command (16 minutes on a clean clone of c49646a with an empty HOME, twelve jobs): bench, coverage and mutants, the bank model check, the ECO's lock, design and bench checks on its patched copy, synthesis, layout through placement, equivalence of the placed netlist, early sign-off and the floorplan check |
 | `make signoff` | synthesis and layout to GDS of r12 with its ECO stage, the ECO 1 stage on that database, the whole sign-off of both layouts with the release bars, then the project's own checks on both |
 | `make synth`, `make ihp-synth` | sky130 netlist, IHP reference netlist |
 | `make eco-rtl`, `make eco-synth`, `make eco-ihp-synth` | the patched copy of the RTL and its sky130 and IHP netlists |
-| `make eco-layout`, `make eco-checks` | the ECO 1 layout and GDS in `build/rapd_eco1`, and the own checks on it |
+| `make eco-layout`, `make eco-checks`, `make eco-signoff` | the ECO 1 layout and GDS in `build/rapd_eco1`, the own checks on it, and its whole sign-off without the release bars |
 | `make layout-reports` | the clock trees level by level and the cells each layout stage added |
 | `make handoff` | the hand-off package of release 1.1, from the ECO layout: GDS, LEF, Liberty of both modes at three corners, netlist, SPEF, SDC, cell map, IHP netlist and its report, and a manifest (`doc/release.rst`) |
 | `make handoff-compare` | the ss view in a wrapper against flat timing of the layout |
