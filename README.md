@@ -59,8 +59,9 @@ figure within 2% of `runs/signoff.csv` and nothing left out. The project's
 own checks passed on both layouts, among them the ECO's shift check with its
 SRAM select watch and the IHP enable proof. `make handoff` then wrote and
 checked the package of release 1.1 and its manifest. Both took 110 minutes
-together (`runs/release.rst`). Later commits change documents and run
-records only.
+together (`runs/release.rst`). Later commits change documents, run records,
+CI's targets and job counts, and add `make eco-signoff`; no rule that
+`make signoff` or `make handoff` runs has changed.
 
 ECO 1 is a stage on the routed database of r12 (`eco/eco1.tcl`). It keeps
 every cell of r12 where it was and adds one OR gate with `scan_en` in front
