@@ -141,31 +141,41 @@ $(HANDOFF_MANIFEST): FORCE $(HANDOFF_PACKAGE)
 	$(PYTHON) scripts/handoff_manifest.py write --dir $(HANDOFF_DIR) $(HANDOFF_PACKAGE:%=--file %) \
 	  --source $(HANDOFF_SOURCE) --config $(HANDOFF_SIGNOFF) --out $@
 
-.PHONY: handoff handoff-compare
+.PHONY: handoff handoff-compare $(HANDOFF_COMPARE_CORNERS:%=handoff-compare-%)
 handoff: $(HANDOFF_MANIFEST)
 
 # TOP-LEVEL COMPARISON
-# The functional view at ss in a wrapper, timed with the written SDC, against
-# flat timing of the layout, both without derate: every port slack must agree
+# The functional view of each corner in a wrapper, timed with the written
+# SDC, against flat timing of the layout at that corner, both without derate: every port slack must agree
 # within the tolerance, but for the reset inputs, whose bound leaves out the
 # clock latency that an arc can't carry. A second pair with the 5% derate on
 # the instance and in the flat timing is reported, not judged: an arc folds
 # clock and data delay into one figure, which a derate on the instance
-# scales otherwise than flat timing does.
-HANDOFF_COMPARE_DIR ?= $(BUILD)/handoff_compare
+# scales otherwise than flat timing does. Each corner's view was written in a
+# session of its own, so a view that carried another corner's delays (the
+# fast view with the slow clock-to-output, which hides hold misses at the
+# top) differs here by far more than the tolerance.
+HANDOFF_COMPARE_ROOT ?= $(BUILD)/handoff_compare
 TOP_STA := sta -no_splash -threads $(TOOL_THREADS) -exit
 HANDOFF_TOLERANCE := 0.025
 HANDOFF_RESETS := rst_n csr_rst_n
 HANDOFF_RESET_REASON := the reset bound leaves out the clock latency inside the block, which an arc cannot carry
-HANDOFF_COMPARE_CORNER := ss_100C_1v60
+HANDOFF_COMPARE_CORNERS ?= $(HANDOFF_CORNERS)
 HANDOFF_TOP_ENV = HANDOFF_COMPARE_DIR=$(HANDOFF_COMPARE_DIR) \
-	HANDOFF_CELL_LIB=$(CELL_LIB) HANDOFF_BLOCK_LIB=$(HANDOFF_DIR)/lib/rapd_func_$(HANDOFF_COMPARE_CORNER).lib HANDOFF_WRAPPER=rapd_wrapper
+	HANDOFF_CELL_LIB=$(SKY130)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(HANDOFF_COMPARE_CORNER).lib \
+	HANDOFF_BLOCK_LIB=$(HANDOFF_DIR)/lib/rapd_func_$(HANDOFF_COMPARE_CORNER).lib HANDOFF_WRAPPER=rapd_wrapper
 HANDOFF_ARCS := s_axis_tdata[0]:setup_rising:rise_constraint s_axis_tdata[0]:hold_rising:rise_constraint \
 	m_axis_tdata[0]:rising_edge:cell_rise
 
-handoff-compare: $(HANDOFF_DIR)/lib/rapd_func_$(HANDOFF_COMPARE_CORNER).lib $(HANDOFF_DIR)/sdc/rapd_func.sdc \
+handoff-compare: $(HANDOFF_COMPARE_CORNERS:%=handoff-compare-%)
+
+# Within the recipe, the corner and its folder come from the stem.
+handoff-compare-%: HANDOFF_COMPARE_CORNER = $*
+handoff-compare-%: HANDOFF_COMPARE_DIR = $(HANDOFF_COMPARE_ROOT)/$*
+handoff-compare-%: $(HANDOFF_DIR)/lib/rapd_func_%.lib $(HANDOFF_DIR)/spef/rapd_%.spef $(HANDOFF_DIR)/sdc/rapd_func.sdc \
 		flow/handoff_flat.tcl flow/handoff_top.tcl scripts/handoff_compare.py
 	@mkdir -p $(HANDOFF_COMPARE_DIR)
+	@echo "hand-off comparison at $(HANDOFF_COMPARE_CORNER), in $(HANDOFF_COMPARE_DIR)"
 	@echo "hand-off comparison view with derates"
 	@$(HANDOFF_ENV) HANDOFF_CORNER=$(HANDOFF_COMPARE_CORNER) HANDOFF_MODE=func HANDOFF_SDC=constraints/rapd_func.sdc \
 	  HANDOFF_LIB=$(HANDOFF_COMPARE_DIR)/rapd_func_derated.lib HANDOFF_EXTRACT=0 HANDOFF_KEEP_DERATES=1 \
@@ -194,4 +204,4 @@ handoff-compare: $(HANDOFF_DIR)/lib/rapd_func_$(HANDOFF_COMPARE_CORNER).lib $(HA
 	  --top $(HANDOFF_COMPARE_DIR)/top_plain_ports.tsv --tolerance $(HANDOFF_TOLERANCE) --faults \
 	  $(HANDOFF_RESETS:%=--known '%=$(HANDOFF_RESET_REASON)') --report $(HANDOFF_COMPARE_DIR)/compare_plain.rpt > /dev/null \
 	  || { grep -v "^ " $(HANDOFF_COMPARE_DIR)/compare_plain.rpt | tail -20; exit 1; }
-	@grep -v "^BEYOND" $(HANDOFF_COMPARE_DIR)/compare_plain.rpt
+	@grep -v "^BEYOND" $(HANDOFF_COMPARE_DIR)/compare_plain.rpt | sed 's/^/$(HANDOFF_COMPARE_CORNER): /'
