@@ -210,15 +210,20 @@ draws it and repeat each pin shape on datatype 20. The check also plants
 seventeen faults in the views it read and fails if one of them passes, and
 it failed on a shift view with the arcs of ``scan_out[2]`` removed.
 
-``make handoff-compare`` times the functional ss view in a wrapper with the
-written SDC and compares every port slack with flat timing of the layout,
-both without derate, at a tolerance of 25 ps. ``rst_n`` and ``csr_rst_n``
-are listed as known differences, for the reason given above, and the target
-fails if either of them agrees. The pair with the 5% derate on both sides is
-reported but not judged. On layout r12 the pair without derate agreed within
-9 ps on every data port (run record Hand-off views and top-level timing).
+``make handoff-compare`` times the functional view of each corner in a
+wrapper with the written SDC and compares every port slack with flat timing
+of the layout at that corner, both without derate, at a tolerance of 25 ps.
+``rst_n`` and ``csr_rst_n`` are listed as known differences, for the reason
+given above, and the target fails if either of them agrees. The pair with
+the 5% derate on both sides is reported but not judged. On the package of
+release 1.1 the pair without derate agreed within 9 ps at ss, 5 ps at tt and
+2 ps at ff on every data port. Each view is written with one corner loaded;
+the ff comparison with the ss view put in place of the ff view failed on 437
+of 440 port slacks, with the outputs' hold up to 4.7 ns better than flat
+timing (run record Hand-off views and top-level timing, Release 1.1: every
+corner).
 
-Not checked: the fast and typical views against flat timing, the abstract's
+Not checked: the shift views against flat timing, the abstract's
 obstructions against the GDS, and whether each arc has both its early and
 its late group (the check needs one). Sign-off of the top reads the views
 as given.

@@ -170,3 +170,50 @@ derate, with the reset inputs listed as known differences::
 Without derate every data port agrees within 9 ps. With the derates on both sides, the
 reported pair reads the inputs 0.10 to 0.36 ns better than flat timing and the outputs
 0.09 to 0.23 ns worse, for the causes above.
+
+Release 1.1: every corner
+-------------------------
+
+``make handoff-compare`` now runs the comparison once for each corner of the package,
+each in its own folder (``build/rapd/handoff_compare/CORNER``), with that corner's cell
+library at the top and its view and SPEF on both sides. It ran on the package of release
+1.1 (layout r12 with ECO 1, ``build/rapd_eco1/handoff``) with the rule of commit
+f4321db, three corners side by side on four threads each, in 35 s::
+
+   ss_100C_1v60: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   tt_025C_1v80: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   ff_n40C_1v95: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+
+.. list-table:: Views against flat timing, without derate (release 1.1)
+   :header-rows: 1
+
+   * - corner
+     - largest difference on a data port
+     - worst hold at a port, flat
+     - ``rst_n``, ``csr_rst_n`` (top - flat, setup bound)
+   * - ss
+     - 9 ps
+     - 0.774 ns (``s_axil_wstrb``)
+     - +2.886, +2.106 ns
+   * - tt
+     - 5 ps
+     - 0.343 ns (``s_axil_wstrb``)
+     - +1.542, +1.149 ns
+   * - ff
+     - 2 ps
+     - 0.185 ns (``s_axil_wstrb``)
+     - +1.009, +0.760 ns
+
+Each view was written in a session with one corner loaded. A fast view written with the
+slow corner's delays would show the top too much hold. The comparison was seen to fail on
+that input: the ff wrapper timed with the ss view in place of the ff view, against flat
+timing at ff, gave::
+
+   BEYOND  scan_out[6] output hold: flat 0.951, top 5.624, top-flat +4.673 ns
+   FAIL  440 port slacks compared, 437 beyond 25 ps, 2 known differences, 0 ports on one side only
+
+The outputs' hold read 1.9 to 4.7 ns better at the top than in flat timing, and some
+inputs' hold up to 1.6 ns worse (``m_axis_tready`` -1.207 ns). The step was run by hand
+from the ff folder's wrapper and SDC; it is not part of the target.
+
+Not run: the shift views against flat timing.

@@ -60,8 +60,9 @@ own checks passed on both layouts, among them the ECO's shift check with its
 SRAM select watch and the IHP enable proof. `make handoff` then wrote and
 checked the package of release 1.1 and its manifest. Both took 110 minutes
 together (`runs/release.rst`). Later commits change documents, run records,
-CI's targets and job counts, and add `make eco-signoff`; no rule that
-`make signoff` or `make handoff` runs has changed.
+CI's targets and job counts, add `make eco-signoff`, and make
+`make handoff-compare` compare the views at every corner (commit f4321db);
+no rule that `make signoff` or `make handoff` runs has changed.
 
 ECO 1 is a stage on the routed database of r12 (`eco/eco1.tcl`). It keeps
 every cell of r12 where it was and adds one OR gate with `scan_en` in front
@@ -132,7 +133,8 @@ Open points and known weaknesses, none of which a check fails on:
 - Timing views carry no derate; the top applies 5% to the instance and keeps
   up to 0.36 ns of setup and hold margin on the block's inputs at ss, and the
   reset inputs' arcs read 2.1 to 2.9 ns looser than flat timing (integration
-  notes, Derates). The comparison with flat timing ran at ss only.
+  notes, Derates). The views were compared with flat timing in the
+  functional mode only, at every corner (within 9 ps without derate).
 - Sign-off holds the SRAM address and mask pins to the constraints' 1.0 ns;
   their 0.5 ns is held by the flow's ECO stage, not by sign-off.
 - DRC ran without the density rules, and the SRAMs are checked at their edges
@@ -154,7 +156,7 @@ under `$PDK_ROOT` and the flow scripts under `$FLOW_HOME`.
 | `make eco-layout`, `make eco-checks`, `make eco-signoff` | the ECO 1 layout and GDS in `build/rapd_eco1`, the own checks on it, and its whole sign-off without the release bars |
 | `make layout-reports` | the clock trees level by level and the cells each layout stage added |
 | `make handoff` | the hand-off package of release 1.1, from the ECO layout: GDS, LEF, Liberty of both modes at three corners, netlist, SPEF, SDC, cell map, IHP netlist and its report, and a manifest (`doc/release.rst`) |
-| `make handoff-compare` | the ss view in a wrapper against flat timing of the layout |
+| `make handoff-compare` | each corner's functional view in a wrapper against flat timing of the layout at that corner |
 
 ## Layout
 
