@@ -14,8 +14,19 @@ release 1.0 run, and the patched netlist, the ECO 1 netlist and its DEF byte for
 those of run so7. Both configurations passed with the release bars, each with every
 recorded figure within 2% of ``runs/signoff.csv``::
 
+   signoff 1.6d: rapd (block, sky130hd)
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  drc          3 of 3 items passed, 2477 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=21438 ... cell_area_um2=3.0688e+05 ... power_mw=74.244
+            setup_slack_ns=1.8688 hold_slack_ns=0.10637 ...
    SIGNOFF PASS rapd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff 1.6d: rapd_eco1 (block, sky130hd)
+   PASS  lock         1 of 1 items passed, 3 s
    PASS  frozen       8 of 8 items passed, 358 s
+   PASS  slack        66 of 66 items passed, 873 s
    PASS  drc          3 of 3 items passed, 2640 s
    PASS  goals        10 of 10 items passed, 0 s
    PASS  record       19 of 19 items passed, 0 s
