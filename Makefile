@@ -133,6 +133,7 @@ equivalence: $(EQ_DIR)/pass
 # Scan shift, four-state, IHP record, final floorplan and register checks.
 include tools/checks.mk
 include eco/eco.mk
+include rapd_100/rapd_100.mk
 include flow/handoff.mk
 
 # PLACED CHECKS

@@ -1,0 +1,129 @@
+include = "signoff/rapd_100.limits.toml"
+name = "rapd_100"
+design = "rapd_100/design.json"
+related_clocks = [["clk", "csr_clk"]]
+
+[files]
+synth = "build/rapd_100/synth/rapd.v"
+def = "build/rapd_100/eco/rapd.def"
+gds = "build/rapd_100/eco/rapd.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rapd_100/rapd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rapd_100/rapd_shift.sdc"]
+
+# Capture cycles of a scan test: scan_en is free, so its paths to the scan
+# flops, clock gates and SRAM select gates are timed on both of its edges.
+[[mode]]
+name = "capture"
+sdc = ["constraints/rapd_100/rapd_capture.sdc"]
+
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.375]
+
+# SRAMS
+# Each SRAM counts exactly the specification's 7.5 mW at 100 MHz: the
+# run-time copy of its typical Liberty has no internal power, since sign-off
+# adds the 7.5 mW on top.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/rapd_100/sram_lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/rapd/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/rapd_100/sram_lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = "build/rapd/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/rapd_100/sram_lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lib = "build/rapd/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lib"
+
+# PORTS
+# Scan ports carry the same 5 ns budget as the stream input in every mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM views' 0.04 ns transition limit is met by no cell; the flow holds these pins to 0.5 ns, the limit of the views' other pins, and its ECO stage fails above it"
+
+# SCAN
+# Equivalence compares functional mode only. The SRAM deselect with scan_en
+# at 1 is checked by the project's shift simulation.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the lockup latch are added by the layout flow after synthesis"
+
+# NETLIST
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch between the csr_clk head and the clk flops of scan chain 7"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp"]
+reason = "the block answers only OKAY and SLVERR to writes and only OKAY to reads, so these bits are always 0"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset: asynchronous assertion, release through the clk synchronisers of the core and the capture, and the csr_clk copy that gives CORE_RESET"
+
+[[crossing]]
+scheme = "reset"
+from = ["csr_rst_n"]
+modes = ["func"]
+reason = "register reset: asynchronous assertion, release through the csr_clk synchroniser, and the clk copy that holds ENABLE low"
+
+# In both test modes test_mode bypasses the synchronisers, so the tester
+# drives every reset directly and holds it steady around the clock pulses.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "csr_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode routes the reset pins around the synchronisers; the tester holds them steady while it shifts and captures"
+
+# EXTRA RUNS
+[[extra_bench]]
+top = "rapd_tb"
+files = ["tb/rapd_tb_pkg.sv", "tb/rapd_axil_master.sv", "tb/rapd_stream_source.sv", "tb/rapd_record_sink.sv",
+         "tb/rapd_tb.sv", "tb/rapd_clock_check.sv"]
+plusargs = ["+test=reenable", "+test=unaligned"]
+
+# FROZEN
+# The grade drops into the top in place of release 1.1, so its ports, pins,
+# pin order and outline are r12's. Its cells, nets and clock tree are its
+# own. The macros' places are held by the project's floorplan check.
+[frozen]
+start = "build/rapd/eco/rapd.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 100 MHz grade is a new implementation of release 1.1's function on r12's outline and pins, so that the top's floorplan, pin access and grid stay"
