@@ -9,7 +9,7 @@ endif
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth ihp-synth equivalence views signoff ci ci-bench ci-eco-bench ci-flow ci-model check-floorplan
+.PHONY: FORCE synth ihp-synth equivalence views signoff signoff-1.0 grade-signoff ci ci-bench ci-eco-bench ci-flow ci-model check-floorplan
 
 PYTHON ?= python3
 STAMP := $(PYTHON) scripts/stamp.py
@@ -167,14 +167,26 @@ SIGNOFF_JOBS ?= $(TOOL_THREADS)
 CI_BENCH_JOBS ?= 12
 CI_ECO_BENCH_JOBS ?= 8
 
-# Release 1.0 (layout r12) and release 1.1 (r12 with ECO 1) are signed off
-# one after the other. The project's own checks run on both layouts whatever
-# the verdicts, and any failure fails the target.
-signoff: $(SRAM_POWER_LIBS) eco eco-synth eco-layout
+# Release 1.2 holds two grades: release 1.1 (layout r12 with ECO 1) at
+# 80 MHz and layout rapd_100 at 100 MHz. Both are signed off with the release
+# bars, one after the other. The project's own checks run on both layouts
+# whatever the verdicts, and any failure fails the target.
+signoff: $(SRAM_POWER_LIBS) eco eco-synth eco-layout grade-layout
+	status=0; \
+	  signoff run signoff/$(TOP)_eco1.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/$(TOP)_100.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) -k eco-checks grade-checks || status=1; exit $$status
+
+# Release 1.0 alone: layout r12, its sign-off with the release bars and its
+# own checks.
+signoff-1.0: $(SRAM_POWER_LIBS) eco
 	status=0; \
 	  signoff run signoff/$(TOP).toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	  signoff run signoff/$(TOP)_eco1.toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	  $(MAKE) -k own-checks eco-checks || status=1; exit $$status
+	  $(MAKE) -k own-checks || status=1; exit $$status
+
+# The grade's whole sign-off alone, without the release bars.
+grade-signoff: $(SRAM_POWER_LIBS) grade-layout
+	signoff run signoff/$(TOP)_100.toml -j $(SIGNOFF_JOBS)
 
 # CI
 # Bench, coverage and mutants, the model, the ECO's bench on its patched copy,

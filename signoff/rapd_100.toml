@@ -127,3 +127,46 @@ plusargs = ["+test=reenable", "+test=unaligned"]
 start = "build/rapd/eco/rapd.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 100 MHz grade is a new implementation of release 1.1's function on r12's outline and pins, so that the top's floorplan, pin access and grid stay"
+
+# GOALS
+# Clock latency at the registers, as the sign-off clocks check takes the
+# mean of each clock, within 0.25 ns of r12's (run so5) at each corner, so
+# the top's clock balance stays: clk 3.870, 2.136 and 1.426 ns, csr_clk
+# 1.738, 0.962 and 0.639 ns at ss, tt and ff.
+[[goal]]
+figure = "clock_arrival_clk_func_ss_100C_1v60_ns"
+min = 3.62
+max = 4.12
+
+[[goal]]
+figure = "clock_arrival_clk_func_tt_025C_1v80_ns"
+min = 1.886
+max = 2.386
+
+[[goal]]
+figure = "clock_arrival_clk_func_ff_n40C_1v95_ns"
+min = 1.176
+max = 1.676
+
+[[goal]]
+figure = "clock_arrival_csr_clk_func_ss_100C_1v60_ns"
+min = 1.488
+max = 1.988
+
+[[goal]]
+figure = "clock_arrival_csr_clk_func_tt_025C_1v80_ns"
+min = 0.712
+max = 1.212
+
+[[goal]]
+figure = "clock_arrival_csr_clk_func_ff_n40C_1v95_ns"
+min = 0.389
+max = 0.889
+
+# Power on the workload at tt. Layout r12 drew 74.24 mW at 80 MHz, 42 mW of
+# it the SRAMs; its logic and clock scaled by 1.25 and the SRAMs at 7.5 mW
+# each give 92.8 mW, and trial g2 of the grade read 92.55 mW. 2.5% is kept
+# for the final netlist and its extraction.
+[[goal]]
+figure = "power_mw"
+max = 95.0
