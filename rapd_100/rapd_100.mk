@@ -42,3 +42,21 @@ GRADE_STAGES := floorplan scan_swap pdn scan place cts route finish eco layout l
 
 $(GRADE_STAGES:%=grade-%): grade-%: $(GRADE_SYNTH_NETLIST) $(SRAM_FLOW_LIBS)
 	$(GRADE_LAYOUT) $*
+
+include rapd_100/latency.mk
+include rapd_100/checks.mk
+
+# PATH CLASSES
+# The worst setup path of each class that limits the grade, at ss with the
+# layout's slow parasitics and the grade's functional constraints. With
+# PATH_CLASS_LAYOUT=build/rapd it times r12 at 10 ns.
+PATH_CLASS_LAYOUT ?= $(GRADE_DIR)
+
+.PHONY: grade-path-classes
+grade-path-classes: $(SRAM_FLOW_LIBS)
+	@test -f $(PATH_CLASS_LAYOUT)/eco/$(TOP).slow.spef || { echo "no finished layout in $(PATH_CLASS_LAYOUT)"; exit 1; }
+	@LAYOUT_DIR=$(PATH_CLASS_LAYOUT) LAYOUT_SDC=$(GRADE_SDC_DIR)/rapd_func.sdc LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	  LAYOUT_SETTINGS= SRAM_LIB_DIR=$(SRAM_FLOW_DIR) SRAM_LEF_DIR=$(PATH_CLASS_LAYOUT)/sram_lef REPORT_STAGE=eco \
+	  $(PNR) flow/path_classes.tcl > $(PATH_CLASS_LAYOUT)/eco/path_classes.log 2>&1 \
+	  || { tail -20 $(PATH_CLASS_LAYOUT)/eco/path_classes.log; exit 1; }
+	@grep "^PATHS " $(PATH_CLASS_LAYOUT)/eco/path_classes.log

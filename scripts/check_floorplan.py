@@ -45,6 +45,16 @@ MUTATIONS = {
     "signal_layer": "routing_layers",
 }
 
+# Faults planted only when a reference layout is given.
+REFERENCE_MUTATIONS = {
+    "die_shifted": "same_outline",
+    "pin_shifted": "same_pins",
+    "pin_layer": "same_pins",
+    "supply_strap": "same_pins",
+    "macro_moved": "same_macros",
+    "macro_turned": "same_macros",
+}
+
 
 class Results:
     def __init__(self):
@@ -62,8 +72,9 @@ class Results:
 
 
 # SETTINGS
-def read_settings(path):
-    settings = {}
+def read_settings(path, settings=None):
+    """Settings of a Tcl file, over those already read, as the flow sources them."""
+    settings = {} if settings is None else settings
     text = open(path).read()
     for match in re.finditer(r"^\s*set\s+(\w+)\((\w+)\)\s+(\{[^}]*\}|\"[^\"]*\"|\S+)", text, re.M):
         array, key, value = match.groups()
@@ -128,6 +139,7 @@ def read_def(path):
         layer = re.search(r"\+\s+LAYER\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
         place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
         use = re.search(r"\+\s+USE\s+(\S+)", rest)
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", rest)
         pins[name] = {
             "net": net,
             "layer": layer.group(1) if layer else None,
@@ -135,6 +147,8 @@ def read_def(path):
             "x": int(place.group(2)) / scale if place else None,
             "y": int(place.group(3)) / scale if place else None,
             "use": use.group(1) if use else "SIGNAL",
+            "direction": direction.group(1) if direction else None,
+            "ports": [read_port(port, scale) for port in re.split(r"\+\s+PORT\b", rest)[1:] or [rest]],
         }
     design["pins"] = pins
 
@@ -163,6 +177,18 @@ def read_def(path):
     design["nets"] = nets
     design["paths"] = paths
     return design
+
+
+def read_port(text, scale):
+    """Shapes, place and orientation of one port of a pin."""
+    shapes = [(layer, tuple(int(v) / scale for v in box)) for layer, *box in re.findall(
+        r"\+\s+LAYER\s+(\S+)(?:\s+\w+\s+\d+)*\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)]
+    place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", text)
+    return {
+        "shapes": shapes,
+        "place": (int(place.group(1)) / scale, int(place.group(2)) / scale, ORIENT.get(place.group(3), place.group(3)))
+        if place else None,
+    }
 
 
 def read_path(text):
@@ -241,21 +267,47 @@ def mutate(design, settings, name, macros):
     elif name == "signal_layer":
         net = pins["s_axis_tdata[0]"]["net"]
         design["paths"][net].append(read_path("met5 ( 100000 1700000 ) ( * 1660000 )"))
+    elif name == "die_shifted":
+        design["die"] = [design["die"][0] + 0.46, design["die"][1], design["die"][2] + 0.46, design["die"][3]]
+    elif name == "pin_shifted":
+        pin = pins["s_axis_tvalid"]
+        x, y, orient = pin["ports"][0]["place"]
+        pin["x"] = x + 0.46
+        pin["ports"][0]["place"] = (x + 0.46, y, orient)
+    elif name == "pin_layer":
+        pin = pins["m_axis_tready"]
+        pin["layer"] = "met3"
+        pin["ports"][0]["shapes"] = [("met3", box) for _, box in pin["ports"][0]["shapes"]]
+    elif name == "supply_strap":
+        supply = sorted(pin_name for pin_name, pin in pins.items() if pin["use"] == "POWER")[0]
+        pins[supply]["ports"][0]["shapes"].pop()
+    elif name == "macro_moved":
+        plane = sorted(m for m in macros if "u_plane_ram" in m)[0]
+        design["components"][plane]["y"] += float(setting(settings, "floorplan(macro_pitch)"))
+    elif name == "macro_turned":
+        preamble = design["components"][sorted(m for m in macros if "u_preamble_ram" in m)[0]]
+        preamble["orient"] = "R0" if preamble["orient"] != "R0" else "MX"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
-    parser.add_argument("--settings", required=True, help="the flow's settings (Tcl)")
+    parser.add_argument("--settings", action="append", required=True,
+                        help="the flow's settings (Tcl); a later file overrides an earlier one, as in the flow")
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilisation")
     parser.add_argument("--lib", action="append", required=True, help="Liberty of cells and macros")
     parser.add_argument("--lef", action="append", required=True, help="LEF of the SRAM macros")
     parser.add_argument("--top", default="rapd")
-    parser.add_argument("--mutate", choices=sorted(MUTATIONS), help="plant one fault before checking")
+    parser.add_argument("--same-floorplan-as", metavar="DEF",
+                        help="layout whose outline, pins and macros this one must repeat exactly")
+    parser.add_argument("--mutate", choices=sorted(MUTATIONS) + sorted(REFERENCE_MUTATIONS),
+                        help="plant one fault before checking")
     parser.add_argument("--faults", action="store_true", help="also plant each fault in turn and require its check to fail")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        read_settings(path, settings)
     design = read_def(args.def_file)
     cells = {}
     for path in args.lib:
@@ -266,6 +318,13 @@ def main():
         "lefs": read_macro_lefs(args.lef),
         "synthesized_area": unit_cells.count_netlist(args.netlist, args.top, cells, depth=1)["area"],
     }
+    mutations = dict(MUTATIONS)
+    if args.same_floorplan_as:
+        views["reference"] = read_def(args.same_floorplan_as)
+        mutations.update(REFERENCE_MUTATIONS)
+        print(f"NOTE  outline, pins and macros compared with {args.same_floorplan_as}")
+    if args.mutate and args.mutate not in mutations:
+        sys.exit(f"fault {args.mutate} needs --same-floorplan-as")
 
     if args.mutate:
         print(f"NOTE  fault {args.mutate} planted")
@@ -278,7 +337,7 @@ def main():
     # Each fault must turn its passing check into a failing one.
     missed = []
     if args.faults:
-        for fault, expected in MUTATIONS.items():
+        for fault, expected in mutations.items():
             planted = run_checks(copy.deepcopy(design), copy.deepcopy(settings), views, fault)
             caught = expected in planted.failed() and expected not in failed
             print(f"{'CAUGHT' if caught else 'MISSED'}  fault {fault:18s} by {expected}")
@@ -434,7 +493,75 @@ def run_checks(design, settings, views, fault):
                  + (f"signal wires on {', '.join(used)} ({vias} via statements not counted)" if used
                     else "no signal wires yet"))
 
+    # SAME FLOORPLAN
+    # A layout that takes the place of another in the top keeps its die, every
+    # pin shape (the supply straps among them) and every macro exactly.
+    if "reference" in views:
+        same_floorplan(result, design, views["reference"], macros, cells)
+
     return result
+
+
+def same_floorplan(result, design, reference, macros, cells):
+    die, reference_die = design["die"], reference["die"]
+    result.check("same_outline", die == reference_die,
+                 f"die ({die[0]:.2f} {die[1]:.2f}) ({die[2]:.2f} {die[3]:.2f}) um"
+                 + (" as in the reference" if die == reference_die else
+                    f", reference ({reference_die[0]:.2f} {reference_die[1]:.2f}) ({reference_die[2]:.2f} {reference_die[3]:.2f})"))
+
+    pins, reference_pins = design["pins"], reference["pins"]
+    differ = sorted(set(pins) ^ set(reference_pins))
+    wrong = [f"{name} is not in both" for name in differ]
+    for name in sorted(set(pins) & set(reference_pins)):
+        pin, reference_pin = pins[name], reference_pins[name]
+        changed = [f"{field} {pin[field]}, reference {reference_pin[field]}" for field in ("net", "direction", "use")
+                   if pin[field] != reference_pin[field]]
+        if pin["ports"] != reference_pin["ports"]:
+            changed.append(port_difference(pin["ports"], reference_pin["ports"]))
+        if changed:
+            wrong.append(f"{name}: {'; '.join(changed)}")
+
+    def order(found):
+        signals = [name for name, pin in found.items() if pin["use"] in ("SIGNAL", "CLOCK") and pin["x"] is not None]
+        return sorted(signals, key=lambda name: (found[name]["x"], found[name]["y"]))
+    if order(pins) != order(reference_pins):
+        wrong.append("signal pins in another order")
+    supply = [name for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")]
+    shapes = sum(len(port["shapes"]) for name in supply for port in pins[name]["ports"])
+    result.check("same_pins", not wrong,
+                 f"{len(pins)} pins as in the reference: names, layers, shapes, places and order of"
+                 f" {len(order(pins))} signal pins, {len(supply)} supply pins with {shapes} shapes"
+                 if not wrong else "; ".join(wrong[:4]) + (f" and {len(wrong) - 4} more" if len(wrong) > 4 else ""))
+
+    reference_macros = {name: c for name, c in reference["components"].items()
+                        if cells.get(c["master"], (0, ""))[1] == "macro"}
+    wrong = [f"{name} is not in both" for name in sorted(set(macros) ^ set(reference_macros))]
+    for name in sorted(set(macros) & set(reference_macros)):
+        macro, reference_macro = macros[name], reference_macros[name]
+        changed = [field for field in ("master", "x", "y", "orient") if macro[field] != reference_macro[field]]
+        if changed:
+            wrong.append(f"{name} at ({macro['x']:.2f} {macro['y']:.2f}) {macro['orient']}, reference"
+                         f" ({reference_macro['x']:.2f} {reference_macro['y']:.2f}) {reference_macro['orient']}"
+                         if changed != ["master"] else f"{name} is {macro['master']}, reference {reference_macro['master']}")
+    result.check("same_macros", not wrong,
+                 f"{len(macros)} macros at the reference's places and orientations" if not wrong else "; ".join(wrong))
+
+
+def port_difference(ports, reference_ports):
+    """The first way in which the ports of a pin differ from the reference's."""
+    def describe(port):
+        layers = sorted({layer for layer, _ in port["shapes"]})
+        place = port["place"]
+        return (f"{len(port['shapes'])} shapes on {', '.join(layers) or 'no layer'}"
+                + (f" at ({place[0]:.2f} {place[1]:.2f}) {place[2]}" if place else " not placed"))
+    if len(ports) != len(reference_ports):
+        return f"{len(ports)} ports, reference {len(reference_ports)}"
+    for port, reference_port in zip(ports, reference_ports):
+        if port != reference_port:
+            text, reference_text = describe(port), describe(reference_port)
+            return (f"{text}, reference {reference_text}" if text != reference_text
+                    else f"{text} as the reference, with other shapes")
+    return "ports differ"
 
 
 def used_port_pins(design, components, cells, macros):
