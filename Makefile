@@ -61,7 +61,7 @@ SYNTH_COMMAND = $(call synthesize,sky130,$(SYNTH_DIR),$(SYNTH_LIBS),$(TECH_LEF),
 
 $(SYNTH_DIR)/inputs.sha: export STAMP_TEXT = $(SYNTH_COMMAND) $(SYNTH_VERSION)
 $(SYNTH_DIR)/inputs.sha: FORCE $(SRAM_FLOW_LIBS)
-	@files=$$($(DESIGN_FILES) --kit sky130) && $(STAMP) $@ --text-env STAMP_TEXT $$files constraints tools/synth.tcl $(SYNTH_LIBS) $(SYNTH_LEFS) $(TECH_LEF)
+	@files=$$($(DESIGN_FILES) --kit sky130) && $(STAMP) $@ --text-env STAMP_TEXT $$files $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl $(SYNTH_LIBS) $(SYNTH_LEFS) $(TECH_LEF)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
@@ -88,7 +88,7 @@ IHP_COMMAND = $(call synthesize,ihp,$(IHP_DIR),$(IHP_LIBS),$(IHP_TECH_LEF),$(IHP
 
 $(IHP_DIR)/inputs.sha: export STAMP_TEXT = $(IHP_COMMAND) $(SYNTH_VERSION)
 $(IHP_DIR)/inputs.sha: FORCE
-	@files=$$($(DESIGN_FILES) --kit ihp) && $(STAMP) $@ --text-env STAMP_TEXT $$files constraints tools/synth.tcl $(IHP_LIBS) $(IHP_LEFS) $(IHP_TECH_LEF)
+	@files=$$($(DESIGN_FILES) --kit ihp) && $(STAMP) $@ --text-env STAMP_TEXT $$files $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl $(IHP_LIBS) $(IHP_LEFS) $(IHP_TECH_LEF)
 
 $(IHP_NETLIST): $(IHP_DIR)/inputs.sha
 	rm -rf $(IHP_DIR)/stages

@@ -36,7 +36,7 @@ ECO_FILES = $(DESIGN_FILES) --design $(ECO_DESIGN)
 
 $(ECO_SYNTH_DIR)/inputs.sha: export STAMP_TEXT = $(ECO_SYNTH_COMMAND) $(SYNTH_VERSION)
 $(ECO_SYNTH_DIR)/inputs.sha: FORCE $(SRAM_FLOW_LIBS) $(ECO_SRC)/patched
-	@files=$$($(ECO_FILES) --kit sky130) && $(STAMP) $@ --text-env STAMP_TEXT $$files constraints tools/synth.tcl $(SYNTH_LIBS) $(SYNTH_LEFS) $(TECH_LEF)
+	@files=$$($(ECO_FILES) --kit sky130) && $(STAMP) $@ --text-env STAMP_TEXT $$files $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl $(SYNTH_LIBS) $(SYNTH_LEFS) $(TECH_LEF)
 
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
 	rm -rf $(ECO_SYNTH_DIR)/stages
@@ -50,7 +50,7 @@ ECO_IHP_COMMAND = $(call synthesize,ihp,$(ECO_IHP_DIR),$(IHP_LIBS),$(IHP_TECH_LE
 
 $(ECO_IHP_DIR)/inputs.sha: export STAMP_TEXT = $(ECO_IHP_COMMAND) $(SYNTH_VERSION)
 $(ECO_IHP_DIR)/inputs.sha: FORCE $(ECO_SRC)/patched
-	@files=$$($(ECO_FILES) --kit ihp) && $(STAMP) $@ --text-env STAMP_TEXT $$files constraints tools/synth.tcl $(IHP_LIBS) $(IHP_LEFS) $(IHP_TECH_LEF)
+	@files=$$($(ECO_FILES) --kit ihp) && $(STAMP) $@ --text-env STAMP_TEXT $$files $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl $(IHP_LIBS) $(IHP_LEFS) $(IHP_TECH_LEF)
 
 $(ECO_IHP_NETLIST): $(ECO_IHP_DIR)/inputs.sha
 	rm -rf $(ECO_IHP_DIR)/stages
