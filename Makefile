@@ -9,7 +9,7 @@ endif
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth ihp-synth equivalence views signoff signoff-1.0 grade-signoff ci ci-bench ci-eco-bench ci-flow ci-model check-floorplan
+.PHONY: FORCE synth ihp-synth equivalence views signoff signoff-1.0 grade-signoff ci ci-bench ci-eco-bench ci-flow ci-grade-flow ci-model check-floorplan
 
 PYTHON ?= python3
 STAMP := $(PYTHON) scripts/stamp.py
@@ -100,10 +100,13 @@ $(IHP_NETLIST): $(IHP_DIR)/inputs.sha
 ihp-synth: $(IHP_NETLIST)
 
 # EQUIVALENCE
-# The synthesized netlist by default; CI gives the placed one. The checker
+# The synthesized netlist by default; CI gives the placed one, and for the
+# 100 MHz grade its design description and synthesis stages. The checker
 # runs in the real folder behind the build link, with its inputs in in/.
 EQ_NAME ?= synth
 EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_DESIGN ?= design.json
+EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_WALL_SECONDS ?= 1200
 EQ_DIR = $(shell realpath -m $(BUILD))/equivalence/$(EQ_NAME)
 EQ_LIBS = $(abspath $(CELL_LIB) $(SRAM_FLOW_LIBS))
@@ -111,14 +114,14 @@ EQ_REFERENCE = $(call equivalence_reference,$(EQ_LIBS),$(EQ_DIR)/in/ref.v,$$file
 
 $(EQ_DIR)/inputs.sha: export STAMP_TEXT = $(EQ_REFERENCE) $(equivalence_job) $(EQUIVALENCE_RUN) $(EQUIVALENCE_VERSION)
 $(EQ_DIR)/inputs.sha: FORCE $(EQ_NETLIST) $(SRAM_FLOW_LIBS)
-	@files=$$($(DESIGN_FILES) --kit sky130) && $(STAMP) $@ --text-env STAMP_TEXT $$files $(EQ_NETLIST) $(SYNTH_DIR)/stages $(EQ_LIBS)
+	@files=$$($(DESIGN_FILES) --design $(EQ_DESIGN) --kit sky130) && $(STAMP) $@ --text-env STAMP_TEXT $$files $(EQ_NETLIST) $(EQ_STAGES) $(EQ_LIBS)
 
 $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
 	rm -rf $(EQ_DIR)/in $(EQ_DIR)/pass
 	mkdir -p $(EQ_DIR)/in
-	files=$$($(DESIGN_FILES) --kit sky130) && $(EQ_REFERENCE) > $(EQ_DIR)/reference.log 2>&1 || { tail -n 20 $(EQ_DIR)/reference.log; exit 1; }
+	files=$$($(DESIGN_FILES) --design $(EQ_DESIGN) --kit sky130) && $(EQ_REFERENCE) > $(EQ_DIR)/reference.log 2>&1 || { tail -n 20 $(EQ_DIR)/reference.log; exit 1; }
 	$(PYTHON) scripts/remove_ports.py --top $(TOP) --port scan_out $(EQ_NETLIST) $(EQ_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	$(file >$(EQ_DIR)/job.yaml,$(call equivalence_job,$(EQ_LIBS),$(EQ_WALL_SECONDS)))
 	cd $(EQ_DIR) && $(EQUIVALENCE_RUN) > run.log 2>&1; status=$$?; tail -n 2 run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status), see $(EQ_DIR)/run.log"; exit 1; fi
@@ -189,20 +192,25 @@ grade-signoff: $(SRAM_POWER_LIBS) grade-layout
 	signoff run signoff/$(TOP)_100.toml -j $(SIGNOFF_JOBS)
 
 # CI
-# Bench, coverage and mutants, the model, the ECO's bench on its patched copy,
-# then synthesis and the flow through placement with the
+# Bench, coverage and mutants of the frozen RTL, the model, the lock, design
+# description and bench of ECO 1 and of the 100 MHz grade on the patched
+# copy, then the grade's synthesis and flow through placement with the
 # placed database's own checks, equivalence of the placed netlist, the early
-# sign-off of its constraints and taps, and the floorplan targets.
+# sign-off of its constraints and taps, and the floorplan targets. r12's
+# flow is left to make signoff, which rebuilds it.
 ci-bench:
 	signoff run signoff/$(TOP).toml -j $(CI_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
 
 ci-model:
 	$(PYTHON) model/check_banks.py
 
-# The ECO's lock, design description and bench, on the patched copy.
+# The lock, design description and bench of ECO 1 and of the grade, on the
+# patched copy, one after the other.
 ci-eco-bench: eco-rtl
 	signoff run signoff/$(TOP)_eco1.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/eco1_bench
+	signoff run signoff/$(TOP)_100.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/grade_bench
 
+# r12's flow through placement, as CI ran it up to release 1.1.
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) place
@@ -212,7 +220,16 @@ ci-flow:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(CI_DIR)/early
 	$(MAKE) check-floorplan
 
-# The ECO's bench runs beside the flow, which takes four threads. Run after
-# synthesis alone, it added four minutes to CI.
+ci-grade-flow:
+	$(MAKE) grade-synth
+	$(MAKE) grade-place
+	$(MAKE) $(GRADE_PLACED_NETLIST)
+	$(MAKE) equivalence EQ_NAME=grade_placed EQ_NETLIST=$(GRADE_PLACED_NETLIST) EQ_DESIGN=$(GRADE_DESIGN) \
+	  EQ_STAGES=$(GRADE_SYNTH_DIR)/stages EQ_WALL_SECONDS=600
+	$(MAKE) $(SRAM_POWER_LIBS)
+	signoff run signoff/$(TOP)_100.toml -j $(SIGNOFF_JOBS) --early $(GRADE_PLACED_DEF) --out $(CI_DIR)/grade_early
+	$(MAKE) grade-check-floorplan
+
+# The benches of ECO 1 and the grade run beside the grade's four-thread flow.
 ci: ci-bench ci-model
-	$(MAKE) -j 2 --output-sync=target ci-eco-bench ci-flow
+	$(MAKE) -j 2 --output-sync=target ci-eco-bench ci-grade-flow

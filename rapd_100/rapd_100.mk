@@ -60,3 +60,25 @@ grade-path-classes: $(SRAM_FLOW_LIBS)
 	  $(PNR) flow/path_classes.tcl > $(PATH_CLASS_LAYOUT)/eco/path_classes.log 2>&1 \
 	  || { tail -20 $(PATH_CLASS_LAYOUT)/eco/path_classes.log; exit 1; }
 	@grep "^PATHS " $(PATH_CLASS_LAYOUT)/eco/path_classes.log
+
+# PLACED CHECKS
+# The grade's placed database: legal, fixed macros and every supply pin on
+# its net, the placed netlist for equivalence, and the floorplan and scan
+# targets with the grade's settings.
+GRADE_CI_DIR := $(GRADE_DIR)/ci
+GRADE_PLACED_DB := $(GRADE_DIR)/place/$(TOP).odb
+GRADE_PLACED_DEF := $(GRADE_DIR)/place/$(TOP).def
+GRADE_PLACED_NETLIST := $(GRADE_CI_DIR)/placed.v
+
+$(GRADE_CI_DIR)/placed.sha: FORCE
+	@$(STAMP) $@ $(GRADE_PLACED_DB) scripts/check_placed.tcl
+
+$(GRADE_PLACED_NETLIST): $(GRADE_CI_DIR)/placed.sha
+	PLACED_DB=$(GRADE_PLACED_DB) PLACED_NETLIST=$@ $(PNR) scripts/check_placed.tcl > $(GRADE_CI_DIR)/check_placed.log 2>&1 \
+	  || { grep -E "^PLACED|rror" $(GRADE_CI_DIR)/check_placed.log; exit 1; }
+	@grep "^PLACED" $(GRADE_CI_DIR)/check_placed.log
+
+.PHONY: grade-check-floorplan
+grade-check-floorplan: $(GRADE_SYNTH_NETLIST)
+	$(PYTHON) scripts/check_floorplan.py --def $(GRADE_PLACED_DEF) --settings flow/settings.tcl --settings $(GRADE_SETTINGS) \
+	  --netlist $(GRADE_SYNTH_NETLIST) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --faults
