@@ -64,13 +64,19 @@ DRC ran without the density rules. Run so7 also times the mode ``capture``
 Views
 -----
 
-``make handoff`` writes the views into ``build/rapd_eco1/handoff`` from the
+``make handoff`` writes the package of each grade. ``make handoff-1.1``
+writes the views of release 1.1 into ``build/rapd_eco1/handoff`` from the
 layout that the ECO's sign-off configuration names (the folder of its
-``files.def``, ``build/rapd_eco1``, layout r12 with ECO 1). ``HANDOFF_SOURCE``
-may name another layout folder, and ``HANDOFF_SIGNOFF`` another
-configuration. The layout is read as it stands and is never rebuilt by the target,
-so the views always belong to the database that sign-off judged. On layout
-r12 a full build took 67 s.
+``files.def``, ``build/rapd_eco1``, layout r12 with ECO 1), with the
+constraints in ``constraints/``. ``make handoff-1.2`` writes those of the
+100 MHz grade into ``build/rapd_100/handoff`` from the layout that
+``signoff/rapd_100.toml`` names (``build/rapd_100/eco``), with the grade's
+constraints in ``constraints/rapd_100/``. Both run the same rules, and
+``HANDOFF_SOURCE`` may name another layout folder, ``HANDOFF_SIGNOFF``
+another configuration and ``HANDOFF_SDC_DIR`` another folder of
+constraints. The layout is read as it stands and is never rebuilt by the
+target, so the views always belong to the database that sign-off judged. On
+layout r12 a full build took 67 s.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +219,9 @@ it failed on a shift view with the arcs of ``scan_out[2]`` removed.
 ``make handoff-compare`` times the functional view of each corner in a
 wrapper with the written SDC and compares every port slack with flat timing
 of the layout at that corner, both without derate, at a tolerance of 25 ps.
+It does so for each package, with that grade's functional SDC on the flat
+side, in ``build/rapd/handoff_compare`` for release 1.1 and
+``build/rapd_100/handoff_compare`` for the 100 MHz grade.
 ``rst_n`` and ``csr_rst_n`` are listed as known differences, for the reason
 given above, and the target fails if either of them agrees. The pair with
 the 5% derate on both sides is reported but not judged. On the package of
@@ -243,13 +252,18 @@ Beside the views, ``make handoff`` places in the folder:
   netlists, and compared the netlist of the layout being handed off.
 - ``manifest.tsv``, which lists every file of the folder with its size in
   bytes, its SHA-256 and the commit of the tree that built it, marked
-  ``dirty`` when the tree had changes. Its header names the layout folder
-  and the sign-off configuration. The manifest is written anew on every
-  run and is not committed.
+  ``dirty`` when the tree had changes. Its header names the grade (clock,
+  release and the configuration's name), the layout folder and the
+  sign-off configuration. The manifest is written anew on every run and is
+  not committed.
 
 Make rebuilds every file whose inputs changed before the manifest is
 written, so the one commit that it names holds for all files. The target
-refuses files in the folder that it does not build, logs aside.
+refuses files in the folder that it does not build, logs aside, a package
+without a grade, a written functional SDC whose ``clk`` period is not the
+grade's, and committed SDC files that differ from those that the
+configuration signs off. It plants each of these faults and fails if one
+passes.
 
 Outline and pins
 ----------------

@@ -34,9 +34,11 @@ pins, LEF and the power grid are those of release 1.0.
 Contents
 ~~~~~~~~
 
-``make handoff`` writes the package of release 1.1 to
+``make handoff-1.1`` (or ``make handoff``, which also writes the package of
+the 100 MHz grade) writes the package of release 1.1 to
 ``build/rapd_eco1/handoff``, with the same files as release 1.0 below, taken
-from the ECO's database, and a ``manifest.tsv`` that names the commit. The
+from the ECO's database, and a ``manifest.tsv`` that names the grade
+(80 MHz, release 1.1, configuration ``rapd_eco1``) and the commit. The
 IHP netlist and its record comparison are those of the patched RTL. The
 shift views leave ``scan_en`` and ``test_mode`` free at the shift period, so
 they also carry the arcs of the mode ``capture``, which has no view of its

@@ -3,13 +3,20 @@
 # judges: the folder of files.def in the sign-off configuration, unless
 # HANDOFF_SOURCE names another. That layout is taken as it stands and is
 # never rebuilt here, so the views are those of the signed-off database.
-# Release 1.1 is layout r12 with ECO 1, so the package comes from the ECO's
-# configuration, IHP netlist and record comparison. Included after
-# flow/flow.mk, tools/checks.mk and eco/eco.mk, whose settings, router
-# environment and own-check reports it uses.
+# One set of rules writes the package of either grade. The settings below
+# are those of release 1.1, the 80 MHz grade: layout r12 with ECO 1, so the
+# package comes from the ECO's configuration, IHP netlist and record
+# comparison. The 100 MHz grade of release 1.2 is written by a second make
+# with its own settings (GRADES below). Included after flow/flow.mk,
+# tools/checks.mk, eco/eco.mk and rapd_100/rapd_100.mk, whose settings,
+# router environment and own-check reports it uses.
 HANDOFF_SIGNOFF ?= signoff/$(TOP)_eco1.toml
+HANDOFF_SDC_DIR ?= constraints
 HANDOFF_IHP_NETLIST ?= $(ECO_IHP_NETLIST)
 HANDOFF_CHECK_DIR ?= $(ECO_CHECK_DIR)
+HANDOFF_IHP_CHECK ?= eco-check-ihp
+HANDOFF_CLOCK_MHZ ?= 80
+HANDOFF_RELEASE ?= 1.1
 ifeq ($(origin HANDOFF_SOURCE),undefined)
 HANDOFF_SOURCE := $(shell $(PYTHON) scripts/handoff_manifest.py source --config $(HANDOFF_SIGNOFF))
 endif
@@ -69,24 +76,25 @@ $(HANDOFF_DIR)/rapd.v: $(HANDOFF_STAMP)
 # TIMING VIEWS
 # One corner and one mode a session, without the block's derates. The
 # functional session of a corner also extracts its parasitics.
-HANDOFF_VIEW_INPUTS := $(HANDOFF_STAMP) $(LAYOUT_SRAM_LIBS) constraints/rapd_interfaces.sdc flow/handoff.tcl $(LAYOUT_COMMON)
+HANDOFF_VIEW_INPUTS := $(HANDOFF_STAMP) $(LAYOUT_SRAM_LIBS) $(HANDOFF_SDC_DIR)/rapd_interfaces.sdc flow/handoff.tcl \
+	$(LAYOUT_COMMON)
 
-$(HANDOFF_DIR)/lib/rapd_func_%.lib $(HANDOFF_DIR)/spef/rapd_%.spef: $(HANDOFF_VIEW_INPUTS) constraints/rapd_func.sdc
-	$(call handoff_session,func_$*,handoff,HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_SDC=constraints/rapd_func.sdc \
+$(HANDOFF_DIR)/lib/rapd_func_%.lib $(HANDOFF_DIR)/spef/rapd_%.spef: $(HANDOFF_VIEW_INPUTS) $(HANDOFF_SDC_DIR)/rapd_func.sdc
+	$(call handoff_session,func_$*,handoff,HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_SDC_DIR)/rapd_func.sdc \
 		HANDOFF_LIB=$(HANDOFF_DIR)/lib/rapd_func_$*.lib HANDOFF_EXTRACT=1)
 
-$(HANDOFF_DIR)/lib/rapd_shift_%.lib: $(HANDOFF_DIR)/spef/rapd_%.spef $(HANDOFF_VIEW_INPUTS) constraints/rapd_shift.sdc
-	$(call handoff_session,shift_$*,handoff,HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_SDC=constraints/rapd_shift.sdc \
+$(HANDOFF_DIR)/lib/rapd_shift_%.lib: $(HANDOFF_DIR)/spef/rapd_%.spef $(HANDOFF_VIEW_INPUTS) $(HANDOFF_SDC_DIR)/rapd_shift.sdc
+	$(call handoff_session,shift_$*,handoff,HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_SDC=$(HANDOFF_SDC_DIR)/rapd_shift.sdc \
 		HANDOFF_LIB=$@ HANDOFF_EXTRACT=0)
 
 # CONSTRAINTS
 # Each mode's SDC as sign-off reads it on the slow corner's parasitics, and
 # the committed files that it comes from.
-$(HANDOFF_DIR)/sdc/rapd_%.sdc: $(HANDOFF_DIR)/spef/rapd_ss_100C_1v60.spef constraints/rapd_%.sdc \
-		constraints/rapd_interfaces.sdc flow/handoff_sdc.tcl $(LAYOUT_COMMON)
-	$(call handoff_session,sdc_$*,handoff_sdc,HANDOFF_MODE=$* HANDOFF_SDC=constraints/rapd_$*.sdc)
+$(HANDOFF_DIR)/sdc/rapd_%.sdc: $(HANDOFF_DIR)/spef/rapd_ss_100C_1v60.spef $(HANDOFF_SDC_DIR)/rapd_%.sdc \
+		$(HANDOFF_SDC_DIR)/rapd_interfaces.sdc flow/handoff_sdc.tcl $(LAYOUT_COMMON)
+	$(call handoff_session,sdc_$*,handoff_sdc,HANDOFF_MODE=$* HANDOFF_SDC=$(HANDOFF_SDC_DIR)/rapd_$*.sdc)
 
-$(HANDOFF_DIR)/sdc/source/%: constraints/%
+$(HANDOFF_DIR)/sdc/source/%: $(HANDOFF_SDC_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -129,20 +137,21 @@ $(HANDOFF_DIR)/ihp/ihp.rpt: $(HANDOFF_IHP_REPORT) $(HANDOFF_IHP_NETLIST) $(HANDO
 	@grep -q '"netlist": "$(HANDOFF_SOURCE)/rapd.v"' $(HANDOFF_IHP_CAPTURE) \
 		|| { echo "$(HANDOFF_IHP_CAPTURE) compares another sky130 netlist than $(HANDOFF_SOURCE)/rapd.v"; exit 1; }
 	@test $(HANDOFF_IHP_REPORT) -nt $(HANDOFF_IHP_NETLIST) -a $(HANDOFF_IHP_REPORT) -nt $(HANDOFF_SOURCE)/rapd.v \
-		|| { echo "$(HANDOFF_IHP_REPORT) is older than a netlist it compares: run make eco-check-ihp"; exit 1; }
+		|| { echo "$(HANDOFF_IHP_REPORT) is older than a netlist it compares: run make $(HANDOFF_IHP_CHECK)"; exit 1; }
 	@tail -n 1 $(HANDOFF_IHP_REPORT) | grep "^IHP PASS" \
 		|| { echo "$(HANDOFF_IHP_REPORT) does not end in a pass"; exit 1; }
 	cp $(HANDOFF_IHP_REPORT) $@
 
 # MANIFEST
 # Every file of the folder with its size, hash and the commit of the tree,
-# marked dirty when the tree has changes.
+# marked dirty when the tree has changes, under a header that names the
+# grade. The written functional SDC must clock that grade, and the committed
+# SDC files must be those that the configuration signs off.
 $(HANDOFF_MANIFEST): FORCE $(HANDOFF_PACKAGE)
 	$(PYTHON) scripts/handoff_manifest.py write --dir $(HANDOFF_DIR) $(HANDOFF_PACKAGE:%=--file %) \
-	  --source $(HANDOFF_SOURCE) --config $(HANDOFF_SIGNOFF) --out $@
-
-.PHONY: handoff handoff-compare $(HANDOFF_COMPARE_CORNERS:%=handoff-compare-%)
-handoff: $(HANDOFF_MANIFEST)
+	  --source $(HANDOFF_SOURCE) --config $(HANDOFF_SIGNOFF) --grade-mhz $(HANDOFF_CLOCK_MHZ) --release $(HANDOFF_RELEASE) \
+	  --period-sdc $(HANDOFF_DIR)/sdc/rapd_func.sdc $(HANDOFF_MODES:%=--mode %) --sdc-source $(HANDOFF_DIR)/sdc/source \
+	  --faults --out $@
 
 # TOP-LEVEL COMPARISON
 # The functional view of each corner in a wrapper, timed with the written
@@ -167,24 +176,23 @@ HANDOFF_TOP_ENV = HANDOFF_COMPARE_DIR=$(HANDOFF_COMPARE_DIR) \
 HANDOFF_ARCS := s_axis_tdata[0]:setup_rising:rise_constraint s_axis_tdata[0]:hold_rising:rise_constraint \
 	m_axis_tdata[0]:rising_edge:cell_rise
 
-handoff-compare: $(HANDOFF_COMPARE_CORNERS:%=handoff-compare-%)
-
 # Within the recipe, the corner and its folder come from the stem.
 handoff-compare-%: HANDOFF_COMPARE_CORNER = $*
 handoff-compare-%: HANDOFF_COMPARE_DIR = $(HANDOFF_COMPARE_ROOT)/$*
 handoff-compare-%: $(HANDOFF_DIR)/lib/rapd_func_%.lib $(HANDOFF_DIR)/spef/rapd_%.spef $(HANDOFF_DIR)/sdc/rapd_func.sdc \
-		flow/handoff_flat.tcl flow/handoff_top.tcl scripts/handoff_compare.py
+		$(HANDOFF_SDC_DIR)/rapd_func.sdc flow/handoff_flat.tcl flow/handoff_top.tcl scripts/handoff_compare.py
 	@mkdir -p $(HANDOFF_COMPARE_DIR)
 	@echo "hand-off comparison at $(HANDOFF_COMPARE_CORNER), in $(HANDOFF_COMPARE_DIR)"
 	@echo "hand-off comparison view with derates"
-	@$(HANDOFF_ENV) HANDOFF_CORNER=$(HANDOFF_COMPARE_CORNER) HANDOFF_MODE=func HANDOFF_SDC=constraints/rapd_func.sdc \
-	  HANDOFF_LIB=$(HANDOFF_COMPARE_DIR)/rapd_func_derated.lib HANDOFF_EXTRACT=0 HANDOFF_KEEP_DERATES=1 \
+	@$(HANDOFF_ENV) HANDOFF_CORNER=$(HANDOFF_COMPARE_CORNER) HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_SDC_DIR)/rapd_func.sdc \
+	  HANDOFF_LIB=$(HANDOFF_COMPARE_DIR)/rapd_func_derated.lib HANDOFF_LOG_DIR=$(HANDOFF_COMPARE_DIR) \
+	  HANDOFF_EXTRACT=0 HANDOFF_KEEP_DERATES=1 \
 	  $(PNR) flow/handoff.tcl > $(HANDOFF_COMPARE_DIR)/derated.log 2>&1 && grep "^HANDOFF " $(HANDOFF_COMPARE_DIR)/derated.log
 	$(PYTHON) scripts/handoff_compare.py arcs --cell rapd --plain $(HANDOFF_DIR)/lib/rapd_func_$(HANDOFF_COMPARE_CORNER).lib \
 	  --derated $(HANDOFF_COMPARE_DIR)/rapd_func_derated.lib $(HANDOFF_ARCS:%=--arc '%') --report $(HANDOFF_COMPARE_DIR)/arcs.rpt
 	@echo "hand-off flat timing"
 	@$(HANDOFF_ENV) HANDOFF_CORNER=$(HANDOFF_COMPARE_CORNER) HANDOFF_COMPARE_DIR=$(HANDOFF_COMPARE_DIR) \
-	  HANDOFF_WRITTEN_SDC=$(HANDOFF_DIR)/sdc/rapd_func.sdc \
+	  HANDOFF_SDC=$(HANDOFF_SDC_DIR)/rapd_func.sdc HANDOFF_WRITTEN_SDC=$(HANDOFF_DIR)/sdc/rapd_func.sdc \
 	  $(PNR) flow/handoff_flat.tcl > $(HANDOFF_COMPARE_DIR)/flat.log 2>&1 && grep "^HANDOFF " $(HANDOFF_COMPARE_DIR)/flat.log
 	$(PYTHON) scripts/handoff_compare.py wrapper --lib $(HANDOFF_DIR)/lib/rapd_func_$(HANDOFF_COMPARE_CORNER).lib \
 	  --cell rapd --top rapd_wrapper --out $(HANDOFF_COMPARE_DIR)/wrapper.v
@@ -205,3 +213,37 @@ handoff-compare-%: $(HANDOFF_DIR)/lib/rapd_func_%.lib $(HANDOFF_DIR)/spef/rapd_%
 	  $(HANDOFF_RESETS:%=--known '%=$(HANDOFF_RESET_REASON)') --report $(HANDOFF_COMPARE_DIR)/compare_plain.rpt > /dev/null \
 	  || { grep -v "^ " $(HANDOFF_COMPARE_DIR)/compare_plain.rpt | tail -20; exit 1; }
 	@grep -v "^BEYOND" $(HANDOFF_COMPARE_DIR)/compare_plain.rpt | sed 's/^/$(HANDOFF_COMPARE_CORNER): /'
+
+# GRADES
+# Release 1.1's package and comparison come from this make's own settings.
+# The 100 MHz grade's go through a second make with the grade's layout
+# settings and constraints, its layout (from its configuration), its
+# own-check folder and a comparison folder of its own. Its IHP netlist is
+# release 1.1's, since the function is the same.
+HANDOFF_100 = $(GRADE_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_100.toml HANDOFF_DIR=$(GRADE_DIR)/handoff \
+	HANDOFF_SDC_DIR=$(GRADE_SDC_DIR) HANDOFF_IHP_NETLIST=$(ECO_IHP_NETLIST) HANDOFF_CHECK_DIR=$(GRADE_DIR)/own \
+	HANDOFF_IHP_CHECK=grade-check-ihp HANDOFF_COMPARE_ROOT=$(GRADE_DIR)/handoff_compare \
+	HANDOFF_CLOCK_MHZ=100 HANDOFF_RELEASE=1.2
+
+# handoff-package and handoff-corners act on the settings of the make that
+# runs them, the others name their grade by release. The second make is
+# marked with +, since make sees no $(MAKE) in the recipe's own text.
+.PHONY: handoff handoff-1.1 handoff-1.2 handoff-package handoff-compare handoff-compare-1.1 handoff-compare-1.2 handoff-corners
+handoff: handoff-1.1 handoff-1.2
+handoff-compare: handoff-compare-1.1 handoff-compare-1.2
+
+# One grade after the other, even under -j, since each session takes four
+# threads.
+.NOTPARALLEL: handoff handoff-compare
+
+handoff-package: $(HANDOFF_MANIFEST)
+handoff-corners: $(HANDOFF_COMPARE_CORNERS:%=handoff-compare-%)
+
+handoff-1.1: handoff-package
+handoff-compare-1.1: handoff-corners
+
+handoff-1.2:
+	+$(HANDOFF_100) handoff-package
+
+handoff-compare-1.2:
+	+$(HANDOFF_100) handoff-corners

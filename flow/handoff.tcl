@@ -53,7 +53,13 @@ if {$mode eq "shift"} {
     unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
-set model_sdc $handoff_dir/logs/[file rootname [file tail $lib]].sdc
+# The comparison's derated view logs beside its own files, so that it adds
+# nothing to the package after the manifest.
+set log_dir $handoff_dir/logs
+if {[info exists ::env(HANDOFF_LOG_DIR)]} {
+    set log_dir $::env(HANDOFF_LOG_DIR)
+}
+set model_sdc $log_dir/[file rootname [file tail $lib]].sdc
 file mkdir [file dirname $model_sdc]
 write_sdc $model_sdc
 set file [open $model_sdc]

@@ -14,9 +14,10 @@ read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_DIR)/spef/$design(top)_$corner.spef
 
 # CONSTRAINTS
-# The functional SDC as sign-off reads it, port drivers and derates included.
+# The grade's functional SDC as sign-off reads it, port drivers and derates
+# included.
 set ::clock_tree_built 1
-read_sdc constraints/rapd_func.sdc
+read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
 # PORT SLACKS

@@ -217,3 +217,105 @@ inputs' hold up to 1.6 ns worse (``m_axis_tready`` -1.207 ns). The step was run 
 from the ff folder's wrapper and SDC; it is not part of the target.
 
 Not run: the shift views against flat timing.
+
+Release 1.2: the 100 MHz grade
+------------------------------
+
+One set of rules now writes the package of either grade. Release 1.1's settings stay
+the defaults, and ``make handoff-1.2`` runs the same rules in a second make with the
+grade's configuration (``signoff/rapd_100.toml``), constraints
+(``constraints/rapd_100``), layout (``build/rapd_100/eco``), own-check folder and a
+comparison folder of its own (``build/rapd_100/handoff_compare``). The IHP netlist is
+release 1.1's. The flat session read ``constraints/rapd_func.sdc`` by name, and the
+comparison's derated view wrote its SDC into the package's ``logs`` after the manifest.
+The flat session now reads the grade's functional SDC, and the derated view logs in
+the comparison folder. No script held the 80 MHz period or the 12.5 ns reset bound,
+which both come from the SDC. The manifest now names the grade, and refuses a written
+functional SDC whose ``clk`` period is not the grade's and committed SDC files that
+differ from those the configuration signs off.
+
+Release 1.1 again
+~~~~~~~~~~~~~~~~~
+
+Release 1.1's package was written again with these rules into an empty folder
+(``build/handoff_rebuild/1.1``), one session at a time on four threads, in 77 s. Every
+view, SPEF, SDC, netlist, GDS, LEF and copied file is byte for byte that of
+``build/rapd_eco1/handoff``. ``pins.rpt`` and the session logs differ only in the
+folder's name, and the logs also in their run times. The comparison at ss, tt and ff
+gave the same reports as the run above, for example at ss::
+
+   ss_100C_1v60: KNOWN  rst_n input setup: flat 5.438, top 8.324, top-flat +2.886 ns
+   ss_100C_1v60: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+
+The target stopped at ``ihp/ihp.rpt``, as it should: the ECO's IHP netlist had been
+synthesized again after its record comparison, with the same bytes, because its
+synthesis stamp hashes the whole ``constraints`` folder, which now holds
+``constraints/rapd_100``::
+
+   build/rapd_eco1/own/ihp/ihp.rpt is older than a netlist it compares: run make eco-check-ihp
+
+The manifest was then written by its script on that folder with the released report
+copied in. It differs from the released one only in the grade line, the commit and the
+logs' and ``pins.rpt``'s hashes::
+
+   # grade: 80 MHz, release 1.1, configuration rapd_eco1
+
+The 100 MHz grade
+~~~~~~~~~~~~~~~~~
+
+``make handoff-1.2`` wrote the grade's views from its layout in 81 s. The view check
+passed all 43 checks and caught all seventeen planted faults. The written functional
+SDC has ``clk`` at 10 ns, ``csr_clk`` at 20 ns and the reset bound at 10 ns. The views
+without derate read setup slack 0.791, 2.131 and 2.649 ns and hold slack 0.697, 0.304
+and 0.161 ns at ss, tt and ff (flat timing of the views' sessions, not sign-off).
+
+``make handoff-compare-1.2`` ran the comparison at the three corners in 36 s:
+
+.. list-table:: Views against flat timing, without derate (100 MHz grade)
+   :header-rows: 1
+
+   * - corner
+     - top minus flat on 438 data port slacks
+     - worst setup and hold at a port, flat
+     - ``rst_n``, ``csr_rst_n`` (top - flat, setup bound)
+     - verdict
+   * - ss
+     - -8.4 to +2.1 ps
+     - 0.973 ns (``m_axis_tready``), 0.737 ns (``s_axil_wdata``)
+     - +2.384, +1.548 ns
+     - 440 compared, 0 beyond 25 ps
+   * - tt
+     - -9.7 to +7.3 ps
+     - 2.088 ns (``m_axis_tready``), 0.324 ns (``s_axil_wdata``)
+     - +1.270, +0.837 ns
+     - 440 compared, 0 beyond 25 ps
+   * - ff
+     - -8.3 to +6.7 ps
+     - 2.623 ns (``m_axis_tready``), 0.175 ns (``s_axil_wdata``)
+     - +0.833, +0.553 ns
+     - 440 compared, 0 beyond 25 ps
+
+With the 5% derate on both sides the reported pair differs beyond 25 ps on all 440
+slacks at each corner, as at 80 MHz. The derate moves the ``s_axis_tdata[0]`` setup and
+hold arcs by +0.235 ns at ss. The comparison was seen to fail on the wrong grade's
+constraints: at ss, with the 80 MHz functional SDC on the flat side, 219 of 440 slacks
+differed, every setup slack by about 2.5 ns::
+
+   BEYOND  m_axis_tdata[0] output setup: flat 3.767, top 1.262, top-flat -2.505 ns
+   FAIL  440 port slacks compared, 219 beyond 25 ps, 2 known differences, 0 ports on one side only
+
+The first run stopped at ``ihp/ihp.rpt``, because the grade's record comparison was
+older than the layout's netlist. Once ``make grade-check-ihp`` had passed again on that
+netlist (12 runs, 55 records equal), ``make handoff-1.2`` copied the report and wrote
+the manifest, 38 files and 308.4 MB::
+
+   # grade: 100 MHz, release 1.2, configuration rapd_100
+   # source layout: build/rapd_100/eco
+
+The manifest's planted faults (no grade, another period, an edited SDC copy, a missing
+and a stray file) were each caught. On release 1.1's folder the script also refused
+the label 100 MHz (``clk period [12.5] ns, the 100 MHz grade needs 10 ns``) and the
+grade's configuration (``rapd_func.sdc: not the file that signoff/rapd_100.toml signs
+off``).
+
+Not run: the shift views against flat timing.

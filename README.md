@@ -155,8 +155,9 @@ under `$PDK_ROOT` and the flow scripts under `$FLOW_HOME`.
 | `make eco-rtl`, `make eco-synth`, `make eco-ihp-synth` | the patched copy of the RTL and its sky130 and IHP netlists |
 | `make eco-layout`, `make eco-checks`, `make eco-signoff` | the ECO 1 layout and GDS in `build/rapd_eco1`, the own checks on it, and its whole sign-off without the release bars |
 | `make layout-reports` | the clock trees level by level and the cells each layout stage added |
-| `make handoff` | the hand-off package of release 1.1, from the ECO layout: GDS, LEF, Liberty of both modes at three corners, netlist, SPEF, SDC, cell map, IHP netlist and its report, and a manifest (`doc/release.rst`) |
-| `make handoff-compare` | each corner's functional view in a wrapper against flat timing of the layout at that corner |
+| `make handoff` | the hand-off packages of both grades, one after the other: GDS, LEF, Liberty of both modes at three corners, netlist, SPEF, SDC, cell map, IHP netlist and its report, and a manifest that names the grade (`doc/release.rst`) |
+| `make handoff-1.1`, `make handoff-1.2` | one package alone: release 1.1 (80 MHz) from the ECO layout into `build/rapd_eco1/handoff`, or release 1.2 (100 MHz) from the grade's layout into `build/rapd_100/handoff` |
+| `make handoff-compare` | for each package, each corner's functional view in a wrapper against flat timing of its layout at that corner (`handoff-compare-1.1`, `handoff-compare-1.2` for one) |
 
 ## Layout
 
