@@ -161,10 +161,39 @@ of 3,901,257 um2.
      - incremental, 39 nets
      - 0
      - 1,880,374 (48.2%)
+   * - g1
+     - bedfff6+
+     - 100 MHz grade, placement, stopped in the tree stage
+     - +0.47
+     - 0
+     - -9.42
+     - 1,759 edges
+     - not routed
+     - not recorded
+   * - g2
+     - bedfff6+
+     - 100 MHz grade, ECO stage, part of sign-off
+     - +0.19
+     - 0
+     - +0.11
+     - 1,786 edges
+     - 0
+     - not recorded
+   * - g3
+     - cdc4b12+
+     - 100 MHz grade, ECO stage, whole sign-off
+     - +0.28
+     - 0
+     - +0.11
+     - 1,786 edges
+     - 0
+     - 1,877,485 (48.1%)
 
 The trials that led to r12 are listed in their records: placement trials t0 and tA to tH
 in p12, clock tree trials c0 to c17 in c12, and the setup margin trials s1 and s2, which
-went through the ECO stage, in r12.
+went through the ECO stage, in r12. The tree trials gc1 and gc2 on g2's placement are in g2's
+record. g1 and g2 ran the grade's files before their first commit, cdc4b12; g3 added the
+leaf clusters of 24, committed in c21d5de.
 
 Sign-off's own slack is better than the flow's, since it times each corner alone. On r9 it
 gave setup +1.77 ns and hold +0.090 ns, and on r11 setup +1.71 ns (ss_100C_1v60) and hold
