@@ -259,6 +259,15 @@ Records
    * - so6, e1, so7
      - `eco1.rst <eco1.rst>`_
      - mode ``capture`` on r12, and ECO 1: an OR gate with ``scan_en`` before each SRAM select
+   * - g1
+     - `g1.rst <g1.rst>`_
+     - the hold multipliers of the test enables count the capturing clock's cycles
+   * - g2, gc1, gc2
+     - `g2.rst <g2.rst>`_
+     - the grade meets 10 ns at sign-off; leaf clusters of 24 keep r12's clock latency
+   * - g3, so8
+     - `g3.rst <g3.rst>`_
+     - the 100 MHz grade to sign off, and its path classes against r12's at 10 ns
 
 Whole sign-off runs
 -------------------
@@ -347,6 +356,15 @@ Whole sign-off runs
      - 0.030%
      - 0
      - `release.rst <release.rst>`_
+   * - so8
+     - g3 (100 MHz grade)
+     - 1e14781
+     - PASS, recorded
+     - +0.47
+     - +0.099
+     - 0.038%
+     - 0
+     - `g3.rst <g3.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.

@@ -16,6 +16,23 @@ rapd,setup_slack_ns,1.86881
 rapd,synth_cells,21438
 rapd,timed_endpoints,15463
 rapd,wire_length_um,2.06567e+06
+rapd_100,bench_iteration_cycles,16578
+rapd_100,bench_slverr_fall_first_edge,3
+rapd_100,bench_slverr_rise_last_edge,2
+rapd_100,bench_window_cycles,67666
+rapd_100,cell_area_um2,304113
+rapd_100,core_area_um2,3.90126e+06
+rapd_100,die_area_um2,4.00723e+06
+rapd_100,excepted_endpoints,1230
+rapd_100,exceptions,5
+rapd_100,hold_slack_ns,0.098605
+rapd_100,max_delays_ns,10
+rapd_100,period_ns,10
+rapd_100,power_mw,92.554
+rapd_100,setup_slack_ns,0.471816
+rapd_100,synth_cells,23115
+rapd_100,timed_endpoints,26454
+rapd_100,wire_length_um,2.12096e+06
 rapd_eco1,bench_iteration_cycles,16578
 rapd_eco1,bench_slverr_fall_first_edge,3
 rapd_eco1,bench_slverr_rise_last_edge,2

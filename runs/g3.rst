@@ -1,0 +1,145 @@
+g3: the 100 MHz grade, and its whole sign-off so8
+==================================================
+
+g3 is g2 with leaf clusters of 24 registers in the tree (``flow/rapd_100.tcl``). Its
+files were committed as c21d5de; the whole sign-off so8 ran the configuration of commit
+1e14781.
+
+::
+
+   STAGE place setup_wns_ns 0.746 setup_tns_ns 0.00 hold_wns_ns 0.142
+   STAGE place congested gcell edges 1786
+   STAGE cts setup_wns_ns 0.501 setup_tns_ns 0.00 hold_wns_ns 0.100
+   STAGE route setup_wns_ns 0.354 setup_tns_ns 0.00 hold_wns_ns 0.107
+   ROUTE violations 0, antenna nets 0
+   STAGE final setup_wns_ns 0.281 setup_tns_ns 0.00 hold_wns_ns 0.106
+   ECO 4 cells added, 54 nets routed again
+   ECO SRAM input transition at most 0.324 ns over 380 pins, at u_bank_ram\[1\].u_macro/addr0[2]
+   STAGE eco setup_wns_ns 0.280 setup_tns_ns 0.00 hold_wns_ns 0.106
+
+Unlike r12's, the flow's worst paths are functional ones, since ``scan_en`` and
+``test_mode`` are timed over four cycles: the flow read +0.28 ns where sign-off read
++0.47 ns.
+
+Path classes
+------------
+
+The classes that the 100 MHz plan named, at ss with the flow's slow extraction and the
+grade's functional constraints (``make grade-path-classes``; with
+``PATH_CLASS_LAYOUT=build/rapd`` the same report times r12's layout at 10 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - r12 at 10 ns
+     - g3
+   * - stream input (``s_axis_tvalid``)
+     - -0.232 ns, to the capture clock gate's enable
+     - +0.712 ns, to ``u_capture.ready_q``
+   * - ``m_axis_tready``
+     - -0.518 ns, to the report FIFO's entries
+     - +0.509 ns
+   * - lanes
+     - -0.808 ns, correlator product to stage E4
+     - +0.293 ns, twiddle to stage E5
+   * - cancellation
+     - -0.752 ns
+     - +0.375 ns
+   * - ``peak_bin`` to ``twiddle_index``
+     - -0.831 ns
+     - +0.553 ns
+   * - report output
+     - +0.810 ns
+     - +0.901 ns
+   * - AXI4-Lite in and out
+     - +2.470 ns and +5.552 ns
+     - +1.974 ns and +5.459 ns
+
+Synthesis at 10 ns built the adders of stages E4 and E5 and of cancellation for speed
+(1,606 cells more than at 12.5 ns), and timing-driven placement at 10 ns kept the
+capture and report logic under their pins. No class needed a change of the RTL, so the
+grade has no register slice and its ports behave as release 1.1's.
+
+Clock latency
+-------------
+
+The project's check (``make grade-check-latency``) measures the mean arrival at the port
+registers in one session a corner, on both layouts:
+
+::
+
+   PASS  clk      ss port registers  3.889 ns, reference 3.848 ns, difference +0.041 (at most 0.25)
+   PASS  csr_clk  ss port registers  1.728 ns, reference 1.753 ns, difference -0.025 (at most 0.25)
+   PASS  clk      tt port registers  2.125 ns, reference 2.106 ns, difference +0.019 (at most 0.25)
+   PASS  csr_clk  tt port registers  0.937 ns, reference 0.954 ns, difference -0.017 (at most 0.25)
+   PASS  clk      ff port registers  1.417 ns, reference 1.404 ns, difference +0.013 (at most 0.25)
+   PASS  csr_clk  ff port registers  0.624 ns, reference 0.631 ns, difference -0.007 (at most 0.25)
+   LATENCY CHECK PASS
+
+Sign-off's mean over all registers, which its port budgets count from, gave clk 3.915,
+2.173 and 1.454 ns and csr_clk 1.714, 0.940 and 0.629 ns at ss, tt and ff, within
+0.045 ns of r12's, and the configuration's six latency goals passed.
+
+Sign-off
+--------
+
+so8 passed every check::
+
+   PASS  slack        66 of 66 items passed, 434 s
+   PASS  clocks       24 of 24 items passed, 948 s
+   PASS  power        4 of 4 items passed, 1084 s
+   PASS  ir           2 of 2 items passed, 1164 s
+   PASS  mutants      2 of 2 items passed, 1353 s
+   PASS  lvs          12 of 12 items passed, 1519 s
+   PASS  drc          3 of 3 items passed, 2477 s
+   PASS  goals        16 of 16 items passed, 0 s
+   figures: ... synth_cells=23115 ... cell_area_um2=3.0411e+05 ... power_mw=92.554 period_ns=10
+            setup_slack_ns=0.47182 hold_slack_ns=0.098605 ...
+   SIGNOFF PASS rapd_100: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its 17 recorded figures are in ``runs/signoff.csv``. The whole run took 41 minutes on
+ten jobs, most of it the DRC deck.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (so7, 80 MHz)
+     - g3 (so8, 100 MHz)
+   * - setup slack, ss
+     - +1.868 ns of 12.5 ns
+     - +0.472 ns of 10 ns
+   * - hold slack, ff
+     - +0.105 ns
+     - +0.099 ns
+   * - power, workload at tt
+     - 74.25 mW (SRAMs 6 mW each)
+     - 92.55 mW (SRAMs 7.5 mW each, 52.5 mW; clock 9.1 mW)
+   * - static IR drop
+     - 0.030%
+     - 0.038%
+   * - synthesized cells
+     - 21,516
+     - 23,115
+   * - placed cells, taps and fill aside
+     - 28,915
+     - 31,060
+   * - cell area
+     - 306,959 um2
+     - 304,113 um2
+   * - port register skew
+     - 0.054 ns
+     - 0.248 ns
+   * - clock slew at the registers, tt
+     - not recorded here
+     - 108 ps
+
+Port register skew rose from 0.054 to 0.248 ns within the 0.3 ns that sign-off allows.
+The project's report puts the clk port registers of the functional ports between 3.808 and
+3.918 ns at ss, so the larger figure most likely comes from the 13 chain-end registers of
+the scan ports, which sign-off counts and the project's report leaves out. This was not
+traced further.
+
+Not checked here: the shift views against flat timing, and power with glitches, since
+the activity comes from a run without cell delays.
