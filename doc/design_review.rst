@@ -9,7 +9,8 @@ faults they could show. A second review of the fixed plan added six cases on
 windowing, numerics and resets (S1 to S6). Our own runs later found seven
 more faults (F1 to F7), one of which changed the floorplan and one the
 constraints and placement. The plan of ECO 1 had a review of its own (E1 to
-E4). The tables keep each fault, its fix and what
+E4), and so had the plan of the 100 MHz grade (G1 to G4). The tables keep
+each fault, its fix and what
 covers it. Bench runs are named as in the testbench's
 run list, and each figure names the run that gave it. What is still open is
 listed after the tables.
@@ -423,6 +424,145 @@ drawn in the new gating that survives the benches is therefore listed as a
 survivor for this reason. The ECO's shift simulation on the final netlist is
 the test that sees the gates.
 
+100 MHz grade
+-------------
+
+Release 1.2 adds a 100 MHz grade: release 1.1's function and RTL,
+synthesized and laid out anew at ``clk`` 10 ns in the outline and pins of
+layout r12 (plan, section 100 MHz grade). Its plan was read against the
+requirements and the released project (the plan, the interface note, the run
+records of layouts r11 and r12 and of the clock tree, the constraints, the
+layout settings and the ECO's sign-off configuration) by an engineer who had
+no part in it, and no flow was run for the review.
+
+The review found these points sound. The SRAM read data, which comes after
+the falling edge, leaves about 3.6 ns of the 5 ns half period for the wire to
+its read register, an estimate from typical-only Liberty. The clock gate
+enables keep about 6.8 ns of logic after the delay of the gates' subtrees.
+The resets and the AXI4-Lite port need no change at the faster clocks. The
+kept outline holds the netlist synthesized at 10 ns at a starting
+utilization of 45.3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - The first plan scaled the port budgets with the period, to 4.0, 5.0,
+       8.8 and 9.6 ns outside the block. The channelizer's clock-to-output
+       and the wire across the die do not get faster with the clock, so the
+       top would need 5.0 + 5.625 = 10.625 ns for a stream input and
+       6.25 + 4.625 = 10.875 ns for a report output in a 10 ns cycle. The
+       block would pass its sign-off while the top misses by 1.0 and
+       1.25 ns.
+     - The grade keeps the specification's delays of 5.0, 6.25, 11 and
+       12 ns, which leave the block 4.625 ns for a stream input, 3.375 ns
+       for a report output or ``m_axis_tready``, and 8.625 and 7.625 ns on
+       AXI4-Lite. On r11's flat timing two port paths then miss, the stream
+       input (-0.40 ns) and ``m_axis_tready`` (-0.50 ns), and the plan names
+       them as work for the grade.
+     - Sign-off's port budgets of ``rapd_100`` in mode func at every corner,
+       met on layout g3 by its slack and constraint checks (setup +0.472 ns
+       at ss) and by the whole run so8. The path classes below, from r12's
+       netlist timed at 10 ns to g3. Both port classes closed with synthesis
+       at 10 ns and placement, so no register slice was added.
+   * - G2
+     - high
+     - The first plan aimed the clock latency of the report's port registers
+       at 2.5 ns. Sign-off counts the port budgets from the mean clock
+       arrival at the registers, so the latency does not enter them, while
+       the top balances its neighbours' registers to the block's 3.87 ns at
+       ss. A grade at 2.5 ns would lose 1.37 ns on the stream input at the
+       top and about 0.5 ns of output hold at ff.
+     - No latency aim of the grade's own. The grade keeps r12's tree method
+       and holds the clock latency within 0.25 ns of r12's at ss, tt and ff
+       for both clocks, and the integration notes give its latencies.
+     - The latency goals of the grade's sign-off configuration on the mean
+       arrival at the registers: ``clk`` 3.915, 2.173 and 1.454 ns and
+       ``csr_clk`` 1.714, 0.940 and 0.629 ns at ss, tt and ff on layout g3
+       (run so8), against r12's 3.870, 2.136, 1.426 and 1.738, 0.962 and
+       0.639 ns. The project's latency check (``make grade-check-latency``)
+       on the port registers: ``clk`` +0.041, +0.019 and +0.013 ns and
+       ``csr_clk`` -0.025, -0.017 and -0.007 ns against r12, with every
+       planted fault caught. Layout g2 missed by 0.062 ns (``csr_clk``
+       +0.312 ns at ss) with leaf clusters of 20, and g3 takes clusters of
+       24 (run record g2).
+   * - G3
+     - medium
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free at the
+       functional clocks. At 10 ns the cancel clock gate's scan enable,
+       which needs 5.4 ns after its 5 ns input delay, reads -0.76 ns, and
+       the flow's worst path about -2.2 ns. Every repair would go to test
+       paths that sign-off times at 40 ns, and the flow's WNS would say
+       nothing about sign-off's.
+     - The grade's flow constraints time paths from ``scan_en`` and
+       ``test_mode`` over the tester's 40 ns, four ``clk`` cycles and two
+       ``csr_clk`` cycles, with the reason written beside them. Both inputs
+       are constant in mode func and change only in a scan test. The repair
+       margin is derived from r12's functional trials (margin 0 gave
+       +0.971 ns at sign-off, 0.6 ns gave +1.869 ns).
+     - Sign-off's mode capture of ``rapd_100``, which times both edges of
+       ``scan_en`` at 40 ns and is the check behind the exception. Run g1,
+       in which the hold multipliers counted launch clock cycles and
+       placement read hold -9.4 ns, and g2 with ``-end``, +0.142 ns. The
+       flow's setup after its last stage against sign-off's: +0.190 and
+       +0.489 ns on g2, +0.280 and +0.472 ns on g3.
+   * - G4
+     - low
+     - The first plan kept each SRAM at 6 mW. Power at full activity grows
+       with the access rate, so each draws 7.5 mW at 100 MHz. The workload
+       figure would read about 82 mW where about 93 mW is right, and a top
+       grid sized from it would be 42 mW short for four instances. No 3%
+       limit fails (about 0.038%).
+     - The grade's limits count each SRAM at 7.5 mW for power and IR drop,
+       through the same run-time copies of the typical Liberty without
+       internal power as R8. The integration notes give the grade's power
+       per instance.
+     - Sign-off's power and IR checks of ``rapd_100``, against the
+       configuration's goal of at most 95 mW. Run so8 on layout g3 gives
+       92.55 mW on the workload at tt, of which the seven SRAMs 52.55 mW,
+       and 0.038% of drop on ``vssd1``, as layout g2 did. SRAM power and
+       drop are estimates.
+
+The worst setup path of each class that limits the grade, at ss with the
+layout's own extraction and the grade's functional constraints
+(``make grade-path-classes``), in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - class
+     - r12's netlist at 10 ns
+     - layout g3
+   * - stream input (``s_axis_tdata``, ``s_axis_tvalid``)
+     - -0.232
+     - +0.712
+   * - ``m_axis_tready``
+     - -0.518
+     - +0.509
+   * - lanes (to a lane register)
+     - -0.808
+     - +0.293
+   * - cancellation (to a cancel register)
+     - -0.752
+     - +0.375
+   * - ``peak_bin`` to ``twiddle_index``
+     - -0.831
+     - +0.553
+
+On g3 the other port classes keep at least +0.90 ns (report outputs). Since
+no RTL change was needed, the grade runs release 1.1's RTL, the locked bench
+and the IHP reference netlist of release 1.1 unchanged. The project's own
+checks on the grade (``make grade-checks``) add the IHP record comparison
+against the grade's netlist, at its clock.
+
 Open
 ----
 
@@ -445,6 +585,15 @@ Open
 * E4: the frozen check of run so7 excepts the seven SRAMs from its logic
   comparison, so their inputs rest on the equivalence checks, which compare
   the functional mode only.
+* G1 and G4: the grade's read paths from the SRAMs and its power at 7.5 mW
+  a macro rest on the macros' typical-only Liberty, scaled from the
+  specification's 6 mW and not measured, and are estimates.
+* G2: the goals hold the mean clock arrival, not each register. On layout g3
+  the ``clk`` port registers spread 0.211 ns from their mean at ss, against
+  0.054 ns on r12, within sign-off's 0.5 ns.
+* G3: the flow and sign-off time ``scan_en`` and ``test_mode`` only at the
+  tester's 40 ns, so capture cycles at a shorter period are covered by no
+  check.
 
 Checked and found sound
 -----------------------

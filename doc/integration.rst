@@ -17,7 +17,9 @@ r12 is the ECO stage's output with the flow of commit 6175b05, built from the
 netlist of the frozen RTL (commit d0f13eb), and was signed off as release 1.0
 by run so5. Figures below that come from a layout are from r12 and so5 where
 the text says so; the ECO changed them by less than their last digit, as the
-table shows.
+table shows. Release 1.2 adds a 100 MHz grade, a layout of its own in the
+same outline and pins. Section 100 MHz grade gives what differs for the top,
+and the other sections hold for both grades unless they say otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -565,16 +567,18 @@ one fed over the pins (lines ``GRID`` in its log).
 Clocks
 ------
 
-``clk`` runs at 80 MHz and ``csr_clk`` at 40 MHz. Both must come from one
-source, synchronous and rising-edge aligned, so that every ``csr_clk`` edge
-coincides with every other ``clk`` edge, and they must arrive edge-aligned at
-the block's two clock pins. Paths between the two clocks are ordinary
+``clk`` runs at 80 MHz and ``csr_clk`` at 40 MHz, or at 100 and 50 MHz in
+the 100 MHz grade. Both must come from one source, synchronous and
+rising-edge aligned, so that every ``csr_clk`` edge coincides with every
+other ``clk`` edge, and they must arrive edge-aligned at the block's two
+clock pins. Paths between the two clocks are ordinary
 single-cycle paths inside the block, with no synchronizer. In scan shift both
 clocks run at 25 MHz.
 
 The block's own clock trees add the latency below, from the clock pin to the
-registers. The top's clock tree must allow for it, so that the top's interface
-registers are clocked together with the block's. The figures come from the
+registers. The top's clock tree must allow for it, so that the top's
+interface registers are clocked together with the block's. The latency of
+the 100 MHz grade is given in its section. The figures come from the
 clocks check of run so5 on layout r12. The latency is the mean clock arrival
 over the port registers, which is also the point that the port budgets count
 from, and the port skew is the largest distance of a port register's arrival
@@ -675,9 +679,10 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``csr_rst_n`` the ``csr_clk`` domain.
 Each asserts asynchronously and is released inside the block after two edges
 of its own clock, so the top needs no synchronizer for them. Both pins are
-bounded at 12.5 ns from the pin to every register they reach and have no hold
-requirement. What each reset does alone, and when each port accepts transfers
-again, is given in the RAPD interface note, section Resets.
+bounded at one ``clk`` period, 12.5 ns or 10 ns in the 100 MHz grade, from
+the pin to every register they reach, and have no hold requirement. What
+each reset does alone, and when each port accepts transfers again, is given
+in the RAPD interface note, section Resets.
 
 Test
 ----
@@ -707,6 +712,10 @@ synchronizers so that the tester holds the resets.
      - both at 40 ns
      - mode ``capture`` of the release 1.1 sign-off
 
+In the 100 MHz grade mode func runs ``clk`` at 10 ns and ``csr_clk`` at
+20 ns. Shift and capture are the same in both grades, and the grade's
+sign-off times mode ``capture`` too.
+
 Every flop is on one of the chains, balanced within 5%. The ``csr_clk`` flops
 sit at the head of chain 7, which passes to the ``clk`` flops through a lockup
 latch. The scan stage of the layout flow writes the chain list to
@@ -714,7 +723,9 @@ latch. The scan stage of the layout flow writes the chain list to
 scan output and length, then one line for each cell from scan input to scan
 output with its instance, cell and clock. The lockup latch is listed with the
 clock ``lockup`` and takes no shift cycle. ``make check-scan`` shifts a
-pattern through every chain of the final netlist.
+pattern through every chain of the final netlist. The chains of the 100 MHz
+grade are stitched anew on its own placement, 407 to 409 flops each, and
+listed in ``build/rapd_100/scan/chains.txt``.
 
 Mode ``capture`` times both edges of ``scan_en`` to the scan flops, the clock
 gates' test enables and, from release 1.1, the SRAM select gates, with the
@@ -747,9 +758,10 @@ and clock cell map. The block has no clock multiplexer.
 
 The sky130 SRAM macros have a typical Liberty view only. It stands in at every
 corner of the block's sign-off timing, derated by 10%, and the block's power
-and IR drop count each macro at the specification's 6 mW. The hand-off views
-carry no derate (see Derates), and no port path passes through an SRAM. Every
-timing, power and drop figure that involves an SRAM is an estimate.
+and IR drop count each macro at the specification's 6 mW, or 7.5 mW in the
+100 MHz grade. The hand-off views carry no derate (see Derates), and no port
+path passes through an SRAM. Every timing, power and drop figure that
+involves an SRAM is an estimate.
 
 IHP reference
 -------------
@@ -890,3 +902,178 @@ most.
 
 Multiplexers and tie cells are not where the difference lies: both netlists
 use fewer than ten of each.
+
+100 MHz grade
+-------------
+
+Release 1.2 adds a grade of the block at 100 MHz for a channel of
+312.5 kS/s. Its function, ports, RTL and testbench are those of release 1.1,
+and it is synthesized and laid out anew at ``clk`` 10 ns and ``csr_clk``
+20 ns (layout g3). What is seen at the ports is the same cycle for cycle, as
+the RAPD interface note says. The top takes either grade in the same place,
+and it must choose the package by its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - 80 MHz grade
+     - 100 MHz grade
+   * - release
+     - 1.1
+     - 1.2
+   * - layout
+     - r12 with ECO 1
+     - g3
+   * - package
+     - ``build/rapd_eco1/handoff`` (``make handoff-1.1``)
+     - ``build/rapd_100/handoff`` (``make handoff-1.2``)
+   * - sign-off configuration
+     - ``rapd_eco1``
+     - ``rapd_100``
+   * - ``clk``, ``csr_clk`` in mode func
+     - 12.5 ns, 25 ns
+     - 10 ns, 20 ns
+   * - whole sign-off
+     - so7, PASS
+     - so8, PASS
+   * - setup slack, func, ss
+     - +1.868 ns
+     - +0.472 ns
+   * - hold slack, ff, every mode
+     - +0.105 ns
+     - +0.099 ns
+   * - power on the workload, tt
+     - 74.25 mW, 42.0 mW of it the SRAMs at 6 mW each
+     - 92.55 mW, 52.55 mW of it the SRAMs at 7.5 mW each
+   * - clock tree power, tt
+     - 7.2 mW
+     - 9.1 mW
+   * - static IR drop, worst rail
+     - 0.030%
+     - 0.038%
+   * - logic cells, sign-off's count
+     - 21,503
+     - 22,855
+   * - routed utilisation
+     - 48.2%
+     - 48.1%
+
+``make handoff`` builds both packages. Each manifest names its grade, clock,
+release, sign-off configuration and commit, and the target refuses a package
+whose written functional SDC does not have the grade's ``clk`` period. The
+views of the 100 MHz grade carry the grade's constraints: the functional
+Liberty views and ``sdc/rapd_func.sdc`` time ``clk`` at 10 ns and
+``csr_clk`` at 20 ns, with the resets bounded at 10 ns, and the shift views
+run both clocks at 40 ns as in release 1.1. The files are those listed under
+Views. The IHP netlist and its report are those of release 1.1's RTL, with
+the records compared against the grade's netlist at the grade's clock.
+
+What the top keeps
+~~~~~~~~~~~~~~~~~~
+
+The outline, the 228 signal pins with their shapes, layers and order, the
+macro places and orientations, and the met5 straps with their pitch and
+offset are layout r12's (sections Outline and pins, Power grid). Sign-off's
+``[frozen]`` table and the project's floorplan check hold the grade to r12's
+DEF. The clock latency at the registers is r12's within 0.25 ns at each
+corner. The top therefore keeps its floorplan, pin access, grid and clock
+balance whichever grade it takes. The clock frequencies, the timing views
+and the power change with the grade.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The figures come from sign-off's clocks check of runs so5 and so8, as in
+section Clocks. The
+latency is the mean clock arrival over the port registers in mode func, and
+the port skew the largest distance of a port register's arrival from that
+mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - clock
+     - corner
+     - latency, 80 MHz (so5), ns
+     - port skew, 80 MHz, ns
+     - latency, 100 MHz (so8), ns
+     - port skew, 100 MHz, ns
+   * - ``clk``
+     - ss_100C_1v60
+     - 3.870
+     - 0.054
+     - 3.915
+     - 0.211
+   * - ``clk``
+     - tt_025C_1v80
+     - 2.136
+     - 0.036
+     - 2.173
+     - 0.085
+   * - ``clk``
+     - ff_n40C_1v95
+     - 1.426
+     - 0.027
+     - 1.454
+     - 0.058
+   * - ``csr_clk``
+     - ss_100C_1v60
+     - 1.738
+     - 0.010
+     - 1.714
+     - 0.011
+   * - ``csr_clk``
+     - tt_025C_1v80
+     - 0.962
+     - 0.005
+     - 0.940
+     - 0.007
+   * - ``csr_clk``
+     - ff_n40C_1v95
+     - 0.639
+     - 0.003
+     - 0.629
+     - 0.005
+
+The port skew limits are 0.5 ns on ``clk`` in both grades, and 0.75 ns at
+80 MHz and 0.6 ns at 100 MHz on ``csr_clk``. The ``clk`` port registers of
+the grade spread more than r12's. At ss the earliest of them is 0.211 ns
+ahead of the mean, so a top balanced to the mean sees that much skew at the
+interface. The worst clock slew at a register is 107.7 ps at tt, against the
+specification's 150 ps.
+
+Port budgets and timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delays outside the block are the same in both grades (section Port
+budgets), so the top's share of each interface path does not change with the
+grade. Inside the block, counted from the mean clock arrival at its
+registers, the 100 MHz grade keeps 4.625 ns for a stream input or
+``s_axis_tready``, 3.375 ns for a report output or ``m_axis_tready``, and
+8.625 ns on the AXI4-Lite inputs and 7.625 ns on its outputs.
+
+``make handoff-compare`` judges the grade's views as those of release 1.1.
+Without derate the 440 port slacks agree with flat timing of layout g3
+within 25 ps at each corner, but for the two reset inputs, which are known
+differences (section Checks). The data ports differ by -8.4 to +2.1 ps at ss,
+-9.7 to +7.3 ps at tt and -8.3 to +6.7 ps at ff. With the 5% derate on both
+sides the top reads the grade's inputs 0.10 to 0.35 ns better at setup and
+0.09 to 0.31 ns better at hold at ss, and its outputs 0.13 to 0.18 ns worse,
+so the margins of section Derates cover the grade too. The reset arcs read
+2.38 ns (``rst_n``) and 1.55 ns (``csr_rst_n``) looser than flat timing at
+ss, where flat timing leaves 3.49 and 6.46 ns of the 10 ns bound.
+
+Power
+~~~~~
+
+Each instance of the 100 MHz grade draws 92.55 mW on the workload at tt
+(run so8), so four instances draw about 370 mW, against 74.25 mW and about
+297 mW at 80 MHz. The SRAMs are counted at 7.5 mW each for power and IR
+drop, the specification's 6 mW at full activity scaled by the access rate.
+The block's static drop from its met5 pins is 0.038% on ``vssd1`` and 0.036% on
+``vccd1`` (run so8), and the top's own drop comes on top of it within the
+3%, as in section IR drop. The activity comes from a simulation without cell
+delays, and the SRAM figures are estimates.

@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - processing clock, 80 MHz
+     - processing clock, 80 or 100 MHz by grade (see Clocks)
    * - ``rst_n``
      - in
      - 1
@@ -34,7 +34,7 @@ Ports
      - in
      - 1
      -
-     - register clock, 40 MHz
+     - register clock, half the ``clk`` frequency
    * - ``csr_rst_n``
      - in
      - 1
@@ -119,11 +119,45 @@ payload until then.
 Clocks
 ------
 
-``clk`` runs at 80 MHz and ``csr_clk`` at 40 MHz. Both come from one source,
-so they are synchronous with rising edges aligned, and every ``csr_clk`` edge
-falls on every other ``clk`` edge. The stream ports are timed on ``clk`` and
-the AXI4-Lite port on ``csr_clk``. In a scan test, in shift and capture alike,
-both clocks run at 25 MHz.
+The block comes in two grades, which differ at the ports only in their clock
+frequencies. ``clk`` runs at 320 times the channel's sample rate and
+``csr_clk`` at half the frequency of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 16 16 18
+
+   * - grade
+     - release
+     - ``clk``
+     - ``csr_clk``
+     - sample rate
+     - shift and capture
+   * - 80 MHz
+     - 1.0, 1.1
+     - 80 MHz (12.5 ns)
+     - 40 MHz (25 ns)
+     - 250 kS/s
+     - 25 MHz (40 ns)
+   * - 100 MHz
+     - 1.2
+     - 100 MHz (10 ns)
+     - 50 MHz (20 ns)
+     - 312.5 kS/s
+     - 25 MHz (40 ns)
+
+Both clocks come from one source, so they are synchronous with rising edges
+aligned, and every ``csr_clk`` edge falls on every other ``clk`` edge. The
+stream ports are timed on ``clk`` and the AXI4-Lite port on ``csr_clk``. In a
+scan test, in shift and capture alike, both clocks run at 25 MHz in either
+grade.
+
+What is seen at the ports and registers is the same in both grades, cycle
+for cycle. Every time in this note is given in cycles of ``clk`` or
+``csr_clk``, so only its length in ns depends on the grade. The 81,920
+``clk`` cycles of a window (see Records) take 1,024 us at 80 MHz and
+819.2 us at 100 MHz, which is the time that 256 samples take at the
+grade's sample rate.
 
 Sample input
 ------------

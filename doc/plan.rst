@@ -12,7 +12,9 @@ again, so one window resolves up to four overlapping packets.
 The block is one hardened level on sky130 (sky130_fd_sc_hd) at 80 MHz, with
 seven SRAM macros. The IHP SG13G2 build is the synthesized reference and is
 not placed. What is seen at the ports and registers is specified in the RAPD
-interface note.
+interface note. Release 1.2 adds a 100 MHz grade of the same block for a
+channel of 312.5 kS/s, laid out anew in the same outline (section 100 MHz
+grade).
 
 Design
 ------
@@ -1125,3 +1127,241 @@ database of layout r12.
   register state; the IHP netlist of release 1.0 is its bad input.
 * Run e1 added 13 gates and no other cell, and run so7 signed off its layout
   (run record e1).
+
+100 MHz grade
+-------------
+
+A wider uplink channel of 312.5 kS/s needs the block at 100 MHz, with
+``clk`` still at 320 times the sample rate. Release 1.2 adds this grade
+beside the 80 MHz grade of release 1.1. Both are the one level ``rapd`` with
+one function, and the top takes either in the same place.
+
+The grade is a new implementation, not an ECO. The RTL of release 1.1 (the
+frozen RTL with ECO 1's patch, from the patched copy that make writes) is
+synthesized at the grade's clocks and laid out in ``build/rapd_100`` by the
+flow's own stages, with r12's settings except those given below. The grade
+has its own constraints (``constraints/rapd_100/``), layout settings
+(``flow/rapd_100.tcl``, read after the flow's settings) and sign-off
+configuration (``signoff/rapd_100.toml``, name ``rapd_100``), which includes
+the grade's locked limits unchanged and signs off the modes func, shift and
+capture. The frozen files stay as they are, so ``make signoff`` still
+rebuilds r12 and ECO 1 byte for byte.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - mode
+     - ``clk``
+     - ``csr_clk``
+   * - func
+     - 10 ns (100 MHz)
+     - 20 ns (50 MHz)
+   * - shift, capture
+     - 40 ns
+     - 40 ns
+
+``csr_clk`` is ``clk`` divided by two outside the block, synchronous with
+aligned rising edges, as at 80 MHz. Uncertainty stays 0.375 ns for setup and
+0.05 ns for hold, and OCV 5% on cells and nets and 10% on the SRAMs, whose
+Liberty is typical only. The cycle budgets do not change: 18,000 cycles a
+search and 81,920 a window, which is 819.2 us at 100 MHz and the time that
+256 samples take at 312.5 kS/s.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets stay the specification's delays outside the block, because
+the neighbours' clock-to-output and the wire across the die do not get
+faster with the clock. Counted from the mean clock arrival at the registers,
+the block keeps the period less the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - interface
+     - outside, ns
+     - inside at 80 MHz, ns
+     - inside at 100 MHz, ns
+   * - stream input, ``s_axis_tready``
+     - 5.0
+     - 7.125
+     - 4.625
+   * - report output, ``m_axis_tready``
+     - 6.25
+     - 5.875
+     - 3.375
+   * - AXI4-Lite inputs
+     - 11.0
+     - 13.625
+     - 8.625
+   * - AXI4-Lite outputs
+     - 12.0
+     - 12.625
+     - 7.625
+
+On r11's flat timing two port paths missed at 10 ns, the worst stream input
+(-0.40 ns) and ``m_axis_tready`` (-0.50 ns), so both were named as work for
+the grade. A register slice at the port was held in reserve, to be applied
+only on a report's reason as a patch to a copy like ECO 1's, with the locked
+bench unchanged, equivalence, and the IHP reference synthesized again from
+the same patched RTL. Synthesis at 10 ns and placement closed both, and every
+internal class, without it (design review, G1).
+
+``rst_n`` and ``csr_rst_n`` are bounded at one ``clk`` period, 10 ns, from
+the pin to every register that they reach. This is the only line in which
+the grade's interface constraints differ from release 1.1's.
+
+Setup and repair margin
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Layout r12 has +1.869 ns at 12.5 ns (run so5), so its netlist is about
+0.63 ns short at 10 ns. Timed at 10 ns, its worst classes are the adder trees
+of the lanes and of cancellation and the control path from the correlator's
+``peak_bin`` to the engine's ``twiddle_index``. The grade is therefore
+synthesized at its own clocks.
+
+In sign-off, mode func holds ``scan_en`` and ``test_mode`` at 0, and mode
+capture times them at the tester's 40 ns. The flow's constraints leave both
+free. At 10 ns their paths would read about -2.2 ns in the flow (the cancel
+clock gate's scan enable needs 5.4 ns after its 5 ns input delay) and take
+every setup repair. Since both inputs are constant in the functional mode
+and change only in a scan test, the grade's flow constraints time their
+paths over the tester's period: four ``clk`` cycles and two ``csr_clk``
+cycles for setup, with the hold check moved back by three and one cycles.
+The hold multipliers must count cycles of the capturing clock (``-end``).
+Counted in cycles of the launching ``clk`` they moved the ``csr_clk`` hold
+edge by 10 ns instead of 20 ns, and placement read hold -9.4 ns (run record
+g1). Sign-off's mode capture is the check that covers this exception.
+
+Setup is repaired to a margin of 0.3 ns at placement, after the tree and
+after routing, half of r12's 0.6 ns. On r12 at 12.5 ns a margin of 0 gave
++0.971 ns at sign-off and 0.6 ns gave +1.869 ns, which is about 1.5 ns of
+sign-off slack for each ns of margin. r12's flow figures were held down by
+the ``scan_en`` paths, which its flow timed at the functional clocks. The
+grade's flow times them over four cycles, so its figures stand nearer
+sign-off's and a smaller margin serves. Layout g2 then read +0.190 ns after
+the flow's last stage and +0.489 ns at sign-off, and layout g3 read +0.280
+and +0.472 ns, so at 10 ns sign-off reads 0.2 to 0.3 ns above the flow.
+
+Clock trees and latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top balances its neighbours' interface registers to the block's clock
+latency, so the grade keeps r12's tree method and its latency. Sign-off's
+mean clock arrival at the registers must lie within 0.25 ns of r12's at ss,
+tt and ff for both clocks, which the sign-off configuration holds as goals.
+The port budgets count from that mean arrival, so the latency does not enter
+them. The project's latency check (``make grade-check-latency``) compares the
+latency of the port registers with r12's at each corner as well, and fails
+on each fault that it plants.
+
+The trees are built as in r12 (section Clock trees), except that a leaf
+cluster holds up to 24 registers in place of 20. With 20, the tree of layout
+g2 had three levels of ``clkbuf_16`` under the ``csr_clk`` gate where r12 has
+one, and ``csr_clk`` came 0.312 ns later than r12's at ss. Clusters of 24
+brought both clocks within 0.1 ns of r12's after the tree stage, while
+clusters up to 200 um across made ``clk`` 0.95 ns later (run record g2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - clock, corner
+     - r12 (so5), ns
+     - g3 (so8), ns
+     - difference, ns
+     - latency check, port registers, ns
+   * - ``clk``, ss
+     - 3.870
+     - 3.915
+     - +0.045
+     - +0.041
+   * - ``clk``, tt
+     - 2.136
+     - 2.173
+     - +0.037
+     - +0.019
+   * - ``clk``, ff
+     - 1.426
+     - 1.454
+     - +0.028
+     - +0.013
+   * - ``csr_clk``, ss
+     - 1.738
+     - 1.714
+     - -0.024
+     - -0.025
+   * - ``csr_clk``, tt
+     - 0.962
+     - 0.940
+     - -0.022
+     - -0.017
+   * - ``csr_clk``, ff
+     - 0.639
+     - 0.629
+     - -0.010
+     - -0.007
+
+The columns of r12 and g3 are sign-off's mean arrivals at the registers.
+The last column is the difference that the latency check finds at the port
+registers, from one router session a corner. The worst clock slew at a
+register is 107.7 ps at tt (r12 96.7 ps, limit 150 ps).
+
+Power
+~~~~~
+
+Each SRAM counts 7.5 mW, the specification's 6 mW at full activity at
+80 MHz scaled by the access rate. Sign-off counts it for power and IR drop
+through run-time copies of the typical Liberty without internal power, as
+in release 1.1, and the flow's drop estimate takes the same 7.5 mW. Logic and
+clock power grow with the clock. From r12's 74.24 mW on the workload at tt,
+of which the SRAMs take 42.04 mW, the grade comes to
+
+.. code-block:: text
+
+   (74.24 - 42.04) x 1.25 + 7 x 7.5 = 40.25 + 52.5 = 92.8 mW
+
+and layout g2 read 92.55 mW. The sign-off configuration's goal of at most
+95 mW keeps 2.5% above g2 for the final netlist and its extraction. Run so8
+on layout g3 gives 92.55 mW as well, of which the SRAMs take 52.55 mW and
+the clock 9.09 mW, so four instances draw about 370 mW. The static drop
+stays within 3% per rail from the met5 pins, and so8 gives 0.038% on
+``vssd1``. Power and drop of the SRAMs are estimates.
+
+Drop-in
+~~~~~~~
+
+The grade takes the place of release 1.1 in the top without a change there.
+Outline, pins, pin order, macro places and orientations and the met5 straps
+with their pitch and offset are r12's, and so is the clock latency at the
+registers within 0.25 ns. The top's floorplan, pin access, grid and clock
+balance therefore stay whichever grade it takes. Sign-off's ``[frozen]``
+table holds the ports, pins, pin order and outline against r12's routed DEF.
+The project's floorplan check, run with ``--same-floorplan-as`` on r12's
+DEF, compares the die, every pin shape and every macro's place and
+orientation, and fails on each change of die, pin, strap or macro that it
+plants.
+
+Synthesis at 10 ns gives 23,122 cells, 23,115 of them standard cells, which
+with the macros fill 45.3% of the fixed core at the start. Sign-off's size
+check counts 22,855, and the routed area of g3 is 1,877,485 um2, 48.1% of
+the core.
+
+What stays
+~~~~~~~~~~
+
+* Function, RTL, testbench and the IHP reference netlist are release 1.1's.
+  The lock holds the testbench and ECO 1's patches.
+* Floorplan, power grid, scan stitching and the flow's stages and settings
+  are r12's, but for the repair margins, the leaf clusters and the drop
+  estimate's SRAM power above.
+* Transition limits, derates, port drivers and loads are release 1.1's.
+* The project's own checks run on the grade's layout (``make grade-checks``):
+  register structure, scan shift with the SRAM select watch, four-state
+  simulation, the floorplan check above, the latency check, and the IHP
+  records compared with those of the grade's netlist at its clock.

@@ -1,6 +1,62 @@
 RAPD releases
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``rapd`` holds two speed grades of one function. The 80 MHz
+grade is release 1.1 as released. The 100 MHz grade, layout g3, serves an
+uplink channel of 312.5 kS/s: the same RTL, bench and IHP reference as
+release 1.1, synthesized and laid out anew at clk 10 ns and csr_clk 20 ns on
+r12's outline, pins, macro places and met5 straps, with r12's clock latency
+within 0.05 ns at every corner. The release run rebuilds r12, ECO 1 and the
+grade on a clean checkout with ``make signoff``, which signs off the ECO
+layout and the grade with the release bars and runs the project's own checks
+on both, and then writes both packages with ``make handoff`` (run record
+Release 1.2, which names the commit).
+
+Changes
+~~~~~~~
+
+* A second grade at 100 MHz, with its own constraints
+  (``constraints/rapd_100/``), flow settings, layout and sign-off
+  configuration (``signoff/rapd_100.toml``). Port budgets are the
+  specification's absolute delays, as at 80 MHz; the reset bound is one clk
+  period, 10 ns.
+* The limits of the grade count each SRAM at 7.5 mW, for power and IR drop.
+* ``make signoff`` signs off release 1.1 and the grade; release 1.0's own
+  sign-off moved to ``make signoff-1.0``.
+* CI runs the grade's bench and its flow through placement in place of
+  r12's.
+
+Against the 80 MHz grade (runs so7 and so8) setup slack is +0.472 ns of
+10 ns where it was +1.868 ns of 12.5 ns, hold is +0.099 ns where it was
++0.105 ns, power on the workload is 92.55 mW where it was 74.25 mW, and the
+IR drop is 0.038% where it was 0.030%. Pins, outline, macro places and
+the met5 straps are release 1.1's; the grade's LEF, timing views and netlist
+are its own.
+
+Contents
+~~~~~~~~
+
+``make handoff-1.2`` (or ``make handoff``) writes the package of the grade to
+``build/rapd_100/handoff``: GDS, LEF, Liberty of the functional and shift
+modes at three corners with the grade's clocks, netlist, SPEF, SDC, cell
+map, the IHP netlist of release 1.1 with the grade's record comparison, and
+a ``manifest.tsv`` that names the grade (100 MHz, release 1.2, configuration
+``rapd_100``) and the commit. The package of the 80 MHz grade is release
+1.1's, written by ``make handoff-1.1``.
+
+What the top must do
+~~~~~~~~~~~~~~~~~~~~
+
+Choose the package by the channel's clock: the 100 MHz package with clk at
+10 ns and csr_clk at 20 ns, the 80 MHz package at 12.5 and 25 ns. The
+floorplan, pin access, grid and clock balance of the top stay as for release
+1.1. Each 100 MHz instance draws about 92.6 mW on the workload at tt (SRAMs at
+7.5 mW each), so four instances draw about 25% more than four of the 80 MHz
+grade. Scan test is as for release 1.1.
+
 Release 1.1
 -----------
 

@@ -128,18 +128,19 @@ ten jobs, most of it the DRC deck.
    * - cell area
      - 306,959 um2
      - 304,113 um2
-   * - port register skew
+   * - port register skew, clk, functional mode, ss
      - 0.054 ns
-     - 0.248 ns
+     - 0.211 ns
    * - clock slew at the registers, tt
      - not recorded here
      - 108 ps
 
-Port register skew rose from 0.054 to 0.248 ns within the 0.3 ns that sign-off allows.
-The project's report puts the clk port registers of the functional ports between 3.808 and
-3.918 ns at ss, so the larger figure most likely comes from the 13 chain-end registers of
-the scan ports, which sign-off counts and the project's report leaves out. This was not
-traced further.
+Port register skew rose from 0.054 to 0.211 ns within the 0.5 ns that sign-off allows
+in the functional mode. Sign-off names ``u_preamble_ram.read_q[7]`` at 3.704 ns against a
+mean of 3.915 ns: it is the first flop of scan chain 0, behind ``scan_in[0]``, and an
+SRAM read register at the preamble macro's data pins. Why the tree reaches it early was
+not traced. The project's report, which leaves the scan ports out, puts the registers of
+the functional ports between 3.808 and 3.918 ns at ss.
 
 Not checked here: the shift views against flat timing, and power with glitches, since
 the activity comes from a run without cell delays.

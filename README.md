@@ -8,22 +8,55 @@ reports each packet as a 64-bit record. After each detection it cancels the
 packet from the spectrum and searches again, so one window resolves up to four
 overlapping packets. Registers and the preamble are loaded over AXI4-Lite.
 
-The block is one hardened level, `rapd`, on sky130 (sky130_fd_sc_hd) at
-80 MHz, with seven SRAM macros. The same RTL is synthesized for IHP SG13G2 as
-the reference, which is not placed. Release 1.1 is layout r12 of release 1.0
-with ECO 1, which deselects every SRAM port while `scan_en` is 1.
+The block is one hardened level, `rapd`, on sky130 (sky130_fd_sc_hd) with
+seven SRAM macros, in two speed grades on one outline, pin order and macro
+floorplan. The 80 MHz grade is layout r12 with ECO 1, which deselects every
+SRAM port while `scan_en` is 1 (release 1.1). The 100 MHz grade serves an
+uplink channel of 312.5 kS/s with the same function; it is a layout of its
+own, `rapd_100`, synthesized and placed at 10 ns (release 1.2). The same RTL
+is synthesized for IHP SG13G2 as the reference, which is not placed. Release
+1.2 holds both grades.
 
-![layout](doc/rapd_layout.png)
+![layout of the 100 MHz grade](doc/rapd_100_layout.png)
 
 ## Targets and results
 
-Release 1.1 is layout r12 with ECO 1. Figures come from the whole sign-off run
-`so7` of the ECO layout (signoff 1.6d, configuration `signoff/rapd_eco1.toml`
-of commit 2964923, recorded in `runs/signoff.csv` at commit 7a9ce38) unless a
-row names another source; the release run on a clean checkout is described
-under Status. Release 1.0's figures (run so5) are kept in `runs/README.rst`
-and `doc/release.rst`. Paths through the SRAMs and their power rest on
-typical-only Liberty and are estimates.
+Paths through the SRAMs and their power rest on typical-only Liberty and are
+estimates. Release 1.0's figures (run so5) are kept in `runs/README.rst` and
+`doc/release.rst`.
+
+### 100 MHz grade
+
+Figures come from the whole sign-off run `so8` of layout g3 (signoff 1.6d,
+configuration `signoff/rapd_100.toml` of commit 1e14781, recorded in
+`runs/signoff.csv` at commit 59d5b24) unless a row names another source. The
+layout was built by the flow of commit c21d5de (`runs/g3.rst`).
+
+| target | specification | measured | source |
+|---|---|---|---|
+| clk | 100 MHz at ss 1.60 V 100 C, 5% OCV (10% on SRAMs), uncertainty 0.375 ns setup, 0.05 ns hold | setup slack +0.472 ns at ss, hold slack +0.099 ns at ff, in the functional, shift and capture modes | so8 slack |
+| csr_clk | 50 MHz, synchronous with clk | included above | so8 slack |
+| size | as the 80 MHz grade | 31,060 placed cells without taps and fill, 304,113 um2 (23,115 from synthesis of the patched RTL at 10 ns), seven SRAMs | so8 placement, size |
+| iteration | at most 18,000 cycles | 16,578 cycles | so8 bench, workload run |
+| window | at most 81,920 cycles (819 us) | 67,666 cycles | so8 bench, workload run |
+| outline, pins, macros | r12's outline, pins, pin order, macro places and orientations and met5 straps | equal to r12's: die, every pin shape, the order of the 228 signal pins, the 7 macros and the 186 strap shapes of each supply | so8 frozen, own floorplan check |
+| routing | signals met1 to met4, power met4 and met5 | no signal above met4, no supply above met5 | so8 routing |
+| static IR drop | at most 3% per rail, each SRAM at 7.5 mW | 0.038% (vssd1), 0.036% (vccd1), fed at the block's met5 pins | so8 ir |
+| power | at most 95 mW on the workload at tt (the plan's estimate) | 92.55 mW, 52.5 mW of it the SRAMs, 9.1 mW the clock | so8 power, goals |
+| port budgets | stream 5.0 ns, report 6.25 ns, AXI4-Lite 11 ns in and 12 ns out, as at 80 MHz | met; worst stream input +0.71 ns, `m_axis_tready` +0.51 ns in the flow's timing; port register skew 0.211 ns (clk), 0.011 ns (csr_clk) in the functional mode | so8 sdc, slack, clocks; `make grade-path-classes` |
+| clock latency | within 0.25 ns of r12's at ss, tt and ff | clk 3.915, 2.173, 1.454 ns and csr_clk 1.714, 0.940, 0.629 ns at the registers (r12: 3.870, 2.136, 1.426 and 1.738, 0.962, 0.639); at the port registers within 0.041 ns of r12's | so8 goals; own latency check |
+| DRC, LVS | clean | 0 markers, LVS clean (SRAMs as the kit's black boxes) | so8 drc, lvs |
+| coverage, mutants | sign-off's bars | 97.7% lines, 97.5% branches; 93.3% and 90% of mutants by the main bench alone | so8 coverage, mutants |
+| scan | eight chains, full scan, no SRAM port selected while `scan_en` is 1 | eight chains of 407 to 409 flops; the 13 used selects held at 1 at all 1,484 edges of shift, unload, reload and exit | own scan check on g3 |
+| IHP reference | records bit-identical to sky130's | 55 records of the twelve runs at 10 ns equal on release 1.1's IHP netlist and the grade's sky130 netlist | own IHP check on g3 |
+| hand-off views | port slacks of the views within 25 ps of flat timing | 440 port slacks within 10 ps at ss, tt and ff, without derate | `make handoff-compare-1.2`, `runs/handoff.rst` |
+
+### 80 MHz grade
+
+Release 1.1 is layout r12 with ECO 1. Figures come from the whole sign-off
+run `so7` of the ECO layout (signoff 1.6d, configuration
+`signoff/rapd_eco1.toml` of commit 2964923, recorded in `runs/signoff.csv` at
+commit 7a9ce38) unless a row names another source.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -50,19 +83,36 @@ typical-only Liberty and are estimates.
 
 ## Status
 
-Release 1.1 is signed off: layout r12 with ECO 1, built by the flow of
-commit 7a9ce38. On a clean checkout of that commit with no `build/` folder,
-`make signoff` rebuilt r12 byte for byte as released, applied ECO 1 with the
-same netlist and DEF as run so7, and gave SIGNOFF PASS with the release bars
-for both `rapd` (30 checks) and `rapd_eco1` (31 checks), every recorded
-figure within 2% of `runs/signoff.csv` and nothing left out. The project's
-own checks passed on both layouts, among them the ECO's shift check with its
-SRAM select watch and the IHP enable proof. `make handoff` then wrote and
-checked the package of release 1.1 and its manifest. Both took 110 minutes
-together (`runs/release.rst`). Later commits change documents, run records,
-CI's targets and job counts, add `make eco-signoff`, and make
-`make handoff-compare` compare the views at every corner (commit f4321db);
-no rule that `make signoff` or `make handoff` runs has changed.
+Release 1.2 holds the 80 MHz grade of release 1.1 and the new 100 MHz grade.
+The grade's layout g3 passed the whole sign-off (run so8, SIGNOFF PASS, 30
+checks, figures recorded in `runs/signoff.csv`) and the project's own checks.
+Its release run, `make signoff` and `make handoff` on a clean checkout with
+the release bars for both grades, is not recorded yet (`runs/release.rst`),
+so release 1.2 is not yet signed off as a release.
+
+The 100 MHz grade is a new implementation, not an ECO. The patched RTL of
+release 1.1 is synthesized at clk 10 ns and csr_clk 20 ns
+(`constraints/rapd_100/`) and laid out by the flow's own stages in
+`build/rapd_100`, with r12's floorplan, grid, scan and tree settings and the
+grade's own (`flow/rapd_100.tcl`): a setup repair margin of 0.3 ns and leaf
+clusters of 24 registers, which keep r12's clock latency. The flow times
+`scan_en` and `test_mode` over the tester's four clk cycles, as sign-off's
+capture mode does. Synthesis at 10 ns and placement closed every path class
+that r12's netlist misses at 10 ns (the lanes, cancellation, `peak_bin` to
+`twiddle_index`, the stream input and `m_axis_tready`), so the RTL is release
+1.1's and the ports behave as before. Its configuration,
+`signoff/rapd_100.toml`, includes the grade's locked limits, holds ports,
+pins, pin order and outline to r12's in its `[frozen]` table, and has goals
+for clock latency and power (`doc/plan.rst`, `runs/g3.rst`). The project's
+own checks on its layout (structure, scan shift with the SRAM select watch,
+four-state, floorplan with die, pins and macros equal to r12's, IHP records,
+and port-register latency at ss, tt and ff against r12's) pass.
+
+Release 1.1 stays signed off: layout r12 with ECO 1, built by the flow of
+commit 7a9ce38, whose release run is in `runs/release.rst`. Release 1.0's own
+sign-off moved to `make signoff-1.0`, which rebuilds r12 and signs it off with
+`signoff/rapd.toml`; its package is built from a checkout of commit d778e38
+(`doc/release.rst`).
 
 ECO 1 is a stage on the routed database of r12 (`eco/eco1.tcl`). It keeps
 every cell of r12 where it was and adds one OR gate with `scan_en` in front
@@ -75,10 +125,6 @@ table, has its own goals, and adds the mode `capture`, in which `scan_en` is
 free and both of its edges are timed. Run so6 timed r12 in that mode first and
 found nothing to fix (`runs/eco1.rst`).
 
-Release 1.0 stands as released: `make signoff` still rebuilds layout r12 byte
-for byte and signs it off with `signoff/rapd.toml`, and its package is
-built from a checkout of commit d778e38 (`doc/release.rst`).
-
 Layout r12 replaced r11, which had passed the whole sign-off as well (runs so3
 and so4). r12 places 28,902 cells where r11 placed 39,105: a 0.5 ns
 transition limit over the whole block and repairs kept from global placement
@@ -90,6 +136,26 @@ RTL freeze is at commit d0f13eb. The outline is fixed from its measured area
 and is one of the specification's goals.
 
 Open points and known weaknesses, none of which a check fails on:
+
+- The 100 MHz grade keeps +0.47 ns of setup slack at ss (4.7% of the period)
+  and +0.099 ns of hold slack at ff. Its SRAM read paths, like the 80 MHz
+  grade's, rest on typical-only views and are estimates.
+- The grade's port register skew in the functional mode is 0.211 ns at ss
+  against r12's 0.054 ns, within sign-off's 0.5 ns. It is set by
+  `u_preamble_ram.read_q[7]`, the first flop of chain 0 behind `scan_in[0]`,
+  an SRAM read register at its macro's data pins that the tree reaches
+  0.21 ns before the mean; why it comes early was not traced. The registers
+  of the functional ports lie within 0.11 ns of each other.
+- The project's latency check compares the mean arrival at the port
+  registers of the functional ports only, not their spread.
+- The grade's `[frozen]` table holds ports, pins, pin order and outline; the
+  macros' places and orientations and the met5 straps are held by the
+  project's floorplan check against r12's DEF, not by sign-off.
+- The IHP reference of the grade is release 1.1's netlist, synthesized at
+  80 MHz as the specification asks. Its records are compared at 10 ns at zero
+  delay; it is not timed at 100 MHz.
+- The grade's power comes from activity without cell delays, so glitch power
+  is left out.
 
 - The plan's 38,000 cells counted a larger twiddle table and lanes than were
   built; synthesis gives 21,438 cells (21,516 with ECO 1) and the design was
@@ -107,7 +173,7 @@ Open points and known weaknesses, none of which a check fails on:
 - One-LSB faults in the transforms show only through the records, so the
   bench catches them only where a record moves.
 - clk reaches the port registers 3.87 ns after its pin at ss and 1.43 ns at
-  ff. The pin sits at the west end of the north edge and the transform
+  ff, and the 100 MHz grade keeps that latency on purpose. The pin sits at the west end of the north edge and the transform
   engine's single clock gate drives 1,194 registers across the die, so a
   lower latency needs an RTL change or another pin order.
 - No bench run can see ECO 1: every run holds `scan_en` at 0, and a run with
@@ -133,8 +199,9 @@ Open points and known weaknesses, none of which a check fails on:
 - Timing views carry no derate; the top applies 5% to the instance and keeps
   up to 0.36 ns of setup and hold margin on the block's inputs at ss, and the
   reset inputs' arcs read 2.1 to 2.9 ns looser than flat timing (integration
-  notes, Derates). The views were compared with flat timing in the
-  functional mode only, at every corner (within 9 ps without derate).
+  notes, Derates). The views of both grades were compared with flat timing
+  in the functional mode only, at every corner (within 10 ps without
+  derate); the shift views were not.
 - Sign-off holds the SRAM address and mask pins to the constraints' 1.0 ns;
   their 0.5 ns is held by the flow's ECO stage, not by sign-off.
 - DRC ran without the density rules, and the SRAMs are checked at their edges
@@ -149,11 +216,14 @@ under `$PDK_ROOT` and the flow scripts under `$FLOW_HOME`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command (16 minutes on a clean clone of c49646a with an empty HOME, twelve jobs): bench, coverage and mutants, the bank model check, the ECO's lock, design and bench checks on its patched copy, synthesis, layout through placement, equivalence of the placed netlist, early sign-off and the floorplan check |
-| `make signoff` | synthesis and layout to GDS of r12 with its ECO stage, the ECO 1 stage on that database, the whole sign-off of both layouts with the release bars, then the project's own checks on both |
+| `make ci` | the test command (19 minutes on a clean clone of 00f07c4 with an empty HOME, twelve jobs): bench, coverage and mutants, the bank model check, the lock, design and bench checks of ECO 1 and of the 100 MHz grade on the patched copy, and the grade's synthesis, layout through placement, equivalence of the placed netlist, early sign-off and floorplan check |
+| `make signoff` | release 1.2: synthesis and layout to GDS of r12, the ECO 1 stage on it and the 100 MHz grade, the whole sign-off of the ECO layout and of the grade with the release bars, then the project's own checks on both |
+| `make signoff-1.0` | release 1.0: layout r12, its whole sign-off with the release bars and its own checks |
 | `make synth`, `make ihp-synth` | sky130 netlist, IHP reference netlist |
 | `make eco-rtl`, `make eco-synth`, `make eco-ihp-synth` | the patched copy of the RTL and its sky130 and IHP netlists |
 | `make eco-layout`, `make eco-checks`, `make eco-signoff` | the ECO 1 layout and GDS in `build/rapd_eco1`, the own checks on it, and its whole sign-off without the release bars |
+| `make grade-synth`, `make grade-layout`, `make grade-checks`, `make grade-signoff` | the 100 MHz grade: its netlist, its layout and GDS in `build/rapd_100` (`make grade-STAGE` for one stage), the own checks on it, and its whole sign-off without the release bars |
+| `make grade-path-classes`, `make grade-check-latency` | the worst path of each limiting class at 10 ns, and the port-register clock latency at ss, tt and ff against r12's |
 | `make layout-reports` | the clock trees level by level and the cells each layout stage added |
 | `make handoff` | the hand-off packages of both grades, one after the other: GDS, LEF, Liberty of both modes at three corners, netlist, SPEF, SDC, cell map, IHP netlist and its report, and a manifest that names the grade (`doc/release.rst`) |
 | `make handoff-1.1`, `make handoff-1.2` | one package alone: release 1.1 (80 MHz) from the ECO layout into `build/rapd_eco1/handoff`, or release 1.2 (100 MHz) from the grade's layout into `build/rapd_100/handoff` |
@@ -167,10 +237,11 @@ under `$PDK_ROOT` and the flow scripts under `$FLOW_HOME`.
 | `tb/` | self-checking testbench |
 | `model/` | bit-exact reference model, case generator and bank check |
 | `tests/cases/` | generated test cases |
-| `constraints/` | SDC for the functional and shift modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and ECO |
+| `constraints/` | SDC for the functional and shift modes; the 100 MHz grade's, with its capture mode, in `constraints/rapd_100/` |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and ECO; the 100 MHz grade's settings (`rapd_100.tcl`), its latency and path-class reports |
 | `eco/` | ECO 1: RTL and shift-check patches, the patched design description, the ECO stage, the capture-mode SDC, the IHP enable proof and their make rules |
+| `rapd_100/` | the 100 MHz grade: design description and make rules of its synthesis, layout, own checks and CI |
 | `tools/` | tool command lines and synthesis script |
-| `signoff/` | sign-off configurations of release 1.0 (`rapd.toml`) and of ECO 1 (`rapd_eco1.toml`), and the specification's limits |
+| `signoff/` | sign-off configurations of release 1.0 (`rapd.toml`), of ECO 1 (`rapd_eco1.toml`) and of the 100 MHz grade (`rapd_100.toml`), and the specification's limits of both grades |
 | `doc/` | specification, interface, design review, cell map, integration notes, release note |
 | `runs/` | run table and run records |
