@@ -12,8 +12,11 @@ r12's outline, pins, macro places and met5 straps, with r12's clock latency
 within 0.05 ns at every corner. The release run rebuilds r12, ECO 1 and the
 grade on a clean checkout with ``make signoff``, which signs off the ECO
 layout and the grade with the release bars and runs the project's own checks
-on both, and then writes both packages with ``make handoff`` (run record
-Release 1.2, which names the commit).
+on both, and then writes both packages with ``make handoff``. On a clean
+clone of commit a6ae025 both configurations passed with the release bars,
+the own checks passed on both layouts, both packages were written and each
+grade's functional views agreed with flat timing within 25 ps at every
+corner, in 109 minutes (run record Release 1.2).
 
 Changes
 ~~~~~~~

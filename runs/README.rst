@@ -365,6 +365,15 @@ Whole sign-off runs
      - 0.038%
      - 0
      - `g3.rst <g3.rst>`_
+   * - release 1.2
+     - r12, e1 and g3, rebuilt by ``make signoff`` on a clean checkout
+     - a6ae025
+     - PASS with the release bars for rapd_eco1 and rapd_100, record within 2%, own checks pass on both
+     - +1.87 (80 MHz), +0.47 (100 MHz)
+     - +0.105, +0.099
+     - 0.030%, 0.038%
+     - 0
+     - `release.rst <release.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.

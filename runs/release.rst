@@ -1,6 +1,115 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+A clean clone of commit a6ae025, with no ``build/`` folder, beside the specification's
+lock, ran ``make signoff SIGNOFF_JOBS=10``, then ``make handoff`` and ``make
+handoff-compare``. Synthesis and the layout stages ran on their default four threads.
+All three targets passed, in 109 minutes together (10:25 to 12:14 UTC on 2026-12-21):
+``make signoff`` took 105 minutes, in which the two sign-offs ran one after the other,
+34 and 41 minutes, each ending with the DRC deck; ``make handoff`` took 2 minutes and
+``make handoff-compare`` 1.5.
+
+``make signoff`` rebuilt r12, the ECO 1 stage on it and the 100 MHz grade (layout g3)
+from synthesis. Both configurations passed with the release bars, with all 19
+recorded figures of each within 2% of ``runs/signoff.csv``; every figure printed equals
+that of release 1.1 (``rapd_eco1``) and of run so8 (``rapd_100``) to its last digit::
+
+   signoff 1.6d: rapd_eco1 (block, sky130hd)
+   PASS  lock         2 of 2 items passed, 3 s
+   PASS  frozen       8 of 8 items passed, 351 s
+   PASS  slack        66 of 66 items passed, 360 s
+   PASS  mutants      2 of 2 items passed, 997 s
+   PASS  lvs          12 of 12 items passed, 1177 s
+   PASS  drc          3 of 3 items passed, 2056 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=21516 ... cell_area_um2=3.0696e+05 ... power_mw=74.248
+            period_ns=12.5 setup_slack_ns=1.8684 hold_slack_ns=0.10535 ...
+   SIGNOFF PASS rapd_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff 1.6d: rapd_100 (block, sky130hd)
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  frozen       4 of 4 items passed, 302 s
+   PASS  slack        66 of 66 items passed, 609 s
+   PASS  mutants      2 of 2 items passed, 1015 s
+   PASS  lvs          12 of 12 items passed, 1400 s
+   PASS  drc          3 of 3 items passed, 2459 s
+   PASS  goals        16 of 16 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=23115 ... cell_area_um2=3.0411e+05 ... power_mw=92.554
+            period_ns=10 setup_slack_ns=0.47182 hold_slack_ns=0.098605 ...
+   SIGNOFF PASS rapd_100: 31 passed; not applicable: rebuilt, levels, faults
+
+Both reports give ``"release": true`` and an empty ``not_run`` list. The lock check
+ran and passed for both (run so8 had no lock beside it and counted 30 checks).
+
+The project's own checks passed on both layouts. On the ECO layout::
+
+   STRUCTURE PASS build/rapd_eco1/synth/rapd.v
+   STRUCTURE PASS build/rapd_eco1/ihp/rapd.v
+   SCAN PASS 8 chains, 3264 registers, 1 lockup latches, 13 SRAM selects (1 tied high left out) at 1484 edges, simulation 1 s
+   XPROP PASS 2 netlists
+   FLOORPLAN CHECK PASS
+   IHP PASS 12 runs, 55 records compared, 0 runs differ or failed (ihp against sky130)
+   ENABLES PASS 12 memory enables and 12 BIST enables of 7 macros, 0 not proved, build/rapd_eco1/ihp/rapd.v
+
+On the 100 MHz grade's layout::
+
+   STRUCTURE PASS build/rapd_100/synth/rapd.v
+   STRUCTURE PASS build/rapd_eco1/ihp/rapd.v
+   SCAN PASS 8 chains, 3264 registers, 1 lockup latches, 13 SRAM selects (1 tied high left out) at 1484 edges, simulation 1 s
+   XPROP PASS 2 netlists
+   PASS  same_outline       die (0.00 0.00) (2282.41 1755.70) um as in the reference
+   PASS  same_pins          230 pins as in the reference: names, layers, shapes, places and order of 228 signal pins, 2 supply pins with 372 shapes
+   PASS  same_macros        7 macros at the reference's places and orientations
+   FLOORPLAN CHECK PASS
+   IHP PASS 12 runs, 55 records compared, 0 runs differ or failed (ihp against sky130)
+   PASS  clk      ss port registers  3.889 ns, reference 3.848 ns, difference +0.041 (at most 0.25)
+   PASS  csr_clk  ss port registers  1.728 ns, reference 1.753 ns, difference -0.025 (at most 0.25)
+   PASS  clk      tt port registers  2.125 ns, reference 2.106 ns, difference +0.019 (at most 0.25)
+   LATENCY CHECK PASS
+
+Each check's planted faults were caught, as in its own record. The latency check
+compares against r12 as this run rebuilt it (3.848, 2.106 and 1.404 ns for clk at the
+port registers at ss, tt and ff); the sign-off goals compare the clocks check's
+arrival at the registers with so5's (3.870, 2.136 and 1.426 ns for clk), and passed.
+
+``make handoff`` wrote both packages, each after its view check passed (43 checks, 17
+planted faults caught)::
+
+   build/rapd_eco1/handoff/manifest.tsv: 80 MHz, release 1.1, 38 files, 294.9 MB, commit a6ae025e1f0333c20290aacea96849f55be05d4f
+   build/rapd_100/handoff/manifest.tsv: 100 MHz, release 1.2, 38 files, 308.4 MB, commit a6ae025e1f0333c20290aacea96849f55be05d4f
+
+The grade's views read setup slack 0.791, 2.131 and 2.649 ns and hold slack 0.697,
+0.304 and 0.161 ns at ss, tt and ff, the figures of the package in ``runs/handoff.rst``.
+``make handoff-compare`` compared each grade's functional view with flat timing of its
+layout at every corner, without derate::
+
+   80 MHz  ss_100C_1v60: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   80 MHz  tt_025C_1v80: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   80 MHz  ff_n40C_1v95: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   100 MHz ss_100C_1v60: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   100 MHz tt_025C_1v80: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   100 MHz ff_n40C_1v95: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+
+The two known differences are the reset inputs' setup bounds, as in ``runs/handoff.rst``
+(``rst_n`` +2.384 ns and ``csr_rst_n`` +1.548 ns at ss for the grade). The shift views
+were not compared.
+
+The folder that built so8 and release 1.1 was not kept, so the rebuilt files were not
+compared with those byte for byte; the figures above stand for that comparison. For the
+next release run, the SHA-256 of the rebuilt files::
+
+   7d7f922a16abde2726659c8857238dfee33043b543ba511622b2e685650bcd34  build/rapd/synth/rapd.v
+   ee7314e840c437541b7fd391f49c43c16204c506e10bdccafbea056fc2045893  build/rapd/eco/rapd.def
+   141ad0cfa430231f542529b1868e204db970cdbd5a0efcd8b51841764790c6bc  build/rapd_eco1/rapd.v
+   13a820f55af9603a5bcc6af051c4835250648b9e353d71e52f3feb9d53ba7769  build/rapd_eco1/rapd.def
+   60e2ed20a35e50b24fe39ce9a315c16aed45e1201872bd2bc51a38539857f5f9  build/rapd_100/synth/rapd.v
+   d25e7bde4d2e26b3bc488a6d1957589c9652aee9c362ec54804552343e42c59d  build/rapd_100/eco/rapd.def
+
 Release 1.1
 -----------
 

@@ -83,12 +83,18 @@ commit 7a9ce38) unless a row names another source.
 
 ## Status
 
-Release 1.2 holds the 80 MHz grade of release 1.1 and the new 100 MHz grade.
-The grade's layout g3 passed the whole sign-off (run so8, SIGNOFF PASS, 30
-checks, figures recorded in `runs/signoff.csv`) and the project's own checks.
-Its release run, `make signoff` and `make handoff` on a clean checkout with
-the release bars for both grades, is not recorded yet (`runs/release.rst`),
-so release 1.2 is not yet signed off as a release.
+Release 1.2 holds the 80 MHz grade of release 1.1 and the new 100 MHz grade,
+and is signed off. Its release run, a clean clone of commit a6ae025 with no
+`build/` folder, rebuilt r12, ECO 1 and the grade's layout g3 with `make
+signoff`: SIGNOFF PASS with the release bars for `rapd_eco1` (31 checks) and
+`rapd_100` (31 checks), every recorded figure within 2% of `runs/signoff.csv`
+and equal to release 1.1's and run so8's, and the project's own checks passed
+on both layouts. `make handoff` then wrote both packages, each manifest naming
+its grade and commit a6ae025, and `make handoff-compare` found every port
+slack of each grade's functional views within 25 ps of flat timing at ss, tt
+and ff. The run took 109 minutes (`runs/release.rst`, Release 1.2). The
+grade's figures in the table above are those of so8, which the release run
+repeated.
 
 The 100 MHz grade is a new implementation, not an ECO. The patched RTL of
 release 1.1 is synthesized at clk 10 ns and csr_clk 20 ns
