@@ -138,9 +138,57 @@ ten jobs, most of it the DRC deck.
 Port register skew rose from 0.054 to 0.211 ns within the 0.5 ns that sign-off allows
 in the functional mode. Sign-off names ``u_preamble_ram.read_q[7]`` at 3.704 ns against a
 mean of 3.915 ns: it is the first flop of scan chain 0, behind ``scan_in[0]``, and an
-SRAM read register at the preamble macro's data pins. Why the tree reaches it early was
-not traced. The project's report, which leaves the scan ports out, puts the registers of
-the functional ports between 3.808 and 3.918 ns at ss.
+SRAM read register at the preamble macro's data pins. The project's report, which leaves
+the scan ports out, puts the registers of the functional ports between 3.808 and 3.918 ns
+at ss.
+
+Port skew
+---------
+
+``make grade-clock-trace`` (``flow/clock_trace.tcl``, added after the release run of
+commit a6ae025 and run on that run's layouts) groups the registers of ``clk`` by their
+branch at the sixth cell from the port and traces the clock path of named registers,
+at ss with the flow's extraction, whose arrivals differ from sign-off's by a few ps on
+the mean (3.910 against 3.915 ns)::
+
+   TRACE corner ss clk registers 3097 mean mid arrival 3.910 ns
+   TRACE branch clkbuf_4_0_0_clk_root29551         at depth 6:   96 registers, mid arrival mean 3.757 min 3.696 max 3.848 ns
+   TRACE branch clkbuf_4_1_0_clk_root29551         at depth 6:  109 registers, mid arrival mean 3.679 min 3.638 max 3.790 ns
+   TRACE branch clkbuf_4_2__f_clk_root29551        at depth 6: 1073 registers, mid arrival mean 3.880 min 3.808 max 3.909 ns
+   TRACE branch clkbuf_4_3_0_clk_root29551         at depth 6:  522 registers, mid arrival mean 3.924 min 3.844 max 3.951 ns
+   TRACE branch clkbuf_leaf_0_clk_root29551        at depth 6: 1297 registers, mid arrival mean 3.959 min 3.878 max 3.997 ns
+   TRACE register u_preamble_ram.read_q[7]$_DFF_P_ at 1799.5,541.3 early 3.464 late 3.829 mid 3.646 ns
+   TRACE   clkbuf_4_1_0_clk_root29551         sky130_fd_sc_hd__clkbuf_16 at 1325.7,503.2     fanout  2 late 2.314 delay 0.436 ns
+   TRACE   clkbuf_5_1_0_clk_root29551         sky130_fd_sc_hd__clkbuf_8  at 1693.7,76.2      fanout  2 late 2.624 delay 0.296 ns
+   TRACE   clkbuf_6_2_0_clk_root29551         sky130_fd_sc_hd__clkbuf_8  at 1698.8,73.4      fanout  2 late 2.999 delay 0.375 ns
+   TRACE   clkbuf_7_6__f_clk_root29551        sky130_fd_sc_hd__clkbuf_16 at 1763.6,76.2      fanout  5 late 3.468 delay 0.467 ns
+   TRACE   clkbuf_leaf_18_clk_root29551       sky130_fd_sc_hd__clkbuf_4  at 1777.0,538.6     fanout  2 late 3.828 delay 0.342 ns
+   TRACE register u_preamble_ram.read_q[0]$_DFF_P_ at 1625.2,541.3 early 3.528 late 3.899 mid 3.714 ns
+   TRACE   clkbuf_5_2_0_clk_root29551         sky130_fd_sc_hd__clkbuf_16 at 1482.6,315.5     fanout  2 late 2.747 delay 0.423 ns
+
+The register sits in the tree's lightest branch. The 109 registers under
+``clkbuf_4_1_0``, around the preamble macro in the south-east, arrive 0.23 ns before the
+mean of all 3,097 on average, and every one of them at least 0.12 ns before it. The
+branch has as many levels as its neighbours, but a light load, so that its levels are
+faster: its level-5 buffer
+``clkbuf_5_1_0`` stands 5 um from the one it drives and takes 0.296 ns, where the same
+level of the neighbouring path to ``read_q[0]`` takes 0.423 ns, and the leaf buffer in
+front of ``read_q[7]`` drives two registers. No register of a functional port lies in
+that branch: their latest is 3.790 ns there against 3.808 ns for the earliest functional
+port register. The scan port ``scan_in[0]`` reaches ``read_q[7]``, so sign-off counts it
+as a port register.
+
+The same trace on r12 (run by hand with r12's layout and SDC, not a target) puts the
+register at a mid arrival of 3.731 ns against a mean of 3.861 ns, in a branch whose
+level-4 buffer drives one branch of 40 registers at 3.750 ns on average, 0.11 ns before
+the mean. The two trees group the south-east corner differently; the grade's was built
+with leaf clusters of 24 registers, which this trace does not separate from the other
+changes of the grade as a cause.
+
+A buffer or a delay cell on the output of ``clkbuf_4_1_0`` after the tree (``insert_buffer``
+on the leaf side, as for useful skew) would move the branch towards the mean. It was not
+done: the skew is within sign-off's 0.5 ns, touches only a scan port and the SRAM read
+registers, and the released layout stays as signed off.
 
 Not checked here: the shift views against flat timing, and power with glitches, since
 the activity comes from a run without cell delays.

@@ -150,8 +150,12 @@ Open points and known weaknesses, none of which a check fails on:
   against r12's 0.054 ns, within sign-off's 0.5 ns. It is set by
   `u_preamble_ram.read_q[7]`, the first flop of chain 0 behind `scan_in[0]`,
   an SRAM read register at its macro's data pins that the tree reaches
-  0.21 ns before the mean; why it comes early was not traced. The registers
-  of the functional ports lie within 0.11 ns of each other.
+  0.21 ns before the mean. It lies in the tree's lightest branch, 109
+  registers around the preamble macro that arrive 0.23 ns early on average
+  (`make grade-clock-trace`, `runs/g3.rst`, Port skew); no functional port
+  register is in that branch. The registers of the functional ports lie
+  within 0.11 ns of each other. The branch was not delayed, since the
+  released layout stays as signed off.
 - The project's latency check compares the mean arrival at the port
   registers of the functional ports only, not their spread.
 - The grade's `[frozen]` table holds ports, pins, pin order and outline; the
@@ -229,7 +233,7 @@ under `$PDK_ROOT` and the flow scripts under `$FLOW_HOME`.
 | `make eco-rtl`, `make eco-synth`, `make eco-ihp-synth` | the patched copy of the RTL and its sky130 and IHP netlists |
 | `make eco-layout`, `make eco-checks`, `make eco-signoff` | the ECO 1 layout and GDS in `build/rapd_eco1`, the own checks on it, and its whole sign-off without the release bars |
 | `make grade-synth`, `make grade-layout`, `make grade-checks`, `make grade-signoff` | the 100 MHz grade: its netlist, its layout and GDS in `build/rapd_100` (`make grade-STAGE` for one stage), the own checks on it, and its whole sign-off without the release bars |
-| `make grade-path-classes`, `make grade-check-latency` | the worst path of each limiting class at 10 ns, and the port-register clock latency at ss, tt and ff against r12's |
+| `make grade-path-classes`, `make grade-check-latency`, `make grade-clock-trace` | the worst path of each limiting class at 10 ns, the port-register clock latency at ss, tt and ff against r12's, and a report of the grade's clk tree by branch with the clock paths of named registers |
 | `make layout-reports` | the clock trees level by level and the cells each layout stage added |
 | `make handoff` | the hand-off packages of both grades, one after the other: GDS, LEF, Liberty of both modes at three corners, netlist, SPEF, SDC, cell map, IHP netlist and its report, and a manifest that names the grade (`doc/release.rst`) |
 | `make handoff-1.1`, `make handoff-1.2` | one package alone: release 1.1 (80 MHz) from the ECO layout into `build/rapd_eco1/handoff`, or release 1.2 (100 MHz) from the grade's layout into `build/rapd_100/handoff` |
