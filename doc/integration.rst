@@ -234,7 +234,17 @@ of 440 port slacks, with the outputs' hold up to 4.7 ns better than flat
 timing (run record Hand-off views and top-level timing, Release 1.1: every
 corner).
 
-Not checked: the shift views against flat timing, the abstract's
+The same target compares each corner's shift view with flat timing in the
+shift mode. Both sides then leave ``scan_en`` and ``test_mode`` free, as the
+view was written: flat timing takes the shift SDC's case analysis off them,
+and the wrapper's SDC leaves out the written SDC's case settings on those two
+ports. On both packages every port slack, the scan ports' included, agreed
+within 10 ps at ss, tt and ff (run record Hand-off views and top-level
+timing, Shift views against flat timing). A top that reads the written shift
+SDC as delivered holds ``scan_en`` and ``test_mode`` by case analysis and so
+times no arc from them; their edges are timed in sign-off's capture mode.
+
+Not checked: the abstract's
 obstructions against the GDS, and whether each arc has both its early and
 its late group (the check needs one). Sign-off of the top reads the views
 as given.

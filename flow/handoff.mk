@@ -214,6 +214,42 @@ handoff-compare-%: $(HANDOFF_DIR)/lib/rapd_func_%.lib $(HANDOFF_DIR)/spef/rapd_%
 	  || { grep -v "^ " $(HANDOFF_COMPARE_DIR)/compare_plain.rpt | tail -20; exit 1; }
 	@grep -v "^BEYOND" $(HANDOFF_COMPARE_DIR)/compare_plain.rpt | sed 's/^/$(HANDOFF_COMPARE_CORNER): /'
 
+# SHIFT VIEWS AGAINST FLAT TIMING
+# Each corner's shift view in the wrapper against flat timing of the layout
+# in the shift mode, both without derate. The view was written with scan_en
+# and test_mode free, so both sides leave them free: flat timing takes the
+# case analysis off after reading the mode's SDC, and the wrapper's SDC
+# leaves out the written SDC's case settings on those two ports. Every port
+# slack, the scan ports' included, must then agree within the tolerance, but
+# for the reset inputs, for the reason above. No derated pair is reported.
+HANDOFF_SHIFT_FREE := scan_en test_mode
+
+handoff-shift-compare-%: HANDOFF_COMPARE_CORNER = $*
+handoff-shift-compare-%: HANDOFF_COMPARE_DIR = $(HANDOFF_COMPARE_ROOT)/shift_$*
+handoff-shift-compare-%: $(HANDOFF_DIR)/lib/rapd_shift_%.lib $(HANDOFF_DIR)/spef/rapd_%.spef $(HANDOFF_DIR)/sdc/rapd_shift.sdc \
+		$(HANDOFF_SDC_DIR)/rapd_shift.sdc flow/handoff_flat.tcl flow/handoff_top.tcl scripts/handoff_compare.py
+	@mkdir -p $(HANDOFF_COMPARE_DIR)
+	@echo "hand-off shift comparison at $(HANDOFF_COMPARE_CORNER), in $(HANDOFF_COMPARE_DIR)"
+	@echo "hand-off flat timing, shift mode"
+	@$(HANDOFF_ENV) HANDOFF_CORNER=$(HANDOFF_COMPARE_CORNER) HANDOFF_COMPARE_DIR=$(HANDOFF_COMPARE_DIR) HANDOFF_MODE=shift \
+	  HANDOFF_SDC=$(HANDOFF_SDC_DIR)/rapd_shift.sdc HANDOFF_WRITTEN_SDC=$(HANDOFF_DIR)/sdc/rapd_shift.sdc \
+	  $(PNR) flow/handoff_flat.tcl > $(HANDOFF_COMPARE_DIR)/flat.log 2>&1 && grep "^HANDOFF " $(HANDOFF_COMPARE_DIR)/flat.log \
+	  || { tail -20 $(HANDOFF_COMPARE_DIR)/flat.log; exit 1; }
+	$(PYTHON) scripts/handoff_compare.py wrapper --lib $(HANDOFF_DIR)/lib/rapd_shift_$(HANDOFF_COMPARE_CORNER).lib \
+	  --cell rapd --top rapd_wrapper --out $(HANDOFF_COMPARE_DIR)/wrapper.v
+	$(PYTHON) scripts/handoff_compare.py sdc --plain --written $(HANDOFF_DIR)/sdc/rapd_shift.sdc \
+	  $(HANDOFF_SHIFT_FREE:%=--free %) --references $(HANDOFF_COMPARE_DIR)/references.tsv --out $(HANDOFF_COMPARE_DIR)/wrapper_plain.sdc
+	@echo "hand-off top timing, shift view"
+	@$(HANDOFF_TOP_ENV) HANDOFF_BLOCK_LIB=$(HANDOFF_DIR)/lib/rapd_shift_$(HANDOFF_COMPARE_CORNER).lib \
+	  HANDOFF_TOP_SDC=$(HANDOFF_COMPARE_DIR)/wrapper_plain.sdc HANDOFF_TOP_PORTS=$(HANDOFF_COMPARE_DIR)/top_plain_ports.tsv \
+	  $(TOP_STA) flow/handoff_top.tcl > $(HANDOFF_COMPARE_DIR)/top_plain.log 2>&1 && grep "^HANDOFF " $(HANDOFF_COMPARE_DIR)/top_plain.log \
+	  || { tail -20 $(HANDOFF_COMPARE_DIR)/top_plain.log; exit 1; }
+	$(PYTHON) scripts/handoff_compare.py compare --flat $(HANDOFF_COMPARE_DIR)/flat_ports.tsv --flat-columns setup_plain_ns,hold_plain_ns \
+	  --top $(HANDOFF_COMPARE_DIR)/top_plain_ports.tsv --tolerance $(HANDOFF_TOLERANCE) --faults \
+	  $(HANDOFF_RESETS:%=--known '%=$(HANDOFF_RESET_REASON)') --report $(HANDOFF_COMPARE_DIR)/compare_plain.rpt > /dev/null \
+	  || { grep -v "^ " $(HANDOFF_COMPARE_DIR)/compare_plain.rpt | tail -20; exit 1; }
+	@grep -v "^BEYOND" $(HANDOFF_COMPARE_DIR)/compare_plain.rpt | sed 's/^/shift $(HANDOFF_COMPARE_CORNER): /'
+
 # GRADES
 # Release 1.1's package and comparison come from this make's own settings.
 # The 100 MHz grade's go through a second make with the grade's layout
@@ -237,7 +273,7 @@ handoff-compare: handoff-compare-1.1 handoff-compare-1.2
 .NOTPARALLEL: handoff handoff-compare
 
 handoff-package: $(HANDOFF_MANIFEST)
-handoff-corners: $(HANDOFF_COMPARE_CORNERS:%=handoff-compare-%)
+handoff-corners: $(HANDOFF_COMPARE_CORNERS:%=handoff-compare-%) $(HANDOFF_COMPARE_CORNERS:%=handoff-shift-compare-%)
 
 handoff-1.1: handoff-package
 handoff-compare-1.1: handoff-corners

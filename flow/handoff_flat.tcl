@@ -14,11 +14,22 @@ read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_DIR)/spef/$design(top)_$corner.spef
 
 # CONSTRAINTS
-# The grade's functional SDC as sign-off reads it, port drivers and derates
-# included.
+# The grade's SDC of the mode as sign-off reads it, port drivers and derates
+# included. The shift view was written with scan_en and test_mode free, so
+# that it carries their arcs and those of both scan mux inputs; in that mode
+# flat timing leaves them free too, and compares like with like.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
+set mode func
+if {[info exists ::env(HANDOFF_MODE)]} {
+    set mode $::env(HANDOFF_MODE)
+}
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+} elseif {$mode ne "func"} {
+    error "unknown mode $mode: give func or shift"
+}
 
 # PORT SLACKS
 # With the derates, as sign-off times the block, and without them, which
@@ -80,5 +91,5 @@ set macro_pins [get_pins -of_objects [get_cells -hierarchical *u_macro]]
 set through_inputs [llength [find_timing_paths -from [all_inputs] -to $macro_pins -path_delay min_max]]
 set through_outputs [llength [find_timing_paths -from $macro_pins -to [all_outputs] -path_delay min_max]]
 
-puts "HANDOFF flat $corner [dict size $derated] ports, [llength $reference_pins] reference pins,\
+puts "HANDOFF flat $mode $corner [dict size $derated] ports, [llength $reference_pins] reference pins,\
     SRAM pins on $through_inputs input and $through_outputs output paths"

@@ -190,5 +190,6 @@ on the leaf side, as for useful skew) would move the branch towards the mean. It
 done: the skew is within sign-off's 0.5 ns, touches only a scan port and the SRAM read
 registers, and the released layout stays as signed off.
 
-Not checked here: the shift views against flat timing, and power with glitches, since
-the activity comes from a run without cell delays.
+Not checked here: power with glitches, since the activity comes from a run without cell
+delays. The shift views were compared with flat timing after the release run
+(``runs/handoff.rst``, Shift views against flat timing).

@@ -318,4 +318,57 @@ the label 100 MHz (``clk period [12.5] ns, the 100 MHz grade needs 10 ns``) and 
 grade's configuration (``rapd_func.sdc: not the file that signoff/rapd_100.toml signs
 off``).
 
-Not run: the shift views against flat timing.
+Shift views against flat timing
+-------------------------------
+
+``make handoff-compare`` now also compares each corner's shift view with flat timing
+in the shift mode (``handoff-shift-compare-CORNER``, added after the release run of
+commit a6ae025). The shift view is written with ``scan_en`` and ``test_mode`` free, so
+both sides leave them free: the flat session takes the shift SDC's case analysis off
+those two ports after reading it, and the wrapper's SDC leaves out the written SDC's
+case settings on them. Both sides are timed without derate, and the reset inputs stay
+known differences. The rules ran on the release run's layouts and packages, in 96 s
+for both grades with the functional comparisons::
+
+   80 MHz:  shift ss_100C_1v60: PASS  444 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   80 MHz:  shift tt_025C_1v80: PASS  444 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   80 MHz:  shift ff_n40C_1v95: PASS  444 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   100 MHz: shift ss_100C_1v60: PASS  444 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   100 MHz: shift tt_025C_1v80: PASS  444 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   100 MHz: shift ff_n40C_1v95: PASS  444 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+
+The 444 slacks are the functional ones and the setup and hold slacks of ``scan_en`` and
+``test_mode``. On the data ports the view and flat timing differ by -9 to +2 ps (80 MHz)
+and -10 to +7 ps (100 MHz) over the three corners. The scan ports of the 100 MHz grade
+at ss, flat against top::
+
+   scan_en            input  hold      1      1.551      1.551       -0.000   -0.000      0
+   scan_en            input  setup     1     27.856     27.857       +0.001   +0.001      0
+   scan_in            input  hold      8      1.888      1.887       -0.001   -0.001      0
+   scan_in            input  setup     8     31.190     31.191       +0.001   +0.001      0
+   scan_out           output hold      8      1.732      1.728       -0.006   -0.004      0
+   scan_out           output setup     8     30.975     30.970       -0.006   -0.005      0
+   test_mode          input  hold      1      1.747      1.746       -0.001   -0.001      0
+   test_mode          input  setup     1     28.171     28.173       +0.002   +0.002      0
+
+The worst hold at a scan port is at ff: 0.529 ns at ``scan_in`` (80 MHz) and 0.531 ns
+at ``scan_out`` (100 MHz). In this mode the flat session finds a worst early and a
+worst late path from the inputs to SRAM pins, both from ``scan_en`` to a ``csb0``
+select (on the grade at ss, into ``u_capture_ram`` with 2.891 ns and
+``u_preamble_ram`` with 27.182 ns of slack, from a session run by hand), through the
+gates that deselect the SRAMs in shift. The instance derate at the top is the block's
+5%, where sign-off gives the SRAMs 10%; the comparison without derate does not see
+that difference.
+
+The comparison was seen to fail on the wrapper's SDC with the written case settings
+kept, as a top that reads the written shift SDC unchanged would time it: ``scan_en`` and
+``test_mode`` then have no checks at the top::
+
+   BEYOND  scan_en input setup: flat 27.856, top inf, top-flat +inf ns
+   BEYOND  test_mode input hold: flat 1.747, top inf, top-flat +inf ns
+
+and the wrapper's SDC step refused a port to free that the written SDC does not hold
+(``no case setting on scan_enable to leave out``). A top that times shift with the
+written SDC as delivered holds ``scan_en`` and ``test_mode`` constant, as the tester
+does while shifting, and needs no arcs from them; their edges are timed in the capture
+mode of each grade's sign-off.

@@ -97,7 +97,8 @@ layout at every corner, without derate::
 
 The two known differences are the reset inputs' setup bounds, as in ``runs/handoff.rst``
 (``rst_n`` +2.384 ns and ``csr_rst_n`` +1.548 ns at ss for the grade). The shift views
-were not compared.
+were not compared in this run; the rules that compare them were added afterwards and
+run on this run's packages (``runs/handoff.rst``, Shift views against flat timing).
 
 The folder that built so8 and release 1.1 was not kept, so the rebuilt files were not
 compared with those byte for byte; the figures above stand for that comparison. For the

@@ -105,10 +105,18 @@ def write_wrapper_sdc(args):
     text = open(args.written).read().replace("\\\n", " ")
     out = []
     moved = dropped = 0
+    freed = 0
     for line in text.splitlines():
         command = line.split()[0] if line.split() else ""
         if command == "current_design":
             continue
+        if command == "set_case_analysis" and args.free:
+            # A port that the view was written with free is left free here
+            # too; any other case setting stays.
+            held = re.search(r"\[get_ports \{([^}]+)\}\]", line)
+            if held and held.group(1) in args.free:
+                freed += 1
+                continue
         if command == "set_timing_derate" and args.plain:
             dropped += 1
             continue
@@ -141,9 +149,14 @@ def write_wrapper_sdc(args):
             rest = [word for word in words[2:] if word not in ("-min", "-max")]
             out.append(" ".join([command, f"{value:.6f}", side] + rest))
             moved += 1
+    unmatched = sorted(set(args.free) - {port for port in args.free
+                                         if re.search(r"set_case_analysis \S+ \[get_ports \{" + re.escape(port) + r"\}\]", text)})
+    if unmatched:
+        raise CompareError(f"{args.written}: no case setting on {', '.join(unmatched)} to leave out")
     with open(args.out, "w") as stream:
         stream.write("\n".join(out) + "\n")
-    print(f"{args.out}: {moved} port delays moved to the clock pins, {dropped} derates left out")
+    print(f"{args.out}: {moved} port delays moved to the clock pins, {dropped} derates left out"
+          + (f", {freed} case settings left out" if args.free else ""))
     return 0
 
 
@@ -314,6 +327,8 @@ def main():
     sdc.add_argument("--references", required=True, help="early and late arrival of each reference pin")
     sdc.add_argument("--out", required=True)
     sdc.add_argument("--plain", action="store_true", help="leave out every derate, with the arrivals timed without them")
+    sdc.add_argument("--free", action="append", default=[],
+                     help="a port whose case setting is left out, as the view was written with it free")
 
     arcs = commands.add_parser("arcs", help="one table entry of some arcs in two views")
     arcs.add_argument("--plain", required=True)

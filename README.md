@@ -210,8 +210,9 @@ Open points and known weaknesses, none of which a check fails on:
   up to 0.36 ns of setup and hold margin on the block's inputs at ss, and the
   reset inputs' arcs read 2.1 to 2.9 ns looser than flat timing (integration
   notes, Derates). The views of both grades were compared with flat timing
-  in the functional mode only, at every corner (within 10 ps without
-  derate); the shift views were not.
+  at every corner, the functional views in the release run and the shift
+  views after it (`runs/handoff.rst`), within 10 ps without derate on every
+  data and scan port.
 - Sign-off holds the SRAM address and mask pins to the constraints' 1.0 ns;
   their 0.5 ns is held by the flow's ECO stage, not by sign-off.
 - DRC ran without the density rules, and the SRAMs are checked at their edges
@@ -237,7 +238,7 @@ under `$PDK_ROOT` and the flow scripts under `$FLOW_HOME`.
 | `make layout-reports` | the clock trees level by level and the cells each layout stage added |
 | `make handoff` | the hand-off packages of both grades, one after the other: GDS, LEF, Liberty of both modes at three corners, netlist, SPEF, SDC, cell map, IHP netlist and its report, and a manifest that names the grade (`doc/release.rst`) |
 | `make handoff-1.1`, `make handoff-1.2` | one package alone: release 1.1 (80 MHz) from the ECO layout into `build/rapd_eco1/handoff`, or release 1.2 (100 MHz) from the grade's layout into `build/rapd_100/handoff` |
-| `make handoff-compare` | for each package, each corner's functional view in a wrapper against flat timing of its layout at that corner (`handoff-compare-1.1`, `handoff-compare-1.2` for one) |
+| `make handoff-compare` | for each package, each corner's functional and shift views in a wrapper against flat timing of its layout at that corner and in that mode (`handoff-compare-1.1`, `handoff-compare-1.2` for one) |
 
 ## Layout
 
