@@ -227,7 +227,7 @@ under `$PDK_ROOT` and the flow scripts under `$FLOW_HOME`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command (19 minutes on a clean clone of 00f07c4 with an empty HOME, twelve jobs): bench, coverage and mutants, the bank model check, the lock, design and bench checks of ECO 1 and of the 100 MHz grade on the patched copy, and the grade's synthesis, layout through placement, equivalence of the placed netlist, early sign-off and floorplan check |
+| `make ci` | the test command (19 minutes 47 seconds on a clean clone of d137114 with an empty HOME, twelve jobs; 18 minutes 37 seconds on 00f07c4): bench, coverage and mutants, the bank model check, the lock, design and bench checks of ECO 1 and of the 100 MHz grade on the patched copy, and the grade's synthesis, layout through placement, equivalence of the placed netlist, early sign-off and floorplan check |
 | `make signoff` | release 1.2: synthesis and layout to GDS of r12, the ECO 1 stage on it and the 100 MHz grade, the whole sign-off of the ECO layout and of the grade with the release bars, then the project's own checks on both |
 | `make signoff-1.0` | release 1.0: layout r12, its whole sign-off with the release bars and its own checks |
 | `make synth`, `make ihp-synth` | sky130 netlist, IHP reference netlist |
