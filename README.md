@@ -218,6 +218,8 @@ Open points and known weaknesses, none of which a check fails on:
 - DRC ran without the density rules, and the SRAMs are checked at their edges
   only.
 - The bench's twelve runs take 40 s, at sign-off's guide.
+- The test command took 19 minutes 47 seconds on a clean clone of d137114,
+  close to its 20-minute aim; a slower host may exceed it.
 
 ## Building
 
