@@ -9,7 +9,7 @@ endif
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth ihp-synth equivalence views signoff signoff-1.0 grade-signoff ci ci-bench ci-eco-bench ci-flow ci-grade-flow ci-model check-floorplan
+.PHONY: FORCE synth ihp-synth equivalence views signoff signoff-1.0 grade-signoff ci ci-bench ci-eco-bench ci-eco1-bench ci-grade-bench ci-flow ci-grade-flow ci-model check-floorplan
 
 PYTHON ?= python3
 STAMP := $(PYTHON) scripts/stamp.py
@@ -165,10 +165,11 @@ check-floorplan: $(PLACED_DB) $(SYNTH_NETLIST)
 SIGNOFF_JOBS ?= $(TOOL_THREADS)
 
 # The mutant check repeats all fourteen bench runs for each mutant and took
-# 26 of CI's 29 minutes on four jobs, and 18 of 23 on eight. The ECO's bench
-# runs beside the four-thread flow, so it takes eight.
+# 26 of CI's 29 minutes on four jobs, and 18 of 23 on eight. The benches of
+# ECO 1 and of the grade run side by side beside the four-thread flow, four
+# jobs each.
 CI_BENCH_JOBS ?= 12
-CI_ECO_BENCH_JOBS ?= 8
+CI_ECO_BENCH_JOBS ?= 4
 
 # Release 1.2 holds two grades: release 1.1 (layout r12 with ECO 1) at
 # 80 MHz and layout rapd_100 at 100 MHz. Both are signed off with the release
@@ -205,9 +206,13 @@ ci-model:
 	$(PYTHON) model/check_banks.py
 
 # The lock, design description and bench of ECO 1 and of the grade, on the
-# patched copy, one after the other.
-ci-eco-bench: eco-rtl
+# patched copy, each with its own folder.
+ci-eco-bench: ci-eco1-bench ci-grade-bench
+
+ci-eco1-bench: eco-rtl
 	signoff run signoff/$(TOP)_eco1.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/eco1_bench
+
+ci-grade-bench: eco-rtl
 	signoff run signoff/$(TOP)_100.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/grade_bench
 
 # r12's flow through placement, as CI ran it up to release 1.1.
@@ -230,6 +235,10 @@ ci-grade-flow:
 	signoff run signoff/$(TOP)_100.toml -j $(SIGNOFF_JOBS) --early $(GRADE_PLACED_DEF) --out $(CI_DIR)/grade_early
 	$(MAKE) grade-check-floorplan
 
-# The benches of ECO 1 and the grade run beside the grade's four-thread flow.
+# The patched copy is made first and alone: the grade's synthesis, a make of
+# its own, would otherwise judge it stale and copy it again while a bench
+# reads it. The two benches then run side by side, beside the grade's
+# four-thread flow.
 ci: ci-bench ci-model
-	$(MAKE) -j 2 --output-sync=target ci-eco-bench ci-grade-flow
+	$(MAKE) eco-rtl
+	$(MAKE) -j 3 --output-sync=target ci-eco1-bench ci-grade-bench ci-grade-flow
