@@ -100,9 +100,15 @@ The two known differences are the reset inputs' setup bounds, as in ``runs/hando
 were not compared in this run; the rules that compare them were added afterwards and
 run on this run's packages (``runs/handoff.rst``, Shift views against flat timing).
 
-The folder that built so8 and release 1.1 was not kept, so the rebuilt files were not
-compared with those byte for byte; the figures above stand for that comparison. For the
-next release run, the SHA-256 of the rebuilt files::
+The folder that built so8 and release 1.1 was not kept, so after the run the layouts
+behind them were rebuilt from their own commits, each in a clean clone with no
+``build/`` folder on four threads: commit 7a9ce38 (release 1.1) with ``make eco
+eco-synth eco-layout`` in 5 minutes, and commit c21d5de (the flow that built g3 for
+so8) with ``make grade-eco`` in 4 minutes. The synthesized netlists, r12's ECO-stage
+DEF, the ECO 1 netlist and DEF, and the grade's ECO-stage DEF of both rebuilds are byte
+for byte those of this release run, so ``make signoff`` of release 1.2 rebuilds r12,
+ECO 1 and g3 as released. The SHA-256 of the rebuilt files, the same in all three
+builds::
 
    7d7f922a16abde2726659c8857238dfee33043b543ba511622b2e685650bcd34  build/rapd/synth/rapd.v
    ee7314e840c437541b7fd391f49c43c16204c506e10bdccafbea056fc2045893  build/rapd/eco/rapd.def

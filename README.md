@@ -89,7 +89,9 @@ and is signed off. Its release run, a clean clone of commit a6ae025 with no
 signoff`: SIGNOFF PASS with the release bars for `rapd_eco1` (31 checks) and
 `rapd_100` (31 checks), every recorded figure within 2% of `runs/signoff.csv`
 and equal to release 1.1's and run so8's, and the project's own checks passed
-on both layouts. `make handoff` then wrote both packages, each manifest naming
+on both layouts. Its netlists and DEFs of r12, ECO 1 and g3 are byte for byte
+those that clean clones of commit 7a9ce38 (release 1.1) and c21d5de (g3's
+flow) rebuilt afterwards. `make handoff` then wrote both packages, each manifest naming
 its grade and commit a6ae025, and `make handoff-compare` found every port
 slack of each grade's functional views within 25 ps of flat timing at ss, tt
 and ff. The run took 109 minutes (`runs/release.rst`, Release 1.2). The
