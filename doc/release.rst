@@ -16,7 +16,10 @@ on both, and then writes both packages with ``make handoff``. On a clean
 clone of commit a6ae025 both configurations passed with the release bars,
 the own checks passed on both layouts, both packages were written and each
 grade's functional views agreed with flat timing within 25 ps at every
-corner, in 109 minutes (run record Release 1.2).
+corner, in 109 minutes (run record Release 1.2). The netlists and DEFs of
+that run are byte for byte those rebuilt from commit 7a9ce38 (release 1.1)
+and from commit c21d5de, whose flow built the grade for its sign-off run
+so8.
 
 Changes
 ~~~~~~~
