@@ -220,8 +220,10 @@ Open points and known weaknesses, none of which a check fails on:
 - DRC ran without the density rules, and the SRAMs are checked at their edges
   only.
 - The bench's twelve runs take 40 s, at sign-off's guide.
-- The test command took 19 minutes 47 seconds on a clean clone of d137114,
-  close to its 20-minute aim; a slower host may exceed it.
+- The test command took 17 minutes 7 seconds on a clean clone of 25f535c,
+  within its 20-minute aim by under 3 minutes; the bench, coverage and
+  mutant check of the frozen RTL take 12.5 of them, and a slower host may
+  exceed the aim.
 
 ## Building
 
@@ -231,7 +233,7 @@ under `$PDK_ROOT` and the flow scripts under `$FLOW_HOME`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command (19 minutes 47 seconds on a clean clone of d137114 with an empty HOME, twelve jobs; 18 minutes 37 seconds on 00f07c4): bench, coverage and mutants, the bank model check, the lock, design and bench checks of ECO 1 and of the 100 MHz grade on the patched copy, and the grade's synthesis, layout through placement, equivalence of the placed netlist, early sign-off and floorplan check |
+| `make ci` | the test command (17 minutes 7 seconds on a clean clone of 25f535c with an empty HOME; 19 minutes 47 seconds on d137114, before the two benches ran side by side): bench, coverage and mutants on twelve jobs, the bank model check, then the lock, design and bench checks of ECO 1 and of the 100 MHz grade on the patched copy, four jobs each, beside the grade's synthesis, layout through placement, equivalence of the placed netlist, early sign-off and floorplan check |
 | `make signoff` | release 1.2: synthesis and layout to GDS of r12, the ECO 1 stage on it and the 100 MHz grade, the whole sign-off of the ECO layout and of the grade with the release bars, then the project's own checks on both |
 | `make signoff-1.0` | release 1.0: layout r12, its whole sign-off with the release bars and its own checks |
 | `make synth`, `make ihp-synth` | sky130 netlist, IHP reference netlist |
