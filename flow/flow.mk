@@ -58,18 +58,22 @@ $(LAYOUT_SRAM_LEFS) &: $(LAYOUT_SRAM_LEF_DIR)/lefs.sha
 	tclsh flow/sram_lef.tcl $(LAYOUT_SRAM_KIT)/lef $(LAYOUT_SRAM_LEF_DIR) $(LAYOUT_SRAMS)
 
 # STAGES
-$(eval $(call layout_inputs,floorplan,floorplan,$(LAYOUT_NETLIST) $(LAYOUT_SRAM_LEFS) $(LAYOUT_SRAM_LIBS)))
+# A variant may run its own script for a stage (LAYOUT_SCRIPT_floorplan,
+# say); the released layouts run the flow's, so their stamps stay as they were.
+layout_script = $(or $(LAYOUT_SCRIPT_$(1)),$(1))
+
+$(eval $(call layout_inputs,floorplan,$(call layout_script,floorplan),$(LAYOUT_NETLIST) $(LAYOUT_SRAM_LEFS) $(LAYOUT_SRAM_LIBS)))
 $(eval $(call layout_inputs,scan_swap,scan_swap,$(LAYOUT_DIR)/floorplan/rapd.odb))
 $(eval $(call layout_inputs,pdn,pdn,$(LAYOUT_DIR)/scan_swap/rapd.odb))
 $(eval $(call layout_inputs,scan,scan_stitch,$(LAYOUT_DIR)/pdn/rapd.odb))
-$(eval $(call layout_inputs,place,place,$(LAYOUT_DIR)/scan/rapd.odb))
-$(eval $(call layout_inputs,cts,cts,$(LAYOUT_DIR)/place/rapd.odb))
+$(eval $(call layout_inputs,place,$(call layout_script,place),$(LAYOUT_DIR)/scan/rapd.odb))
+$(eval $(call layout_inputs,cts,$(call layout_script,cts),$(LAYOUT_DIR)/place/rapd.odb))
 $(eval $(call layout_inputs,route,route,$(LAYOUT_DIR)/cts/rapd.odb))
 $(eval $(call layout_inputs,final,finish,$(LAYOUT_DIR)/route/rapd.odb))
 $(eval $(call layout_inputs,eco,eco,$(LAYOUT_DIR)/final/rapd.odb $(LAYOUT_DIR)/final/rapd.slow.spef $(LAYOUT_DIR)/final/rapd.fast.spef))
 
 $(LAYOUT_DIR)/floorplan/rapd.odb: $(LAYOUT_DIR)/floorplan/inputs.sha
-	$(call layout_stage,floorplan,floorplan)
+	$(call layout_stage,floorplan,$(call layout_script,floorplan))
 
 $(LAYOUT_DIR)/scan_swap/rapd.odb: $(LAYOUT_DIR)/scan_swap/inputs.sha
 	$(call layout_stage,scan_swap,scan_swap)
@@ -81,10 +85,10 @@ $(LAYOUT_DIR)/scan/rapd.odb: $(LAYOUT_DIR)/scan/inputs.sha
 	$(call layout_stage,scan,scan_stitch)
 
 $(LAYOUT_DIR)/place/rapd.odb: $(LAYOUT_DIR)/place/inputs.sha
-	$(call layout_stage,place,place)
+	$(call layout_stage,place,$(call layout_script,place))
 
 $(LAYOUT_DIR)/cts/rapd.odb: $(LAYOUT_DIR)/cts/inputs.sha
-	$(call layout_stage,cts,cts)
+	$(call layout_stage,cts,$(call layout_script,cts))
 
 $(LAYOUT_DIR)/route/rapd.odb: $(LAYOUT_DIR)/route/inputs.sha
 	$(call layout_stage,route,route)
