@@ -1,0 +1,247 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage place
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, clocked ahead
+# of the registers that take their read data half a cycle later. Their clock
+# pins leave the clock nets for the build and join the tree afterwards.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![regexp {^clk[01]$} [[$iterm getMTerm] getName]] || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set sinks {}
+        foreach other [$net getITerms] {
+            set master [[$other getInst] getMaster]
+            if {![$master isBlock] && [[$other getMTerm] getName] eq "CLK"} {
+                lappend sinks $other
+            }
+        }
+        if {$sinks eq ""} {
+            puts "CLOCK [$inst getName]/[[$iterm getMTerm] getName] stays on [$net getName], which clocks no register"
+            continue
+        }
+        lappend sram_pins [list $iterm $net $sinks]
+        $iterm disconnect
+    }
+}
+
+# TREE ROOTS
+# Each clock enters at its north edge pin, where a root buffer takes it
+# from the port's driver; the tree is built below that buffer.
+set core [$block getCoreArea]
+foreach clock {clk csr_clk} {
+    set pin [[$block findBTerm $clock] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set y [expr {[$core yMax] / double($dbu) - $cts(root_depth)}]
+    set port_net [[$block findBTerm $clock] getNet]
+    set root [insert_buffer -buffer_cell $cts(root_buffer) -net [get_nets [$port_net getName]] \
+        -location [list $x $y] -buffer_name ${clock}_root_buffer -net_name ${clock}_root]
+    set root_buffer($clock) [$block findInst [get_full_name $root]]
+    if {$cts(root_fixed)} {
+        $root_buffer($clock) setPlacementStatus FIRM
+    }
+    puts [format "CLOCK %s: root %s at (%.1f %.1f), %d registers" $clock [get_full_name $root] $x $y \
+        [llength [all_registers -clock $clock -edge_triggered]]]
+}
+
+# GATE CLONES
+# The engine's gate clocks 1,194 registers spread over the whole width of
+# the band and along the channel, and a single tree below it set the depth
+# of every other branch. A gate with more than cts(clone_registers)
+# registers is cloned, and its registers are shared among the copies by
+# place (k-means from slices in x), so each copy's tree covers one region.
+# Every copy takes the original's clock, enable and test enable.
+proc register_groups {sinks count} {
+    set points [lsort -integer -index 1 [lmap sink $sinks {list $sink {*}[centre $sink]}]]
+    set centres {}
+    for {set group 0} {$group < $count} {incr group} {
+        set slice [lrange $points [expr {$group * [llength $points] / $count}] \
+            [expr {($group + 1) * [llength $points] / $count - 1}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $slice {
+            set sum_x [expr {$sum_x + [lindex $point 1]}]
+            set sum_y [expr {$sum_y + [lindex $point 2]}]
+        }
+        lappend centres [list [expr {$sum_x / [llength $slice]}] [expr {$sum_y / [llength $slice]}]]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+        set members [lrepeat $count {}]
+        foreach point $points {
+            lassign $point sink x y
+            set best 0
+            set best_distance ""
+            for {set group 0} {$group < $count} {incr group} {
+                lassign [lindex $centres $group] cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $group
+                    set best_distance $distance
+                }
+            }
+            lset members $best [concat [lindex $members $best] [list $point]]
+        }
+        set centres [lmap group $members centre_before [lrange $centres 0 end] {
+            if {![llength $group]} {
+                set centre_before
+            } else {
+                list [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group])}] \
+                    [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group])}]
+            }
+        }]
+    }
+    return [lmap group $members {lmap point $group {lindex $point 0}}]
+}
+
+set clones 0
+foreach inst [$block getInsts] {
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend sinks $iterm
+        }
+    }
+    set count [expr {int(ceil([llength $sinks] / double($cts(clone_registers))))}]
+    if {$count < 2} {
+        continue
+    }
+    set groups [register_groups $sinks $count]
+    for {set group 1} {$group < $count} {incr group} {
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$group"]
+        set copy_net [odb::dbNet_create $block "[$gated getName]_clone$group"]
+        $copy_net setSigType CLOCK
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $copy_net
+        foreach sink [lindex $groups $group] {
+            $sink disconnect
+            $sink connect $copy_net
+        }
+        $copy setLocation {*}[$inst getLocation]
+        $copy setPlacementStatus PLACED
+        incr clones
+    }
+    puts "CLOCK gate [$inst getName]: [llength $sinks] registers shared among $count copies\
+        ([join [lmap group $groups {llength $group}] {, }])"
+}
+puts "CLOCK $clones gate copies added"
+
+# CLOCK GATES
+# Each unit's registers sit behind one clock gate, and the placer leaves the
+# gates in a heap near the middle, up to 700 um from the centre of their
+# registers. The tree below a gate starts from the gate, so each gate moves
+# to the centre of the registers it clocks.
+if {$cts(gates_at_sinks)} {
+    foreach inst [$block getInsts] {
+        if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm getInst] eq $inst} {
+                continue
+            }
+            lassign [centre $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        set x [expr {round($sum_x / $count)}]
+        set y [expr {round($sum_y / $count)}]
+        puts [format "CLOCK gate %s moved from (%.1f %.1f) to the centre of its %d registers (%.1f %.1f)" \
+            [$inst getName] {*}[lmap value [$inst getLocation] {expr {$value / double($dbu)}}] $count \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        $inst setLocation $x $y
+    }
+}
+detailed_placement
+
+# TREES
+clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+    -sink_clustering_size $cts(sink_cluster) -sink_clustering_max_diameter $cts(sink_diameter) \
+    {*}$::env(CTS_ARGS)
+
+foreach clock {clk csr_clk} {
+    $root_buffer($clock) setPlacementStatus PLACED
+}
+
+# Each SRAM clock pin gets a buffer of its own beside the leaf buffer of
+# its net that stands nearest, fed from the same branch, so it is clocked
+# with those registers without loading their leaf. It alone drives the wire
+# to the pin, up to 960 um for the south row, so it is the strongest clock
+# buffer.
+set copies 0
+foreach entry $sram_pins {
+    lassign $entry iterm net sinks
+    lassign [centre $iterm] x y
+    set best ""
+    foreach leaf [lsort -unique [lmap sink $sinks {$sink getNet}]] {
+        lassign [centre [$leaf getFirstOutput]] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set driver [[$best getFirstOutput] getInst]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[[$driver getMaster] getName] ni $cts(buffers) || [[$driver findITerm A] getNet] eq "NULL"} {
+        $iterm connect $best
+        puts [format "CLOCK %s on leaf %s, %.0f um away" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+        continue
+    }
+    set copy [odb::dbInst_create $block [$db findMaster $cts(sram_buffer)] clkbuf_sram_$copies]
+    set copy_net [odb::dbNet_create $block clknet_sram_$copies]
+    incr copies
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    $iterm connect $copy_net
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+    puts [format "CLOCK %s on %s beside %s, %.0f um away" $name [$copy getName] [$driver getName] \
+        [expr {double($best_distance) / $dbu}]]
+}
+detailed_placement
+
+# TIMING BEHIND THE TREE
+# Port budgets count from the mean arrival at the registers, so the
+# constraints are read again now that the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+repair_timing -setup -setup_margin $cts(setup_margin)
+repair_timing -hold -hold_margin $cts(hold_margin)
+
+set_placement_padding -masters $place(padded_masters) -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+
+save_stage cts
+report_stage cts

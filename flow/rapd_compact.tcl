@@ -1,0 +1,23 @@
+# COMPACT DERIVATIVE
+# Read after flow/settings.tcl. Release 1.1's function and clocks on a
+# shorter outline with r12's north edge, pins and met5 straps.
+
+# FLOORPLAN
+# r12's height less 13 met5 pitches of 27.6 um, so the straps keep r12's
+# places from the north edge and from the south edge alike.
+set floorplan(die_height) 1396.90      ;# um, 1755.70 - 13 x 27.6
+set floorplan(aspect) 1.634            ;# 2282.41 / 1396.90
+set floorplan(met5_pitches_cut) 13
+set floorplan(utilisation) 0.57        ;# synthesized cells and macros over the core
+set floorplan(min_band) 300.0          ;# um of rows above the banks
+
+# POWER GRID
+# r12's met4 pitch of 41.4 um. Each strap over the band carries about twice
+# r12's current, which its 0.03% drop leaves room for against the 1.5% share;
+# a finer pitch would take more met4 tracks from a band twice as dense.
+set pdn(met4_track_share) 0.08         ;# at most this share of the band's met4 tracks under straps
+
+# CLOCK TREE
+set cts(clone_registers) 200           ;# registers behind one clock gate at most
+set cts(root_fixed) 1                  ;# root buffer held at its pin while the tree is built
+set cts(buffers) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
