@@ -9,7 +9,8 @@ endif
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth ihp-synth equivalence views signoff signoff-1.0 grade-signoff ci ci-bench ci-eco-bench ci-eco1-bench ci-grade-bench ci-flow ci-grade-flow ci-model check-floorplan
+.PHONY: FORCE synth ihp-synth equivalence views signoff signoff-1.0 grade-signoff compact-signoff ci ci-bench ci-eco-bench \
+	ci-eco1-bench ci-grade-bench ci-compact-design ci-flow ci-grade-flow ci-compact-flow ci-model check-floorplan
 
 PYTHON ?= python3
 STAMP := $(PYTHON) scripts/stamp.py
@@ -137,6 +138,7 @@ equivalence: $(EQ_DIR)/pass
 include tools/checks.mk
 include eco/eco.mk
 include rapd_100/rapd_100.mk
+include rapd_compact/rapd_compact.mk
 include flow/handoff.mk
 
 # PLACED CHECKS
@@ -171,15 +173,19 @@ SIGNOFF_JOBS ?= $(TOOL_THREADS)
 CI_BENCH_JOBS ?= 12
 CI_ECO_BENCH_JOBS ?= 4
 
-# Release 1.2 holds two grades: release 1.1 (layout r12 with ECO 1) at
-# 80 MHz and layout rapd_100 at 100 MHz. Both are signed off with the release
-# bars, one after the other. The project's own checks run on both layouts
-# whatever the verdicts, and any failure fails the target.
-signoff: $(SRAM_POWER_LIBS) eco eco-synth eco-layout grade-layout
+# Release 1.3 holds three layouts: release 1.1 (layout r12 with ECO 1) at
+# 80 MHz, layout rapd_100 at 100 MHz, and the compact derivative at 80 MHz.
+# All three are signed off with the release bars, one after the other. The
+# project's own checks run on every layout whatever the verdicts, and any
+# failure fails the target. SIGNOFF_ARGS passes --record, say.
+SIGNOFF_ARGS ?=
+
+signoff: $(SRAM_POWER_LIBS) eco eco-synth eco-layout grade-layout compact-layout
 	status=0; \
-	  signoff run signoff/$(TOP)_eco1.toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	  signoff run signoff/$(TOP)_100.toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	  $(MAKE) -k eco-checks grade-checks || status=1; exit $$status
+	  signoff run signoff/$(TOP)_eco1.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/$(TOP)_100.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/$(TOP)_compact.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) -k eco-checks grade-checks compact-checks || status=1; exit $$status
 
 # Release 1.0 alone: layout r12, its sign-off with the release bars and its
 # own checks.
@@ -192,13 +198,20 @@ signoff-1.0: $(SRAM_POWER_LIBS) eco
 grade-signoff: $(SRAM_POWER_LIBS) grade-layout
 	signoff run signoff/$(TOP)_100.toml -j $(SIGNOFF_JOBS)
 
+# The derivative's whole sign-off alone, without the release bars.
+compact-signoff: $(SRAM_POWER_LIBS) compact-layout
+	signoff run signoff/$(TOP)_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
 # CI
 # Bench, coverage and mutants of the frozen RTL, the model, the lock, design
 # description and bench of ECO 1 and of the 100 MHz grade on the patched
-# copy, then the grade's synthesis and flow through placement with the
-# placed database's own checks, equivalence of the placed netlist, the early
-# sign-off of its constraints and taps, and the floorplan targets. r12's
-# flow is left to make signoff, which rebuilds it.
+# copy, the lock and design description of the compact derivative, then the
+# derivative's flow through placement with the placed database's own checks,
+# equivalence of the placed netlist, the early sign-off of its constraints
+# and taps, and the floorplan targets. The derivative's RTL, bench and
+# clocks are ECO 1's, file for file, so ECO 1's bench run stands for both.
+# The flows of r12 and of the grade are left to make signoff, which
+# rebuilds them.
 ci-bench:
 	signoff run signoff/$(TOP).toml -j $(CI_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
 
@@ -214,6 +227,9 @@ ci-eco1-bench: eco-rtl
 
 ci-grade-bench: eco-rtl
 	signoff run signoff/$(TOP)_100.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/grade_bench
+
+ci-compact-design: eco-rtl
+	signoff run signoff/$(TOP)_compact.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design --out $(CI_DIR)/compact_design
 
 # r12's flow through placement, as CI ran it up to release 1.1.
 ci-flow:
@@ -235,10 +251,23 @@ ci-grade-flow:
 	signoff run signoff/$(TOP)_100.toml -j $(SIGNOFF_JOBS) --early $(GRADE_PLACED_DEF) --out $(CI_DIR)/grade_early
 	$(MAKE) grade-check-floorplan
 
-# The patched copy is made first and alone: the grade's synthesis, a make of
-# its own, would otherwise judge it stale and copy it again while a bench
-# reads it. The two benches then run side by side, beside the grade's
-# four-thread flow.
+# The patched copy's 80 MHz netlist is the derivative's, so its stages and
+# CI's equivalence take the patched design description and ECO 1's
+# synthesis stages.
+ci-compact-flow:
+	$(MAKE) eco-synth
+	$(MAKE) compact-place
+	$(MAKE) $(COMPACT_PLACED_NETLIST)
+	$(MAKE) equivalence EQ_NAME=compact_placed EQ_NETLIST=$(COMPACT_PLACED_NETLIST) EQ_DESIGN=$(COMPACT_DESIGN) \
+	  EQ_STAGES=$(ECO_SYNTH_DIR)/stages EQ_WALL_SECONDS=600
+	$(MAKE) $(SRAM_POWER_LIBS)
+	signoff run signoff/$(TOP)_compact.toml -j $(SIGNOFF_JOBS) --early $(COMPACT_PLACED_DEF) --out $(CI_DIR)/compact_early
+	$(MAKE) compact-check-floorplan
+
+# The patched copy is made first and alone: the synthesis of the patched
+# RTL, a make of its own, would otherwise judge it stale and copy it again
+# while a bench reads it. The two benches then run side by side, beside the
+# derivative's design check and its four-thread flow.
 ci: ci-bench ci-model
 	$(MAKE) eco-rtl
-	$(MAKE) -j 3 --output-sync=target ci-eco1-bench ci-grade-bench ci-grade-flow
+	$(MAKE) -j 4 --output-sync=target ci-eco1-bench ci-grade-bench ci-compact-design ci-compact-flow

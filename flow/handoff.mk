@@ -261,14 +261,23 @@ HANDOFF_100 = $(GRADE_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_100.toml HANDOFF_DI
 	HANDOFF_IHP_CHECK=grade-check-ihp HANDOFF_COMPARE_ROOT=$(GRADE_DIR)/handoff_compare \
 	HANDOFF_CLOCK_MHZ=100 HANDOFF_RELEASE=1.2
 
-# handoff-package and handoff-corners act on the settings of the make that
-# runs them, the others name their grade by release. The second make is
-# marked with +, since make sees no $(MAKE) in the recipe's own text.
-.PHONY: handoff handoff-1.1 handoff-1.2 handoff-package handoff-compare handoff-compare-1.1 handoff-compare-1.2 handoff-corners
-handoff: handoff-1.1 handoff-1.2
-handoff-compare: handoff-compare-1.1 handoff-compare-1.2
+# The compact derivative of release 1.3 goes through a third make with its
+# layout settings, its layout, its own-check folder and a comparison folder
+# of its own. Its constraints and IHP netlist are release 1.1's.
+HANDOFF_COMPACT = $(COMPACT_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_compact.toml HANDOFF_DIR=$(COMPACT_DIR)/handoff \
+	HANDOFF_SDC_DIR=constraints HANDOFF_IHP_NETLIST=$(ECO_IHP_NETLIST) HANDOFF_CHECK_DIR=$(COMPACT_DIR)/own \
+	HANDOFF_IHP_CHECK=compact-check-ihp HANDOFF_COMPARE_ROOT=$(COMPACT_DIR)/handoff_compare \
+	HANDOFF_CLOCK_MHZ=80 HANDOFF_RELEASE=1.3
 
-# One grade after the other, even under -j, since each session takes four
+# handoff-package and handoff-corners act on the settings of the make that
+# runs them, the others name their layout by release. The second make is
+# marked with +, since make sees no $(MAKE) in the recipe's own text.
+.PHONY: handoff handoff-1.1 handoff-1.2 handoff-1.3 handoff-package handoff-compare handoff-compare-1.1 handoff-compare-1.2 \
+	handoff-compare-1.3 handoff-corners
+handoff: handoff-1.1 handoff-1.2 handoff-1.3
+handoff-compare: handoff-compare-1.1 handoff-compare-1.2 handoff-compare-1.3
+
+# One layout after the other, even under -j, since each session takes four
 # threads.
 .NOTPARALLEL: handoff handoff-compare
 
@@ -283,3 +292,9 @@ handoff-1.2:
 
 handoff-compare-1.2:
 	+$(HANDOFF_100) handoff-corners
+
+handoff-1.3:
+	+$(HANDOFF_COMPACT) handoff-package
+
+handoff-compare-1.3:
+	+$(HANDOFF_COMPACT) handoff-corners
