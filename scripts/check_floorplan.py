@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Hold a placed layout and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed layout and the flow's settings to the floorplan and scan targets, and a compact
+derivative to the layout that it is cut from."""
 import argparse
 import collections
 import copy
+import os
 import re
 import sys
 
@@ -21,11 +23,14 @@ PIN_ORDER = [
     "scan_en", "test_mode", "scan_in", "scan_out",
 ]
 
-ASPECT = 1.3
+ASPECT = 1.3                          # unless the settings give floorplan(aspect)
 ASPECT_TOLERANCE = 0.01
 UTILISATION_TOLERANCE = 0.02          # absolute, around the settings' figure
 CHAIN_BALANCE = 0.05                  # (longest - shortest) / longest
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
+AREA_LIMIT = 3200000.0                # um2, the specification's die area; a sign-off goal, shown beside the item
+POSITION_TOLERANCE = 0.005            # um, for places held to a reference's
+QUARTER_TURNS = ["R90", "R270", "MX90", "MY90"]
 
 # DEF orientations by their usual names
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -53,6 +58,20 @@ REFERENCE_MUTATIONS = {
     "supply_strap": "same_pins",
     "macro_moved": "same_macros",
     "macro_turned": "same_macros",
+}
+
+# Faults planted only when the layout is checked as a compact derivative.
+COMPACT_MUTATIONS = {
+    "die_wider": "derived_die",
+    "die_row_taller": "derived_die",
+    "north_pin_shifted": "north_pins",
+    "north_pins_swapped": "north_pins",
+    "strap_half_pitch": "met5_straps",
+    "strap_dropped": "met5_straps",
+    "strap_short": "met5_straps",
+    "macro_quarter_turn": "macro_turns",
+    "met4_pitch": "met4_tracks",
+    "met4_share": "met4_tracks",
 }
 
 
@@ -110,9 +129,20 @@ def read_def(path):
         rows.append((x, y, x + width, y + 2.72))
     design["rows"] = rows
 
+    # What each section declares against what was read of it, so that a
+    # check which needs a section can refuse a layout without it.
+    design["sections"] = {}
+
     def section(name):
-        found = re.search(r"^" + name + r"\s+\d+\s*;(.*?)^END\s+" + name, text, re.M | re.S)
-        return found.group(1) if found else ""
+        found = re.search(r"^" + name + r"\s+(\d+)\s*;(.*?)^END\s+" + name, text, re.M | re.S)
+        design["sections"][name] = [int(found.group(1)), len(statements(found.group(2)))] if found else None
+        return found.group(2) if found else ""
+
+    tracks = {}
+    for match in re.finditer(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text, re.M):
+        axis, start, count, step, layer = match.groups()
+        tracks[(layer, axis)] = (int(start) / scale, int(count), int(step) / scale)
+    design["tracks"] = tracks
 
     components = {}
     for item in statements(section("COMPONENTS")):
@@ -176,6 +206,18 @@ def read_def(path):
             paths[name].append(read_path(path))
     design["nets"] = nets
     design["paths"] = paths
+
+    # The power grid's straps, as boxes. Rails (FOLLOWPIN), fill and vias
+    # are left out.
+    special = {}
+    for item in statements(section("SPECIALNETS")):
+        match = re.match(r"-\s+(\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        special[name] = [wire for path in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+", rest)[1:]
+                         for wire in read_special_path(path, scale) if wire["shape"] == "STRIPE"]
+    design["special"] = special
     return design
 
 
@@ -189,6 +231,30 @@ def read_port(text, scale):
         "place": (int(place.group(1)) / scale, int(place.group(2)) / scale, ORIENT.get(place.group(3), place.group(3)))
         if place else None,
     }
+
+
+def read_special_path(text, scale):
+    """Layer, shape and box of each segment of one path of a special net."""
+    match = re.match(r"(\S+)\s+(\d+)(.*)", text, re.S)
+    if not match:
+        return []
+    layer, width, rest = match.groups()
+    width = int(width) / scale
+    shape = re.search(r"\+\s+SHAPE\s+(\S+)", rest)
+    points, last = [], None
+    for x, y in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+-?\d+)?\s*\)", rest):
+        x = last[0] if x == "*" else int(x) / scale
+        y = last[1] if y == "*" else int(y) / scale
+        last = (x, y)
+        points.append(last)
+    wires = []
+    for (x1, y1), (x2, y2) in zip(points, points[1:]):
+        if y1 == y2:
+            box = (min(x1, x2), y1 - width / 2, max(x1, x2), y1 + width / 2)
+        else:
+            box = (x1 - width / 2, min(y1, y2), x1 + width / 2, max(y1, y2))
+        wires.append({"layer": layer, "width": width, "shape": shape.group(1) if shape else None, "box": box})
+    return wires
 
 
 def read_path(text):
@@ -222,6 +288,31 @@ def read_macro_lefs(paths):
                     ys[int(pin.group(2))].append((float(box.group(1)) + float(box.group(2))) / 2)
             edges[name] = {port: sum(v) / len(v) / height for port, v in ys.items()}
     return sizes, edges
+
+
+def read_routing_layer(path, name):
+    """Minimum width of a routing layer of the technology LEF, and its spacing rule as
+    (width from which it holds, spacing) pairs, from SPACING or the SPACINGTABLE's first column."""
+    text = re.sub(r"#[^\n]*", "", open(path).read())
+    layer = re.search(r"^LAYER\s+" + re.escape(name) + r"\s*$(.*?)^END\s+" + re.escape(name), text, re.M | re.S)
+    if not layer:
+        sys.exit(f"{path}: no layer {name}")
+    body = layer.group(1)
+    width = re.search(r"^\s*WIDTH\s+(\S+)\s*;", body, re.M)
+    rules = []
+    table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH\s+([^;]*);", body)
+    if table:
+        rules = [(float(w), float(v)) for w, v in re.findall(r"WIDTH\s+(\S+)\s+(\S+)", table.group(1))]
+    for spacing in re.finditer(r"^\s*SPACING\s+(\S+)\s*;", body, re.M):
+        rules.append((0.0, float(spacing.group(1))))
+    if not width or not rules:
+        sys.exit(f"{path}: no width or spacing for {name}")
+    return float(width.group(1)), sorted(rules)
+
+
+def spacing_for(rules, width):
+    """Spacing that a wire of this width needs to its neighbour."""
+    return [spacing for from_width, spacing in rules if width >= from_width][-1]
 
 
 def bus_bits(names, base):
@@ -287,6 +378,128 @@ def mutate(design, settings, name, macros):
     elif name == "macro_turned":
         preamble = design["components"][sorted(m for m in macros if "u_preamble_ram" in m)[0]]
         preamble["orient"] = "R0" if preamble["orient"] != "R0" else "MX"
+    elif name == "die_wider":
+        # One site wider, with the settings and the met5 straps carried to the new east edge.
+        east = design["die"][2]
+        design["die"][2] += 0.46
+        settings["floorplan(die_width)"] = [f"{design['die'][2] - design['die'][0]:.2f}"]
+        for net in supply_nets(design):
+            for centre in set(met5_straps(design, "PINS", net)) | set(met5_straps(design, "SPECIALNETS", net)):
+                change_strap(design, net, centre, lambda box: (box[0], box[1], box[2] + 0.46, box[3])
+                             if abs(box[2] - east) < 1e-6 else box)
+    elif name == "die_row_taller":
+        # One row taller to the north, with the settings and the signal pins carried to the
+        # new north edge; the grid stays where it is laid from the core's south edge.
+        design["die"][3] += 2.72
+        settings["floorplan(die_height)"] = [f"{design['die'][3] - design['die'][1]:.2f}"]
+        for pin in pins.values():
+            if pin["use"] in ("SIGNAL", "CLOCK") and pin["y"] is not None:
+                pin["y"] += 2.72
+                for port in pin["ports"]:
+                    x, y, orient = port["place"]
+                    port["place"] = (x, y + 2.72, orient)
+    elif name == "north_pin_shifted":
+        pin = pins["s_axil_awaddr[3]"]
+        x, y, orient = pin["ports"][0]["place"]
+        pin["x"] = x + 0.46
+        pin["ports"][0]["place"] = (x + 0.46, y, orient)
+    elif name == "north_pins_swapped":
+        first, second = pins["scan_en"], pins["test_mode"]
+        first["x"], second["x"] = second["x"], first["x"]
+        first["ports"], second["ports"] = second["ports"], first["ports"]
+    elif name == "strap_half_pitch":
+        net = sorted(supply_nets(design))[0]
+        straps = sorted(met5_straps(design, "PINS", net))
+        half = float(setting(settings, "pdn(met5_pitch)")) / 2
+        change_strap(design, net, straps[len(straps) // 2], lambda box: (box[0], box[1] + half, box[2], box[3] + half))
+    elif name == "strap_dropped":
+        net = sorted(supply_nets(design))[-1]
+        change_strap(design, net, max(met5_straps(design, "PINS", net)), lambda box: None)
+    elif name == "strap_short":
+        net = sorted(supply_nets(design))[0]
+        west = design["die"][0]
+        change_strap(design, net, min(met5_straps(design, "PINS", net)),
+                     lambda box: (west + 10.0, box[1], box[2], box[3]) if box[2] > west + 10.0 else None)
+    elif name == "macro_quarter_turn":
+        design["components"][sorted(m for m in macros if "u_preamble_ram" in m)[0]]["orient"] = "R90"
+    elif name == "met4_pitch":
+        # Every other met4 strap of the power net left out, which doubles its pitch.
+        net = sorted(supply_nets(design))[0]
+        xs = sorted({(w["box"][0] + w["box"][2]) / 2 for w in design["special"][net] if w["layer"] == "met4"})
+        dropped = set(xs[1::2])
+        design["special"][net] = [w for w in design["special"][net]
+                                  if not (w["layer"] == "met4" and (w["box"][0] + w["box"][2]) / 2 in dropped)]
+    elif name == "met4_share":
+        # Every met4 strap twice as wide, at the same pitch.
+        for wires in design["special"].values():
+            for wire in wires:
+                if wire["layer"] == "met4":
+                    box = wire["box"]
+                    wire["width"] *= 2
+                    wire["box"] = (box[0] - wire["width"] / 4, box[1], box[2] + wire["width"] / 4, box[3])
+
+
+# SUPPLY STRAPS
+def supply_nets(design):
+    return {pin["net"] for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")}
+
+
+def port_shapes(port):
+    """Shapes of a pin's port where they lie on the die."""
+    if port["place"] is None or port["place"][2] != "R0":
+        sys.exit(f"supply pin port placed {port['place']}: only R0 is read")
+    x, y, _ = port["place"]
+    return [(layer, (x + box[0], y + box[1], x + box[2], y + box[3])) for layer, box in port["shapes"]]
+
+
+def met5_straps(design, source, net):
+    """The met5 straps of a supply net, from the supply pins' shapes (PINS) or the grid's
+    wires (SPECIALNETS): centre y to (bottom, top, [(west, east), ...]), the shapes of
+    one strap merged into the x spans they cover."""
+    if source == "PINS":
+        boxes = [box for pin in design["pins"].values() if pin["net"] == net and pin["use"] in ("POWER", "GROUND")
+                 for port in pin["ports"] for layer, box in port_shapes(port) if layer == "met5"]
+    else:
+        boxes = [wire["box"] for wire in design["special"].get(net, []) if wire["layer"] == "met5"]
+    by_y = collections.defaultdict(list)
+    for box in boxes:
+        by_y[(round(box[1], 4), round(box[3], 4))].append((box[0], box[2]))
+    straps = {}
+    for (bottom, top), spans in by_y.items():
+        merged = []
+        for west, east in sorted(spans):
+            if merged and west <= merged[-1][1] + 1e-6:
+                merged[-1] = (merged[-1][0], max(merged[-1][1], east))
+            else:
+                merged.append((west, east))
+        if max(east - west for west, east in merged) > top - bottom:
+            straps[round((bottom + top) / 2, 4)] = (bottom, top, merged)
+    return straps
+
+
+def change_strap(design, net, centre, change):
+    """Apply change to each met5 box of the net's strap at this centre, in the pins and the
+    grid alike; a box that change turns into None is left out."""
+    def changed(boxes):
+        kept = []
+        for box in boxes:
+            if abs((box[1] + box[3]) / 2 - centre) < 1e-6:
+                box = change(box)
+            if box is not None:
+                kept.append(box)
+        return kept
+    for pin in design["pins"].values():
+        if pin["net"] != net or pin["use"] not in ("POWER", "GROUND"):
+            continue
+        for port in pin["ports"]:
+            x, y, _ = port["place"]
+            others = [(layer, box) for layer, box in port["shapes"] if layer != "met5"]
+            met5 = changed([(x + b[0], y + b[1], x + b[2], y + b[3]) for layer, b in port["shapes"] if layer == "met5"])
+            port["shapes"] = others + [("met5", (b[0] - x, b[1] - y, b[2] - x, b[3] - y)) for b in met5]
+    wires = design["special"].get(net, [])
+    met5 = changed([wire["box"] for wire in wires if wire["layer"] == "met5"])
+    design["special"][net] = [wire for wire in wires if wire["layer"] != "met5"] + [
+        {"layer": "met5", "width": box[3] - box[1], "shape": "STRIPE", "box": box} for box in met5]
 
 
 def main():
@@ -300,7 +513,12 @@ def main():
     parser.add_argument("--top", default="rapd")
     parser.add_argument("--same-floorplan-as", metavar="DEF",
                         help="layout whose outline, pins and macros this one must repeat exactly")
-    parser.add_argument("--mutate", choices=sorted(MUTATIONS) + sorted(REFERENCE_MUTATIONS),
+    parser.add_argument("--compact-of", metavar="DEF",
+                        help="layout (r12) from which this one is cut as a compact derivative: its width,"
+                             " its height less whole met5 pitches, its pins and its met5 straps")
+    parser.add_argument("--tech-lef", help="technology LEF, for the met4 width and spacing (with --compact-of);"
+                        " by default the flow's, under $FLOW_HOME")
+    parser.add_argument("--mutate", choices=sorted(MUTATIONS) + sorted(REFERENCE_MUTATIONS) + sorted(COMPACT_MUTATIONS),
                         help="plant one fault before checking")
     parser.add_argument("--faults", action="store_true", help="also plant each fault in turn and require its check to fail")
     args = parser.parse_args()
@@ -323,8 +541,21 @@ def main():
         views["reference"] = read_def(args.same_floorplan_as)
         mutations.update(REFERENCE_MUTATIONS)
         print(f"NOTE  outline, pins and macros compared with {args.same_floorplan_as}")
+    if args.compact_of:
+        if args.same_floorplan_as:
+            sys.exit("a compact derivative does not repeat its reference's floorplan: give --compact-of or --same-floorplan-as")
+        tech_lef = args.tech_lef or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/sky130hd/lef/sky130_fd_sc_hd.tlef")
+        if not os.path.isfile(tech_lef):
+            sys.exit(f"no technology LEF at {tech_lef}: give --tech-lef")
+        require_sections(design, args.def_file)
+        views["compact_of"] = read_def(args.compact_of)
+        require_sections(views["compact_of"], args.compact_of)
+        views["met4"] = read_routing_layer(tech_lef, "met4")
+        mutations.update(COMPACT_MUTATIONS)
+        print(f"NOTE  die, signal pins and met5 straps held to {args.compact_of}, less"
+              f" {setting(settings, 'floorplan(met5_pitches_cut)')} met5 pitches; met4 rules of {tech_lef}")
     if args.mutate and args.mutate not in mutations:
-        sys.exit(f"fault {args.mutate} needs --same-floorplan-as")
+        sys.exit(f"fault {args.mutate} needs {'--compact-of' if args.mutate in COMPACT_MUTATIONS else '--same-floorplan-as'}")
 
     if args.mutate:
         print(f"NOTE  fault {args.mutate} planted")
@@ -365,12 +596,14 @@ def run_checks(design, settings, views, fault):
 
     # OUTLINE
     # Fixed at RTL freeze, so the die must be the one the settings give.
+    # A derivative's settings may give their own aspect.
     aspect = die_width / die_height
+    target_aspect = float(setting(settings, "floorplan(aspect)")) if "floorplan(aspect)" in settings else ASPECT
     fixed = [float(setting(settings, "floorplan(die_width)")), float(setting(settings, "floorplan(die_height)"))]
-    result.check("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE
+    result.check("outline", abs(aspect - target_aspect) <= ASPECT_TOLERANCE
                  and abs(die_width - fixed[0]) < 0.005 and abs(die_height - fixed[1]) < 0.005,
                  f"die {die_width:.2f} x {die_height:.2f} um (settings {fixed[0]:.2f} x {fixed[1]:.2f}),"
-                 f" {aspect:.3f}:1 with the long edge north (target {ASPECT}:1)")
+                 f" {aspect:.3f}:1 with the long edge north (target {target_aspect}:1)")
 
     # UTILISATION
     # Synthesized cells and macros over the core, which the rows span.
@@ -499,7 +732,209 @@ def run_checks(design, settings, views, fault):
     if "reference" in views:
         same_floorplan(result, design, views["reference"], macros, cells)
 
+    # COMPACT DERIVATIVE
+    # The same netlist on a die cut from r12's by whole met5 pitches, so that
+    # the top meets r12's pins and straps on it from either edge.
+    if "compact_of" in views:
+        compact_floorplan(result, design, views["compact_of"], settings, macros, boxes, views["met4"])
+
     return result
+
+
+def require_sections(design, path):
+    """Refuse a layout of which a section the compact checks read is missing or not read in full."""
+    read = {"COMPONENTS": len(design["components"]), "PINS": len(design["pins"]),
+            "SPECIALNETS": len(design["special"]), "NETS": len(design["nets"])}
+    for name, count in read.items():
+        found = design["sections"].get(name)
+        if found is None:
+            sys.exit(f"{path}: no {name} section")
+        if not found[0] == found[1] == count:
+            sys.exit(f"{path}: {name} declares {found[0]}, holds {found[1]} statements, {count} read")
+    blockages = design["sections"].get("BLOCKAGES")
+    if blockages is None or blockages[0] != blockages[1]:
+        sys.exit(f"{path}: BLOCKAGES {'missing' if blockages is None else f'declares {blockages[0]}, holds {blockages[1]}'}")
+    if ("met4", "X") not in design["tracks"]:
+        sys.exit(f"{path}: no met4 TRACKS X")
+    if not any(wire["layer"] == "met5" for wires in design["special"].values() for wire in wires):
+        sys.exit(f"{path}: no met5 straps in SPECIALNETS")
+
+
+def near(places, place):
+    """The entry of places (keyed by position) within the tolerance of place, if any."""
+    for key, value in places.items():
+        if abs(key - place) <= POSITION_TOLERANCE:
+            return value
+    return None
+
+
+def compact_floorplan(result, design, reference, settings, macros, boxes, met4_rule):
+    die, reference_die = design["die"], reference["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    reference_width, reference_height = reference_die[2] - reference_die[0], reference_die[3] - reference_die[1]
+
+    # DIE FROM R12
+    # r12's width, and its height less whole met5 pitches, from the same corner.
+    cut = int(setting(settings, "floorplan(met5_pitches_cut)"))
+    met5_pitch = float(setting(settings, "pdn(met5_pitch)"))
+    want_height = reference_height - cut * met5_pitch
+    area = width * height
+    result.check("derived_die", abs(width - reference_width) <= POSITION_TOLERANCE
+                 and abs(height - want_height) <= POSITION_TOLERANCE
+                 and abs(die[0] - reference_die[0]) <= POSITION_TOLERANCE
+                 and abs(die[1] - reference_die[1]) <= POSITION_TOLERANCE,
+                 f"die {width:.2f} x {height:.2f} um from ({die[0]:.2f} {die[1]:.2f}); r12 {reference_width:.2f} x"
+                 f" {reference_height:.2f} less {cut} x {met5_pitch} um is {reference_width:.2f} x {want_height:.2f};"
+                 f" area {area:.0f} um2 ({area / 1e6:.3f} mm2), {'within' if area <= AREA_LIMIT else 'over'}"
+                 f" the specification's {AREA_LIMIT:.0f} um2 (a sign-off goal)")
+
+    # NORTH PINS
+    # Every signal pin at r12's x, with r12's layer and shape, as deep from
+    # the north edge as in r12, and in r12's order west to east.
+    pins, reference_pins = design["pins"], reference["pins"]
+
+    def signals(found):
+        return [name for name, pin in found.items() if pin["use"] in ("SIGNAL", "CLOCK")]
+    wrong = [f"{name} is not in both" for name in sorted(set(signals(pins)) ^ set(signals(reference_pins)))]
+    depths = set()
+    for name in sorted(set(signals(pins)) & set(signals(reference_pins))):
+        pin, reference_pin = pins[name], reference_pins[name]
+        if pin["x"] is None or reference_pin["x"] is None:
+            wrong.append(f"{name} is not placed in both")
+            continue
+        if abs(pin["x"] - reference_pin["x"]) > POSITION_TOLERANCE:
+            wrong.append(f"{name} at x {pin['x']:.3f}, r12 {reference_pin['x']:.3f}")
+        depth, reference_depth = die[3] - pin["y"], reference_die[3] - reference_pin["y"]
+        depths.add(round(depth, 3))
+        if abs(depth - reference_depth) > POSITION_TOLERANCE:
+            wrong.append(f"{name} {depth:.3f} um from the north edge, r12 {reference_depth:.3f}")
+        shapes = [(port["shapes"], port["place"][2] if port["place"] else None) for port in pin["ports"]]
+        reference_shapes = [(port["shapes"], port["place"][2] if port["place"] else None) for port in reference_pin["ports"]]
+        if pin["layer"] != reference_pin["layer"] or shapes != reference_shapes:
+            wrong.append(f"{name} on {pin['layer']} {pin['box']} in {len(pin['ports'])} ports,"
+                         f" r12 on {reference_pin['layer']} {reference_pin['box']} in {len(reference_pin['ports'])}")
+
+    def order(found):
+        return sorted((name for name in signals(found) if found[name]["x"] is not None), key=lambda name: found[name]["x"])
+    swapped = [f"{got} where r12 has {want}" for want, got in zip(order(reference_pins), order(pins)) if want != got]
+    if swapped:
+        wrong.append("west to east, " + ", ".join(swapped[:4]))
+    layers = sorted({pins[name]["layer"] for name in signals(pins)})
+    result.check("north_pins", not wrong,
+                 f"all {len(signals(pins))} signal pins at r12's x (to {POSITION_TOLERANCE} um) on {', '.join(layers)}"
+                 f" with r12's shapes, {', '.join(f'{d:.2f}' for d in sorted(depths))} um from the north edge as in r12,"
+                 f" in r12's order west to east"
+                 if not wrong else "; ".join(wrong[:4]) + (f" and {len(wrong) - 4} more" if len(wrong) > 4 else ""))
+
+    # MET5 STRAPS
+    # The supply pins' straps and the grid's, each at one of r12's places of
+    # its net measured from the south edge and at one measured from the north
+    # edge, as wide as that r12 strap, and die edge to edge as it is. Every
+    # place in the die that is r12's from both edges holds a strap; r12's
+    # straps that fall in the die from one edge only have no place there.
+    nets = sorted(supply_nets(reference))
+    wrong, counts, held, one_edge = [], collections.Counter(), collections.Counter(), collections.Counter()
+    for source in ("PINS", "SPECIALNETS"):
+        for net in nets:
+            straps, reference_straps = met5_straps(design, source, net), met5_straps(reference, source, net)
+            if not reference_straps or not straps:
+                wrong.append(f"no {net} met5 straps in {source} of {'r12' if not reference_straps else 'the layout'}")
+                continue
+            from_south = {centre - reference_die[1]: strap for centre, strap in reference_straps.items()}
+            from_north = {reference_die[3] - centre: strap for centre, strap in reference_straps.items()}
+            for centre, (bottom, top, spans) in sorted(straps.items()):
+                south, north = near(from_south, centre - die[1]), near(from_north, die[3] - centre)
+                if south is None or north is None:
+                    wrong.append(f"{source} {net} strap at y {centre:.2f} is at no r12 place from the"
+                                 f" {'south' if south is None else 'north'} edge")
+                    continue
+                if abs((top - bottom) - (south[1] - south[0])) > POSITION_TOLERANCE:
+                    wrong.append(f"{source} {net} strap at y {centre:.2f} is {top - bottom:.3f} um wide,"
+                                 f" r12 {south[1] - south[0]:.3f}")
+                # Unbroken, and as far from each die edge as r12's, which is none.
+                reference_spans = south[2]
+                edge_to_edge = len(spans) == len(reference_spans) == 1 and all(
+                    abs(gap) <= POSITION_TOLERANCE and abs(reference_gap) <= POSITION_TOLERANCE
+                    for gap, reference_gap in ((spans[0][0] - die[0], reference_spans[0][0] - reference_die[0]),
+                                               (die[2] - spans[0][1], reference_die[2] - reference_spans[0][1])))
+                if not edge_to_edge:
+                    wrong.append(f"{source} {net} strap at y {centre:.2f} spans"
+                                 f" {', '.join(f'{w:.2f} to {e:.2f}' for w, e in spans)}, r12's"
+                                 f" {', '.join(f'{w:.2f} to {e:.2f}' for w, e in south[2])}")
+                counts[(source, net)] += 1
+            places = set()
+            for centre, (bottom, top, _) in reference_straps.items():
+                for place in (die[1] + centre - reference_die[1], die[3] - (reference_die[3] - centre)):
+                    if die[1] <= place - (top - bottom) / 2 and place + (top - bottom) / 2 <= die[3]:
+                        if near(from_south, place - die[1]) is not None and near(from_north, die[3] - place) is not None:
+                            places.add(round(place, 3))
+                        elif source == "PINS":
+                            one_edge[net] += 1
+            missing = sorted(place for place in places if near(straps, place) is None)
+            held[source] += len(places) - len(missing)
+            if missing:
+                wrong.append(f"{source} {net} has no strap at y {', '.join(f'{y:.2f}' for y in missing[:4])}"
+                             + (f" and {len(missing) - 4} more" if len(missing) > 4 else "") + f", of r12's {len(places)} places")
+    widths = sorted({round(strap[1] - strap[0], 3) for source in ("PINS", "SPECIALNETS") for net in nets
+                     for strap in met5_straps(design, source, net).values()})
+    result.check("met5_straps", not wrong,
+                 "; ".join(f"{source} {', '.join(f'{counts[(source, net)]} {net}' for net in nets)}"
+                           for source in ("PINS", "SPECIALNETS"))
+                 + f": {', '.join(f'{w:.2f}' for w in widths)} um wide, die edge to edge, each at r12's place of its net"
+                 f" from the south edge and from the north edge; all {held['PINS']} and {held['SPECIALNETS']} of r12's places"
+                 f" that are so in the die held ({', '.join(f'{one_edge[net]} {net}' for net in nets)} r12 straps fall"
+                 f" in the die from one edge only)"
+                 if not wrong else "; ".join(wrong[:4]) + (f" and {len(wrong) - 4} more" if len(wrong) > 4 else ""))
+
+    # QUARTER TURNS
+    # A macro stands in R0, MX, MY or R180, never turned by a quarter.
+    turned = [f"{name} is {macro['orient']}" + (", a quarter turn" if macro["orient"] in QUARTER_TURNS else "")
+              for name, macro in sorted(macros.items()) if macro["orient"] not in FLIPS_Y]
+    result.check("macro_turns", not turned,
+                 f"all {len(macros)} macros in {', '.join(sorted({m['orient'] for m in macros.values()}))}, none turned by a quarter"
+                 if not turned else "; ".join(turned))
+
+    # MET4 TRACKS
+    # The grid's met4 straps over the logic band, the rows above the highest
+    # macro, and the met4 tracks they take from signals: a track is taken when
+    # a minimum-width wire on it would come nearer a strap than the spacing
+    # the strap's width needs.
+    top = max(box[3] for box in boxes.values())
+    band_rows = [row for row in design["rows"] if row[1] >= top - 1e-6]
+    if not band_rows:
+        result.check("met4_tracks", False, f"no rows above the highest macro (top {top:.2f} um)")
+        return
+    band = [min(r[0] for r in band_rows), min(r[1] for r in band_rows),
+            max(r[2] for r in band_rows), max(r[3] for r in band_rows)]
+    straps = {}
+    for net in nets:
+        straps[net] = {}
+        for wire in design["special"].get(net, []):
+            box = wire["box"]
+            if wire["layer"] == "met4" and box[3] - box[1] > box[2] - box[0] and box[1] < band[3] and box[3] > band[1] \
+                    and band[0] <= (box[0] + box[2]) / 2 <= band[2]:
+                centre = round((box[0] + box[2]) / 2, 4)
+                straps[net][centre] = max(straps[net].get(centre, 0.0), round(box[2] - box[0], 4))
+    met4_pitch = float(setting(settings, "pdn(met4_pitch)"))
+    share_limit = float(setting(settings, "pdn(met4_track_share)"))
+    pitches = {net: sorted({round(b - a, 3) for a, b in zip(sorted(found), sorted(found)[1:])}) for net, found in straps.items()}
+    pitch_ok = all(len(straps[net]) > 1 and all(abs(p - met4_pitch) <= POSITION_TOLERANCE for p in pitches[net]) for net in nets)
+    start, count, step = design["tracks"][("met4", "X")]
+    wire_width, rules = met4_rule
+    tracks = [start + index * step for index in range(count) if band[0] <= start + index * step <= band[2]]
+    reach = {w: w / 2 + spacing_for(rules, w) + wire_width / 2 for found in straps.values() for w in found.values()}
+    taken = [track for track in tracks if any(abs(track - centre) < reach[w] - 1e-6
+                                              for found in straps.values() for centre, w in found.items())]
+    share = len(taken) / len(tracks) if tracks else 1.0
+    strap_widths = sorted({w for found in straps.values() for w in found.values()})
+    result.check("met4_tracks", pitch_ok and share <= share_limit,
+                 f"{sum(len(found) for found in straps.values())} straps over the logic band (y {band[1]:.2f} to {band[3]:.2f},"
+                 f" x {band[0]:.2f} to {band[2]:.2f}): {', '.join(f'{len(straps[net])} {net}' for net in nets)},"
+                 f" pitch {', '.join(f'{net} ' + '/'.join(f'{p:.2f}' for p in pitches[net]) for net in nets)} um"
+                 f" (settings {met4_pitch}); {len(taken)} of the band's {len(tracks)} met4 tracks (pitch {step:.2f} um) taken,"
+                 f" {100 * share:.1f}% (at most {100 * share_limit:.1f}%), a {wire_width} um wire kept"
+                 f" {', '.join(f'{spacing_for(rules, w)}' for w in strap_widths)} um from a"
+                 f" {', '.join(f'{w:.2f}' for w in strap_widths)} um strap")
 
 
 def same_floorplan(result, design, reference, macros, cells):

@@ -1,0 +1,28 @@
+# FLOORPLAN CHECKS
+# The floorplan and scan targets with the derivative's settings over the
+# flow's, and the derivative held to r12: r12's width and its height less
+# whole met5 pitches, every signal pin at r12's x on the north edge, the met5
+# straps at r12's places from either edge, and the met4 tracks that the grid
+# takes over the logic band. Each planted fault must fail its check too.
+# The layouts are named as files, so no rule here remakes one; r12's DEF by
+# its absolute path, so that no rule asks make to remake r12's files.
+COMPACT_PLACED_DEF := $(COMPACT_DIR)/place/$(TOP).def
+COMPACT_DEF := $(COMPACT_DIR)/eco/$(TOP).def
+COMPACT_CHECK_DIR := $(COMPACT_DIR)/own
+COMPACT_R12_DEF := $(abspath $(CHECK_FINAL_DEF))
+COMPACT_TECH_LEF := $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd.tlef
+COMPACT_FLOORPLAN_ARGS = --settings flow/settings.tcl --settings $(COMPACT_SETTINGS) --netlist $(COMPACT_NETLIST_IN) \
+	  $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
+	  --compact-of $(COMPACT_R12_DEF) --tech-lef $(COMPACT_TECH_LEF) --faults
+
+.PHONY: compact-check-floorplan compact-check-final-floorplan
+
+# On the placed layout, for CI.
+compact-check-floorplan: $(COMPACT_PLACED_DEF) $(COMPACT_NETLIST_IN) $(COMPACT_R12_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(COMPACT_PLACED_DEF) $(COMPACT_FLOORPLAN_ARGS)
+
+# On the final layout, with the report beside the derivative's other checks.
+compact-check-final-floorplan: $(COMPACT_DEF) $(COMPACT_NETLIST_IN) $(COMPACT_R12_DEF)
+	@mkdir -p $(COMPACT_CHECK_DIR)
+	$(PYTHON) scripts/check_floorplan.py --def $(COMPACT_DEF) $(COMPACT_FLOORPLAN_ARGS) \
+	  > $(COMPACT_CHECK_DIR)/final_floorplan.rpt 2>&1; status=$$?; cat $(COMPACT_CHECK_DIR)/final_floorplan.rpt; exit $$status
