@@ -253,10 +253,11 @@ ci-grade-flow:
 
 # The patched copy's 80 MHz netlist is the derivative's, so its stages and
 # CI's equivalence take the patched design description and ECO 1's
-# synthesis stages.
+# synthesis stages. r12 is synthesized and laid out up to its grid beside
+# it, for the pins and straps that the floorplan check compares with.
 ci-compact-flow:
-	$(MAKE) eco-synth
-	$(MAKE) compact-place
+	$(MAKE) -j 2 eco-synth synth
+	$(MAKE) -j 2 compact-place pdn
 	$(MAKE) $(COMPACT_PLACED_NETLIST)
 	$(MAKE) equivalence EQ_NAME=compact_placed EQ_NETLIST=$(COMPACT_PLACED_NETLIST) EQ_DESIGN=$(COMPACT_DESIGN) \
 	  EQ_STAGES=$(ECO_SYNTH_DIR)/stages EQ_WALL_SECONDS=600

@@ -10,19 +10,23 @@ COMPACT_PLACED_DEF := $(COMPACT_DIR)/place/$(TOP).def
 COMPACT_DEF := $(COMPACT_DIR)/eco/$(TOP).def
 COMPACT_CHECK_DIR := $(COMPACT_DIR)/own
 COMPACT_R12_DEF := $(abspath $(CHECK_FINAL_DEF))
+
+# The placed check, which CI runs before r12 is routed, reads r12's grid
+# stage: its pins and straps are those of the routed r12.
+COMPACT_R12_GRID_DEF := $(abspath $(LAYOUT_DIR)/pdn/$(TOP).def)
 COMPACT_TECH_LEF := $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd.tlef
 COMPACT_FLOORPLAN_ARGS = --settings flow/settings.tcl --settings $(COMPACT_SETTINGS) --netlist $(COMPACT_NETLIST_IN) \
 	  $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
-	  --compact-of $(COMPACT_R12_DEF) --tech-lef $(COMPACT_TECH_LEF) --faults
+	  --tech-lef $(COMPACT_TECH_LEF) --faults
 
 .PHONY: compact-check-floorplan compact-check-final-floorplan
 
 # On the placed layout, for CI.
-compact-check-floorplan: $(COMPACT_PLACED_DEF) $(COMPACT_NETLIST_IN) $(COMPACT_R12_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(COMPACT_PLACED_DEF) $(COMPACT_FLOORPLAN_ARGS)
+compact-check-floorplan: $(COMPACT_PLACED_DEF) $(COMPACT_NETLIST_IN) $(COMPACT_R12_GRID_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(COMPACT_PLACED_DEF) $(COMPACT_FLOORPLAN_ARGS) --compact-of $(COMPACT_R12_GRID_DEF)
 
 # On the final layout, with the report beside the derivative's other checks.
 compact-check-final-floorplan: $(COMPACT_DEF) $(COMPACT_NETLIST_IN) $(COMPACT_R12_DEF)
 	@mkdir -p $(COMPACT_CHECK_DIR)
-	$(PYTHON) scripts/check_floorplan.py --def $(COMPACT_DEF) $(COMPACT_FLOORPLAN_ARGS) \
+	$(PYTHON) scripts/check_floorplan.py --def $(COMPACT_DEF) $(COMPACT_FLOORPLAN_ARGS) --compact-of $(COMPACT_R12_DEF) \
 	  > $(COMPACT_CHECK_DIR)/final_floorplan.rpt 2>&1; status=$$?; cat $(COMPACT_CHECK_DIR)/final_floorplan.rpt; exit $$status
