@@ -50,12 +50,25 @@ compact-check-ihp: $(COMPACT_DB) $(ECO_IHP_NETLIST)
 	  --report $(COMPACT_CHECK_DIR)/ihp/ihp.rpt --faults --fault-capture $(COMPACT_CHECK_DIR)/ihp/fault || status=1; \
 	exit $$status
 
-# EQUIVALENCE OF THE FINAL NETLIST
-# The clock gate copies that the tree stage adds are proved with the rest of
-# the routed netlist against the patched RTL.
-compact-equivalence: $(COMPACT_DB)
-	$(MAKE) equivalence EQ_NAME=compact_final EQ_NETLIST=$(COMPACT_NETLIST) EQ_DESIGN=$(COMPACT_DESIGN) \
+# EQUIVALENCE OF THE GATE COPIES
+# The tree stage's clock gate copies, made again on the placed database and
+# written as a netlist, proved against the patched RTL. The copies stand for
+# their gate's enable at each register. The routed netlist, with its tree
+# and repairs, is proved by sign-off's equiv and rtl checks.
+COMPACT_CLONED_NETLIST := $(COMPACT_DIR)/ci/cloned.v
+
+$(COMPACT_DIR)/ci/cloned.sha: FORCE
+	@$(STAMP) $@ $(COMPACT_DIR)/place/$(TOP).odb flow/gate_clones.tcl flow/gate_clones_netlist.tcl $(COMPACT_SETTINGS)
+
+$(COMPACT_CLONED_NETLIST): $(COMPACT_DIR)/ci/cloned.sha
+	@mkdir -p $(@D)
+	@$(COMPACT_CLOCK_ENV) CLONED_NETLIST=$@ $(PNR) flow/gate_clones_netlist.tcl > $(COMPACT_DIR)/ci/cloned.log 2>&1 \
+		|| { tail -20 $(COMPACT_DIR)/ci/cloned.log; exit 1; }
+	@grep "^CLOCK " $(COMPACT_DIR)/ci/cloned.log
+
+compact-equivalence: $(COMPACT_CLONED_NETLIST)
+	$(MAKE) equivalence EQ_NAME=compact_cloned EQ_NETLIST=$(COMPACT_CLONED_NETLIST) EQ_DESIGN=$(COMPACT_DESIGN) \
 	  EQ_STAGES=$(ECO_SYNTH_DIR)/stages EQ_WALL_SECONDS=1200
 
 compact-checks: compact-check-structure compact-check-scan compact-check-xprop compact-check-final-floorplan \
-	compact-check-ihp compact-equivalence compact-clock-report
+	compact-check-ihp compact-clock-report

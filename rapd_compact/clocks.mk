@@ -17,12 +17,9 @@ $(COMPACT_CLOCK_DIR)/latency_%.rpt: $(COMPACT_DB) $(LATENCY_INPUTS) constraints/
 	@grep "^LATENCY " $(COMPACT_CLOCK_DIR)/latency_$*.log \
 		|| { echo "latency $* printed no result: $(COMPACT_CLOCK_DIR)/latency_$*.log"; exit 1; }
 
-$(COMPACT_DIR)/eco/clock_tree.rpt: $(COMPACT_DB) flow/clock_report.tcl
-	@$(COMPACT_CLOCK_ENV) REPORT_STAGE=eco $(PNR) flow/clock_report.tcl > $(COMPACT_DIR)/eco/clock_report.log 2>&1 \
-		|| { tail -20 $(COMPACT_DIR)/eco/clock_report.log; exit 1; }
-	@grep "^CLOCK " $(COMPACT_DIR)/eco/clock_report.log || { echo "clock report printed no result"; exit 1; }
-
 .PHONY: compact-clock-report
-compact-clock-report: $(COMPACT_CLOCK_REPORTS) $(COMPACT_DIR)/eco/clock_tree.rpt
+# The tree by level is the flow's own report, made by the derivative's make.
+compact-clock-report: $(COMPACT_CLOCK_REPORTS)
+	+$(COMPACT_LAYOUT) $(COMPACT_DIR)/eco/clock_tree.rpt
 	@cat $(COMPACT_CLOCK_REPORTS) | grep "^LATENCY "
 	@grep -A3 "^Latest sinks" $(COMPACT_DIR)/eco/clock_tree.rpt | head -4
