@@ -135,3 +135,38 @@ keep = ["ports", "pin_order"]
 reason = "the compact derivative is a new implementation of release 1.1's function on a shorter outline with r12's north edge, so that the top keeps its pin channel and the neighbours' wiring"
 
 # GOALS
+# Mean clock arrival at the registers, as the sign-off clocks check takes it,
+# within 3% of the routed layout's figures in run so9 (clk 4.161, 2.314 and
+# 1.544 ns, csr_clk 1.769, 0.983 and 0.655 ns at ss, tt and ff), so that the
+# latency the top balances to holds. The plan's aim of 3.0 ns for clk at ss
+# is not a goal.
+[[goal]]
+figure = "clock_arrival_clk_func_ss_100C_1v60_ns"
+max = 4.29
+
+[[goal]]
+figure = "clock_arrival_clk_func_tt_025C_1v80_ns"
+max = 2.39
+
+[[goal]]
+figure = "clock_arrival_clk_func_ff_n40C_1v95_ns"
+max = 1.59
+
+[[goal]]
+figure = "clock_arrival_csr_clk_func_ss_100C_1v60_ns"
+max = 1.83
+
+[[goal]]
+figure = "clock_arrival_csr_clk_func_tt_025C_1v80_ns"
+max = 1.02
+
+[[goal]]
+figure = "clock_arrival_csr_clk_func_ff_n40C_1v95_ns"
+max = 0.68
+
+# Power on the workload at tt. Run so9 read 79.72 mW, 5.5 mW over r12's
+# 74.24 mW: 22% more wire in the shallower band and 1.8 mW more in the
+# clock tree. 1.6% is kept for the final netlist and its extraction.
+[[goal]]
+figure = "power_mw"
+max = 81.0
