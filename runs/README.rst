@@ -188,12 +188,41 @@ of 3,901,257 um2.
      - 1,786 edges
      - 0
      - 1,877,485 (48.1%)
+   * - d1
+     - 6a36b9f+
+     - compact derivative, ECO stage
+     - -0.71 (``test_mode`` paths)
+     - -16.55
+     - +0.11
+     - 1,561 edges
+     - 0
+     - not recorded
+   * - d2
+     - 6a36b9f+
+     - compact derivative, ECO stage, slack check
+     - +0.06
+     - 0
+     - +0.11
+     - 1,561 edges
+     - 0
+     - not recorded
+   * - d3
+     - 6a36b9f+
+     - compact derivative, ECO stage, whole sign-off
+     - +0.80
+     - 0
+     - +0.10
+     - 1,561 edges
+     - 0
+     - 60.7% of the derivative's core of 3,089,008 um2 (so9)
 
 The trials that led to r12 are listed in their records: placement trials t0 and tA to tH
 in p12, clock tree trials c0 to c17 in c12, and the setup margin trials s1 and s2, which
 went through the ECO stage, in r12. The tree trials gc1 and gc2 on g2's placement are in g2's
 record. g1 and g2 ran the grade's files before their first commit, cdc4b12; g3 added the
-leaf clusters of 24, committed in c21d5de.
+leaf clusters of 24, committed in c21d5de. d1 to d3 are the compact derivative's layouts on its own
+die of 3,089,008 um2 of core; they ran its files before their first commit, d002412, and
+the tree trials on d2's placement are in d2's record.
 
 Sign-off's own slack is better than the flow's, since it times each corner alone. On r9 it
 gave setup +1.77 ns and hold +0.090 ns, and on r11 setup +1.71 ns (ss_100C_1v60) and hold
@@ -268,6 +297,15 @@ Records
    * - g3, so8
      - `g3.rst <g3.rst>`_
      - the 100 MHz grade to sign off, and its path classes against r12's at 10 ns
+   * - d1
+     - `d1.rst <d1.rst>`_
+     - r12's macro rows under a 349 um band; the stock tree is 1.7 ns later than r12's
+   * - d2, tree trials
+     - `d2.rst <d2.rst>`_
+     - clock gate copies by region, and the tree settings of d3
+   * - d3, so9
+     - `d3.rst <d3.rst>`_
+     - the compact derivative to sign off; the clock aim missed and why
 
 Whole sign-off runs
 -------------------
@@ -374,6 +412,15 @@ Whole sign-off runs
      - 0.030%, 0.038%
      - 0
      - `release.rst <release.rst>`_
+   * - so9
+     - d3 (compact derivative)
+     - 4b3ccea
+     - PASS, recorded
+     - +1.11
+     - +0.102
+     - 0.030%
+     - 0
+     - `d3.rst <d3.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.
