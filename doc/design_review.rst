@@ -9,7 +9,8 @@ faults they could show. A second review of the fixed plan added six cases on
 windowing, numerics and resets (S1 to S6). Our own runs later found seven
 more faults (F1 to F7), one of which changed the floorplan and one the
 constraints and placement. The plan of ECO 1 had a review of its own (E1 to
-E4), and so had the plan of the 100 MHz grade (G1 to G4). The tables keep
+E4), and so had the plans of the 100 MHz grade (G1 to G4) and of the compact
+derivative (C1 to C4). The tables keep
 each fault, its fix and what
 covers it. Bench runs are named as in the testbench's
 run list, and each figure names the run that gave it. What is still open is
@@ -563,6 +564,90 @@ and the IHP reference netlist of release 1.1 unchanged. The project's own
 checks on the grade (``make grade-checks``) add the IHP record comparison
 against the grade's netlist, at its clock.
 
+Compact derivative
+------------------
+
+Release 1.3 adds a compact derivative: release 1.1's function and clocks on a
+die of 2,282.41 x 1,396.90 um with r12's north edge and pins (plan, section
+Compact derivative). Its plan was read against the requirements and the whole
+plan by an engineer who had no part in it, and no flow was run for the
+review.
+
+The review found these points sound by recomputation. The macros take
+1.535 mm2, row 1 takes 2,159 um of the 2,262 um core width and row 2
+1,822 um, and the macro stack is 1,017 um deep. The band comes to 35 to 39%
+density. The 228 pins keep a mean pitch of 10 um. The 80 MHz port budgets
+hold, since r11's worst port paths pass by about 2 ns. The half-cycle SRAM
+read leaves about 5.6 ns. Modes, resets, ECO 1's gating, chains and macro
+orientations need no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - medium
+     - The block took the whole 3% of drop at its met5 pins, and the top's
+       drop adds to it. The derivative puts about 32 mW of logic and clock
+       power into half r12's band area under 12.8 met5 straps where r12 has
+       25.7, so each strap over the band carries about twice the current.
+     - The derivative's limits give the block 1.5% at its met5 pins and
+       leave 1.5% to the top, and the integration notes say so. The met4
+       pitch over the band was chosen for the doubled current and the tracks
+       it takes are counted.
+     - Sign-off's IR check of ``rapd_compact`` against the 1.5%: run so9
+       gives 0.030% on ``vssd1`` and 0.029% on ``vccd1``, at the row 2
+       SRAMs as in r12, so the band's doubled current does not set the
+       worst drop. The floorplan check's item met4_tracks counts 109 met4
+       straps over the band taking 273 of its 2,459 tracks (11.1%, r12's
+       share at r12's 41.4 um pitch) and fails on a planted change of pitch
+       or share.
+   * - C2
+     - medium
+     - With r12's north edge of 2,282.41 um, 1.3:1 forces r12's height of
+       1,755.7 um, and at 3.20 mm2 a 45% start admits 1.395 mm2 of cells and
+       macros, less than the macros' 1.535 mm2. The floorplan check would
+       fail, or hold figures that nobody set.
+     - The derivative states its own outline (1.63:1, about 57% starting
+       utilization, die at most 3.20 mm2 in its locked limits), and the
+       floorplan check reads the derivative's own figures.
+     - Sign-off's goal ``die_area_um2`` in run so9: 3,188,299 um2 against
+       at most 3,200,000. The floorplan check on the derivative's placed
+       and final layouts: outline 1.634:1 against the settings' 1.634,
+       starting utilization 57.0% against 57%, and the die r12's width and
+       r12's height less 13 pitches, with planted faults of a wider die, a
+       die one row taller, a wrong aspect and a wrong utilization caught.
+   * - C3
+     - medium
+     - The first plan kept the met5 offset from the south edge while the top
+       holds the north edge. Cutting 353.7 um (12.8 pitches of 27.6 um) puts
+       every strap of the block 22.5 um off the top's grid.
+     - The height is cut by a whole number of pitches: 13 give 1,396.90 um
+       and 3.188 mm2. The straps then sit at r12's places from both edges.
+     - The floorplan check's item met5_straps: 49 straps a net, each at an
+       r12 place from the south edge and from the north edge, in the pin
+       and special-net sections alike, with planted faults of a strap moved
+       by half a pitch, a strap dropped and a short strap caught. The item
+       north_pins holds the 228 pins at r12's x and order.
+   * - C4
+     - low
+     - The plan split r12's latency as 1.9 + 2.1 = 4.0 ns, while
+       sign-off's mean is 3.87 ns, and did not say where the 3.0 ns aim is
+       measured.
+     - The aim is sign-off's mean ``clk`` arrival at ss, with the latest
+       sink and the port registers' mean reported beside it. It is an aim,
+       not a sign-off target.
+     - Sign-off's clocks check of run so9: mean ``clk`` arrival 4.161,
+       2.314 and 1.544 ns at ss, tt and ff, port skew 0.079 ns at ss. The
+       project's clock report (``make compact-clock-report``): port
+       registers 4.111 ns and latest sink 4.406 ns at ss. The aim is
+       missed by 1.16 ns, and run record d3 gives what limits the tree.
+
 Open
 ----
 
@@ -594,6 +679,12 @@ Open
 * G3: the flow and sign-off time ``scan_en`` and ``test_mode`` only at the
   tester's 40 ns, so capture cycles at a shorter period are covered by no
   check.
+* C1: the drop figures, like all SRAM power, rest on the macros'
+  typical-only Liberty at 6 mW each and are estimates.
+* C4: the derivative's mean ``clk`` arrival at ss is 4.161 ns, 1.16 ns over
+  the plan's aim of 3.0 ns and 0.29 ns later than r12's. The clock gate
+  copies that the tree stage adds are proved by sign-off's equiv and rtl
+  checks; the project's own equivalence check leaves them undecided.
 
 Checked and found sound
 -----------------------

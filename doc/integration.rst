@@ -18,8 +18,10 @@ netlist of the frozen RTL (commit d0f13eb), and was signed off as release 1.0
 by run so5. Figures below that come from a layout are from r12 and so5 where
 the text says so; the ECO changed them by less than their last digit, as the
 table shows. Release 1.2 adds a 100 MHz grade, a layout of its own in the
-same outline and pins. Section 100 MHz grade gives what differs for the top,
-and the other sections hold for both grades unless they say otherwise.
+same outline and pins. Release 1.3 adds a compact derivative of the 80 MHz
+grade on a shorter outline under the same north edge. Sections 100 MHz grade
+and Compact derivative give what differs for the top, and the other sections
+hold for every layout unless they say otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -1087,3 +1089,150 @@ The block's static drop from its met5 pins is 0.038% on ``vssd1`` and 0.036% on
 ``vccd1`` (run so8), and the top's own drop comes on top of it within the
 3%, as in section IR drop. The activity comes from a simulation without cell
 delays, and the SRAM figures are estimates.
+
+Compact derivative
+------------------
+
+Release 1.3 adds a compact derivative for a second chip: release 1.1's
+function, ports and clocks (``clk`` 12.5 ns, ``csr_clk`` 25 ns) on a die of
+2,282.41 x 1,396.90 um, 3.188 mm2 where r12 takes 4.007 mm2. It is a layout
+of its own from the 80 MHz synthesis of release 1.1's RTL. What is seen at
+the ports is the same cycle for cycle, as the RAPD interface note says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - 80 MHz grade
+     - compact derivative
+   * - release
+     - 1.1
+     - 1.3
+   * - layout
+     - r12 with ECO 1
+     - d3
+   * - package
+     - ``build/rapd_eco1/handoff`` (``make handoff-1.1``)
+     - ``build/rapd_compact/handoff`` (``make handoff-1.3``)
+   * - sign-off configuration
+     - ``rapd_eco1``
+     - ``rapd_compact``
+   * - die
+     - 2,282.41 x 1,755.70 um
+     - 2,282.41 x 1,396.90 um
+   * - whole sign-off
+     - so7, PASS
+     - so9, PASS
+   * - setup slack, func, ss
+     - +1.868 ns
+     - +1.112 ns
+   * - hold slack, ff, every mode
+     - +0.105 ns
+     - +0.102 ns
+   * - power on the workload, tt
+     - 74.25 mW, 42.0 mW of it the SRAMs at 6 mW each
+     - 79.72 mW, 42.0 mW of it the SRAMs at 6 mW each
+   * - clock tree power, tt
+     - 7.2 mW
+     - 8.98 mW
+   * - static IR drop, worst rail
+     - 0.030% of 3%
+     - 0.030% of 1.5%
+   * - routed utilisation
+     - 48.2%
+     - 60.7%
+
+What the top changes
+~~~~~~~~~~~~~~~~~~~~
+
+* The slot is 358.8 um shorter (13 met5 pitches). The north edge, the 228
+  signal pins with their x positions, layers, shapes and order, and the pin
+  depth from the north edge are r12's, so the pin channel and the
+  neighbours' wiring stay. The pins lie 358.8 um lower in the block's own
+  frame.
+* The met5 straps keep r12's pitch of 27.6 um and r12's places measured from
+  the north edge and from the south edge, 49 a net. The top's grid continues
+  over the block as for r12, wherever it places the north edge.
+* The macros stand at r12's places measured from the south edge, in the
+  same orientations.
+* The clock latency is later than r12's (section Clock latency below), so the
+  top balances its neighbours' interface registers to the derivative's
+  figures.
+* The block takes 1.5% of the 3% static drop at its met5 pins and leaves
+  1.5% to the top's own drop to those pins, since the two add. The block
+  drops 0.030% (run so9).
+* Each instance draws 79.72 mW on the workload at tt (run so9), so four
+  instances draw about 319 mW, against about 297 mW for r12.
+
+Clock latency
+~~~~~~~~~~~~~
+
+Sign-off's mean clock arrival at the registers in mode func, runs so5 and
+so9, and the port skew, the largest distance of a port register's arrival
+from that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - clock
+     - corner
+     - latency, r12 (so5), ns
+     - port skew, r12, ns
+     - latency, derivative (so9), ns
+     - port skew, derivative, ns
+   * - ``clk``
+     - ss_100C_1v60
+     - 3.870
+     - 0.054
+     - 4.161
+     - 0.079
+   * - ``clk``
+     - tt_025C_1v80
+     - 2.136
+     - 0.036
+     - 2.314
+     - 0.044
+   * - ``clk``
+     - ff_n40C_1v95
+     - 1.426
+     - 0.027
+     - 1.544
+     - 0.034
+   * - ``csr_clk``
+     - ss_100C_1v60
+     - 1.738
+     - 0.010
+     - 1.769
+     - 0.005
+   * - ``csr_clk``
+     - tt_025C_1v80
+     - 0.962
+     - 0.005
+     - 0.983
+     - 0.004
+   * - ``csr_clk``
+     - ff_n40C_1v95
+     - 0.639
+     - 0.003
+     - 0.655
+     - 0.003
+
+The worst clock slew at a register is 128.6 ps at tt, against the
+specification's 150 ps. The port budgets outside the block are release
+1.1's, and inside they count from these mean arrivals, as in section Port
+budgets.
+
+Package
+~~~~~~~
+
+``make handoff-1.3`` writes the derivative's package to
+``build/rapd_compact/handoff`` from the layout that
+``signoff/rapd_compact.toml`` names (``build/rapd_compact/eco``), with the
+80 MHz constraints and release 1.1's IHP netlist and its records compared
+against the derivative's netlist. Its manifest names the configuration
+``rapd_compact``, release 1.3, 80 MHz and the commit. ``make
+handoff-compare-1.3`` compares its functional and shift views with flat
+timing of the layout at every corner, in ``build/rapd_compact/handoff_compare``.
+

@@ -120,8 +120,9 @@ Clocks
 ------
 
 The block comes in two grades, which differ at the ports only in their clock
-frequencies. ``clk`` runs at 320 times the channel's sample rate and
-``csr_clk`` at half the frequency of ``clk``.
+frequencies, and in a compact derivative of the 80 MHz grade on a shorter
+outline, which has that grade's clocks. ``clk`` runs at 320 times the
+channel's sample rate and ``csr_clk`` at half the frequency of ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +146,12 @@ frequencies. ``clk`` runs at 320 times the channel's sample rate and
      - 50 MHz (20 ns)
      - 312.5 kS/s
      - 25 MHz (40 ns)
+   * - compact derivative
+     - 1.3
+     - 80 MHz (12.5 ns)
+     - 40 MHz (25 ns)
+     - 250 kS/s
+     - 25 MHz (40 ns)
 
 Both clocks come from one source, so they are synchronous with rising edges
 aligned, and every ``csr_clk`` edge falls on every other ``clk`` edge. The
@@ -152,8 +159,8 @@ stream ports are timed on ``clk`` and the AXI4-Lite port on ``csr_clk``. In a
 scan test, in shift and capture alike, both clocks run at 25 MHz in either
 grade.
 
-What is seen at the ports and registers is the same in both grades, cycle
-for cycle. Every time in this note is given in cycles of ``clk`` or
+What is seen at the ports and registers is the same in both grades and in
+the derivative, cycle for cycle. Every time in this note is given in cycles of ``clk`` or
 ``csr_clk``, so only its length in ns depends on the grade. The 81,920
 ``clk`` cycles of a window (see Records) take 1,024 us at 80 MHz and
 819.2 us at 100 MHz, which is the time that 256 samples take at the

@@ -1365,3 +1365,183 @@ What stays
   register structure, scan shift with the SRAM select watch, four-state
   simulation, the floorplan check above, the latency check, and the IHP
   records compared with those of the grade's netlist at its clock.
+
+Compact derivative
+------------------
+
+The chip carries four instances, and each takes 4.0 mm2 at the requirements'
+45% starting utilization, most of it an empty logic band. A second chip needs
+the 80 MHz block on a smaller outline with the same north edge. Release 1.3
+adds this compact derivative beside the two grades. Its function and clocks
+are release 1.1's, and the top takes it in a shorter slot under the same pin
+channel.
+
+The derivative is a new implementation, not an ECO. Its netlist is the 80 MHz
+synthesis of the patched RTL, the one that ECO 1 names, and it is laid out in
+``build/rapd_compact`` by the flow's stages with a floorplan script and a
+clock tree stage of its own (``flow/compact_floorplan.tcl``,
+``flow/compact_cts.tcl`` with ``flow/gate_clones.tcl``) and its settings
+(``flow/rapd_compact.tcl``, read after the flow's). The 80 MHz constraints
+serve unchanged. Its sign-off configuration (``signoff/rapd_compact.toml``,
+name ``rapd_compact``) includes the derivative's locked limits unchanged and
+signs off the modes func, shift and capture as ECO 1's does. The released
+files stay as they are, so ``make signoff`` still rebuilds r12, ECO 1 and g3
+byte for byte.
+
+Outline
+~~~~~~~
+
+The north edge stays r12's 2,282.41 um, with the 228 signal pins on met2 at
+r12's x positions and in r12's order, so the top keeps its pin channel and
+the neighbours' wiring. The requirements' 1.3:1 at 45% cannot hold on that
+edge: 1.3:1 gives r12's height again, and at 3.2 mm2 a 45% start admits
+1.395 mm2 of cells and macros, less than the macros' 1.535 mm2. The
+derivative therefore has its own outline, which the floorplan check holds.
+
+The height is cut by a whole number of met5 strap pitches, so that every
+strap keeps r12's place measured from the north edge and from the south edge
+alike, and the top's grid runs on over the block wherever its north edge
+lies.
+
+.. code-block:: text
+
+   height      1,755.70 - 13 x 27.6 = 1,396.90 um
+   die         2,282.41 x 1,396.90 um = 3,188,299 um2 (1.634:1), 20.4% under r12's
+   core        (10.12, 19.04) to (2,272.40, 1,384.48) = 3,089,008 um2
+   start       (225,186 + 1,535,200) / 3,089,008 = 57.0%
+
+The macros need two rows, since the four banks alone take 1,919 um of the
+2,262 um core width, and r12's stack of row 2, channel and row 1 is 1,017 um
+deep. That leaves a band of 348.7 um (788,812 um2) over the full width for
+r12's logic. The synthesized cells fill 28.5% of it, where they fill under
+15% of r12's band of 707.7 um. The locked limit holds the die to at most
+3,200,000 um2. A fourteenth pitch would leave a band of 321 um and was not
+tried.
+
+Floorplan
+~~~~~~~~~
+
+The macro rows are r12's and stand at r12's places measured from the south
+edge: capture, plane and preamble along the south edge, each with its busier
+port to the channel, and the four banks in R0 above the 106.2 um channel,
+with the 120 um middle gap kept, since r6 overflowed there at 60 um. Only the
+band is shorter, and the floorplan script holds it to at least 300 um.
+Placement then puts the interface logic under its pins, the lanes, crossbar
+and twiddle table over the banks, and correlator, peak and cancel to the
+east, over 1,700 um of the band's width. The band over bank 0 holds little,
+since the stream input's logic is small. Global routing after placement
+counted 1,561 congested gcell edges (r12 1,870), and detailed routing ended
+with no violation at 60.7% routed utilization.
+
+Power grid
+~~~~~~~~~~
+
+The grid is r12's: met1 rails, met4 straps north to south at 41.4 um and
+met5 straps east to west at 27.6 um, 49 a net where r12 has 62. The band's
+logic and clock power, about 38 mW on the workload, sits in half r12's band
+area, so each met4 strap over the band carries about twice r12's current.
+r12 dropped 0.030%, and the specification gives the block 1.5% at its met5
+pins, so the pitch stays. A finer pitch would take more met4 tracks from a
+band that is twice as dense. At 41.4 um the straps take 273 of the band's
+2,459 met4 tracks (11.1%), counted by the floorplan check as the tracks on
+which a minimum wire would break the spacing to a strap. The settings bound
+that share at r12's.
+
+Run so9 gives a drop of 0.030% on ``vssd1`` at ``u_preamble_ram`` and 0.029%
+on ``vccd1`` at ``u_plane_ram``. The worst points lie at the row 2 SRAMs, as
+in r12, and not in the band, so the doubled current per strap does not show.
+
+Clock trees and latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built as in r12 (section Clock trees) with three changes. Each
+clock gate with more than 200 registers gets copies, and its registers are
+shared among them by place (k-means from equal slices in x), so the engine's
+gate is six gates of 95 to 333 registers and cancel, correlator, peak and
+report get 3, 3, 2 and 2. Every copy takes the gate's clock, enable and test
+enable and moves to the centre of its registers. The root buffers are held
+at their pins while the tree is built, since the builder otherwise moved the
+``clk`` root to the middle of the die and buffered the port's wire to it. The
+tree is built of ``clkbuf_8`` and ``clkbuf_16`` alone. Trials of each change
+are in run record d2. Sign-off's equiv and rtl checks prove the routed
+netlist with the copies; the project's own equivalence check leaves the
+copies undecided.
+
+The aim was a mean ``clk`` arrival under 3.0 ns at ss. It is missed. The
+columns are sign-off's mean arrivals at the registers, runs so5 and so9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - clock, corner
+     - r12 (so5), ns
+     - derivative (so9), ns
+     - difference, ns
+   * - ``clk``, ss
+     - 3.870
+     - 4.161
+     - +0.291
+   * - ``clk``, tt
+     - 2.136
+     - 2.314
+     - +0.178
+   * - ``clk``, ff
+     - 1.426
+     - 1.544
+     - +0.118
+   * - ``csr_clk``, ss
+     - 1.738
+     - 1.769
+     - +0.031
+   * - ``csr_clk``, tt
+     - 0.962
+     - 0.983
+     - +0.021
+   * - ``csr_clk``, ff
+     - 0.639
+     - 0.655
+     - +0.016
+
+The port registers of ``clk`` lie within 0.079 ns of the mean at ss (the
+earliest ``u_preamble_ram.read_q[15]``), and the latest sink arrives at
+4.406 ns by the project's clock report. Three things limit the tree. The
+``clk`` pin is at x = 410 um, 1,860 um from the east end, fixed by r12's pin
+order. The builder puts its branch points at the centre of all sinks, which
+span the band and the channel, so its second and third levels stand in the
+middle bank gap at y = 772 to 898 um and the wire to the band turns back north
+by about 420 um. And every branch is balanced to the slowest, so the gate
+copies in the band carry up to three delay cells in one place. A shorter tree
+needs a trunk of our own along the band with taps down the bank gaps, which
+leaves the gated branches to be balanced by hand. The configuration's goals
+hold each mean arrival within 3% of run so9, so the latency that the top
+balances to stays.
+
+Setup, hold and power
+~~~~~~~~~~~~~~~~~~~~~
+
+Run so9 gives setup +1.112 ns at ss and hold +0.102 ns at ff. The worst path
+runs from the twiddle register ``u_fft.u_twiddle.re[1]`` to lane 0's stage
+E5: the twiddle fans out to both lanes over 2.6 ns of buffers and wire, and
+the capturing gate copy comes 0.5 ns before the launching one. It gives up
+0.76 ns of r12's +1.869 ns, under half, so it stays.
+
+The workload draws 79.72 mW at tt, of which the SRAMs take 42.04 mW and the
+clock 8.98 mW, against r12's 74.24 mW and 7.2 mW. The shallower band spreads
+each unit along x, and the routed wire is 2.516 m against r12's 2.067 m. The
+configuration's goal of at most 81 mW keeps 1.6% above so9. Four instances
+draw about 319 mW. SRAM power and drop are estimates.
+
+What stays
+~~~~~~~~~~
+
+* Function, RTL, testbench, constraints and the IHP reference netlist are
+  release 1.1's. The derivative's bench, RTL and clocks are ECO 1's, file for
+  file.
+* Scan stitching, placement, routing, finishing and the ECO stage are the
+  flow's, with r12's settings.
+* The project's own checks run on the derivative's layout (``make
+  compact-checks``): register structure, scan shift with the SRAM select
+  watch, four-state simulation, the floorplan check against the derivative's
+  own figures and r12's pins and straps, the IHP records, and the clock
+  report.
