@@ -100,13 +100,54 @@ if {$cts(gates_at_sinks)} {
 }
 detailed_placement
 
+# CHANNEL ROOT
+# The tree builder puts its branch points at the centre of all sinks. The
+# sinks under the banks' top edge (SRAM read registers, and gate copies in
+# the channel) drew that centre into the middle bank gap, so the wire to
+# the band went down and back up. They take a second root buffer beside
+# the first, on the same port net, and so a tree of their own.
+if {$cts(channel_root)} {
+    set banks_top ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match *bank_ram* [$inst getName]]} {
+            set top [[$inst getBBox] yMax]
+            if {$banks_top eq "" || $top < $banks_top} {
+                set banks_top $top
+            }
+        }
+    }
+    set root_net [[$root_buffer(clk) findITerm X] getNet]
+    set channel_root [odb::dbInst_create $block [$db findMaster $cts(root_buffer)] clk_channel_root_buffer]
+    set channel_net [odb::dbNet_create $block clk_channel_root]
+    $channel_net setSigType CLOCK
+    [$channel_root findITerm A] connect [[$root_buffer(clk) findITerm A] getNet]
+    [$channel_root findITerm X] connect $channel_net
+    $channel_root setLocation {*}[$root_buffer(clk) getLocation]
+    $channel_root setPlacementStatus [expr {$cts(root_fixed) ? "FIRM" : "PLACED"}]
+    set root_buffer(clk_channel) $channel_root
+    set moved 0
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm getInst] eq $root_buffer(clk)} {
+            continue
+        }
+        if {[lindex [centre $iterm] 1] < $banks_top} {
+            $iterm disconnect
+            $iterm connect $channel_net
+            incr moved
+        }
+    }
+    puts [format "CLOCK %d clk sinks under the banks' top edge (y %.1f um) on clk_channel_root" $moved \
+        [expr {$banks_top / double($dbu)}]]
+    detailed_placement
+}
+
 # TREES
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
     -sink_clustering_size $cts(sink_cluster) -sink_clustering_max_diameter $cts(sink_diameter) \
     {*}$::env(CTS_ARGS)
 
-foreach clock {clk csr_clk} {
-    $root_buffer($clock) setPlacementStatus PLACED
+foreach root [array names root_buffer] {
+    $root_buffer($root) setPlacementStatus PLACED
 }
 
 # Each SRAM clock pin gets a buffer of its own beside the leaf buffer of
