@@ -1511,9 +1511,15 @@ order. The builder puts its branch points at the centre of all sinks, which
 span the band and the channel, so its second and third levels stand in the
 middle bank gap at y = 772 to 898 um and the wire to the band turns back north
 by about 420 um. And every branch is balanced to the slowest, so the gate
-copies in the band carry up to three delay cells in one place. A shorter tree
-needs a trunk of our own along the band with taps down the bank gaps, which
-leaves the gated branches to be balanced by hand. The configuration's goals
+copies in the band carry up to three delay cells in one place. Layout d4 gave
+the 80 sinks under the banks' top edge a second root buffer on the port net,
+so the band's tree kept its branch points in the band, and the mean arrival
+at ss fell to 3.6 ns by the project's report. But the bank read registers and
+the correlator's gate copies then parted at the first level under the root,
+and setup fell to +0.62 ns, more than half of r12's margin lost, so d4 was not
+kept (run record d4). A shorter tree that keeps the margin needs gated
+branches that share more of their path, for example a trunk of our own along
+the band with taps down the bank gaps, balanced by hand. The configuration's goals
 hold each mean arrival within 3% of run so9, so the latency that the top
 balances to stays.
 

@@ -1,6 +1,250 @@
 RAPD releases
 =============
 
+Open points
+-----------
+
+These points are open, or are known weaknesses of the released layouts. No
+check fails on any of them.
+
+Clock latency of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan aimed the derivative's mean ``clk`` arrival at ss under 3.0 ns.
+Sign-off gives 4.161 ns (run so9), 1.16 ns over the aim and 0.29 ns later
+than r12's 3.870 ns, and 2.314 and 1.544 ns at tt and ff. The pin sits at the
+west end of the north edge, the tree builder puts its upper branch points in
+the middle bank gap between the band and the channel, and every branch is
+balanced to the slowest (plan, Compact derivative, Clock trees and latency;
+run record d3). A second root for the sinks under the banks (layout d4)
+brought the mean to 3.6 ns but cost setup down to +0.62 ns and was not kept
+(run record d4). A trunk of our own along the band was not tried. The aim is
+no sign-off target; the configuration's goals hold the figures of so9
+within 3%.
+
+Gate copies of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's tree stage adds eleven copies of five clock gates. Sign-off's
+equiv and rtl checks prove the routed netlist with them against the
+synthesized netlist and the RTL. The project's own equivalence check proves
+the placed netlist before the tree, in CI, but leaves the copies undecided on
+every netlist that holds them, in every job setting tried, so ``make
+compact-equivalence`` fails and stays out of ``make compact-checks``
+(run record d3).
+
+Power and margin of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan expected the derivative at or below r12's 74.24 mW on the workload.
+It draws 79.72 mW (run so9): the shallower band spreads each unit along x,
+so the routed wire is 2.516 m against 2.067 m, and the clock tree takes
+8.98 mW against 7.2 mW. Its setup slack is +1.112 ns at ss against r12's
++1.868 ns, on the path from the twiddle register to lane 0's stage E5. Only
+13 met5 pitches were cut; a fourteenth was not tried.
+
+The derivative's ``[frozen]`` table holds its ports and pin order against
+r12. The pins' x positions and the met5 straps are held by the project's
+floorplan check, not by sign-off. The bound on the met4 tracks that the grid
+takes over the band is r12's share at r12's pitch, not a figure derived from
+the band's routing demand.
+
+Margins of the 100 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 100 MHz grade keeps +0.47 ns of setup slack at ss (4.7% of the period)
+and +0.099 ns of hold slack at ff. Its SRAM read paths rest on typical-only
+views and are estimates, as in the 80 MHz grade. The grade's power comes
+from activity without cell delays, so glitch power is left out.
+
+Port register skew of the 100 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's port register skew in the functional mode is 0.211 ns at ss,
+against r12's 0.054 ns, and within sign-off's 0.5 ns. It is set by
+``u_preamble_ram.read_q[7]``, the first flop of chain 0 behind
+``scan_in[0]``. That flop is an SRAM read register at its macro's data pins,
+and the tree reaches it 0.21 ns before the mean. It lies in the tree's
+lightest branch, 109 registers around the preamble macro that arrive 0.23 ns
+early on average (``make grade-clock-trace``; run record g3, Port skew). No
+functional port register is in that branch, and the registers of the
+functional ports lie within 0.11 ns of each other. The branch was not
+delayed, because the released layout stays as signed off.
+
+The project's latency check compares the mean arrival at the port registers
+of the functional ports only, not their spread.
+
+Frozen tables
+~~~~~~~~~~~~~
+
+The grade's ``[frozen]`` table holds ports, pins, pin order and outline. The
+macros' places and orientations and the met5 straps are held by the
+project's floorplan check against r12's DEF, not by sign-off.
+
+The ECO's ``[frozen]`` table excepts the seven SRAMs from its logic
+comparison, so every input of theirs rests on the equivalence checks, which
+compare the functional mode only.
+
+IHP reference at 100 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IHP reference of the grade is release 1.1's netlist, synthesized at
+80 MHz as the specification asks. Its records are compared at 10 ns at zero
+delay, and it is not timed at 100 MHz.
+
+Cell count
+~~~~~~~~~~
+
+The plan's 38,000 cells counted a larger twiddle table and larger lanes than
+were built. Synthesis gives 21,438 cells (21,516 with ECO 1), and the design
+was neither padded nor cut.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Two mutants survive every bench, a CORDIC step condition and a lost reset in
+the estimate. They change no port, because the registers are reloaded before
+any output reads them (run record mutants). Two more, a clock gate enable and
+a test enable held on, are caught only by the idle-clock checker, which runs
+in the extra bench. The main bench may hold twelve runs and no reference into
+the design, so at a release, which counts the main bench alone, they stay
+survivors.
+
+The idle-clock checker judges the engine units only between cases, after
+BUSY reads 0, and not the capture while ENABLE is 0. It does not run on the
+netlists.
+
+One-LSB transform faults
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One-LSB faults in the transforms show only through the records, so the bench
+catches them only where a record moves.
+
+Clock latency at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+clk reaches the port registers 3.87 ns after its pin at ss and 1.43 ns at ff,
+and the 100 MHz grade keeps that latency on purpose. The pin sits at the west
+end of the north edge, and the transform engine's single clock gate drives
+1,194 registers across the die, so a lower latency needs an RTL change or
+another pin order.
+
+ECO 1 in simulation
+~~~~~~~~~~~~~~~~~~~
+
+No bench run can see ECO 1. Every run holds ``scan_en`` at 0, and a run with
+it at 1 would shift the netlists' chains. The ECO's shift check sees the
+gates with one random pattern at zero delay. Its exit-edge check is seen to
+fail only on its planted fault, since r12 also deselects at that edge after a
+reset-state load.
+
+Exit from scan shift
+~~~~~~~~~~~~~~~~~~~~
+
+The exit from shift is the tester's to keep. The last load is the reset
+state, and both resets stay low through the first clk edge with ``scan_en``
+at 0. A capture cycle can still access the macros, so the preamble must be
+reloaded after a scan test with capture (interface note, Scan test). The step
+of the integration notes that lowers ``test_mode`` before the resets rise is
+not simulated.
+
+Transition limits
+~~~~~~~~~~~~~~~~~
+
+Sign-off holds the SRAM address and mask pins to the constraints' 1.0 ns.
+Their 0.5 ns is held by the flow's ECO stage, not by sign-off.
+
+Three of the ``scan_en`` branches that ECO 1 added run 208 to 331 um without
+a buffer. They meet the transition limit and timing with room.
+
+Reset inputs
+~~~~~~~~~~~~
+
+On the IHP netlist the reset bypass mux is built from gates and could glitch
+if ``test_mode`` and a reset change together. A ``rst_n`` pulse that spans
+no clk edge is not supported (interface note, Resets).
+
+Timing views without derate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing views carry no derate. The top applies 5% to the instance and
+keeps up to 0.36 ns of setup and hold margin on the block's inputs at ss, and
+the reset inputs' arcs read 2.1 to 2.9 ns looser than flat timing
+(integration notes, Derates). The views of both grades were compared with
+flat timing at every corner, the functional views in the release run and the
+shift views after it (run record Hand-off views and top-level timing). They
+agree within 10 ps without derate on every data and scan port.
+
+DRC
+~~~
+
+DRC ran without the density rules, and the SRAMs are checked at their edges
+only.
+
+Run times
+~~~~~~~~~
+
+The bench's twelve runs take 40 s, at sign-off's guide.
+
+The test command (``make ci``) took 17 minutes 7 seconds on a clean clone of
+commit 25f535c with an empty ``HOME``, within its 20-minute aim by under 3
+minutes. The bench, coverage and mutant check of the frozen RTL take 12.5 of
+those minutes, and a slower host may exceed the aim. On commit d137114,
+before the two benches ran side by side, it took 19 minutes 47 seconds. At
+commit 25f535c the command ran bench, coverage and mutants on twelve jobs and
+the bank model check, then the lock, design and bench checks of ECO 1 and of
+the 100 MHz grade on the patched copy, four jobs each, beside the grade's
+synthesis, layout through placement, equivalence of the placed netlist, early
+sign-off and floorplan check.
+
+Release 1.3
+-----------
+
+Release 1.3 of ``rapd`` adds a compact derivative of the 80 MHz grade beside
+the two grades of release 1.2, which stay as released. The derivative has
+release 1.1's function, RTL, testbench, constraints and clocks on a die of
+2,282.41 x 1,396.90 um (3.188 mm2, 20.4% under r12's 4.007 mm2), with r12's
+north edge, pins and pin order and r12's met5 straps from both edges. It is
+layout d3, signed off by its own configuration, ``rapd_compact``.
+
+Changes
+~~~~~~~
+
+* A new layout from the 80 MHz synthesis of the patched RTL, with its own
+  floorplan script, a clock tree stage that copies large clock gates by
+  region, its settings and its sign-off configuration (plan, section Compact
+  derivative).
+* Its limits give the block 1.5% of static drop at its met5 pins and leave
+  1.5% to the top. It draws 79.72 mW on the workload at tt, and its ``clk``
+  arrives 4.161 ns after the pin at ss (integration notes, Compact
+  derivative).
+* ``make signoff`` signs off ``rapd_eco1``, ``rapd_100`` and
+  ``rapd_compact`` with the release bars and runs the project's own checks
+  on all three layouts. ``make handoff`` writes three packages.
+* CI runs the derivative's lock and design checks and its flow through
+  placement, with equivalence of the placed netlist, early sign-off and the
+  floorplan check, in place of the 100 MHz grade's flow. The derivative's
+  RTL, bench and clocks are ECO 1's, file for file, so ECO 1's bench run in
+  CI stands for both.
+
+Contents
+~~~~~~~~
+
+The derivative's package in ``build/rapd_compact/handoff`` holds the views of
+release 1.1's package (GDS, LEF, Liberty of both modes at three corners,
+netlist, SPEF, SDC, cell map, IHP netlist and its report) for layout d3, with
+a manifest that names the configuration ``rapd_compact``, release 1.3,
+80 MHz and the commit.
+
+What the top must do
+~~~~~~~~~~~~~~~~~~~~
+
+For the compact derivative, take a slot 358.8 um shorter under the same pin
+channel, continue the met5 grid over it as for r12, balance the neighbours'
+interface registers to its latency, keep the top's own drop to the block's
+met5 pins within 1.5%, and budget 79.72 mW an instance (integration notes,
+Compact derivative). For the grades, as release 1.2 says below.
+
 Release 1.2
 -----------
 
@@ -13,13 +257,58 @@ within 0.05 ns at every corner. The release run rebuilds r12, ECO 1 and the
 grade on a clean checkout with ``make signoff``, which signs off the ECO
 layout and the grade with the release bars and runs the project's own checks
 on both, and then writes both packages with ``make handoff``. On a clean
-clone of commit a6ae025 both configurations passed with the release bars,
-the own checks passed on both layouts, both packages were written and each
-grade's functional views agreed with flat timing within 25 ps at every
-corner, in 109 minutes (run record Release 1.2). The netlists and DEFs of
-that run are byte for byte those rebuilt from commit 7a9ce38 (release 1.1)
-and from commit c21d5de, whose flow built the grade for its sign-off run
-so8.
+clone of commit a6ae025, with no ``build/`` folder, both configurations gave
+SIGNOFF PASS with the release bars (31 checks each), with every recorded
+figure within 2% of ``runs/signoff.csv`` and equal to release 1.1's and run
+so8's. The own checks passed on both layouts, both packages were written with
+manifests that name their grade and commit a6ae025, and ``make
+handoff-compare`` found every port slack of each grade's functional views
+within 25 ps of flat timing at ss, tt and ff. The run took 109 minutes (run
+record Release 1.2). The netlists and DEFs of that run are byte for byte
+those rebuilt from commit 7a9ce38 (release 1.1) and from commit c21d5de,
+whose flow built the grade for its sign-off run so8. The grade's figures in
+the README's targets table are those of so8, which the release run repeated.
+
+How the grade is built
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is a new implementation, not an ECO. The patched RTL of release
+1.1 is synthesized at clk 10 ns and csr_clk 20 ns (``constraints/rapd_100/``)
+and laid out by the flow's own stages in ``build/rapd_100``. The layout takes
+r12's floorplan, grid, scan and tree settings and the grade's own
+(``flow/rapd_100.tcl``), which are a setup repair margin of 0.3 ns and leaf
+clusters of 24 registers. The leaf clusters keep r12's clock latency. The
+flow times ``scan_en`` and ``test_mode`` over the tester's four clk cycles,
+as sign-off's capture mode does.
+
+Synthesis at 10 ns and placement closed every path class that r12's netlist
+misses at 10 ns (the lanes, cancellation, ``peak_bin`` to ``twiddle_index``,
+the stream input and ``m_axis_tready``). The RTL is therefore release 1.1's,
+and the ports behave as before.
+
+The configuration ``signoff/rapd_100.toml`` includes the grade's locked
+limits, holds ports, pins, pin order and outline to r12's in its
+``[frozen]`` table, and has goals for clock latency and power (plan, 100 MHz
+grade; run record g3). The project's own checks on the grade's layout pass:
+structure, scan shift with the SRAM select watch, four-state, the floorplan
+with die, pins and macros equal to r12's, IHP records, and the port-register
+latency at ss, tt and ff against r12's.
+
+Beside the README's main targets, the grade has these:
+
+* ``make grade-STAGE`` runs one layout stage, and ``make grade-signoff`` the
+  whole sign-off without the release bars.
+* ``make grade-path-classes`` reports the worst path of each limiting class
+  at 10 ns.
+* ``make grade-check-latency`` compares the port-register clock latency at
+  ss, tt and ff with r12's.
+* ``make grade-clock-trace`` reports the grade's clk tree by branch, with the
+  clock paths of named registers.
+* ``make handoff-1.2`` writes the grade's package alone into
+  ``build/rapd_100/handoff``. ``make handoff-compare`` places each corner's
+  functional and shift views of each package in a wrapper and compares them
+  with flat timing of its layout at that corner and in that mode, and
+  ``make handoff-compare-1.2`` does so for the grade alone.
 
 Changes
 ~~~~~~~
@@ -74,6 +363,33 @@ cell (run record e1). The release run rebuilds r12 and the ECO on a clean
 checkout with ``make signoff``, which signs off both layouts with the release
 bars and runs the project's own checks on both, and then writes the package
 with ``make handoff`` (run record Release 1.1, which names the commit).
+Release 1.1 stays signed off as built by the flow of commit 7a9ce38.
+
+How ECO 1 is built
+~~~~~~~~~~~~~~~~~~
+
+ECO 1 is a stage on the routed database of r12 (``eco/eco1.tcl``). It keeps
+every cell of r12 where it was and adds one OR gate with ``scan_en`` in front
+of each of the 13 SRAM selects, fed from the nearest buffer of the
+``scan_en`` tree. The RTL change is a patch (``eco/rtl.patch``) that make
+applies to a copy under ``build/rapd_eco1/src``, so the frozen RTL, bench,
+constraints and flow stay as released.
+
+The ECO's sign-off configuration, ``signoff/rapd_eco1.toml``, includes the
+same limits, compares the layout with r12 in its ``[frozen]`` table, has its
+own goals, and adds the mode ``capture``, in which ``scan_en`` is free and
+both of its edges are timed. Run so6 timed r12 in that mode first and found
+nothing to fix (run record e1).
+
+The ECO layout places 28,915 cells without taps and fill. Synthesis of the
+patched RTL gives 21,516 of them, and the clock tree, repair, the scan enable
+tree, port buffers and the ECO's 13 gates add the rest.
+
+Beside the README's main targets, ``make eco-rtl`` makes the patched copy of
+the RTL, ``make eco-synth`` and ``make eco-ihp-synth`` its sky130 and IHP
+netlists, and ``make eco-signoff`` the ECO layout's whole sign-off without the
+release bars. ``make handoff-1.1`` writes the package of release 1.1 alone,
+and ``make handoff-compare-1.1`` compares its views alone.
 
 Changes
 ~~~~~~~
@@ -121,7 +437,26 @@ Release 1.0 of ``rapd`` is layout r12 of the frozen RTL (commit d0f13eb). The
 release run rebuilds it on a clean checkout with ``make signoff``, which gives
 sign-off's verdict with the release bars and runs the project's own checks,
 and then writes the package below with ``make handoff`` (run record Release
-1.0, which names the commit).
+1.0, which names the commit). Release 1.0's own sign-off is now ``make
+signoff-1.0``, which rebuilds r12 and signs it off with ``signoff/rapd.toml``
+and the release bars, then runs its own checks. Its package is built from a
+checkout of commit d778e38.
+
+The outline is fixed from the measured area at RTL freeze and is one of the
+specification's goals. ``make synth`` and ``make ihp-synth`` write the sky130
+and IHP netlists of the frozen RTL, and ``make layout-reports`` reports the
+clock trees level by level and the cells that each layout stage added.
+
+Layout r12
+~~~~~~~~~~
+
+Layout r12 replaced r11, which had passed the whole sign-off as well (runs
+so3 and so4). r12 places 28,902 cells where r11 placed 39,105. A 0.5 ns
+transition limit over the whole block and repairs kept from global placement
+had added about 10,000 cells that no timing or electrical need asked for (run
+record p12). The clk tree of r12 has half the cells and 0.45 ns less latency
+at ss (run record c12). r12 was at least as good as r11 on every figure of
+so3.
 
 Contents
 ~~~~~~~~
@@ -192,9 +527,9 @@ What the top must do
 Known limits
 ~~~~~~~~~~~~
 
-The README's list of open points and known weaknesses holds for this release:
-the surviving mutants, the one-LSB transform faults seen only through the
-records, the SRAMs' typical-only timing and power, the SRAM writes during
-shift, the IHP reset bypass built from gates, the unsupported short ``rst_n``
-pulse, DRC without density rules, and the idle-clock check that runs in the
-extra bench only.
+Of the open points above, these hold for this release: the surviving
+mutants, the one-LSB transform faults seen only through the records, the
+SRAMs' typical-only timing and power, the IHP reset bypass built from gates,
+the unsupported short ``rst_n`` pulse, DRC without density rules, and the
+idle-clock check that runs in the extra bench only. In this release a scan
+shift also writes the SRAMs, which ECO 1 removes in release 1.1.

@@ -25,4 +25,9 @@ set pdn(met4_track_share) 0.112        ;# at most this share of the band's met4 
 set cts(clone_registers) 200           ;# registers behind one clock gate at most
 set cts(root_fixed) 1                  ;# root buffer held at its pin while the tree is built
 set cts(buffers) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts(channel_root) 1                ;# sinks under the banks' top edge on a second root
+
+# Layout d4 put the clk sinks under the banks' top edge on a second root: the
+# mean clk arrival at ss fell by 0.5 ns, but the capturing branches then
+# came earlier than the launching ones on the bank read paths, and setup
+# fell to +0.62 ns at sign-off, more than half of r12's margin. It stays off.
+set cts(channel_root) 0                ;# sinks under the banks' top edge on a second root

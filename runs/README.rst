@@ -215,6 +215,15 @@ of 3,901,257 um2.
      - 1,561 edges
      - 0
      - 60.7% of the derivative's core of 3,089,008 um2 (so9)
+   * - d4
+     - feb779b
+     - compact derivative, ECO stage, part of sign-off
+     - +0.43
+     - 0
+     - +0.11
+     - 1,561 edges
+     - 0
+     - not recorded
 
 The trials that led to r12 are listed in their records: placement trials t0 and tA to tH
 in p12, clock tree trials c0 to c17 in c12, and the setup margin trials s1 and s2, which
@@ -306,6 +315,9 @@ Records
    * - d3, so9
      - `d3.rst <d3.rst>`_
      - the compact derivative to sign off; the clock aim missed and why
+   * - d4, so10
+     - `d4.rst <d4.rst>`_
+     - a second clk root for the sinks under the banks: 0.5 ns earlier, but setup falls to +0.62 ns; not kept
 
 Whole sign-off runs
 -------------------
@@ -421,6 +433,15 @@ Whole sign-off runs
      - 0.030%
      - 0
      - `d3.rst <d3.rst>`_
+   * - so10
+     - d4
+     - feb779b
+     - FAIL: electrical (transition 1.012 ns on 3 pins); stopped after slack
+     - +0.62
+     - not read
+     - not run
+     - not run
+     - `d4.rst <d4.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.
