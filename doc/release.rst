@@ -186,9 +186,16 @@ Run times
 
 The bench's twelve runs take 40 s, at sign-off's guide.
 
-The test command (``make ci``) took 17 minutes 7 seconds on a clean clone of
-commit 25f535c with an empty ``HOME``, within its 20-minute aim by under 3
-minutes. The bench, coverage and mutant check of the frozen RTL take 12.5 of
+The test command (``make ci``) took 16 minutes 44 seconds on a clean clone
+of commit 0ce4045 with an empty ``HOME``, while a whole sign-off and a layout
+run shared the machine. There it runs bench, coverage and mutants of the
+frozen RTL on twelve jobs and the bank model check, then the lock, design and
+bench checks of ECO 1 and of the 100 MHz grade on the patched copy, the
+compact derivative's lock and design checks, and the derivative's synthesis,
+layout through placement (with r12's synthesis and grid beside it),
+equivalence of the placed netlist, early sign-off and floorplan check. It
+took 17 minutes 7 seconds on a clean clone of commit 25f535c with an empty
+``HOME``, within its 20-minute aim by under 3 minutes. The bench, coverage and mutant check of the frozen RTL take 12.5 of
 those minutes, and a slower host may exceed the aim. On commit d137114,
 before the two benches ran side by side, it took 19 minutes 47 seconds. At
 commit 25f535c the command ran bench, coverage and mutants on twelve jobs and
