@@ -212,7 +212,11 @@ the two grades of release 1.2, which stay as released. The derivative has
 release 1.1's function, RTL, testbench, constraints and clocks on a die of
 2,282.41 x 1,396.90 um (3.188 mm2, 20.4% under r12's 4.007 mm2), with r12's
 north edge, pins and pin order and r12's met5 straps from both edges. It is
-layout d3, signed off by its own configuration, ``rapd_compact``.
+layout d3, signed off by its own configuration, ``rapd_compact``. The
+release run on a clean clone of commit 21ef1d0 gave SIGNOFF PASS with the
+release bars for all three configurations, with the figures of runs so7, so8
+and so9, passed the project's own checks on all three layouts, and wrote and
+compared the three packages (``runs/release.rst``, Release 1.3).
 
 Changes
 ~~~~~~~

@@ -433,6 +433,15 @@ Whole sign-off runs
      - 0.030%
      - 0
      - `d3.rst <d3.rst>`_
+   * - release 1.3
+     - r12, e1, g3 and d3, rebuilt by ``make signoff`` on a clean checkout
+     - 21ef1d0
+     - PASS with the release bars for rapd_eco1, rapd_100 and rapd_compact, record within 2%, own checks pass on all three
+     - +1.87, +0.47, +1.11
+     - +0.105, +0.099, +0.102
+     - 0.030%, 0.038%, 0.030%
+     - 0
+     - `release.rst <release.rst>`_
    * - so10
      - d4
      - feb779b

@@ -1,6 +1,115 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+A clean clone of commit 21ef1d0, with no ``build/`` folder, beside the specification's
+lock, ran ``make signoff SIGNOFF_JOBS=10``, then ``make handoff`` and ``make
+handoff-compare``. Synthesis and the layout stages ran on their default four threads.
+All three targets passed, in 172 minutes together (16:23 to 19:15 UTC on 2026-12-21):
+``make signoff`` took 166 minutes, in which the three sign-offs ran one after the other,
+each ending with the DRC deck, and the project's own checks on the three layouts ran
+after them; ``make handoff`` took 3 minutes and ``make handoff-compare`` 2.5. Other
+runs shared the machine for the first hour.
+
+``make signoff`` rebuilt r12, the ECO 1 stage on it, the 100 MHz grade (layout g3) and
+the compact derivative (layout d3) from synthesis. All three configurations passed with
+the release bars, with the 19 recorded figures of each within 2% of ``runs/signoff.csv``.
+Every figure printed equals that of release 1.2's run (``rapd_eco1``, ``rapd_100``) or of
+run so9 (``rapd_compact``) to its last digit::
+
+   signoff 1.6d: rapd_eco1 (block, sky130hd)
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  frozen       8 of 8 items passed, 366 s
+   PASS  slack        66 of 66 items passed, 469 s
+   PASS  lvs          12 of 12 items passed, 1423 s
+   PASS  drc          3 of 3 items passed, 2422 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=74.248 ... setup_slack_ns=1.8684 hold_slack_ns=0.10535 ...
+   SIGNOFF PASS rapd_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff 1.6d: rapd_100 (block, sky130hd)
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  frozen       4 of 4 items passed, 305 s
+   PASS  slack        66 of 66 items passed, 453 s
+   PASS  drc          3 of 3 items passed, 2532 s
+   PASS  goals        16 of 16 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=92.554 period_ns=10 setup_slack_ns=0.47182 hold_slack_ns=0.098605 ...
+   SIGNOFF PASS rapd_100: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff 1.6d: rapd_compact (block, sky130hd)
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  frozen       2 of 2 items passed, 336 s
+   PASS  slack        66 of 66 items passed, 747 s
+   PASS  clocks       24 of 24 items passed, 824 s
+   PASS  power        4 of 4 items passed, 864 s
+   PASS  ir           2 of 2 items passed, 947 s
+   PASS  mutants      2 of 2 items passed, 1194 s
+   PASS  lvs          12 of 12 items passed, 1260 s
+   PASS  drc          3 of 3 items passed, 1958 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=21516 die_area_um2=3.1883e+06 core_area_um2=3.089e+06 cell_area_um2=3.1457e+05
+            wire_length_um=2.5163e+06 power_mw=79.718 period_ns=12.5 setup_slack_ns=1.1122 hold_slack_ns=0.10218 ...
+   SIGNOFF PASS rapd_compact: 31 passed; not applicable: rebuilt, levels, faults
+
+All three reports give ``"release": true`` and an empty ``not_run`` list. The
+derivative's goals (die area, bench cycles, the six mean clock arrivals and power)
+passed with the figures of so9.
+
+The project's own checks passed on all three layouts, each planted fault caught. On the
+derivative's layout::
+
+   STRUCTURE PASS build/rapd_eco1/synth/rapd.v
+   STRUCTURE PASS build/rapd_eco1/ihp/rapd.v
+   SCAN PASS 8 chains, 3264 registers, 1 lockup latches, 13 SRAM selects (1 tied high left out) at 1484 edges, simulation 2 s
+   XPROP PASS 2 netlists
+   PASS  derived_die        die 2282.41 x 1396.90 um from (0.00 0.00); r12 2282.41 x 1755.70 less 13 x 27.6 um is 2282.41 x 1396.90; area 3188299 um2 (3.188 mm2) ...
+   PASS  north_pins         all 228 signal pins at r12's x (to 0.005 um) on met2 with r12's shapes, 1.00 um from the north edge as in r12, in r12's order west to east
+   PASS  met5_straps        PINS 49 vccd1, 49 vssd1; SPECIALNETS 49 vccd1, 49 vssd1: 1.60 um wide, die edge to edge, each at r12's place of its net from the south edge and from the north edge ...
+   PASS  met4_tracks        109 straps over the logic band ...; 273 of the band's 2459 met4 tracks (pitch 0.92 um) taken, 11.1% (at most 11.2%) ...
+   FLOORPLAN CHECK PASS
+   FLOORPLAN FAULTS ALL CAUGHT
+   IHP PASS 12 runs, 55 records compared, 0 runs differ or failed (ihp against sky130)
+   LATENCY clk ss registers 312 mean 4.111 min 4.013 max 4.122 all_registers 3097 all_mean 4.105 ns
+
+On the ECO layout and the grade's, the lines of release 1.2's run below, with
+``ENABLES PASS`` and ``LATENCY CHECK PASS``.
+
+``make handoff`` wrote the three packages, each after its view check passed::
+
+   build/rapd_eco1/handoff/manifest.tsv: 80 MHz, release 1.1, 38 files, 294.9 MB, commit 21ef1d0f53d1795d5cd3e2dd0e313574ff0c0d84
+   build/rapd_100/handoff/manifest.tsv: 100 MHz, release 1.2, 38 files, 308.4 MB, commit 21ef1d0f53d1795d5cd3e2dd0e313574ff0c0d84
+   build/rapd_compact/handoff/manifest.tsv: 80 MHz, release 1.3, 38 files, 293.7 MB, commit 21ef1d0f53d1795d5cd3e2dd0e313574ff0c0d84
+
+The derivative's manifest header names its configuration, ``rapd_compact``. ``make
+handoff-compare`` compared each package's functional and shift views with flat timing of
+its layout at every corner, without derate, and every comparison passed, for the
+derivative as for the grades::
+
+   ss_100C_1v60: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   tt_025C_1v80: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   ff_n40C_1v95: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   shift ss_100C_1v60: PASS  444 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   shift tt_025C_1v80: PASS  444 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   shift ff_n40C_1v95: PASS  444 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+
+The known differences are the reset inputs' bounds, as in ``runs/handoff.rst``.
+
+The rebuilt netlists and DEFs of r12, ECO 1 and g3 are byte for byte those of release
+1.2's run (the SHA-256 below, in Release 1.2), so ``make signoff`` of release 1.3
+rebuilds the released layouts as released. The derivative's DEF and netlist are those
+of run so9::
+
+   632a8c9eec21f7aa492fb511981ae8ac73a48984ae4dc41ea73c1a9bf01bee6e  build/rapd_eco1/synth/rapd.v
+   9b42657dfd6ea0863ad56926d3a0c013ee2c13875917587a0e791588fe345fa2  build/rapd_compact/eco/rapd.def
+   2ffbc66e9d9add17d7281fdfeebf597113584dd82fc57edd492279830e070076  build/rapd_compact/eco/rapd.v
+
+Not run here: the project's equivalence of the derivative's gate copies (``make
+compact-equivalence``), which ends undecided (run record d3).
+
 Release 1.2
 -----------
 

@@ -107,16 +107,20 @@ configuration `signoff/rapd_compact.toml` of commit 4b3ccea, recorded in
 
 ## Status
 
-Release 1.2 is signed off. It holds the 80 MHz grade of release 1.1 and the
-100 MHz grade. Its release run, on a clean clone of commit a6ae025, rebuilt
-r12, ECO 1 and g3 with `make signoff` and gave SIGNOFF PASS with the release
-bars for `rapd_eco1` and `rapd_100`, with the figures of runs so7 and so8
-given above. The project's own checks passed on both layouts, and both
-hand-off packages were written and compared with flat timing. Only a layout
-that gives SIGNOFF PASS in such a run counts as signed off, and the compact
-derivative of release 1.3 has not had that run yet. How each layout was built
-and the release history are in `doc/release.rst`, and the release runs in
-`runs/release.rst`.
+Release 1.3 is signed off. It holds the 80 MHz grade of release 1.1, the
+100 MHz grade of release 1.2 and the compact derivative. Its release run, on
+a clean clone of commit 21ef1d0 with no `build/` folder, rebuilt r12, ECO 1,
+g3 and d3 with `make signoff` and gave SIGNOFF PASS with the release bars for
+`rapd_eco1`, `rapd_100` and `rapd_compact`, every figure equal to those of
+runs so7, so8 and so9 given above. The project's own checks passed on all
+three layouts, and the three hand-off packages were written and compared
+with flat timing at every corner (`runs/release.rst`, Release 1.3). Only
+SIGNOFF PASS in such a run counts as signed off. How each layout was built is
+in `doc/release.rst`.
+
+The derivative's bench, RTL and clocks are ECO 1's, file for file, so in CI
+ECO 1's bench run stands for both; the derivative gets its own lock and
+design checks and its flow through placement.
 
 Open points and known weaknesses, none of which a check fails on:
 
