@@ -142,12 +142,28 @@ if {$cts(channel_root)} {
 }
 
 # TREES
+# SPARE CELLS
+# The tree builder keeps its cells off fixed instances over a wider area
+# than they cover: with the spare clusters fixed, its first branch went into
+# the middle bank gap and the tree came out 0.2 ns later. The clusters are
+# released while the tree is built and fixed again before legalisation.
+set spare_cells {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend spare_cells $inst
+    }
+}
+
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
     -sink_clustering_size $cts(sink_cluster) -sink_clustering_max_diameter $cts(sink_diameter) \
     {*}$::env(CTS_ARGS)
 
 foreach root [array names root_buffer] {
     $root_buffer($root) setPlacementStatus PLACED
+}
+foreach inst $spare_cells {
+    $inst setPlacementStatus FIRM
 }
 
 # Each SRAM clock pin gets a buffer of its own beside the leaf buffer of

@@ -2,7 +2,8 @@
 # The router's command line is $(PNR) from tools/tools.mk; each stage runs as
 # "$(PNR) flow/STAGE.tcl" and leaves rapd.odb and rapd.def in its folder.
 # Settings of one stage live in flow/settings.tcl; LAYOUT_SETTINGS names a
-# second file that overrides them for a trial.
+# second file that overrides them for a trial, and LAYOUT_SETTINGS_READ the
+# files that it reads in turn, so that they are stamped too.
 LAYOUT_DIR ?= build/rapd
 LAYOUT_NETLIST ?= $(LAYOUT_DIR)/synth/rapd.v
 LAYOUT_SDC ?= constraints/rapd_flow.sdc
@@ -15,7 +16,7 @@ LAYOUT_SRAM_LEF_DIR ?= $(LAYOUT_DIR)/sram_lef
 LAYOUT_SRAM_LIBS := $(LAYOUT_SRAMS:%=$(LAYOUT_SRAM_LIB_DIR)/%.lib)
 LAYOUT_SRAM_LEFS := $(LAYOUT_SRAMS:%=$(LAYOUT_SRAM_LEF_DIR)/%.lef)
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
-LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(dir $(LAYOUT_SDC))rapd_interfaces.sdc \
+LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_READ) $(LAYOUT_SDC) $(dir $(LAYOUT_SDC))rapd_interfaces.sdc \
 	$(LAYOUT_SRAM_LIBS) $(LAYOUT_SRAM_LEFS)
 PYTHON ?= python3
 STAMP ?= $(PYTHON) scripts/stamp.py
@@ -47,7 +48,7 @@ define layout_stage
 	@echo "layout stage $(1)"
 	@$(LAYOUT_ENV) $(PNR) flow/$(2).tcl > $(LAYOUT_DIR)/$(1)/$(2).log 2>&1 \
 		|| { tail -40 $(LAYOUT_DIR)/$(1)/$(2).log; echo "layout stage $(1) failed: $(LAYOUT_DIR)/$(1)/$(2).log"; exit 1; }
-	@grep -E "^(STAGE|FLOORPLAN|SCAN|GRID|PLACE|CLOCK|ROUTE|ECO) " $(LAYOUT_DIR)/$(1)/$(2).log || true
+	@grep -E "^(STAGE|FLOORPLAN|SCAN|SPARE|GRID|PLACE|CLOCK|ROUTE|ECO) " $(LAYOUT_DIR)/$(1)/$(2).log || true
 endef
 
 # SRAM LEF COPIES
@@ -59,15 +60,18 @@ $(LAYOUT_SRAM_LEFS) &: $(LAYOUT_SRAM_LEF_DIR)/lefs.sha
 
 # STAGES
 # A variant may run its own script for a stage (LAYOUT_SCRIPT_floorplan,
-# say); the released layouts run the flow's, so their stamps stay as they were.
+# say), and name the scripts that it sources (LAYOUT_EXTRA_cts) so that
+# they are stamped too; the released layouts run the flow's, so their stamps
+# stay as they were.
 layout_script = $(or $(LAYOUT_SCRIPT_$(1)),$(1))
+scan_script = $(or $(LAYOUT_SCRIPT_scan),scan_stitch)
 
 $(eval $(call layout_inputs,floorplan,$(call layout_script,floorplan),$(LAYOUT_NETLIST) $(LAYOUT_SRAM_LEFS) $(LAYOUT_SRAM_LIBS)))
 $(eval $(call layout_inputs,scan_swap,scan_swap,$(LAYOUT_DIR)/floorplan/rapd.odb))
 $(eval $(call layout_inputs,pdn,pdn,$(LAYOUT_DIR)/scan_swap/rapd.odb))
-$(eval $(call layout_inputs,scan,scan_stitch,$(LAYOUT_DIR)/pdn/rapd.odb))
+$(eval $(call layout_inputs,scan,$(scan_script),$(LAYOUT_DIR)/pdn/rapd.odb $(LAYOUT_EXTRA_scan)))
 $(eval $(call layout_inputs,place,$(call layout_script,place),$(LAYOUT_DIR)/scan/rapd.odb))
-$(eval $(call layout_inputs,cts,$(call layout_script,cts),$(LAYOUT_DIR)/place/rapd.odb))
+$(eval $(call layout_inputs,cts,$(call layout_script,cts),$(LAYOUT_DIR)/place/rapd.odb $(LAYOUT_EXTRA_cts)))
 $(eval $(call layout_inputs,route,route,$(LAYOUT_DIR)/cts/rapd.odb))
 $(eval $(call layout_inputs,final,finish,$(LAYOUT_DIR)/route/rapd.odb))
 $(eval $(call layout_inputs,eco,eco,$(LAYOUT_DIR)/final/rapd.odb $(LAYOUT_DIR)/final/rapd.slow.spef $(LAYOUT_DIR)/final/rapd.fast.spef))
@@ -82,7 +86,7 @@ $(LAYOUT_DIR)/pdn/rapd.odb: $(LAYOUT_DIR)/pdn/inputs.sha
 	$(call layout_stage,pdn,pdn)
 
 $(LAYOUT_DIR)/scan/rapd.odb: $(LAYOUT_DIR)/scan/inputs.sha
-	$(call layout_stage,scan,scan_stitch)
+	$(call layout_stage,scan,$(scan_script))
 
 $(LAYOUT_DIR)/place/rapd.odb: $(LAYOUT_DIR)/place/inputs.sha
 	$(call layout_stage,place,$(call layout_script,place))

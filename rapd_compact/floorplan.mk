@@ -2,8 +2,9 @@
 # The floorplan and scan targets with the derivative's settings over the
 # flow's, and the derivative held to r12: r12's width and its height less
 # whole met5 pitches, every signal pin at r12's x on the north edge, the met5
-# straps at r12's places from either edge, and the met4 tracks that the grid
-# takes over the logic band. Each planted fault must fail its check too.
+# straps at r12's places from either edge, the met4 tracks that the grid
+# takes over the logic band, and the spare cells' clusters, places and ties.
+# Each planted fault must fail its check too.
 # The layouts are named as files, so no rule here remakes one; r12's DEF by
 # its absolute path, so that no rule asks make to remake r12's files.
 COMPACT_PLACED_DEF := $(COMPACT_DIR)/place/$(TOP).def
@@ -15,9 +16,14 @@ COMPACT_R12_DEF := $(abspath $(CHECK_FINAL_DEF))
 # stage: its pins and straps are those of the routed r12.
 COMPACT_R12_GRID_DEF := $(abspath $(LAYOUT_DIR)/pdn/$(TOP).def)
 COMPACT_TECH_LEF := $(LAYOUT_PLATFORM)/lef/sky130_fd_sc_hd.tlef
-COMPACT_FLOORPLAN_ARGS = --settings flow/settings.tcl --settings $(COMPACT_SETTINGS) --netlist $(COMPACT_NETLIST_IN) \
+
+# Release 1.4's spare cells. A rebuild of release 1.3's layout, which has
+# none, sets this empty.
+COMPACT_FLOORPLAN_SPARES ?= --spares
+COMPACT_FLOORPLAN_ARGS = --settings flow/settings.tcl --settings $(COMPACT13_SETTINGS) \
+	  $(if $(COMPACT_FLOORPLAN_SPARES),--settings $(COMPACT_SETTINGS)) --netlist $(COMPACT_NETLIST_IN) \
 	  $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
-	  --tech-lef $(COMPACT_TECH_LEF) --faults
+	  --tech-lef $(COMPACT_TECH_LEF) $(COMPACT_FLOORPLAN_SPARES) --faults
 
 .PHONY: compact-check-floorplan compact-check-final-floorplan
 

@@ -224,6 +224,33 @@ of 3,901,257 um2.
      - 1,561 edges
      - 0
      - not recorded
+   * - b1
+     - ae46b2b+
+     - compact derivative with spare cells, ECO stage, slack and clocks checks
+     - +0.38
+     - 0
+     - +0.10
+     - 1,868 edges
+     - 0
+     - not recorded
+   * - b2
+     - ae46b2b+
+     - the same, spare clusters released while the tree is built; slack, clocks and electrical checks
+     - +0.56
+     - 0
+     - +0.10
+     - 1,868 edges
+     - 0
+     - not recorded
+   * - b3
+     - ae46b2b+
+     - the same, repair margins 1.0 ns; whole sign-off
+     - +0.58 (``test_mode`` paths)
+     - 0
+     - +0.10
+     - 1,868 edges
+     - 0
+     - 60.9% of the derivative's core (so11)
 
 The trials that led to r12 are listed in their records: placement trials t0 and tA to tH
 in p12, clock tree trials c0 to c17 in c12, and the setup margin trials s1 and s2, which
@@ -318,6 +345,15 @@ Records
    * - d4, so10
      - `d4.rst <d4.rst>`_
      - a second clk root for the sinks under the banks: 0.5 ns earlier, but setup falls to +0.62 ns; not kept
+   * - b1
+     - `b1.rst <b1.rst>`_
+     - spare cells fixed before placement; the tree builder keeps off them, and the clock comes 0.38 ns late
+   * - b2
+     - `b2.rst <b2.rst>`_
+     - clusters released while the tree is built; the clock meets its goals, but the twiddle to lane paths lose 0.39 ns
+   * - b3, so11
+     - `b3.rst <b3.rst>`_
+     - repair margins of 1.0 ns; the base with spare cells to sign off
 
 Whole sign-off runs
 -------------------
@@ -451,6 +487,15 @@ Whole sign-off runs
      - not run
      - not run
      - `d4.rst <d4.rst>`_
+   * - so11
+     - b3
+     - ae46b2b+ (the flow of the commit that records it)
+     - PASS, without the release bars, recorded
+     - +1.222
+     - +0.109
+     - 0.030%
+     - 0
+     - `b3.rst <b3.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.

@@ -37,19 +37,19 @@ rapd_compact,bench_iteration_cycles,16578
 rapd_compact,bench_slverr_fall_first_edge,3
 rapd_compact,bench_slverr_rise_last_edge,2
 rapd_compact,bench_window_cycles,67666
-rapd_compact,cell_area_um2,314570
+rapd_compact,cell_area_um2,322996
 rapd_compact,core_area_um2,3.08901e+06
 rapd_compact,die_area_um2,3.1883e+06
 rapd_compact,excepted_endpoints,1224
 rapd_compact,exceptions,5
-rapd_compact,hold_slack_ns,0.102179
+rapd_compact,hold_slack_ns,0.108988
 rapd_compact,max_delays_ns,12.5
 rapd_compact,period_ns,12.5
-rapd_compact,power_mw,79.7176
-rapd_compact,setup_slack_ns,1.11221
+rapd_compact,power_mw,80.3763
+rapd_compact,setup_slack_ns,1.22192
 rapd_compact,synth_cells,21516
 rapd_compact,timed_endpoints,26495
-rapd_compact,wire_length_um,2.51628e+06
+rapd_compact,wire_length_um,2.50308e+06
 rapd_eco1,bench_iteration_cycles,16578
 rapd_eco1,bench_slverr_fall_first_edge,3
 rapd_eco1,bench_slverr_rise_last_edge,2

@@ -4,6 +4,7 @@ derivative to the layout that it is cut from."""
 import argparse
 import collections
 import copy
+import fnmatch
 import os
 import re
 import sys
@@ -31,6 +32,16 @@ SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 AREA_LIMIT = 3200000.0                # um2, the specification's die area; a sign-off goal, shown beside the item
 POSITION_TOLERANCE = 0.005            # um, for places held to a reference's
 QUARTER_TURNS = ["R90", "R270", "MX90", "MY90"]
+ROW_HEIGHT = 2.72                     # um, sky130_fd_sc_hd
+
+# SPARE CELL PLACES
+SPARE_SHARE = (0.012, 0.025)          # of the placed cells, taps, fill and decap aside
+SPARE_STAGGER = {"a": 0.25, "b": 0.75}  # x of a band row's clusters in their column, as a share of the pitch
+SPARE_BAND_GAP = 250.0                # um, at most between neighbours along a band row
+SPARE_PIN_DEPTH = 60.0                # um, below the core's north edge
+SPARE_PIN_REACH = 100.0               # um in x from the mean x of the group's pins
+SPARE_MACRO_REACH = 30.0              # um, beyond the macro's halo and the cluster's gap
+SPARE_SPREAD = 60.0                   # um, between the centres of any two cells of a cluster
 
 # DEF orientations by their usual names
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -58,6 +69,28 @@ REFERENCE_MUTATIONS = {
     "supply_strap": "same_pins",
     "macro_moved": "same_macros",
     "macro_turned": "same_macros",
+}
+
+# Faults planted only when the spare cells are checked.
+SPARE_MUTATIONS = {
+    "spare_cluster_dropped": "spare_count",
+    "spare_master_swapped": "spare_count",
+    "spare_band_shifted": "spare_places",
+    "spare_pins_deep": "spare_places",
+    "spare_macro_far": "spare_places",
+    "spare_macro_other_edge": "spare_places",
+    "spare_unfixed": "spare_fixed",
+    "spare_cell_strayed": "spare_fixed",
+    "spare_input_open": "spare_ties",
+    "spare_reset_low": "spare_ties",
+    "spare_output_used": "spare_ties",
+    "spare_tie_foreign": "spare_ties",
+    "spare_flop_chained": "spare_ties",
+}
+
+# Planted only when some spare cells are named as used.
+SPARE_USED_MUTATIONS = {
+    "spare_used_idle": "spare_ties",
 }
 
 # Faults planted only when the layout is checked as a compact derivative.
@@ -92,13 +125,50 @@ class Results:
 
 # SETTINGS
 def read_settings(path, settings=None):
-    """Settings of a Tcl file, over those already read, as the flow sources them."""
+    """Settings of a Tcl file, over those already read, as the flow sources them. A braced
+    value is read to its matching brace, and a braced word in it stays one element."""
     settings = {} if settings is None else settings
     text = open(path).read()
-    for match in re.finditer(r"^\s*set\s+(\w+)\((\w+)\)\s+(\{[^}]*\}|\"[^\"]*\"|\S+)", text, re.M):
-        array, key, value = match.groups()
-        settings[f"{array}({key})"] = value.strip("{}\"").split()
+    for match in re.finditer(r"^\s*set\s+(\w+)\((\w+)\)\s+(?=\S)", text, re.M):
+        array, key = match.groups()
+        start = match.end()
+        if text[start] == "{":
+            value = text[start + 1:braced_end(text, start, path)]
+        else:
+            value = re.match(r"\"[^\"]*\"|\S+", text[start:]).group(0).strip("{}\"")
+        settings[f"{array}({key})"] = tcl_words(value)
     return settings
+
+
+def braced_end(text, start, path):
+    """Index of the brace that closes the one at start."""
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+    sys.exit(f"{path}: unbalanced braces after offset {start}")
+
+
+def tcl_words(value):
+    """Top-level words of a Tcl list, each braced word without its braces."""
+    words, index = [], 0
+    while index < len(value):
+        if value[index].isspace():
+            index += 1
+        elif value[index] == "{":
+            end = braced_end(value, index, "setting")
+            words.append(value[index + 1:end].strip())
+            index = end + 1
+        else:
+            end = re.compile(r"\s").search(value, index)
+            end = end.start() if end else len(value)
+            words.append(value[index:end])
+            index = end
+    return words
 
 
 def setting(settings, name, count=1):
@@ -290,6 +360,26 @@ def read_macro_lefs(paths):
     return sizes, edges
 
 
+def read_macro_pins(paths):
+    """Centre of the shapes of each signal pin of each SRAM, in its own frame."""
+    places = {}
+    for path in paths:
+        text = open(path).read()
+        for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            name, body = macro.groups()
+            places[name] = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                use = re.search(r"\bUSE\s+(\w+)", pin.group(2))
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                boxes = [[float(v) for v in box] for box in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", pin.group(2))]
+                if not boxes:
+                    sys.exit(f"{path}: pin {pin.group(1)} of {name} has no shapes")
+                places[name][pin.group(1)] = (sum(b[0] + b[2] for b in boxes) / (2 * len(boxes)),
+                                              sum(b[1] + b[3] for b in boxes) / (2 * len(boxes)))
+    return places
+
+
 def read_routing_layer(path, name):
     """Minimum width of a routing layer of the technology LEF, and its spacing rule as
     (width from which it holds, spacing) pairs, from SPACING or the SPACINGTABLE's first column."""
@@ -330,9 +420,11 @@ def overlaps(a, b):
 
 # MUTATIONS
 # Each plants one fault in what was read, to see the check that covers it fail.
-def mutate(design, settings, name, macros):
+def mutate(design, settings, name, macros, views):
     pins = design["pins"]
-    if name == "pin_order":
+    if name in SPARE_MUTATIONS or name in SPARE_USED_MUTATIONS:
+        mutate_spares(design, settings, name, macros, views)
+    elif name == "pin_order":
         first, second = pins["s_axis_tdata[0]"], pins["s_axis_tdata[1]"]
         first["x"], second["x"] = second["x"], first["x"]
     elif name == "pin_edge":
@@ -439,6 +531,76 @@ def mutate(design, settings, name, macros):
                     wire["box"] = (box[0] - wire["width"] / 4, box[1], box[2] + wire["width"] / 4, box[3])
 
 
+def mutate_spares(design, settings, name, macros, views):
+    components, nets = design["components"], design["nets"]
+    clusters, _ = spare_clusters(components, spare_kinds(settings))
+
+    def move(cluster, dx, dy):
+        for cell in clusters[cluster].values():
+            components[cell]["x"] += dx
+            components[cell]["y"] += dy
+
+    def net_of(inst, pin):
+        return next(net for net, connections in nets.items() if (inst, pin) in connections)
+
+    def rewire(inst, pin, net):
+        old = net_of(inst, pin)
+        nets[old] = [c for c in nets[old] if c != (inst, pin)]
+        if net is not None:
+            nets[net] = nets[net] + [(inst, pin)]
+
+    if name == "spare_cluster_dropped":
+        dropped = set(clusters["pins_report"].values())
+        for cell in dropped:
+            del components[cell]
+        for net in list(nets):
+            if net.startswith("spare_pins_report_tie_"):
+                del nets[net]
+            else:
+                nets[net] = [c for c in nets[net] if c[0] not in dropped]
+    elif name == "spare_master_swapped":
+        components[clusters["band_a3"]["nand"]]["master"] = "sky130_fd_sc_hd__nand2_1"
+    elif name == "spare_band_shifted":
+        move("band_b5", 80.0, 0.0)
+    elif name == "spare_pins_deep":
+        move("pins_registers", 0.0, -80.0)
+    elif name in ("spare_macro_far", "spare_macro_other_edge"):
+        # Away from the plane's edge, or mirrored to its other edge.
+        plane = sorted(m for m in macros if "u_plane_ram" in m)[0]
+        box = macro_box(macros[plane], views["lefs"][0])
+        cells = [components[cell] for cell in clusters["macro_plane"].values()]
+        above = min(cell["y"] for cell in cells) >= box[3]
+        for cell in cells:
+            if name == "spare_macro_far":
+                cell["y"] += 40.0 if above else -40.0
+            else:
+                cell["y"] = box[1] + box[3] - cell["y"] - ROW_HEIGHT
+    elif name == "spare_unfixed":
+        components[clusters["band_a7"]["mux"]]["status"] = "PLACED"
+    elif name == "spare_cell_strayed":
+        components[clusters["band_a9"]["buffer"]]["x"] += 100.0
+    elif name == "spare_input_open":
+        rewire(clusters["band_a2"]["nand"], "B", None)
+    elif name == "spare_reset_low":
+        rewire(clusters["band_a6"]["flop"], "RESET_B", "spare_band_a6_tie_low")
+    elif name == "spare_output_used":
+        net = design["pins"]["s_axis_tvalid"]["net"]
+        nets[net] = nets[net] + [(clusters["band_a4"]["inv_a"], "Y")]
+    elif name == "spare_tie_foreign":
+        flop = sorted(inst for inst, c in components.items() if not inst.startswith("spare_")
+                      and views["cells"].get(c["master"], (0, ""))[1] == "register"
+                      and "D" in views["pins"].get(c["master"], {}))[0]
+        rewire(flop, "D", "spare_band_a1_tie_low")
+    elif name == "spare_flop_chained":
+        rewire(clusters["band_a5"]["flop"], "SCD", design["pins"]["scan_in[0]"]["net"])
+    elif name == "spare_used_idle":
+        # The first cell named as used, with its outputs left open as in the base.
+        used = sorted(cell for cell in components if cell.startswith("spare_") and is_used(cell, views["spares_used"]))[0]
+        outputs = {pin for pin, direction in views["pins"][components[used]["master"]].items() if direction == "output"}
+        for net in nets:
+            nets[net] = [c for c in nets[net] if not (c[0] == used and c[1] in outputs)]
+
+
 # SUPPLY STRAPS
 def supply_nets(design):
     return {pin["net"] for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")}
@@ -518,7 +680,14 @@ def main():
                              " its height less whole met5 pitches, its pins and its met5 straps")
     parser.add_argument("--tech-lef", help="technology LEF, for the met4 width and spacing (with --compact-of);"
                         " by default the flow's, under $FLOW_HOME")
-    parser.add_argument("--mutate", choices=sorted(MUTATIONS) + sorted(REFERENCE_MUTATIONS) + sorted(COMPACT_MUTATIONS),
+    parser.add_argument("--spares", action="store_true",
+                        help="also check the spare cells: clusters and mix, places, fixed status and ties")
+    parser.add_argument("--spares-used", metavar="NAMES", default="",
+                        help="spare cells taken into use by an ECO (comma list of names or patterns): exempt from"
+                             " the tie items, and each must drive a net, with no input open and no other cluster's"
+                             " tie (with --spares)")
+    parser.add_argument("--mutate", choices=sorted(MUTATIONS) + sorted(REFERENCE_MUTATIONS) + sorted(COMPACT_MUTATIONS)
+                        + sorted(SPARE_MUTATIONS) + sorted(SPARE_USED_MUTATIONS),
                         help="plant one fault before checking")
     parser.add_argument("--faults", action="store_true", help="also plant each fault in turn and require its check to fail")
     args = parser.parse_args()
@@ -554,8 +723,21 @@ def main():
         mutations.update(COMPACT_MUTATIONS)
         print(f"NOTE  die, signal pins and met5 straps held to {args.compact_of}, less"
               f" {setting(settings, 'floorplan(met5_pitches_cut)')} met5 pitches; met4 rules of {tech_lef}")
+    if args.spares_used and not args.spares:
+        sys.exit("--spares-used needs --spares")
+    if args.spares:
+        require_sections(design, args.def_file, ("COMPONENTS", "NETS"), compact=False)
+        views["spares"] = True
+        views["spares_used"] = [name.strip() for name in args.spares_used.split(",") if name.strip()]
+        views["macro_pins"] = read_macro_pins(args.lef)
+        mutations.update(SPARE_MUTATIONS)
+        if views["spares_used"]:
+            mutations.update(SPARE_USED_MUTATIONS)
+        print("NOTE  spare cells checked" + (f", {', '.join(views['spares_used'])} in use" if views["spares_used"] else ""))
     if args.mutate and args.mutate not in mutations:
-        sys.exit(f"fault {args.mutate} needs {'--compact-of' if args.mutate in COMPACT_MUTATIONS else '--same-floorplan-as'}")
+        needs = {**{name: "--compact-of" for name in COMPACT_MUTATIONS}, **{name: "--spares" for name in SPARE_MUTATIONS},
+                 **{name: "--spares-used" for name in SPARE_USED_MUTATIONS}}
+        sys.exit(f"fault {args.mutate} needs {needs.get(args.mutate, '--same-floorplan-as')}")
 
     if args.mutate:
         print(f"NOTE  fault {args.mutate} planted")
@@ -571,7 +753,7 @@ def main():
         for fault, expected in mutations.items():
             planted = run_checks(copy.deepcopy(design), copy.deepcopy(settings), views, fault)
             caught = expected in planted.failed() and expected not in failed
-            print(f"{'CAUGHT' if caught else 'MISSED'}  fault {fault:18s} by {expected}")
+            print(f"{'CAUGHT' if caught else 'MISSED'}  fault {fault:22s} by {expected}")
             if not caught:
                 missed.append(fault)
         print(f"FLOORPLAN FAULTS {'MISSED: ' + ', '.join(missed) if missed else 'ALL CAUGHT'}")
@@ -588,7 +770,7 @@ def run_checks(design, settings, views, fault):
     if len(macros) != 7:
         sys.exit(f"expected 7 SRAM macros, found {len(macros)}")
     if fault:
-        mutate(design, settings, fault, macros)
+        mutate(design, settings, fault, macros, views)
 
     result = Results()
     die = design["die"]
@@ -699,7 +881,7 @@ def run_checks(design, settings, views, fault):
     chain_count = int(setting(settings, "scan(chains)"))
     # Repair may resize the lockup latch, so any drive of its cell counts.
     lockup = re.sub(r"_\d+$", "_", setting(settings, "scan(lockup_cell)"))
-    chains, problems, on_chain = trace_chains(design, cells, pin_directions, lockup, chain_count)
+    chains, problems, on_chain, chain_nets = trace_chains(design, cells, pin_directions, lockup, chain_count)
     if design.get("shift_chain") and len(chains) > 1:
         moved = len(chains[0]) // 10
         chains[1].extend(chains[0][:moved])
@@ -707,6 +889,9 @@ def run_checks(design, settings, views, fault):
     lengths = [len(chain) for chain in chains]
     flops = [name for name, c in components.items() if cells.get(c["master"], (0, ""))[1] == "register"
              and not c["master"].startswith(lockup)]
+    # Unused spare flops stay off the chains, which spare_ties holds.
+    spare_flops = [name for name in flops if "spares" in views and name.startswith("spare_") and name not in on_chain]
+    flops = [name for name in flops if name not in spare_flops]
     off_chain = sorted(set(flops) - on_chain)
     if not problems and off_chain:
         problems.append(f"{len(off_chain)} flip-flops on no chain, such as {', '.join(off_chain[:3])}")
@@ -714,6 +899,7 @@ def run_checks(design, settings, views, fault):
     result.check("scan_chains", not problems and len(chains) == chain_count and balance <= CHAIN_BALANCE,
                  f"{len(chains)} chains of {', '.join(map(str, lengths))} flip-flops, spread {100 * balance:.1f}%"
                  f" (at most {100 * CHAIN_BALANCE:.0f}%), all {len(flops)} flip-flops on them"
+                 + (f", {len(spare_flops)} spare flip-flops aside" if spare_flops else "")
                  if not problems else "; ".join(problems[:4]))
 
     # ROUTING LAYERS
@@ -725,6 +911,9 @@ def run_checks(design, settings, views, fault):
                  f"settings {layers}, pins on {', '.join(pin_layers)}, "
                  + (f"signal wires on {', '.join(used)} ({vias} via statements not counted)" if used
                     else "no signal wires yet"))
+
+    if "spares" in views:
+        check_spares(result, design, settings, views, macros, boxes, core, chain_nets)
 
     # SAME FLOORPLAN
     # A layout that takes the place of another in the top keeps its die, every
@@ -741,16 +930,20 @@ def run_checks(design, settings, views, fault):
     return result
 
 
-def require_sections(design, path):
-    """Refuse a layout of which a section the compact checks read is missing or not read in full."""
+def require_sections(design, path, names=("COMPONENTS", "PINS", "SPECIALNETS", "NETS"), compact=True):
+    """Refuse a layout of which a section the compact checks (or the named ones) read is missing
+    or not read in full."""
     read = {"COMPONENTS": len(design["components"]), "PINS": len(design["pins"]),
             "SPECIALNETS": len(design["special"]), "NETS": len(design["nets"])}
-    for name, count in read.items():
+    for name in names:
+        count = read[name]
         found = design["sections"].get(name)
         if found is None:
             sys.exit(f"{path}: no {name} section")
         if not found[0] == found[1] == count:
             sys.exit(f"{path}: {name} declares {found[0]}, holds {found[1]} statements, {count} read")
+    if not compact:
+        return
     blockages = design["sections"].get("BLOCKAGES")
     if blockages is None or blockages[0] != blockages[1]:
         sys.exit(f"{path}: BLOCKAGES {'missing' if blockages is None else f'declares {blockages[0]}, holds {blockages[1]}'}")
@@ -937,6 +1130,326 @@ def compact_floorplan(result, design, reference, settings, macros, boxes, met4_r
                  f" {', '.join(f'{w:.2f}' for w in strap_widths)} um strap")
 
 
+# SPARE CELLS
+def spare_kinds(settings):
+    """Master of each kind of cell in a spare cluster, from spares(cells)."""
+    kinds = {}
+    for entry in setting(settings, "spares(cells)", count=0):
+        words = entry.split()
+        if len(words) != 2:
+            sys.exit(f"settings: spares(cells) entry '{entry}' is not a kind and a master")
+        kinds[words[0]] = words[1]
+    return kinds
+
+
+def spare_clusters(components, kinds):
+    """Spare cells by cluster and kind (spare_<cluster>_<kind>), and the spare_* names of no kind."""
+    clusters, strays = collections.defaultdict(dict), []
+    by_length = sorted(kinds, key=len, reverse=True)
+    for name in sorted(components):
+        if not name.startswith("spare_"):
+            continue
+        kind = next((kind for kind in by_length if name.endswith("_" + kind) and len(name) > len("spare__") + len(kind)), None)
+        if kind is None:
+            strays.append(name)
+        else:
+            clusters[name[len("spare_"):-len(kind) - 1]][kind] = name
+    return clusters, strays
+
+
+def is_used(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def macro_box(macro, sizes):
+    width, height = sizes[macro["master"]]
+    if macro["orient"] in QUARTER_TURNS:
+        width, height = height, width
+    return [macro["x"], macro["y"], macro["x"] + width, macro["y"] + height]
+
+
+def macro_cluster(name):
+    """Name of a macro's spare cluster, as the spare-cell stage forms it from the instance name."""
+    short = name.replace("\\", "")
+    for part in (".u_macro", "u_", "_ram"):
+        short = short.replace(part, "")
+    return "macro_" + re.sub(r"[^A-Za-z0-9]+", "", short)
+
+
+def macro_pin_edges(design, macros, boxes, pin_places):
+    """North or south: the edge of each macro with most of its used signal pins (a tie goes north,
+    as in the flow), with the count on each, by the LEF pin shapes in the placed orientation. A macro
+    turned by a quarter has no such edge (None)."""
+    components = design["components"]
+    counts = {name: collections.Counter() for name in macros}
+    for net, connections in design["nets"].items():
+        if len(connections) < 2 or any(components.get(inst, {}).get("master", "").endswith("conb_1") for inst, _ in connections):
+            continue
+        for inst, pin in connections:
+            if inst not in macros:
+                continue
+            macro = macros[inst]
+            if macro["orient"] not in FLIPS_Y:
+                continue
+            places = pin_places.get(macro["master"], {})
+            if pin not in places:
+                sys.exit(f"no LEF shapes for pin {pin} of {macro['master']}")
+            height = boxes[inst][3] - boxes[inst][1]
+            y = height - places[pin][1] if FLIPS_Y[macro["orient"]] else places[pin][1]
+            counts[inst]["north" if y > height / 2 else "south"] += 1
+    return {name: (None if macros[name]["orient"] not in FLIPS_Y else "north" if found["north"] >= found["south"] else "south",
+                   found) for name, found in counts.items()}
+
+
+def mix_difference(mix, want):
+    extra, short = mix - want, want - mix
+    return ", ".join([f"{count} {master} too many" for master, count in sorted(extra.items())]
+                     + [f"{count} {master} missing" for master, count in sorted(short.items())])
+
+
+def listed(problems):
+    return "; ".join(problems[:4]) + (f" and {len(problems) - 4} more" if len(problems) > 4 else "")
+
+
+def check_spares(result, design, settings, views, macros, boxes, core, chain_nets):
+    components, nets, cells = design["components"], design["nets"], views["cells"]
+    kinds = spare_kinds(settings)
+    clusters, strays = spare_clusters(components, kinds)
+    spares = sorted(name for name in components if name.startswith("spare_"))
+    used_patterns = views["spares_used"]
+    used = [name for name in spares if is_used(name, used_patterns)]
+
+    def width(name):
+        master = components[name]["master"]
+        if master not in cells:
+            sys.exit(f"no Liberty area for {master} of {name}")
+        return cells[master][0] / ROW_HEIGHT
+
+    def cell_box(name):
+        cell = components[name]
+        return (cell["x"], cell["y"], cell["x"] + width(name), cell["y"] + ROW_HEIGHT)
+
+    def placed(cluster):
+        return [cell_box(name) for name in clusters[cluster].values() if components[name]["x"] is not None]
+
+    # COUNT AND MIX
+    columns = int(setting(settings, "spares(columns)"))
+    groups = setting(settings, "spares(pin_groups)", count=0)
+    group_pins = dict(zip(groups[::2], groups[1::2]))
+    macro_clusters = {macro_cluster(name): name for name in macros}
+    band = [f"band_{row}{column}" for row in SPARE_STAGGER for column in range(columns)]
+    expected = band + [f"pins_{group}" for group in group_pins] + sorted(macro_clusters)
+    want = collections.Counter(kinds.values())
+    wrong = [f"cluster {cluster} missing" for cluster in expected if cluster not in clusters]
+    wrong += [f"cluster {cluster} not in the settings" for cluster in sorted(set(clusters) - set(expected))]
+    wrong += [f"{name} is of no kind in spares(cells)" for name in strays]
+    for cluster in expected:
+        if cluster in clusters:
+            mix = collections.Counter(components[name]["master"] for name in clusters[cluster].values())
+            if mix != want:
+                wrong.append(f"{cluster}: {mix_difference(mix, want)}")
+    excluded = {setting(settings, "taps(cell)")} | set(setting(settings, "finish(fillers)", count=0))
+    logic = [name for name, c in components.items() if c["status"] != "UNPLACED" and c["master"] not in excluded
+             and cells.get(c["master"], (0, ""))[1] != "macro"]
+    unknown = sorted({components[name]["master"] for name in logic if components[name]["master"] not in cells})
+    if unknown:
+        wrong.append(f"no Liberty area for {', '.join(unknown[:4])}")
+    logic_area = sum(cells.get(components[name]["master"], (0.0, ""))[0] for name in logic)
+    spare_area = sum(cells.get(components[name]["master"], (0.0, ""))[0] for name in spares)
+    share = len(spares) / len(logic) if logic else 0.0
+    area_share = spare_area / logic_area if logic_area else 0.0
+    figures = (f"{len(spares)} spare cells, {100 * share:.2f}% of the {len(logic)} placed cells (taps, fill and decap"
+               f" aside; {100 * SPARE_SHARE[0]:.1f} to {100 * SPARE_SHARE[1]:.1f}%) and {spare_area:.0f} um2,"
+               f" {100 * area_share:.2f}% of their {logic_area:.0f} um2")
+    in_range = SPARE_SHARE[0] <= share <= SPARE_SHARE[1]
+    if not in_range:
+        wrong.append(f"share {100 * share:.2f}% outside {100 * SPARE_SHARE[0]:.1f} to {100 * SPARE_SHARE[1]:.1f}%")
+    result.check("spare_count", not wrong,
+                 f"{len(clusters)} clusters as the settings give (2 x {columns} across the band, {len(group_pins)} under"
+                 f" pin groups, {len(macro_clusters)} at macros), each of the {sum(want.values())} cells of spares(cells)"
+                 f" by master; {figures}" if not wrong else listed(wrong) + f"; {figures}")
+
+    # PLACES
+    wrong = []
+    band_bottom = max(box[3] for box in boxes.values())
+    pitch = (core[2] - core[0]) / columns
+    tolerance = float(setting(settings, "spares(row_span)")) + float(setting(settings, "spares(search)"))
+    worst_offset, worst_gap = 0.0, 0.0
+    for row, stagger in SPARE_STAGGER.items():
+        centres = [core[0]]
+        for column in range(columns):
+            cluster = f"band_{row}{column}"
+            if cluster not in clusters:
+                continue
+            found = placed(cluster)
+            if not found:
+                wrong.append(f"{cluster} not placed")
+                continue
+            centre = (min(box[0] for box in found) + max(box[2] for box in found)) / 2
+            offset = abs(centre - (core[0] + (column + stagger) * pitch))
+            worst_offset = max(worst_offset, offset)
+            if offset > tolerance:
+                wrong.append(f"{cluster} at x {centre:.1f}, {offset:.1f} um from its place")
+            if min(box[1] for box in found) < band_bottom - 1e-6 or max(box[3] for box in found) > core[3] + 1e-6:
+                wrong.append(f"{cluster} at y {min(box[1] for box in found):.2f} to {max(box[3] for box in found):.2f},"
+                             f" outside the band")
+            centres.append(centre)
+        centres.append(core[2])
+        for west, east in zip(centres, centres[1:]):
+            worst_gap = max(worst_gap, east - west)
+            if east - west > SPARE_BAND_GAP:
+                wrong.append(f"band row {row} has a gap of {east - west:.1f} um from x {west:.1f}")
+    worst_pin, deepest = 0.0, 0.0
+    for group, pattern in group_pins.items():
+        cluster = f"pins_{group}"
+        xs = [pin["x"] + (pin["box"][0] + pin["box"][2]) / 2 for name, pin in design["pins"].items()
+              if fnmatch.fnmatchcase(name, pattern) and pin["x"] is not None and pin["box"]]
+        if not xs:
+            wrong.append(f"no placed pins match {pattern}")
+            continue
+        if cluster not in clusters:
+            continue
+        found = placed(cluster)
+        mean = sum(xs) / len(xs)
+        distance = max((abs((box[0] + box[2]) / 2 - mean) for box in found), default=0.0)
+        worst_pin = max(worst_pin, distance)
+        if not found or distance > SPARE_PIN_REACH:
+            wrong.append(f"{cluster} {distance:.1f} um in x from the mean x {mean:.1f} of {pattern}")
+        deepest = max([deepest] + [core[3] - box[1] for box in found])
+        if found and (min(box[1] for box in found) < core[3] - SPARE_PIN_DEPTH or max(box[3] for box in found) > core[3] + 1e-6):
+            wrong.append(f"{cluster} down to y {min(box[1] for box in found):.2f}, more than {SPARE_PIN_DEPTH} um"
+                         f" below the core's north edge at {core[3]:.2f}")
+    reach = float(setting(settings, "floorplan(halo)")) + float(setting(settings, "spares(macro_gap)")) + SPARE_MACRO_REACH
+    edges = macro_pin_edges(design, macros, boxes, views["macro_pins"])
+    sides, farthest = [], 0.0
+    for cluster, macro in sorted(macro_clusters.items()):
+        edge, counts = edges[macro]
+        sides.append(f"{cluster[len('macro_'):]} {edge} ({counts['north']}/{counts['south']})")
+        if cluster not in clusters:
+            continue
+        found, box = placed(cluster), boxes[macro]
+        if edge is None:
+            wrong.append(f"{macro} is {macros[macro]['orient']}, so its pin edge is not north or south")
+            continue
+        if edge == "north":
+            near_edge = all(box[3] - 1e-6 <= cell[1] and cell[3] <= box[3] + reach + 1e-6 for cell in found)
+            farthest = max([farthest] + [cell[3] - box[3] for cell in found])
+        else:
+            near_edge = all(box[1] - reach - 1e-6 <= cell[1] and cell[3] <= box[1] + 1e-6 for cell in found)
+            farthest = max([farthest] + [box[1] - cell[1] for cell in found])
+        inside = all(box[0] - 1e-6 <= cell[0] and cell[2] <= box[2] + 1e-6 for cell in found)
+        if not found or not near_edge or not inside:
+            wrong.append(f"{cluster} at x {min(c[0] for c in found):.1f} to {max(c[2] for c in found):.1f},"
+                         f" y {min(c[1] for c in found):.2f} to {max(c[3] for c in found):.2f}; its macro spans x"
+                         f" {box[0]:.1f} to {box[2]:.1f} with its pin edge ({edge}) at y {box[3 if edge == 'north' else 1]:.2f}"
+                         if found else f"{cluster} not placed")
+    if not clusters:
+        wrong.append("no spare clusters")
+    result.check("spare_places", not wrong,
+                 f"band clusters in the band (y {band_bottom:.2f} to {core[3]:.2f}) within {worst_offset:.1f} um of their"
+                 f" places (at most {tolerance:.0f}) at a pitch of {pitch:.1f} um, largest gap along a row or to the core"
+                 f" edge {worst_gap:.1f} um (at most {SPARE_BAND_GAP:.0f}); pin clusters down to {deepest:.1f} um below"
+                 f" the core's north edge (at most {SPARE_PIN_DEPTH:.0f}) and within {worst_pin:.1f} um in x of their pins'"
+                 f" mean (at most {SPARE_PIN_REACH:.0f});"
+                 f" macro clusters within {farthest:.1f} um beyond the pin edge (at most {reach:.0f}; used pins north/south:"
+                 f" {', '.join(sides)})"
+                 f" and inside the macro's x span" if not wrong else listed(wrong))
+
+    # FIXED
+    wrong = [f"{name} is {components[name]['status']}" for name in spares if components[name]["status"] != "FIXED"]
+    widest = 0.0
+    for cluster in sorted(clusters):
+        centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in placed(cluster)]
+        spread = max((((a[0] - b[0]) ** 2 + (a[1] - b[1]) ** 2) ** 0.5 for a in centres for b in centres), default=0.0)
+        widest = max(widest, spread)
+        if spread > SPARE_SPREAD:
+            wrong.append(f"{cluster} spread over {spread:.1f} um")
+    if not spares:
+        wrong.append("no spare cells")
+    result.check("spare_fixed", not wrong,
+                 f"all {len(spares)} spare cells FIXED, the cells of a cluster at most {widest:.1f} um apart"
+                 f" (at most {SPARE_SPREAD:.0f})" if not wrong else listed(wrong))
+
+    # TIES
+    # Nets of each spare pin. A planted fault may leave one pin on two nets.
+    on_nets, inst_nets = collections.defaultdict(list), collections.defaultdict(set)
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            if inst.startswith("spare_"):
+                on_nets[(inst, pin)].append(net)
+                inst_nets[inst].add(net)
+    tie_master = setting(settings, "spares(tie)")
+    high_pins = set(setting(settings, "spares(high_pins)", count=0))
+    tie_nets = {f"spare_{cluster}_tie_{level}" for cluster in clusters for level in ("low", "high")}
+    wrong, inputs, high, flops = [], 0, 0, 0
+    for cluster, members in sorted(clusters.items()):
+        low_net, high_net = f"spare_{cluster}_tie_low", f"spare_{cluster}_tie_high"
+        for net in (low_net, high_net):
+            if net not in nets:
+                wrong.append(f"no net {net}")
+                continue
+            foreign = [f"{inst} {pin}" for inst, pin in nets[net] if inst not in members.values()]
+            if foreign:
+                wrong.append(f"{net} holds {', '.join(foreign[:3])}")
+        for kind, name in sorted(members.items()):
+            if name in used:
+                continue
+            master = components[name]["master"]
+            directions = views["pins"].get(master)
+            if directions is None:
+                wrong.append(f"no Liberty pins for {master} of {name}")
+                continue
+            for pin, direction in sorted(directions.items()):
+                found = on_nets.get((name, pin), [])
+                if master == tie_master:
+                    want = {"LO": [low_net], "HI": [high_net]}.get(pin, [])
+                    if found != want:
+                        wrong.append(f"{name} {pin} on {', '.join(found) or 'no net'}, not {', '.join(want) or 'no net'}")
+                elif direction == "input":
+                    want = high_net if pin in high_pins else low_net
+                    inputs += 1
+                    high += pin in high_pins
+                    if found != [want]:
+                        wrong.append(f"{name} {pin} on {', '.join(found) or 'no net'}, not {want}")
+                elif found:
+                    wrong.append(f"output {name} {pin} on {', '.join(found)}")
+            chained = sorted(inst_nets[name] & chain_nets)
+            if chained:
+                wrong.append(f"{name} on the scan chain net {chained[0]}")
+            if cells.get(master, (0, ""))[1] == "register":
+                flops += 1
+    for pattern in used_patterns:
+        if not any(fnmatch.fnmatchcase(name, pattern) for name in spares):
+            wrong.append(f"used pattern {pattern} matches no spare cell")
+    # A cell in use drives a net of the fix. Its inputs may keep constants
+    # from its own cluster's tie cell (an AND-OR gate used as an OR), since a
+    # metal-only fix has no other source of them.
+    cluster_of = {name: cluster for cluster, members in clusters.items() for name in members.values()}
+    for name in used:
+        directions = views["pins"].get(components[name]["master"], {})
+        own = {f"spare_{cluster_of.get(name)}_tie_low", f"spare_{cluster_of.get(name)}_tie_high"}
+        # A diode has no output, so its pin on a net of the fix shows its use.
+        pins = [pin for pin, direction in directions.items() if direction == "output"] or list(directions)
+        driven = [net for pin in pins for net in on_nets.get((name, pin), []) if net not in tie_nets]
+        if not driven:
+            wrong.append(f"used {name} drives no net")
+        open_inputs = [pin for pin, direction in sorted(directions.items()) if direction == "input" and not on_nets.get((name, pin))]
+        if open_inputs:
+            wrong.append(f"used {name} has {', '.join(open_inputs)} open")
+        others = sorted((inst_nets[name] & tie_nets) - own)
+        if others:
+            wrong.append(f"used {name} on {', '.join(others)} of another cluster")
+    if not clusters:
+        wrong.append("no spare clusters")
+    result.check("spare_ties", not wrong,
+                 f"{inputs} inputs of the spare cells on their cluster's tie net ({high} RESET_B high, the rest low),"
+                 f" no output but the tie cells' on a net, {len(tie_nets)} tie nets holding their own cluster's pins"
+                 f" only, {flops} spare flip-flops on no scan chain net"
+                 + (f"; {len(used)} cells in use, each driving a net with no input open and no other cluster's tie:"
+                    f" {', '.join(used[:4])}{' and more' if len(used) > 4 else ''}"
+                    if used_patterns else "") if not wrong else listed(wrong))
+
+
 def same_floorplan(result, design, reference, macros, cells):
     die, reference_die = design["die"], reference["die"]
     result.check("same_outline", die == reference_die,
@@ -1016,8 +1529,9 @@ def used_port_pins(design, components, cells, macros):
     return used
 
 
-def next_stages(nets, loads, outputs, components, cells, lockup):
-    """The scan flops, lockup latches and scan outputs that these nets reach through buffers alone."""
+def next_stages(nets, loads, outputs, components, cells, lockup, passed):
+    """The scan flops, lockup latches and scan outputs that these nets reach through buffers alone.
+    The nets on the way are added to passed."""
     stages, seen, queue = [], set(), list(nets)
     while queue:
         net = queue.pop()
@@ -1036,6 +1550,7 @@ def next_stages(nets, loads, outputs, components, cells, lockup):
                 stages.append(("latch", inst))
             elif cells.get(master, (0, ""))[1] == "buffer":
                 queue.extend(outputs[inst])
+    passed.update(seen)
     return stages
 
 
@@ -1058,7 +1573,7 @@ def trace_chains(design, cells, pin_directions, lockup, chain_count):
         for inst, pin in driven:
             outputs[inst].append(net)
 
-    chains, problems, on_chain = [], [], set()
+    chains, problems, on_chain, chain_nets = [], [], set(), set()
     for index in range(chain_count):
         start = [net for net, found in drivers.items() if ("PIN", f"scan_in[{index}]") in found and loads[net]]
         if not start:
@@ -1067,7 +1582,7 @@ def trace_chains(design, cells, pin_directions, lockup, chain_count):
         chain, nets, end = [], list(start), None
         seen = set()
         while nets and end is None:
-            hops = next_stages(nets, loads, outputs, components, cells, lockup)
+            hops = next_stages(nets, loads, outputs, components, cells, lockup, chain_nets)
             if len(hops) != 1:
                 where = chain[-1] if chain else f"scan_in[{index}]"
                 problems.append(f"chain {index} has {len(hops)} next stages after {where}")
@@ -1091,7 +1606,7 @@ def trace_chains(design, cells, pin_directions, lockup, chain_count):
             problems.append(f"scan_in[{index}] ends at {end}")
         chains.append(chain)
         on_chain.update(chain)
-    return chains, problems, on_chain
+    return chains, problems, on_chain, chain_nets
 
 
 if __name__ == "__main__":

@@ -20,9 +20,11 @@ UNITS = [
     ("control", "control, registers and resets", 0xe7298a),
     ("memory", "memory wrappers (read registers, ties)", 0x505050),
     ("clock", "clock tree and clock gates", 0x000000),
+    ("spare", "spare cells for metal-only fixes", 0xffd700),
     ("none", "inserted, no unit on its nets", 0xb4b4b4),
 ]
 UNIT_NAMES = [
+    ("spare", re.compile(r"^spare_")),
     ("clock", re.compile(r"^(clkbuf|clkload|(csr_)?clk_root_buffer|u_\w+_clock_gate\.)")),
     ("memory", re.compile(r"^u_\w+_ram(\[\d+\])?\.")),
     ("capture", re.compile(r"^u_capture\.")),

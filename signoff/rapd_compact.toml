@@ -4,10 +4,11 @@ design = "rapd_compact/design.json"
 related_clocks = [["clk", "csr_clk"]]
 
 # The netlist is the 80 MHz synthesis of the patched RTL, which ECO 1 also
-# names; the layout is the derivative's own. A trial layout is read with
-# -D layout=FOLDER.
+# names; the layout is the derivative's own. A trial layout, or release
+# 1.3's layout d3, is read with -D layout=FOLDER and -D sram_lef=FOLDER.
 [vars]
 layout = "build/rapd_compact/eco"
+sram_lef = "build/rapd_compact/sram_lef"
 
 [files]
 synth = "build/rapd_eco1/synth/rapd.v"
@@ -40,17 +41,17 @@ uncertainty_ns = [0.05, 0.375]
 # typical Liberty has no internal power, since sign-off adds the 6 mW on top.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/rapd_compact/sram_lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$sram_lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 lib = "build/rapd/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/rapd_compact/sram_lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$sram_lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 lib = "build/rapd/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/rapd_compact/sram_lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lef = "$sram_lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 lib = "build/rapd/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lib"
 
 # PORTS
