@@ -9,8 +9,8 @@ endif
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth ihp-synth equivalence views signoff signoff-1.0 grade-signoff compact-signoff ci ci-bench ci-eco-bench \
-	ci-eco1-bench ci-grade-bench ci-compact-design ci-flow ci-grade-flow ci-compact-flow ci-model check-floorplan
+.PHONY: FORCE synth ihp-synth equivalence views signoff signoff-1.0 signoff-1.3 grade-signoff compact-signoff ci ci-bench ci-eco-bench \
+	ci-eco1-bench ci-grade-bench ci-eco2-bench ci-compact-design ci-flow ci-grade-flow ci-compact-flow ci-model check-floorplan
 
 PYTHON ?= python3
 STAMP := $(PYTHON) scripts/stamp.py
@@ -139,6 +139,9 @@ include tools/checks.mk
 include eco/eco.mk
 include rapd_100/rapd_100.mk
 include rapd_compact/rapd_compact.mk
+include rapd_compact_eco2/eco2.mk
+include rapd_compact_eco2/layout.mk
+include rapd_compact_eco2/checks.mk
 include flow/handoff.mk
 
 # PLACED CHECKS
@@ -173,19 +176,34 @@ SIGNOFF_JOBS ?= $(TOOL_THREADS)
 CI_BENCH_JOBS ?= 12
 CI_ECO_BENCH_JOBS ?= 4
 
-# Release 1.3 holds three layouts: release 1.1 (layout r12 with ECO 1) at
-# 80 MHz, layout rapd_100 at 100 MHz, and the compact derivative at 80 MHz.
-# All three are signed off with the release bars, one after the other. The
-# project's own checks run on every layout whatever the verdicts, and any
-# failure fails the target. SIGNOFF_ARGS passes --record, say.
+# Release 1.4 holds four layouts: release 1.1 (layout r12 with ECO 1) at
+# 80 MHz, layout rapd_100 at 100 MHz, the compact derivative's base with
+# spare cells at 80 MHz, and ECO 2 on that base by metal only. All four are
+# signed off with the release bars, one after the other. The project's own
+# checks run on every layout whatever the verdicts, and any failure fails
+# the target. SIGNOFF_ARGS passes --record, say.
 SIGNOFF_ARGS ?=
 
-signoff: $(SRAM_POWER_LIBS) eco eco-synth eco-layout grade-layout compact-layout
+signoff: $(SRAM_POWER_LIBS) eco eco-synth eco-layout grade-layout compact-layout eco2-synth eco2-layout
 	status=0; \
 	  signoff run signoff/$(TOP)_eco1.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  signoff run signoff/$(TOP)_100.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  signoff run signoff/$(TOP)_compact.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) -k eco-checks grade-checks compact-checks || status=1; exit $$status
+	  signoff run signoff/$(TOP)_compact_eco2.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) -k eco-checks grade-checks compact-checks eco2-checks || status=1; exit $$status
+
+# Release 1.3 alone: r12 with ECO 1, the grade and layout d3, which has no
+# spare cells and is rebuilt in its own folder, signed off with the release
+# bars, and their own checks. The record check compares the derivative's
+# figures with the latest recorded, those of the base with spare cells.
+signoff-1.3: $(SRAM_POWER_LIBS) eco eco-synth eco-layout grade-layout compact13-layout
+	status=0; \
+	  signoff run signoff/$(TOP)_eco1.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/$(TOP)_100.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/$(TOP)_compact.toml --release -j $(SIGNOFF_JOBS) -D layout=$(COMPACT13_DIR)/eco \
+	    -D sram_lef=$(COMPACT13_DIR)/sram_lef || status=1; \
+	  $(MAKE) -k eco-checks grade-checks || status=1; \
+	  $(MAKE) -k compact-checks COMPACT_DIR=$(COMPACT13_DIR) COMPACT_FLOORPLAN_SPARES= || status=1; exit $$status
 
 # Release 1.0 alone: layout r12, its sign-off with the release bars and its
 # own checks.
@@ -205,11 +223,13 @@ compact-signoff: $(SRAM_POWER_LIBS) compact-layout
 # CI
 # Bench, coverage and mutants of the frozen RTL, the model, the lock, design
 # description and bench of ECO 1 and of the 100 MHz grade on the patched
-# copy, the lock and design description of the compact derivative, then the
-# derivative's flow through placement with the placed database's own checks,
-# equivalence of the placed netlist, the early sign-off of its constraints
-# and taps, and the floorplan targets. The derivative's RTL, bench and
-# clocks are ECO 1's, file for file, so ECO 1's bench run stands for both.
+# copy, the lock and design description of the compact derivative, the
+# lock, design description and bench of ECO 2 on its own copy, then the
+# derivative's flow through placement, spare cells included, with the placed
+# database's own checks, equivalence of the placed netlist, the early
+# sign-off of its constraints and taps, and the floorplan targets with the
+# spare clusters. The derivative's RTL, bench and clocks are ECO 1's, file
+# for file, so ECO 1's bench run stands for both.
 # The flows of r12 and of the grade are left to make signoff, which
 # rebuilds them.
 ci-bench:
@@ -230,6 +250,10 @@ ci-grade-bench: eco-rtl
 
 ci-compact-design: eco-rtl
 	signoff run signoff/$(TOP)_compact.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design --out $(CI_DIR)/compact_design
+
+# ECO 2's lock, design description and bench, on its own patched copy.
+ci-eco2-bench: eco2-rtl
+	signoff run signoff/$(TOP)_compact_eco2.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/eco2_bench
 
 # r12's flow through placement, as CI ran it up to release 1.1.
 ci-flow:
@@ -270,5 +294,5 @@ ci-compact-flow:
 # while a bench reads it. The two benches then run side by side, beside the
 # derivative's design check and its four-thread flow.
 ci: ci-bench ci-model
-	$(MAKE) eco-rtl
-	$(MAKE) -j 4 --output-sync=target ci-eco1-bench ci-grade-bench ci-compact-design ci-compact-flow
+	$(MAKE) eco-rtl eco2-rtl
+	$(MAKE) -j 5 --output-sync=target ci-eco1-bench ci-grade-bench ci-eco2-bench ci-compact-design ci-compact-flow

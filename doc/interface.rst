@@ -147,7 +147,7 @@ channel's sample rate and ``csr_clk`` at half the frequency of ``clk``.
      - 312.5 kS/s
      - 25 MHz (40 ns)
    * - compact derivative
-     - 1.3
+     - 1.3, 1.4
      - 80 MHz (12.5 ns)
      - 40 MHz (25 ns)
      - 250 kS/s
@@ -270,8 +270,9 @@ Registers
      - 0
    * - 0x004
      - STATUS
-     - RO
-     - [0] BUSY, [1] CORE_RESET, [2] CAPTURE_ACTIVE
+     - RO, bit 3 RW1C
+     - [0] BUSY, [1] CORE_RESET, [2] CAPTURE_ACTIVE, [3] STREAM_HELD (compact
+       derivative from release 1.4, see Stream-held status)
      - see below
    * - 0x008
      - THRESHOLD
@@ -322,10 +323,94 @@ Bits outside the listed fields read 0 and ignore writes.
   start, and only the copies are used. A write during a window acts from the
   next window start.
 * Reads of PREAMBLE and of unmapped addresses return 0 with OKAY. Writes to
-  STATUS, ID and unmapped addresses are ignored with OKAY.
+  STATUS, ID and unmapped addresses are ignored with OKAY, except that a
+  STATUS write can clear STREAM_HELD (see Stream-held status).
 * An address whose bits 1:0 are not 0 is unmapped, in the register range and
   in the PREAMBLE range alike. A PREAMBLE write to such an address is ignored
   with OKAY even while ENABLE, BUSY or CORE_RESET is 1.
+
+Stream-held status
+~~~~~~~~~~~~~~~~~~
+
+From release 1.4 the compact derivative has STATUS[3] STREAM_HELD. It tells
+software that the capture has held the sample stream while enabled, which at
+the channel rate can overflow the channelizer's FIFO upstream. The bit is
+sticky until software clears it. Releases 1.1 to 1.3, and with them the
+80 MHz and 100 MHz grades, read it as 0, and in them a STATUS write changes
+nothing. The other STATUS bits and every other register are as described
+above.
+
+The bit is set at each ``clk`` edge at which ``s_axis_tvalid`` is 1, the
+capture's own ready state is 0 and the clock-domain copy of ENABLE is 1. The
+ready state is the capture's register before the resets gate it onto
+``s_axis_tready``, so a reset never sets the bit, although
+``s_axis_tready`` is 0 through the second ``clk`` edge after a release. At
+the channel rate there are two causes, and software must allow for both:
+
+* The report consumer holds ``m_axis_tready`` low. The report path fills,
+  the engine waits with its next record, and the capture then fills and
+  holds the stream (see Records).
+* ENABLE is set again before the capture has been cleared. The stream is
+  then held until the window in process has completed (see Sample input).
+
+Samples that arrive back to back are held whenever the engine is behind, so
+they set the bit too. Note also that the capture's ready state is 0 for one
+cycle when the clock-domain copy of ENABLE rises. With the CTRL write that
+sets ENABLE accepted at ``csr_clk`` edge E, a sample offered at the third
+``clk`` edge after E is held there and sets the bit. Software that sets
+ENABLE while samples may arrive must therefore clear the bit once after the
+write response.
+
+A STATUS write with WSTRB[0] at 1 and WDATA[3] at 1 clears the bit. A STATUS
+write with either of them at 0 leaves it, and so does a write of bit 3 to any
+other address. Take the write as accepted at ``csr_clk`` edge C0, so that
+BVALID is 1 from C0. The clear acts at one ``clk`` edge, the one halfway
+between C0 and C0 + 1. A sample held at that edge wins over the clear and
+leaves the bit set, so no hold from that edge on is lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - STATUS read accepted at
+     - STREAM_HELD returned
+   * - C0 or earlier
+     - the value before the write
+   * - C0 + 1 or later
+     - 1 if a sample was held at a ``clk`` edge from the one halfway to
+       C0 + 1 up to the one halfway to the read's edge, else 0
+
+The table assumes that no other clear is accepted before the read. The clear
+strobe from the register block is high at two ``clk`` edges, the one halfway
+to C0 + 1 and C0 + 1 itself. The capture acts on the first and ignores the
+second, so a sample held at the first edge alone stays recorded. The
+capture's clock gate is opened by the clear for three cycles, the two of the
+strobe and the one after it, in which the capture's record of the strobe
+returns to 0. A clear is therefore seen with the capture idle. For the
+capture's idle rule (RAPD plan, section Unit clocks) these three cycles count
+as work.
+
+The bit has the clock domain's reset:
+
+* ``rst_n`` alone clears the bit at the third ``clk`` edge after its
+  assertion and holds it at 0 through the second ``clk`` edge after its
+  release. With ``test_mode`` at 0, every STATUS read that shows CORE_RESET
+  at 1 returns the bit as 0, and so does a read accepted at the first
+  ``csr_clk`` edge after the release.
+* ``csr_rst_n`` alone neither clears the bit nor starts a clear. A STATUS
+  read accepted at the first edge after the release at which ARREADY allows
+  it (the fourth) returns the bit as it was. The clock-domain copy of ENABLE
+  falls at the third ``clk`` edge after the assertion, so a sample held up to
+  that edge can still set the bit, and none after it until software sets
+  ENABLE again.
+
+The testbench's extra runs held_report, held_realrate, held_clear,
+held_set_wins, held_reenable, held_resets and held_clear_edge check these
+rules, the edge of the hold after ENABLE, the reads at C0 and C0 + 1, and
+clears that meet a hold at their own edge alone among them. No run can
+release the core and capture reset synchronizers one edge apart, since the
+RTL releases them together, so the rule that a reset never sets the bit rests
+on the RTL's use of the ready state.
 
 Preamble
 --------
@@ -495,6 +580,9 @@ Requests that meet
      - ``s_axis_tready`` is 0 until the window in process has completed and
        the capture is cleared. The held sample is then taken as sample 0 of
        window 0, and no sample from before the gap is used again.
+   * - STATUS write that clears STREAM_HELD and a held sample at the same
+       ``clk`` edge (compact derivative, release 1.4)
+     - the set wins at the ``clk`` edge at which the clear acts
    * - ``m_axis_tready`` low with the report path full
      - the engine waits, then the capture holds ``s_axis``, and nothing is lost
    * - sample write and window load on the capture memory in one cycle

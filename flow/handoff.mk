@@ -269,13 +269,21 @@ HANDOFF_COMPACT = $(COMPACT_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_compact.toml 
 	HANDOFF_IHP_CHECK=compact-check-ihp HANDOFF_COMPARE_ROOT=$(COMPACT_DIR)/handoff_compare \
 	HANDOFF_CLOCK_MHZ=80 HANDOFF_RELEASE=1.3
 
+# The derivative with ECO 2 of release 1.4 goes through a fourth, with the
+# base's layout settings, ECO 2's layout and own-check folder, and the IHP
+# netlist of ECO 2's RTL. It is the derivative that release 1.4 hands off.
+HANDOFF_ECO2 = $(COMPACT_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_compact_eco2.toml HANDOFF_DIR=$(ECO2_DIR)/handoff \
+	HANDOFF_SDC_DIR=constraints HANDOFF_IHP_NETLIST=$(ECO2_IHP_NETLIST) HANDOFF_CHECK_DIR=$(ECO2_DIR)/own \
+	HANDOFF_IHP_CHECK=eco2-check-ihp HANDOFF_COMPARE_ROOT=$(ECO2_DIR)/handoff_compare \
+	HANDOFF_CLOCK_MHZ=80 HANDOFF_RELEASE=1.4
+
 # handoff-package and handoff-corners act on the settings of the make that
 # runs them, the others name their layout by release. The second make is
 # marked with +, since make sees no $(MAKE) in the recipe's own text.
-.PHONY: handoff handoff-1.1 handoff-1.2 handoff-1.3 handoff-package handoff-compare handoff-compare-1.1 handoff-compare-1.2 \
-	handoff-compare-1.3 handoff-corners
-handoff: handoff-1.1 handoff-1.2 handoff-1.3
-handoff-compare: handoff-compare-1.1 handoff-compare-1.2 handoff-compare-1.3
+.PHONY: handoff handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-package handoff-compare handoff-compare-1.1 \
+	handoff-compare-1.2 handoff-compare-1.3 handoff-compare-1.4 handoff-corners
+handoff: handoff-1.1 handoff-1.2 handoff-1.4
+handoff-compare: handoff-compare-1.1 handoff-compare-1.2 handoff-compare-1.4
 
 # One layout after the other, even under -j, since each session takes four
 # threads.
@@ -298,3 +306,9 @@ handoff-1.3:
 
 handoff-compare-1.3:
 	+$(HANDOFF_COMPACT) handoff-corners
+
+handoff-1.4:
+	+$(HANDOFF_ECO2) handoff-package
+
+handoff-compare-1.4:
+	+$(HANDOFF_ECO2) handoff-corners

@@ -25,8 +25,13 @@ compact-check-structure: $(COMPACT_NETLIST_IN) $(ECO_IHP_NETLIST) $(SRAM_FLOW_LI
 # SCAN SHIFT AND SRAM SELECTS
 # The ECO's copy of the shift check on the derivative's chains. The r12
 # netlist selects the macros in shift, so it must fail the select check.
+# The idle spare flops of release 1.4's base are on no chain by design, with
+# their clock tied low, so the shift runs on a copy without them; the
+# floorplan check holds their ties.
 compact-check-scan: $(ECO_SRC)/patched $(COMPACT_DB) $(COMPACT_CHAINS) $(COMPACT_R12_NETLIST)
-	PYTHONPATH=scripts $(PYTHON) $(ECO_SRC)/scripts/check_scan.py --netlist $(COMPACT_NETLIST) \
+	@mkdir -p $(COMPACT_CHECK_DIR)/scan
+	$(PYTHON) scripts/idle_spares.py $(COMPACT_NETLIST) $(COMPACT_CHECK_DIR)/scan/chained.v
+	PYTHONPATH=scripts $(PYTHON) $(ECO_SRC)/scripts/check_scan.py --netlist $(COMPACT_CHECK_DIR)/scan/chained.v \
 	  --chains $(COMPACT_CHAINS) --bench $(ECO_SRC)/tests/netlist/scan_shift_tb.sv --lib $(CELL_LIB) \
 	  $(SKY130_SIM_ARGS) --out $(COMPACT_CHECK_DIR)/scan --faults --fault-netlist $(COMPACT_R12_NETLIST)
 
