@@ -9,7 +9,7 @@ endif
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth ihp-synth equivalence views signoff signoff-1.0 signoff-1.3 grade-signoff compact-signoff ci ci-bench ci-eco-bench \
+.PHONY: FORCE synth ihp-synth equivalence views signoff signoff-1.0 signoff-1.3 grade-signoff compact-signoff ci ci-main ci-bench ci-eco-bench \
 	ci-eco1-bench ci-grade-bench ci-eco2-bench ci-compact-design ci-flow ci-grade-flow ci-compact-flow ci-model check-floorplan
 
 PYTHON ?= python3
@@ -293,6 +293,11 @@ ci-compact-flow:
 # RTL, a make of its own, would otherwise judge it stale and copy it again
 # while a bench reads it. The two benches then run side by side, beside the
 # derivative's design check and its four-thread flow.
-ci: ci-bench ci-model
+# ECO 2's bench compiles its patched testbench for about a quarter of an hour,
+# so it runs beside everything else from the start.
+ci:
 	$(MAKE) eco-rtl eco2-rtl
-	$(MAKE) -j 5 --output-sync=target ci-eco1-bench ci-grade-bench ci-eco2-bench ci-compact-design ci-compact-flow
+	$(MAKE) -j 2 --output-sync=target ci-main ci-eco2-bench
+
+ci-main: ci-bench ci-model
+	$(MAKE) -j 4 --output-sync=target ci-eco1-bench ci-grade-bench ci-compact-design ci-compact-flow

@@ -117,6 +117,18 @@ proc reach {net near} {
     return $best
 }
 
+# The place of a net's pin nearest a point, where a new load on it belongs.
+proc nearest_pin {net near} {
+    set best ""
+    foreach iterm [$net getITerms] {
+        set spot [centre [$iterm getInst]]
+        if {$best eq "" || [distance $spot $near] < [distance $best $near]} {
+            set best $spot
+        }
+    }
+    return $best
+}
+
 # A register output or one of its buffered copies, whichever reaches nearest.
 proc nearest_copy {net near} {
     set best [list $net [reach $net $near]]
@@ -650,8 +662,9 @@ set clear_buffer [take_spare buffer [centre $clear_flop]]
 wire $clear_buffer A $clear
 set clear_late [output_to $clear_buffer X eco2_status_clear_far]
 
-set offered [take_spare nand $near]
-wire $offered A [lindex $stream_valid 0] B [nearest_copy [net_of $enable_copy Q] $near]
+set enable_copy_net [nearest_copy [net_of $enable_copy Q] $near]
+set offered [take_spare nand [nearest_pin $enable_copy_net $near]]
+wire $offered A [lindex $stream_valid 0] B $enable_copy_net
 set set_term [take_spare nor $near]
 wire $set_term A [nearest_copy [net_of $capture_ready Q] $near] B [output_to $offered Y eco2_offered_n]
 # A clear acts at its first clk edge only: the csr_clk pulse spans two, and a
@@ -677,6 +690,12 @@ wire $held_flop D [output_to $reset_gate X eco2_held_d] CLK [nearest_net $captur
 set held [output_to $held_flop Q eco2_stream_held]
 join_chain $held_flop $capture_leaves
 
+# The bit runs some 800 um east to the read data register, too far for the
+# flop alone: a spare buffer beside it takes that branch.
+set held_buffer [take_spare buffer [centre $held_flop]]
+wire $held_buffer A $held
+set held_far [output_to $held_buffer X eco2_stream_held_far]
+
 # CAPTURE GATE
 # The gate also opens for a clear and in the cycle after it, so that every
 # clear reaches the bit and the seen register falls again.
@@ -699,13 +718,112 @@ set old_read [net_of $read_bit D]
 set reader [take_spare andor $read_point]
 lassign $status_read select select_inverted
 if {$select_inverted} {
-    set masked [take_spare mux $read_point]
-    wire $masked S $select A0 $held A1 low
+    set masked [take_spare mux [nearest_pin $select $read_point]]
+    wire $masked S $select A0 $held_far A1 low
     wire $reader A1 [output_to $masked X eco2_status_held] A2 high B1 $old_read
 } else {
-    wire $reader A1 $select A2 $held B1 $old_read
+    wire $reader A1 $select A2 $held_far B1 $old_read
 }
 wire $read_bit D [output_to $reader X eco2_read_bit3]
+
+proc plain_keys {names} {
+    set plain {}
+    foreach name [dict keys $names] {
+        dict set plain [string map {\\ {}} $name] 1
+    }
+    return $plain
+}
+
+# TRANSITIONS AND LOADS
+# A new branch can be too long for its driver, since the clusters stand some
+# 200 um apart. The loads that the change put on such a net, and for a net
+# of the change all loads beyond a few rows, move behind the spare buffer
+# nearest the driver, or behind the two inverters of its cluster where the
+# buffer is taken, until the estimate shows no violation.
+proc violating_nets {} {
+    estimate_parasitics -placement
+    with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+    set nets {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
+        set object [get_pins -quiet $pin]
+        if {$object eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $object]
+        if {$net ne "" && [dict exists [plain_keys $::touched] [get_full_name $net]]} {
+            dict set nets [get_full_name $net] 1
+        }
+    }
+    return [dict keys $nets]
+}
+
+proc isolate {net_name} {
+    global block used new_pins
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        foreach candidate [$block getNets] {
+            if {[string map {\\ {}} [$candidate getName]] eq $net_name} {
+                set net $candidate
+            }
+        }
+    }
+    set driver [driver_iterm $net]
+    if {$net eq "NULL" || $driver eq ""} {
+        error "no driver for $net_name"
+    }
+    set origin [centre [$driver getInst]]
+    set own [string match spare_* [[$driver getInst] getName]]
+    set moved {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {$own ? [distance [centre $load] $origin] > 20 * $::dbu : [lsearch -exact $used [$load getName]] >= 0} {
+            lappend moved $iterm
+        }
+    }
+    if {$moved eq ""} {
+        error "$net_name breaks a limit with no load of the change to move"
+    }
+    if {[catch {take_spare buffer $origin} buffer]} {
+        set first [take_spare inv_a $origin]
+        regexp {^(spare_.*)_inv_a$} [$first getName] -> cluster
+        set second [$block findInst ${cluster}_inv_b]
+        lappend ::used [$second getName]
+        $second setDoNotTouch 0
+        wire $first A $net
+        wire $second A [output_to $first Y eco2_isolated_[llength $::used]_n]
+        set output [output_to $second Y eco2_isolated_[llength $::used]]
+    } else {
+        wire $buffer A $net
+        set output [output_to $buffer X eco2_isolated_[llength $::used]]
+    }
+    foreach iterm $moved {
+        wire [$iterm getInst] [[$iterm getMTerm] getName] $output
+    }
+    puts "ECO [llength $moved] loads of $net_name moved behind a spare buffer"
+}
+
+set isolated {}
+proc repair_electrical {} {
+    global isolated eco2
+    for {set round 0} {$round < $eco2(max_isolations)} {incr round} {
+        set nets [violating_nets]
+        foreach name $isolated {
+            set nets [lsearch -all -inline -not -exact $nets $name]
+        }
+        if {$nets eq ""} {
+            break
+        }
+        isolate [lindex $nets 0]
+        lappend isolated [lindex $nets 0]
+    }
+    if {[violating_nets] ne ""} {
+        error "transition or load violations left on [violating_nets] with [llength $isolated] spare buffers"
+    }
+}
+repair_electrical
 
 # HOLD ON THE CLEAR
 # The clear leaves csr_clk well ahead of the capture's leaves, so delay cells
@@ -747,7 +865,12 @@ while {$hold < $eco2(hold_margin)} {
     set hold [clear_hold]
     puts [format "ECO clear hold %.3f ns after %d delay cells" $hold $delays]
 }
+repair_electrical
+set hold [clear_hold]
 puts [format "ECO clear hold %.3f ns with %d delay cells, estimated" $hold $delays]
+if {$hold < 0} {
+    error "hold on the clear is $hold ns after the transition repair"
+}
 
 # ROUTING
 # A net that lost a pin loses its wires, since they still reach that pin. A
@@ -909,6 +1032,16 @@ foreach corner {slow fast} {
     read_spef -corner $corner $out_dir/$design(top).$corner.spef
 }
 
+# ELECTRICAL
+# No pin over its transition, load or fanout limit, as in the base.
+with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set electrical_violations [regexp -all {\(VIOLATED\)} $electrical]
+puts "ECO $electrical_violations transition, load and fanout violations"
+if {$electrical_violations > 0} {
+    puts $electrical
+    error "$electrical_violations transition, load or fanout violations after the change"
+}
+
 # SLACK AGAINST THE BASE
 # Endpoints of the ECO's own cells are listed apart; every other endpoint
 # must keep its setup and hold slack within the tolerance.
@@ -929,13 +1062,6 @@ foreach name [lsort [dict keys $moved_nets]] {
 }
 # A path is the change's when a pin of its data or clock path is on a
 # changed net or a spare cell taken into use.
-proc plain_keys {names} {
-    set plain {}
-    foreach name [dict keys $names] {
-        dict set plain [string map {\\ {}} $name] 1
-    }
-    return $plain
-}
 
 proc path_through {key} {
     global used touched_plain moved_plain coupled_plain

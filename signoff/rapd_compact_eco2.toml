@@ -189,10 +189,10 @@ figure = "ir_drop_pct"
 max = 0.0305
 
 # Metal only, with the spare cells stated before the run: the ECO stage takes
-# 23 of them (2 flops and 2 delay cells near the capture, 1 flop and 1 buffer
-# at the registers, 17 gates; build/rapd_compact_eco2/eco/eco2.rpt) and adds,
-# removes, resizes or moves no cell. It routes again the nets whose pins it
-# changed, and the router moves some neighbours to make way.
+# 30 of them (3 flops, 1 delay cell, 8 buffers and 18 gates, listed in
+# build/rapd_compact_eco2/eco/eco2.rpt) and adds, removes, resizes or moves
+# no cell. It routes again the 68 nets whose pins it changed, and the router
+# moves some neighbours to make way.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -211,4 +211,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 120
+max = 150
