@@ -10,7 +10,8 @@ windowing, numerics and resets (S1 to S6). Our own runs later found seven
 more faults (F1 to F7), one of which changed the floorplan and one the
 constraints and placement. The plan of ECO 1 had a review of its own (E1 to
 E4), and so had the plans of the 100 MHz grade (G1 to G4) and of the compact
-derivative (C1 to C4). The tables keep
+derivative (C1 to C4), and so had the spare cells and ECO 2 (M1 to M4, with
+M5 and M6 from our own work). The tables keep
 each fault, its fix and what
 covers it. Bench runs are named as in the testbench's
 run list, and each figure names the run that gave it. What is still open is
@@ -647,6 +648,110 @@ orientations need no change.
        project's clock report (``make compact-clock-report``): port
        registers 4.111 ns and latest sink 4.406 ns at ss. The aim is
        missed by 1.16 ns, and run record d3 gives what limits the tree.
+
+Spare cells and ECO 2
+---------------------
+
+Release 1.4 gives the compact derivative spare cells and makes ECO 2, STATUS[3]
+STREAM_HELD, by metal only on that base (plan, section Spare cells and ECO 2
+on the compact derivative). Its plan was read against the requirements, the
+whole plan and the released project by an engineer who had no part in it, and
+no flow was run for the review. The review found sound by recomputation the
+``clk`` to ``csr_clk`` read path (about 9.3 ns at ss with the derate), the
+spare cells' count and area, and spare flops with their clock tied low, which
+the base's timing setup takes as it takes the capture macro's tied ``clk1``.
+It also raised the clear path's hold need at ff to about 1.05 ns of data
+delay, and the plan now says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - high
+     - The first plan clocked the spare flop from the nearest leaf. Every
+       ``clk`` leaf sits behind a unit gate. Under the stream pins that is the
+       capture gate, which is closed for 58 to 78% of each window at the
+       channel rate, so most clears would pass no edge. A leaf of an engine
+       gate would miss the sets, and either netlist has an enable that the
+       RTL lacks, so sign-off's equiv fails.
+     - The bit sits behind the capture gate in the RTL patch and in the
+       netlist alike, and the gate's enable gains the clear (through spare
+       AND-OR gates in the layout). The idle rule for the capture counts a
+       clear as work.
+     - Extra bench run held_clear (clears with the engine idle, the capture
+       clock stopped, and with it busy); the idle clock checker fails that
+       run when the gate misses the clear. The ECO stage takes the flop's
+       clock from a leaf of the capture gate. Sign-off equiv and rtl of
+       ``rapd_compact_eco2`` (run so12).
+   * - M2
+     - medium
+     - The first plan wired the flop's reset to the core's asynchronous
+       reset net, which changes the bit at once on an ``rst_n`` fall while a
+       STATUS read may sample it on ``csr_clk``. A clear built from the write
+       handshake changes the same way on a ``csr_rst_n`` assertion.
+     - The bit takes the capture's synchronized reset, as CAPTURE_ACTIVE
+       does, and the clear is launched from ``u_csr.status_clear_q``, which
+       the register domain's synchronized reset clears. The interface note
+       says what each reset alone does.
+     - Extra bench run held_resets (each reset alone in mid-traffic, a STATUS
+       read accepted at the first edge after release that allows it).
+       Sign-off crossings and equiv of ``rapd_compact_eco2`` (run so12).
+   * - M3
+     - medium
+     - A set taken from the port's ``s_axis_tready`` fires after a core
+       reset alone with ENABLE at 1 and ``s_axis_tvalid`` held, if the core
+       and capture synchronizers release one edge apart.
+     - The set takes the capture's ready register, before the resets gate
+       it onto the port.
+     - The RTL patch's set term (``ready_q``), and sign-off rtl of the
+       routed netlist (run so12). The RTL releases both synchronizers
+       together, so no bench run can reach the case: a trial set from
+       ``s_axis_tready`` passed every run.
+   * - M4
+     - low
+     - Setting ENABLE again before the capture is cleared also holds the
+       stream, for up to about 67,900 cycles, and firmware would blame the
+       report consumer.
+     - The interface note and the integration notes name both causes. The
+       bit is unchanged.
+     - Extra bench run held_reenable.
+
+Our own work on ECO 2 found two more points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M5
+     - high
+     - The clear lasts one ``csr_clk`` cycle, so the capture saw it at two
+       ``clk`` edges. A hold seen at the first edge alone was set and then
+       cleared at the second, and the event was lost (32 of 161 clears in a
+       probe with back-to-back samples).
+     - ``u_capture.status_clear_seen_q`` takes the clear one ``clk`` edge
+       late, and the clear acts only while it is 0. The capture gate also
+       opens in the cycle after the clear, so the register always falls.
+     - Extra bench run held_clear_edge, which fails on the first RTL patch.
+   * - M6
+     - low
+     - The capture's ready register is 0 for one cycle after the
+       clock-domain copy of ENABLE rises (the capture leaves IDLE a cycle
+       later), so a sample offered then sets the bit at every enable.
+     - The interface note states it, and software clears the bit once after
+       setting ENABLE. The function is the plan's and is unchanged.
+     - Extra bench run held_realrate, which sees the hold and clears it
+       before its channel-rate window.
 
 Open
 ----

@@ -1236,3 +1236,142 @@ against the derivative's netlist. Its manifest names the configuration
 handoff-compare-1.3`` compares its functional and shift views with flat
 timing of the layout at every corner, in ``build/rapd_compact/handoff_compare``.
 
+
+Compact derivative with ECO 2
+-----------------------------
+
+Release 1.4 hands off the compact derivative as layout b3 with ECO 2. Layout b3
+is d3's outline, pins, straps, macros, scan and tree settings with 32 clusters
+of spare cells in its base layers. ECO 2 adds STATUS[3] STREAM_HELD to it by
+metal only (interface note, Stream-held status). Everything at the boundary is
+as section Compact derivative gives for d3: outline, pins, met5 straps, macro
+places, clocks and the 1.5% drop share. The STATUS bit is the derivative's
+alone. The 80 MHz and 100 MHz grades read STATUS[3] as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 1.3 (d3)
+     - release 1.4 (b3 with ECO 2)
+   * - package
+     - ``build/rapd_compact/handoff`` (``make handoff-1.3``)
+     - ``build/rapd_compact_eco2/handoff`` (``make handoff-1.4``)
+   * - sign-off configuration
+     - ``rapd_compact``
+     - ``rapd_compact`` (base), ``rapd_compact_eco2``
+   * - whole sign-off
+     - so9
+     - so11 (base), so12 (ECO 2)
+   * - setup slack, func, ss
+     - +1.112 ns
+     - +1.222 ns (so11)
+   * - hold slack, ff, every mode
+     - +0.102 ns
+     - +0.109 ns (so11)
+   * - power on the workload, tt
+     - 79.72 mW
+     - 80.38 mW (so11), clock tree 9.63 mW
+   * - static IR drop, worst rail
+     - 0.030% of 1.5%
+     - 0.030% of 1.5% (so11)
+   * - placed cells, spare cells among them
+     - 30,006, none
+     - 30,576, 416
+
+Clock latency
+~~~~~~~~~~~~~
+
+Sign-off's mean clock arrival at the registers in mode func, run so11, and the
+port skew. The top balances the neighbours' interface registers to these
+figures in place of d3's. ECO 2 adds three sinks to existing leaves and moves
+no tree cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - clock
+     - corner
+     - latency, d3 (so9), ns
+     - latency, b3 (so11), ns
+     - port skew, b3, ns
+   * - ``clk``
+     - ss_100C_1v60
+     - 4.161
+     - 4.236
+     - 0.079
+   * - ``clk``
+     - tt_025C_1v80
+     - 2.314
+     - 2.353
+     - 0.043
+   * - ``clk``
+     - ff_n40C_1v95
+     - 1.544
+     - 1.569
+     - 0.026
+   * - ``csr_clk``
+     - ss_100C_1v60
+     - 1.769
+     - 1.732
+     - 0.006
+   * - ``csr_clk``
+     - tt_025C_1v80
+     - 0.983
+     - 0.964
+     - 0.004
+   * - ``csr_clk``
+     - ff_n40C_1v95
+     - 0.655
+     - 0.645
+     - 0.003
+
+The worst clock slew at a register is 105.2 ps at tt.
+
+Software
+~~~~~~~~
+
+The second chip's firmware reads STATUS[3] to learn that the detector held the
+sample stream while enabled. It must allow for both causes, a report consumer
+that holds records back and ENABLE set again before the capture has been
+cleared, and must clear the bit once after setting ENABLE, since a sample
+offered in the cycle after the enable is held once (interface note,
+Stream-held status).
+
+Spare cells for later fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each cluster holds two ``inv_2``, a ``nand2_2``, a ``nor2_2``, an ``a21o_2``,
+an ``o21a_2``, a ``mux2_2``, a ``buf_8``, two ``dlygate4sd3_1``, an
+``sdfrtp_1``, a ``diode_2`` and a ``conb_1``, named
+``spare_<cluster>_<kind>``. Every input is tied to the cluster's
+``spare_<cluster>_tie_low`` or, for RESET_B, ``spare_<cluster>_tie_high``,
+every output is open, and the flop is on no chain. Places are the first cell
+of each cluster in the block's frame:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - clusters
+     - places (um)
+   * - ``band_a0`` to ``band_a10``
+     - y 1,139.7, x 46.5 to 2,103.1 at a pitch of 205.6
+   * - ``band_b0`` to ``band_b10``
+     - y 1,278.4, x 149.0 to 2,205.7 at a pitch of 205.6
+   * - ``pins_stream``, ``pins_report``, ``pins_registers``
+     - y 1,370.9, x 233.7, 712.1 and 1,521.7
+   * - ``macro_bank0`` to ``macro_bank3``
+     - y 628.3, x 231.4, 770.0, 1,369.9 and 1,909.9
+   * - ``macro_capture``, ``macro_plane``, ``macro_preamble``
+     - (418.6, 443.4), (952.7, 505.9), (1,645.9, 538.6)
+
+ECO 2 took 30 of the 416 cells, in clusters ``band_a4``, ``band_a7``,
+``band_b1``, ``band_b3`` to ``band_b8`` and ``pins_registers``. The list is in the ECO stage's report
+(``build/rapd_compact_eco2/eco/eco2.rpt``), and the package's DEF shows which
+spare cells drive a net. A later fix takes the stage's approach: the same
+cells in the same places, the nearest spare cells of each kind, and a new
+flop clocked from a leaf of the gate that its function names and joined to the
+nearest chain of that gate.

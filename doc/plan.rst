@@ -1551,3 +1551,135 @@ What stays
   watch, four-state simulation, the floorplan check against the derivative's
   own figures and r12's pins and straps, the IHP records, and the clock
   report.
+
+Spare cells and ECO 2 on the compact derivative
+-----------------------------------------------
+
+The compact derivative goes to a second chip. Release 1.4 gives its base
+layers spare cells, so that a fix after tape-out changes metal only, and makes
+the first such fix, STATUS[3] STREAM_HELD (interface note, Stream-held
+status), as ECO 2. Layout d3 stays buildable as release 1.3 released it
+(``make compact13-layout``, ``make signoff-1.3``).
+
+Spare-cell mix
+~~~~~~~~~~~~~~
+
+A cluster holds what the likely fixes of this design need, so that one of
+them can be built from one cluster:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - serves
+   * - ``inv_2``
+     - 2
+     - a complement, or a NAND or NOR turned into AND or OR
+   * - ``nand2_2``, ``nor2_2``
+     - 1 each
+     - a new term of an enable or decode
+   * - ``a21o_2``, ``o21a_2``
+     - 1 each
+     - AND-OR and OR-AND: an added term, a set or clear, an extra enable
+       (with one input tied, a 2-input OR or AND)
+   * - ``mux2_2``
+     - 1
+     - a select, a hold term, or an AND with one input inverted
+   * - ``buf_8``
+     - 1
+     - about 1 mm of met3 or met4 (some 0.2 pF) within the transition limit
+   * - ``dlygate4sd3_1``
+     - 2
+     - hold: a path from ``csr_clk`` into the ``clk`` leaves needs about
+       1 ns at ff, and a route that crosses two clusters finds four
+   * - ``sdfrtp_1``
+     - 1
+     - a register of the design's own scan type, with asynchronous reset for
+       registers that have one and the reset tied off for those that do not
+   * - ``diode_2``
+     - 1
+     - an antenna repair that a layer change cannot make
+   * - ``conb_1``
+     - 1
+     - the cluster's ties
+
+That is 13 cells and 121.4 um2 a cluster.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+Clusters are placed by data flow rather than in a uniform scatter:
+
+* 22 across the logic band, in two staggered rows at 30% and 70% of its depth
+  and 11 columns at a pitch of 205.6 um over the whole core width, so that no
+  point of the band is more than about 150 um from a cluster;
+* one under each pin group (``s_axis_*``, ``m_axis_*``, ``s_axil_*``), 12 um
+  inside the north edge at the group's mean x;
+* one at the pin edge of each macro, 9 um beyond its halo at the mean x of
+  the used pins on that edge, where select and read-register fixes land.
+
+The 32 clusters hold 416 cells and 3,884 um2: 1.90% of the 21,925 cells after
+synthesis and scan, 1.36% of the 30,576 placed cells of the routed base, and
+1.2% of its cell area. They are named ``spare_<cluster>_<kind>``.
+
+Insertion
+~~~~~~~~~
+
+* The stage runs after the chains are stitched and before global placement
+  (``flow/compact_scan.tcl``, ``flow/spare_cells.tcl``). It puts the cells of
+  each cluster on free sites of the rows nearest its place, keeps a site
+  clear on each side of the tie cell, and fixes them, so the placer flows
+  around them.
+* Every input is tied at the cluster's tie cell (RESET_B high, the rest low),
+  every output is open, and the flop's clock is low. The chains keep exactly
+  the functional flops.
+* Cells and tie nets are do-not-touch, the flop aside, so no repair resizes,
+  buffers or removes them; a do-not-touch flop stops the tree builder.
+* The tree builder keeps its cells off fixed instances over a wider area than
+  they cover, which cost 0.2 ns of latency (run record b1). The tree stage
+  leaves the clusters placed but not fixed while the tree is built, and
+  fixes them again before legalisation.
+* The repairs after the tree and after global routing aim at 1.0 ns, so that
+  the twiddle to lane paths keep d3's margin at sign-off (run record b2).
+* The spare cells' leakage is in the power figure. They switch nothing.
+
+ECO 2
+~~~~~
+
+The function is the RTL patch's (interface note, Stream-held status): the bit
+``u_capture.stream_held_q`` behind the capture gate with the capture's
+synchronized reset, the clear ``u_csr.status_clear_q`` on ``csr_clk`` with
+the register domain's synchronized reset, ``u_capture.status_clear_seen_q``,
+with which a clear acts at its first ``clk`` edge only, the capture gate's
+enable with the clear and the cycle after it, and the STATUS read of bit 3.
+
+The layout change is a stage on the base's routed database
+(``flow/compact_eco2.tcl``). It finds every point by query: registers and
+ports by name, and the write decode, strobe, data, reset and read-select nets
+by what they compute: each candidate within six gates of the sources is
+simulated on every combination of up to 14 sources, or else on 2,304 random
+patterns whose share of ones runs from 2% to 98%, and compared with the
+RTL's function. It takes the nearest spare
+cells of each kind, connects them, joins each new flop to the nearest chain
+of its clock between two flops on the same gate's leaves, with the scan enable
+of the next one, moves the far loads of a branch that breaks a transition or
+load limit behind the spare buffer nearest its driver, and routes only the
+changed nets on met1 to met4. Nets that
+only gained a pin keep their wires and get a branch, and the base's metal fill
+stays except beside a new wire. The stage fails unless the layout has the
+same cells in the same places, and unless every endpoint off the change's
+paths keeps its slack within 10 ps.
+
+On the derivative with ECO 2 the capture's gate also opens for the clear's two
+cycles and the one after them, and the idle rule of section Unit clocks counts
+these three cycles as capture work. ECO 2's seven bench runs (held_report,
+held_realrate, held_clear, held_set_wins, held_reenable, held_resets and
+held_clear_edge) stand in its configuration's extra bench, since a design
+description lists at most twelve runs.
+
+Hold on the clear: the clear leaves ``csr_clk`` about 2.5 ns before the
+capture's leaves at ss and about 0.9 ns before them at ff, so the stage puts
+spare delay cells in front of its loads until the estimated hold slack at ff
+is 0.15 ns.

@@ -7,20 +7,66 @@ Open points
 These points are open, or are known weaknesses of the released layouts. No
 check fails on any of them.
 
+Release 1.4 without its release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's layouts, the base b3 and ECO 2 on it, each passed a whole
+sign-off without the release bars (runs so11 and so12, which recorded their
+figures). The release run on a clean checkout, which signs off all four
+configurations with the release bars, runs the own checks on all four layouts
+and writes and compares the packages, has not been made yet. Until it passes,
+release 1.3 is the signed-off release.
+
+Bench runs of ECO 2
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off allows twelve runs in a design description, and the bench of release
+1.1 already has twelve. ECO 2's seven runs (held_report, held_realrate,
+held_clear, held_set_wins, held_reenable, held_resets and held_clear_edge)
+stand in the configuration's extra bench, so sign-off runs them for coverage
+and mutants but not in its bench and gate-level checks, and at a release
+only the main bench counts for mutants. No run can release the core and
+capture reset synchronizers one edge apart, so the rule that a reset never
+sets the bit (review finding M3) rests on the RTL: a trial that set the bit
+from ``s_axis_tready`` passed every run. Two hand-made faults in the seen
+register survive every run: the gate's enable without it, and the register
+without its reset. By reasoning neither changes an output (a stale 1 lasts
+only while the gate is closed, so no sample is offered, and a set wins), but
+this is not proved. Two clears at the least spacing (accepted two
+``csr_clk`` edges apart) are run by no bench. The project's own check runs
+the seven runs on the ECO's layout netlist and on the IHP netlist of the RTL
+and compares their records (``make eco2-check-ihp-held``). The patched
+testbench compiles in about 16 minutes, against about 3 for release 1.1's,
+since the new runs sit in the testbench's one module and the simulator's C++
+for it comes out as one large unit; every sign-off check that builds the
+bench waits for it, and CI starts it first.
+
+ECO 2's slack comparison
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage requires every endpoint off the change's paths to keep its
+setup and hold slack within 10 ps of the base's. It counts as the change's
+every path through a changed net, a net that the router moved, or a net whose
+extracted capacitance moved by over 0.01 fF (4,097 nets beside new wires), so
+345 endpoints are the change's and none other moved by over 10 ps (run record
+m1). The sign-off goals hold the worst setup and hold within 10 ps of the
+base's.
+
 Clock latency of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The plan aimed the derivative's mean ``clk`` arrival at ss under 3.0 ns.
-Sign-off gives 4.161 ns (run so9), 1.16 ns over the aim and 0.29 ns later
-than r12's 3.870 ns, and 2.314 and 1.544 ns at tt and ff. The pin sits at the
-west end of the north edge, the tree builder puts its upper branch points in
-the middle bank gap between the band and the channel, and every branch is
-balanced to the slowest (plan, Compact derivative, Clock trees and latency;
-run record d3). A second root for the sinks under the banks (layout d4)
-brought the mean to 3.6 ns but cost setup down to +0.62 ns and was not kept
-(run record d4). A trunk of our own along the band was not tried. The aim is
-no sign-off target; the configuration's goals hold the figures of so9
-within 3%.
+Sign-off gives 4.236 ns for the base b3 (run so11; d3 gave 4.161 ns), 1.24 ns
+over the aim and 0.37 ns later than r12's 3.870 ns, and 2.353 and 1.569 ns at
+tt and ff. The pin sits at the west end of the north edge, the tree builder
+puts its upper branch points in the middle bank gap between the band and the
+channel, and every branch is balanced to the slowest (plan, Compact
+derivative, Clock trees and latency; run record d3). A second root for the
+sinks under the banks (layout d4) brought the mean to 3.6 ns but cost setup
+down to +0.62 ns and was not kept (run record d4). A trunk of our own along
+the band was not tried. The aim is no sign-off target; the configuration's
+goals hold the figures of so9 within 3%, which b3 meets only with the spare
+clusters released while the tree is built (run record b1).
 
 Gate copies of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -37,17 +83,34 @@ Power and margin of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The plan expected the derivative at or below r12's 74.24 mW on the workload.
-It draws 79.72 mW (run so9): the shallower band spreads each unit along x,
-so the routed wire is 2.516 m against 2.067 m, and the clock tree takes
-8.98 mW against 7.2 mW. Its setup slack is +1.112 ns at ss against r12's
-+1.868 ns, on the path from the twiddle register to lane 0's stage E5. Only
-13 met5 pitches were cut; a fourteenth was not tried.
+The base draws 80.38 mW (run so11; d3 79.72 mW): the shallower band spreads
+each unit along x, so the routed wire is 2.503 m against r12's 2.067 m, the
+clock tree takes 9.63 mW against 7.2 mW, and the 1.0 ns repair margins added
+3% of cell area. Its setup slack is +1.222 ns at ss against r12's +1.868 ns.
+Only 13 met5 pitches were cut; a fourteenth was not tried.
 
 The derivative's ``[frozen]`` table holds its ports and pin order against
 r12. The pins' x positions and the met5 straps are held by the project's
 floorplan check, not by sign-off. The bound on the met4 tracks that the grid
 takes over the band is r12's share at r12's pitch, not a figure derived from
 the band's routing demand.
+
+Spare-cell share
+~~~~~~~~~~~~~~~~
+
+The 416 spare cells are 1.90% of the cells after synthesis and scan but 1.36%
+of the 30,576 placed cells of the routed base, and 1.2% of its cell area,
+against the plan's 1.5 to 2% of placed cells and about 2% of area: repair and
+the tree add some 8,600 cells after the stage. The floorplan check bounds the
+share at 1.2 to 2.5%.
+
+Release 1.3's layout and the record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-1.3`` rebuilds d3 byte for byte in ``build/rapd_compact_d3``
+and signs it off with ``rapd_compact``, whose record now holds the base's
+figures. Its cell area is 2.6% under the base's, so the record check of that
+run fails while the others pass. The target has not been run whole.
 
 Margins of the 100 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,9 +249,15 @@ Run times
 
 The bench's twelve runs take 40 s, at sign-off's guide.
 
-The test command (``make ci``) took 16 minutes 44 seconds on a clean clone
-of commit 0ce4045 with an empty ``HOME``, while a whole sign-off and a layout
-run shared the machine. There it runs bench, coverage and mutants of the
+The test command (``make ci``) took 21 minutes 12 seconds on a clean clone
+of commit 09bb2f8 with an empty ``HOME``, while the whole sign-off so12 ran
+beside it on eight jobs, and so missed its 20-minute aim by a minute. ECO 2's
+lock, design and bench checks start first, beside the bench of the frozen
+RTL, since their testbench takes about 16 minutes to compile; on commit
+1b08c17, where they ran with the other checks after that bench, the command
+took 27 minutes. Release 1.3's command took 16 minutes 44 seconds on a clean
+clone of commit 0ce4045, while a whole sign-off and a layout run shared the
+machine. There it runs bench, coverage and mutants of the
 frozen RTL on twelve jobs and the bank model check, then the lock, design and
 bench checks of ECO 1 and of the 100 MHz grade on the patched copy, the
 compact derivative's lock and design checks, and the derivative's synthesis,
@@ -203,6 +272,49 @@ the bank model check, then the lock, design and bench checks of ECO 1 and of
 the 100 MHz grade on the patched copy, four jobs each, beside the grade's
 synthesis, layout through placement, equivalence of the placed netlist, early
 sign-off and floorplan check.
+
+Release 1.4
+-----------
+
+Release 1.4 of ``rapd`` gives the compact derivative spare cells in its base
+layers and makes its first metal-only fix, ECO 2, which adds STATUS[3]
+STREAM_HELD for the second chip's firmware. The 80 MHz and 100 MHz grades
+stay as released, and release 1.3's layout d3 stays buildable.
+
+Changes
+~~~~~~~
+
+* The derivative's base is layout b3: d3's floorplan, grid, scan, tree and
+  routing settings with a spare-cell stage after the chains, 32 clusters of
+  13 cells fixed before global placement (plan, section Spare cells and ECO 2
+  on the compact derivative). Its configuration stays ``rapd_compact`` with
+  d3's limits, goals and ``[frozen]`` table. Whole sign-off so11 passed with
+  setup +1.222 ns, hold +0.109 ns, 80.38 mW and a mean ``clk`` arrival of
+  4.236 ns at ss (run record b3).
+* ECO 2 is a patch of the RTL on top of ECO 1's and a patch of the bench,
+  applied to a copy (``eco/eco2_rtl.patch``, ``eco/eco2_tb.patch``), and a
+  stage on the base's routed database that uses 30 spare cells and changes
+  metal only (``flow/compact_eco2.tcl``, run record m1). Its configuration
+  ``rapd_compact_eco2`` includes the derivative's locked limits, holds the
+  base's layers, ports, pins, pin order and outline in ``[frozen]``, and has
+  goals for the spare cells, the slack against the base, power and drop.
+* ``make signoff`` signs off ``rapd_eco1``, ``rapd_100``, ``rapd_compact``
+  and ``rapd_compact_eco2`` with the release bars and runs the own checks on
+  all four layouts. ``make handoff`` writes the packages of the two grades
+  and of the derivative with ECO 2 (``make handoff-1.4``).
+* ``make compact13-layout`` and ``make signoff-1.3`` rebuild and sign off
+  layout d3 in ``build/rapd_compact_d3``. Its netlist and DEFs have the
+  SHA-256 of release 1.3's run; the GDS differs in its header's date.
+* CI runs the base's flow through placement with its spare cells, and ECO 2's
+  lock, design and bench checks.
+
+What the top must do
+~~~~~~~~~~~~~~~~~~~~
+
+The outline, pins, straps and macro places are d3's. Balance the neighbours'
+interface registers to b3's latency, budget 80.38 mW an instance, and give
+the second chip's firmware STATUS[3] as the interface note describes
+(integration notes, Compact derivative with ECO 2).
 
 Release 1.3
 -----------

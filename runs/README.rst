@@ -251,6 +251,15 @@ of 3,901,257 um2.
      - 1,868 edges
      - 0
      - 60.9% of the derivative's core (so11)
+   * - m1
+     - 09bb2f8
+     - ECO 2 on b3's routed database, metal only; whole sign-off
+     - +0.58 (``test_mode`` paths)
+     - 0
+     - +0.10
+     - not run (incremental route)
+     - 0
+     - as b3 (so12)
 
 The trials that led to r12 are listed in their records: placement trials t0 and tA to tH
 in p12, clock tree trials c0 to c17 in c12, and the setup margin trials s1 and s2, which
@@ -354,6 +363,9 @@ Records
    * - b3, so11
      - `b3.rst <b3.rst>`_
      - repair margins of 1.0 ns; the base with spare cells to sign off
+   * - m1, so12
+     - `m1.rst <m1.rst>`_
+     - ECO 2 by metal only on b3: 30 spare cells, the search by function and the transition repair with spare buffers
 
 Whole sign-off runs
 -------------------
