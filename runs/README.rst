@@ -501,13 +501,22 @@ Whole sign-off runs
      - `d4.rst <d4.rst>`_
    * - so11
      - b3
-     - ae46b2b+ (the flow of the commit that records it)
+     - f6195bd
      - PASS, without the release bars, recorded
      - +1.222
      - +0.109
      - 0.030%
      - 0
      - `b3.rst <b3.rst>`_
+   * - so12
+     - m1
+     - 09bb2f8
+     - PASS, without the release bars, recorded
+     - +1.219
+     - +0.110
+     - 0.030%
+     - 0
+     - `m1.rst <m1.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.

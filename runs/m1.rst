@@ -93,3 +93,55 @@ Trials
   combination of up to 14 sources, and otherwise 36 words with shares of ones from 2%
   to 98%; the select is ``u_csr._0010_``, and all seven runs pass on the layout
   netlist with records equal to the IHP netlist's.
+
+Sign-off
+--------
+
+The whole sign-off so12 (``signoff run signoff/rapd_compact_eco2.toml --record``, without
+the release bars, since a recording run may not use them)::
+
+   figures: ... synth_cells=21557 ... cell_area_um2=3.23e+05 wire_length_um=2.5126e+06 power_mw=80.411
+            period_ns=12.5 setup_slack_ns=1.2194 hold_slack_ns=0.11015 ...
+   SIGNOFF PASS rapd_compact_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base b3 (so11)
+     - ECO 2 (so12)
+     - goal
+   * - setup slack at ss, ns
+     - +1.222
+     - +1.219
+     - at least +1.212
+   * - hold slack at ff, ns
+     - +0.109
+     - +0.110
+     - at least +0.099
+   * - power on the workload at tt, mW
+     - 80.38
+     - 80.41
+     - 80.27 to 80.48
+   * - static drop, worst rail
+     - 0.030%
+     - 0.030%
+     - at most 0.0305%
+   * - cells added, removed, resized, moved
+     - 
+     - 0, 0, 0, 0
+     - 0 each
+   * - nets rerouted (sign-off's count)
+     - 
+     - 89
+     - at most 150
+
+Frozen holds the base's layers, ports, pins, pin order and outline with no change.
+Equivalence with the synthesis of the patched RTL and the RTL check pass, so the spare
+cells' netlist computes the RTL's three new registers. DRC and LVS are clean. The
+mutants of the patched copy are caught at 93.3% and 95% by the main bench alone, and
+at 100% and 95% with the extra bench; survivor 108 is release 1.0's. The project's own
+checks pass on the ECO layout (``make eco2-checks``): structure, shift through the
+chains of 406 to 410 flops, four-state, the floorplan with the 30 spare cells in use,
+the 55 records of the twelve runs and the 15 of the seven extra runs equal to the IHP
+netlist's.

@@ -50,6 +50,23 @@ rapd_compact,setup_slack_ns,1.22192
 rapd_compact,synth_cells,21516
 rapd_compact,timed_endpoints,26495
 rapd_compact,wire_length_um,2.50308e+06
+rapd_compact_eco2,bench_iteration_cycles,16578
+rapd_compact_eco2,bench_slverr_fall_first_edge,3
+rapd_compact_eco2,bench_slverr_rise_last_edge,2
+rapd_compact_eco2,bench_window_cycles,67666
+rapd_compact_eco2,cell_area_um2,322996
+rapd_compact_eco2,core_area_um2,3.08901e+06
+rapd_compact_eco2,die_area_um2,3.1883e+06
+rapd_compact_eco2,excepted_endpoints,1228
+rapd_compact_eco2,exceptions,5
+rapd_compact_eco2,hold_slack_ns,0.110151
+rapd_compact_eco2,max_delays_ns,12.5
+rapd_compact_eco2,period_ns,12.5
+rapd_compact_eco2,power_mw,80.4112
+rapd_compact_eco2,setup_slack_ns,1.21941
+rapd_compact_eco2,synth_cells,21557
+rapd_compact_eco2,timed_endpoints,26516
+rapd_compact_eco2,wire_length_um,2.51263e+06
 rapd_eco1,bench_iteration_cycles,16578
 rapd_eco1,bench_slverr_fall_first_edge,3
 rapd_eco1,bench_slverr_rise_last_edge,2

@@ -9,16 +9,18 @@ packet from the spectrum and searches again, so one window resolves up to four
 overlapping packets. Registers and the preamble are loaded over AXI4-Lite.
 
 The block is one hardened level, `rapd`, on sky130 (sky130_fd_sc_hd) with
-seven SRAM macros, in three layouts of one function. The 80 MHz grade is
-layout r12 with ECO 1, which deselects every SRAM port while `scan_en` is 1
-(release 1.1). The 100 MHz grade, `rapd_100`, serves an uplink channel of
-312.5 kS/s on the same outline and pins (release 1.2). The compact
-derivative, `rapd_compact`, is the 80 MHz block on a die 13 met5 pitches
-shorter under the same north edge and pins, 3.19 mm2 where r12 takes 4.01
-(release 1.3, pictured). The same RTL is synthesized for IHP SG13G2 as the
-reference, which is not placed.
+seven SRAM macros. The 80 MHz grade is layout r12 with ECO 1, which
+deselects every SRAM port while `scan_en` is 1 (release 1.1). The 100 MHz
+grade, `rapd_100`, serves an uplink channel of 312.5 kS/s on the same outline
+and pins (release 1.2). The compact derivative, `rapd_compact`, is the 80 MHz
+block on a die 13 met5 pitches shorter under the same north edge and pins,
+3.19 mm2 where r12 takes 4.01 (release 1.3). Release 1.4 gives the
+derivative 32 clusters of spare cells in its base layers and makes ECO 2 on
+them by metal only, `rapd_compact_eco2`, which adds STATUS[3] STREAM_HELD
+(pictured, spare cells in yellow). The same RTL is synthesized for IHP
+SG13G2 as the reference, which is not placed.
 
-![layout of the compact derivative](doc/rapd_compact_layout.png)
+![layout of the compact derivative with ECO 2](doc/rapd_compact_layout.png)
 
 ## Targets and results
 
@@ -84,50 +86,55 @@ commit 7a9ce38) unless a row names another source.
 
 ### Compact derivative
 
-Release 1.3 adds the 80 MHz block on a shorter outline with r12's north edge,
-layout d3. Figures come from the whole sign-off run `so9` (signoff 1.6d,
-configuration `signoff/rapd_compact.toml` of commit 4b3ccea, recorded in
-`runs/signoff.csv` at commit 9e30138) unless a row names another source.
+Release 1.4's derivative is the base b3 with ECO 2. Figures of the base come
+from the whole sign-off run `so11` of layout b3 and those of ECO 2 from run
+`so12` (signoff 1.6d, configurations `signoff/rapd_compact.toml` and
+`signoff/rapd_compact_eco2.toml` of commit 09bb2f8, recorded in
+`runs/signoff.csv`), both without the release bars, unless a row names
+another source. Release 1.3's layout d3 (run so9) is in `doc/release.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk, csr_clk | 80 and 40 MHz, as the 80 MHz grade | setup +1.112 ns at ss, hold +0.102 ns at ff, in modes func, shift and capture | so9 slack |
-| iteration, window | at most 18,000 and 81,920 cycles | 16,578 and 67,666 cycles | so9 bench, workload run |
-| die | at most 3,200,000 um2, r12's north edge, height cut by whole met5 pitches | 2,282.41 x 1,396.90 um (r12's height less 13 x 27.6 um), 3,188,299 um2 (1.634:1), 20.4% under r12 | so9 goals, own floorplan check |
-| starting utilization | the derivative's own, 57% (plan) | 57.0% (225,186 um2 of cells and 1,535,200 um2 of macros over 3,089,008 um2), 60.7% routed | own floorplan check, so9 placement |
-| pins | r12's 228 signal pins, x positions and order, on the north edge | equal to r12's in x, layer, shape and order, 1.00 um from the north edge | so9 frozen, own floorplan check |
-| met5 straps | r12's pitch and places from both edges | 49 a net, each at r12's place from the north and the south edge | own floorplan check |
-| routing | signals met1 to met4, power met4 and met5 | no signal above met4, no supply above met5 | so9 routing |
-| static IR drop | at most 1.5% per rail at the met5 pins | 0.030% (vssd1), 0.029% (vccd1) | so9 ir |
-| power | at most 81 mW on the workload at tt (plan, from so9) | 79.72 mW (SRAMs 42.04 mW, clock 8.98 mW) | so9 power |
-| clock latency | aim: mean clk arrival under 3.0 ns at ss (not a target) | clk 4.161, 2.314, 1.544 ns and csr_clk 1.769, 0.983, 0.655 ns at ss, tt, ff; aim missed | so9 clocks |
-| port budgets | as the 80 MHz grade | met, port register skew 0.079 ns (clk) and 0.005 ns (csr_clk) at ss | so9 sdc, slack, clocks |
-| DRC, LVS | clean | 0 markers, LVS clean (SRAMs as the kit's black boxes) | so9 drc, lvs |
-| coverage, mutants | sign-off's bars | 97.7% lines, 97.5% branches, mutants 93.3% and 90% (main bench alone) | so9 coverage, mutants |
+| clk, csr_clk | 80 and 40 MHz, as the 80 MHz grade | base: setup +1.222 ns at ss, hold +0.109 ns at ff; ECO 2: setup +1.219 ns, hold +0.110 ns, in modes func, shift and capture | so11, so12 slack |
+| iteration, window | at most 18,000 and 81,920 cycles | 16,578 and 67,666 cycles | so11, so12 bench |
+| die, pins, straps | at most 3,200,000 um2, r12's north edge, pins and met5 straps | 2,282.41 x 1,396.90 um, 3,188,299 um2; pins and straps at r12's places | so11 goals, own floorplan check |
+| spare cells | about 35 clusters of about 12 cells by data flow, 1.5 to 2% of placed cells, fixed before placement, untouched by repair | 32 clusters of 13 (22 across the band, 3 under the pin groups, 7 at the macros' pin edges), 416 cells: 1.90% of the cells after synthesis and scan, 1.36% of the 30,576 placed cells | own floorplan check |
+| ECO 2 | metal only, spare cells stated before the run, slack off the change within 10 ps, power within 0.1 mW, drop as the base's | 30 spare cells used (3 flops, 8 buffers, 1 delay cell, 18 gates), no cell added, removed, resized or moved, 89 nets rerouted, setup 2.5 ps under and hold 1.2 ps over the base's worst, power +0.035 mW, drop unchanged; in the ECO stage no endpoint off the change's paths moved by over 10 ps | so12 frozen, goals; ECO stage |
+| static IR drop | at most 1.5% per rail at the met5 pins | base 0.030%; ECO 2 0.030% | so11, so12 ir |
+| power | at most 81 mW on the workload at tt | base 80.38 mW (clock 9.63 mW); ECO 2 80.41 mW (clock 9.65 mW) | so11, so12 power |
+| clock latency | within 3% of release 1.3's (4.161, 2.314, 1.544 ns) | clk 4.236, 2.353, 1.569 ns and csr_clk 1.732, 0.964, 0.645 ns at ss, tt, ff; port register skew 0.079 ns | so11 clocks, goals |
+| DRC, LVS | clean | base and ECO 2: 0 markers, LVS clean (SRAMs as the kit's black boxes) | so11, so12 drc, lvs |
+| own checks | structure, scan shift with the SRAM select watch, four-state, floorplan, IHP records | pass on the base and on ECO 2: 8 chains of 406 to 410 flops on ECO 2, 55 records of the 12 runs and 15 of ECO 2's 7 extra runs equal to the IHP netlist's | `make compact-checks`, `make eco2-checks` |
+| coverage, mutants | sign-off's bars | ECO 2: 97.7% lines, 97.5% branches, mutants 93.3% and 95% with the main bench alone (100% and 95% with the extra bench) | so12 coverage, mutants |
+| STATUS[3] | set, clear, set over clear, each reset alone, both causes | seven extra bench runs pass on the patched RTL; equivalence of the ECO netlist with the patched RTL | so12 equiv, rtl, coverage |
 
 ## Status
 
-Release 1.3 is signed off. It holds the 80 MHz grade of release 1.1, the
-100 MHz grade of release 1.2 and the compact derivative. Its release run, on
-a clean clone of commit 21ef1d0 with no `build/` folder, rebuilt r12, ECO 1,
-g3 and d3 with `make signoff` and gave SIGNOFF PASS with the release bars for
-`rapd_eco1`, `rapd_100` and `rapd_compact`, every figure equal to those of
-runs so7, so8 and so9 given above. The project's own checks passed on all
-three layouts, and the three hand-off packages were written and compared
-with flat timing at every corner (`runs/release.rst`, Release 1.3). Only
-SIGNOFF PASS in such a run counts as signed off. How each layout was built is
-in `doc/release.rst`.
+Release 1.3 is the signed-off release: its release run on a clean clone of
+commit 21ef1d0 gave SIGNOFF PASS with the release bars for `rapd_eco1`,
+`rapd_100` and `rapd_compact` (layout d3), passed the project's own checks on
+all three layouts and wrote and compared the three packages
+(`runs/release.rst`, Release 1.3). Only SIGNOFF PASS in such a run counts as
+signed off.
 
-The derivative's bench, RTL and clocks are ECO 1's, file for file, so in CI
-ECO 1's bench run stands for both; the derivative gets its own lock and
-design checks and its flow through placement.
+Release 1.4 is built but not yet signed off. Its two new layouts each passed a
+whole sign-off without the release bars: the base b3 with spare cells in run
+so11 and ECO 2 in run so12, both recorded in `runs/signoff.csv`, and the
+project's own checks pass on both. Its release run, `make signoff` on a clean
+checkout with the release bars for all four configurations followed by `make
+handoff` and `make handoff-compare`, has not been made. How each layout was
+built is in `doc/release.rst`.
 
-Open points and known weaknesses, none of which a check fails on:
+Open points and known weaknesses:
 
-- The compact derivative's mean clk arrival at ss is 4.161 ns, over the plan's 3.0 ns aim and 0.29 ns later than r12's ([detail](doc/release.rst#clock-latency-of-the-compact-derivative)).
+- Release 1.4 has no release run yet ([detail](doc/release.rst#release-1-4-without-its-release-run)).
+- ECO 2's seven bench runs are in sign-off's extra bench, since a design description holds twelve runs; a reset never setting the bit rests on the RTL ([detail](doc/release.rst#bench-runs-of-eco-2)).
+- ECO 2's stage counts paths through nets beside its new wires as its own when it holds the rest of the base's slack to 10 ps ([detail](doc/release.rst#eco-2-s-slack-comparison)).
+- The spare cells are 1.36% of the routed base's placed cells, under the plan's 1.5 to 2% ([detail](doc/release.rst#spare-cell-share)).
+- `make signoff-1.3` rebuilds d3 byte for byte, but its record check compares with the base's figures ([detail](doc/release.rst#release-1-3-s-layout-and-the-record)).
+- The compact derivative's mean clk arrival at ss is 4.236 ns, over the plan's 3.0 ns aim ([detail](doc/release.rst#clock-latency-of-the-compact-derivative)).
 - The derivative's clock gate copies are proved by sign-off's equivalence checks; the project's own equivalence check leaves them undecided ([detail](doc/release.rst#gate-copies-of-the-compact-derivative)).
-- The derivative draws 79.72 mW against r12's 74.24 mW and keeps +1.112 ns of setup slack against +1.868 ns ([detail](doc/release.rst#power-and-margin-of-the-compact-derivative)).
-
+- The derivative draws 80.38 mW against r12's 74.24 mW ([detail](doc/release.rst#power-and-margin-of-the-compact-derivative)).
 - The 100 MHz grade keeps +0.47 ns of setup slack at ss and +0.099 ns of hold slack at ff ([detail](doc/release.rst#margins-of-the-100-mhz-grade)).
 - The grade's port register skew is 0.211 ns, set by one SRAM read register ([detail](doc/release.rst#port-register-skew-of-the-100-mhz-grade)).
 - The grade's macros and met5 straps rest on the floorplan check, and ECO 1's SRAM inputs on equivalence, not on `[frozen]` ([detail](doc/release.rst#frozen-tables)).
@@ -135,14 +142,12 @@ Open points and known weaknesses, none of which a check fails on:
 - Synthesis gives 21,438 cells against the plan's 38,000 ([detail](doc/release.rst#cell-count)).
 - Two mutants survive every bench, and two more are caught by the extra bench only ([detail](doc/release.rst#surviving-mutants)).
 - One-LSB faults in the transforms show only where a record moves ([detail](doc/release.rst#one-lsb-transform-faults)).
-- clk reaches the port registers 3.87 ns after its pin at ss ([detail](doc/release.rst#clock-latency-at-the-port-registers)).
 - No bench run can see ECO 1 ([detail](doc/release.rst#eco-1-in-simulation)).
 - The exit from scan shift is the tester's to keep ([detail](doc/release.rst#exit-from-scan-shift)).
 - The 0.5 ns transition at the SRAM address and mask pins is held by the flow, not by sign-off ([detail](doc/release.rst#transition-limits)).
 - The IHP reset bypass could glitch, and a `rst_n` pulse that spans no clk edge is not supported ([detail](doc/release.rst#reset-inputs)).
-- The timing views carry no derate ([detail](doc/release.rst#timing-views-without-derate)).
-- DRC ran without the density rules ([detail](doc/release.rst#drc)).
-- The test command took 16 minutes 44 seconds, within its 20-minute aim by about 3 minutes ([detail](doc/release.rst#run-times)).
+- The timing views carry no derate, and DRC ran without the density rules ([detail](doc/release.rst#timing-views-without-derate)).
+- The test command took 21 minutes 12 seconds beside a whole sign-off, a minute over its aim, mostly in compiling ECO 2's testbench ([detail](doc/release.rst#run-times)).
 
 ## Building
 
@@ -152,12 +157,13 @@ under `$PDK_ROOT` and the flow scripts under `$FLOW_HOME`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of the frozen RTL, the bank model check, the lock, design and bench checks on the patched copy, and a layout's flow through placement with equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants of the frozen RTL, the bank model check, the lock, design and bench checks on the patched copies of ECO 1, the 100 MHz grade and ECO 2, and the compact derivative's flow through placement with its spare cells, equivalence, early sign-off and the floorplan check |
 | `make signoff` | the release: every layout rebuilt from synthesis to GDS, the whole sign-off with the release bars of each layout that the release holds, then the project's own checks on each |
 | `make signoff-1.0` | release 1.0: layout r12, its whole sign-off with the release bars and its own checks |
+| `make signoff-1.3` | release 1.3: r12 with ECO 1, the grade and layout d3, rebuilt in `build/rapd_compact_d3`, signed off with the release bars, and their own checks |
 | `make synth`, `make eco-synth`, `make grade-synth` | sky130 netlists of the frozen RTL, of the patched copy at 80 MHz and of the 100 MHz grade |
-| `make eco-layout`, `make grade-layout`, `make compact-layout` | layout and GDS of ECO 1, the 100 MHz grade and the compact derivative in `build/rapd_eco1`, `build/rapd_100` and `build/rapd_compact` (`make grade-STAGE` or `make compact-STAGE` for one stage) |
-| `make eco-checks`, `make grade-checks`, `make compact-checks` | the project's own checks on each of those layouts |
+| `make eco-layout`, `make grade-layout`, `make compact-layout`, `make eco2-layout` | layout and GDS of ECO 1, the 100 MHz grade, the compact derivative's base with spare cells and ECO 2 in `build/rapd_eco1`, `build/rapd_100`, `build/rapd_compact` and `build/rapd_compact_eco2` (`make grade-STAGE` or `make compact-STAGE` for one stage; `make compact13-layout` for release 1.3's d3) |
+| `make eco-checks`, `make grade-checks`, `make compact-checks`, `make eco2-checks` | the project's own checks on each of those layouts |
 | `make compact-signoff` | the compact derivative's whole sign-off without the release bars |
 | `make handoff` | the hand-off package of each layout of the release, one after the other (`make handoff-RELEASE`, such as `make handoff-1.2`, for one) |
 | `make handoff-compare` | each package's functional and shift views against flat timing of its layout at every corner (`make handoff-compare-RELEASE` for one) |
@@ -173,11 +179,12 @@ Other targets are listed with their release in `doc/release.rst`.
 | `model/` | bit-exact reference model, case generator and bank check |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC for the functional and shift modes; the 100 MHz grade's, with its capture mode, in `constraints/rapd_100/` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and ECO; the 100 MHz grade's settings (`rapd_100.tcl`), its latency and path-class reports; the compact derivative's settings (`rapd_compact.tcl`), floorplan and clock tree stages and clock gate copies |
-| `eco/` | ECO 1: RTL and shift-check patches, the patched design description, the ECO stage, the capture-mode SDC, the IHP enable proof and their make rules |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and ECO; the 100 MHz grade's settings (`rapd_100.tcl`), its latency and path-class reports; the compact derivative's settings (`rapd_compact.tcl`, `rapd_compact_spares.tcl`), floorplan, spare-cell and clock tree stages and clock gate copies; ECO 2's metal-only stage (`compact_eco2.tcl`) |
+| `eco/` | ECO 1: RTL and shift-check patches, the patched design description, the ECO stage, the capture-mode SDC, the IHP enable proof and their make rules; ECO 2's RTL and bench patches |
 | `rapd_100/` | the 100 MHz grade: design description and make rules of its synthesis, layout, own checks and CI |
 | `rapd_compact/` | the compact derivative: design description and make rules of its layout, own checks, clock report and CI |
+| `rapd_compact_eco2/` | ECO 2: design description and make rules of its patched copy, synthesis, layout stage and own checks; its patches are in `eco/` |
 | `tools/` | tool command lines and synthesis script |
-| `signoff/` | sign-off configurations of release 1.0 (`rapd.toml`), of ECO 1 (`rapd_eco1.toml`), of the 100 MHz grade (`rapd_100.toml`) and of the compact derivative (`rapd_compact.toml`), and the specification's limits of each |
+| `signoff/` | sign-off configurations of release 1.0 (`rapd.toml`), of ECO 1 (`rapd_eco1.toml`), of the 100 MHz grade (`rapd_100.toml`), of the compact derivative (`rapd_compact.toml`) and of ECO 2 (`rapd_compact_eco2.toml`), and the specification's limits of each |
 | `doc/` | specification, interface, design review, cell map, integration notes, release note |
 | `runs/` | run table and run records |
