@@ -15,7 +15,11 @@ sign-off without the release bars (runs so11 and so12, which recorded their
 figures). The release run on a clean checkout, which signs off all four
 configurations with the release bars, runs the own checks on all four layouts
 and writes and compares the packages, has not been made yet. Until it passes,
-release 1.3 is the signed-off release.
+release 1.3 is the signed-off release. On the working build of commit
+b2e9674, ``make handoff-1.4`` wrote the derivative's package (38 files, a
+manifest naming 80 MHz, release 1.4 and the commit, every planted package
+fault caught), and ``make handoff-compare-1.4`` found all 440 functional and
+444 shift port slacks at ss, tt and ff within 25 ps of flat timing.
 
 Bench runs of ECO 2
 ~~~~~~~~~~~~~~~~~~~
