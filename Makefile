@@ -293,8 +293,8 @@ ci-compact-flow:
 # RTL, a make of its own, would otherwise judge it stale and copy it again
 # while a bench reads it. The two benches then run side by side, beside the
 # derivative's design check and its four-thread flow.
-# ECO 2's bench compiles its patched testbench for about a quarter of an hour,
-# so it runs beside everything else from the start.
+# ECO 2's bench, the longest of the checks, runs beside everything else from
+# the start.
 ci:
 	$(MAKE) eco-rtl eco2-rtl
 	$(MAKE) -j 2 --output-sync=target ci-main ci-eco2-bench

@@ -39,11 +39,14 @@ only while the gate is closed, so no sample is offered, and a set wins), but
 this is not proved. Two clears at the least spacing (accepted two
 ``csr_clk`` edges apart) are run by no bench. The project's own check runs
 the seven runs on the ECO's layout netlist and on the IHP netlist of the RTL
-and compares their records (``make eco2-check-ihp-held``). The patched
-testbench compiles in about 16 minutes, against about 3 for release 1.1's,
-since the new runs sit in the testbench's one module and the simulator's C++
-for it comes out as one large unit; every sign-off check that builds the
-bench waits for it, and CI starts it first.
+and compares their records (``make eco2-check-ihp-held``). The seven runs
+go in a process of their own in the testbench: called from its main process,
+they made that process one C++ function of 118,000 lines, which took about
+16 minutes to compile against about 4 for release 1.1's bench. With their
+own process the bench compiled in 3 minutes 23 seconds, and all 21 runs (the
+bench's twelve, the extra bench's two of ECO 1 and the seven new ones)
+printed the same lines, at the same simulated times, as with the earlier
+form.
 
 ECO 2's slack comparison
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,7 +260,7 @@ The test command (``make ci``) took 21 minutes 12 seconds on a clean clone
 of commit 09bb2f8 with an empty ``HOME``, while the whole sign-off so12 ran
 beside it on eight jobs, and so missed its 20-minute aim by a minute. ECO 2's
 lock, design and bench checks start first, beside the bench of the frozen
-RTL, since their testbench takes about 16 minutes to compile; on commit
+RTL, since their testbench then took about 16 minutes to compile; on commit
 1b08c17, where they ran with the other checks after that bench, the command
 took 27 minutes. Release 1.3's command took 16 minutes 44 seconds on a clean
 clone of commit 0ce4045, while a whole sign-off and a layout run shared the

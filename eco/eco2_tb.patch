@@ -1,6 +1,6 @@
 diff -ru a/tb/rapd_tb.sv b/tb/rapd_tb.sv
---- a/tb/rapd_tb.sv	2026-12-21 20:50:52.931107027 +0000
-+++ b/tb/rapd_tb.sv	2026-12-21 20:50:52.933795335 +0000
+--- a/tb/rapd_tb.sv	2026-12-22 01:56:45.864670553 +0000
++++ b/tb/rapd_tb.sv	2026-12-22 01:56:50.224278892 +0000
 @@ -26,6 +26,7 @@
    localparam int BUSY_BIT = 0;
    localparam int CORE_RESET_BIT = 1;
@@ -54,7 +54,7 @@ diff -ru a/tb/rapd_tb.sv b/tb/rapd_tb.sv
    always @(posedge csr_sample)
      count_idle(CLOCK_CSR, csr_rst_n === 1
                 && {s_axil_awvalid, s_axil_wvalid, s_axil_arvalid, s_axil_bvalid, s_axil_rvalid} === 5'b00000
-@@ -1520,6 +1540,526 @@
+@@ -1520,6 +1540,545 @@
      disable_and_idle();
    endtask
  
@@ -578,13 +578,14 @@ diff -ru a/tb/rapd_tb.sv b/tb/rapd_tb.sv
 +    engine_parked = 1;
 +  endtask
 +
-   // MAIN
-   initial begin
-     $timeformat(-9, 1, " ns", 0);
-@@ -1547,6 +2087,13 @@
-       "duplicate_disable": run_duplicate_disable();
-       "reenable": run_reenable();
-       "unaligned": run_unaligned();
++  // The STREAM HELD runs go in a process of their own, so that the main
++  // process keeps the size of the locked bench's: as one process, the
++  // simulator's C++ for it took about a quarter of an hour to compile.
++  bit held_start = 0;
++  bit held_done = 0;
++  initial begin
++    wait (held_start);
++    case (test)
 +      "held_report": run_held_report();
 +      "held_realrate": run_held_realrate();
 +      "held_clear": run_held_clear();
@@ -592,6 +593,22 @@ diff -ru a/tb/rapd_tb.sv b/tb/rapd_tb.sv
 +      "held_reenable": run_held_reenable();
 +      "held_resets": run_held_resets();
 +      "held_clear_edge": run_held_clear_edge();
++    endcase
++    held_done = 1;
++  end
++
+   // MAIN
+   initial begin
+     $timeformat(-9, 1, " ns", 0);
+@@ -1547,6 +2106,11 @@
+       "duplicate_disable": run_duplicate_disable();
+       "reenable": run_reenable();
+       "unaligned": run_unaligned();
++      "held_report", "held_realrate", "held_clear", "held_set_wins", "held_reenable", "held_resets",
++      "held_clear_edge": begin
++        held_start = 1;
++        wait (held_done);
++      end
        default: fail($sformatf("unknown test %s", test));
      endcase
      finish_run();
