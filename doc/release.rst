@@ -256,13 +256,17 @@ Run times
 
 The bench's twelve runs take 40 s, at sign-off's guide.
 
-The test command (``make ci``) took 21 minutes 12 seconds on a clean clone
-of commit 09bb2f8 with an empty ``HOME``, while the whole sign-off so12 ran
-beside it on eight jobs, and so missed its 20-minute aim by a minute. ECO 2's
+The test command (``make ci``) took 16 minutes 34 seconds on a clean clone
+of commit d5c1d36 with an empty ``HOME``, while release 1.4's release run
+shared the machine, within its 20-minute aim by under 3.5 minutes. ECO 2's
 lock, design and bench checks start first, beside the bench of the frozen
-RTL, since their testbench then took about 16 minutes to compile; on commit
-1b08c17, where they ran with the other checks after that bench, the command
-took 27 minutes. Release 1.3's command took 16 minutes 44 seconds on a clean
+RTL, and were done after 5 minutes 9 seconds; the bench, coverage and mutant
+check of the frozen RTL (12.5 minutes) and then ECO 1's and the grade's
+benches beside the derivative's flow set the time. On commit 09bb2f8, before
+ECO 2's seven runs went to a process of their own and while its testbench
+took about 16 minutes to compile, the command took 21 minutes 12 seconds
+beside the whole sign-off so12, a minute over the aim; on commit 1b08c17,
+where ECO 2's checks ran after the frozen RTL's bench, it took 27 minutes. Release 1.3's command took 16 minutes 44 seconds on a clean
 clone of commit 0ce4045, while a whole sign-off and a layout run shared the
 machine. There it runs bench, coverage and mutants of the
 frozen RTL on twelve jobs and the bank model check, then the lock, design and

@@ -147,7 +147,7 @@ Open points and known weaknesses:
 - The 0.5 ns transition at the SRAM address and mask pins is held by the flow, not by sign-off ([detail](doc/release.rst#transition-limits)).
 - The IHP reset bypass could glitch, and a `rst_n` pulse that spans no clk edge is not supported ([detail](doc/release.rst#reset-inputs)).
 - The timing views carry no derate, and DRC ran without the density rules ([detail](doc/release.rst#timing-views-without-derate)).
-- The test command took 21 minutes 12 seconds beside a whole sign-off, a minute over its aim, mostly in compiling ECO 2's testbench ([detail](doc/release.rst#run-times)).
+- The test command took 16 minutes 34 seconds beside a release run on a shared machine; a slower host may exceed its 20-minute aim ([detail](doc/release.rst#run-times)).
 
 ## Building
 
