@@ -7,20 +7,6 @@ Open points
 These points are open, or are known weaknesses of the released layouts. No
 check fails on any of them.
 
-Release 1.4 without its release run
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.4's layouts, the base b3 and ECO 2 on it, each passed a whole
-sign-off without the release bars (runs so11 and so12, which recorded their
-figures). The release run on a clean checkout, which signs off all four
-configurations with the release bars, runs the own checks on all four layouts
-and writes and compares the packages, has not been made yet. Until it passes,
-release 1.3 is the signed-off release. On the working build of commit
-b2e9674, ``make handoff-1.4`` wrote the derivative's package (38 files, a
-manifest naming 80 MHz, release 1.4 and the commit, every planted package
-fault caught), and ``make handoff-compare-1.4`` found all 440 functional and
-444 shift port slacks at ss, tt and ff within 25 ps of flat timing.
-
 Bench runs of ECO 2
 ~~~~~~~~~~~~~~~~~~~
 
@@ -290,7 +276,14 @@ Release 1.4
 Release 1.4 of ``rapd`` gives the compact derivative spare cells in its base
 layers and makes its first metal-only fix, ECO 2, which adds STATUS[3]
 STREAM_HELD for the second chip's firmware. The 80 MHz and 100 MHz grades
-stay as released, and release 1.3's layout d3 stays buildable.
+stay as released, and release 1.3's layout d3 stays buildable. The release
+run on a clean clone of commit d5c1d36 gave SIGNOFF PASS with the release
+bars for ``rapd_eco1``, ``rapd_100``, ``rapd_compact`` (the base b3 with
+spare cells) and ``rapd_compact_eco2`` (ECO 2 on it), with the figures of
+runs so7, so8, so11 and so12, passed the project's own checks on all four
+layouts, and wrote and compared the packages of the two grades and of the
+derivative with ECO 2 (``runs/release.rst``, Release 1.4). r12, ECO 1 and g3
+rebuilt byte for byte, as did b3 and ECO 2's layout against so11 and so12.
 
 Changes
 ~~~~~~~

@@ -1,6 +1,148 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+A clean clone of commit d5c1d36, with no ``build/`` folder, beside the specification's
+lock, ran ``make signoff SIGNOFF_JOBS=10``, then ``make handoff`` and ``make
+handoff-compare``. Synthesis and the layout stages ran on their default four threads.
+All three targets passed, in 207 minutes together (02:00 to 05:27 UTC on 2026-12-22):
+``make signoff`` took 202 minutes, in which the four sign-offs ran one after the other,
+each ending with the DRC deck, and the project's own checks on the four layouts ran
+after them; ``make handoff`` took 2.5 minutes and ``make handoff-compare`` 2. The test
+command ran beside it twice in its first half hour. Commits after d5c1d36 change only
+documents.
+
+``make signoff`` rebuilt r12, the ECO 1 stage on it, the 100 MHz grade (layout g3), the
+compact derivative's base with spare cells (layout b3) and ECO 2's metal-only stage on
+it (layout m1) from synthesis. All four configurations passed with the release bars,
+with the 19 recorded figures of each within 2% of ``runs/signoff.csv``. Every figure
+printed equals that of release 1.3's run (``rapd_eco1``, ``rapd_100``) or of runs so11
+(``rapd_compact``) and so12 (``rapd_compact_eco2``) to its last digit::
+
+   signoff 1.6d: rapd_eco1 (block, sky130hd)
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  frozen       8 of 8 items passed, 439 s
+   PASS  slack        66 of 66 items passed, 460 s
+   PASS  lvs          12 of 12 items passed, 1425 s
+   PASS  drc          3 of 3 items passed, 2324 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=74.248 ... setup_slack_ns=1.8684 hold_slack_ns=0.10535 ...
+   SIGNOFF PASS rapd_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff 1.6d: rapd_100 (block, sky130hd)
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  frozen       4 of 4 items passed, 338 s
+   PASS  slack        66 of 66 items passed, 848 s
+   PASS  drc          3 of 3 items passed, 2508 s
+   PASS  goals        16 of 16 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=92.554 period_ns=10 setup_slack_ns=0.47182 hold_slack_ns=0.098605 ...
+   SIGNOFF PASS rapd_100: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff 1.6d: rapd_compact (block, sky130hd)
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  frozen       2 of 2 items passed, 293 s
+   PASS  slack        66 of 66 items passed, 540 s
+   PASS  power        4 of 4 items passed, 769 s
+   PASS  ir           2 of 2 items passed, 805 s
+   PASS  lvs          12 of 12 items passed, 1136 s
+   PASS  drc          3 of 3 items passed, 1899 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=21516 die_area_um2=3.1883e+06 core_area_um2=3.089e+06 cell_area_um2=3.23e+05
+            wire_length_um=2.5031e+06 power_mw=80.376 period_ns=12.5 setup_slack_ns=1.2219 hold_slack_ns=0.10899 ...
+   SIGNOFF PASS rapd_compact: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff 1.6d: rapd_compact_eco2 (block, sky130hd)
+   PASS  lock         2 of 2 items passed, 3 s
+   PASS  frozen       5 of 5 items passed, 274 s
+   PASS  bench        16 of 16 items passed, 426 s
+   PASS  slack        66 of 66 items passed, 660 s
+   PASS  equiv        6 of 6 items passed, 741 s
+   PASS  rtl          6 of 6 items passed, 776 s
+   PASS  lvs          12 of 12 items passed, 1182 s
+   PASS  mutants      2 of 2 items passed, 1254 s
+   PASS  drc          3 of 3 items passed, 1900 s
+   PASS  goals        19 of 19 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=21557 die_area_um2=3.1883e+06 core_area_um2=3.089e+06 cell_area_um2=3.23e+05
+            wire_length_um=2.5126e+06 power_mw=80.411 period_ns=12.5 setup_slack_ns=1.2194 hold_slack_ns=0.11015 ...
+   SIGNOFF PASS rapd_compact_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+All four reports give ``"release": true`` and an empty ``not_run`` list. The base's goals
+(die area, bench cycles, the six mean clock arrivals and power) passed with so11's
+figures. ECO 2's [frozen] items (base layers, ports, pins, pin order, outline) found 0
+changes, and its 19 goals passed with so12's figures: 0 cells added, removed, resized or
+moved, 89 nets rerouted (at most 150), setup +1.2194 ns (at least +1.212), hold
++0.11015 ns (at least +0.099), power 80.411 mW (80.27 to 80.48), drop 0.030% (at most
+0.0305%). ECO 2's sign-off took 32 minutes against so12's 80, since its bench now
+compiles in minutes (``doc/release.rst``, Bench runs of ECO 2).
+
+The project's own checks passed on all four layouts, each planted fault caught. On the
+base and on the ECO layout::
+
+   STRUCTURE PASS build/rapd_eco1/synth/rapd.v
+   SPARES 32 idle spare flops left out of 32, 0 in use kept
+   SCAN PASS 8 chains, 3264 registers, 1 lockup latches, 13 SRAM selects (1 tied high left out) at 1484 edges, simulation 1 s
+   XPROP PASS 2 netlists
+   PASS  spare_count   32 clusters ...; 416 spare cells, 1.36% of the 30576 placed cells ...
+   PASS  spare_fixed   all 416 spare cells FIXED, the cells of a cluster at most 27.4 um apart (at most 60)
+   FLOORPLAN CHECK PASS
+   FLOORPLAN FAULTS ALL CAUGHT
+   IHP PASS 12 runs, 55 records compared, 0 runs differ or failed (ihp against sky130)
+
+   STRUCTURE PASS build/rapd_compact_eco2/synth/rapd.v
+   STRUCTURE PASS build/rapd_compact_eco2/ihp/rapd.v
+   SPARES 29 idle spare flops left out of 32, 3 in use kept
+   SCAN PASS 8 chains, 3267 registers, 1 lockup latches, 13 SRAM selects (1 tied high left out) at 1487 edges, simulation 1 s
+   XPROP PASS 2 netlists
+   PASS  spare_ties    698 inputs of the spare cells on their cluster's tie net ...; 30 cells in use ...
+   FLOORPLAN CHECK PASS
+   FLOORPLAN FAULTS ALL CAUGHT
+   IHP PASS 12 runs, 55 records compared, 0 runs differ or failed (ihp against sky130)
+   IHP PASS 7 runs, 15 records compared, 0 runs differ or failed (ihp against sky130)
+   spare cells used: 30
+   nets routed again: 68
+
+The last two lines are the ECO stage's own counts (the nets that it routes; sign-off's
+89 also counts the nets that the router moved beside them). On the ECO layout of r12 and
+on the grade's, the lines of release 1.3's run, with ``ENABLES PASS`` and ``LATENCY
+CHECK PASS``.
+
+``make handoff`` wrote the three packages, each after its view check passed::
+
+   build/rapd_eco1/handoff/manifest.tsv: 80 MHz, release 1.1, 38 files, 294.9 MB, commit d5c1d363b715a7ef401e2a435ecce874f30b3893
+   build/rapd_100/handoff/manifest.tsv: 100 MHz, release 1.2, 38 files, 308.4 MB, commit d5c1d363b715a7ef401e2a435ecce874f30b3893
+   build/rapd_compact_eco2/handoff/manifest.tsv: 80 MHz, release 1.4, 38 files, 294.8 MB, commit d5c1d363b715a7ef401e2a435ecce874f30b3893
+
+``make handoff-compare`` compared each package's functional and shift views with flat
+timing of its layout at every corner, without derate, and every comparison passed; for
+the derivative with ECO 2::
+
+   ss_100C_1v60: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   tt_025C_1v80: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   ff_n40C_1v95: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   shift ss_100C_1v60: PASS  444 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   shift tt_025C_1v80: PASS  444 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   shift ff_n40C_1v95: PASS  444 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+
+The rebuilt netlists and DEFs of r12, ECO 1 and g3 are byte for byte those of release
+1.2's and 1.3's runs (the SHA-256 in Release 1.2 and Release 1.3), so ``make signoff`` of release 1.4
+rebuilds the released layouts as released. The base's and the ECO layout's DEFs and
+netlists are those of runs so11 and so12::
+
+   7a9bba42577fc4e00d58170f1c01f20b4d6cdbc34c933679f738facca44e107f  build/rapd_compact/eco/rapd.def
+   ec0b7ed640c4b4717c959b7cf8677387e54cda5fcedab53cfccc74c8934312e3  build/rapd_compact/eco/rapd.v
+   fc79a58cd5bc666295df4ab60a2fc14e89261db2d5bcb5370bc4b1aefc888b91  build/rapd_compact_eco2/eco/rapd.def
+   452e0df2cca51be143068ba38e8a894008c4280eb0771adce3e9c482eed82179  build/rapd_compact_eco2/eco/rapd.v
+
+Not run here: the project's equivalence of the derivative's gate copies (``make
+compact-equivalence``), which ends undecided (run record d3), and ``make
+signoff-1.3``, which rebuilds layout d3 (``doc/release.rst``, Release 1.3's layout and
+the record).
+
 Release 1.3
 -----------
 

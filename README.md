@@ -90,8 +90,9 @@ Release 1.4's derivative is the base b3 with ECO 2. Figures of the base come
 from the whole sign-off run `so11` of layout b3 and those of ECO 2 from run
 `so12` (signoff 1.6d, configurations `signoff/rapd_compact.toml` and
 `signoff/rapd_compact_eco2.toml` of commit 09bb2f8, recorded in
-`runs/signoff.csv`), both without the release bars, unless a row names
-another source. Release 1.3's layout d3 (run so9) is in `doc/release.rst`.
+`runs/signoff.csv`), both without the release bars and both given again to
+their last digit by release 1.4's release run, unless a row names another
+source. Release 1.3's layout d3 (run so9) is in `doc/release.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -110,24 +111,19 @@ another source. Release 1.3's layout d3 (run so9) is in `doc/release.rst`.
 
 ## Status
 
-Release 1.3 is the signed-off release: its release run on a clean clone of
-commit 21ef1d0 gave SIGNOFF PASS with the release bars for `rapd_eco1`,
-`rapd_100` and `rapd_compact` (layout d3), passed the project's own checks on
-all three layouts and wrote and compared the three packages
-(`runs/release.rst`, Release 1.3). Only SIGNOFF PASS in such a run counts as
-signed off.
-
-Release 1.4 is built but not yet signed off. Its two new layouts each passed a
-whole sign-off without the release bars: the base b3 with spare cells in run
-so11 and ECO 2 in run so12, both recorded in `runs/signoff.csv`, and the
-project's own checks pass on both. Its release run, `make signoff` on a clean
-checkout with the release bars for all four configurations followed by `make
-handoff` and `make handoff-compare`, has not been made. How each layout was
-built is in `doc/release.rst`.
+Release 1.4 is the signed-off release: its release run on a clean clone of
+commit d5c1d36 gave SIGNOFF PASS with the release bars for `rapd_eco1`,
+`rapd_100`, `rapd_compact` (the base b3 with spare cells) and
+`rapd_compact_eco2` (ECO 2, metal only, on b3), passed the project's own
+checks on all four layouts, and wrote and compared the packages of the two
+grades and of the derivative with ECO 2 (`runs/release.rst`, Release 1.4).
+It gave the figures of runs so7, so8, so11 and so12, which the tables above
+quote, to their last digit. Only SIGNOFF PASS in such a run counts as
+signed off. Release 1.3's layout d3 stays buildable with `make
+signoff-1.3`. How each layout was built is in `doc/release.rst`.
 
 Open points and known weaknesses:
 
-- Release 1.4 has no release run yet ([detail](doc/release.rst#release-1-4-without-its-release-run)).
 - ECO 2's seven bench runs are in sign-off's extra bench, since a design description holds twelve runs; a reset never setting the bit rests on the RTL ([detail](doc/release.rst#bench-runs-of-eco-2)).
 - ECO 2's stage counts paths through nets beside its new wires as its own when it holds the rest of the base's slack to 10 ps ([detail](doc/release.rst#eco-2-s-slack-comparison)).
 - The spare cells are 1.36% of the routed base's placed cells, under the plan's 1.5 to 2% ([detail](doc/release.rst#spare-cell-share)).
