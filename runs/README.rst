@@ -517,6 +517,15 @@ Whole sign-off runs
      - 0.030%
      - 0
      - `m1.rst <m1.rst>`_
+   * - release 1.4
+     - r12, e1, g3, b3 and m1, rebuilt by ``make signoff`` on a clean checkout
+     - d5c1d36
+     - PASS with the release bars for rapd_eco1, rapd_100, rapd_compact and rapd_compact_eco2, record within 2%, own checks pass on all four
+     - +1.87, +0.47, +1.222, +1.219
+     - +0.105, +0.099, +0.109, +0.110
+     - 0.030%, 0.038%, 0.030%, 0.030%
+     - 0
+     - `release.rst <release.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.
