@@ -103,7 +103,17 @@ Release 1.3's layout and the record
 ``make signoff-1.3`` rebuilds d3 byte for byte in ``build/rapd_compact_d3``
 and signs it off with ``rapd_compact``, whose record now holds the base's
 figures. Its cell area is 2.6% under the base's, so the record check of that
-run fails while the others pass. The target has not been run whole.
+run fails while the others pass. Signed off alone with the release bars at
+commit 3198fbd, as the target does (``-D layout`` and ``-D sram_lef`` on
+d3's folder), d3 passed 30 checks, with so9's figures to the last digit, and
+failed the record on that figure alone::
+
+   FAIL  record       18 of 19 items passed, 0 s
+           fail cell_area_um2: 3.1457e+05, recorded as 3.23e+05 (within 6.46e+03)
+   SIGNOFF FAIL rapd_compact (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Release 1.3's own record, run release 1.3 in ``runs/release.rst``, stands for
+d3; the target as a whole (with r12, ECO 1 and the grade) has not been run.
 
 Margins of the 100 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

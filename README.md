@@ -127,7 +127,7 @@ Open points and known weaknesses:
 - ECO 2's seven bench runs are in sign-off's extra bench, since a design description holds twelve runs; a reset never setting the bit rests on the RTL ([detail](doc/release.rst#bench-runs-of-eco-2)).
 - ECO 2's stage counts paths through nets beside its new wires as its own when it holds the rest of the base's slack to 10 ps ([detail](doc/release.rst#eco-2-s-slack-comparison)).
 - The spare cells are 1.36% of the routed base's placed cells, under the plan's 1.5 to 2% ([detail](doc/release.rst#spare-cell-share)).
-- `make signoff-1.3` rebuilds d3 byte for byte, but its record check compares with the base's figures ([detail](doc/release.rst#release-1-3-s-layout-and-the-record)).
+- `make signoff-1.3` rebuilds d3 byte for byte, but its record check compares with the base's figures and fails on cell area (2.6% under) ([detail](doc/release.rst#release-1-3-s-layout-and-the-record)).
 - The compact derivative's mean clk arrival at ss is 4.236 ns, over the plan's 3.0 ns aim ([detail](doc/release.rst#clock-latency-of-the-compact-derivative)).
 - The derivative's clock gate copies are proved by sign-off's equivalence checks; the project's own equivalence check leaves them undecided ([detail](doc/release.rst#gate-copies-of-the-compact-derivative)).
 - The derivative draws 80.38 mW against r12's 74.24 mW ([detail](doc/release.rst#power-and-margin-of-the-compact-derivative)).
