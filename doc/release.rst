@@ -112,8 +112,8 @@ failed the record on that figure alone::
            fail cell_area_um2: 3.1457e+05, recorded as 3.23e+05 (within 6.46e+03)
    SIGNOFF FAIL rapd_compact (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
-Release 1.3's own record, run release 1.3 in ``runs/release.rst``, stands for
-d3; the target as a whole (with r12, ECO 1 and the grade) has not been run.
+Release 1.3's release run (``runs/release.rst``, Release 1.3) stands for d3;
+the target as a whole (with r12, ECO 1 and the grade) has not been run.
 
 Margins of the 100 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,7 +254,9 @@ The bench's twelve runs take 40 s, at sign-off's guide.
 
 The test command (``make ci``) took 16 minutes 34 seconds on a clean clone
 of commit d5c1d36 with an empty ``HOME``, while release 1.4's release run
-shared the machine, within its 20-minute aim by under 3.5 minutes. ECO 2's
+shared the machine, within its 20-minute aim by under 3.5 minutes, and 15
+minutes 20 seconds on a clean clone of commit 3198fbd while a whole sign-off
+ran beside it. ECO 2's
 lock, design and bench checks start first, beside the bench of the frozen
 RTL, and were done after 5 minutes 9 seconds; the bench, coverage and mutant
 check of the frozen RTL (12.5 minutes) and then ECO 1's and the grade's
