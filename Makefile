@@ -9,8 +9,8 @@ endif
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth ihp-synth equivalence views signoff signoff-1.0 signoff-1.3 grade-signoff compact-signoff ci ci-main ci-bench ci-eco-bench \
-	ci-eco1-bench ci-grade-bench ci-eco2-bench ci-compact-design ci-flow ci-grade-flow ci-compact-flow ci-model check-floorplan
+.PHONY: FORCE synth ihp-synth equivalence views signoff signoff-1.0 signoff-1.3 signoff-1.4 grade-signoff compact-signoff ci ci-main ci-bench ci-eco-bench \
+	ci-eco1-bench ci-grade-bench ci-eco2-bench ci-eco3-design ci-compact-design ci-flow ci-grade-flow ci-compact-flow ci-model check-floorplan
 
 PYTHON ?= python3
 STAMP := $(PYTHON) scripts/stamp.py
@@ -142,6 +142,8 @@ include rapd_compact/rapd_compact.mk
 include rapd_compact_eco2/eco2.mk
 include rapd_compact_eco2/layout.mk
 include rapd_compact_eco2/checks.mk
+include eco/eco3.mk
+include eco/eco3_checks.mk
 include flow/handoff.mk
 
 # PLACED CHECKS
@@ -176,20 +178,32 @@ SIGNOFF_JOBS ?= $(TOOL_THREADS)
 CI_BENCH_JOBS ?= 12
 CI_ECO_BENCH_JOBS ?= 4
 
-# Release 1.4 holds four layouts: release 1.1 (layout r12 with ECO 1) at
-# 80 MHz, layout rapd_100 at 100 MHz, the compact derivative's base with
-# spare cells at 80 MHz, and ECO 2 on that base by metal only. All four are
-# signed off with the release bars, one after the other. The project's own
-# checks run on every layout whatever the verdicts, and any failure fails
-# the target. SIGNOFF_ARGS passes --record, say.
+# Release 1.5 holds the three layouts that ECO 3 makes by metal only on
+# release 1.4's: ECO 1's at 80 MHz, g3 at 100 MHz and ECO 2's on the
+# compact derivative. Their bases are rebuilt from the committed files
+# first. All three are signed off with the release bars, one after the
+# other. The project's own checks run on every layout whatever the
+# verdicts, and any failure fails the target. SIGNOFF_ARGS passes extra
+# options.
 SIGNOFF_ARGS ?=
 
-signoff: $(SRAM_POWER_LIBS) eco eco-synth eco-layout grade-layout compact-layout eco2-synth eco2-layout
+signoff: $(SRAM_POWER_LIBS) eco eco-synth eco-layout grade-layout compact-layout eco2-synth eco2-layout eco3-rtl eco3-synth \
+		eco3-layout
 	status=0; \
-	  signoff run signoff/$(TOP)_eco1.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  signoff run signoff/$(TOP)_100.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  signoff run signoff/$(TOP)_compact.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  signoff run signoff/$(TOP)_compact_eco2.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/$(TOP)_eco3.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/$(TOP)_100_eco3.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/$(TOP)_compact_eco3.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) -k eco3-checks grade-eco3-checks compact-eco3-checks || status=1; exit $$status
+
+# Release 1.4 alone: layout r12 with ECO 1, layout rapd_100 at 100 MHz, the
+# compact derivative's base with spare cells and ECO 2 on that base, signed
+# off with the release bars one after the other, and their own checks.
+signoff-1.4: $(SRAM_POWER_LIBS) eco eco-synth eco-layout grade-layout compact-layout eco2-synth eco2-layout
+	status=0; \
+	  signoff run signoff/$(TOP)_eco1.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/$(TOP)_100.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/$(TOP)_compact.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/$(TOP)_compact_eco2.toml --release -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) -k eco-checks grade-checks compact-checks eco2-checks || status=1; exit $$status
 
 # Release 1.3 alone: r12 with ECO 1, the grade and layout d3, which has no
@@ -224,7 +238,8 @@ compact-signoff: $(SRAM_POWER_LIBS) compact-layout
 # Bench, coverage and mutants of the frozen RTL, the model, the lock, design
 # description and bench of ECO 1 and of the 100 MHz grade on the patched
 # copy, the lock and design description of the compact derivative, the
-# lock, design description and bench of ECO 2 on its own copy, then the
+# lock, design description and bench of ECO 2 on its own copy, the lock and
+# design description of the three ECO 3 layouts on theirs, then the
 # derivative's flow through placement, spare cells included, with the placed
 # database's own checks, equivalence of the placed netlist, the early
 # sign-off of its constraints and taps, and the floorplan targets with the
@@ -254,6 +269,12 @@ ci-compact-design: eco-rtl
 # ECO 2's lock, design description and bench, on its own patched copy.
 ci-eco2-bench: eco2-rtl
 	signoff run signoff/$(TOP)_compact_eco2.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/eco2_bench
+
+# ECO 3's lock and design description of each layout, on the patched copies.
+ci-eco3-design: eco3-rtl
+	signoff run signoff/$(TOP)_eco3.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design --out $(CI_DIR)/eco3_design
+	signoff run signoff/$(TOP)_100_eco3.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design --out $(CI_DIR)/grade_eco3_design
+	signoff run signoff/$(TOP)_compact_eco3.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design --out $(CI_DIR)/compact_eco3_design
 
 # r12's flow through placement, as CI ran it up to release 1.1.
 ci-flow:
@@ -296,8 +317,8 @@ ci-compact-flow:
 # ECO 2's bench, the longest of the checks, runs beside everything else from
 # the start.
 ci:
-	$(MAKE) eco-rtl eco2-rtl
+	$(MAKE) eco-rtl eco2-rtl eco3-rtl
 	$(MAKE) -j 2 --output-sync=target ci-main ci-eco2-bench
 
 ci-main: ci-bench ci-model
-	$(MAKE) -j 4 --output-sync=target ci-eco1-bench ci-grade-bench ci-compact-design ci-compact-flow
+	$(MAKE) -j 4 --output-sync=target ci-eco1-bench ci-grade-bench ci-compact-design ci-eco3-design ci-compact-flow

@@ -277,17 +277,41 @@ HANDOFF_ECO2 = $(COMPACT_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_compact_eco2.tom
 	HANDOFF_IHP_CHECK=eco2-check-ihp HANDOFF_COMPARE_ROOT=$(ECO2_DIR)/handoff_compare \
 	HANDOFF_CLOCK_MHZ=80 HANDOFF_RELEASE=1.4
 
+# Release 1.5 hands off the three ECO 3 layouts, each through a make of its
+# own with its base's layout settings and constraints, its own-check folder
+# and comparison folder. The IHP netlists are those of ECO 1 and ECO 2,
+# since ECO 3 leaves the IHP capture macro as it is.
+HANDOFF_ECO3 = $(MAKE) --no-print-directory HANDOFF_SIGNOFF=signoff/$(TOP)_eco3.toml HANDOFF_DIR=$(ECO3_DIR)/handoff \
+	HANDOFF_SDC_DIR=constraints HANDOFF_IHP_NETLIST=$(ECO_IHP_NETLIST) HANDOFF_CHECK_DIR=$(ECO3_DIR)/own \
+	HANDOFF_IHP_CHECK=eco3-check-ihp HANDOFF_COMPARE_ROOT=$(ECO3_DIR)/handoff_compare \
+	HANDOFF_CLOCK_MHZ=80 HANDOFF_RELEASE=1.5
+
+HANDOFF_100_ECO3 = $(GRADE_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_100_eco3.toml HANDOFF_DIR=$(GRADE_ECO3_DIR)/handoff \
+	HANDOFF_SDC_DIR=$(GRADE_SDC_DIR) HANDOFF_IHP_NETLIST=$(ECO_IHP_NETLIST) HANDOFF_CHECK_DIR=$(GRADE_ECO3_DIR)/own \
+	HANDOFF_IHP_CHECK=grade-eco3-check-ihp HANDOFF_COMPARE_ROOT=$(GRADE_ECO3_DIR)/handoff_compare \
+	HANDOFF_CLOCK_MHZ=100 HANDOFF_RELEASE=1.5
+
+HANDOFF_COMPACT_ECO3 = $(COMPACT_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_compact_eco3.toml HANDOFF_DIR=$(COMPACT_ECO3_DIR)/handoff \
+	HANDOFF_SDC_DIR=constraints HANDOFF_IHP_NETLIST=$(ECO2_IHP_NETLIST) HANDOFF_CHECK_DIR=$(COMPACT_ECO3_DIR)/own \
+	HANDOFF_IHP_CHECK=compact-eco3-check-ihp HANDOFF_COMPARE_ROOT=$(COMPACT_ECO3_DIR)/handoff_compare \
+	HANDOFF_CLOCK_MHZ=80 HANDOFF_RELEASE=1.5
+
 # handoff-package and handoff-corners act on the settings of the make that
 # runs them, the others name their layout by release. The second make is
 # marked with +, since make sees no $(MAKE) in the recipe's own text.
-.PHONY: handoff handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-package handoff-compare handoff-compare-1.1 \
-	handoff-compare-1.2 handoff-compare-1.3 handoff-compare-1.4 handoff-corners
-handoff: handoff-1.1 handoff-1.2 handoff-1.4
-handoff-compare: handoff-compare-1.1 handoff-compare-1.2 handoff-compare-1.4
+.PHONY: handoff handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.5 handoff-package handoff-compare handoff-compare-1.1 \
+	handoff-compare-1.2 handoff-compare-1.3 handoff-compare-1.4 handoff-compare-1.5 handoff-release-1.4 \
+	handoff-compare-release-1.4
+handoff: handoff-1.5
+handoff-compare: handoff-compare-1.5
+
+# Release 1.4's three packages, as released.
+handoff-release-1.4: handoff-1.1 handoff-1.2 handoff-1.4
+handoff-compare-release-1.4: handoff-compare-1.1 handoff-compare-1.2 handoff-compare-1.4
 
 # One layout after the other, even under -j, since each session takes four
 # threads.
-.NOTPARALLEL: handoff handoff-compare
+.NOTPARALLEL: handoff handoff-compare handoff-1.5 handoff-compare-1.5 handoff-release-1.4 handoff-compare-release-1.4
 
 handoff-package: $(HANDOFF_MANIFEST)
 handoff-corners: $(HANDOFF_COMPARE_CORNERS:%=handoff-compare-%) $(HANDOFF_COMPARE_CORNERS:%=handoff-shift-compare-%)
@@ -312,3 +336,13 @@ handoff-1.4:
 
 handoff-compare-1.4:
 	+$(HANDOFF_ECO2) handoff-corners
+
+handoff-1.5:
+	+$(HANDOFF_ECO3) handoff-package
+	+$(HANDOFF_100_ECO3) handoff-package
+	+$(HANDOFF_COMPACT_ECO3) handoff-package
+
+handoff-compare-1.5:
+	+$(HANDOFF_ECO3) handoff-corners
+	+$(HANDOFF_100_ECO3) handoff-corners
+	+$(HANDOFF_COMPACT_ECO3) handoff-corners

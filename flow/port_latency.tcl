@@ -8,6 +8,9 @@ if {![dict exists $corner_libraries $corner]} {
 }
 set library [dict get $corner_libraries $corner]
 set database $layout_dir/eco/$design(top).odb
+if {[info exists ::env(LATENCY_DB)] && $::env(LATENCY_DB) ne ""} {
+    set database $::env(LATENCY_DB)
+}
 
 # LIBRARIES
 # One corner a session. The SRAMs have a typical view only, which stands in
