@@ -83,8 +83,9 @@ sky130 (``csb`` and ``web`` are active low, ``wmask`` has one bit a byte):
      - Port 1
    * - capture
      - ``csb0 = !en``, ``web0 = !we``, ``wmask0 = 1111``
-     - ``clk1 = 0``, ``csb1 = 1``, ``addr1 = 0``. The port gets no clock,
-       because its pins face the core edge.
+     - ``clk1 = 1`` from release 1.5 (0 in releases 1.0 to 1.4),
+       ``csb1 = 1``, ``addr1 = 0``. The port gets no clock net, because its
+       pins face the core edge (see Port control).
    * - bank, plane
      - ``csb0 = !wr_en``, ``web0 = 0``, ``wmask0 = 1111``
      - ``csb1 = !rd_en``, ``addr1 = rd_addr``
@@ -143,6 +144,50 @@ and its macro pin.
 
 Supply pins are not connected in the RTL. The flow joins them (sky130
 ``vccd1``/``vssd1``, IHP ``VDD``/``VSS``/``VDDARRAY``).
+
+Port control
+~~~~~~~~~~~~
+
+Each port of a sky130 macro has a control block of its own, the same in all
+three macros: ``control_logic_rw`` for port 0 and ``control_logic_r`` for
+port 1 (the sky130 SRAM macros' SPICE netlists, for example that of
+sky130_sram_2kbyte_1rw1r_32x512_8, subcircuits control_logic_rw and
+control_logic_r).
+
+* A flip-flop on the port's buffered clock takes ``csb`` at the rising edge,
+  and on port 0 ``web`` as well. Its inverted output ``cs`` is 1 when the
+  port was selected at that edge. The port's address registers are clocked
+  at the same edge.
+* The word-line enable ``wl_en`` is ``cs`` while the clock is low, and 0
+  while it is high. It gates every word line of the port's row decoder and
+  the port's replica word line.
+* The sense enable ``s_en`` is ``wl_en`` once the replica bit line has
+  fallen through a delay chain (on port 0 only in a read). Port 0's write
+  enable is ``wl_en`` in a write, until that same point.
+* The bit-line precharge (``p_en_bar`` low) runs only while the clock is
+  high and ``cs`` is 1, until the replica bit line is high again. With the
+  clock low, or ``cs`` at 0, the port's bit lines are left as they are.
+
+A port therefore acts in the low half of a cycle whose rising edge found it
+selected. If its clock stops low after such an edge, the addressed row keeps
+its word line open on that port, without precharge, until the next rising
+edge.
+
+The capture macro's port 1 is unused. In releases 1.0 to 1.4 its ``clk1`` is
+tied at 0, so it never sees an edge and its select flip-flop keeps its
+power-up state. If that state is selected (``csb`` held as 0, ``cs`` at 1),
+``wl_en`` of port 1 is 1 for as long as the chip is powered. One row, set by
+the power-up state of the port's row address register (``addr1[8:2]``), then
+has its port 1 word line open, and port 1's bit lines are never precharged
+and follow that row's old data. A row of the 512x32 macro holds four words
+(``addr[1:0]`` selects the column), so that is four capture slots, and a
+sample written to one of them through port 0 can be lost. The kit's Verilog
+model acts only on clock edges, so no simulation shows it.
+
+From release 1.5 (ECO 3) ``clk1`` is tied at 1. The port's inverted clock is
+then 0, so its ``wl_en`` and ``s_en`` are 0 whatever its select and address
+registers hold. ``csb1`` and ``addr1`` stay tied. The IHP capture macro is
+single-port, so the IHP reference does not change.
 
 Preamble layout
 ~~~~~~~~~~~~~~~

@@ -11,7 +11,9 @@ more faults (F1 to F7), one of which changed the floorplan and one the
 constraints and placement. The plan of ECO 1 had a review of its own (E1 to
 E4), and so had the plans of the 100 MHz grade (G1 to G4) and of the compact
 derivative (C1 to C4), and so had the spare cells and ECO 2 (M1 to M4, with
-M5 and M6 from our own work). The tables keep
+M5 and M6 from our own work), and ECO 3 (T1 to T3). The fault that ECO 3
+fixes, L1, was found by the review of the low-power revision's plan. The
+tables keep
 each fault, its fix and what
 covers it. Bench runs are named as in the testbench's
 run list, and each figure names the run that gave it. What is still open is
@@ -753,6 +755,110 @@ Our own work on ECO 2 found two more points.
      - Extra bench run held_realrate, which sees the hold and clears it
        before its channel-rate window.
 
+ECO 3: capture macro's unused port
+----------------------------------
+
+Release 1.5 ties the capture macro's unused ``clk1`` at 1 in place of 0, by
+metal only on ECO 1, g3 and ECO 2's layout (plan, section ECO 3). The fault
+that it fixes was found by the review of the plan of the low-power revision
+of the 80 MHz grade (release 1.6), against the kit's macro netlist, and is
+entered here as L1. ECO 3's plan was then read against the requirements, the
+whole plan, the released project and the kit's macro netlist, LEF and
+Liberty, and no flow was run for either review.
+
+That review found these points sound. With ``clk1`` low and the select
+flip-flop powered up selected, the port's word-line enable is 1 and its
+precharge off. With ``clk1`` at 1, the word-line and sense enables are 0
+whatever the select and address registers hold. The library has one tie
+cell, with both outputs side by side, and after the flow's tie fan-out
+repair each tie cell drives one pin, so its other output is free. ``clk1``
+has no antenna gate area. The base layers, equivalence, timing and power are
+unchanged, no other macro port is on a gated or separate clock, and the IHP
+reference is not affected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - high
+     - Each port of a macro registers ``csb`` at its own clock, and its word
+       line is enabled while that clock is low and the port was selected at
+       the last edge, with the port's bit-line precharge off (the sky130
+       SRAM macros' SPICE netlists, subcircuits control_logic_rw and
+       control_logic_r). A port clock gate enabled by the select alone stops
+       the clock low right after a selected edge. A bank read at E1 then
+       leaves its row open on port 1 through the drain, and port 0 writes
+       that row at E8 against port 1's bit lines, which are not precharged.
+       The plane (hypothesis 0 writes every lag after the last read of
+       hypothesis 7) and the preamble (a reload writes where port 1 rests)
+       fail the same way. No simulation model shows it. The capture macro's
+       port 1, tied with ``clk1`` at 0 since r12, never sees an edge and
+       keeps its power-up select for ever, a latent fault of every released
+       layout.
+     - Each port clock gate also opens for the edge after every selected
+       edge, and while the core reset is active. The capture macro's
+       ``clk1`` is tied at 1. The released layouts get the tie first, by
+       the metal-only ECO 3 of release 1.5.
+     - The tie: the project's SRAM clock check
+       (``scripts/check_sram_clocks.py``; ``make eco3-check-sram-clocks``,
+       ``grade-eco3-check-sram-clocks`` and
+       ``compact-eco3-check-sram-clocks``), which requires every SRAM clock
+       pin of each ECO 3 layout's final netlist to be on a ``clk`` tree net
+       or tied high. Its bad input is release 1.4's netlists. The clock
+       gates: not covered in this release. They belong to the low-power
+       revision (release 1.6), which is not built yet.
+   * - T1
+     - medium
+     - The plan let the top stop ``clk`` after an edge at which no port is
+       selected. With ``clk`` stopped alone and ``csr_clk`` running, a
+       PREAMBLE write with ENABLE and BUSY at 0 is answered OKAY from
+       ``csr_clk`` registers and never reaches the macro on ``clk``, so the
+       coefficient is lost without an error. Each byte's write enable is
+       held for one ``csr_clk`` cycle, so the macro takes byte 3 at two
+       ``clk`` edges, the second of them the edge that raises BVALID.
+     - ``clk`` and ``csr_clk`` stop and start together, in every release.
+     - The integration notes (Clocks, Stopping the clocks) and the interface
+       note's Clocks section, read against the preamble write sequence of
+       ``rtl/rapd_csr.sv``.
+   * - T2
+     - low
+     - After ECO 3 every used SRAM port is on the ungated ``clk``, so a
+       stopped ``clk`` stops every port of a macro together and no row can
+       be written against an open word line. The plan's rule that no port
+       be selected at the last edge guarded against nothing, and it forbade
+       stopping ``clk`` in mid-stream, since capture port 0 is selected
+       whenever a sample lands.
+     - The rule is dropped. ``clk`` may stop low or high at any edge,
+       together with ``csr_clk``, on the layouts of release 1.5. Releases
+       1.0 to 1.4 carry the open word line of the capture macro.
+     - The integration notes (Clocks, Stopping the clocks) and the interface
+       note's Clocks section, read against the preamble write sequence of
+       ``rtl/rapd_csr.sv``.
+   * - T3
+     - low
+     - Moving ``clk1`` to a new net driven from the tie cell's high output
+       leaves the old net's wire as a stub or removes it, so two nets
+       change against a goal of one.
+     - The tie net keeps its name and its wire to the pin. Only its driver
+       moves, from the LO to the HI output of the same tie cell, and only
+       the pin access at the tie cell is routed again. Each configuration
+       names that net in its goal.
+     - Sign-off's frozen check of ``rapd_eco3``, ``rapd_100_eco3`` and
+       ``rapd_compact_eco3``, whose goal allows at most one rerouted net,
+       the tie net named in the configuration. The stage itself, which
+       fails unless every other net, cell and fill shape is unchanged and
+       the net's wire outside the tie cell is kept, with its report
+       ``eco3.rpt``. The project's rerouting check
+       (``scripts/check_rerouted.py``, ``make eco3-check-rerouted`` and its
+       grade and derivative forms), which compares each routed DEF with its
+       base's and fails on ECO 2's DEF against b3's.
+
 Open
 ----
 
@@ -790,6 +896,14 @@ Open
   the plan's aim of 3.0 ns and 0.29 ns later than r12's. The clock gate
   copies that the tree stage adds are proved by sign-off's equiv and rtl
   checks; the project's own equivalence check leaves them undecided.
+* L1: the clock-gate part of the finding is not covered in this release. It
+  belongs to the low-power revision (release 1.6), which is not built yet.
+  The tie is held by the SRAM clock check on the netlist only. No bench or
+  gate-level run can show the open word line, since the kit's Verilog model
+  acts only on clock edges, and the macro's SPICE netlist was read but not
+  simulated.
+* T1 and T2: the clock rules rest on the documents and the RTL. No bench run
+  stops a clock.
 
 Checked and found sound
 -----------------------

@@ -641,6 +641,34 @@ the clock pin lies near the west end of the north edge and the FFT engine's
 single gate serves 1,194 registers across the north band and down to the
 bank pins.
 
+Stopping the clocks
+~~~~~~~~~~~~~~~~~~~
+
+The top may stop the clocks, but ``clk`` and ``csr_clk`` must stop and
+start together, with their edges aligned as before. This holds for every
+release. The register block answers a PREAMBLE write from ``csr_clk``
+registers, while the preamble memory, on ``clk``, stores the bytes. Each
+byte's write enable is a ``csr_clk`` register held for one ``csr_clk``
+cycle, so the memory takes the byte at two ``clk`` edges, and byte 3 is
+taken the second time at the edge that raises BVALID (``rtl/rapd_csr.sv``).
+With ``clk`` stopped and ``csr_clk`` running, a PREAMBLE write with ENABLE
+and BUSY at 0 is answered OKAY and never reaches the memory, so the
+coefficient is lost without an error. On the compact derivative with ECO 2
+a STATUS write that clears STREAM_HELD is lost the same way, because the
+clear acts at a ``clk`` edge.
+
+Every used port of every SRAM is clocked by ``clk`` without a gate. A port
+acts while its clock is low after a rising edge at which it was selected,
+and a clock that stops low keeps that row's word line open, without
+precharge, until the next rising edge (Memory and clock cell map, Port
+control). A stopped ``clk`` stops every port of a macro together, so no port
+can write a row while another port holds it open. With ECO 3, which ties the
+capture macro's unused port inactive, ``clk`` may therefore stop low or high
+at any edge, in mid-stream too, and no SRAM port has to be deselected
+first. This holds for the layouts of release 1.5. Releases 1.0 to 1.4 carry
+the open word line of that unused port, which does not depend on the clocks
+(RAPD releases, section Open word line of the capture macro).
+
 Port budgets
 ------------
 

@@ -135,19 +135,19 @@ channel's sample rate and ``csr_clk`` at half the frequency of ``clk``.
      - sample rate
      - shift and capture
    * - 80 MHz
-     - 1.0, 1.1
+     - 1.0, 1.1, 1.5
      - 80 MHz (12.5 ns)
      - 40 MHz (25 ns)
      - 250 kS/s
      - 25 MHz (40 ns)
    * - 100 MHz
-     - 1.2
+     - 1.2, 1.5
      - 100 MHz (10 ns)
      - 50 MHz (20 ns)
      - 312.5 kS/s
      - 25 MHz (40 ns)
    * - compact derivative
-     - 1.3, 1.4
+     - 1.3, 1.4, 1.5
      - 80 MHz (12.5 ns)
      - 40 MHz (25 ns)
      - 250 kS/s
@@ -165,6 +165,25 @@ the derivative, cycle for cycle. Every time in this note is given in cycles of `
 ``clk`` cycles of a window (see Records) take 1,024 us at 80 MHz and
 819.2 us at 100 MHz, which is the time that 256 samples take at the
 grade's sample rate.
+
+Stopping the clocks
+~~~~~~~~~~~~~~~~~~~
+
+``clk`` and ``csr_clk`` stop and start together, and start again with their
+edges aligned as before. Stopping ``clk`` alone while ``csr_clk`` runs is not
+supported. A PREAMBLE write is answered on ``csr_clk`` but stored at ``clk``
+edges. Each byte's write enable is held for one ``csr_clk`` cycle, so the
+memory takes the byte at two ``clk`` edges, and the second edge of byte 3 is
+the edge that raises BVALID. With ``clk`` stopped alone, a PREAMBLE write
+with ENABLE and BUSY at 0 is answered OKAY and leaves the memory unchanged.
+In the same way a STATUS write that clears STREAM_HELD is answered OKAY and
+clears nothing, since the clear acts at a ``clk`` edge (see Stream-held
+status).
+
+In release 1.5, with both clocks stopped together, ``clk`` may stop low or
+high at any edge, in the middle of a stream included. Releases 1.0 to 1.4
+can lose capture samples whatever the clocks do (RAPD releases, section
+Open word line of the capture macro).
 
 Sample input
 ------------

@@ -1683,3 +1683,91 @@ Hold on the clear: the clear leaves ``csr_clk`` about 2.5 ns before the
 capture's leaves at ss and about 0.9 ns before them at ff, so the stage puts
 spare delay cells in front of its loads until the estimated hold slack at ff
 is 0.15 ns.
+
+ECO 3: capture macro's unused port
+----------------------------------
+
+Every layout from r12 to release 1.4 ties port 1 of the capture macro, which
+the design does not use, with ``clk1`` at 0, ``csb1`` at 1 and ``addr1`` at
+0. That tie can leave one row of the capture memory open on port 1 for as
+long as the chip is powered. Release 1.5 ties ``clk1`` at 1 instead, as
+ECO 3, by metal only on each layout that it ships: ECO 1 (80 MHz grade), g3
+(100 MHz grade) and ECO 2's layout (compact derivative).
+
+Port control
+~~~~~~~~~~~~
+
+Each port of the sky130 macros has its own control block, ``control_logic_rw``
+for port 0 and ``control_logic_r`` for port 1 (the sky130 SRAM macros' SPICE
+netlist of sky130_sram_2kbyte_1rw1r_32x512_8, subcircuits control_logic_rw
+and control_logic_r, and the same blocks in the other two macros). A
+flip-flop on the port's clock takes ``csb`` at the rising edge, and the
+address registers take ``addr`` at the same edge. While the clock is low and
+that flip-flop holds the port selected, the port's word-line enable is 1,
+and the sense enable follows once the replica bit line has fallen. The
+bit-line precharge runs only while the clock is high and the port is
+selected. The cell map gives the detail (section Port control).
+
+Failing case
+~~~~~~~~~~~~
+
+Port 1 of the capture macro never sees a clock edge, so its select
+flip-flop keeps its power-up state. On a chip and a power-up where that
+state selects the port, one row, at the power-up state of the port's row
+address register, has its port 1 word line enabled for ever, and port 1's
+bit lines are never precharged. The row holds four words of the 512x32
+macro, which are four capture slots. A sample that port 0 writes there is
+written against port 1's bit lines, which are left at the row's old data,
+and can be lost. No simulation model shows it, because the kit's Verilog
+model acts only on clock edges. The release note gives what the top would
+see (RAPD releases, section Open word line of the capture macro).
+
+Fix
+~~~
+
+``clk1`` is tied at 1. The port's inverted clock is then 0, so its word-line
+and sense enables are 0 whatever its select and address registers hold.
+``csb1`` and ``addr1`` stay tied at 1 and 0. The IHP capture macro is
+single-port, so the IHP reference does not change.
+
+With this tie every SRAM port is either on the ungated ``clk`` or held
+inactive, so a stopped ``clk`` stops every used port of a macro together,
+and no row can be written against another port's open word line. ``clk``
+may then stop low or high at any edge, together with ``csr_clk`` (interface
+note, Clocks).
+
+Layout change and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The RTL change is ``eco/eco3_rtl.patch`` (``.clk1 (1'b1)`` in the sky130
+  capture wrapper). Make applies it on top of ECO 1's patches for the two
+  grades (``build/rapd_eco3/src``) and on top of ECO 1's and ECO 2's for the
+  derivative (``build/rapd_compact_eco3/src``).
+* The stage ``flow/eco3.tcl`` runs on ECO 1's routed database
+  (``build/rapd_eco1``), g3's (``build/rapd_100/eco``) and ECO 2's
+  (``build/rapd_compact_eco2/eco``) and writes ``build/rapd_eco3``,
+  ``build/rapd_100_eco3`` and ``build/rapd_compact_eco3``. It finds the net
+  of ``u_capture_ram.u_macro/clk1`` by query, requires that pin to be its
+  one load, and moves its driver from the LO output of its
+  ``sky130_fd_sc_hd__conb_1`` to the same cell's HI output. The net keeps
+  its name and its wire to the pin. Only the pin access at LO is removed,
+  and the access to HI is routed incrementally. The stage writes
+  ``eco3.rpt`` in its layout folder.
+* Each configuration (``rapd_eco3``, ``rapd_100_eco3``,
+  ``rapd_compact_eco3``) includes the locked limits of its layout, keeps its
+  modes and goals, and holds a ``[frozen]`` table against its base's routed
+  DEF (base layers, ports, pins, pin order, outline). Its own goals allow
+  one rerouted net, the tie net, which the configuration names before the
+  run, and no cell added, removed, resized or moved. Setup and hold must stay
+  within 10 ps and power within 0.01 mW of the base's sign-off figures (run
+  so7 for ECO 1, so8 for g3 and so12 for ECO 2). Sign-off's equivalence
+  proves each ECO netlist against its patched RTL.
+* The project's SRAM clock check (``scripts/check_sram_clocks.py``, make
+  targets ``eco3-check-sram-clocks``, ``grade-eco3-check-sram-clocks`` and
+  ``compact-eco3-check-sram-clocks``) requires every SRAM clock pin of the
+  final netlist to be on a ``clk`` tree net or tied high. Its bad input is
+  release 1.4's netlists, in which ``clk1`` is tied low.
+
+No bench run can see ECO 3, since no model of the macro shows the open word
+line. Function and bench are those of each base, and the goals hold its
+timing and power.

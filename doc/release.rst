@@ -5,7 +5,55 @@ Open points
 -----------
 
 These points are open, or are known weaknesses of the released layouts. No
-check fails on any of them.
+check fails on any of them, except the SRAM clock check of release 1.5,
+whose bad input is release 1.4's layouts (first point below).
+
+Open word line of the capture macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.4 tie the capture macro's unused port 1 with ``clk1`` at
+0, ``csb1`` at 1 and ``addr1`` at 0. Every layout of those releases carries
+it: r12 in 1.0, r12 with ECO 1 in 1.1, ECO 1 and the 100 MHz grade g3 in
+1.2, those and the compact derivative d3 in 1.3, and ECO 1, g3, the
+derivative's base b3 and ECO 2 in 1.4.
+
+Port 1 never sees a clock edge, so its select flip-flop keeps the state it
+powered up in (Memory and clock cell map, Port control). Where that state
+selects the port, port 1's word line of one row is open for as long as the
+chip is powered, and port 1's bit lines are never precharged. The row is
+the power-up state ``r`` of port 1's row address register (``addr1[8:2]``)
+and holds four words, capture slots 4r to 4r + 3. A sample that the
+capture writes into one of them through port 0 can be lost, and the slot
+then keeps its old contents or a mix of old and new bits.
+
+* The capture writes sample ``n`` into slot ``n`` mod 512, and the window
+  load reads each slot back for two windows. On an affected power-up every
+  window can hold up to four wrong samples of 512, always at the same four
+  slots. A wrong sample holds an older sample of its slot, the power-up
+  contents, or a mix of either with the new sample.
+* The top sees records that can differ from those of an intact memory in
+  amplitude and phase, and a packet near the threshold can be reported or
+  missed. The block flags no error.
+* Whether the flip-flop powers up selected, and which row is open, can
+  change from one chip to another and from one power-up to the next, and
+  stays so for the whole time the chip is powered. No reset, register write
+  or scan test reaches port 1's registers.
+* Scan cannot show it, because the macro's registers are on no chain and
+  port 1 sees no clock in any mode. The simulation models cannot show it
+  either. The kit's Verilog model acts only on clock edges and the Liberty
+  view is a timing model, so the testbench, sign-off's gate-level runs and
+  the IHP comparison pass on these layouts.
+* A functional test that writes the capture memory through the stream and
+  reads it back through the records sees, on an affected power-up,
+  mismatches at the same four slots until the next power-up. Only bits that
+  differ from a slot's old contents can be lost, so the test's samples must
+  change from one pass over a slot to the next. One passing run does not
+  clear a chip, so the test is repeated over several power-ups.
+
+Release 1.5 fixes it. ECO 3 ties ``clk1`` at 1 on ECO 1, g3 and ECO 2 by
+metal only (plan, section ECO 3), and the project's SRAM clock check holds
+every SRAM clock pin of its layouts on a ``clk`` tree net or tied high. The
+layouts of releases 1.0 to 1.4 stay as released.
 
 Bench runs of ECO 2
 ~~~~~~~~~~~~~~~~~~~
