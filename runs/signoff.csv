@@ -67,6 +67,23 @@ rapd_compact_eco2,setup_slack_ns,1.21941
 rapd_compact_eco2,synth_cells,21557
 rapd_compact_eco2,timed_endpoints,26516
 rapd_compact_eco2,wire_length_um,2.51263e+06
+rapd_compact_eco3,bench_iteration_cycles,16578
+rapd_compact_eco3,bench_slverr_fall_first_edge,3
+rapd_compact_eco3,bench_slverr_rise_last_edge,2
+rapd_compact_eco3,bench_window_cycles,67666
+rapd_compact_eco3,cell_area_um2,322996
+rapd_compact_eco3,core_area_um2,3.08901e+06
+rapd_compact_eco3,die_area_um2,3.1883e+06
+rapd_compact_eco3,excepted_endpoints,1228
+rapd_compact_eco3,exceptions,5
+rapd_compact_eco3,hold_slack_ns,0.110151
+rapd_compact_eco3,max_delays_ns,12.5
+rapd_compact_eco3,period_ns,12.5
+rapd_compact_eco3,power_mw,80.4112
+rapd_compact_eco3,setup_slack_ns,1.21941
+rapd_compact_eco3,synth_cells,21557
+rapd_compact_eco3,timed_endpoints,26516
+rapd_compact_eco3,wire_length_um,2.51263e+06
 rapd_eco1,bench_iteration_cycles,16578
 rapd_eco1,bench_slverr_fall_first_edge,3
 rapd_eco1,bench_slverr_rise_last_edge,2
@@ -84,3 +101,20 @@ rapd_eco1,setup_slack_ns,1.86845
 rapd_eco1,synth_cells,21516
 rapd_eco1,timed_endpoints,26451
 rapd_eco1,wire_length_um,2.06722e+06
+rapd_eco3,bench_iteration_cycles,16578
+rapd_eco3,bench_slverr_fall_first_edge,3
+rapd_eco3,bench_slverr_rise_last_edge,2
+rapd_eco3,bench_window_cycles,67666
+rapd_eco3,cell_area_um2,306959
+rapd_eco3,core_area_um2,3.90126e+06
+rapd_eco3,die_area_um2,4.00723e+06
+rapd_eco3,excepted_endpoints,1224
+rapd_eco3,exceptions,5
+rapd_eco3,hold_slack_ns,0.10535
+rapd_eco3,max_delays_ns,12.5
+rapd_eco3,period_ns,12.5
+rapd_eco3,power_mw,74.2477
+rapd_eco3,setup_slack_ns,1.86845
+rapd_eco3,synth_cells,21516
+rapd_eco3,timed_endpoints,26451
+rapd_eco3,wire_length_um,2.06722e+06
