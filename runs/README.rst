@@ -260,6 +260,15 @@ of 3,901,257 um2.
      - not run (incremental route)
      - 0
      - as b3 (so12)
+   * - e3
+     - 69e0c95
+     - ECO 3 on the routed databases of ECO 1, g3 and m1, metal only; one tie net each
+     - as each base
+     - 0
+     - as each base
+     - not run (incremental route)
+     - 0
+     - as each base (so13, so14, so15)
 
 The trials that led to r12 are listed in their records: placement trials t0 and tA to tH
 in p12, clock tree trials c0 to c17 in c12, and the setup margin trials s1 and s2, which
@@ -366,6 +375,9 @@ Records
    * - m1, so12
      - `m1.rst <m1.rst>`_
      - ECO 2 by metal only on b3: 30 spare cells, the search by function and the transition repair with spare buffers
+   * - e3, so13 to so15
+     - `eco3.rst <eco3.rst>`_
+     - ECO 3 by metal only on ECO 1, g3 and m1: the capture macro's ``clk1`` moved to its tie cell's HI output
 
 Whole sign-off runs
 -------------------
@@ -526,6 +538,24 @@ Whole sign-off runs
      - 0.030%, 0.038%, 0.030%, 0.030%
      - 0
      - `release.rst <release.rst>`_
+   * - so13
+     - e3 on m1 (``rapd_compact_eco3``)
+     - ca9712b
+     - PASS, without the release bars, recorded
+     - +1.219
+     - +0.110
+     - 0.030%
+     - 0
+     - `eco3.rst <eco3.rst>`_
+   * - so14, so15
+     - e3 on ECO 1 and on g3 (``rapd_eco3``, ``rapd_100_eco3``)
+     - 4a6c590
+     - PARTIAL (the checks that give the recorded figures), recorded
+     - +1.868, +0.472
+     - +0.105, +0.099
+     - not run
+     - not run
+     - `eco3.rst <eco3.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.

@@ -33,6 +33,23 @@ rapd_100,setup_slack_ns,0.471816
 rapd_100,synth_cells,23115
 rapd_100,timed_endpoints,26454
 rapd_100,wire_length_um,2.12096e+06
+rapd_100_eco3,bench_iteration_cycles,16578
+rapd_100_eco3,bench_slverr_fall_first_edge,3
+rapd_100_eco3,bench_slverr_rise_last_edge,2
+rapd_100_eco3,bench_window_cycles,67666
+rapd_100_eco3,cell_area_um2,304113
+rapd_100_eco3,core_area_um2,3.90126e+06
+rapd_100_eco3,die_area_um2,4.00723e+06
+rapd_100_eco3,excepted_endpoints,1230
+rapd_100_eco3,exceptions,5
+rapd_100_eco3,hold_slack_ns,0.098605
+rapd_100_eco3,max_delays_ns,10
+rapd_100_eco3,period_ns,10
+rapd_100_eco3,power_mw,92.554
+rapd_100_eco3,setup_slack_ns,0.471816
+rapd_100_eco3,synth_cells,23115
+rapd_100_eco3,timed_endpoints,26454
+rapd_100_eco3,wire_length_um,2.12096e+06
 rapd_compact,bench_iteration_cycles,16578
 rapd_compact,bench_slverr_fall_first_edge,3
 rapd_compact,bench_slverr_rise_last_edge,2
