@@ -556,6 +556,15 @@ Whole sign-off runs
      - not run
      - not run
      - `eco3.rst <eco3.rst>`_
+   * - release 1.5
+     - r12, e1, g3, b3, m1 and e3 on e1, g3 and m1, rebuilt by ``make signoff`` on a clean checkout
+     - d4e01f7
+     - PASS with the release bars for rapd_eco3, rapd_100_eco3 and rapd_compact_eco3, record within 2%, own checks pass on all three
+     - +1.868, +0.472, +1.219
+     - +0.105, +0.099, +0.110
+     - 0.030%, 0.038%, 0.030%
+     - 0
+     - `release.rst <release.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.

@@ -1,6 +1,110 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+A clean clone of commit d4e01f7, with no ``build/`` folder, beside the specification's
+lock, ran ``make signoff SIGNOFF_JOBS=10``, then ``make handoff`` and ``make
+handoff-compare``, with an empty ``HOME``. Synthesis and the layout stages ran on their
+default four threads. All three targets passed, in 190 minutes together (11:30 to 14:40
+UTC on 2026-12-22): ``make signoff`` took 176 minutes, of which the layouts from
+synthesis to GDS took 17, the three sign-offs one after the other 121 (44, 44 and 33,
+each ending with the DRC deck) and the project's own checks on the three layouts 38;
+``make handoff`` took 3 minutes and ``make handoff-compare`` 2. The test command ran
+beside it during the own checks. Commits after d4e01f7 change only documents.
+
+``make signoff`` rebuilt r12, the ECO 1 stage on it, the 100 MHz grade (layout g3), the
+compact derivative's base with spare cells (layout b3) and ECO 2 on it (layout m1) from
+synthesis, patched the three ECO 3 copies and synthesized them, and ran ECO 3's stage on
+ECO 1, g3 and ECO 2 (layout e3). All three configurations passed with the release bars,
+with the 19 recorded figures of each within 2% of ``runs/signoff.csv``; every figure
+printed equals that of so7 (``rapd_eco3``), so8 (``rapd_100_eco3``) and so12
+(``rapd_compact_eco3``) to its last digit::
+
+   signoff 1.6d: rapd_eco3 (block, sky130hd)
+   PASS  lock         2 of 2 items passed, 3 s
+   PASS  frozen       5 of 5 items passed, 375 s
+   PASS  slack        66 of 66 items passed, 399 s
+   PASS  lvs          12 of 12 items passed, 1609 s
+   PASS  drc          3 of 3 items passed, 2654 s
+   PASS  goals        15 of 15 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=21516 ... power_mw=74.248 ... setup_slack_ns=1.8684 hold_slack_ns=0.10535 ...
+   SIGNOFF PASS rapd_eco3: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff 1.6d: rapd_100_eco3 (block, sky130hd)
+   PASS  frozen       5 of 5 items passed, 403 s
+   PASS  drc          3 of 3 items passed, 2617 s
+   PASS  goals        26 of 26 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=23115 ... power_mw=92.554 ... setup_slack_ns=0.47182 hold_slack_ns=0.098605 ...
+   SIGNOFF PASS rapd_100_eco3: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff 1.6d: rapd_compact_eco3 (block, sky130hd)
+   PASS  frozen       5 of 5 items passed, 286 s
+   PASS  drc          3 of 3 items passed, 1957 s
+   PASS  goals        21 of 21 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=21557 ... power_mw=80.411 ... setup_slack_ns=1.2194 hold_slack_ns=0.11015 ...
+   SIGNOFF PASS rapd_compact_eco3: 31 passed; not applicable: rebuilt, levels, faults
+
+Each configuration's ``[frozen]`` items (base layers, ports, pins, pin order, outline)
+found no change against its base's routed DEF, and its goals passed: no cell added,
+removed, resized or moved, one net rerouted, the tie net named in the configuration,
+and setup, hold and power equal to the base's.
+
+The project's own checks passed on all three layouts, each planted fault caught; among
+them, on the three ECO 3 netlists and DEFs::
+
+   SRAM CLOCKS PASS build/rapd_eco3/rapd.v: 14 clock pins, 13 on the clk tree, 1 tied high
+   SRAM CLOCKS FAULTS ALL CAUGHT
+   REROUTED PASS: only net24770 differs from the base
+   SRAM CLOCKS PASS build/rapd_100_eco3/rapd.v: 14 clock pins, 13 on the clk tree, 1 tied high
+   REROUTED PASS: only net23402 differs from the base
+   LATENCY CHECK PASS
+   SRAM CLOCKS PASS build/rapd_compact_eco3/rapd.v: 14 clock pins, 13 on the clk tree, 1 tied high
+   REROUTED PASS: only net29306 differs from the base
+
+and the structure, scan shift with the SRAM select watch (13 selects at 1 at 1,484
+edges on both grades, 1,487 on the derivative), four-state, floorplan, IHP record (55
+records of the 12 runs on each, 15 of ECO 2's 7 extra runs on the derivative) and IHP
+enable checks, as in release 1.4's run. The grade's latency check compares the ECO 3
+layout's arrivals with r12's.
+
+``make handoff`` wrote the three packages, each after its view check passed::
+
+   build/rapd_eco3/handoff/manifest.tsv: 80 MHz, release 1.5, 38 files, 294.9 MB, commit d4e01f71d64bca186d9577853bdbf88144c0b637
+   build/rapd_100_eco3/handoff/manifest.tsv: 100 MHz, release 1.5, 38 files, 308.4 MB, commit d4e01f71d64bca186d9577853bdbf88144c0b637
+   build/rapd_compact_eco3/handoff/manifest.tsv: 80 MHz, release 1.5, 38 files, 294.8 MB, commit d4e01f71d64bca186d9577853bdbf88144c0b637
+
+``make handoff-compare`` compared each package's functional and shift views with flat
+timing of its layout at every corner, without derate, and every comparison passed, for
+each of the three packages::
+
+   ss_100C_1v60: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   tt_025C_1v80: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   ff_n40C_1v95: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   shift ss_100C_1v60: PASS  444 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   shift tt_025C_1v80: PASS  444 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   shift ff_n40C_1v95: PASS  444 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+
+The rebuilt netlists and DEFs of r12, ECO 1, g3, b3 and ECO 2 have the SHA-256 given in
+Release 1.2 and Release 1.4 below, all eleven files byte for byte, so the release 1.4
+layouts under ECO 3 are the released ones. ``make signoff-1.4`` itself was not run for
+this release. The SHA-256 of the ECO 3 layouts::
+
+   d17697c93f084434411d7bd62b140cdd03c3925a58ad70ea4783ff0f9a4dc8f3  build/rapd_eco3/rapd.def
+   57964548638a0249017a06777be0a90d0053dd3fd5608bae4e6438f2c9b9472b  build/rapd_eco3/rapd.v
+   61d42504e8847c1524bb9c363188b667d1d7792b6af475ca0748e68174aec36e  build/rapd_100_eco3/rapd.def
+   9724b8d71783a5218c66bd2ceb83198e366aac641c6772d13d553d1f4e3bd9de  build/rapd_100_eco3/rapd.v
+   ec10a6b5d54aa6311a466e28b2f93b9b68f2acc8765318fad5439543e89316c3  build/rapd_compact_eco3/rapd.def
+   52b5cd130743f3f42fdff752d71bb3793ffac4b929b6d2f339f725c6f7602451  build/rapd_compact_eco3/rapd.v
+
+Not run here: ``make signoff-1.4``, ``make signoff-1.3``, and the project's equivalence of
+the derivative's gate copies (``make compact-equivalence``), which ends undecided (run
+record d3).
+
 Release 1.4
 -----------
 
