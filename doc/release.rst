@@ -300,7 +300,11 @@ Run times
 
 The bench's twelve runs take 40 s, at sign-off's guide.
 
-The test command (``make ci``) took 16 minutes 34 seconds on a clean clone
+The test command (``make ci``) took 15 minutes 26 seconds on a clean clone
+of commit d4e01f7 with an empty ``HOME``, while release 1.5's release run
+ran its own checks beside it; ECO 3's patch on each copy and the three ECO 3
+configurations' lock and design checks run beside ECO 1's and the grade's
+benches. It took 16 minutes 34 seconds on a clean clone
 of commit d5c1d36 with an empty ``HOME``, while release 1.4's release run
 shared the machine, within its 20-minute aim by under 3.5 minutes, and 15
 minutes 20 seconds on a clean clone of commit 3198fbd while a whole sign-off
@@ -329,6 +333,101 @@ the bank model check, then the lock, design and bench checks of ECO 1 and of
 the 100 MHz grade on the patched copy, four jobs each, beside the grade's
 synthesis, layout through placement, equivalence of the placed netlist, early
 sign-off and floorplan check.
+
+Release 1.5
+-----------
+
+Release 1.5 of ``rapd`` fixes the open word line of the capture macro's
+unused port (Open points, first point) on every layout that release 1.4
+ships. ECO 3 ties the port's clock ``clk1`` high instead of low, by metal
+only, on ECO 1 (80 MHz grade), g3 (100 MHz grade) and ECO 2 (compact
+derivative). Function, timing, power, outline and pins stay those of
+release 1.4's layouts. The release run on a clean clone of commit d4e01f7
+gave SIGNOFF PASS with the release bars for ``rapd_eco3``,
+``rapd_100_eco3`` and ``rapd_compact_eco3``, with the figures of runs so7,
+so8 and so12, passed the project's own checks on all three layouts, the
+SRAM clock check among them, and wrote and compared the three packages
+(``runs/release.rst``, Release 1.5).
+
+Changes
+~~~~~~~
+
+* ``eco/eco3_rtl.patch`` ties ``clk1`` of the sky130 capture wrapper at 1;
+  ``csb1`` stays 1 and ``addr1`` 0. Make applies it to a copy on top of each
+  layout's own patches: ECO 1's for both grades (``build/rapd_eco3/src``)
+  and ECO 1's and ECO 2's for the derivative
+  (``build/rapd_compact_eco3/src``). The frozen RTL, bench, constraints and
+  flow stay as released. The IHP capture macro has one port, so the IHP
+  reference is unchanged.
+* ``flow/eco3.tcl`` is one stage on the routed database of each base. It
+  finds the tie net of ``u_capture_ram.u_macro/clk1`` by query, fails
+  unless that net has one load and a ``conb_1`` driver, keeps the net's name
+  and its wire to the pin, moves the driver from LO to HI of the same cell,
+  routes the pin access incrementally, and fails if any other net, cell or
+  fill shape changed (run record e3). Results are in ``build/rapd_eco3``,
+  ``build/rapd_100_eco3`` and ``build/rapd_compact_eco3``
+  (``make eco3-layout``).
+* ``signoff/rapd_eco3.toml``, ``rapd_100_eco3.toml`` and
+  ``rapd_compact_eco3.toml`` include the locked limits of each base's
+  layout unchanged, keep its modes and goals, name the patched design, hold
+  the base's layers, ports, pins, pin order and outline in ``[frozen]``, and
+  add goals: the tie net, named before the run, as the only net rerouted,
+  setup and hold within 10 ps and power within 0.01 mW of so7, so8 and so12.
+* ``scripts/check_sram_clocks.py`` holds every SRAM clock pin of a final
+  netlist on a ``clk`` tree net or tied high. It runs in each ECO 3 layout's
+  own checks and fails on every netlist of release 1.4 at
+  ``u_capture_ram.u_macro/clk1`` (``make sram-clocks-release-1.4``).
+  ``scripts/check_rerouted.py`` compares each ECO 3 DEF with its base's and
+  finds only the tie net changed.
+* ``make signoff`` signs off the three ECO 3 configurations with the release
+  bars and runs their own checks; ``make signoff-1.4`` keeps release 1.4's
+  four configurations. ``make handoff`` writes the three ECO 3 packages
+  (``make handoff-release-1.4`` writes release 1.4's).
+* CI applies ECO 3's patch to each copy and runs the three configurations'
+  lock and design checks.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - base
+     - tie net moved to HI
+     - setup, hold
+     - power
+   * - ``rapd_eco3``
+     - ECO 1 on r12
+     - ``net24770``
+     - +1.868 ns, +0.105 ns
+     - 74.25 mW
+   * - ``rapd_100_eco3``
+     - g3
+     - ``net23402``
+     - +0.472 ns, +0.099 ns
+     - 92.55 mW
+   * - ``rapd_compact_eco3``
+     - ECO 2 on b3
+     - ``net29306``
+     - +1.219 ns, +0.110 ns
+     - 80.41 mW
+
+Each hand-off package holds the same 38 files as release 1.4's for its
+layout, written from the ECO 3 database. The release run rebuilt r12, ECO 1,
+g3, b3 and ECO 2 byte for byte as released, but ``make signoff-1.4`` itself,
+which signs off release 1.4's four configurations, was not run whole for
+release 1.5; release 1.4's own run stands for it.
+
+What the top must do
+~~~~~~~~~~~~~~~~~~~~
+
+Place each ECO 3 layout where its base went: outline, pins, straps, macro
+places, latency and power are the base's. Stop and start ``clk`` and
+``csr_clk`` together; with ECO 3, ``clk`` may stop low or high at any edge
+(integration notes, Stopping the clocks). A chip built from a layout of
+releases 1.0 to 1.4 carries the open word line; its test and firmware
+notes are in Open points, Open word line of the capture macro.
 
 Release 1.4
 -----------
