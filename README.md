@@ -11,14 +11,15 @@ overlapping packets. Registers and the preamble are loaded over AXI4-Lite.
 The block is one hardened level, `rapd`, on sky130 (sky130_fd_sc_hd) with
 seven SRAM macros. The 80 MHz grade is layout r12 with ECO 1, which
 deselects every SRAM port while `scan_en` is 1 (release 1.1). The 100 MHz
-grade, `rapd_100`, serves an uplink channel of 312.5 kS/s on the same outline
-and pins (release 1.2). The compact derivative, `rapd_compact`, is the 80 MHz
-block on a die 13 met5 pitches shorter under the same north edge and pins,
-3.19 mm2 where r12 takes 4.01 (release 1.3). Release 1.4 gives the
-derivative 32 clusters of spare cells in its base layers and makes ECO 2 on
-them by metal only, `rapd_compact_eco2`, which adds STATUS[3] STREAM_HELD
-(pictured, spare cells in yellow). The same RTL is synthesized for IHP
-SG13G2 as the reference, which is not placed.
+grade, `rapd_100`, serves a 312.5 kS/s channel on the same outline and pins
+(release 1.2). The compact derivative, `rapd_compact`, is the 80 MHz block
+on a die of 3.19 mm2, r12's 4.01 less 13 met5 pitches, under the same north
+edge (release 1.3). Release 1.4 gives it spare cells and makes ECO 2 on them
+by metal only, `rapd_compact_eco2`, which adds STATUS[3] STREAM_HELD
+(pictured, spares in yellow). Release 1.5 makes ECO 3 by metal only on all
+three, `rapd_eco3`, `rapd_100_eco3` and `rapd_compact_eco3`: it ties the
+capture SRAM's unused port clock high, which releases 1.0 to 1.4 tie low.
+IHP SG13G2 synthesis of the same RTL is the reference, not placed.
 
 ![layout of the compact derivative with ECO 2](doc/rapd_compact_layout.png)
 
@@ -32,16 +33,15 @@ estimates. Release 1.0's figures (run so5) are kept in `runs/README.rst` and
 
 Figures come from the whole sign-off run `so8` of layout g3 (signoff 1.6d,
 configuration `signoff/rapd_100.toml` of commit 1e14781, recorded in
-`runs/signoff.csv` at commit 59d5b24) unless a row names another source. The
-layout was built by the flow of commit c21d5de (`runs/g3.rst`).
+`runs/signoff.csv`) unless a row names another source; g3 was built by the
+flow of commit c21d5de. ECO 3 on g3 (`rapd_100_eco3`) gives the same figures
+in run so15 and in release 1.5's run, which signs it off.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk | 100 MHz at ss 1.60 V 100 C, 5% OCV (10% on SRAMs), uncertainty 0.375 ns setup, 0.05 ns hold | setup +0.472 ns at ss, hold +0.099 ns at ff, in modes func, shift and capture | so8 slack |
-| csr_clk | 50 MHz, synchronous with clk | in the clk figures | so8 slack |
+| clk, csr_clk | 100 and 50 MHz at ss 1.60 V 100 C, 5% OCV (10% on SRAMs), uncertainty 0.375 ns setup, 0.05 ns hold | setup +0.472 ns at ss, hold +0.099 ns at ff, in modes func, shift and capture | so8 slack |
 | size | as the 80 MHz grade | 31,060 placed cells without taps and fill (23,115 synthesized at 10 ns), 304,113 um2, seven SRAMs | so8 placement, size |
-| iteration | at most 18,000 cycles | 16,578 cycles | so8 bench, workload run |
-| window | at most 81,920 cycles (819 us) | 67,666 cycles | so8 bench, workload run |
+| iteration, window | at most 18,000 and 81,920 cycles | 16,578 and 67,666 cycles | so8 bench |
 | outline, pins, macros | r12's outline, pins and pin order, macro places and orientations, met5 straps | equal to r12's in die, every pin shape, order of the 228 signal pins, 7 macros and 186 strap shapes per supply | so8 frozen, own floorplan check |
 | routing | signals met1 to met4, power met4 and met5 | no signal above met4, no supply above met5 | so8 routing |
 | static IR drop | at most 3% per rail, SRAMs at 7.5 mW | 0.038% (vssd1), 0.036% (vccd1) from the met5 pins | so8 ir |
@@ -53,21 +53,21 @@ layout was built by the flow of commit c21d5de (`runs/g3.rst`).
 | scan | eight chains, full scan, no SRAM port selected while `scan_en` is 1 | 8 chains of 407 to 409 flops, the 13 used selects at 1 at all 1,484 edges of shift, unload, reload and exit | own scan check on g3 |
 | IHP reference | records bit-identical to sky130's | 55 records of the 12 runs at 10 ns equal (release 1.1's IHP netlist against the grade's) | own IHP check on g3 |
 | hand-off views | port slacks within 25 ps of flat timing | 440 port slacks within 10 ps at ss, tt and ff, no derate | `make handoff-compare-1.2`, `runs/handoff.rst` |
+| ECO 3 | tie net only rerouted, metal only, slack within 10 ps, power within 0.01 mW | `net23402` only, no cell changed, slack and power equal; capture `clk1` tied high | so15, release 1.5; own checks |
 
 ### 80 MHz grade
 
 Release 1.1 is layout r12 with ECO 1. Figures come from the whole sign-off
 run `so7` of the ECO layout (signoff 1.6d, configuration
-`signoff/rapd_eco1.toml` of commit 2964923, recorded in `runs/signoff.csv` at
-commit 7a9ce38) unless a row names another source.
+`signoff/rapd_eco1.toml` of commit 2964923, recorded in `runs/signoff.csv`)
+unless a row names another source. ECO 3 on it (`rapd_eco3`) gives the same
+figures in run so14 and in release 1.5's run, which signs it off.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk | 80 MHz at ss 1.60 V 100 C, 5% OCV (10% on SRAMs), uncertainty 0.375 ns setup, 0.05 ns hold | setup +1.868 ns at ss, hold +0.105 ns at ff, in modes func, shift and capture | so7 slack |
-| csr_clk | 40 MHz, synchronous with clk | in the clk figures | so7 slack |
+| clk, csr_clk | 80 and 40 MHz at ss 1.60 V 100 C, 5% OCV (10% on SRAMs), uncertainty 0.375 ns setup, 0.05 ns hold | setup +1.868 ns at ss, hold +0.105 ns at ff, in modes func, shift and capture | so7 slack |
 | size | about 38,000 cells as placed (an estimate), seven SRAMs | 28,915 placed cells without taps and fill (21,516 synthesized), 306,959 um2, seven SRAMs | so7 placement, size |
-| iteration | at most 18,000 cycles | 16,578 cycles | so7 bench, workload run |
-| window | at most 81,920 cycles | 67,666 cycles | so7 bench, workload run |
+| iteration, window | at most 18,000 and 81,920 cycles | 16,578 and 67,666 cycles | so7 bench |
 | outline | rectangle 1.3:1, long edge north, 45% starting utilization, die at most 4,007,300 um2 | 2,282.41 x 1,755.70 um (1.300:1), 4,007,227 um2, 45.1% at the start, 48.2% routed | so7 goals, floorplan check |
 | pins | north edge: stream in, report out, AXI4-Lite, LSB first | 228 signal pins on met2 in that order | floorplan check on the ECO's DEF |
 | routing | signals met1 to met4, power met4 and met5 | no signal above met4, no supply above met5 | so7 routing |
@@ -83,16 +83,17 @@ commit 7a9ce38) unless a row names another source.
 | ECO 1 | no cell of r12 moved or removed, at most 26 cells added, slack, power and IR as r12's | 13 cells added, none moved, removed or resized, 45 nets rerouted, setup -0.4 ps, hold -1 ps, power +0.004 mW, IR unchanged (against so5) | so7 frozen, goals |
 | capture mode | both edges of `scan_en` timed | to 3,272 scan and clock gate enables and the 13 new gates, setup at least +29.2 ns at ss and hold at least +0.361 ns at ff, alike on r12 (so6) and the ECO | so6, so7 slack, `runs/eco1.rst` |
 | IHP reference | records bit-identical to sky130's | 55 records of the 12 runs equal (IHP netlist of the patched RTL, 35,283 cells, against the ECO's) | own IHP check on the ECO |
+| ECO 3 | as for the grade | `net24770` only, no cell changed, slack and power equal; capture `clk1` tied high | so14, release 1.5; own checks |
 
 ### Compact derivative
 
-Release 1.4's derivative is the base b3 with ECO 2. Figures of the base come
-from the whole sign-off run `so11` of layout b3 and those of ECO 2 from run
-`so12` (signoff 1.6d, configurations `signoff/rapd_compact.toml` and
-`signoff/rapd_compact_eco2.toml` of commit 09bb2f8, recorded in
-`runs/signoff.csv`), both without the release bars and both given again to
-their last digit by release 1.4's release run, unless a row names another
-source. Release 1.3's layout d3 (run so9) is in `doc/release.rst`.
+The derivative is the base b3 with ECO 2. Figures come from the whole
+sign-off runs `so11` of b3 and `so12` of ECO 2 (signoff 1.6d, configurations
+`signoff/rapd_compact.toml` and `signoff/rapd_compact_eco2.toml` of commit
+09bb2f8, recorded in `runs/signoff.csv`) unless a row names another source.
+ECO 3 on ECO 2 (`rapd_compact_eco3`) gives so12's figures in the whole
+sign-off so13 and in release 1.5's run, which signs it off. Release 1.3's
+layout d3 (run so9) is in `doc/release.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -108,42 +109,39 @@ source. Release 1.3's layout d3 (run so9) is in `doc/release.rst`.
 | own checks | structure, scan shift with the SRAM select watch, four-state, floorplan, IHP records | pass on the base and on ECO 2: 8 chains of 406 to 410 flops on ECO 2, 55 records of the 12 runs and 15 of ECO 2's 7 extra runs equal to the IHP netlist's | `make compact-checks`, `make eco2-checks` |
 | coverage, mutants | sign-off's bars | ECO 2: 97.7% lines, 97.5% branches, mutants 93.3% and 95% with the main bench alone (100% and 95% with the extra bench) | so12 coverage, mutants |
 | STATUS[3] | set, clear, set over clear, each reset alone, both causes | seven extra bench runs pass on the patched RTL; equivalence of the ECO netlist with the patched RTL | so12 equiv, rtl, coverage |
+| ECO 3 | as for the grades | `net29306` only, no cell changed, slack and power equal; capture `clk1` tied high | so13, release 1.5; own checks |
 
 ## Status
 
-Release 1.4 is the signed-off release: its release run on a clean clone of
-commit d5c1d36 gave SIGNOFF PASS with the release bars for `rapd_eco1`,
-`rapd_100`, `rapd_compact` (the base b3 with spare cells) and
-`rapd_compact_eco2` (ECO 2, metal only, on b3), passed the project's own
-checks on all four layouts, and wrote and compared the packages of the two
-grades and of the derivative with ECO 2 (`runs/release.rst`, Release 1.4).
-It gave the figures of runs so7, so8, so11 and so12, which the tables above
-quote, to their last digit. Only SIGNOFF PASS in such a run counts as
-signed off. Release 1.3's layout d3 stays buildable with `make
-signoff-1.3`. How each layout was built is in `doc/release.rst`.
+Release 1.5 is the signed-off release: its run on a clean clone of commit
+d4e01f7 gave SIGNOFF PASS with the release bars for `rapd_eco3`,
+`rapd_100_eco3` and `rapd_compact_eco3`, with the figures of so7, so8 and
+so12 to the last digit, passed the own checks (SRAM clocks among them) on
+all three, and wrote and compared their packages (`runs/release.rst`).
+Only SIGNOFF PASS in such a run counts as signed off. How each layout was
+built is in `doc/release.rst`.
 
 Open points and known weaknesses:
 
+- Releases 1.0 to 1.4 tie the capture SRAM's unused port clock low: that port's word line of one row can stay open from power-up and lose captured samples, unseen by models and scan ([detail](doc/release.rst#open-word-line-of-the-capture-macro)).
+- `make signoff-1.4` was not run whole for release 1.5, whose run rebuilt its five layouts byte for byte ([detail](doc/release.rst#release-1-5)).
 - ECO 2's seven bench runs are in sign-off's extra bench, since a design description holds twelve runs; a reset never setting the bit rests on the RTL ([detail](doc/release.rst#bench-runs-of-eco-2)).
 - ECO 2's stage counts paths through nets beside its new wires as its own when it holds the rest of the base's slack to 10 ps ([detail](doc/release.rst#eco-2-s-slack-comparison)).
 - The spare cells are 1.36% of the routed base's placed cells, under the plan's 1.5 to 2% ([detail](doc/release.rst#spare-cell-share)).
 - `make signoff-1.3` rebuilds d3 byte for byte, but its record check compares with the base's figures and fails on cell area (2.6% under) ([detail](doc/release.rst#release-1-3-s-layout-and-the-record)).
-- The compact derivative's mean clk arrival at ss is 4.236 ns, over the plan's 3.0 ns aim ([detail](doc/release.rst#clock-latency-of-the-compact-derivative)).
-- The derivative's clock gate copies are proved by sign-off's equivalence checks; the project's own equivalence check leaves them undecided ([detail](doc/release.rst#gate-copies-of-the-compact-derivative)).
-- The derivative draws 80.38 mW against r12's 74.24 mW ([detail](doc/release.rst#power-and-margin-of-the-compact-derivative)).
-- The 100 MHz grade keeps +0.47 ns of setup slack at ss and +0.099 ns of hold slack at ff ([detail](doc/release.rst#margins-of-the-100-mhz-grade)).
-- The grade's port register skew is 0.211 ns, set by one SRAM read register ([detail](doc/release.rst#port-register-skew-of-the-100-mhz-grade)).
+- The derivative's mean clk arrival at ss is 4.236 ns, over the plan's 3.0 ns aim ([detail](doc/release.rst#clock-latency-of-the-compact-derivative)), and it draws 80.38 mW against r12's 74.24 ([detail](doc/release.rst#power-and-margin-of-the-compact-derivative)).
+- The derivative's gate copies are proved by sign-off's equivalence checks; the project's own check leaves them undecided ([detail](doc/release.rst#gate-copies-of-the-compact-derivative)).
+- The 100 MHz grade keeps +0.47 ns of setup slack at ss and +0.099 ns of hold at ff ([detail](doc/release.rst#margins-of-the-100-mhz-grade)); its port register skew is 0.211 ns, set by one SRAM read register ([detail](doc/release.rst#port-register-skew-of-the-100-mhz-grade)).
 - The grade's macros and met5 straps rest on the floorplan check, and ECO 1's SRAM inputs on equivalence, not on `[frozen]` ([detail](doc/release.rst#frozen-tables)).
 - The grade's IHP reference is compared at 10 ns at zero delay and not timed at 100 MHz ([detail](doc/release.rst#ihp-reference-at-100-mhz)).
 - Synthesis gives 21,438 cells against the plan's 38,000 ([detail](doc/release.rst#cell-count)).
 - Two mutants survive every bench, and two more are caught by the extra bench only ([detail](doc/release.rst#surviving-mutants)).
-- One-LSB faults in the transforms show only where a record moves ([detail](doc/release.rst#one-lsb-transform-faults)).
-- No bench run can see ECO 1 ([detail](doc/release.rst#eco-1-in-simulation)).
+- One-LSB faults in the transforms show only where a record moves ([detail](doc/release.rst#one-lsb-transform-faults)); no bench run can see ECO 1 ([detail](doc/release.rst#eco-1-in-simulation)).
 - The exit from scan shift is the tester's to keep ([detail](doc/release.rst#exit-from-scan-shift)).
 - The 0.5 ns transition at the SRAM address and mask pins is held by the flow, not by sign-off ([detail](doc/release.rst#transition-limits)).
 - The IHP reset bypass could glitch, and a `rst_n` pulse that spans no clk edge is not supported ([detail](doc/release.rst#reset-inputs)).
 - The timing views carry no derate, and DRC ran without the density rules ([detail](doc/release.rst#timing-views-without-derate)).
-- The test command took 16 minutes 34 seconds beside a release run on a shared machine; a slower host may exceed its 20-minute aim ([detail](doc/release.rst#run-times)).
+- The test command took 15.5 minutes beside a release run; a slower host may exceed its 20-minute aim ([detail](doc/release.rst#run-times)).
 
 ## Building
 
@@ -154,15 +152,13 @@ under `$PDK_ROOT` and the flow scripts under `$FLOW_HOME`.
 | command | does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants of the frozen RTL, the bank model check, the lock, design and bench checks on the patched copies of ECO 1, the 100 MHz grade and ECO 2, and the compact derivative's flow through placement with its spare cells, equivalence, early sign-off and the floorplan check |
-| `make signoff` | the release: every layout rebuilt from synthesis to GDS, the whole sign-off with the release bars of each layout that the release holds, then the project's own checks on each |
-| `make signoff-1.0` | release 1.0: layout r12, its whole sign-off with the release bars and its own checks |
-| `make signoff-1.3` | release 1.3: r12 with ECO 1, the grade and layout d3, rebuilt in `build/rapd_compact_d3`, signed off with the release bars, and their own checks |
+| `make signoff` | release 1.5: every layout rebuilt from synthesis to GDS, the whole sign-off of the three ECO 3 layouts with the release bars, then the project's own checks on each |
+| `make signoff-1.4`, `signoff-1.3`, `signoff-1.0` | an earlier release rebuilt and signed off as released |
 | `make synth`, `make eco-synth`, `make grade-synth` | sky130 netlists of the frozen RTL, of the patched copy at 80 MHz and of the 100 MHz grade |
-| `make eco-layout`, `make grade-layout`, `make compact-layout`, `make eco2-layout` | layout and GDS of ECO 1, the 100 MHz grade, the compact derivative's base with spare cells and ECO 2 in `build/rapd_eco1`, `build/rapd_100`, `build/rapd_compact` and `build/rapd_compact_eco2` (`make grade-STAGE` or `make compact-STAGE` for one stage; `make compact13-layout` for release 1.3's d3) |
-| `make eco-checks`, `make grade-checks`, `make compact-checks`, `make eco2-checks` | the project's own checks on each of those layouts |
-| `make compact-signoff` | the compact derivative's whole sign-off without the release bars |
-| `make handoff` | the hand-off package of each layout of the release, one after the other (`make handoff-RELEASE`, such as `make handoff-1.2`, for one) |
-| `make handoff-compare` | each package's functional and shift views against flat timing of its layout at every corner (`make handoff-compare-RELEASE` for one) |
+| `make eco-layout`, `grade-layout`, `compact-layout`, `eco2-layout`, `eco3-layout` | layout and GDS of ECO 1, the 100 MHz grade, the derivative's base with spare cells, ECO 2 and the three ECO 3 layouts, each in `build/` under its configuration's name (`make grade-STAGE` or `compact-STAGE` for one stage) |
+| `make eco-checks`, `grade-checks`, `compact-checks`, `eco2-checks`, `eco3-checks`, `grade-eco3-checks`, `compact-eco3-checks` | the project's own checks on each of those layouts |
+| `make handoff` | the hand-off package of each layout of the release (`make handoff-RELEASE` for one release) |
+| `make handoff-compare` | each package's functional and shift views against flat timing of its layout at every corner |
 
 Other targets are listed with their release in `doc/release.rst`.
 
@@ -175,12 +171,13 @@ Other targets are listed with their release in `doc/release.rst`.
 | `model/` | bit-exact reference model, case generator and bank check |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC for the functional and shift modes; the 100 MHz grade's, with its capture mode, in `constraints/rapd_100/` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and ECO; the 100 MHz grade's settings (`rapd_100.tcl`), its latency and path-class reports; the compact derivative's settings (`rapd_compact.tcl`, `rapd_compact_spares.tcl`), floorplan, spare-cell and clock tree stages and clock gate copies; ECO 2's metal-only stage (`compact_eco2.tcl`) |
-| `eco/` | ECO 1: RTL and shift-check patches, the patched design description, the ECO stage, the capture-mode SDC, the IHP enable proof and their make rules; ECO 2's RTL and bench patches |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and ECO stages; the grade's and the derivative's settings, reports and stages; the metal-only stages of ECO 2 (`compact_eco2.tcl`) and ECO 3 (`eco3.tcl`) |
+| `eco/` | ECO 1: RTL and shift-check patches, the patched design description, the ECO stage, the capture-mode SDC, the IHP enable proof and their make rules; ECO 2's RTL and bench patches; ECO 3's RTL patch, make rules and own checks |
 | `rapd_100/` | the 100 MHz grade: design description and make rules of its synthesis, layout, own checks and CI |
 | `rapd_compact/` | the compact derivative: design description and make rules of its layout, own checks, clock report and CI |
 | `rapd_compact_eco2/` | ECO 2: design description and make rules of its patched copy, synthesis, layout stage and own checks; its patches are in `eco/` |
+| `rapd_eco3/`, `rapd_100_eco3/`, `rapd_compact_eco3/` | design descriptions of the three ECO 3 layouts |
 | `tools/` | tool command lines and synthesis script |
-| `signoff/` | sign-off configurations of release 1.0 (`rapd.toml`), of ECO 1 (`rapd_eco1.toml`), of the 100 MHz grade (`rapd_100.toml`), of the compact derivative (`rapd_compact.toml`) and of ECO 2 (`rapd_compact_eco2.toml`), and the specification's limits of each |
+| `signoff/` | sign-off configuration of each layout and the specification's limits |
 | `doc/` | specification, interface, design review, cell map, integration notes, release note |
 | `runs/` | run table and run records |
