@@ -144,6 +144,7 @@ include rapd_compact_eco2/layout.mk
 include rapd_compact_eco2/checks.mk
 include eco/eco3.mk
 include eco/eco3_checks.mk
+include rapd_lp/rapd_lp.mk
 include flow/handoff.mk
 
 # PLACED CHECKS

@@ -1,0 +1,172 @@
+include = "signoff/rapd_lp.limits.toml"
+name = "rapd_lp"
+design = "rapd_lp/design.json"
+related_clocks = [["clk", "csr_clk"]]
+
+# The netlist is the 80 MHz synthesis of the RTL with ECO 1's, ECO 3's and
+# the revision's patches, laid out anew on r12's floorplan.
+[vars]
+layout = "build/rapd_lp/eco"
+sram_lef = "build/rapd_lp/sram_lef"
+
+[files]
+synth = "build/rapd_lp/synth/rapd.v"
+def = "$layout/rapd.def"
+gds = "$layout/rapd.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rapd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rapd_shift.sdc"]
+
+# Capture cycles of a scan test: scan_en is free, so its paths to the scan
+# flops, clock gates and SRAM select gates are timed on both of its edges.
+[[mode]]
+name = "capture"
+sdc = ["eco/rapd_capture.sdc"]
+
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.375]
+
+# SRAMS
+# Each SRAM counts exactly the specification's 6 mW: the run-time copy of its
+# typical Liberty has no internal power, since sign-off adds the 6 mW on top.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$sram_lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/rapd/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$sram_lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = "build/rapd/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "$sram_lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lib = "build/rapd/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lib"
+
+# PORTS
+# Scan ports carry the same 5 ns budget as the stream input in every mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM views' 0.04 ns transition limit is met by no cell; the flow holds these pins to 0.5 ns, the limit of the views' other pins, and its ECO stage fails above it"
+
+# SCAN
+# Equivalence compares functional mode only. The SRAM deselect with scan_en
+# at 1 is checked by the project's shift simulation.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the lockup latch are added by the layout flow after synthesis"
+
+# NETLIST
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch between the csr_clk head and the clk flops of scan chain 7"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp"]
+reason = "the block answers only OKAY and SLVERR to writes and only OKAY to reads, so these bits are always 0"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset: asynchronous assertion, release through the clk synchronisers of the core and the capture, and the csr_clk copy that gives CORE_RESET"
+
+[[crossing]]
+scheme = "reset"
+from = ["csr_rst_n"]
+modes = ["func"]
+reason = "register reset: asynchronous assertion, release through the csr_clk synchroniser, and the clk copy that holds ENABLE low"
+
+# In both test modes test_mode bypasses the synchronisers, so the tester
+# drives every reset directly and holds it steady around the clock pulses.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "csr_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode routes the reset pins around the synchronisers; the tester holds them steady while it shifts and captures"
+
+# EXTRA RUNS
+[[extra_bench]]
+top = "rapd_tb"
+files = ["tb/rapd_tb_pkg.sv", "tb/rapd_axil_master.sv", "tb/rapd_stream_source.sv", "tb/rapd_record_sink.sv",
+         "tb/rapd_tb.sv", "tb/rapd_clock_check.sv"]
+plusargs = ["+test=reenable", "+test=unaligned"]
+
+# FROZEN
+# The revision is a new implementation on r12's outline, so the top keeps
+# its pin channel, its balance and the neighbours' wiring.
+[frozen]
+start = "build/rapd/eco/rapd.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the low-power revision is a new implementation of release 1.5's function that replaces r12 at the top without a change there: ports, pins, their order and the outline stay r12's"
+
+# GOALS
+# Setup at ss at least 5% of the period in every mode.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.625
+
+# Clock arrival at the port registers within 0.25 ns of r12's, so the top's
+# balance and port timing stay: clk 3.87, 2.14 and 1.43 ns and csr_clk
+# 1.74, 0.96 and 0.64 ns at ss, tt and ff.
+[[goal]]
+figure = "clock_arrival_clk_func_ss_100C_1v60_ns"
+min = 3.62
+max = 4.12
+
+[[goal]]
+figure = "clock_arrival_clk_func_tt_025C_1v80_ns"
+min = 1.89
+max = 2.39
+
+[[goal]]
+figure = "clock_arrival_clk_func_ff_n40C_1v95_ns"
+min = 1.18
+max = 1.68
+
+[[goal]]
+figure = "clock_arrival_csr_clk_func_ss_100C_1v60_ns"
+min = 1.49
+max = 1.99
+
+[[goal]]
+figure = "clock_arrival_csr_clk_func_tt_025C_1v80_ns"
+min = 0.71
+max = 1.21
+
+[[goal]]
+figure = "clock_arrival_csr_clk_func_ff_n40C_1v95_ns"
+min = 0.39
+max = 0.89
