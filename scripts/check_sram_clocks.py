@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold every SRAM clock pin of a routed netlist to the clk tree or a tie to 1."""
+"""Hold every SRAM clock pin of a routed netlist to the clk tree, a clock gate on that tree, or a tie to 1."""
 import argparse
 import copy
 import os
@@ -303,7 +303,7 @@ def read_netlist(path, top):
 # CONNECTIVITY
 class Result:
     def __init__(self, state, text):
-        self.state = state       # tree, high or fail
+        self.state = state       # tree, gated, high or fail
         self.text = text
 
     @property
@@ -414,6 +414,73 @@ class Design:
                 return Result("fail", f"{name}/{source} is not connected, {counted(depth, 'cell')} up from {show(net)}")
             bit = bits[0]
 
+    def gate_driver(self, bit):
+        """The clock gate that drives a net through buffers alone, and the number of buffers, else None."""
+        buffers = 0
+        seen = set()
+        while bit[0] is not None and bit not in seen and len(seen) <= DEPTH_LIMIT:
+            seen.add(bit)
+            driver = self.drivers.get(bit)
+            if driver is None or driver[0] == "port":
+                return None
+            if driver[0] == "assign":
+                bit = driver[1]
+                continue
+            _, name, pin = driver
+            cell, pins = self.module.instances[name]
+            kind = self.cells[cell]
+            if GATE_CELLS.fullmatch(cell) and kind.clock_gate and pin == kind.clock_gate["output"]:
+                return name, buffers
+            source, inverting = self.tree_input(name, pin)
+            if source is None or inverting or len(pins.get(source, [])) != 1:
+                return None
+            buffers += 1
+            bit = pins[source][0]
+        return None
+
+    def test_enable(self, name):
+        """Whether a clock gate's test enable is tied low, and the text that says so."""
+        cell, pins = self.module.instances[name]
+        tests = [pin for pin, role in self.cells[cell].gate_roles.items() if role == "clock_gate_test_pin"]
+        if not tests:
+            return True, "no test enable"
+        pin = tests[0]
+        if len(pins.get(pin, [])) != 1:
+            return False, f"{pin} not connected"
+        bit = pins[pin][0]
+        for _ in range(DEPTH_LIMIT):
+            driver = self.drivers.get(bit)
+            if bit[0] is None or driver is None or driver[0] != "assign":
+                break
+            bit = driver[1]
+        if bit[0] is None:
+            if bit[1] == "0":
+                return True, f"{pin} tied low by the constant {show(bit)}"
+            return False, f"{pin} tied to {show(bit)}, not low"
+        driver = self.drivers.get(bit)
+        if driver and driver[0] == "cell" and self.kind(driver[1]).constant(driver[2]) == 0:
+            return True, f"{pin} tied low by {driver[1]}/{driver[2]} on {show(bit)}"
+        return False, f"{pin} on {show(bit)}, not tied low"
+
+    def gated(self, gate, clock):
+        """A pin behind its own clock gate whose clock pin is on the tree, with the gate's test enable tied low.
+
+        None where the gate's clock pin is off the tree, so that the trace through the gate tells why.
+        """
+        name, buffers = gate
+        cell, pins = self.module.instances[name]
+        clock_pin = self.cells[cell].clock_gate["clock"]
+        if len(pins.get(clock_pin, [])) != 1:
+            return None
+        above = self.trace(pins[clock_pin][0], clock)
+        if above.state != "tree":
+            return None
+        where = f"gated by {name} ({cell}) through {counted(buffers, 'buffer')}"
+        tied, test = self.test_enable(name)
+        if not tied:
+            return Result("fail", f"{where}, {test}")
+        return Result("gated", f"{where}, {test}, and its {clock_pin} is {above.text}")
+
     def sram_pins(self):
         """(instance, pin, bits) of every SRAM clock pin, by instance name."""
         found = []
@@ -438,7 +505,8 @@ class Design:
             elif len(bits) != 1:
                 found[name, pin] = Result("fail", f"clock pin connected to {len(bits)} bits")
             else:
-                found[name, pin] = self.trace(bits[0], clock)
+                gate = self.gate_driver(bits[0])
+                found[name, pin] = (self.gated(gate, clock) if gate else None) or self.trace(bits[0], clock)
         return found
 
     def tree_nets(self, port):
@@ -475,12 +543,13 @@ def report_lines(results, clock, netlist):
     failed = sum(not result.passed for result in results.values())
     on_tree = sum(result.state == "tree" for result in results.values())
     tied = sum(result.state == "high" for result in results.values())
+    gated = sum(result.state == "gated" or result.text.startswith("gated by") for result in results.values())
     if failed:
-        lines.append(f"SRAM CLOCKS FAIL {netlist}: {failed} of {len(results)} clock pins neither on the {clock} tree "
-                     "nor tied high")
+        legal = f"on the {clock} tree, gated from it, nor tied high" if gated else f"on the {clock} tree nor tied high"
+        lines.append(f"SRAM CLOCKS FAIL {netlist}: {failed} of {len(results)} clock pins neither {legal}")
     else:
         lines.append(f"SRAM CLOCKS PASS {netlist}: {len(results)} clock pins, {on_tree} on the {clock} tree, "
-                     f"{tied} tied high")
+                     + (f"{gated} gated from it, " if gated else "") + f"{tied} tied high")
     return lines, failed
 
 
@@ -498,7 +567,7 @@ def with_pin(module, name, pin, bits, extra=None):
 
 
 def tie_low_fault(design, results):
-    tree = [key for key, result in results.items() if result.state == "tree"]
+    tree = [key for key, result in results.items() if result.state in ("tree", "gated")]
     if not tree:
         return None
     name, pin = tree[0]
@@ -513,7 +582,7 @@ def tie_low_fault(design, results):
 
 
 def other_clock_fault(design, results, port):
-    tree = [key for key, result in results.items() if result.state == "tree"]
+    tree = [key for key, result in results.items() if result.state in ("tree", "gated")]
     if not tree:
         return None
     name, pin = tree[-1]
@@ -557,6 +626,33 @@ def high_to_low_fault(design, results):
     return (name, pin), f"{tie}/{output} on {show(bit)} replaced by {low[0]}", planted
 
 
+def with_gate_pin(design, key, role, bit):
+    """The planted copy and text for a pin's clock gate with one pin moved to another net."""
+    name, _ = design.gate_driver(design.module.instances[key[0]][1][key[1]][0])
+    cell, pins = design.module.instances[name]
+    kind = design.kind(name)
+    pin = kind.clock_gate["clock"] if role == "clock" else \
+        next((other for other, found in kind.gate_roles.items() if found == "clock_gate_test_pin"), None)
+    if pin is None:
+        return None
+    return key, f"{name}/{pin} moved to {show(bit)}", with_pin(design.module, name, pin, [bit])
+
+
+def gate_off_tree_fault(design, results):
+    gated = [key for key, result in results.items() if result.state == "gated"]
+    data = [bit for bit, driver in design.drivers.items() if driver[0] == "cell" and design.kind(driver[1]).sequential]
+    if not gated or not data:
+        return None
+    fault = with_gate_pin(design, gated[0], "clock", data[0])
+    return fault[0], fault[1] + " (a register output)", fault[2]
+
+
+def gate_test_enable_fault(design, tested, port):
+    if not tested or port not in design.module.directions:
+        return None
+    return with_gate_pin(design, tested[-1], "test", design.module.bits(port)[0])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="final routed netlist, flat")
@@ -565,8 +661,10 @@ def main():
     parser.add_argument("--clock", default="clk", help="the clock port that every SRAM port must be on")
     parser.add_argument("--other-clock", default="csr_clk", help="clock port whose tree a planted fault uses")
     parser.add_argument("--out", required=True, help="folder for the report")
+    parser.add_argument("--scan-enable", default="scan_en", help="port that a planted fault puts on a gate's test enable")
     parser.add_argument("--faults", action="store_true",
-                        help="also plant a tie low, a move to the other clock's tree and a high tie turned low")
+                        help="also plant a tie low, a move to the other clock's tree, a high tie turned low, and on a "
+                             "gated pin its gate's clock moved to a data net and its test enable moved to scan enable")
     args = parser.parse_args()
 
     lines = []
@@ -586,14 +684,22 @@ def main():
         status = 1 if failed else 0
 
         if args.faults:
+            gated = [key for key, result in results.items() if result.state == "gated"]
+            tested = [key for key in gated if design.test_enable(design.gate_driver(
+                design.module.instances[key[0]][1][key[1]][0])[0])[1] != "no test enable"]
             faults = (("tie_low", tie_low_fault(design, results), True),
                       ("other_clock", other_clock_fault(design, results, args.other_clock), True),
-                      ("high_to_low", high_to_low_fault(design, results), False))
+                      ("high_to_low", high_to_low_fault(design, results), False),
+                      ("gate_off_tree", gate_off_tree_fault(design, results), bool(gated)),
+                      ("gate_test_enable", gate_test_enable_fault(design, tested, args.scan_enable), bool(tested)))
             missed = []
             for label, fault, required in faults:
+                if fault is None and label.startswith("gate_") and not required:
+                    continue
                 if fault is None:
                     line = f"FAULT {label}: not planted, no SRAM clock pin is " + \
-                        (f"on the {args.clock} tree" if required else "tied high")
+                        (f"on the {args.clock} tree" if label in ("tie_low", "other_clock") else
+                         "tied high" if label == "high_to_low" else "gated")
                     if required:
                         missed.append(label)
                         line += ", FAIL"
