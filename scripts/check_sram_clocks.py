@@ -448,19 +448,37 @@ class Design:
         if len(pins.get(pin, [])) != 1:
             return False, f"{pin} not connected"
         bit = pins[pin][0]
+        first = bit
+        inverted = False
+        buffers = 0
+
+        # Antenna repair may put buffers on a tie net, so buffers and
+        # inverters are followed back to the tie.
         for _ in range(DEPTH_LIMIT):
             driver = self.drivers.get(bit)
-            if bit[0] is None or driver is None or driver[0] != "assign":
+            if bit[0] is None or driver is None:
                 break
-            bit = driver[1]
+            if driver[0] == "assign":
+                bit = driver[1]
+                continue
+            source, inverts = self.tree_input(driver[1], driver[2]) if driver[0] == "cell" else (None, False)
+            if source is None:
+                break
+            source_pins = self.module.instances[driver[1]][1].get(source, [])
+            if len(source_pins) != 1:
+                break
+            inverted ^= inverts
+            buffers += 1
+            bit = source_pins[0]
+        through = f" through {counted(buffers, 'buffer')}" if buffers else ""
         if bit[0] is None:
-            if bit[1] == "0":
-                return True, f"{pin} tied low by the constant {show(bit)}"
-            return False, f"{pin} tied to {show(bit)}, not low"
+            if bit[1] == ("1" if inverted else "0"):
+                return True, f"{pin} tied low by the constant {show(bit)}{through}"
+            return False, f"{pin} tied to {show(bit)}{through}, not low"
         driver = self.drivers.get(bit)
-        if driver and driver[0] == "cell" and self.kind(driver[1]).constant(driver[2]) == 0:
-            return True, f"{pin} tied low by {driver[1]}/{driver[2]} on {show(bit)}"
-        return False, f"{pin} on {show(bit)}, not tied low"
+        if driver and driver[0] == "cell" and self.kind(driver[1]).constant(driver[2]) == (1 if inverted else 0):
+            return True, f"{pin} tied low by {driver[1]}/{driver[2]} on {show(bit)}{through}"
+        return False, f"{pin} on {show(first)}, not tied low"
 
     def gated(self, gate, clock):
         """A pin behind its own clock gate whose clock pin is on the tree, with the gate's test enable tied low.
