@@ -135,3 +135,20 @@ rapd_eco3,setup_slack_ns,1.86845
 rapd_eco3,synth_cells,21516
 rapd_eco3,timed_endpoints,26451
 rapd_eco3,wire_length_um,2.06722e+06
+rapd_lp,bench_iteration_cycles,16578
+rapd_lp,bench_slverr_fall_first_edge,3
+rapd_lp,bench_slverr_rise_last_edge,2
+rapd_lp,bench_window_cycles,67666
+rapd_lp,cell_area_um2,308961
+rapd_lp,core_area_um2,3.90126e+06
+rapd_lp,die_area_um2,4.00723e+06
+rapd_lp,excepted_endpoints,1272
+rapd_lp,exceptions,5
+rapd_lp,hold_slack_ns,0.086436
+rapd_lp,max_delays_ns,12.5
+rapd_lp,period_ns,12.5
+rapd_lp,power_mw,66.5847
+rapd_lp,setup_slack_ns,1.59081
+rapd_lp,synth_cells,21690
+rapd_lp,timed_endpoints,26668
+rapd_lp,wire_length_um,1.97844e+06
