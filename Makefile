@@ -9,7 +9,7 @@ endif
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth ihp-synth equivalence views signoff signoff-1.0 signoff-1.3 signoff-1.4 grade-signoff compact-signoff ci ci-main ci-bench ci-eco-bench \
+.PHONY: FORCE synth ihp-synth equivalence views signoff signoff-1.0 signoff-1.3 signoff-1.4 signoff-1.5 grade-signoff compact-signoff ci ci-main ci-bench ci-eco-bench \
 	ci-eco1-bench ci-grade-bench ci-eco2-bench ci-eco3-design ci-compact-design ci-flow ci-grade-flow ci-compact-flow ci-model check-floorplan
 
 PYTHON ?= python3
@@ -179,16 +179,27 @@ SIGNOFF_JOBS ?= $(TOOL_THREADS)
 CI_BENCH_JOBS ?= 12
 CI_ECO_BENCH_JOBS ?= 4
 
-# Release 1.5 holds the three layouts that ECO 3 makes by metal only on
-# release 1.4's: ECO 1's at 80 MHz, g3 at 100 MHz and ECO 2's on the
-# compact derivative. Their bases are rebuilt from the committed files
-# first. All three are signed off with the release bars, one after the
-# other. The project's own checks run on every layout whatever the
-# verdicts, and any failure fails the target. SIGNOFF_ARGS passes extra
-# options.
+# Release 1.6 signs off the low-power revision as the 80 MHz grade, beside
+# release 1.5's 100 MHz grade and compact derivative, whose bases are rebuilt
+# from the committed files first. All three are signed off with the release
+# bars, one after the other. The project's own checks run on every layout
+# whatever the verdicts, and any failure fails the target. SIGNOFF_ARGS
+# passes extra options.
 SIGNOFF_ARGS ?=
 
 signoff: $(SRAM_POWER_LIBS) eco eco-synth eco-layout grade-layout compact-layout eco2-synth eco2-layout eco3-rtl eco3-synth \
+		eco3-layout lp-synth lp-ihp-synth lp-layout
+	status=0; \
+	  signoff run signoff/$(TOP)_lp.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/$(TOP)_100_eco3.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/$(TOP)_compact_eco3.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) -k power-breakdown-base || status=1; \
+	  $(MAKE) -k lp-checks grade-eco3-checks compact-eco3-checks || status=1; exit $$status
+
+# Release 1.5 alone: the three layouts that ECO 3 makes by metal only on
+# release 1.4's, ECO 1's at 80 MHz, g3 at 100 MHz and ECO 2's on the compact
+# derivative, signed off with the release bars, and their own checks.
+signoff-1.5: $(SRAM_POWER_LIBS) eco eco-synth eco-layout grade-layout compact-layout eco2-synth eco2-layout eco3-rtl eco3-synth \
 		eco3-layout
 	status=0; \
 	  signoff run signoff/$(TOP)_eco3.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
@@ -240,7 +251,8 @@ compact-signoff: $(SRAM_POWER_LIBS) compact-layout
 # description and bench of ECO 1 and of the 100 MHz grade on the patched
 # copy, the lock and design description of the compact derivative, the
 # lock, design description and bench of ECO 2 on its own copy, the lock and
-# design description of the three ECO 3 layouts on theirs, then the
+# design description of the three ECO 3 layouts and of the low-power
+# revision on theirs, then the
 # derivative's flow through placement, spare cells included, with the placed
 # database's own checks, equivalence of the placed netlist, the early
 # sign-off of its constraints and taps, and the floorplan targets with the
@@ -271,11 +283,13 @@ ci-compact-design: eco-rtl
 ci-eco2-bench: eco2-rtl
 	signoff run signoff/$(TOP)_compact_eco2.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/eco2_bench
 
-# ECO 3's lock and design description of each layout, on the patched copies.
-ci-eco3-design: eco3-rtl
+# ECO 3's lock and design description of each layout, and the low-power
+# revision's, on the patched copies.
+ci-eco3-design: eco3-rtl lp-rtl
 	signoff run signoff/$(TOP)_eco3.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design --out $(CI_DIR)/eco3_design
 	signoff run signoff/$(TOP)_100_eco3.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design --out $(CI_DIR)/grade_eco3_design
 	signoff run signoff/$(TOP)_compact_eco3.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design --out $(CI_DIR)/compact_eco3_design
+	signoff run signoff/$(TOP)_lp.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design --out $(CI_DIR)/lp_design
 
 # r12's flow through placement, as CI ran it up to release 1.1.
 ci-flow:
@@ -318,7 +332,7 @@ ci-compact-flow:
 # ECO 2's bench, the longest of the checks, runs beside everything else from
 # the start.
 ci:
-	$(MAKE) eco-rtl eco2-rtl eco3-rtl
+	$(MAKE) eco-rtl eco2-rtl eco3-rtl lp-rtl
 	$(MAKE) -j 2 --output-sync=target ci-main ci-eco2-bench
 
 ci-main: ci-bench ci-model

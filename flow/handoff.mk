@@ -296,14 +296,22 @@ HANDOFF_COMPACT_ECO3 = $(COMPACT_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_compact_
 	HANDOFF_IHP_CHECK=compact-eco3-check-ihp HANDOFF_COMPARE_ROOT=$(COMPACT_ECO3_DIR)/handoff_compare \
 	HANDOFF_CLOCK_MHZ=80 HANDOFF_RELEASE=1.5
 
+# Release 1.6 hands off the low-power revision at 80 MHz, with its own
+# layout settings, IHP netlist and own-check folder, beside release 1.5's
+# 100 MHz grade and compact derivative.
+HANDOFF_LP = $(LP_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_lp.toml HANDOFF_DIR=$(LP_DIR)/handoff \
+	HANDOFF_SDC_DIR=constraints HANDOFF_IHP_NETLIST=$(LP_IHP_NETLIST) HANDOFF_CHECK_DIR=$(LP_CHECK_DIR) \
+	HANDOFF_IHP_CHECK=lp-check-ihp HANDOFF_COMPARE_ROOT=$(LP_DIR)/handoff_compare \
+	HANDOFF_CLOCK_MHZ=80 HANDOFF_RELEASE=1.6
+
 # handoff-package and handoff-corners act on the settings of the make that
 # runs them, the others name their layout by release. The second make is
 # marked with +, since make sees no $(MAKE) in the recipe's own text.
-.PHONY: handoff handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.5 handoff-package handoff-compare handoff-compare-1.1 \
-	handoff-compare-1.2 handoff-compare-1.3 handoff-compare-1.4 handoff-compare-1.5 handoff-release-1.4 \
-	handoff-compare-release-1.4
-handoff: handoff-1.5
-handoff-compare: handoff-compare-1.5
+.PHONY: handoff handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.5 handoff-1.6 handoff-package handoff-compare \
+	handoff-compare-1.1 handoff-compare-1.2 handoff-compare-1.3 handoff-compare-1.4 handoff-compare-1.5 handoff-compare-1.6 \
+	handoff-release-1.4 handoff-compare-release-1.4
+handoff: handoff-1.6
+handoff-compare: handoff-compare-1.6
 
 # Release 1.4's three packages, as released.
 handoff-release-1.4: handoff-1.1 handoff-1.2 handoff-1.4
@@ -311,7 +319,8 @@ handoff-compare-release-1.4: handoff-compare-1.1 handoff-compare-1.2 handoff-com
 
 # One layout after the other, even under -j, since each session takes four
 # threads.
-.NOTPARALLEL: handoff handoff-compare handoff-1.5 handoff-compare-1.5 handoff-release-1.4 handoff-compare-release-1.4
+.NOTPARALLEL: handoff handoff-compare handoff-1.5 handoff-compare-1.5 handoff-1.6 handoff-compare-1.6 handoff-release-1.4 \
+	handoff-compare-release-1.4
 
 handoff-package: $(HANDOFF_MANIFEST)
 handoff-corners: $(HANDOFF_COMPARE_CORNERS:%=handoff-compare-%) $(HANDOFF_COMPARE_CORNERS:%=handoff-shift-compare-%)
@@ -344,5 +353,15 @@ handoff-1.5:
 
 handoff-compare-1.5:
 	+$(HANDOFF_ECO3) handoff-corners
+	+$(HANDOFF_100_ECO3) handoff-corners
+	+$(HANDOFF_COMPACT_ECO3) handoff-corners
+
+handoff-1.6:
+	+$(HANDOFF_LP) handoff-package
+	+$(HANDOFF_100_ECO3) handoff-package
+	+$(HANDOFF_COMPACT_ECO3) handoff-package
+
+handoff-compare-1.6:
+	+$(HANDOFF_LP) handoff-corners
 	+$(HANDOFF_100_ECO3) handoff-corners
 	+$(HANDOFF_COMPACT_ECO3) handoff-corners
