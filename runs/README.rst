@@ -269,6 +269,15 @@ of 3,901,257 um2.
      - not run (incremental route)
      - 0
      - as each base (so13, so14, so15)
+   * - lp2
+     - c1dea78
+     - the low-power revision on r12's floorplan, whole flow; whole sign-off
+     - +0.153
+     - 0
+     - +0.102
+     - 1,761 edges
+     - 0
+     - 48.3% (so16)
 
 The trials that led to r12 are listed in their records: placement trials t0 and tA to tH
 in p12, clock tree trials c0 to c17 in c12, and the setup margin trials s1 and s2, which
@@ -378,6 +387,12 @@ Records
    * - e3, so13 to so15
      - `eco3.rst <eco3.rst>`_
      - ECO 3 by metal only on ECO 1, g3 and m1: the capture macro's ``clk1`` moved to its tie cell's HI output
+   * - lp1
+     - `lp1.rst <lp1.rst>`_
+     - where so7's power goes, by unit and class; the changes of the low-power revision and their estimates
+   * - lp2, so16
+     - `lp2.rst <lp2.rst>`_
+     - port gates joined to the tree beside a leaf, stage gates on the clock ahead of the unit gate, clock roots held at their pins
 
 Whole sign-off runs
 -------------------
@@ -565,6 +580,15 @@ Whole sign-off runs
      - 0.030%, 0.038%, 0.030%
      - 0
      - `release.rst <release.rst>`_
+   * - so16
+     - lp2 (``rapd_lp``)
+     - c1dea78
+     - PASS, without the release bars, recorded
+     - +1.591
+     - +0.086
+     - 0.030%
+     - 0
+     - `lp2.rst <lp2.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.
