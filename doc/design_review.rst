@@ -12,7 +12,8 @@ constraints and placement. The plan of ECO 1 had a review of its own (E1 to
 E4), and so had the plans of the 100 MHz grade (G1 to G4) and of the compact
 derivative (C1 to C4), and so had the spare cells and ECO 2 (M1 to M4, with
 M5 and M6 from our own work), and ECO 3 (T1 to T3). The fault that ECO 3
-fixes, L1, was found by the review of the low-power revision's plan. The
+fixes, L1, was found by the review of the low-power revision's plan, which
+also found L2 to L4. The
 tables keep
 each fault, its fix and what
 covers it. Bench runs are named as in the testbench's
@@ -811,8 +812,7 @@ reference is not affected.
        ``compact-eco3-check-sram-clocks``), which requires every SRAM clock
        pin of each ECO 3 layout's final netlist to be on a ``clk`` tree net
        or tied high. Its bad input is release 1.4's netlists. The clock
-       gates: not covered in this release. They belong to the low-power
-       revision (release 1.6), which is not built yet.
+       gates: the low-power revision's table below.
    * - T1
      - medium
      - The plan let the top stop ``clk`` after an edge at which no port is
@@ -859,6 +859,69 @@ reference is not affected.
        grade and derivative forms), which compares each routed DEF with its
        base's and fails on ECO 2's DEF against b3's.
 
+Low-power revision of the 80 MHz grade
+--------------------------------------
+
+Release 1.6 adds ``rapd_lp``, release 1.5's function on r12's outline with each
+SRAM port behind a clock gate, and the lane, crossbar and correlator stages gated
+by their valid (plan, section Low-power revision of the 80 MHz grade). The review
+of its plan found L1, whose tie part ECO 3 fixed in release 1.5, and L2 to L4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - high
+     - A port clock gate enabled by the select alone stops the clock low right
+       after a selected edge and leaves the row open (entered above under
+       ECO 3, with the macro's behaviour).
+     - Each gate's enable is the port's select at this edge, or the select of
+       the edge before, or the core reset flag, so every burst ends with one
+       deselected edge and the reset clears every select register.
+     - The project's SRAM port clock check (``scripts/check_port_clocks.py``,
+       ``make lp-check-port-clocks``), which simulates the final netlist on
+       the workload and core reset runs and fails where a port's clock stops
+       after a selected edge or a reset passes without a deselected edge. It
+       fails on gates enabled by the select alone
+       (``make lp-check-port-clocks-fault``: first at
+       ``u_preamble_ram.u_macro/clk0``, 2137.5 ns). The SRAM clock check holds
+       each clock pin to its own gate with the test enable tied low, or to the
+       tie.
+   * - L2
+     - medium
+     - A tree rebuilt for power can move ``csr_clk`` and ``clk`` at the port
+       registers, and the top's registers, balanced to r12, then miss hold at
+       the boundary.
+     - Both clocks at the port registers within 0.25 ns of r12's at ss, tt
+       and ff, with the port skew reported. The tree is r12's: the port gates
+       join it beside a leaf and the roots stay at their pins.
+     - The project's latency check (``make lp-check-latency``): clk +0.055 ns
+       and csr_clk -0.031 ns at ss. The configuration's goals on the six
+       arrivals, and sign-off's clocks check (port skew 0.161 ns), run so16.
+   * - L3
+     - low
+     - The revision could take the whole 3% drop at its met5 pins, while the
+       top's drop adds to it.
+     - The configuration's limit is 1.5%, and the integration notes leave the
+       top the other 1.5%.
+     - Sign-off's ir check of ``rapd_lp``: 0.030% in so16.
+   * - L4
+     - low
+     - Two bars for one target (71.0 mW, and logic and clock 10% under
+       32.2 mW), and one SRAM energy for three macros.
+     - One bar: sign-off power at most 71.0 mW with the SRAMs at 6 mW, that is
+       logic and clock at most 28.96 mW. The three Liberty energies are given
+       beside the project's SRAM estimate.
+     - Sign-off's power and goals checks of ``rapd_lp``: 66.585 mW in so16.
+       The project's breakdown (``make power-breakdown-lp``): SRAM estimate
+       17.51 mW, 55.1% under so7's 39.00 mW.
+
 Open
 ----
 
@@ -896,12 +959,15 @@ Open
   the plan's aim of 3.0 ns and 0.29 ns later than r12's. The clock gate
   copies that the tree stage adds are proved by sign-off's equiv and rtl
   checks; the project's own equivalence check leaves them undecided.
-* L1: the clock-gate part of the finding is not covered in this release. It
-  belongs to the low-power revision (release 1.6), which is not built yet.
-  The tie is held by the SRAM clock check on the netlist only. No bench or
-  gate-level run can show the open word line, since the kit's Verilog model
-  acts only on clock edges, and the macro's SPICE netlist was read but not
-  simulated.
+* L1: the port clock check judges clock edges against the selects in a
+  zero-delay simulation of the workload and core reset runs. No run can show
+  the open word line itself, since the kit's Verilog model acts only on clock
+  edges, and the macro's SPICE netlist was read but not simulated. Scan shift
+  is not simulated by that check: in shift a port's gate opens where its
+  registered select or the reset flag holds a 1 of chain data, always with
+  the port deselected. Sign-off set aside mutants 12, 20 and 91 of
+  ``rapd_lp``, each in a port gate's enable, and they were not run through
+  the port clock check.
 * T1 and T2: the clock rules rest on the documents and the RTL. No bench run
   stops a clock.
 
