@@ -1771,3 +1771,121 @@ Layout change and sign-off
 No bench run can see ECO 3, since no model of the macro shows the open word
 line. Function and bench are those of each base, and the goals hold its
 timing and power.
+
+Low-power revision of the 80 MHz grade
+--------------------------------------
+
+The chip carries four instances of the 80 MHz grade, so we cut its power in a
+full-mask revision, ``rapd_lp``. It has release 1.5's function, r12's outline,
+pins, pin order, macro places and met5 grid, and r12's clock latency at the
+ports, so the top takes it in place of ECO 3's layout without a change. Run lp1
+split so7's 32.25 mW of logic and clock by unit and class, and each change below
+was chosen from that split.
+
+SRAM port clocks
+~~~~~~~~~~~~~~~~
+
+Each of the 13 used SRAM ports has its own clock gate in its memory wrapper
+(``rapd_local_clock_gate``, a ``sky130_fd_sc_hd__sdlclkp_2`` with its test
+enable tied low). Its enable is the OR of three terms:
+
+* the port's select at this edge (the complement of ``csb``, ECO 1's
+  ``scan_en`` term included),
+* the same select registered at the previous edge, on the ungated ``clk``,
+* the core reset flag ``reset_active``.
+
+The macro keeps a port's word line open while its clock is low after a
+selected edge (section ECO 3, Port control). The second term gives every burst
+of selects one more edge, at which the port is deselected and the row closes,
+and the third term clocks every port during the core reset, so that each select
+flip-flop leaves its power-up state. A port then sees edges only in its bursts,
+one edge after each, and in reset. In scan shift ECO 1 holds every port
+deselected. The registered select and the reset flag are scan flip-flops, so a
+gate passes shift edges where they hold a 1 of chain data, always with the port
+deselected. The capture macro's port 1 keeps ``clk1`` at 1.
+
+The gates sit at their macro's clock pin edge. The tree stage takes each gate's
+clock pin off the tree while the tree is built and joins it to a buffer of its
+own beside the nearest leaf, as r12 does with the SRAM clock pins, so the tree
+is r12's and the macro is clocked one gate delay later than in r12. A stopped
+``clk`` still stops every port together: each gate opens again at the first
+edge after a selected one, whenever that edge comes, so ``clk`` may stop low or
+high at any edge, together with ``csr_clk``, as in release 1.5.
+
+The IHP wrappers gate their macros' ``A_CLK`` and ``B_CLK`` with the same
+enables and IHP's gate, so the IHP netlist of the patched RTL gives the same
+records as sky130's.
+
+Registers
+~~~~~~~~~
+
+The synthesis keeps every register with its name and polarity, and under that
+policy it turns no load enable into a clock gate. The gates are therefore in the
+RTL, each a ``rapd_local_clock_gate`` with ``scan_en`` as its test enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - bits
+     - enable
+   * - each wrapper's read register
+     - 16 or 32
+     - the read port's registered select
+   * - correlator product, F0, F1, F2 and plane write stages
+     - 100, 50, 105, 70, 41
+     - the valid of the data that enters the stage
+   * - correlator peak value
+     - 32
+     - its load condition
+   * - each lane's E4, E5 and E6 stages
+     - 66, 164, 64
+     - the lane fire delayed to the stage; lane 1 only in the bank pass
+   * - crossbar read address, each port's read data, each bank's write pair
+     - 32, 4 x 32, 4 x 40
+     - any read, the port's delayed valid, the bank's write
+
+A stage gate takes the clock ahead of its unit's gate and ANDs its valid with
+that unit gate's enable, which gates the same edges as a gate behind the unit
+gate but keeps the tree at one level of gates. A second level made every
+register 1.7 ns later (run lp2). The smaller gate cell keeps the unit clock gates
+the only ``sdlclkp_4`` cells, which the testbench's idle clock checker binds to.
+Capture is left on its unit clock: its registers next to the stream port are
+port registers, and a gate there would move their latency.
+
+Not taken, from lp1: a clock tree built for power, since the top is balanced to
+r12's latency, and operand isolation of the correlator's multipliers beyond the
+held stage registers.
+
+Spare cells and layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+The revision carries the compact base's spare clusters, 42 clusters of 13 cells
+(two staggered rows of 16 across the band, one under each pin group and one off
+the pin edge of each macro), fixed before global placement: 546 cells, 1.90% of
+the placed cells of run lp2. The layout runs the flow's stages in
+``build/rapd_lp`` with ``flow/rapd_lp.tcl`` over the flow's settings and the
+tree stage ``flow/lp_cts.tcl``, which holds the two clock root buffers where
+they are legalised by their pins (run lp2).
+
+Targets
+~~~~~~~
+
+* Function and cycle counts as release 1.5 (16,578 and 67,666 cycles), and the
+  IHP records equal to sky130's.
+* Sign-off power at most 71.0 mW on the workload at tt with the SRAMs at 6 mW
+  each, that is logic and clock at most 28.96 mW. Run so16: 66.585 mW.
+* The project's SRAM estimate at least 40% under so7's. Each port counts 3 mW at
+  full activity, scaled by its clock edges over ``clk``'s. The macros' typical
+  Liberty gives 13.8 pJ a port a clock edge for the 32x512 macros, 9.59 pJ for
+  the 32x256 banks and 9.39 pJ for the 8x1024 preamble macro, selected or not.
+  Run lp2: 17.51 mW against 39.00 mW, 55.1% less. This is an estimate.
+* Setup at least +0.625 ns at ss and hold at sign-off's bars at ff, in func,
+  shift and capture.
+* Clock arrival at the port registers within 0.25 ns of r12's at ss, tt and ff:
+  ``clk`` 3.87, 2.14 and 1.43 ns, ``csr_clk`` 1.74, 0.96 and 0.64 ns.
+* Static IR drop at most 1.5% at the met5 pins; the top keeps the other 1.5%.
+
+``signoff/rapd_lp.toml`` includes the locked limits, keeps modes func, shift and
+capture, and holds a ``[frozen]`` table against r12's routed DEF (ports, pins,
+pin order, outline). The floorplan check holds the macros and straps to r12's.
