@@ -1,7 +1,8 @@
 Memory and clock cell map
 =========================
 
-The block uses seven SRAM macros and one kind of clock-gate cell, and every
+The block uses seven SRAM macros and one kind of clock-gate cell (two in the
+low-power revision), and every
 one of them sits inside a wrapper. The wrappers have the same module names
 and ports in both kits, so the rest of the RTL is common to both. The sky130
 set is in ``rtl/sky130/`` and the IHP SG13G2 reference set in ``rtl/ihp/``.
@@ -230,6 +231,56 @@ they use the same pin names. We use the sky130 drive strength 4 because each
 gate drives the root of a unit's clock subtree. Its limit is 0.334 pF at
 ss 1.60 V 100 C against 0.190 pF for strength 2 and 0.099 pF for strength 1,
 for 22.5 um2 against 18.8 um2. IHP offers only strength 1.
+
+The low-power revision (release 1.6) adds a second wrapper for the gates of one
+SRAM port or one register group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - IHP SG13G2 cell
+     - sky130 cell
+     - Pins
+   * - ``rapd_local_clock_gate``
+     - ``sg13g2_slgcp_1``
+     - ``sky130_fd_sc_hd__sdlclkp_2``
+     - as ``rapd_clock_gate``
+
+Each drives one macro clock pin or the root of a subtree of at most 164
+registers, so strength 2 serves. The unit gates stay the only
+``sdlclkp_4`` cells, which the testbench's idle clock checker finds by their
+cell.
+
+SRAM port clock gates
+~~~~~~~~~~~~~~~~~~~~~
+
+In ``rapd_lp`` each used port's clock pin is driven by its own gate in the
+memory wrapper, with ``test_enable`` tied to 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Gate instances
+     - Macro pins (sky130; IHP)
+   * - ``rapd_sram_bank``, ``rapd_sram_plane``
+     - ``u_write_clock_gate``, ``u_read_clock_gate``
+     - ``clk0``, ``clk1``; ``A_CLK``, ``B_CLK``
+   * - ``rapd_sram_preamble``
+     - ``u_port0_clock_gate``, ``u_port1_clock_gate`` (sky130), ``u_port_clock_gate`` (IHP)
+     - ``clk0``, ``clk1``; ``A_CLK``
+   * - ``rapd_sram_capture``
+     - ``u_port_clock_gate``
+     - ``clk0`` (``clk1`` tied at 1); ``A_CLK``
+
+The enable is ``select | select_q | reset_active``: the port's select of this
+edge (the complement of its ``csb``, or its memory enable on IHP), that select
+registered on the ungated ``clk``, and the core reset flag, which the wrappers
+take as a new input. The select is the request ANDed with ``~scan_en`` as in
+ECO 1. Each wrapper's read register is clocked by its own
+``u_read_register_gate``, enabled by the read port's registered select, with
+``scan_en`` as its test enable.
 
 Clock multiplexers
 ------------------

@@ -1403,3 +1403,87 @@ spare cells drive a net. A later fix takes the stage's approach: the same
 cells in the same places, the nearest spare cells of each kind, and a new
 flop clocked from a leaf of the gate that its function names and joined to the
 nearest chain of that gate.
+
+Low-power revision of the 80 MHz grade
+--------------------------------------
+
+Release 1.6 hands off the 80 MHz grade as ``rapd_lp``, a full-mask revision
+with release 1.5's function and lower power. Each SRAM port has its own clock
+gate, and the lane, crossbar and correlator stages are gated by their valid
+(plan, section Low-power revision of the 80 MHz grade). At the boundary nothing
+changes: outline, pins and their order, met5 straps, macro places, port budgets,
+modes and constraint files are r12's, and sign-off's frozen check holds ports,
+pins, pin order and outline to r12's routed DEF. The top takes it in place of
+release 1.5's 80 MHz package.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 1.5 (ECO 1's layout with ECO 3)
+     - release 1.6 (``rapd_lp``)
+   * - package
+     - ``build/rapd_eco3/handoff`` (``make handoff-1.5``)
+     - ``build/rapd_lp/handoff`` (``make handoff-1.6``)
+   * - whole sign-off
+     - release 1.5's run
+     - so16
+   * - power on the workload at tt, SRAMs at 6 mW each
+     - 74.25 mW
+     - 66.59 mW
+   * - setup slack, func, ss
+     - +1.868 ns
+     - +1.591 ns
+   * - hold slack, ff
+     - +0.105 ns
+     - +0.086 ns
+   * - ``clk`` arrival at the port registers, ss, tt, ff
+     - 3.87, 2.14, 1.43 ns
+     - 3.92, 2.18, 1.46 ns
+   * - ``csr_clk`` arrival at the port registers, ss, tt, ff
+     - 1.74, 0.96, 0.64 ns
+     - 1.71, 0.95, 0.64 ns
+   * - port skew at ss
+     - not listed
+     - 0.161 ns
+   * - static drop at the met5 pins (block's share)
+     - 0.030% (of 3%)
+     - 0.030% (of 1.5%)
+
+The block's drop share is 1.5%, so the top's grid may drop the other 1.5% of
+the supply at the block's met5 pins, as for the compact derivative. The port
+register latency stays within 0.06 ns of r12's at every corner (project's
+latency check), so the top's balance and its port timing stay as they were.
+
+Clocks
+~~~~~~
+
+The rules of section Stopping the clocks hold unchanged: ``clk`` and
+``csr_clk`` stop and start together, low or high, at any edge. A port gate
+passes the first edge after a selected one whenever that edge comes, so a
+stopped clock closes no port late. The SRAMs see no edge in reset only if
+``clk`` is stopped during it; with ``clk`` running, the reset clocks every port.
+
+Spare cells
+~~~~~~~~~~~
+
+The revision carries 42 spare clusters of the mix in section Spare cells for
+later fixes, named the same way, 546 cells in all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - clusters
+     - places (um)
+   * - ``band_a0`` to ``band_a15``
+     - y 1,245.8, x 30.4 to 2,151.0 at a pitch of 141.4
+   * - ``band_b0`` to ``band_b15``
+     - y 1,528.6, x 100.7 to 2,221.8 at a pitch of 141.4
+   * - ``pins_stream``, ``pins_report``, ``pins_registers``
+     - y 1,729.9, x 233.7, 712.1 and 1,521.7
+   * - ``macro_bank0`` to ``macro_bank3``
+     - y 628.3, x 231.4, 770.0, 1,369.9 and 1,909.9
+   * - ``macro_capture``, ``macro_plane``, ``macro_preamble``
+     - (418.6, 443.4), (952.7, 505.9), (1,645.9, 538.6)
