@@ -110,3 +110,7 @@ milliwatt at the cost of the port register latency that the top is balanced to.
 The repair margins are r12's, which already keep no repair from global placement.
 The control, report, peak, cancel and register units together draw under 2 mW and
 are left as they are.
+
+The layout of these changes, its sign-off and the measured savings are in run
+record lp2. The capture unit's registers (0.85 mW) were left on their unit
+clock, since those at the stream port set the port register latency.
