@@ -589,6 +589,15 @@ Whole sign-off runs
      - 0.030%
      - 0
      - `lp2.rst <lp2.rst>`_
+   * - release 1.6
+     - r12, e1, g3, b3, m1, e3 and lp2, rebuilt by ``make signoff`` on a clean checkout
+     - 2d61640
+     - PASS with the release bars for rapd_lp, rapd_100_eco3 and rapd_compact_eco3, record within 2%, own checks pass on all three
+     - +1.591, +0.472, +1.219
+     - +0.086, +0.099, +0.110
+     - 0.030%, 0.038%, 0.030%
+     - 0
+     - `release.rst <release.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.

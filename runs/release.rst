@@ -1,6 +1,64 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+A clean clone of commit 2d61640, with no ``build/`` folder, beside the specification's
+lock, ran ``make signoff SIGNOFF_JOBS=10``, then ``make handoff`` and ``make
+handoff-compare``, with an empty ``HOME``. Synthesis and the layout stages ran on their
+default four threads. All three targets passed, in 96 minutes together (20:41 to 22:16
+UTC on 2026-12-22): ``make signoff`` took 93 minutes, ``make handoff`` 2 and ``make
+handoff-compare`` 1. The test command ran beside it during the layouts. Commits after
+2d61640 change only documents and run records.
+
+``make signoff`` rebuilt r12, ECO 1, g3, b3, ECO 2 and the three ECO 3 layouts as in
+release 1.5, synthesized the low-power revision's patched copy for sky130 and IHP, and
+laid it out (lp2). All three configurations passed with the release bars, each with its
+recorded figures within 2% of ``runs/signoff.csv``; every figure printed equals that of
+so16 (``rapd_lp``), so8 (``rapd_100_eco3``) and so12 (``rapd_compact_eco3``)::
+
+   signoff 1.6d: rapd_lp (block, sky130hd)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 134 s
+   PASS  slack        66 of 66 items passed, 348 s
+   PASS  power        4 of 4 items passed, 397 s
+   PASS  ir           2 of 2 items passed, 441 s
+   PASS  mutants      2 of 2 items passed, 649 s
+   PASS  drc          3 of 3 items passed, 1065 s
+   PASS  goals        17 of 17 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=21690 ... power_mw=66.585 ... setup_slack_ns=1.5908 hold_slack_ns=0.086436 ...
+   SIGNOFF PASS rapd_lp: 31 passed; not applicable: rebuilt, levels, faults
+
+   SIGNOFF PASS rapd_100_eco3: 31 passed; not applicable: rebuilt, levels, faults    (power_mw=92.554 ... setup_slack_ns=0.47182 hold_slack_ns=0.098605)
+   SIGNOFF PASS rapd_compact_eco3: 31 passed; not applicable: rebuilt, levels, faults (power_mw=80.411 ... setup_slack_ns=1.2194 hold_slack_ns=0.11015)
+
+The power breakdowns and the project's own checks passed on all three layouts, each
+planted fault caught; among them, on the revision::
+
+   SCAN PASS 8 chains, 3289 registers, 1 lockup latches, 13 SRAM selects (1 tied high left out) at 1493 edges
+   IHP PASS 12 runs, 55 records compared, 0 runs differ or failed (ihp against sky130)
+   LATENCY CHECK PASS
+   SRAM CLOCKS PASS build/rapd_lp/eco/rapd.v: 14 clock pins, 0 on the clk tree, 13 gated from it, 1 tied high
+   PORT CLOCKS PASS build/rapd_lp/eco/rapd.v: 14 ports, 13 clocked, 1 tied high, 0 failing, 0 stops after a selected edge, 0 resets without a deselected edge
+   SELECT-ONLY GATES: caught, see build/rapd_lp/own/port_clocks/fault/check/port_clocks.rpt
+   PASS SRAM estimate 17.514 mW, 55.1% under the base's 39.000 mW (at least 40%)
+
+``make handoff`` wrote the packages of ``rapd_lp``, ``rapd_100_eco3`` and
+``rapd_compact_eco3``, and ``make handoff-compare`` passed on each at ss, tt and ff for the
+functional and shift views (440 and 444 port slacks, none beyond 25 ps).
+
+The rebuilt netlists and DEFs of r12, ECO 1, g3, b3, ECO 2 and the three ECO 3 layouts
+have the SHA-256 given in Release 1.2, 1.4 and 1.5, all seventeen files byte for byte, so
+release 1.5's layouts are the released ones. ``make signoff-1.5`` itself was not run for
+this release. The revision's files, the DEF equal to that of so16's build::
+
+   a9258bb9a013b4dfee335b9406e95f69d3cb5ba0fd218a6749d7552ba1b6cea5  build/rapd_lp/synth/rapd.v
+   d42bf0a62a26818f9f0ee690ab0d52c952032beb11153c832ef67d721cf64c68  build/rapd_lp/ihp/rapd.v
+   ab54f29f24d49abab6cc0ef20d5eebe1cd598f8094a550a1f9c55291a44b4ca9  build/rapd_lp/eco/rapd.def
+   58419bcaf891dd89c1eb81674ee8c860cd772c4b50f62dc77f1fc129899383b4  build/rapd_lp/eco/rapd.v
+
 Release 1.5
 -----------
 
