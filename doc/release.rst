@@ -145,6 +145,25 @@ against the plan's 1.5 to 2% of placed cells and about 2% of area: repair and
 the tree add some 8,600 cells after the stage. The floorplan check bounds the
 share at 1.2 to 2.5%.
 
+Low-power revision
+~~~~~~~~~~~~~~~~~~
+
+* The testbench's idle clock checker binds to the unit gates' cell
+  (``sdlclkp_4``) and knows the eight unit gates only. The revision's 36 new
+  gates use ``sdlclkp_2``, so the checker does not judge them; the port clock
+  check judges the 13 port gates, and the stage and read register gates rest on
+  the bench's function and the record comparison.
+* Sign-off set aside mutants 12, 20 and 91 of ``rapd_lp`` (terms of a port
+  gate's enable) as changes of a RAM's idle pins, and they were not run through
+  the port clock check, which catches the same terms removed from every port.
+* In scan shift a port gate passes edges where its registered select or the
+  reset flag holds a 1 of chain data, always with the port deselected, so the
+  plan's aim of no port edge in shift is not met.
+* The SRAM estimate scales a fixed 3 mW a port by clock edges and is no
+  simulation of the macro; the macros' Liberty is typical only.
+* The capture unit's registers were not gated, since the ones at the stream
+  port set the port latency; they draw 0.80 mW.
+
 Release 1.3's layout and the record
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -300,8 +319,11 @@ Run times
 
 The bench's twelve runs take 40 s, at sign-off's guide.
 
-The test command (``make ci``) took 15 minutes 26 seconds on a clean clone
-of commit d4e01f7 with an empty ``HOME``, while release 1.5's release run
+The test command (``make ci``) took 8 minutes 25 seconds on a clean clone
+of commit 2d61640 with an empty ``HOME``, while release 1.6's release run laid
+out its layouts beside it; the revision's patched copy and its lock and design
+checks run beside ECO 3's. It took 15 minutes 26 seconds on a clean clone
+of commit d4e01f7 while release 1.5's release run
 ran its own checks beside it; ECO 3's patch on each copy and the three ECO 3
 configurations' lock and design checks run beside ECO 1's and the grade's
 benches. It took 16 minutes 34 seconds on a clean clone
@@ -333,6 +355,98 @@ the bank model check, then the lock, design and bench checks of ECO 1 and of
 the 100 MHz grade on the patched copy, four jobs each, beside the grade's
 synthesis, layout through placement, equivalence of the placed netlist, early
 sign-off and floorplan check.
+
+Release 1.6
+-----------
+
+Release 1.6 of ``rapd`` replaces the 80 MHz grade with ``rapd_lp``, a full-mask
+revision with release 1.5's function, r12's outline, pins, macro places, grid
+and port register latency, and lower power: 66.59 mW on the workload at tt
+against 74.25 mW, with the SRAMs counted at 6 mW each (plan, section Low-power
+revision of the 80 MHz grade). The 100 MHz grade and the compact derivative
+are release 1.5's. The release run on a clean clone of commit 2d61640
+gave SIGNOFF PASS with the release bars for ``rapd_lp``, ``rapd_100_eco3`` and
+``rapd_compact_eco3``, with the figures of runs so16, so8 and so12, passed the
+project's own checks on all three layouts, the SRAM port clock check among them,
+and wrote and compared the three packages (``runs/release.rst``, Release 1.6).
+It rebuilt release 1.5's layouts byte for byte, but ``make signoff-1.5`` itself
+was not run whole; release 1.5's own run stands for it.
+
+Changes
+~~~~~~~
+
+* ``eco/lp_rtl.patch``, applied by make to a copy on top of ECO 1's and
+  ECO 3's patches (``build/rapd_lp/src``), gives each of the 13 used SRAM
+  ports a clock gate enabled by its select, the select of the edge before and
+  the core reset flag, clocks each read register only after a read, and gates
+  the lane, crossbar and correlator stages by their valid from the clock ahead
+  of their unit's gate. The frozen RTL, bench, constraints and flow stay as
+  released. The IHP reference is synthesized from the same patched RTL.
+* The layout runs the flow's stages in ``build/rapd_lp`` on r12's floorplan
+  script, with ``flow/rapd_lp.tcl`` (42 spare clusters) and the tree stage
+  ``flow/lp_cts.tcl``, which joins each port gate to the tree beside a leaf
+  and holds the clock roots at their pins (run record lp2).
+* ``signoff/rapd_lp.toml`` includes ``signoff/rapd_lp.limits.toml``
+  unchanged, keeps modes func, shift and capture, holds ports, pins, pin order
+  and outline against r12's routed DEF in ``[frozen]``, and adds goals:
+  setup at least +0.625 ns and each clock's arrival at the port registers
+  within 0.25 ns of r12's at ss, tt and ff.
+* Own checks of the revision (``make lp-checks``): release 1.5's checks on
+  its netlists and layout, the latency check against r12, the SRAM clock check
+  (now also accepting a pin behind its own gate with the test enable tied
+  low), and the SRAM port clock check ``scripts/check_port_clocks.py``, which
+  simulates the final netlist on the workload and core reset runs and fails
+  where a port's clock stops after a selected edge or a reset passes without a
+  deselected edge. Its planted fault, gates enabled by the select alone, fails
+  first at ``u_preamble_ram.u_macro/clk0`` at 2137.5 ns.
+* ``scripts/power_breakdown.py`` splits sign-off's instance power by unit and
+  class and gives the project's SRAM estimate (``make power-breakdown-base``
+  for ECO 1's layout, run record lp1; ``make power-breakdown-lp``, which fails
+  unless the estimate is at least 40% under the base's).
+* ``make signoff`` signs off ``rapd_lp``, ``rapd_100_eco3`` and
+  ``rapd_compact_eco3`` with the release bars and runs both breakdowns and the
+  own checks of all three; ``make signoff-1.5`` keeps release 1.5. ``make
+  handoff`` writes the 80 MHz package from ``rapd_lp`` beside release 1.5's
+  other two. CI makes the revision's copy and runs its lock and design checks.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (80 MHz)
+     - release 1.6 (``rapd_lp``, run so16)
+   * - power on the workload at tt
+     - 74.25 mW
+     - 66.59 mW
+   * - logic and clock
+     - 32.25 mW
+     - 24.58 mW
+   * - SRAM estimate (3 mW a port at full activity)
+     - 39.00 mW
+     - 17.51 mW
+   * - setup at ss, hold at ff
+     - +1.868 ns, +0.105 ns
+     - +1.591 ns, +0.086 ns
+   * - ``clk`` and ``csr_clk`` at the port registers, ss
+     - 3.87 ns, 1.74 ns
+     - 3.92 ns, 1.71 ns
+   * - IR drop at the met5 pins
+     - 0.030% (bar 3%)
+     - 0.030% (bar 1.5%)
+   * - placed cells, spare cells
+     - 28,909, none
+     - 28,716, 546 (1.90%)
+
+What the top must do
+~~~~~~~~~~~~~~~~~~~~
+
+Place ``rapd_lp`` where the 80 MHz grade went: outline, pins, straps, macro
+places, port budgets and latency are r12's. Keep the block's drop within the
+top's 1.5% share at its met5 pins (integration notes, Low-power revision of the
+80 MHz grade). The clock rules are release 1.5's.
 
 Release 1.5
 -----------
