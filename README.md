@@ -9,19 +9,20 @@ packet from the spectrum and searches again, so one window resolves up to four
 overlapping packets. Registers and the preamble are loaded over AXI4-Lite.
 
 The block is one hardened level, `rapd`, on sky130 (sky130_fd_sc_hd) with
-seven SRAM macros. The 80 MHz grade is layout r12 with ECO 1, which
-deselects every SRAM port while `scan_en` is 1 (release 1.1). The 100 MHz
-grade, `rapd_100`, serves a 312.5 kS/s channel on the same outline and pins
-(release 1.2). The compact derivative, `rapd_compact`, is the 80 MHz block
-on a die of 3.19 mm2, r12's 4.01 less 13 met5 pitches, under the same north
-edge (release 1.3). Release 1.4 gives it spare cells and makes ECO 2 on them
-by metal only, `rapd_compact_eco2`, which adds STATUS[3] STREAM_HELD
-(pictured, spares in yellow). Release 1.5 makes ECO 3 by metal only on all
-three, `rapd_eco3`, `rapd_100_eco3` and `rapd_compact_eco3`: it ties the
-capture SRAM's unused port clock high, which releases 1.0 to 1.4 tie low.
-IHP SG13G2 synthesis of the same RTL is the reference, not placed.
+seven SRAM macros. Release 1.6's 80 MHz grade is `rapd_lp`, a low-power
+revision on r12's outline and pins: each SRAM port and each busy pipeline stage
+has its own clock gate (pictured, spares in yellow). It replaces layout r12
+with ECO 1, which deselects every SRAM port while `scan_en` is 1 (release 1.1).
+The 100 MHz grade, `rapd_100`, serves a 312.5 kS/s channel on the same outline
+and pins (release 1.2). The compact derivative, `rapd_compact`, is the 80 MHz
+block on a die of 3.19 mm2 under the same north edge (release 1.3), with spare
+cells and ECO 2 by metal only (`rapd_compact_eco2`, release 1.4). Release 1.5
+makes ECO 3 by metal only on the three, `rapd_eco3`, `rapd_100_eco3` and
+`rapd_compact_eco3`: it ties the capture SRAM's unused port clock high, which
+releases 1.0 to 1.4 tie low. IHP SG13G2 synthesis of the same RTL is the
+reference, not placed.
 
-![layout of the compact derivative with ECO 2](doc/rapd_compact_layout.png)
+![layout of the low-power revision](doc/rapd_lp_layout.png)
 
 ## Targets and results
 
@@ -57,33 +58,28 @@ in run so15 and in release 1.5's run, which signs it off.
 
 ### 80 MHz grade
 
-Release 1.1 is layout r12 with ECO 1. Figures come from the whole sign-off
-run `so7` of the ECO layout (signoff 1.6d, configuration
-`signoff/rapd_eco1.toml` of commit 2964923, recorded in `runs/signoff.csv`)
-unless a row names another source. ECO 3 on it (`rapd_eco3`) gives the same
-figures in run so14 and in release 1.5's run, which signs it off.
+Release 1.6's figures come from the whole sign-off run `so16` of layout lp2
+(`rapd_lp`, signoff 1.6d, `signoff/rapd_lp.toml` of commit c1dea78, recorded in
+`runs/signoff.csv`), release 1.5's from `so7` of r12 with ECO 1 (commit 2964923),
+which ECO 3 (`rapd_eco3`) repeats in so14. Release 1.6's run signs off `rapd_lp`.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| clk, csr_clk | 80 and 40 MHz at ss 1.60 V 100 C, 5% OCV (10% on SRAMs), uncertainty 0.375 ns setup, 0.05 ns hold | setup +1.868 ns at ss, hold +0.105 ns at ff, in modes func, shift and capture | so7 slack |
-| size | about 38,000 cells as placed (an estimate), seven SRAMs | 28,915 placed cells without taps and fill (21,516 synthesized), 306,959 um2, seven SRAMs | so7 placement, size |
-| iteration, window | at most 18,000 and 81,920 cycles | 16,578 and 67,666 cycles | so7 bench |
-| outline | rectangle 1.3:1, long edge north, 45% starting utilization, die at most 4,007,300 um2 | 2,282.41 x 1,755.70 um (1.300:1), 4,007,227 um2, 45.1% at the start, 48.2% routed | so7 goals, floorplan check |
-| pins | north edge: stream in, report out, AXI4-Lite, LSB first | 228 signal pins on met2 in that order | floorplan check on the ECO's DEF |
-| routing | signals met1 to met4, power met4 and met5 | no signal above met4, no supply above met5 | so7 routing |
-| static IR drop | at most 3% per rail, SRAMs at 6 mW | 0.030% (vssd1), 0.029% (vccd1) from the met5 pins | so7 ir |
-| power | | 74.2 mW on the workload at tt (SRAMs 42.0 mW, clock 7.2 mW) | so7 power |
-| port budgets | stream 5.0 ns, report 6.25 ns, AXI4-Lite 11 ns in and 12 ns out | met, port register skew 0.054 ns (clk) and 0.010 ns (csr_clk) in func | so7 sdc, slack, clocks |
-| clock latency | | at the port registers clk 3.87, 2.14, 1.43 ns at ss, tt, ff and csr_clk 1.74, 0.96, 0.64 ns | so7 clocks |
-| DRC, LVS | clean | 0 markers, LVS clean (SRAMs as the kit's black boxes) | so7 drc, lvs |
-| coverage | 90% of lines and branches | 97.7% lines, 97.5% branches (main bench alone) | so7 coverage |
-| mutants | sign-off's bars | 100% of 30 and 90% of 20 in control logic with the extra bench, 93.3% and 90% with the main bench alone, which counts at a release | so7 mutants |
-| scan | eight chains, full scan | 8 chains of 407 to 409 flops (spread 0.5%), shift simulation through all of them passes | floorplan and scan checks on the ECO layout |
-| SRAMs in scan shift | no port selected while `scan_en` is 1 | the 13 used sky130 selects at 1 at all 1,484 edges of shift, unload, reload and exit, the 12 IHP memory enables proved 0 | ECO shift check, IHP enable proof |
-| ECO 1 | no cell of r12 moved or removed, at most 26 cells added, slack, power and IR as r12's | 13 cells added, none moved, removed or resized, 45 nets rerouted, setup -0.4 ps, hold -1 ps, power +0.004 mW, IR unchanged (against so5) | so7 frozen, goals |
-| capture mode | both edges of `scan_en` timed | to 3,272 scan and clock gate enables and the 13 new gates, setup at least +29.2 ns at ss and hold at least +0.361 ns at ff, alike on r12 (so6) and the ECO | so6, so7 slack, `runs/eco1.rst` |
-| IHP reference | records bit-identical to sky130's | 55 records of the 12 runs equal (IHP netlist of the patched RTL, 35,283 cells, against the ECO's) | own IHP check on the ECO |
-| ECO 3 | as for the grade | `net24770` only, no cell changed, slack and power equal; capture `clk1` tied high | so14, release 1.5; own checks |
+| target | specification | release 1.5 (so7) | release 1.6 (so16) | source |
+|---|---|---|---|---|
+| clk, csr_clk | 80 and 40 MHz at ss 1.60 V 100 C, 5% OCV (10% on SRAMs), uncertainty 0.375 ns setup, 0.05 ns hold; setup at least +0.625 ns for `rapd_lp` | setup +1.868 ns, hold +0.105 ns | setup +1.591 ns, hold +0.086 ns, in func, shift and capture | slack, goals |
+| power | `rapd_lp` at most 71.0 mW on the workload at tt, SRAMs at 6 mW | 74.25 mW, logic and clock 32.25 mW | 66.59 mW, logic and clock 24.58 mW | power, `runs/lp2.rst` |
+| SRAM estimate | at least 40% under so7's (3 mW a port at full activity, scaled by its clock edges) | 39.00 mW | 17.51 mW, 55.1% under | `make power-breakdown-lp` |
+| clock latency | `rapd_lp` within 0.25 ns of r12's at the port registers at ss, tt, ff | clk 3.87, 2.14, 1.43 ns; csr_clk 1.74, 0.96, 0.64 ns | clk 3.92, 2.18, 1.46 ns; csr_clk 1.71, 0.95, 0.64 ns; port skew 0.161 ns | clocks, goals, own latency check |
+| size | about 38,000 cells as placed (an estimate), seven SRAMs | 28,915 placed cells, 306,959 um2 | 28,716, 308,961 um2 | placement, size |
+| iteration, window | at most 18,000 and 81,920 cycles | 16,578 and 67,666 | 16,578 and 67,666 | bench |
+| outline, pins | 2,282.41 x 1,755.70 um, 1.3:1; 228 pins on the north edge in order | as specified | r12's | goals, frozen, floorplan check |
+| routing, DRC, LVS | signals met1 to met4, power met4 and met5; clean | clean (SRAMs as black boxes) | the same | routing, drc, lvs |
+| static IR drop | at most 3% per rail at the met5 pins; `rapd_lp` 1.5% | 0.030% | 0.030% | ir |
+| spare cells | `rapd_lp`: 1.5 to 2% of placed cells by data flow, fixed before placement | none | 42 clusters, 546 cells, 1.90% | own floorplan check |
+| port clocks | no port's clock stops after a selected edge; a deselected edge in every reset | every port at every edge | 13 gated ports pass on the workload and 131 resets; fails on select-only gates | own port clock check |
+| coverage, mutants | sign-off's bars | 97.7% lines, 97.5% branches; 93.3% and 90% (main bench) | 97.8%, 97.5%; 93.3% and 95% | coverage, mutants |
+| scan | eight chains, no SRAM port selected while `scan_en` is 1 | 8 chains, selects at 1 at all 1,484 edges | 8 chains, at all 1,493 edges | own scan check |
+| IHP reference | records bit-identical to sky130's | 55 records of the 12 runs equal | 55 equal | own IHP check |
+| ECO 1, ECO 3 | as released | 13 cells added; `net24770` only | in the RTL | so7, so14 |
 
 ### Compact derivative
 
@@ -113,18 +109,18 @@ layout d3 (run so9) is in `doc/release.rst`.
 
 ## Status
 
-Release 1.5 is the signed-off release: its run on a clean clone of commit
-d4e01f7 gave SIGNOFF PASS with the release bars for `rapd_eco3`,
-`rapd_100_eco3` and `rapd_compact_eco3`, with the figures of so7, so8 and
-so12 to the last digit, passed the own checks (SRAM clocks among them) on
-all three, and wrote and compared their packages (`runs/release.rst`).
-Only SIGNOFF PASS in such a run counts as signed off. How each layout was
-built is in `doc/release.rst`.
+Release 1.6 is the signed-off release: its run on a clean clone of commit
+2d61640 gave SIGNOFF PASS with the release bars for `rapd_lp`,
+`rapd_100_eco3` and `rapd_compact_eco3`, passed the own checks (the port clock
+check among them) on all three, and wrote and compared their packages
+(`runs/release.rst`). Only SIGNOFF PASS in such a run counts as signed off.
+How each layout was built is in `doc/release.rst`.
 
 Open points and known weaknesses:
 
 - Releases 1.0 to 1.4 tie the capture SRAM's unused port clock low: that port's word line of one row can stay open from power-up and lose captured samples, unseen by models and scan ([detail](doc/release.rst#open-word-line-of-the-capture-macro)).
-- `make signoff-1.4` was not run whole for release 1.5, whose run rebuilt its five layouts byte for byte ([detail](doc/release.rst#release-1-5)).
+- `make signoff-1.5` and `signoff-1.4` were not run whole for release 1.6 and 1.5 ([detail](doc/release.rst#release-1-6)).
+- In `rapd_lp` the bench's idle clock checker does not judge the 36 new gates, three mutants in port gate enables were set aside by sign-off and not run through the port clock check, and port gates pass edges in scan shift, always deselected ([detail](doc/release.rst#low-power-revision)).
 - ECO 2's seven bench runs are in sign-off's extra bench, since a design description holds twelve runs; a reset never setting the bit rests on the RTL ([detail](doc/release.rst#bench-runs-of-eco-2)).
 - ECO 2's stage counts paths through nets beside its new wires as its own when it holds the rest of the base's slack to 10 ps ([detail](doc/release.rst#eco-2-s-slack-comparison)).
 - The spare cells are 1.36% of the routed base's placed cells, under the plan's 1.5 to 2% ([detail](doc/release.rst#spare-cell-share)).
@@ -141,7 +137,7 @@ Open points and known weaknesses:
 - The 0.5 ns transition at the SRAM address and mask pins is held by the flow, not by sign-off ([detail](doc/release.rst#transition-limits)).
 - The IHP reset bypass could glitch, and a `rst_n` pulse that spans no clk edge is not supported ([detail](doc/release.rst#reset-inputs)).
 - The timing views carry no derate, and DRC ran without the density rules ([detail](doc/release.rst#timing-views-without-derate)).
-- The test command took 15.5 minutes beside a release run; a slower host may exceed its 20-minute aim ([detail](doc/release.rst#run-times)).
+- The test command took 8.5 to 15.5 minutes beside a release run; a slower host may exceed its 20-minute aim ([detail](doc/release.rst#run-times)).
 
 ## Building
 
@@ -151,12 +147,12 @@ under `$PDK_ROOT` and the flow scripts under `$FLOW_HOME`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of the frozen RTL, the bank model check, the lock, design and bench checks on the patched copies of ECO 1, the 100 MHz grade and ECO 2, and the compact derivative's flow through placement with its spare cells, equivalence, early sign-off and the floorplan check |
-| `make signoff` | release 1.5: every layout rebuilt from synthesis to GDS, the whole sign-off of the three ECO 3 layouts with the release bars, then the project's own checks on each |
-| `make signoff-1.4`, `signoff-1.3`, `signoff-1.0` | an earlier release rebuilt and signed off as released |
+| `make ci` | the test command: bench, coverage and mutants of the frozen RTL, the bank model check, the lock, design and bench checks on the patched copies of ECO 1, the 100 MHz grade and ECO 2, the lock and design checks of ECO 3 and `rapd_lp`, and the compact derivative's flow through placement with its spare cells, equivalence, early sign-off and the floorplan check |
+| `make signoff` | release 1.6: every layout rebuilt from synthesis to GDS, the whole sign-off of `rapd_lp`, `rapd_100_eco3` and `rapd_compact_eco3` with the release bars, the power breakdowns, then the project's own checks on each |
+| `make signoff-1.5`, `signoff-1.4`, `signoff-1.3`, `signoff-1.0` | an earlier release rebuilt and signed off as released |
 | `make synth`, `make eco-synth`, `make grade-synth` | sky130 netlists of the frozen RTL, of the patched copy at 80 MHz and of the 100 MHz grade |
-| `make eco-layout`, `grade-layout`, `compact-layout`, `eco2-layout`, `eco3-layout` | layout and GDS of ECO 1, the 100 MHz grade, the derivative's base with spare cells, ECO 2 and the three ECO 3 layouts, each in `build/` under its configuration's name (`make grade-STAGE` or `compact-STAGE` for one stage) |
-| `make eco-checks`, `grade-checks`, `compact-checks`, `eco2-checks`, `eco3-checks`, `grade-eco3-checks`, `compact-eco3-checks` | the project's own checks on each of those layouts |
+| `make eco-layout`, `grade-layout`, `compact-layout`, `eco2-layout`, `eco3-layout`, `lp-layout` | layout and GDS of ECO 1, the 100 MHz grade, the derivative's base with spare cells, ECO 2, the three ECO 3 layouts and `rapd_lp`, each in `build/` under its configuration's name (`make grade-STAGE` or `compact-STAGE` for one stage) |
+| `make eco-checks`, `grade-checks`, `compact-checks`, `eco2-checks`, `eco3-checks`, `grade-eco3-checks`, `compact-eco3-checks`, `lp-checks` | the project's own checks on each of those layouts |
 | `make handoff` | the hand-off package of each layout of the release (`make handoff-RELEASE` for one release) |
 | `make handoff-compare` | each package's functional and shift views against flat timing of its layout at every corner |
 
@@ -171,12 +167,13 @@ Other targets are listed with their release in `doc/release.rst`.
 | `model/` | bit-exact reference model, case generator and bank check |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC for the functional and shift modes; the 100 MHz grade's, with its capture mode, in `constraints/rapd_100/` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and ECO stages; the grade's and the derivative's settings, reports and stages; the metal-only stages of ECO 2 (`compact_eco2.tcl`) and ECO 3 (`eco3.tcl`) |
-| `eco/` | ECO 1: RTL and shift-check patches, the patched design description, the ECO stage, the capture-mode SDC, the IHP enable proof and their make rules; ECO 2's RTL and bench patches; ECO 3's RTL patch, make rules and own checks |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and ECO stages; the grade's and the derivative's settings, reports and stages; the metal-only stages of ECO 2 (`compact_eco2.tcl`) and ECO 3 (`eco3.tcl`); `rapd_lp`'s settings and tree stage |
+| `eco/` | ECO 1: RTL and shift-check patches, the patched design description, the ECO stage, the capture-mode SDC, the IHP enable proof and their make rules; ECO 2's RTL and bench patches; ECO 3's RTL patch, make rules and own checks; the low-power revision's RTL patch |
 | `rapd_100/` | the 100 MHz grade: design description and make rules of its synthesis, layout, own checks and CI |
 | `rapd_compact/` | the compact derivative: design description and make rules of its layout, own checks, clock report and CI |
 | `rapd_compact_eco2/` | ECO 2: design description and make rules of its patched copy, synthesis, layout stage and own checks; its patches are in `eco/` |
 | `rapd_eco3/`, `rapd_100_eco3/`, `rapd_compact_eco3/` | design descriptions of the three ECO 3 layouts |
+| `rapd_lp/` | the low-power revision: design description and make rules of its copy, synthesis, layout, power breakdown and own checks; its RTL patch is in `eco/` |
 | `tools/` | tool command lines and synthesis script |
 | `signoff/` | sign-off configuration of each layout and the specification's limits |
 | `doc/` | specification, interface, design review, cell map, integration notes, release note |
