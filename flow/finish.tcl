@@ -30,8 +30,8 @@ foreach corner {slow fast} {
 report_stage final none
 
 # STATIC IR DROP
-# An estimate at the slow corner with the libraries' default activity and
-# each SRAM at 6 mW: fed over the met5 pins, as sign-off feeds the block,
+# An estimate at the slow corner's supply with the libraries' default activity
+# and each SRAM at 6 mW: fed over the met5 pins, as sign-off feeds the block,
 # and fed only at the ends of the met5 straps, as a top that reaches the
 # block from its sides would.
 foreach inst [$block getInsts] {
@@ -39,8 +39,14 @@ foreach inst [$block getInsts] {
         set_pdnsim_inst_power -inst [$inst getName] -power $pdn(sram_power) -corner slow
     }
 }
+set stream [open $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib]
+set library_head [read $stream 20000]
+close $stream
+if {![regexp {voltage_map\s*\(\s*"VPWR"\s*,\s*([0-9.]+)\s*\)} $library_head -> supply_volts]} {
+    error "no VPWR voltage in the slow corner's cell library"
+}
 set die_east [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
-foreach {net volts} [list $design(power_net) 1.8 $design(ground_net) 0.0] {
+foreach {net volts} [list $design(power_net) $supply_volts $design(ground_net) 0.0] {
     set_pdnsim_net_voltage -net $net -voltage $volts -corner slow
     set sources $layout_dir/final/$net.sources.csv
     set file [open $sources w]
