@@ -10,7 +10,8 @@ endif
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth ihp-synth equivalence views signoff signoff-1.0 signoff-1.3 signoff-1.4 signoff-1.5 grade-signoff compact-signoff ci ci-main ci-bench ci-eco-bench \
-	ci-eco1-bench ci-grade-bench ci-eco2-bench ci-eco3-design ci-compact-design ci-flow ci-grade-flow ci-compact-flow ci-model check-floorplan
+	ci-eco4-bench ci-lp-bench ci-grade-eco4-bench ci-compact-eco4-bench ci-compact-eco4-flow \
+	ci-flow ci-grade-flow ci-compact-flow ci-model check-floorplan
 
 PYTHON ?= python3
 STAMP := $(PYTHON) scripts/stamp.py
@@ -144,6 +145,8 @@ include rapd_compact_eco2/layout.mk
 include rapd_compact_eco2/checks.mk
 include eco/eco3.mk
 include eco/eco3_checks.mk
+include eco/eco4.mk
+include eco/eco4_checks.mk
 include rapd_lp/rapd_lp.mk
 include flow/handoff.mk
 
@@ -179,22 +182,24 @@ SIGNOFF_JOBS ?= $(TOOL_THREADS)
 CI_BENCH_JOBS ?= 12
 CI_ECO_BENCH_JOBS ?= 4
 
-# Release 1.6 signs off the low-power revision as the 80 MHz grade, beside
-# release 1.5's 100 MHz grade and compact derivative, whose bases are rebuilt
-# from the committed files first. All three are signed off with the release
-# bars, one after the other. The project's own checks run on every layout
-# whatever the verdicts, and any failure fails the target. SIGNOFF_ARGS
-# passes extra options.
+# Release 1.7 signs off the three layouts with ECO 4: the low-power
+# revision at 80 MHz and the 100 MHz grade and compact derivative laid out
+# anew. r12, ECO 1's layout, g3 and b3 are rebuilt first: r12 and the two
+# bases give the ports, pins and outline that the layouts keep, ECO 1's
+# layout the base of the power breakdown. All three are signed off with the
+# release bars, one after the other. The project's own checks run on every
+# layout whatever the verdicts, and any failure fails the target.
+# SIGNOFF_ARGS passes extra options.
 SIGNOFF_ARGS ?=
 
-signoff: $(SRAM_POWER_LIBS) eco eco-synth eco-layout grade-layout compact-layout eco2-synth eco2-layout eco3-rtl eco3-synth \
-		eco3-layout lp-synth lp-ihp-synth lp-layout
+signoff: $(SRAM_POWER_LIBS) eco eco-synth eco-layout grade-layout compact-layout lp-synth lp-ihp-synth lp-layout \
+		eco4-synth eco4-ihp-synth eco4-layout
 	status=0; \
 	  signoff run signoff/$(TOP)_lp.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  signoff run signoff/$(TOP)_100_eco3.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  signoff run signoff/$(TOP)_compact_eco3.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/$(TOP)_100_eco4.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/$(TOP)_compact_eco4.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) -k power-breakdown-base || status=1; \
-	  $(MAKE) -k lp-checks grade-eco3-checks compact-eco3-checks || status=1; exit $$status
+	  $(MAKE) -k lp-checks grade-eco4-checks compact-eco4-checks || status=1; exit $$status
 
 # Release 1.5 alone: the three layouts that ECO 3 makes by metal only on
 # release 1.4's, ECO 1's at 80 MHz, g3 at 100 MHz and ECO 2's on the compact
@@ -247,18 +252,13 @@ compact-signoff: $(SRAM_POWER_LIBS) compact-layout
 	signoff run signoff/$(TOP)_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # CI
-# Bench, coverage and mutants of the frozen RTL, the model, the lock, design
-# description and bench of ECO 1 and of the 100 MHz grade on the patched
-# copy, the lock and design description of the compact derivative, the
-# lock, design description and bench of ECO 2 on its own copy, the lock and
-# design description of the three ECO 3 layouts and of the low-power
-# revision on theirs, then the
+# Bench, coverage and mutants of the frozen RTL, the model, and the lock,
+# design description and bench, extra runs included, of the three layouts
+# that release 1.7 signs off, each on its patched copy, then the compact
 # derivative's flow through placement, spare cells included, with the placed
 # database's own checks, equivalence of the placed netlist, the early
 # sign-off of its constraints and taps, and the floorplan targets with the
-# spare clusters. The derivative's RTL, bench and clocks are ECO 1's, file
-# for file, so ECO 1's bench run stands for both.
-# The flows of r12 and of the grade are left to make signoff, which
+# spare clusters. The layouts themselves are left to make signoff, which
 # rebuilds them.
 ci-bench:
 	signoff run signoff/$(TOP).toml -j $(CI_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
@@ -266,30 +266,18 @@ ci-bench:
 ci-model:
 	$(PYTHON) model/check_banks.py
 
-# The lock, design description and bench of ECO 1 and of the grade, on the
-# patched copy, each with its own folder.
-ci-eco-bench: ci-eco1-bench ci-grade-bench
+# The lock, design description and bench of each of release 1.7's layouts,
+# each with its own folder.
+ci-eco4-bench: ci-lp-bench ci-grade-eco4-bench ci-compact-eco4-bench
 
-ci-eco1-bench: eco-rtl
-	signoff run signoff/$(TOP)_eco1.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/eco1_bench
+ci-lp-bench: lp-rtl
+	signoff run signoff/$(TOP)_lp.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/lp_bench
 
-ci-grade-bench: eco-rtl
-	signoff run signoff/$(TOP)_100.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/grade_bench
+ci-grade-eco4-bench: eco4-rtl
+	signoff run signoff/$(TOP)_100_eco4.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/grade_eco4_bench
 
-ci-compact-design: eco-rtl
-	signoff run signoff/$(TOP)_compact.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design --out $(CI_DIR)/compact_design
-
-# ECO 2's lock, design description and bench, on its own patched copy.
-ci-eco2-bench: eco2-rtl
-	signoff run signoff/$(TOP)_compact_eco2.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/eco2_bench
-
-# ECO 3's lock and design description of each layout, and the low-power
-# revision's, on the patched copies.
-ci-eco3-design: eco3-rtl lp-rtl
-	signoff run signoff/$(TOP)_eco3.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design --out $(CI_DIR)/eco3_design
-	signoff run signoff/$(TOP)_100_eco3.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design --out $(CI_DIR)/grade_eco3_design
-	signoff run signoff/$(TOP)_compact_eco3.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design --out $(CI_DIR)/compact_eco3_design
-	signoff run signoff/$(TOP)_lp.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design --out $(CI_DIR)/lp_design
+ci-compact-eco4-bench: eco4-rtl
+	signoff run signoff/$(TOP)_compact_eco4.toml -j $(CI_ECO_BENCH_JOBS) --only lock,design,bench --out $(CI_DIR)/compact_eco4_bench
 
 # r12's flow through placement, as CI ran it up to release 1.1.
 ci-flow:
@@ -325,15 +313,26 @@ ci-compact-flow:
 	signoff run signoff/$(TOP)_compact.toml -j $(SIGNOFF_JOBS) --early $(COMPACT_PLACED_DEF) --out $(CI_DIR)/compact_early
 	$(MAKE) compact-check-floorplan
 
-# The patched copy is made first and alone: the synthesis of the patched
-# RTL, a make of its own, would otherwise judge it stale and copy it again
-# while a bench reads it. The two benches then run side by side, beside the
-# derivative's design check and its four-thread flow.
-# ECO 2's bench, the longest of the checks, runs beside everything else from
-# the start.
+# ECO 4's derivative through placement. r12 is synthesized and laid out up
+# to its grid beside it, for the pins and straps that the floorplan check
+# compares with.
+ci-compact-eco4-flow:
+	$(MAKE) -j 2 $(COMPACT_ECO4_SYNTH_NETLIST) synth
+	$(MAKE) -j 2 compact-eco4-place pdn
+	$(MAKE) $(COMPACT_ECO4_PLACED_NETLIST)
+	$(MAKE) equivalence EQ_NAME=compact_eco4_placed EQ_NETLIST=$(COMPACT_ECO4_PLACED_NETLIST) EQ_DESIGN=$(COMPACT_ECO4_DESIGN) \
+	  EQ_STAGES=$(COMPACT_ECO4_DIR)/synth/stages EQ_WALL_SECONDS=600
+	$(MAKE) $(SRAM_POWER_LIBS)
+	signoff run signoff/$(TOP)_compact_eco4.toml -j $(SIGNOFF_JOBS) --early $(COMPACT_ECO4_PLACED_DEF) --out $(CI_DIR)/compact_eco4_early
+	$(MAKE) compact-eco4-check-placed-floorplan
+
+# The patched copies are made first and alone: the synthesis of a patched
+# copy, a make of its own, would otherwise judge it stale and copy it again
+# while a bench reads it. The derivative's bench, the longest of the checks,
+# runs beside everything else from the start.
 ci:
-	$(MAKE) eco-rtl eco2-rtl eco3-rtl lp-rtl
-	$(MAKE) -j 2 --output-sync=target ci-main ci-eco2-bench
+	$(MAKE) eco-rtl eco4-rtl lp-rtl
+	$(MAKE) -j 2 --output-sync=target ci-main ci-compact-eco4-bench
 
 ci-main: ci-bench ci-model
-	$(MAKE) -j 4 --output-sync=target ci-eco1-bench ci-grade-bench ci-compact-design ci-eco3-design ci-compact-flow
+	$(MAKE) -j 3 --output-sync=target ci-lp-bench ci-grade-eco4-bench ci-compact-eco4-flow

@@ -296,22 +296,32 @@ HANDOFF_COMPACT_ECO3 = $(COMPACT_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_compact_
 	HANDOFF_IHP_CHECK=compact-eco3-check-ihp HANDOFF_COMPARE_ROOT=$(COMPACT_ECO3_DIR)/handoff_compare \
 	HANDOFF_CLOCK_MHZ=80 HANDOFF_RELEASE=1.5
 
-# Release 1.6 hands off the low-power revision at 80 MHz, with its own
-# layout settings, IHP netlist and own-check folder, beside release 1.5's
-# 100 MHz grade and compact derivative.
+# Release 1.7 hands off the three layouts with ECO 4, each through a make
+# of its own with its layout settings and constraints, its IHP netlist, its
+# own-check folder and comparison folder.
 HANDOFF_LP = $(LP_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_lp.toml HANDOFF_DIR=$(LP_DIR)/handoff \
 	HANDOFF_SDC_DIR=constraints HANDOFF_IHP_NETLIST=$(LP_IHP_NETLIST) HANDOFF_CHECK_DIR=$(LP_CHECK_DIR) \
 	HANDOFF_IHP_CHECK=lp-check-ihp HANDOFF_COMPARE_ROOT=$(LP_DIR)/handoff_compare \
-	HANDOFF_CLOCK_MHZ=80 HANDOFF_RELEASE=1.6
+	HANDOFF_CLOCK_MHZ=80 HANDOFF_RELEASE=1.7
+
+HANDOFF_100_ECO4 = $(GRADE_ECO4_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_100_eco4.toml HANDOFF_DIR=$(GRADE_ECO4_DIR)/handoff \
+	HANDOFF_SDC_DIR=$(GRADE_SDC_DIR) HANDOFF_IHP_NETLIST=$(GRADE_ECO4_IHP_NETLIST) HANDOFF_CHECK_DIR=$(GRADE_ECO4_CHECK_DIR) \
+	HANDOFF_IHP_CHECK=grade-eco4-check-ihp HANDOFF_COMPARE_ROOT=$(GRADE_ECO4_DIR)/handoff_compare \
+	HANDOFF_CLOCK_MHZ=100 HANDOFF_RELEASE=1.7
+
+HANDOFF_COMPACT_ECO4 = $(COMPACT_ECO4_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_compact_eco4.toml \
+	HANDOFF_DIR=$(COMPACT_ECO4_DIR)/handoff HANDOFF_SDC_DIR=constraints HANDOFF_IHP_NETLIST=$(COMPACT_ECO4_IHP_NETLIST) \
+	HANDOFF_CHECK_DIR=$(COMPACT_ECO4_CHECK_DIR) HANDOFF_IHP_CHECK=compact-eco4-check-ihp \
+	HANDOFF_COMPARE_ROOT=$(COMPACT_ECO4_DIR)/handoff_compare HANDOFF_CLOCK_MHZ=80 HANDOFF_RELEASE=1.7
 
 # handoff-package and handoff-corners act on the settings of the make that
 # runs them, the others name their layout by release. The second make is
 # marked with +, since make sees no $(MAKE) in the recipe's own text.
-.PHONY: handoff handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.5 handoff-1.6 handoff-package handoff-compare \
-	handoff-compare-1.1 handoff-compare-1.2 handoff-compare-1.3 handoff-compare-1.4 handoff-compare-1.5 handoff-compare-1.6 \
+.PHONY: handoff handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.5 handoff-1.7 handoff-package handoff-compare \
+	handoff-compare-1.1 handoff-compare-1.2 handoff-compare-1.3 handoff-compare-1.4 handoff-compare-1.5 handoff-compare-1.7 \
 	handoff-release-1.4 handoff-compare-release-1.4
-handoff: handoff-1.6
-handoff-compare: handoff-compare-1.6
+handoff: handoff-1.7
+handoff-compare: handoff-compare-1.7
 
 # Release 1.4's three packages, as released.
 handoff-release-1.4: handoff-1.1 handoff-1.2 handoff-1.4
@@ -319,7 +329,7 @@ handoff-compare-release-1.4: handoff-compare-1.1 handoff-compare-1.2 handoff-com
 
 # One layout after the other, even under -j, since each session takes four
 # threads.
-.NOTPARALLEL: handoff handoff-compare handoff-1.5 handoff-compare-1.5 handoff-1.6 handoff-compare-1.6 handoff-release-1.4 \
+.NOTPARALLEL: handoff handoff-compare handoff-1.5 handoff-compare-1.5 handoff-1.7 handoff-compare-1.7 handoff-release-1.4 \
 	handoff-compare-release-1.4
 
 handoff-package: $(HANDOFF_MANIFEST)
@@ -356,12 +366,12 @@ handoff-compare-1.5:
 	+$(HANDOFF_100_ECO3) handoff-corners
 	+$(HANDOFF_COMPACT_ECO3) handoff-corners
 
-handoff-1.6:
+handoff-1.7:
 	+$(HANDOFF_LP) handoff-package
-	+$(HANDOFF_100_ECO3) handoff-package
-	+$(HANDOFF_COMPACT_ECO3) handoff-package
+	+$(HANDOFF_100_ECO4) handoff-package
+	+$(HANDOFF_COMPACT_ECO4) handoff-package
 
-handoff-compare-1.6:
+handoff-compare-1.7:
 	+$(HANDOFF_LP) handoff-corners
-	+$(HANDOFF_100_ECO3) handoff-corners
-	+$(HANDOFF_COMPACT_ECO3) handoff-corners
+	+$(HANDOFF_100_ECO4) handoff-corners
+	+$(HANDOFF_COMPACT_ECO4) handoff-corners

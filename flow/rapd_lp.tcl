@@ -26,3 +26,9 @@ set spares(pin_depth) 12.0              ;# um below the core's north edge
 set spares(macro_gap) 4.0               ;# um beyond the macro's halo
 set spares(row_span) 30.0               ;# um of one row that a cluster may take
 set spares(search) 25.0                 ;# um above or below the cluster's place
+
+# CLOCK TREE
+# With ECO 4's netlist the tree under clusters of 20 came out 14 to 15
+# levels deep and clk 0.5 ns later than r12's at sign-off. Clusters of 16
+# gave 11 to 14 levels and clk within 0.01 ns of r12's (run lp3).
+set cts(sink_cluster) 16

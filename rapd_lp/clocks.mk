@@ -42,7 +42,7 @@ LP_FAULT_FILES = $(PYTHON) -c 'import json, sys; \
 	$(LP_DESIGN) $(LP_FAULT_SRC)
 
 $(LP_FAULT_SRC)/inputs.sha: FORCE
-	@$(STAMP) $@ rtl $(ECO_PATCHES) $(ECO3_PATCH) $(LP_PATCH) $(LP_FAULT_PATCH)
+	@$(STAMP) $@ rtl $(ECO_PATCHES) $(ECO3_PATCH) $(LP_PATCH) $(ECO4_PATCH) $(LP_FAULT_PATCH)
 
 $(LP_FAULT_SRC)/patched: $(LP_FAULT_SRC)/inputs.sha
 	rm -rf $(LP_FAULT_SRC)/rtl $(LP_FAULT_SRC)/tests $(LP_FAULT_SRC)/scripts
@@ -50,7 +50,7 @@ $(LP_FAULT_SRC)/patched: $(LP_FAULT_SRC)/inputs.sha
 	cp -r rtl $(LP_FAULT_SRC)/rtl
 	cp -r tests/netlist $(LP_FAULT_SRC)/tests/netlist
 	cp scripts/check_scan.py $(LP_FAULT_SRC)/scripts/check_scan.py
-	for patch in $(ECO_PATCHES) $(ECO3_PATCH) $(LP_PATCH) $(LP_FAULT_PATCH); do \
+	for patch in $(ECO_PATCHES) $(ECO3_PATCH) $(LP_PATCH) $(ECO4_PATCH) $(LP_FAULT_PATCH); do \
 	  patch -d $(LP_FAULT_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	touch $@
 

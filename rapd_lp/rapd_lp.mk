@@ -1,6 +1,6 @@
 # LOW-POWER REVISION OF THE 80 MHZ GRADE
 # Release 1.5's function (the frozen RTL with ECO 1's and ECO 3's patches)
-# with the low-power patch on top, applied to a copy in $(LP_SRC),
+# with the low-power patch and ECO 4's on top, applied to a copy in $(LP_SRC),
 # synthesized at 80 MHz and laid out anew by the flow's stages in $(LP_DIR)
 # on r12's floorplan, with spare cells and the revision's settings.
 LP_DIR := build/rapd_lp
@@ -9,20 +9,22 @@ LP_PATCH := eco/lp_rtl.patch
 LP_DESIGN := rapd_lp/design.json
 LP_SETTINGS := flow/rapd_lp.tcl
 LP_FILES = $(DESIGN_FILES) --design $(LP_DESIGN)
+LP_PATCHES := $(ECO_PATCHES) $(ECO3_PATCH) $(LP_PATCH) $(ECO4_PATCH) $(ECO4_TB_PATCH)
 
 .PHONY: lp-rtl lp-synth lp-ihp-synth
 
 # PATCHED COPY
 $(LP_SRC)/inputs.sha: FORCE
-	@$(STAMP) $@ rtl tests/netlist scripts/check_scan.py $(ECO_PATCHES) $(ECO3_PATCH) $(LP_PATCH)
+	@$(STAMP) $@ rtl tb tests/netlist scripts/check_scan.py $(LP_PATCHES)
 
 $(LP_SRC)/patched: $(LP_SRC)/inputs.sha
-	rm -rf $(LP_SRC)/rtl $(LP_SRC)/tests $(LP_SRC)/scripts
+	rm -rf $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_SRC)/tests $(LP_SRC)/scripts
 	mkdir -p $(LP_SRC)/tests $(LP_SRC)/scripts
 	cp -r rtl $(LP_SRC)/rtl
+	cp -r tb $(LP_SRC)/tb
 	cp -r tests/netlist $(LP_SRC)/tests/netlist
 	cp scripts/check_scan.py $(LP_SRC)/scripts/check_scan.py
-	for patch in $(ECO_PATCHES) $(ECO3_PATCH) $(LP_PATCH); do patch -d $(LP_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	for patch in $(LP_PATCHES); do patch -d $(LP_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	touch $@
 
 lp-rtl: $(LP_SRC)/patched

@@ -107,7 +107,7 @@ reason = "core reset: asynchronous assertion, release through the clk synchronis
 scheme = "reset"
 from = ["csr_rst_n"]
 modes = ["func"]
-reason = "register reset: asynchronous assertion, release through the csr_clk synchroniser, and the clk copy that holds ENABLE low"
+reason = "register reset: asynchronous assertion, release through the csr_clk synchroniser, and the clk copy of ENABLE, held low by the clk synchroniser of the pin and by the csr_clk synchroniser's output until CTRL is cleared"
 
 # In both test modes test_mode bypasses the synchronisers, so the tester
 # drives every reset directly and holds it steady around the clock pulses.
@@ -120,9 +120,10 @@ reason = "test_mode routes the reset pins around the synchronisers; the tester h
 # EXTRA RUNS
 [[extra_bench]]
 top = "rapd_tb"
-files = ["tb/rapd_tb_pkg.sv", "tb/rapd_axil_master.sv", "tb/rapd_stream_source.sv", "tb/rapd_record_sink.sv",
-         "tb/rapd_tb.sv", "tb/rapd_clock_check.sv"]
-plusargs = ["+test=reenable", "+test=unaligned"]
+files = ["build/rapd_lp/src/tb/rapd_tb_pkg.sv", "build/rapd_lp/src/tb/rapd_axil_master.sv",
+         "build/rapd_lp/src/tb/rapd_stream_source.sv", "build/rapd_lp/src/tb/rapd_record_sink.sv",
+         "build/rapd_lp/src/tb/rapd_tb.sv", "build/rapd_lp/src/tb/rapd_clock_check.sv"]
+plusargs = ["+test=reenable", "+test=unaligned", "+test=csr_reset_pulse_window", "+test=csr_reset_pulse_stream", "+test=reenable_quiet_stream"]
 
 # FROZEN
 # The revision is a new implementation on r12's outline, so the top keeps
