@@ -146,8 +146,8 @@ include rapd_compact_eco2/checks.mk
 include eco/eco3.mk
 include eco/eco3_checks.mk
 include eco/eco4.mk
-include eco/eco4_checks.mk
 include rapd_lp/rapd_lp.mk
+include eco/eco4_checks.mk
 include flow/handoff.mk
 
 # PLACED CHECKS
@@ -199,7 +199,7 @@ signoff: $(SRAM_POWER_LIBS) eco eco-synth eco-layout grade-layout compact-layout
 	  signoff run signoff/$(TOP)_100_eco4.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  signoff run signoff/$(TOP)_compact_eco4.toml --release -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) -k power-breakdown-base || status=1; \
-	  $(MAKE) -k lp-checks grade-eco4-checks compact-eco4-checks || status=1; exit $$status
+	  $(MAKE) -k eco4-check-rtl-runs lp-checks grade-eco4-checks compact-eco4-checks || status=1; exit $$status
 
 # Release 1.5 alone: the three layouts that ECO 3 makes by metal only on
 # release 1.4's, ECO 1's at 80 MHz, g3 at 100 MHz and ECO 2's on the compact
@@ -253,8 +253,9 @@ compact-signoff: $(SRAM_POWER_LIBS) compact-layout
 
 # CI
 # Bench, coverage and mutants of the frozen RTL, the model, and the lock,
-# design description and bench, extra runs included, of the three layouts
-# that release 1.7 signs off, each on its patched copy, then the compact
+# design description and bench of the three layouts
+# that release 1.7 signs off, each on its patched copy, ECO 4's runs on
+# release 1.6's and release 1.7's RTL of each layout, then the compact
 # derivative's flow through placement, spare cells included, with the placed
 # database's own checks, equivalence of the placed netlist, the early
 # sign-off of its constraints and taps, and the floorplan targets with the
@@ -329,10 +330,11 @@ ci-compact-eco4-flow:
 # The patched copies are made first and alone: the synthesis of a patched
 # copy, a make of its own, would otherwise judge it stale and copy it again
 # while a bench reads it. The derivative's bench, the longest of the checks,
-# runs beside everything else from the start.
+# runs beside everything else from the start. ECO 4's runs on release 1.6's
+# RTL of each layout must fail.
 ci:
-	$(MAKE) eco-rtl eco4-rtl lp-rtl
+	$(MAKE) eco-rtl eco3-rtl eco4-rtl lp-rtl $(LP16_SRC)/patched
 	$(MAKE) -j 2 --output-sync=target ci-main ci-compact-eco4-bench
 
-ci-main: ci-bench ci-model
+ci-main: ci-bench ci-model eco4-check-rtl-runs
 	$(MAKE) -j 3 --output-sync=target ci-lp-bench ci-grade-eco4-bench ci-compact-eco4-flow

@@ -2,7 +2,8 @@
 # The checks of g3 and b3 on the new layouts, with each layout's own chains,
 # its own IHP netlist and r12 as the reference. Layout r12 is named by
 # absolute paths, so that no rule here remakes its files. The low-power
-# revision keeps its own checks (rapd_lp/checks.mk).
+# revision keeps its own checks (rapd_lp/checks.mk). Included after
+# rapd_lp/rapd_lp.mk, whose folders the runs below name.
 GRADE_ECO4_CHECK_DIR := $(GRADE_ECO4_DIR)/own
 GRADE_ECO4_DB := $(GRADE_ECO4_DIR)/eco/$(TOP).odb
 GRADE_ECO4_NETLIST := $(GRADE_ECO4_DIR)/eco/$(TOP).v
@@ -83,7 +84,7 @@ grade-eco4-check-sram-clocks: $(GRADE_ECO4_DB)
 	$(SRAM_CLOCKS) --netlist $(GRADE_ECO4_NETLIST) --out $(GRADE_ECO4_CHECK_DIR)/sram_clocks --faults
 
 grade-eco4-checks: grade-eco4-check-structure grade-eco4-check-scan grade-eco4-check-xprop grade-eco4-check-final-floorplan \
-	grade-eco4-check-ihp grade-eco4-check-ihp-enables grade-eco4-check-latency grade-eco4-check-sram-clocks
+	grade-eco4-check-ihp grade-eco4-check-ihp-enables grade-eco4-check-latency grade-eco4-check-sram-clocks grade-eco4-check-runs
 
 # COMPACT DERIVATIVE
 # b3's checks, with the idle spare flops taken out of the shift run as
@@ -157,7 +158,8 @@ compact-eco4-check-sram-clocks: $(COMPACT_ECO4_DB)
 	$(SRAM_CLOCKS) --netlist $(COMPACT_ECO4_NETLIST) --out $(COMPACT_ECO4_CHECK_DIR)/sram_clocks --faults
 
 compact-eco4-checks: compact-eco4-check-structure compact-eco4-check-scan compact-eco4-check-xprop compact-eco4-check-floorplan \
-	compact-eco4-check-ihp compact-eco4-check-ihp-held compact-eco4-check-ihp-enables compact-eco4-check-sram-clocks
+	compact-eco4-check-ihp compact-eco4-check-ihp-held compact-eco4-check-ihp-enables compact-eco4-check-sram-clocks \
+	compact-eco4-check-runs
 
 # PLACED CHECKS
 # The derivative's placed database: legal, fixed macros and every supply
@@ -181,3 +183,83 @@ compact-eco4-check-placed-floorplan: $(COMPACT_ECO4_PLACED_DEF) $(COMPACT_ECO4_S
 	  --settings $(COMPACT_SETTINGS) --settings $(COMPACT_ECO4_SETTINGS) --netlist $(COMPACT_ECO4_SYNTH_NETLIST) \
 	  $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --tech-lef $(COMPACT_TECH_LEF) --spares \
 	  --faults --compact-of $(COMPACT_R12_GRID_DEF)
+
+# ECO 4'S RUNS
+# The bench patch's three runs on each layout's final netlist, from X with
+# the kit's cell models, on the patched bench. Each must pass.
+ECO4_RUNS := csr_reset_pulse_window csr_reset_pulse_stream reenable_quiet_stream
+
+# $(call eco4_runs_design,DESIGN,SOURCE,OUT): a copy of the design
+# description with the runs as its plusargs and the bench from SOURCE/tb.
+define eco4_runs_design
+	@mkdir -p $(dir $(3))
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["bench"]["files"] = [sys.argv[2] + "/tb/" + name.split("tb/", 1)[1] for name in d["bench"]["files"]]; \
+	  d["bench"]["plusargs"] = ["+test=" + run for run in sys.argv[4:]]; json.dump(d, open(sys.argv[3], "w"), indent=1)' \
+	  $(1) $(2) $(3) $(ECO4_RUNS)
+endef
+
+.PHONY: lp-check-eco4-runs grade-eco4-check-runs compact-eco4-check-runs
+
+lp-check-eco4-runs: $(LP_SRC)/patched
+	$(call eco4_runs_design,$(LP_DESIGN),$(LP_SRC),$(LP_CHECK_DIR)/eco4_runs/design.json)
+	$(PYTHON) scripts/check_ihp.py capture --label sky130 --netlist $(LP_NETLIST) --design $(LP_CHECK_DIR)/eco4_runs/design.json \
+	  $(SKY130_SIM_ARGS) --out $(LP_CHECK_DIR)/eco4_runs/sky130
+
+grade-eco4-check-runs: $(GRADE_ECO4_SRC)/patched
+	$(call eco4_runs_design,$(GRADE_ECO4_DESIGN),$(GRADE_ECO4_SRC),$(GRADE_ECO4_CHECK_DIR)/eco4_runs/design.json)
+	$(PYTHON) scripts/check_ihp.py capture --label sky130 --netlist $(GRADE_ECO4_NETLIST) \
+	  --design $(GRADE_ECO4_CHECK_DIR)/eco4_runs/design.json $(SKY130_SIM_ARGS) --out $(GRADE_ECO4_CHECK_DIR)/eco4_runs/sky130
+
+compact-eco4-check-runs: $(COMPACT_ECO4_SRC)/patched
+	$(call eco4_runs_design,$(COMPACT_ECO4_DESIGN),$(COMPACT_ECO4_SRC),$(COMPACT_ECO4_CHECK_DIR)/eco4_runs/design.json)
+	$(PYTHON) scripts/check_ihp.py capture --label sky130 --netlist $(COMPACT_ECO4_NETLIST) \
+	  --design $(COMPACT_ECO4_CHECK_DIR)/eco4_runs/design.json $(SKY130_SIM_ARGS) --out $(COMPACT_ECO4_CHECK_DIR)/eco4_runs/sky130
+
+# RTL RUNS
+# The same runs on the RTL of each layout, its files in design order as one
+# source, with the patched bench: on release 1.6's RTL every run must fail
+# with the bench's own verdict, and on release 1.7's every run must pass. A
+# run that fails to build or start fails the target either way. The
+# low-power revision's release 1.6 copy is made here.
+LP16_SRC := $(LP_DIR)/release_1.6/src
+ECO4_RTL_RUNS_DIR := build/eco4_rtl_runs
+
+$(LP16_SRC)/inputs.sha: FORCE
+	@$(STAMP) $@ rtl tests/netlist scripts/check_scan.py $(ECO_PATCHES) $(ECO3_PATCH) $(LP_PATCH)
+
+$(LP16_SRC)/patched: $(LP16_SRC)/inputs.sha
+	rm -rf $(LP16_SRC)/rtl $(LP16_SRC)/tests $(LP16_SRC)/scripts
+	mkdir -p $(LP16_SRC)/tests $(LP16_SRC)/scripts
+	cp -r rtl $(LP16_SRC)/rtl
+	cp -r tests/netlist $(LP16_SRC)/tests/netlist
+	cp scripts/check_scan.py $(LP16_SRC)/scripts/check_scan.py
+	for patch in $(ECO_PATCHES) $(ECO3_PATCH) $(LP_PATCH); do patch -d $(LP16_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	touch $@
+
+# $(call eco4_rtl_runs,NAME,DESIGN,RTL SOURCE,BENCH SOURCE,fail or pass)
+define eco4_rtl_runs
+	@mkdir -p $(ECO4_RTL_RUNS_DIR)/$(1)
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  open(sys.argv[3], "w").write("".join(open(sys.argv[2] + "/rtl/" + name.split("/rtl/", 1)[1]).read() + "\n" for name in d["files"]))' \
+	  $(2) $(3) $(ECO4_RTL_RUNS_DIR)/$(1)/rtl.sv
+	$(call eco4_runs_design,$(2),$(4),$(ECO4_RTL_RUNS_DIR)/$(1)/design.json)
+	$(PYTHON) scripts/check_ihp.py capture --label $(1) --netlist $(ECO4_RTL_RUNS_DIR)/$(1)/rtl.sv \
+	  --design $(ECO4_RTL_RUNS_DIR)/$(1)/design.json $(SKY130_SIM_ARGS) --out $(ECO4_RTL_RUNS_DIR)/$(1)/runs; \
+	  test $$? -eq $(if $(filter fail,$(5)),1,0)
+	$(PYTHON) -c 'import json, sys; runs = json.load(open(sys.argv[1]))["runs"]; fail = sys.argv[2] == "fail"; \
+	  good = [name for name, run in runs.items() \
+	    if ((not run["passed"] and run.get("reason", "").startswith("BENCH FAIL")) if fail else run["passed"])]; \
+	  print(f"RTL RUNS $(1): {len(good)} of {len(runs)} runs {sys.argv[2]}, as they must"); \
+	  sys.exit(0 if len(good) == len(runs) == 3 else 1)' $(ECO4_RTL_RUNS_DIR)/$(1)/runs/records.json $(5)
+endef
+
+.PHONY: eco4-check-rtl-runs
+eco4-check-rtl-runs: $(LP16_SRC)/patched $(LP_SRC)/patched $(ECO3_SRC)/patched $(GRADE_ECO4_SRC)/patched \
+		$(COMPACT_ECO3_SRC)/patched $(COMPACT_ECO4_SRC)/patched
+	$(call eco4_rtl_runs,lp_1.6,$(LP_DESIGN),$(LP16_SRC),$(LP_SRC),fail)
+	$(call eco4_rtl_runs,grade_1.6,$(GRADE_ECO4_DESIGN),$(ECO3_SRC),$(GRADE_ECO4_SRC),fail)
+	$(call eco4_rtl_runs,compact_1.6,$(COMPACT_ECO4_DESIGN),$(COMPACT_ECO3_SRC),$(COMPACT_ECO4_SRC),fail)
+	$(call eco4_rtl_runs,lp,$(LP_DESIGN),$(LP_SRC),$(LP_SRC),pass)
+	$(call eco4_rtl_runs,grade,$(GRADE_ECO4_DESIGN),$(GRADE_ECO4_SRC),$(GRADE_ECO4_SRC),pass)
+	$(call eco4_rtl_runs,compact,$(COMPACT_ECO4_DESIGN),$(COMPACT_ECO4_SRC),$(COMPACT_ECO4_SRC),pass)

@@ -91,6 +91,7 @@ lp-check-latency: $(LATENCY_R12_REPORTS) $(LATENCY_CORNERS:%=$(LP_LATENCY_DIR)/l
 	  --tolerance 0.25 --out $(LP_LATENCY_DIR)/latency.rpt --faults
 
 lp-checks: lp-check-structure lp-check-scan lp-check-xprop lp-check-final-floorplan lp-check-ihp lp-check-ihp-enables \
-	lp-check-latency lp-check-sram-clocks lp-check-port-clocks lp-check-port-clocks-fault power-breakdown-lp
+	lp-check-latency lp-check-sram-clocks lp-check-port-clocks lp-check-port-clocks-fault power-breakdown-lp \
+	lp-check-eco4-runs
 
 include rapd_lp/clocks.mk
