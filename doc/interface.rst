@@ -191,8 +191,9 @@ Sample input
 Samples are counted from the last time the capture was cleared. Sample ``n``
 belongs to window ``n / 256 - 1`` and window ``n / 256`` (integer division),
 so window ``w`` holds samples ``256w`` to ``256w + 511``. A window is taken
-for processing once its last sample has arrived. The window number in the
-records is ``w`` modulo 65536.
+for processing once its last sample has arrived. With the engine idle, the
+window starts, and BUSY rises, at the first ``clk`` edge after that sample's
+transfer. The window number in the records is ``w`` modulo 65536.
 
 The capture follows the clock-domain copy of ENABLE, which is ``CTRL.ENABLE``
 delayed by one ``clk`` cycle.
@@ -211,15 +212,19 @@ delayed by one ``clk`` cycle.
   its records are sent. Samples that arrive after the change are discarded,
   and a window that is complete but not yet started is dropped.
 
-A sample transferred after the write response of the ``CTRL`` write that sets
-ENABLE, plus two ``clk`` cycles, is kept. A sample transferred before that
-write is accepted is discarded. Between the two the outcome is free, and a
-testbench must not depend on it. The same holds, the other way round, for the
-write that clears ENABLE.
+A sample transferred at or after the second ``clk`` edge after the B transfer
+of the ``CTRL`` write that sets ENABLE is kept. A sample transferred before
+that write is accepted is discarded. Between the two the outcome is free, and
+a testbench must not depend on it. The same holds, the other way round, for
+the write that clears ENABLE.
 
-At the channel rate (one sample every 320 ``clk`` cycles) ``s_axis_tready``
-stays 1 while ENABLE is 1. Samples may also arrive back to back; the capture
-then holds the stream whenever the engine is behind.
+At the channel rate (one sample every 320 ``clk`` cycles), with
+``m_axis_tready`` at 1 and ENABLE set only while the capture is cleared, no
+sample is held. ``s_axis_tready`` is then 0 only for three ``clk`` cycles after
+the last sample of each window, and at the third ``clk`` edge after the edge
+that accepts the CTRL write setting ENABLE, where an offered sample waits one
+cycle. Samples may also arrive back to back; the capture then holds the stream
+whenever the engine is behind.
 
 Records
 -------
@@ -329,7 +334,9 @@ Bits outside the listed fields read 0 and ignore writes.
 * CAPTURE_ACTIVE rises two ``clk`` cycles after the clock-domain copy of
   ENABLE. A STATUS read accepted from the second ``csr_clk`` edge after the
   edge that accepts the CTRL write setting ENABLE returns it as 1. It stays 1
-  until the capture is next cleared.
+  until the capture is next cleared. If ENABLE was set again before that
+  clear, the bit is 0 for one ``clk`` cycle at the clear and 1 again after
+  it, so a read near the clear may return either value.
 * A STATUS read returns the state of at most two ``csr_clk`` cycles before
   the read data.
 * A register write updates only the bytes whose strobe is set.
@@ -415,7 +422,10 @@ The bit has the clock domain's reset:
   assertion and holds it at 0 through the second ``clk`` edge after its
   release. With ``test_mode`` at 0, every STATUS read that shows CORE_RESET
   at 1 returns the bit as 0, and so does a read accepted at the first
-  ``csr_clk`` edge after the release.
+  ``csr_clk`` edge after the release if that edge is at least the fourth
+  ``clk`` edge after the assertion, as it is after every pulse that spans
+  three ``clk`` edges or more. After a shorter pulse such a read may return
+  the value from before the reset.
 * ``csr_rst_n`` alone neither clears the bit nor starts a clear. A STATUS
   read accepted at the first edge after the release at which ARREADY allows
   it (the fourth) returns the bit as it was. The clock-domain copy of ENABLE
@@ -460,7 +470,8 @@ AXI4-Lite behaviour
 
 * One write and one read are handled at a time. AW and W may arrive in either
   order or together, and the write is accepted when both have arrived. AWREADY
-  and WREADY stay 0 from then until the B transfer.
+  and WREADY stay 0 from then through the edge of the B transfer, so the next
+  write is accepted one ``csr_clk`` edge after it at the earliest.
 * A register write takes effect no later than the edge that raises BVALID.
 * BRESP is OKAY (0) or SLVERR (2). RRESP is always OKAY.
 * If a read and a write are accepted in the same cycle, the read returns the
@@ -471,6 +482,7 @@ Resets
 
 Each reset input asserts asynchronously and is released inside the block after
 two edges of its own clock. The two domains can be reset separately. A pulse
+of ``csr_rst_n`` must span at least one rising ``csr_clk`` edge. A pulse
 of ``rst_n`` must span at least one rising ``clk`` edge, and one rising
 ``csr_clk`` edge for the ``csr_clk`` side to see it.
 
@@ -511,7 +523,8 @@ without its remaining records, and later windows are processed as usual.
    * - ``s_axis_tready``
      - 0 from assertion through the second ``clk`` edge after release, then 1
        with ENABLE at 0 or 1
-     - 1 (samples discarded)
+     - 1 (samples discarded) from the sixth ``clk`` edge after assertion at
+       the latest
    * - ``m_axis_tvalid``
      - 0 from assertion until the first record found after the release
      - unchanged

@@ -219,8 +219,11 @@ Estimate
    ``G = sat24(rnd(y R, 8))`` per component with ``R`` = RECIP. A vectoring
    CORDIC runs on ``G`` with 26-bit signed ``x`` and ``y`` and a 16-bit angle
    ``z`` that wraps (pi is 0x8000). If ``x < 0``, ``x`` and ``y`` are negated
-   and ``z`` starts at 0x8000. Each of 14 steps i = 0 to 13 rotates towards
-   ``y = 0`` with shifts by ``i`` (arithmetic) and adds or subtracts
+   and ``z`` starts at 0x8000. Each of 14 steps i = 0 to 13 shifts
+   arithmetically by ``i``. A step with ``y >= 0`` sets ``x`` to
+   ``x + (y >> i)`` and ``y`` to ``y - (x >> i)``, both from the step's
+   inputs, and adds ``A[i]`` to ``z``. A step with ``y < 0`` sets ``x`` to
+   ``x - (y >> i)`` and ``y`` to ``y + (x >> i)`` and subtracts ``A[i]``.
    ``A[i] = rha(atan(2^-i) 32768 / pi)``, which is 8192, 4836, 2555, 1297,
    651, 326, 163, 81, 41, 20, 10, 5, 3, 1. The phase is ``z`` as signed 16-bit,
    and the amplitude is ``sat16u(rnd(x 19898, 19))`` (19898 is
@@ -524,7 +527,9 @@ synchronizer of its own, described below.
   edge after ``rst_sync_n`` releases.
 * Each domain sees the other's reset through its own two-flop synchronizer.
   The ``csr_clk`` side shows it as STATUS.CORE_RESET and answers preamble
-  writes with SLVERR. The ``clk`` side treats ENABLE as 0.
+  writes with SLVERR. The ``clk`` side holds its copy of ENABLE at 0 while
+  its copy of ``csr_rst_n`` or the ``csr_clk`` domain's ``rst_sync_n`` is
+  asserted, so the copy stays 0 until CTRL has been cleared.
 * The engine copies ENABLE, THRESHOLD, LIMIT and RECIP at each window start.
 * The capture takes both resets from its own ``rapd_reset_sync`` on ``clk``,
   with the bypass held off. Its ready register has only the synchronous
@@ -560,7 +565,8 @@ while the reset flag of its domain is set. The enables are these.
        until its response is taken), or BVALID or RVALID is 1
    * - ``u_capture_clock_gate``
      - ``clk``, capture
-     - a sample is offered, the ENABLE copy is 0, or the engine is in the
+     - a sample is offered, the ENABLE copy is 0, the capture is in DRAIN
+       (waiting for the engine before its clear), or the engine is in the
        forward transform, a search or cancellation, and for four cycles after
        the last of these
    * - ``u_ctrl_clock_gate``
