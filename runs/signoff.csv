@@ -50,6 +50,23 @@ rapd_100_eco3,setup_slack_ns,0.471816
 rapd_100_eco3,synth_cells,23115
 rapd_100_eco3,timed_endpoints,26454
 rapd_100_eco3,wire_length_um,2.12096e+06
+rapd_100_eco4,bench_iteration_cycles,16578
+rapd_100_eco4,bench_slverr_fall_first_edge,3
+rapd_100_eco4,bench_slverr_rise_last_edge,2
+rapd_100_eco4,bench_window_cycles,67666
+rapd_100_eco4,cell_area_um2,309522
+rapd_100_eco4,core_area_um2,3.90126e+06
+rapd_100_eco4,die_area_um2,4.00723e+06
+rapd_100_eco4,excepted_endpoints,1230
+rapd_100_eco4,exceptions,5
+rapd_100_eco4,hold_slack_ns,0.101613
+rapd_100_eco4,max_delays_ns,10
+rapd_100_eco4,period_ns,10
+rapd_100_eco4,power_mw,93.2388
+rapd_100_eco4,setup_slack_ns,0.450912
+rapd_100_eco4,synth_cells,23544
+rapd_100_eco4,timed_endpoints,26454
+rapd_100_eco4,wire_length_um,2.14272e+06
 rapd_compact,bench_iteration_cycles,16578
 rapd_compact,bench_slverr_fall_first_edge,3
 rapd_compact,bench_slverr_rise_last_edge,2
@@ -139,16 +156,16 @@ rapd_lp,bench_iteration_cycles,16578
 rapd_lp,bench_slverr_fall_first_edge,3
 rapd_lp,bench_slverr_rise_last_edge,2
 rapd_lp,bench_window_cycles,67666
-rapd_lp,cell_area_um2,308961
+rapd_lp,cell_area_um2,302445
 rapd_lp,core_area_um2,3.90126e+06
 rapd_lp,die_area_um2,4.00723e+06
-rapd_lp,excepted_endpoints,1272
+rapd_lp,excepted_endpoints,1276
 rapd_lp,exceptions,5
-rapd_lp,hold_slack_ns,0.086436
+rapd_lp,hold_slack_ns,0.10535
 rapd_lp,max_delays_ns,12.5
 rapd_lp,period_ns,12.5
-rapd_lp,power_mw,66.5847
-rapd_lp,setup_slack_ns,1.59081
-rapd_lp,synth_cells,21690
-rapd_lp,timed_endpoints,26668
-rapd_lp,wire_length_um,1.97844e+06
+rapd_lp,power_mw,66.0149
+rapd_lp,setup_slack_ns,1.07519
+rapd_lp,synth_cells,21917
+rapd_lp,timed_endpoints,26670
+rapd_lp,wire_length_um,2.04163e+06
