@@ -118,6 +118,23 @@ rapd_compact_eco3,setup_slack_ns,1.21941
 rapd_compact_eco3,synth_cells,21557
 rapd_compact_eco3,timed_endpoints,26516
 rapd_compact_eco3,wire_length_um,2.51263e+06
+rapd_compact_eco4,bench_iteration_cycles,16578
+rapd_compact_eco4,bench_slverr_fall_first_edge,3
+rapd_compact_eco4,bench_slverr_rise_last_edge,2
+rapd_compact_eco4,bench_window_cycles,67666
+rapd_compact_eco4,cell_area_um2,310563
+rapd_compact_eco4,core_area_um2,3.08901e+06
+rapd_compact_eco4,die_area_um2,3.1883e+06
+rapd_compact_eco4,excepted_endpoints,1228
+rapd_compact_eco4,exceptions,5
+rapd_compact_eco4,hold_slack_ns,0.094764
+rapd_compact_eco4,max_delays_ns,12.5
+rapd_compact_eco4,period_ns,12.5
+rapd_compact_eco4,power_mw,76.8227
+rapd_compact_eco4,setup_slack_ns,1.18246
+rapd_compact_eco4,synth_cells,21547
+rapd_compact_eco4,timed_endpoints,26516
+rapd_compact_eco4,wire_length_um,2.40043e+06
 rapd_eco1,bench_iteration_cycles,16578
 rapd_eco1,bench_slverr_fall_first_edge,3
 rapd_eco1,bench_slverr_rise_last_edge,2
