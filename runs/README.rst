@@ -278,8 +278,63 @@ of 3,901,257 um2.
      - 1,761 edges
      - 0
      - 48.3% (so16)
+   * - lp3, first build
+     - a96ce5e+
+     - ``rapd_lp`` with ECO 4, leaf clusters of 20; dropped, clk 4.427 ns at ss at sign-off
+     - +0.501
+     - 0
+     - +0.100
+     - 1,761 edges
+     - 0
+     - not recorded
+   * - lp3
+     - 6a1cccd
+     - ``rapd_lp`` with ECO 4, leaf clusters of 16, whole flow; whole sign-off
+     - +0.674
+     - 0
+     - +0.108
+     - 1,759 edges
+     - 0
+     - 302,445 um2 cells (so17)
+   * - g4, first build
+     - edf062b+
+     - the 100 MHz grade with ECO 4, g3's settings; failed in the ECO stage (SRAM pin 0.594 ns), then clk 4.150 ns at ss at sign-off
+     - +0.294
+     - 0
+     - +0.101
+     - 1,810 edges
+     - 0
+     - not recorded
+   * - g4
+     - 6a1cccd
+     - the 100 MHz grade with ECO 4, leaf clusters of 16, whole flow; whole sign-off
+     - +0.387
+     - 0
+     - +0.109
+     - 1,810 edges
+     - 0
+     - 309,522 um2 cells (so18)
+   * - b4, first build
+     - a96ce5e+
+     - the compact derivative with ECO 4, b3's settings; dropped, clk 5.076 ns at ss at sign-off
+     - -0.333
+     - -2.27
+     - +0.100
+     - 2,452 edges
+     - 0
+     - not recorded
+   * - b4
+     - 6a1cccd
+     - the compact derivative with ECO 4, leaf clusters of 16, whole flow; whole sign-off
+     - +0.598
+     - 0
+     - +0.102
+     - 2,452 edges
+     - 0
+     - 310,563 um2 cells (so19)
 
-The trials that led to r12 are listed in their records: placement trials t0 and tA to tH
+The tree trials of ECO 4 (one mend at a time, v1 to v4 and clusters of 12 to 18 on
+b4's netlist) are in eco4's record. The trials that led to r12 are listed in their records: placement trials t0 and tA to tH
 in p12, clock tree trials c0 to c17 in c12, and the setup margin trials s1 and s2, which
 went through the ECO stage, in r12. The tree trials gc1 and gc2 on g2's placement are in g2's
 record. g1 and g2 ran the grade's files before their first commit, cdc4b12; g3 added the
@@ -393,6 +448,9 @@ Records
    * - lp2, so16
      - `lp2.rst <lp2.rst>`_
      - port gates joined to the tree beside a leaf, stage gates on the clock ahead of the unit gate, clock roots held at their pins
+   * - lp3, g4, b4, so17 to so19
+     - `eco4.rst <eco4.rst>`_
+     - ECO 4's mends in all three layouts, the ECO stage's repair after extraction, leaf clusters of 16, the drop at 1.60 V
 
 Whole sign-off runs
 -------------------
