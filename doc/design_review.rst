@@ -901,16 +901,16 @@ of its plan found L1, whose tie part ECO 3 fixed in release 1.5, and L2 to L4.
      - Both clocks at the port registers within 0.25 ns of r12's at ss, tt
        and ff, with the port skew reported. The tree is r12's: the port gates
        join it beside a leaf and the roots stay at their pins.
-     - The project's latency check (``make lp-check-latency``): clk +0.055 ns
-       and csr_clk -0.031 ns at ss. The configuration's goals on the six
-       arrivals, and sign-off's clocks check (port skew 0.161 ns), run so16.
+     - The project's latency check (``make lp-check-latency``): clk +0.036 ns
+       and csr_clk +0.076 ns at ss on lp3. The configuration's goals on the six
+       arrivals, and sign-off's clocks check (port skew 0.264 ns), run so17.
    * - L3
      - low
      - The revision could take the whole 3% drop at its met5 pins, while the
        top's drop adds to it.
      - The configuration's limit is 1.5%, and the integration notes leave the
        top the other 1.5%.
-     - Sign-off's ir check of ``rapd_lp``: 0.030% in so16.
+     - Sign-off's ir check of ``rapd_lp``: 0.030% in so17.
    * - L4
      - low
      - Two bars for one target (71.0 mW, and logic and clock 10% under
@@ -918,9 +918,65 @@ of its plan found L1, whose tie part ECO 3 fixed in release 1.5, and L2 to L4.
      - One bar: sign-off power at most 71.0 mW with the SRAMs at 6 mW, that is
        logic and clock at most 28.96 mW. The three Liberty energies are given
        beside the project's SRAM estimate.
-     - Sign-off's power and goals checks of ``rapd_lp``: 66.585 mW in so16.
+     - Sign-off's power and goals checks of ``rapd_lp``: 66.015 mW in so17.
        The project's breakdown (``make power-breakdown-lp``): SRAM estimate
        17.51 mW, 55.1% under so7's 39.00 mW.
+
+ECO 4: ENABLE copy reset and capture clock in DRAIN
+---------------------------------------------------
+
+Release 1.7 mends two faults that every released layout shared, and lays the
+100 MHz grade and the compact derivative out anew with the mends (plan,
+sections Clocks and resets and Unit clocks). Both were found by port-level
+cases against the interface note. With the capture's gate mended, the other
+seven unit gates and the low-power revision's 36 gates were read for a unit
+that waits on another unit's state with its own clock stopped, and none
+does: the sequencer's enable holds a ready window, the report's holds
+``m_axis_tvalid``, each of the other units runs only in the sequencer's
+states that name it, and every stage and port gate loads only with its own
+valid or select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - N1
+     - high
+     - A ``csr_rst_n`` pulse over one ``csr_clk`` edge. The clk-side copy of
+       the pin is released after two ``clk`` edges, while CTRL is cleared only
+       at the third ``csr_clk`` edge, so the ENABLE copy rose again for one or
+       two cycles: a waiting window started with THRESHOLD, LIMIT and RECIP
+       copied, and the capture held the stream.
+     - The copy is also held low by the ``csr_clk`` synchroniser's output,
+       which stays low until CTRL has been cleared. The path is a single
+       cycle between the synchronous clocks. Each configuration's crossing
+       reason for ``csr_rst_n`` names it.
+     - ``csr_reset_pulse_window`` (spacings 6 to 3 at both phases) and
+       ``csr_reset_pulse_stream`` (offers from edges 4 to 9), which fail on
+       release 1.6's RTL of all three layouts and pass on release 1.7's
+       (``make eco4-check-rtl-runs``), and pass on each final netlist.
+   * - N2
+     - medium
+     - ENABLE set again while a window is in process. The capture waits in
+       DRAIN for the engine, but no term of its gate's enable holds in the
+       estimate and record states, so its clock stopped and the clear waited
+       for the next sample (or, on the derivative, a STATUS write).
+     - The capture's state DRAIN joins the gate's enable.
+     - ``reenable_quiet_stream`` (200, 3,000 and 30,000 quiet cycles), as
+       for N1. The three layouts' port logs of the case agree cycle for
+       cycle.
+   * - N3
+     - low
+     - The flow's side-fed drop estimate took the supply as 1.8 V on the
+       1.60 V corner, so both of its figures read about 11% low. Sign-off's
+       drop check is not affected.
+     - The finish stage reads VPWR's voltage from the slow corner's library.
+     - The GRID figures of runs lp3, g4 and b4 and the integration notes.
 
 Open
 ----
@@ -970,6 +1026,13 @@ Open
   the port clock check.
 * T1 and T2: the clock rules rest on the documents and the RTL. No bench run
   stops a clock.
+* N1 and N2: the window run uses the ``limit_0`` case (LIMIT 1) in place of
+  LIMIT 4 with four packets, to keep it short, and takes its window end
+  from a run without a pulse. Spacings 2 and 1, where the window may start,
+  are not run, and the stream run meets each pulse shape at three of the six
+  offer edges. The three runs are extra bench runs, which sign-off counts
+  for coverage and mutants only, so at a release they are run by the
+  project's own checks.
 
 Checked and found sound
 -----------------------

@@ -574,7 +574,33 @@ simulation without cell delays, so it leaves out glitch power.
 Sign-off feeds the block over all its met5 pins. A top that reaches the straps
 only from the block's east and west edges sees more drop inside the block. The
 finish stage of the layout flow prints an estimate for that case beside the
-one fed over the pins (lines ``GRID`` in its log).
+one fed over the pins (lines ``GRID`` in its log), at the slow corner's
+1.60 V with the libraries' default activity and each SRAM at its
+specification power. Such a top budgets its own drop from the side-fed
+figure of the layout it takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - layout (run)
+     - fed at the met5 pins
+     - fed at the strap ends
+     - rail
+   * - ``rapd_lp`` (lp3)
+     - 0.18%
+     - 1.16%
+     - ``vccd1``
+   * - ``rapd_100_eco4`` (g4)
+     - 0.23%
+     - 1.83%
+     - ``vccd1``
+   * - ``rapd_compact_eco4`` (b4)
+     - 0.18%
+     - 2.15%
+     - ``vccd1``
+
+The ground rail reads within 0.1 point of these figures on each layout.
 
 Clocks
 ------
@@ -1118,6 +1144,37 @@ The block's static drop from its met5 pins is 0.038% on ``vssd1`` and 0.036% on
 3%, as in section IR drop. The activity comes from a simulation without cell
 delays, and the SRAM figures are estimates.
 
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 hands off the grade as layout g4, laid out anew with ECO 4 from
+the grade's patched RTL (``build/rapd_100_eco4/handoff``, ``make
+handoff-1.7``, configuration ``rapd_100_eco4``). Sign-off's frozen check
+holds its ports, pins, pin order and outline to g3's, which are r12's, and the
+floorplan check its macros and straps to r12's. Its whole sign-off so18 gives
+setup +0.451 ns at ss, hold +0.102 ns at ff, 93.24 mW on the workload at tt
+(SRAMs 52.5 mW, clock tree 9.2 mW), a drop of 0.038% from the met5 pins, and
+these clock arrivals at the registers in mode func:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk``
+     - 3.909 ns
+     - 2.165 ns
+     - 1.450 ns
+   * - ``csr_clk``
+     - 1.704 ns
+     - 0.939 ns
+     - 0.626 ns
+
+Each is within 0.25 ns of r12's, and the port skew is 0.126 ns at ss.
+
 Compact derivative
 ------------------
 
@@ -1404,6 +1461,48 @@ cells in the same places, the nearest spare cells of each kind, and a new
 flop clocked from a leaf of the gate that its function names and joined to the
 nearest chain of that gate.
 
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 hands off the derivative as layout b4, laid out anew with ECO 4
+from the patched RTL of ECO 1, ECO 2 and ECO 3 with b3's stages and settings
+(``build/rapd_compact_eco4/handoff``, ``make handoff-1.7``, configuration
+``rapd_compact_eco4``). Outline, pins, pin order and met5 straps are b3's,
+and STATUS[3] is in its synthesized netlist, so all 416 spare cells are
+free, at the places given above. Its whole sign-off so19 gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - b3 with ECO 2 (so11, so12)
+     - b4 (so19)
+   * - setup slack, func, ss
+     - +1.219 ns
+     - +1.183
+   * - hold slack, ff
+     - +0.110 ns
+     - +0.095
+   * - power on the workload at tt
+     - 80.41 mW
+     - 76.82 mW
+   * - ``clk`` at the registers, ss, tt, ff
+     - 4.236, 2.353, 1.569 ns
+     - 4.100, 2.272, 1.514 ns
+   * - ``csr_clk`` at the registers, ss, tt, ff
+     - 1.732, 0.964, 0.645 ns
+     - 1.850, 1.019, 0.680 ns
+   * - port skew at ss
+     - 0.079 ns
+     - 0.166 ns
+   * - placed cells, spare cells among them
+     - 30,576, 416
+     - 29,820, 416
+
+The top balances its neighbours' interface registers to b4's arrivals: each
+is within 0.25 ns of b3's, ``csr_clk`` 0.118 ns later at ss.
+
 Low-power revision of the 80 MHz grade
 --------------------------------------
 
@@ -1422,39 +1521,41 @@ release 1.5's 80 MHz package.
 
    * - item
      - release 1.5 (ECO 1's layout with ECO 3)
-     - release 1.6 (``rapd_lp``)
+     - release 1.7 (``rapd_lp`` with ECO 4, layout lp3)
    * - package
      - ``build/rapd_eco3/handoff`` (``make handoff-1.5``)
-     - ``build/rapd_lp/handoff`` (``make handoff-1.6``)
+     - ``build/rapd_lp/handoff`` (``make handoff-1.7``)
    * - whole sign-off
      - release 1.5's run
-     - so16
+     - so17
    * - power on the workload at tt, SRAMs at 6 mW each
      - 74.25 mW
-     - 66.59 mW
+     - 66.01 mW
    * - setup slack, func, ss
      - +1.868 ns
-     - +1.591 ns
+     - +1.075 ns
    * - hold slack, ff
      - +0.105 ns
-     - +0.086 ns
+     - +0.105 ns
    * - ``clk`` arrival at the port registers, ss, tt, ff
      - 3.87, 2.14, 1.43 ns
-     - 3.92, 2.18, 1.46 ns
+     - 3.88, 2.14, 1.43 ns
    * - ``csr_clk`` arrival at the port registers, ss, tt, ff
      - 1.74, 0.96, 0.64 ns
-     - 1.71, 0.95, 0.64 ns
+     - 1.83, 0.99, 0.66 ns
    * - port skew at ss
      - not listed
-     - 0.161 ns
+     - 0.264 ns
    * - static drop at the met5 pins (block's share)
      - 0.030% (of 3%)
      - 0.030% (of 1.5%)
 
 The block's drop share is 1.5%, so the top's grid may drop the other 1.5% of
 the supply at the block's met5 pins, as for the compact derivative. The port
-register latency stays within 0.06 ns of r12's at every corner (project's
+register latency stays within 0.08 ns of r12's at every corner (project's
 latency check), so the top's balance and its port timing stay as they were.
+Release 1.6's layout lp2 (run so16) gave 66.59 mW and setup +1.591 ns; lp3
+carries ECO 4 and is laid out with leaf clusters of 16.
 
 Clocks
 ~~~~~~

@@ -1880,7 +1880,7 @@ Targets
 * Function and cycle counts as release 1.5 (16,578 and 67,666 cycles), and the
   IHP records equal to sky130's.
 * Sign-off power at most 71.0 mW on the workload at tt with the SRAMs at 6 mW
-  each, that is logic and clock at most 28.96 mW. Run so16: 66.585 mW.
+  each, that is logic and clock at most 28.96 mW. Run so17: 66.015 mW.
 * The project's SRAM estimate at least 40% under so7's. Each port counts 3 mW at
   full activity, scaled by its clock edges over ``clk``'s. The macros' typical
   Liberty gives 13.8 pJ a port a clock edge for the 32x512 macros, 9.59 pJ for

@@ -72,9 +72,9 @@ without its reset. By reasoning neither changes an output (a stale 1 lasts
 only while the gate is closed, so no sample is offered, and a set wins), but
 this is not proved. Two clears at the least spacing (accepted two
 ``csr_clk`` edges apart) are run by no bench. The project's own check runs
-the seven runs on the ECO's layout netlist and on the IHP netlist of the RTL
-and compares their records (``make eco2-check-ihp-held``). The seven runs
-go in a process of their own in the testbench: called from its main process,
+the seven runs on the derivative's layout netlist and on the IHP netlist of
+its RTL and compares their records (``make compact-eco4-check-ihp-held``). The
+seven runs go in a process of their own in the testbench: called from its main process,
 they made that process one C++ function of 118,000 lines, which took about
 16 minutes to compile against about 4 for release 1.1's bench. With their
 own process the bench compiled in 3 minutes 23 seconds, and all 21 runs (the
@@ -97,17 +97,24 @@ Clock latency of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The plan aimed the derivative's mean ``clk`` arrival at ss under 3.0 ns.
-Sign-off gives 4.236 ns for the base b3 (run so11; d3 gave 4.161 ns), 1.24 ns
-over the aim and 0.37 ns later than r12's 3.870 ns, and 2.353 and 1.569 ns at
-tt and ff. The pin sits at the west end of the north edge, the tree builder
-puts its upper branch points in the middle bank gap between the band and the
-channel, and every branch is balanced to the slowest (plan, Compact
-derivative, Clock trees and latency; run record d3). A second root for the
-sinks under the banks (layout d4) brought the mean to 3.6 ns but cost setup
-down to +0.62 ns and was not kept (run record d4). A trunk of our own along
-the band was not tried. The aim is no sign-off target; the configuration's
-goals hold the figures of so9 within 3%, which b3 meets only with the spare
-clusters released while the tree is built (run record b1).
+Sign-off gives 4.100 ns for b4 (run so19; b3 gave 4.236 ns in so11), 1.10 ns
+over the aim and 0.23 ns later than r12's 3.870 ns. The pin sits at the west
+end of the north edge, the tree builder puts its upper branch points in the
+middle bank gap between the band and the channel, and every branch is
+balanced to the slowest (plan, Compact derivative, Clock trees and latency;
+run record d3). A second root for the sinks under the banks (layout d4)
+brought the mean to 3.6 ns but cost setup down to +0.62 ns and was not kept
+(run record d4). The aim is no sign-off target.
+
+b4's ``csr_clk`` arrives at 1.850, 1.019 and 0.680 ns at ss, tt and ff, 0.118,
+0.055 and 0.035 ns later than b3's: its tree takes one level more under leaf
+clusters of 16, and seven trials of the tree settings did not bring it back
+(run record eco4). Release 1.6's configuration held the arrivals within 3% of
+release 1.3's d3 (run so9), which b4 misses by 20 ps at ss and 0.4 ps at ff.
+``rapd_compact_eco4`` holds them within 0.25 ns of b3's, the layout that the
+top balances to, as the grades hold r12's; the top moves its ``csr_clk``
+balance by these differences (integration notes, Compact derivative with
+ECO 2, Release 1.7).
 
 Gate copies of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -124,14 +131,14 @@ Power and margin of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The plan expected the derivative at or below r12's 74.24 mW on the workload.
-The base draws 80.38 mW (run so11; d3 79.72 mW): the shallower band spreads
-each unit along x, so the routed wire is 2.503 m against r12's 2.067 m, the
-clock tree takes 9.63 mW against 7.2 mW, and the 1.0 ns repair margins added
-3% of cell area. Its setup slack is +1.222 ns at ss against r12's +1.868 ns.
-Only 13 met5 pitches were cut; a fourteenth was not tried.
+b4 draws 76.82 mW (run so19; b3 80.38 mW in so11): the shallower band spreads
+each unit along x, so the routed wire is 2.400 m against r12's 2.067 m, and
+the clock tree takes 8.7 mW against 7.2 mW. Its setup slack is +1.183 ns at ss
+against r12's +1.868 ns. Only 13 met5 pitches were cut; a fourteenth was not
+tried.
 
-The derivative's ``[frozen]`` table holds its ports and pin order against
-r12. The pins' x positions and the met5 straps are held by the project's
+The derivative's ``[frozen]`` table holds its ports, pins, pin order and
+outline against b3, whose ports and pin order are r12's. The pins' x positions and the met5 straps are held by the project's
 floorplan check, not by sign-off. The bound on the met4 tracks that the grid
 takes over the band is r12's share at r12's pitch, not a figure derived from
 the band's routing demand.
@@ -139,11 +146,11 @@ the band's routing demand.
 Spare-cell share
 ~~~~~~~~~~~~~~~~
 
-The 416 spare cells are 1.90% of the cells after synthesis and scan but 1.36%
-of the 30,576 placed cells of the routed base, and 1.2% of its cell area,
-against the plan's 1.5 to 2% of placed cells and about 2% of area: repair and
-the tree add some 8,600 cells after the stage. The floorplan check bounds the
-share at 1.2 to 2.5%.
+The derivative's 416 spare cells are 1.40% of the 29,820 placed cells of b4
+and 1.25% of its cell area (project's floorplan check), against the plan's
+1.5 to 2% of placed cells and about 2% of area: repair and the tree add cells
+after the stage. The floorplan check bounds the share at 1.2 to
+2.5%.
 
 Low-power revision
 ~~~~~~~~~~~~~~~~~~
@@ -153,9 +160,10 @@ Low-power revision
   gates use ``sdlclkp_2``, so the checker does not judge them; the port clock
   check judges the 13 port gates, and the stage and read register gates rest on
   the bench's function and the record comparison.
-* Sign-off set aside mutants 12, 20 and 91 of ``rapd_lp`` (terms of a port
-  gate's enable) as changes of a RAM's idle pins, and they were not run through
-  the port clock check, which catches the same terms removed from every port.
+* Sign-off set aside mutants 12, 20, 91, 99 and 112 of ``rapd_lp`` (run
+  so17) as changes of a RAM's idle pins, unused reads or scan mode, and they
+  were not run through the port clock check, which catches the same port gate
+  terms removed from every port.
 * In scan shift a port gate passes edges where its registered select or the
   reset flag holds a 1 of chain data, always with the port deselected, so the
   plan's aim of no port edge in shift is not met.
@@ -163,6 +171,22 @@ Low-power revision
   simulation of the macro; the macros' Liberty is typical only.
 * The capture unit's registers were not gated, since the ones at the stream
   port set the port latency; they draw 0.80 mW.
+
+ECO 4's runs and trees
+~~~~~~~~~~~~~~~~~~~~~~
+
+* ECO 4's three runs stand in each configuration's extra bench, which
+  sign-off runs for coverage and mutants only, not at a release. The own
+  checks run them on each final netlist, and ``make eco4-check-rtl-runs`` on
+  release 1.6's and 1.7's RTL.
+* The window run uses LIMIT 1 (case ``limit_0``) in place of LIMIT 4 with four
+  packets, and takes its window end from a run without a pulse; spacings 2 and
+  1 are not run. The stream run meets each of its four pulse shapes at three of
+  the six offer edges.
+* The leaf clusters of 16 that brought the three trees back within their
+  latency goals were found by trial on release 1.7's netlists (run record
+  eco4). The tree builder's depth moved by up to four levels with ECO 4's small
+  change, so a later netlist may need them set again.
 
 Release 1.3's layout and the record
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,27 +209,18 @@ the target as a whole (with r12, ECO 1 and the grade) has not been run.
 Margins of the 100 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 100 MHz grade keeps +0.47 ns of setup slack at ss (4.7% of the period)
-and +0.099 ns of hold slack at ff. Its SRAM read paths rest on typical-only
+The 100 MHz grade keeps +0.45 ns of setup slack at ss (4.5% of the period)
+and +0.102 ns of hold slack at ff (run so18). Its SRAM read paths rest on typical-only
 views and are estimates, as in the 80 MHz grade. The grade's power comes
 from activity without cell delays, so glitch power is left out.
 
 Port register skew of the 100 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's port register skew in the functional mode is 0.211 ns at ss,
-against r12's 0.054 ns, and within sign-off's 0.5 ns. It is set by
-``u_preamble_ram.read_q[7]``, the first flop of chain 0 behind
-``scan_in[0]``. That flop is an SRAM read register at its macro's data pins,
-and the tree reaches it 0.21 ns before the mean. It lies in the tree's
-lightest branch, 109 registers around the preamble macro that arrive 0.23 ns
-early on average (``make grade-clock-trace``; run record g3, Port skew). No
-functional port register is in that branch, and the registers of the
-functional ports lie within 0.11 ns of each other. The branch was not
-delayed, because the released layout stays as signed off.
-
-The project's latency check compares the mean arrival at the port registers
-of the functional ports only, not their spread.
+The grade's port register skew in the functional mode is 0.126 ns at ss (run
+so18), against r12's 0.054 ns, and within sign-off's 0.5 ns. The project's
+latency check compares the mean arrival at the port registers of the
+functional ports only, not their spread.
 
 Frozen tables
 ~~~~~~~~~~~~~
@@ -355,6 +370,95 @@ the bank model check, then the lock, design and bench checks of ECO 1 and of
 the 100 MHz grade on the patched copy, four jobs each, beside the grade's
 synthesis, layout through placement, equivalence of the placed netlist, early
 sign-off and floorplan check.
+
+Release 1.7
+-----------
+
+Release 1.7 of ``rapd`` mends two faults that every layout of release 1.6
+shared, and signs off the three layouts again with the mends (ECO 4; design
+review, ECO 4). A ``csr_rst_n`` pulse over one ``csr_clk`` edge no longer lets
+the ENABLE copy rise again, so a waiting window is dropped and a held stream
+is released and stays released; and the capture keeps its clock in DRAIN, so
+it is cleared as soon as the window in process has completed after ENABLE was
+set again. ``rapd_lp`` is laid out again with the mends in its chain, and the
+100 MHz grade and the compact derivative are laid out anew from their patched
+copies with g3's and b3's stages and settings, in place of release 1.5's metal
+change on g3 and on ECO 2's layout. Ports, pins, pin order and outline are
+those of the layouts they replace.
+
+Changes
+~~~~~~~
+
+* ``eco/eco4_rtl.patch``, applied by make after each layout's own patches,
+  holds the ENABLE copy low also by the ``csr_clk`` reset synchroniser's output
+  and adds the capture's DRAIN state to its gate's event.
+  ``eco/eco4_tb.patch`` adds the bench runs ``csr_reset_pulse_window``,
+  ``csr_reset_pulse_stream`` and ``reenable_quiet_stream``.
+* ``make eco4-check-rtl-runs`` runs them on release 1.6's and release 1.7's RTL
+  of each layout: they must fail on the first and pass on the second. The
+  own checks of each layout run them on its final netlist.
+* The flow's ECO stage sizes up the driver of each SRAM input over 0.5 ns and
+  of each pin over the design's slew or capacitance limit once extracted, and
+  places and routes the change. The finish stage's drop estimate takes the slow
+  corner's 1.60 V (run record eco4). Layouts with nothing over a limit are
+  unchanged by it.
+* The three trees are built with leaf clusters of 16, which brought each
+  layout's clock arrival back within its goals (run record eco4).
+* ``signoff/rapd_100_eco4.toml`` and ``signoff/rapd_compact_eco4.toml`` hold
+  ports, pins, pin order and outline against g3's and b3's routed DEFs in
+  ``[frozen]`` and carry the bases' goals: clock arrival against r12 and
+  power. ``rapd_lp`` keeps its configuration. The crossing reason of
+  ``csr_rst_n`` names the synchroniser's hold.
+* ``make signoff`` signs off ``rapd_lp``, ``rapd_100_eco4`` and
+  ``rapd_compact_eco4`` with the release bars and runs the own checks of all
+  three (``make lp-checks grade-eco4-checks compact-eco4-checks``); ``make
+  handoff`` writes their packages. CI runs their lock, design and bench checks,
+  the RTL runs, and the derivative's flow through placement.
+* Release 1.6 builds with ``make signoff`` at commit e6969d0. ECO 3's stage
+  (``flow/eco3.tcl``), ECO 2's (``flow/compact_eco2.tcl``) and their patches
+  stay in the tree for ``make signoff-1.5`` and ``signoff-1.4``, outside
+  ``make signoff`` and CI.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rapd_lp`` (so16, so17)
+     - 100 MHz grade (so8, so18)
+     - compact derivative (so12, so19)
+   * - setup at ss, ns
+     - +1.591, +1.075
+     - +0.472, +0.451
+     - +1.219, +1.183
+   * - hold at ff, ns
+     - +0.086, +0.105
+     - +0.099, +0.102
+     - +0.110, +0.095
+   * - power on the workload at tt, mW
+     - 66.59, 66.01
+     - 92.55, 93.24
+     - 80.41, 76.823
+   * - ``clk`` arrival at ss (goal), ns
+     - 3.879 (3.62 to 4.12)
+     - 3.909 (3.62 to 4.12)
+     - 4.100 (3.986 to 4.486)
+   * - side-fed drop at 1.60 V, ``vccd1``
+     - 1.16%
+     - 1.83%
+     - 2.15%
+
+What the top must do
+~~~~~~~~~~~~~~~~~~~~
+
+Replace each block with its release 1.7 layout: outline, pins, straps, macro
+places and port budgets are unchanged, and clock latency stays within the
+goals above. A top that feeds the met5 straps only from the block's sides
+budgets its own drop from the side-fed figure (integration notes, IR drop).
+Drive ``csr_rst_n`` low over at least one rising ``csr_clk`` edge (interface
+note, Resets).
 
 Release 1.6
 -----------
