@@ -656,6 +656,33 @@ Whole sign-off runs
      - 0.030%, 0.038%, 0.030%
      - 0
      - `release.rst <release.rst>`_
+   * - so17
+     - lp3 (``rapd_lp``)
+     - 6a1cccd
+     - PASS, without the release bars, recorded
+     - +1.075
+     - +0.105
+     - 0.030%
+     - 0
+     - `eco4.rst <eco4.rst>`_
+   * - so18
+     - g4 (``rapd_100_eco4``)
+     - 6a1cccd
+     - PASS, without the release bars, recorded
+     - +0.451
+     - +0.102
+     - 0.038%
+     - 0
+     - `eco4.rst <eco4.rst>`_
+   * - so19
+     - b4 (``rapd_compact_eco4``)
+     - 6a1cccd; f5bece8
+     - FAIL on two csr_clk goals, recorded; PASS at f5bece8, with the goals within 0.25 ns of b3's, recorded
+     - +1.183
+     - +0.095
+     - 0.030%
+     - 0
+     - `eco4.rst <eco4.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.
