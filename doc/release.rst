@@ -172,6 +172,17 @@ Low-power revision
 * The capture unit's registers were not gated, since the ones at the stream
   port set the port latency; they draw 0.80 mW.
 
+Hand-off views of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.7's run ``make handoff-compare`` failed on ``rapd_lp``'s shift
+view at tt: ``scan_en``'s setup and hold slacks differ from flat timing of
+the layout by -27 and +33 ps, against the 25 ps bound, while its other 442
+port slacks agree. The target stopped there, so the other views of
+``rapd_lp`` and the packages of ``rapd_100_eco4`` and ``rapd_compact_eco4``
+were not compared. The cause was not analysed. The packages were written and
+sign-off passed on all three layouts (``runs/release.rst``, Release 1.7).
+
 ECO 4's runs and trees
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -334,42 +345,14 @@ Run times
 
 The bench's twelve runs take 40 s, at sign-off's guide.
 
-The test command (``make ci``) took 8 minutes 25 seconds on a clean clone
-of commit 2d61640 with an empty ``HOME``, while release 1.6's release run laid
-out its layouts beside it; the revision's patched copy and its lock and design
-checks run beside ECO 3's. It took 15 minutes 26 seconds on a clean clone
-of commit d4e01f7 while release 1.5's release run
-ran its own checks beside it; ECO 3's patch on each copy and the three ECO 3
-configurations' lock and design checks run beside ECO 1's and the grade's
-benches. It took 16 minutes 34 seconds on a clean clone
-of commit d5c1d36 with an empty ``HOME``, while release 1.4's release run
-shared the machine, within its 20-minute aim by under 3.5 minutes, and 15
-minutes 20 seconds on a clean clone of commit 3198fbd while a whole sign-off
-ran beside it. ECO 2's
-lock, design and bench checks start first, beside the bench of the frozen
-RTL, and were done after 5 minutes 9 seconds; the bench, coverage and mutant
-check of the frozen RTL (12.5 minutes) and then ECO 1's and the grade's
-benches beside the derivative's flow set the time. On commit 09bb2f8, before
-ECO 2's seven runs went to a process of their own and while its testbench
-took about 16 minutes to compile, the command took 21 minutes 12 seconds
-beside the whole sign-off so12, a minute over the aim; on commit 1b08c17,
-where ECO 2's checks ran after the frozen RTL's bench, it took 27 minutes. Release 1.3's command took 16 minutes 44 seconds on a clean
-clone of commit 0ce4045, while a whole sign-off and a layout run shared the
-machine. There it runs bench, coverage and mutants of the
-frozen RTL on twelve jobs and the bank model check, then the lock, design and
-bench checks of ECO 1 and of the 100 MHz grade on the patched copy, the
-compact derivative's lock and design checks, and the derivative's synthesis,
-layout through placement (with r12's synthesis and grid beside it),
-equivalence of the placed netlist, early sign-off and floorplan check. It
-took 17 minutes 7 seconds on a clean clone of commit 25f535c with an empty
-``HOME``, within its 20-minute aim by under 3 minutes. The bench, coverage and mutant check of the frozen RTL take 12.5 of
-those minutes, and a slower host may exceed the aim. On commit d137114,
-before the two benches ran side by side, it took 19 minutes 47 seconds. At
-commit 25f535c the command ran bench, coverage and mutants on twelve jobs and
-the bank model check, then the lock, design and bench checks of ECO 1 and of
-the 100 MHz grade on the patched copy, four jobs each, beside the grade's
-synthesis, layout through placement, equivalence of the placed netlist, early
-sign-off and floorplan check.
+The test command (``make ci``) took 7 minutes 47 seconds on a clean clone of
+commit 7701dff with an empty ``HOME``, while release 1.7's release run laid
+out its layouts beside it. The bench, coverage and mutant check of the frozen
+RTL set that time, beside the three layouts' lock, design and bench checks,
+ECO 4's runs on the RTL (under a minute) and the derivative's flow through
+placement (under 2 minutes). The earlier releases' commands took 8.5 to 21
+minutes beside other runs (``runs/release.rst``), so a slower host
+may exceed the 20-minute aim.
 
 Release 1.7
 -----------
@@ -385,6 +368,12 @@ set again. ``rapd_lp`` is laid out again with the mends in its chain, and the
 copies with g3's and b3's stages and settings, in place of release 1.5's metal
 change on g3 and on ECO 2's layout. Ports, pins, pin order and outline are
 those of the layouts they replace.
+The release run on a clean clone of commit 7701dff gave SIGNOFF PASS with
+the release bars for ``rapd_lp``, ``rapd_100_eco4`` and ``rapd_compact_eco4``,
+with the figures of runs so17, so18 and so19, passed the project's own checks
+on all three layouts and wrote the three packages; the comparison of the
+packages with flat timing failed on ``rapd_lp``'s shift view at tt (open
+point Hand-off views of release 1.7, ``runs/release.rst``, Release 1.7).
 
 Changes
 ~~~~~~~

@@ -1,6 +1,54 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+A clean clone of commit 7701dff, with no ``build/`` folder, beside the specification's
+lock, ran ``make signoff SIGNOFF_JOBS=10``, then ``make handoff`` and ``make
+handoff-compare``, with an empty ``HOME``, from 10:48 UTC on 2026-12-23. ``make signoff``
+passed in 80 minutes and ``make handoff`` in 1. ``make handoff-compare`` failed after
+17 seconds, on the first package it compares. The test command ran beside it during the
+layouts and passed in 7 minutes 47 seconds. Commits after 7701dff change only documents
+and run records.
+
+``make signoff`` rebuilt r12, ECO 1's layout, g3 and b3, and laid out lp3, g4 and b4 from
+their patched copies. All three configurations passed with the release bars, with the
+record within 2%; every figure printed equals that of so17, so18 and so19::
+
+   SIGNOFF PASS rapd_lp: 31 passed; not applicable: rebuilt, levels, faults
+      (power_mw=66.015 setup_slack_ns=1.0752 hold_slack_ns=0.10535; goals 17 of 17, record 19 of 19)
+   SIGNOFF PASS rapd_100_eco4: 31 passed; not applicable: rebuilt, levels, faults
+      (power_mw=93.239 setup_slack_ns=0.45091 hold_slack_ns=0.10161; goals 16 of 16, record 19 of 19)
+   SIGNOFF PASS rapd_compact_eco4: 31 passed; not applicable: rebuilt, levels, faults
+      (power_mw=76.823 setup_slack_ns=1.1825 hold_slack_ns=0.094764; goals 16 of 16, record 19 of 19)
+
+The power breakdowns and the own checks passed on all three layouts, each planted fault
+caught; among them::
+
+   RTL RUNS lp_1.6: 3 of 3 runs fail, as they must      (and grade_1.6, compact_1.6)
+   RTL RUNS lp: 3 of 3 runs pass, as they must          (and grade, compact)
+   PASS  sky130 test=csr_reset_pulse_window: 9 records  (on each final netlist, with the other two runs)
+   PORT CLOCKS PASS build/rapd_lp/eco/rapd.v: 14 ports, 13 clocked, 1 tied high, 0 failing, ...
+   PASS SRAM estimate 17.514 mW, 55.1% under the base's 39.000 mW (at least 40%)
+   IHP PASS 12 runs, 55 records compared, 0 runs differ or failed   (each layout; 7 held runs on b4)
+   LATENCY CHECK PASS                                    (lp3 and g4 against r12)
+
+The synthesized netlists and DEFs of lp3, g4 and b4 equal those of so17 to so19's builds,
+and r12's, ECO 1's, g3's and b3's DEFs have the SHA-256 that this file gives for the
+earlier releases, so the ECO stage's new repair changed no earlier layout.
+
+``make handoff`` wrote the three packages. ``make handoff-compare`` failed on the first
+of them, ``rapd_lp``'s shift view at tt, where ``scan_en``'s setup and hold slacks differ
+from flat timing by -27 and +33 ps against the 25 ps bound::
+
+   BEYOND  scan_en input setup: flat 31.996, top 31.969, top-flat -0.027 ns
+   BEYOND  scan_en input hold: flat 0.623, top 0.656, top-flat +0.033 ns
+   FAIL  444 port slacks compared, 2 beyond 25 ps, 2 known differences, 0 ports on one side only
+
+The comparison stopped there, so the other views of ``rapd_lp`` and the packages of
+``rapd_100_eco4`` and ``rapd_compact_eco4`` were not compared in this run.
+
 Release 1.6
 -----------
 
