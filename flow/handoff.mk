@@ -26,11 +26,23 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
 HANDOFF_CONSTRAINTS := rapd_func.sdc rapd_shift.sdc rapd_interfaces.sdc
 
+# Each mode's SDC is written once, on the slow corner's parasitics, unless
+# HANDOFF_SDC_PER_CORNER is set: then once for each corner, on that
+# corner's parasitics, as rapd_<mode>_<corner>.sdc. The port delays count
+# from the register at the mean clock arrival, which is another register
+# at each corner; a single file takes the slow corner's at every corner.
+HANDOFF_SDC_PER_CORNER ?=
+HANDOFF_SDC_SUFFIX := $(if $(HANDOFF_SDC_PER_CORNER),_%)
+
 HANDOFF_FUNC_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lib/rapd_func_%.lib)
 HANDOFF_SHIFT_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lib/rapd_shift_%.lib)
 HANDOFF_LIBS := $(HANDOFF_FUNC_LIBS) $(HANDOFF_SHIFT_LIBS)
 HANDOFF_SPEFS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/spef/rapd_%.spef)
-HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/sdc/rapd_%.sdc) $(HANDOFF_CONSTRAINTS:%=$(HANDOFF_DIR)/sdc/source/%)
+HANDOFF_WRITTEN_SDCS := $(if $(HANDOFF_SDC_PER_CORNER),\
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/sdc/rapd_$(mode)_%.sdc)),\
+	$(HANDOFF_MODES:%=$(HANDOFF_DIR)/sdc/rapd_%.sdc))
+HANDOFF_PERIOD_SDC := $(HANDOFF_DIR)/sdc/rapd_func$(if $(HANDOFF_SDC_PER_CORNER),_ss_100C_1v60).sdc
+HANDOFF_SDCS := $(HANDOFF_WRITTEN_SDCS) $(HANDOFF_CONSTRAINTS:%=$(HANDOFF_DIR)/sdc/source/%)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/rapd.gds $(HANDOFF_DIR)/rapd.lef $(HANDOFF_DIR)/rapd.v \
 	$(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 HANDOFF_REPORT := $(HANDOFF_DIR)/pins.rpt
@@ -88,11 +100,21 @@ $(HANDOFF_DIR)/lib/rapd_shift_%.lib: $(HANDOFF_DIR)/spef/rapd_%.spef $(HANDOFF_V
 		HANDOFF_LIB=$@ HANDOFF_EXTRACT=0)
 
 # CONSTRAINTS
-# Each mode's SDC as sign-off reads it on the slow corner's parasitics, and
-# the committed files that it comes from.
+# Each mode's SDC as sign-off reads it on the slow corner's parasitics, or
+# on each corner's, and the committed files that it comes from.
 $(HANDOFF_DIR)/sdc/rapd_%.sdc: $(HANDOFF_DIR)/spef/rapd_ss_100C_1v60.spef $(HANDOFF_SDC_DIR)/rapd_%.sdc \
 		$(HANDOFF_SDC_DIR)/rapd_interfaces.sdc flow/handoff_sdc.tcl $(LAYOUT_COMMON)
 	$(call handoff_session,sdc_$*,handoff_sdc,HANDOFF_MODE=$* HANDOFF_SDC=$(HANDOFF_SDC_DIR)/rapd_$*.sdc)
+
+$(HANDOFF_DIR)/sdc/rapd_func_%.sdc: $(HANDOFF_DIR)/spef/rapd_%.spef $(HANDOFF_SDC_DIR)/rapd_func.sdc \
+		$(HANDOFF_SDC_DIR)/rapd_interfaces.sdc flow/handoff_sdc.tcl $(LAYOUT_COMMON)
+	$(call handoff_session,sdc_func_$*,handoff_sdc,HANDOFF_MODE=func HANDOFF_CORNER=$* \
+		HANDOFF_SDC=$(HANDOFF_SDC_DIR)/rapd_func.sdc HANDOFF_SDC_OUT=$@)
+
+$(HANDOFF_DIR)/sdc/rapd_shift_%.sdc: $(HANDOFF_DIR)/spef/rapd_%.spef $(HANDOFF_SDC_DIR)/rapd_shift.sdc \
+		$(HANDOFF_SDC_DIR)/rapd_interfaces.sdc flow/handoff_sdc.tcl $(LAYOUT_COMMON)
+	$(call handoff_session,sdc_shift_$*,handoff_sdc,HANDOFF_MODE=shift HANDOFF_CORNER=$* \
+		HANDOFF_SDC=$(HANDOFF_SDC_DIR)/rapd_shift.sdc HANDOFF_SDC_OUT=$@)
 
 $(HANDOFF_DIR)/sdc/source/%: $(HANDOFF_SDC_DIR)/%
 	@mkdir -p $(@D)
@@ -150,7 +172,7 @@ $(HANDOFF_DIR)/ihp/ihp.rpt: $(HANDOFF_IHP_REPORT) $(HANDOFF_IHP_NETLIST) $(HANDO
 $(HANDOFF_MANIFEST): FORCE $(HANDOFF_PACKAGE)
 	$(PYTHON) scripts/handoff_manifest.py write --dir $(HANDOFF_DIR) $(HANDOFF_PACKAGE:%=--file %) \
 	  --source $(HANDOFF_SOURCE) --config $(HANDOFF_SIGNOFF) --grade-mhz $(HANDOFF_CLOCK_MHZ) --release $(HANDOFF_RELEASE) \
-	  --period-sdc $(HANDOFF_DIR)/sdc/rapd_func.sdc $(HANDOFF_MODES:%=--mode %) --sdc-source $(HANDOFF_DIR)/sdc/source \
+	  --period-sdc $(HANDOFF_PERIOD_SDC) $(HANDOFF_MODES:%=--mode %) --sdc-source $(HANDOFF_DIR)/sdc/source \
 	  --faults --out $@
 
 # TOP-LEVEL COMPARISON
@@ -176,10 +198,13 @@ HANDOFF_TOP_ENV = HANDOFF_COMPARE_DIR=$(HANDOFF_COMPARE_DIR) \
 HANDOFF_ARCS := s_axis_tdata[0]:setup_rising:rise_constraint s_axis_tdata[0]:hold_rising:rise_constraint \
 	m_axis_tdata[0]:rising_edge:cell_rise
 
-# Within the recipe, the corner and its folder come from the stem.
+# Within the recipe, the corner and its folder come from the stem, and the
+# written SDC of a mode is that of the corner where there is one a corner.
+handoff_written = $(HANDOFF_DIR)/sdc/rapd_$(1)$(if $(HANDOFF_SDC_PER_CORNER),_$(HANDOFF_COMPARE_CORNER)).sdc
 handoff-compare-%: HANDOFF_COMPARE_CORNER = $*
 handoff-compare-%: HANDOFF_COMPARE_DIR = $(HANDOFF_COMPARE_ROOT)/$*
-handoff-compare-%: $(HANDOFF_DIR)/lib/rapd_func_%.lib $(HANDOFF_DIR)/spef/rapd_%.spef $(HANDOFF_DIR)/sdc/rapd_func.sdc \
+handoff-compare-%: $(HANDOFF_DIR)/lib/rapd_func_%.lib $(HANDOFF_DIR)/spef/rapd_%.spef \
+		$(HANDOFF_DIR)/sdc/rapd_func$(HANDOFF_SDC_SUFFIX).sdc \
 		$(HANDOFF_SDC_DIR)/rapd_func.sdc flow/handoff_flat.tcl flow/handoff_top.tcl scripts/handoff_compare.py
 	@mkdir -p $(HANDOFF_COMPARE_DIR)
 	@echo "hand-off comparison at $(HANDOFF_COMPARE_CORNER), in $(HANDOFF_COMPARE_DIR)"
@@ -192,13 +217,13 @@ handoff-compare-%: $(HANDOFF_DIR)/lib/rapd_func_%.lib $(HANDOFF_DIR)/spef/rapd_%
 	  --derated $(HANDOFF_COMPARE_DIR)/rapd_func_derated.lib $(HANDOFF_ARCS:%=--arc '%') --report $(HANDOFF_COMPARE_DIR)/arcs.rpt
 	@echo "hand-off flat timing"
 	@$(HANDOFF_ENV) HANDOFF_CORNER=$(HANDOFF_COMPARE_CORNER) HANDOFF_COMPARE_DIR=$(HANDOFF_COMPARE_DIR) \
-	  HANDOFF_SDC=$(HANDOFF_SDC_DIR)/rapd_func.sdc HANDOFF_WRITTEN_SDC=$(HANDOFF_DIR)/sdc/rapd_func.sdc \
+	  HANDOFF_SDC=$(HANDOFF_SDC_DIR)/rapd_func.sdc HANDOFF_WRITTEN_SDC=$(call handoff_written,func) \
 	  $(PNR) flow/handoff_flat.tcl > $(HANDOFF_COMPARE_DIR)/flat.log 2>&1 && grep "^HANDOFF " $(HANDOFF_COMPARE_DIR)/flat.log
 	$(PYTHON) scripts/handoff_compare.py wrapper --lib $(HANDOFF_DIR)/lib/rapd_func_$(HANDOFF_COMPARE_CORNER).lib \
 	  --cell rapd --top rapd_wrapper --out $(HANDOFF_COMPARE_DIR)/wrapper.v
-	$(PYTHON) scripts/handoff_compare.py sdc --written $(HANDOFF_DIR)/sdc/rapd_func.sdc \
+	$(PYTHON) scripts/handoff_compare.py sdc --written $(call handoff_written,func) \
 	  --references $(HANDOFF_COMPARE_DIR)/references.tsv --out $(HANDOFF_COMPARE_DIR)/wrapper.sdc
-	$(PYTHON) scripts/handoff_compare.py sdc --plain --written $(HANDOFF_DIR)/sdc/rapd_func.sdc \
+	$(PYTHON) scripts/handoff_compare.py sdc --plain --written $(call handoff_written,func) \
 	  --references $(HANDOFF_COMPARE_DIR)/references.tsv --out $(HANDOFF_COMPARE_DIR)/wrapper_plain.sdc
 	@echo "hand-off top timing"
 	@$(HANDOFF_TOP_ENV) HANDOFF_TOP_SDC=$(HANDOFF_COMPARE_DIR)/wrapper.sdc HANDOFF_TOP_PORTS=$(HANDOFF_COMPARE_DIR)/top_ports.tsv \
@@ -226,18 +251,19 @@ HANDOFF_SHIFT_FREE := scan_en test_mode
 
 handoff-shift-compare-%: HANDOFF_COMPARE_CORNER = $*
 handoff-shift-compare-%: HANDOFF_COMPARE_DIR = $(HANDOFF_COMPARE_ROOT)/shift_$*
-handoff-shift-compare-%: $(HANDOFF_DIR)/lib/rapd_shift_%.lib $(HANDOFF_DIR)/spef/rapd_%.spef $(HANDOFF_DIR)/sdc/rapd_shift.sdc \
+handoff-shift-compare-%: $(HANDOFF_DIR)/lib/rapd_shift_%.lib $(HANDOFF_DIR)/spef/rapd_%.spef \
+		$(HANDOFF_DIR)/sdc/rapd_shift$(HANDOFF_SDC_SUFFIX).sdc \
 		$(HANDOFF_SDC_DIR)/rapd_shift.sdc flow/handoff_flat.tcl flow/handoff_top.tcl scripts/handoff_compare.py
 	@mkdir -p $(HANDOFF_COMPARE_DIR)
 	@echo "hand-off shift comparison at $(HANDOFF_COMPARE_CORNER), in $(HANDOFF_COMPARE_DIR)"
 	@echo "hand-off flat timing, shift mode"
 	@$(HANDOFF_ENV) HANDOFF_CORNER=$(HANDOFF_COMPARE_CORNER) HANDOFF_COMPARE_DIR=$(HANDOFF_COMPARE_DIR) HANDOFF_MODE=shift \
-	  HANDOFF_SDC=$(HANDOFF_SDC_DIR)/rapd_shift.sdc HANDOFF_WRITTEN_SDC=$(HANDOFF_DIR)/sdc/rapd_shift.sdc \
+	  HANDOFF_SDC=$(HANDOFF_SDC_DIR)/rapd_shift.sdc HANDOFF_WRITTEN_SDC=$(call handoff_written,shift) \
 	  $(PNR) flow/handoff_flat.tcl > $(HANDOFF_COMPARE_DIR)/flat.log 2>&1 && grep "^HANDOFF " $(HANDOFF_COMPARE_DIR)/flat.log \
 	  || { tail -20 $(HANDOFF_COMPARE_DIR)/flat.log; exit 1; }
 	$(PYTHON) scripts/handoff_compare.py wrapper --lib $(HANDOFF_DIR)/lib/rapd_shift_$(HANDOFF_COMPARE_CORNER).lib \
 	  --cell rapd --top rapd_wrapper --out $(HANDOFF_COMPARE_DIR)/wrapper.v
-	$(PYTHON) scripts/handoff_compare.py sdc --plain --written $(HANDOFF_DIR)/sdc/rapd_shift.sdc \
+	$(PYTHON) scripts/handoff_compare.py sdc --plain --written $(call handoff_written,shift) \
 	  $(HANDOFF_SHIFT_FREE:%=--free %) --references $(HANDOFF_COMPARE_DIR)/references.tsv --out $(HANDOFF_COMPARE_DIR)/wrapper_plain.sdc
 	@echo "hand-off top timing, shift view"
 	@$(HANDOFF_TOP_ENV) HANDOFF_BLOCK_LIB=$(HANDOFF_DIR)/lib/rapd_shift_$(HANDOFF_COMPARE_CORNER).lib \
@@ -296,32 +322,33 @@ HANDOFF_COMPACT_ECO3 = $(COMPACT_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_compact_
 	HANDOFF_IHP_CHECK=compact-eco3-check-ihp HANDOFF_COMPARE_ROOT=$(COMPACT_ECO3_DIR)/handoff_compare \
 	HANDOFF_CLOCK_MHZ=80 HANDOFF_RELEASE=1.5
 
-# Release 1.7 hands off the three layouts with ECO 4, each through a make
+# Release 1.8 hands off the three layouts with ECO 4, each through a make
 # of its own with its layout settings and constraints, its IHP netlist, its
-# own-check folder and comparison folder.
-HANDOFF_LP = $(LP_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_lp.toml HANDOFF_DIR=$(LP_DIR)/handoff \
+# own-check folder and comparison folder, and each mode's SDC written for
+# each corner.
+HANDOFF_LP = $(LP_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_lp.toml HANDOFF_SDC_PER_CORNER=1 HANDOFF_DIR=$(LP_DIR)/handoff \
 	HANDOFF_SDC_DIR=constraints HANDOFF_IHP_NETLIST=$(LP_IHP_NETLIST) HANDOFF_CHECK_DIR=$(LP_CHECK_DIR) \
 	HANDOFF_IHP_CHECK=lp-check-ihp HANDOFF_COMPARE_ROOT=$(LP_DIR)/handoff_compare \
-	HANDOFF_CLOCK_MHZ=80 HANDOFF_RELEASE=1.7
+	HANDOFF_CLOCK_MHZ=80 HANDOFF_RELEASE=1.8
 
-HANDOFF_100_ECO4 = $(GRADE_ECO4_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_100_eco4.toml HANDOFF_DIR=$(GRADE_ECO4_DIR)/handoff \
+HANDOFF_100_ECO4 = $(GRADE_ECO4_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_100_eco4.toml HANDOFF_SDC_PER_CORNER=1 HANDOFF_DIR=$(GRADE_ECO4_DIR)/handoff \
 	HANDOFF_SDC_DIR=$(GRADE_SDC_DIR) HANDOFF_IHP_NETLIST=$(GRADE_ECO4_IHP_NETLIST) HANDOFF_CHECK_DIR=$(GRADE_ECO4_CHECK_DIR) \
 	HANDOFF_IHP_CHECK=grade-eco4-check-ihp HANDOFF_COMPARE_ROOT=$(GRADE_ECO4_DIR)/handoff_compare \
-	HANDOFF_CLOCK_MHZ=100 HANDOFF_RELEASE=1.7
+	HANDOFF_CLOCK_MHZ=100 HANDOFF_RELEASE=1.8
 
-HANDOFF_COMPACT_ECO4 = $(COMPACT_ECO4_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_compact_eco4.toml \
+HANDOFF_COMPACT_ECO4 = $(COMPACT_ECO4_LAYOUT) HANDOFF_SIGNOFF=signoff/$(TOP)_compact_eco4.toml HANDOFF_SDC_PER_CORNER=1 \
 	HANDOFF_DIR=$(COMPACT_ECO4_DIR)/handoff HANDOFF_SDC_DIR=constraints HANDOFF_IHP_NETLIST=$(COMPACT_ECO4_IHP_NETLIST) \
 	HANDOFF_CHECK_DIR=$(COMPACT_ECO4_CHECK_DIR) HANDOFF_IHP_CHECK=compact-eco4-check-ihp \
-	HANDOFF_COMPARE_ROOT=$(COMPACT_ECO4_DIR)/handoff_compare HANDOFF_CLOCK_MHZ=80 HANDOFF_RELEASE=1.7
+	HANDOFF_COMPARE_ROOT=$(COMPACT_ECO4_DIR)/handoff_compare HANDOFF_CLOCK_MHZ=80 HANDOFF_RELEASE=1.8
 
 # handoff-package and handoff-corners act on the settings of the make that
 # runs them, the others name their layout by release. The second make is
 # marked with +, since make sees no $(MAKE) in the recipe's own text.
-.PHONY: handoff handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.5 handoff-1.7 handoff-package handoff-compare \
-	handoff-compare-1.1 handoff-compare-1.2 handoff-compare-1.3 handoff-compare-1.4 handoff-compare-1.5 handoff-compare-1.7 \
-	handoff-release-1.4 handoff-compare-release-1.4
-handoff: handoff-1.7
-handoff-compare: handoff-compare-1.7
+.PHONY: handoff handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.5 handoff-1.8 handoff-package handoff-compare \
+	handoff-compare-1.1 handoff-compare-1.2 handoff-compare-1.3 handoff-compare-1.4 handoff-compare-1.5 handoff-compare-1.8 \
+	handoff-release-1.4 handoff-compare-release-1.4 handoff-compare-lp handoff-compare-100-eco4 handoff-compare-compact-eco4
+handoff: handoff-1.8
+handoff-compare: handoff-compare-1.8
 
 # Release 1.4's three packages, as released.
 handoff-release-1.4: handoff-1.1 handoff-1.2 handoff-1.4
@@ -329,7 +356,7 @@ handoff-compare-release-1.4: handoff-compare-1.1 handoff-compare-1.2 handoff-com
 
 # One layout after the other, even under -j, since each session takes four
 # threads.
-.NOTPARALLEL: handoff handoff-compare handoff-1.5 handoff-compare-1.5 handoff-1.7 handoff-compare-1.7 handoff-release-1.4 \
+.NOTPARALLEL: handoff handoff-compare handoff-1.5 handoff-compare-1.5 handoff-1.8 handoff-compare-1.8 handoff-release-1.4 \
 	handoff-compare-release-1.4
 
 handoff-package: $(HANDOFF_MANIFEST)
@@ -366,12 +393,27 @@ handoff-compare-1.5:
 	+$(HANDOFF_100_ECO3) handoff-corners
 	+$(HANDOFF_COMPACT_ECO3) handoff-corners
 
-handoff-1.7:
+handoff-1.8:
 	+$(HANDOFF_LP) handoff-package
 	+$(HANDOFF_100_ECO4) handoff-package
 	+$(HANDOFF_COMPACT_ECO4) handoff-package
 
-handoff-compare-1.7:
-	+$(HANDOFF_LP) handoff-corners
-	+$(HANDOFF_100_ECO4) handoff-corners
-	+$(HANDOFF_COMPACT_ECO4) handoff-corners
+# Every view of every package is compared, whatever an earlier one gives:
+# each package's make keeps going past a failed view, and the target fails
+# at the end if any view did.
+handoff-compare-1.8:
+	+status=0; \
+	  $(HANDOFF_LP) -k handoff-corners || status=1; \
+	  $(HANDOFF_100_ECO4) -k handoff-corners || status=1; \
+	  $(HANDOFF_COMPACT_ECO4) -k handoff-corners || status=1; \
+	  test $$status = 0 || echo "hand-off comparison of release 1.8: a view failed, see the lines above"; exit $$status
+
+# Each package of release 1.8 alone, every view compared.
+handoff-compare-lp:
+	+$(HANDOFF_LP) -k handoff-corners
+
+handoff-compare-100-eco4:
+	+$(HANDOFF_100_ECO4) -k handoff-corners
+
+handoff-compare-compact-eco4:
+	+$(HANDOFF_COMPACT_ECO4) -k handoff-corners
