@@ -162,6 +162,33 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
 foreach root [array names root_buffer] {
     $root_buffer($root) setPlacementStatus PLACED
 }
+
+# PORT BUFFERS OF THE TREE BUILDER
+# The tree builder puts a root buffer of its own on each clock's port net,
+# in front of the flow's root buffer, which already takes the clock at the
+# pin: a stage of delay that isolates nothing more. For each clock in
+# cts(port_buffer_removed) that buffer is taken out, and the port drives
+# the flow's root buffer directly.
+foreach clock $cts(port_buffer_removed) {
+    set port_net [[$block findBTerm $clock] getNet]
+    set loads [$port_net getITerms]
+    if {[llength $loads] != 1} {
+        error "clock $clock: its port net [$port_net getName] has [llength $loads] loads, not the tree builder's buffer alone"
+    }
+    set builder_buffer [[lindex $loads 0] getInst]
+    set builder_net [[$builder_buffer findITerm X] getNet]
+    set root_input [$root_buffer($clock) findITerm A]
+    if {$builder_net eq "NULL" || [$root_input getNet] ne $builder_net || [llength [$builder_net getITerms]] != 2} {
+        error "clock $clock: [$builder_buffer getName] does not drive the root buffer [$root_buffer($clock) getName] alone"
+    }
+    set name [$builder_buffer getName]
+    set master [[$builder_buffer getMaster] getName]
+    $root_input disconnect
+    odb::dbInst_destroy $builder_buffer
+    odb::dbNet_destroy $builder_net
+    $root_input connect $port_net
+    puts "CLOCK $clock: the tree builder's $name ($master) taken off the port net, which now drives [$root_buffer($clock) getName]"
+}
 foreach inst $spare_cells {
     $inst setPlacementStatus FIRM
 }

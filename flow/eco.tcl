@@ -117,6 +117,65 @@ set before [cell_places]
 # REPAIR
 set_routing
 global_route -start_incremental
+
+# PORT BUFFERS
+# An input pin whose net runs far to its loads puts that wire's whole
+# capacitance on the pin, and the block's timing view can carry it only as
+# a lumped load, so the top times the pin's driver slower than flat timing
+# does. Each input pin, clocks aside, with a load farther than
+# route(port_wire) gets a buffer at the pin, and its net is held so that
+# repair keeps it short.
+if {$route(port_wire) > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set inset [expr {round(10.0 * $dbu)}]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set buffered 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+            continue
+        }
+        set pin [$bterm getBBox]
+        set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set far 0.0
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py))
+                                / double($dbu)}]
+            set far [expr {max($far, $distance)}]
+        }
+        if {$far <= $route(port_wire)} {
+            continue
+        }
+        # The rows along the pin edge are full of decap cells, which the
+        # fill after routing puts back.
+        if {$buffered == 0} {
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] getName] in $finish(fillers)} {
+                    odb::dbInst_destroy $inst
+                }
+            }
+        }
+        set x [expr {min(max($px, [$core xMin] + $inset), [$core xMax] - $inset) / double($dbu)}]
+        set y [expr {min(max($py, [$core yMin] + $inset), [$core yMax] - $inset) / double($dbu)}]
+        regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ stem
+        insert_buffer -buffer_cell $route(port_buffer) -net [get_nets [$net getName]] -location [list $x $y] \
+            -buffer_name ${stem}_port_buffer -net_name ${stem}_port
+        $net setDoNotTouch 1
+        puts [format "ECO input %s: farthest load %.0f um from the pin, %s at (%.1f %.1f)" [$bterm getName] $far \
+            $route(port_buffer) $x $y]
+        incr buffered
+    }
+    puts "ECO $buffered input pins buffered at the pin"
+}
+
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $cts(hold_margin)

@@ -76,6 +76,7 @@ set cts(sink_diameter) 150
 set cts(hold_margin) 0.1
 set cts(setup_margin) 0.6
 set cts(gates_at_sinks) 1
+set cts(port_buffer_removed) {}         ;# clocks whose port net keeps only the flow's root buffer
 
 # ROUTING
 set route(signal_layers) met1-met4
@@ -88,6 +89,9 @@ set route(slew_margin) 20              ;# percent of the slew and load limits ke
 set route(diode) sky130_fd_sc_hd__diode_2
 set route(antenna_margin) 30
 set route(sram_pin_slew) 0.5          ;# ns, the SRAM views' own limit
+set route(port_wire) 0                 ;# um from an input pin to its farthest load, above which the ECO stage
+                                       ;# buffers the pin; 0 buffers none
+set route(port_buffer) sky130_fd_sc_hd__buf_8
 
 # FINISHING
 set finish(fillers) {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
