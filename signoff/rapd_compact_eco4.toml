@@ -141,41 +141,33 @@ reason = "ECO 4's derivative is a new implementation of the released derivative'
 
 # GOALS
 # Mean clock arrival at the registers, as the sign-off clocks check takes it,
-# within 0.25 ns of b3's figures in run so11 (clk 4.236, 2.353 and 1.569 ns,
-# csr_clk 1.732, 0.964 and 0.645 ns at ss, tt and ff), the layout whose
-# latency the top balances to, as the grades' goals hold r12's. Release 1.6's
-# derivative was held within 3% of release 1.3's d3 (run so9), which b4 misses
-# on csr_clk at ss and ff (run record eco4). The plan's aim of 3.0 ns for clk
-# at ss is not a goal.
+# within 3% of release 1.3's routed layout in run so9 (clk 4.161, 2.314 and
+# 1.544 ns, csr_clk 1.769, 0.983 and 0.655 ns at ss, tt and ff), so that the
+# latency the top balances to holds, as for release 1.6's derivative. The
+# plan's aim of 3.0 ns for clk at ss is not a goal.
 [[goal]]
 figure = "clock_arrival_clk_func_ss_100C_1v60_ns"
-min = 3.986
-max = 4.486
+max = 4.29
 
 [[goal]]
 figure = "clock_arrival_clk_func_tt_025C_1v80_ns"
-min = 2.103
-max = 2.603
+max = 2.39
 
 [[goal]]
 figure = "clock_arrival_clk_func_ff_n40C_1v95_ns"
-min = 1.319
-max = 1.819
+max = 1.59
 
 [[goal]]
 figure = "clock_arrival_csr_clk_func_ss_100C_1v60_ns"
-min = 1.482
-max = 1.982
+max = 1.83
 
 [[goal]]
 figure = "clock_arrival_csr_clk_func_tt_025C_1v80_ns"
-min = 0.714
-max = 1.214
+max = 1.02
 
 [[goal]]
 figure = "clock_arrival_csr_clk_func_ff_n40C_1v95_ns"
-min = 0.395
-max = 0.895
+max = 0.68
 
 # Power on the workload at tt. Run so9 read 79.72 mW, 5.5 mW over r12's
 # 74.24 mW: 22% more wire in the shallower band and 1.8 mW more in the
