@@ -117,14 +117,24 @@ set before [cell_places]
 # REPAIR
 set_routing
 global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $cts(hold_margin)
+
+# A hold buffer can land at the far end of a long net, such as one to an
+# SRAM pin, and break its transition limit.
+repair_design
+place_and_route_changes $before
 
 # PORT BUFFERS
 # An input pin whose net runs far to its loads puts that wire's whole
 # capacitance on the pin, and the block's timing view can carry it only as
 # a lumped load, so the top times the pin's driver slower than flat timing
 # does. Each input pin, clocks aside, with a load farther than
-# route(port_wire) gets a buffer at the pin, and its net is held so that
-# repair keeps it short.
+# route(port_wire) gets a buffer at the pin, and its net is held. This is a
+# pass of its own, after the repair: with the decap cells out the repair
+# pads narrow hold endpoints into the free area, 795 hold buffers on lp4
+# against 7 with them in.
 if {$route(port_wire) > 0} {
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
@@ -162,6 +172,8 @@ if {$route(port_wire) > 0} {
                     odb::dbInst_destroy $inst
                 }
             }
+            set before [cell_places]
+            global_route -start_incremental
         }
         set x [expr {min(max($px, [$core xMin] + $inset), [$core xMax] - $inset) / double($dbu)}]
         set y [expr {min(max($py, [$core yMin] + $inset), [$core yMax] - $inset) / double($dbu)}]
@@ -174,16 +186,10 @@ if {$route(port_wire) > 0} {
         incr buffered
     }
     puts "ECO $buffered input pins buffered at the pin"
+    if {$buffered > 0} {
+        place_and_route_changes $before
+    }
 }
-
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $cts(hold_margin)
-
-# A hold buffer can land at the far end of a long net, such as one to an
-# SRAM pin, and break its transition limit.
-repair_design
-place_and_route_changes $before
 
 # SRAM PIN TRANSITIONS AND LOADS
 # Sign-off holds the SRAM address and mask pins to the SDC's limit only, so
