@@ -182,11 +182,14 @@ SIGNOFF_JOBS ?= $(TOOL_THREADS)
 CI_BENCH_JOBS ?= 12
 CI_ECO_BENCH_JOBS ?= 4
 
-# Release 1.7 signs off the three layouts with ECO 4: the low-power
-# revision at 80 MHz and the 100 MHz grade and compact derivative laid out
-# anew. r12, ECO 1's layout, g3 and b3 are rebuilt first: r12 and the two
-# bases give the ports, pins and outline that the layouts keep, ECO 1's
-# layout the base of the power breakdown. All three are signed off with the
+# Release 1.8 signs off the three layouts with ECO 4, the function of
+# release 1.7: the low-power revision at 80 MHz and the 100 MHz grade and
+# compact derivative, laid out again with the input pins buffered where
+# their wire runs far and the derivative's csr_clk root taken off the tree
+# builder's port buffer. Release 1.7's layouts build at commit af28ab2.
+# r12, ECO 1's layout, g3 and b3 are rebuilt first: r12 and the two bases
+# give the ports, pins and outline that the layouts keep, ECO 1's layout
+# the base of the power breakdown. All three are signed off with the
 # release bars, one after the other. The project's own checks run on every
 # layout whatever the verdicts, and any failure fails the target.
 # SIGNOFF_ARGS passes extra options.

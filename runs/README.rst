@@ -332,6 +332,60 @@ of 3,901,257 um2.
      - 2,452 edges
      - 0
      - 310,563 um2 cells (so19)
+   * - lp4, first builds
+     - af28ab2+, 6302818
+     - ``rapd_lp``, lp3's stages with the ``scan_en`` pin buffered in the ECO stage: at 50 um (dropped with the threshold), then at 200 um with the decap cells out before the stage's repair; dropped, 795 hold buffers, setup +0.982 ns at sign-off
+     - +0.673
+     - 0
+     - +0.127
+     - 1,759 edges
+     - 0
+     - 305,556 um2 cells (so21, first pass)
+   * - lp4
+     - a6ab405
+     - ``rapd_lp``, lp3 with one ``buf_8`` at the ``scan_en`` pin, added in a pass of its own; whole sign-off
+     - +0.674
+     - 0
+     - +0.108
+     - 1,759 edges
+     - 0
+     - 302,460 um2 cells (so21)
+   * - g5, first builds
+     - af28ab2+, 6302818
+     - the 100 MHz grade, as lp4's first builds; dropped, 310 hold buffers in the second
+     - +0.391
+     - 0
+     - +0.129
+     - 1,810 edges
+     - 0
+     - not recorded
+   * - g5
+     - a6ab405
+     - the 100 MHz grade, g4 with one ``buf_8`` at the ``scan_en`` pin; whole sign-off
+     - +0.387
+     - 0
+     - +0.109
+     - 1,810 edges
+     - 0
+     - 309,537 um2 cells (so22)
+   * - b5, first build
+     - af28ab2+
+     - the compact derivative, the tree builder's buffer taken off the ``csr_clk`` port net, input pins over 50 um buffered; failed in the ECO stage (DPL-0036 on ``s_axis_tvalid``'s buffer)
+     - +0.672 (final)
+     - 0
+     - +0.104
+     - 2,452 edges
+     - not routed again
+     - not recorded
+   * - b5
+     - 6302818
+     - the compact derivative, the tree builder's buffer taken off the ``csr_clk`` port net; whole sign-off
+     - +0.672
+     - 0
+     - +0.105
+     - 2,452 edges
+     - 0
+     - 316,172 um2 cells (so20)
 
 The tree trials of ECO 4 (one mend at a time, v1 to v4 and clusters of 12 to 18 on
 b4's netlist) are in eco4's record. The trials that led to r12 are listed in their records: placement trials t0 and tA to tH
@@ -451,6 +505,9 @@ Records
    * - lp3, g4, b4, so17 to so19
      - `eco4.rst <eco4.rst>`_
      - ECO 4's mends in all three layouts, the ECO stage's repair after extraction, leaf clusters of 16, the drop at 1.60 V
+   * - lp4, g5, b5, so20 to so22
+     - `views.rst <views.rst>`_
+     - why release 1.7's hand-off views differed from flat timing, each corner's SDC, input pins buffered at the pin, the derivative's ``csr_clk`` root
 
 Whole sign-off runs
 -------------------
@@ -683,6 +740,33 @@ Whole sign-off runs
      - 0.030%
      - 0
      - `eco4.rst <eco4.rst>`_
+   * - so20
+     - b5 (``rapd_compact_eco4``)
+     - 6302818
+     - PASS, without the release bars, recorded
+     - +1.415
+     - +0.097
+     - 0.030%
+     - 0
+     - `views.rst <views.rst>`_
+   * - so21
+     - lp4 (``rapd_lp``)
+     - a6ab405; first pass 6302818 on lp4's first build
+     - PASS, without the release bars, recorded; the first pass (PASS, +0.982) replaced
+     - +1.075
+     - +0.105
+     - 0.030%
+     - 0
+     - `views.rst <views.rst>`_
+   * - so22
+     - g5 (``rapd_100_eco4``)
+     - a6ab405
+     - PASS, without the release bars, recorded
+     - +0.451
+     - +0.102
+     - 0.038%
+     - 0
+     - `views.rst <views.rst>`_
 
 The cell count of each unit at the first synthesis and at the RTL freeze is in
 `synth.rst <synth.rst>`_.

@@ -54,7 +54,7 @@ rapd_100_eco4,bench_iteration_cycles,16578
 rapd_100_eco4,bench_slverr_fall_first_edge,3
 rapd_100_eco4,bench_slverr_rise_last_edge,2
 rapd_100_eco4,bench_window_cycles,67666
-rapd_100_eco4,cell_area_um2,309522
+rapd_100_eco4,cell_area_um2,309537
 rapd_100_eco4,core_area_um2,3.90126e+06
 rapd_100_eco4,die_area_um2,4.00723e+06
 rapd_100_eco4,excepted_endpoints,1230
@@ -66,7 +66,7 @@ rapd_100_eco4,power_mw,93.2388
 rapd_100_eco4,setup_slack_ns,0.450912
 rapd_100_eco4,synth_cells,23544
 rapd_100_eco4,timed_endpoints,26454
-rapd_100_eco4,wire_length_um,2.14272e+06
+rapd_100_eco4,wire_length_um,2.14278e+06
 rapd_compact,bench_iteration_cycles,16578
 rapd_compact,bench_slverr_fall_first_edge,3
 rapd_compact,bench_slverr_rise_last_edge,2
@@ -122,19 +122,19 @@ rapd_compact_eco4,bench_iteration_cycles,16578
 rapd_compact_eco4,bench_slverr_fall_first_edge,3
 rapd_compact_eco4,bench_slverr_rise_last_edge,2
 rapd_compact_eco4,bench_window_cycles,67666
-rapd_compact_eco4,cell_area_um2,310563
+rapd_compact_eco4,cell_area_um2,316172
 rapd_compact_eco4,core_area_um2,3.08901e+06
 rapd_compact_eco4,die_area_um2,3.1883e+06
 rapd_compact_eco4,excepted_endpoints,1228
 rapd_compact_eco4,exceptions,5
-rapd_compact_eco4,hold_slack_ns,0.094764
+rapd_compact_eco4,hold_slack_ns,0.096612
 rapd_compact_eco4,max_delays_ns,12.5
 rapd_compact_eco4,period_ns,12.5
-rapd_compact_eco4,power_mw,76.8227
-rapd_compact_eco4,setup_slack_ns,1.18246
+rapd_compact_eco4,power_mw,76.8529
+rapd_compact_eco4,setup_slack_ns,1.41508
 rapd_compact_eco4,synth_cells,21547
 rapd_compact_eco4,timed_endpoints,26516
-rapd_compact_eco4,wire_length_um,2.40043e+06
+rapd_compact_eco4,wire_length_um,2.36036e+06
 rapd_eco1,bench_iteration_cycles,16578
 rapd_eco1,bench_slverr_fall_first_edge,3
 rapd_eco1,bench_slverr_rise_last_edge,2
@@ -173,7 +173,7 @@ rapd_lp,bench_iteration_cycles,16578
 rapd_lp,bench_slverr_fall_first_edge,3
 rapd_lp,bench_slverr_rise_last_edge,2
 rapd_lp,bench_window_cycles,67666
-rapd_lp,cell_area_um2,302445
+rapd_lp,cell_area_um2,302460
 rapd_lp,core_area_um2,3.90126e+06
 rapd_lp,die_area_um2,4.00723e+06
 rapd_lp,excepted_endpoints,1276
@@ -185,4 +185,4 @@ rapd_lp,power_mw,66.0149
 rapd_lp,setup_slack_ns,1.07519
 rapd_lp,synth_cells,21917
 rapd_lp,timed_endpoints,26670
-rapd_lp,wire_length_um,2.04163e+06
+rapd_lp,wire_length_um,2.04169e+06
