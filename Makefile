@@ -257,7 +257,7 @@ compact-signoff: $(SRAM_POWER_LIBS) compact-layout
 # CI
 # Bench, coverage and mutants of the frozen RTL, the model, and the lock,
 # design description and bench of the three layouts
-# that release 1.7 signs off, each on its patched copy, ECO 4's runs on
+# that release 1.8 signs off, each on its patched copy, ECO 4's runs on
 # release 1.6's and release 1.7's RTL of each layout, then the compact
 # derivative's flow through placement, spare cells included, with the placed
 # database's own checks, equivalence of the placed netlist, the early
@@ -270,7 +270,7 @@ ci-bench:
 ci-model:
 	$(PYTHON) model/check_banks.py
 
-# The lock, design description and bench of each of release 1.7's layouts,
+# The lock, design description and bench of each of release 1.8's layouts,
 # each with its own folder.
 ci-eco4-bench: ci-lp-bench ci-grade-eco4-bench ci-compact-eco4-bench
 

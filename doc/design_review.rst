@@ -978,6 +978,50 @@ valid or select.
      - The finish stage reads VPWR's voltage from the slow corner's library.
      - The GRID figures of runs lp3, g4 and b4 and the integration notes.
 
+Release 1.8: hand-off views and the derivative's clock root
+-----------------------------------------------------------
+
+Release 1.8 keeps release 1.7's function and lays the three layouts out
+again for two faults in what release 1.7 handed off (run record views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - medium
+     - The package's SDC was written once, at the slow corner, so its port
+       delays counted at every corner from the slow corner's mean-arrival
+       register. At tt and ff that register is 18 to 20 ps from the
+       corner's own mean, and the top's hold on every ``clk`` port was
+       optimistic by that much.
+     - Each mode's SDC is written for each corner on that corner's
+       parasitics.
+     - ``make handoff-compare`` on every view of the three packages, within
+       10 ps of flat timing.
+   * - V2
+     - medium
+     - The ``scan_en`` pin of lp3 and g4 drove 0.51 and 0.56 mm of wire to
+       the top of its enable tree. The timing view carries it as a lumped
+       pin load, so the top timed the pin's driver up to 35 ps slower than
+       flat timing.
+     - The ECO stage buffers each input pin whose farthest load is more
+       than 200 um away, at the pin.
+     - As V1; ``scan_en`` agrees within 1 ps in every shift view.
+   * - V3
+     - low
+     - Release 1.7's derivative b4 missed release 1.6's ``csr_clk`` goals by
+       20 ps at ss, and its configuration was widened after the miss.
+     - The CTS stage takes the tree builder's own buffer off the ``csr_clk``
+       port net of the derivative; the configuration holds release 1.6's
+       goals.
+     - Sign-off's goals in so20: 1.637, 0.900 and 0.600 ns.
+
 Open
 ----
 

@@ -117,10 +117,18 @@ layout r12 a full build took 67 s.
      - parasitics extracted with the PDK's RC rules, maximum at the slow
        corner, nominal at the typical and minimum at the fast one
    * - SDC
-     - ``sdc/rapd_func.sdc``, ``sdc/rapd_shift.sdc``
-     - each mode's constraints as sign-off reads them on the layout at the
-       slow corner, port drivers and derates included, with every port delay
-       tied to the register nearest the mean clock arrival
+     - release 1.8: ``sdc/rapd_func_ss_100C_1v60.sdc``,
+       ``sdc/rapd_shift_ss_100C_1v60.sdc`` and the same for the other
+       corners; releases 1.1 to 1.5: ``sdc/rapd_func.sdc``,
+       ``sdc/rapd_shift.sdc``
+     - each mode's constraints as sign-off reads them on the layout at that
+       corner (before release 1.8 at the slow corner alone), port drivers
+       and derates included, with every port delay tied to the register
+       nearest the corner's mean clock arrival. Read each corner's file in
+       that corner's timing view: the register differs from corner to
+       corner, and the slow corner's file at tt and ff moves the ``clk``
+       port budgets by 18 to 20 ps, with hold at the top optimistic by as
+       much (run record views)
    * - SDC sources
      - ``sdc/source/``
      - the committed constraint files of both modes. They source
@@ -225,7 +233,10 @@ wrapper with the written SDC and compares every port slack with flat timing
 of the layout at that corner, both without derate, at a tolerance of 25 ps.
 It does so for each package, with that grade's functional SDC on the flat
 side, in ``build/rapd/handoff_compare`` for release 1.1 and
-``build/rapd_100/handoff_compare`` for the 100 MHz grade.
+``build/rapd_100/handoff_compare`` for the 100 MHz grade, and for release
+1.8 in the ``handoff_compare`` folder of each layout, with the corner's
+written SDC. It compares every view of every package and fails at the end
+if any view failed.
 ``rst_n`` and ``csr_rst_n`` are listed as known differences, for the reason
 given above, and the target fails if either of them agrees. The pair with
 the 5% derate on both sides is reported but not judged. On the package of
@@ -587,17 +598,17 @@ figure of the layout it takes.
      - fed at the met5 pins
      - fed at the strap ends
      - rail
-   * - ``rapd_lp`` (lp3)
+   * - ``rapd_lp`` (lp4)
      - 0.18%
      - 1.16%
      - ``vccd1``
-   * - ``rapd_100_eco4`` (g4)
+   * - ``rapd_100_eco4`` (g5)
      - 0.23%
      - 1.83%
      - ``vccd1``
-   * - ``rapd_compact_eco4`` (b4)
+   * - ``rapd_compact_eco4`` (b5)
      - 0.18%
-     - 2.15%
+     - 2.12%
      - ``vccd1``
 
 The ground rail reads within 0.1 point of these figures on each layout.
@@ -1144,14 +1155,15 @@ The block's static drop from its met5 pins is 0.038% on ``vssd1`` and 0.036% on
 3%, as in section IR drop. The activity comes from a simulation without cell
 delays, and the SRAM figures are estimates.
 
-Release 1.7
+Release 1.8
 ~~~~~~~~~~~
 
-Release 1.7 hands off the grade as layout g4, laid out anew with ECO 4 from
-the grade's patched RTL (``build/rapd_100_eco4/handoff``, ``make
-handoff-1.7``, configuration ``rapd_100_eco4``). Sign-off's frozen check
-holds its ports, pins, pin order and outline to g3's, which are r12's, and the
-floorplan check its macros and straps to r12's. Its whole sign-off so18 gives
+Release 1.8 hands off the grade as layout g5, laid out with ECO 4 from the
+grade's patched RTL (``build/rapd_100_eco4/handoff``, ``make handoff-1.8``,
+configuration ``rapd_100_eco4``): release 1.7's g4 with a buffer at the
+``scan_en`` pin. Sign-off's frozen check holds its ports, pins, pin order and
+outline to g3's, which are r12's, and the floorplan check its macros and
+straps to r12's. Its whole sign-off so22 gives
 setup +0.451 ns at ss, hold +0.102 ns at ff, 93.24 mW on the workload at tt
 (SRAMs 52.5 mW, clock tree 9.2 mW), a drop of 0.038% from the met5 pins, and
 these clock arrivals at the registers in mode func:
@@ -1461,15 +1473,17 @@ cells in the same places, the nearest spare cells of each kind, and a new
 flop clocked from a leaf of the gate that its function names and joined to the
 nearest chain of that gate.
 
-Release 1.7
+Release 1.8
 ~~~~~~~~~~~
 
-Release 1.7 hands off the derivative as layout b4, laid out anew with ECO 4
-from the patched RTL of ECO 1, ECO 2 and ECO 3 with b3's stages and settings
-(``build/rapd_compact_eco4/handoff``, ``make handoff-1.7``, configuration
+Release 1.8 hands off the derivative as layout b5, laid out with ECO 4 from
+the patched RTL of ECO 1, ECO 2 and ECO 3 with b3's stages and settings
+(``build/rapd_compact_eco4/handoff``, ``make handoff-1.8``, configuration
 ``rapd_compact_eco4``). Outline, pins, pin order and met5 straps are b3's,
 and STATUS[3] is in its synthesized netlist, so all 416 spare cells are
-free, at the places given above. Its whole sign-off so19 gives:
+free, at the places given above. Its ``csr_clk`` root buffer is driven by
+the port directly, without the tree builder's buffer in front of it (run
+record views). Its whole sign-off so20 gives:
 
 .. list-table::
    :header-rows: 1
@@ -1477,31 +1491,33 @@ free, at the places given above. Its whole sign-off so19 gives:
 
    * - item
      - b3 with ECO 2 (so11, so12)
-     - b4 (so19)
+     - b5 (so20)
    * - setup slack, func, ss
      - +1.219 ns
-     - +1.183
+     - +1.415
    * - hold slack, ff
      - +0.110 ns
-     - +0.095
+     - +0.097
    * - power on the workload at tt
      - 80.41 mW
-     - 76.82 mW
+     - 76.85 mW
    * - ``clk`` at the registers, ss, tt, ff
      - 4.236, 2.353, 1.569 ns
-     - 4.100, 2.272, 1.514 ns
+     - 4.080, 2.260, 1.507 ns
    * - ``csr_clk`` at the registers, ss, tt, ff
      - 1.732, 0.964, 0.645 ns
-     - 1.850, 1.019, 0.680 ns
+     - 1.637, 0.900, 0.600 ns
    * - port skew at ss
      - 0.079 ns
-     - 0.166 ns
+     - 0.168 ns
    * - placed cells, spare cells among them
      - 30,576, 416
-     - 29,820, 416
+     - 31,162, 416
 
-The top balances its neighbours' interface registers to b4's arrivals: each
-is within 0.25 ns of b3's, ``csr_clk`` 0.118 ns later at ss.
+Each arrival is within release 1.6's goals, at most 3% over release 1.3's
+d3 (run so9). ``clk`` arrives 0.156 ns and ``csr_clk`` 0.095 ns earlier than
+b3's at ss: the top balances its neighbours' interface registers to b5's
+arrivals, or keeps these differences as margin on the interface paths.
 
 Low-power revision of the 80 MHz grade
 --------------------------------------
@@ -1521,13 +1537,13 @@ release 1.5's 80 MHz package.
 
    * - item
      - release 1.5 (ECO 1's layout with ECO 3)
-     - release 1.7 (``rapd_lp`` with ECO 4, layout lp3)
+     - release 1.8 (``rapd_lp`` with ECO 4, layout lp4)
    * - package
      - ``build/rapd_eco3/handoff`` (``make handoff-1.5``)
-     - ``build/rapd_lp/handoff`` (``make handoff-1.7``)
+     - ``build/rapd_lp/handoff`` (``make handoff-1.8``)
    * - whole sign-off
      - release 1.5's run
-     - so17
+     - so21
    * - power on the workload at tt, SRAMs at 6 mW each
      - 74.25 mW
      - 66.01 mW
@@ -1554,8 +1570,9 @@ The block's drop share is 1.5%, so the top's grid may drop the other 1.5% of
 the supply at the block's met5 pins, as for the compact derivative. The port
 register latency stays within 0.08 ns of r12's at every corner (project's
 latency check), so the top's balance and its port timing stay as they were.
-Release 1.6's layout lp2 (run so16) gave 66.59 mW and setup +1.591 ns; lp3
-carries ECO 4 and is laid out with leaf clusters of 16.
+Release 1.6's layout lp2 (run so16) gave 66.59 mW and setup +1.591 ns; lp4
+carries ECO 4, is laid out with leaf clusters of 16, and is release 1.7's
+lp3 with a buffer at the ``scan_en`` pin.
 
 Clocks
 ~~~~~~

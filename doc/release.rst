@@ -97,8 +97,8 @@ Clock latency of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The plan aimed the derivative's mean ``clk`` arrival at ss under 3.0 ns.
-Sign-off gives 4.100 ns for b4 (run so19; b3 gave 4.236 ns in so11), 1.10 ns
-over the aim and 0.23 ns later than r12's 3.870 ns. The pin sits at the west
+Sign-off gives 4.080 ns for b5 (run so20; b3 gave 4.236 ns in so11), 1.08 ns
+over the aim and 0.21 ns later than r12's 3.870 ns. The pin sits at the west
 end of the north edge, the tree builder puts its upper branch points in the
 middle bank gap between the band and the channel, and every branch is
 balanced to the slowest (plan, Compact derivative, Clock trees and latency;
@@ -106,15 +106,10 @@ run record d3). A second root for the sinks under the banks (layout d4)
 brought the mean to 3.6 ns but cost setup down to +0.62 ns and was not kept
 (run record d4). The aim is no sign-off target.
 
-b4's ``csr_clk`` arrives at 1.850, 1.019 and 0.680 ns at ss, tt and ff, 0.118,
-0.055 and 0.035 ns later than b3's: its tree takes one level more under leaf
-clusters of 16, and seven trials of the tree settings did not bring it back
-(run record eco4). Release 1.6's configuration held the arrivals within 3% of
-release 1.3's d3 (run so9), which b4 misses by 20 ps at ss and 0.4 ps at ff.
-``rapd_compact_eco4`` holds them within 0.25 ns of b3's, the layout that the
-top balances to, as the grades hold r12's; the top moves its ``csr_clk``
-balance by these differences (integration notes, Compact derivative with
-ECO 2, Release 1.7).
+Release 1.7's b4 missed release 1.6's ``csr_clk`` goals by 20 ps at ss and
+0.4 ps at ff, and release 1.7 signed it off against goals widened to within
+0.25 ns of b3's. Release 1.8's configuration holds release 1.6's goals,
+which b5 meets with 1.637, 0.900 and 0.600 ns (run record views).
 
 Gate copies of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -131,9 +126,9 @@ Power and margin of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The plan expected the derivative at or below r12's 74.24 mW on the workload.
-b4 draws 76.82 mW (run so19; b3 80.38 mW in so11): the shallower band spreads
-each unit along x, so the routed wire is 2.400 m against r12's 2.067 m, and
-the clock tree takes 8.7 mW against 7.2 mW. Its setup slack is +1.183 ns at ss
+b5 draws 76.85 mW (run so20; b3 80.38 mW in so11): the shallower band spreads
+each unit along x, so the routed wire is 2.360 m against r12's 2.067 m, and
+the clock tree takes 8.5 mW against 7.2 mW. Its setup slack is +1.415 ns at ss
 against r12's +1.868 ns. Only 13 met5 pitches were cut; a fourteenth was not
 tried.
 
@@ -146,8 +141,8 @@ the band's routing demand.
 Spare-cell share
 ~~~~~~~~~~~~~~~~
 
-The derivative's 416 spare cells are 1.40% of the 29,820 placed cells of b4
-and 1.25% of its cell area (project's floorplan check), against the plan's
+The derivative's 416 spare cells are 1.33% of the 31,162 placed cells of b5
+and 1.23% of its cell area (project's floorplan check), against the plan's
 1.5 to 2% of placed cells and about 2% of area: repair and the tree add cells
 after the stage. The floorplan check bounds the share at 1.2 to
 2.5%.
@@ -160,8 +155,8 @@ Low-power revision
   gates use ``sdlclkp_2``, so the checker does not judge them; the port clock
   check judges the 13 port gates, and the stage and read register gates rest on
   the bench's function and the record comparison.
-* Sign-off set aside mutants 12, 20, 91, 99 and 112 of ``rapd_lp`` (run
-  so17) as changes of a RAM's idle pins, unused reads or scan mode, and they
+* Sign-off set aside mutants 12, 20, 91, 99 and 112 of ``rapd_lp`` (runs
+  so17 and so21) as changes of a RAM's idle pins, unused reads or scan mode, and they
   were not run through the port clock check, which catches the same port gate
   terms removed from every port.
 * In scan shift a port gate passes edges where its registered select or the
@@ -171,17 +166,6 @@ Low-power revision
   simulation of the macro; the macros' Liberty is typical only.
 * The capture unit's registers were not gated, since the ones at the stream
   port set the port latency; they draw 0.80 mW.
-
-Hand-off views of release 1.7
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-In release 1.7's run ``make handoff-compare`` failed on ``rapd_lp``'s shift
-view at tt: ``scan_en``'s setup and hold slacks differ from flat timing of
-the layout by -27 and +33 ps, against the 25 ps bound, while its other 442
-port slacks agree. The target stopped there, so the other views of
-``rapd_lp`` and the packages of ``rapd_100_eco4`` and ``rapd_compact_eco4``
-were not compared. The cause was not analysed. The packages were written and
-sign-off passed on all three layouts (``runs/release.rst``, Release 1.7).
 
 ECO 4's runs and trees
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -354,6 +338,100 @@ placement (under 2 minutes). The earlier releases' commands took 8.5 to 21
 minutes beside other runs (``runs/release.rst``), so a slower host
 may exceed the 20-minute aim.
 
+Release 1.8
+-----------
+
+Release 1.8 of ``rapd`` has release 1.7's function, RTL, bench and
+constraints, and lays its three layouts out again for two points of release
+1.7's sign-off: the derivative's clock-arrival goals, which release 1.7
+widened after b4 missed them, and the comparison of the hand-off views with
+flat timing, which failed (run record views). ``rapd_lp`` (layout lp4), the
+100 MHz grade (g5) and the compact derivative (b5) keep the ports, pins,
+pin order, outline and placement of the layouts they replace.
+The release run on a clean clone of commit 6bf3ed6 gave SIGNOFF PASS with
+the release bars for ``rapd_lp``, ``rapd_100_eco4`` and ``rapd_compact_eco4``,
+with the figures of runs so21, so22 and so20, passed the project's own checks
+on all three layouts, wrote the three packages, and compared all 18 of their
+views with flat timing, each within 10 ps (``runs/release.rst``, Release
+1.8). Release 1.8 is signed off.
+
+Changes
+~~~~~~~
+
+* The ECO stage buffers each input pin, clocks aside, whose farthest load
+  lies more than 200 um from it, at the pin, and holds the pin's net. lp3's
+  and g4's ``scan_en`` pin drove 0.51 and 0.56 mm of wire, which the timing
+  view can carry only as a lumped pin load; lp4 and g5 have a ``buf_8`` at the
+  pin. Earlier layouts set no threshold and are unchanged.
+* The derivative's CTS stage takes the tree builder's own buffer off the
+  ``csr_clk`` port net, in front of the flow's root buffer. ``csr_clk``
+  arrives at 1.637, 0.900 and 0.600 ns at ss, tt and ff, within release
+  1.6's goals again; ``clk`` keeps its buffer.
+* ``signoff/rapd_compact_eco4.toml`` holds the clock arrivals to release
+  1.6's goals again, within 3% of release 1.3's d3 (run so9).
+* Each package holds each mode's SDC for each corner,
+  ``sdc/rapd_func_<corner>.sdc`` and ``sdc/rapd_shift_<corner>.sdc``, written
+  on that corner's parasitics, so that the port delays count from that
+  corner's mean clock arrival. The single file of release 1.7 counted from the
+  slow corner's at every corner, 18 to 20 ps off at tt and ff.
+* ``make handoff-compare`` compares every view of every package and fails at
+  the end if any failed (``make handoff-compare-lp``, ``-100-eco4``,
+  ``-compact-eco4`` for one package). ``make handoff`` and ``make
+  handoff-compare`` are ``handoff-1.8`` and ``handoff-compare-1.8``.
+* Release 1.7's layouts lp3, g4 and b4 build with ``make signoff`` at commit
+  af28ab2.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rapd_lp`` (so17, so21)
+     - 100 MHz grade (so18, so22)
+     - compact derivative (so19, so20)
+   * - setup at ss, ns
+     - +1.075, +1.075
+     - +0.451, +0.451
+     - +1.183, +1.415
+   * - hold at ff, ns
+     - +0.105, +0.105
+     - +0.102, +0.102
+     - +0.095, +0.097
+   * - power on the workload at tt, mW
+     - 66.01, 66.01
+     - 93.24, 93.24
+     - 76.82, 76.85
+   * - ``clk`` arrival at ss (goal), ns
+     - 3.879, 3.879 (3.62 to 4.12)
+     - 3.909, 3.909 (3.62 to 4.12)
+     - 4.100, 4.080 (at most 4.29)
+   * - ``csr_clk`` arrival at ss (goal), ns
+     - 1.823, 1.823 (1.49 to 1.99)
+     - 1.704, 1.704 (1.488 to 1.988)
+     - 1.850, 1.637 (at most 1.83)
+   * - hand-off views within 25 ps of flat timing
+     - 5 of 6, 6 of 6
+     - 4 of 6, 6 of 6
+     - 6 of 6, 6 of 6
+   * - side-fed drop at 1.60 V, ``vccd1``
+     - 1.16%, 1.16%
+     - 1.83%, 1.83%
+     - 2.15%, 2.12%
+
+What the top must do
+~~~~~~~~~~~~~~~~~~~~
+
+Replace each block with its release 1.8 layout and package: outline, pins,
+straps, macro places and port budgets are unchanged. Read each corner's SDC
+in that corner's timing view. ``rapd_lp``'s and the grade's clock arrivals
+are within 0.01 ns of release 1.7's. The derivative's ``clk`` and
+``csr_clk`` arrive 0.156 and 0.095 ns earlier than b3's at ss (0.020 and
+0.213 ns earlier than b4's): a top that balances its neighbours'
+interface registers to b3 moves that balance by these figures (integration
+notes, Compact derivative, Release 1.8).
+
 Release 1.7
 -----------
 
@@ -371,9 +449,11 @@ those of the layouts they replace.
 The release run on a clean clone of commit 7701dff gave SIGNOFF PASS with
 the release bars for ``rapd_lp``, ``rapd_100_eco4`` and ``rapd_compact_eco4``,
 with the figures of runs so17, so18 and so19, passed the project's own checks
-on all three layouts and wrote the three packages; the comparison of the
-packages with flat timing failed on ``rapd_lp``'s shift view at tt (open
-point Hand-off views of release 1.7, ``runs/release.rst``, Release 1.7).
+on all three layouts and wrote the three packages. Release 1.7 is not signed
+off: its derivative passed only against clock-arrival goals widened after b4
+missed release 1.6's, and the comparison of the packages with flat timing
+failed on three of their 18 views (``runs/release.rst``, Release 1.7; run
+record views). Release 1.8 replaces it.
 
 Changes
 ~~~~~~~

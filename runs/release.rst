@@ -1,6 +1,50 @@
 Releases
 ========
 
+Release 1.8
+-----------
+
+A clean clone of commit 6bf3ed6, with no ``build/`` folder, beside the specification's
+lock, ran ``make signoff SIGNOFF_JOBS=10``, then ``make handoff`` and ``make
+handoff-compare``, with an empty ``HOME``, from 20:18 UTC on 2026-12-23. ``make signoff``
+passed in 106 minutes, ``make handoff`` in 2 and ``make handoff-compare`` in 1. The test command ran in a second clean clone of the
+same commit beside it, during the layouts, and passed in 8 minutes 54 seconds. Commits
+after 6bf3ed6 change only documents, run records and make comments.
+
+``make signoff`` rebuilt r12, ECO 1's layout, g3 and b3, and laid out lp4, g5 and b5 from
+their patched copies. All three configurations passed with the release bars, with the
+record within 2%; every figure printed equals that of so21, so22 and so20::
+
+   SIGNOFF PASS rapd_lp: 31 passed; not applicable: rebuilt, levels, faults
+      (power_mw=66.015 setup_slack_ns=1.0752 hold_slack_ns=0.10535; goals 17 of 17, record 19 of 19)
+   SIGNOFF PASS rapd_100_eco4: 31 passed; not applicable: rebuilt, levels, faults
+      (power_mw=93.239 setup_slack_ns=0.45091 hold_slack_ns=0.10161; goals 16 of 16, record 19 of 19)
+   SIGNOFF PASS rapd_compact_eco4: 31 passed; not applicable: rebuilt, levels, faults
+      (power_mw=76.853 setup_slack_ns=1.4151 hold_slack_ns=0.096612; goals 10 of 10, record 19 of 19)
+
+The power breakdowns and the own checks passed on all three layouts, each planted fault
+caught; among them::
+
+   RTL RUNS lp_1.6: 3 of 3 runs fail, as they must      (and grade_1.6, compact_1.6)
+   RTL RUNS lp: 3 of 3 runs pass, as they must          (and grade, compact)
+   PORT CLOCKS PASS build/rapd_lp/eco/rapd.v: 14 ports, 13 clocked, 1 tied high, 0 failing, ...
+   PASS SRAM estimate 17.514 mW, 55.1% under the base's 39.000 mW (at least 40%)
+   IHP PASS 12 runs, 55 records compared, 0 runs differ or failed   (each layout)
+   LATENCY CHECK PASS                                    (lp4 and g5 against r12)
+
+The synthesized netlists, routed netlists and DEFs of lp4, g5 and b5 equal those of
+so20 to so22's builds, and r12's, ECO 1's, g3's and b3's DEFs have the SHA-256 that this
+file gives for the earlier releases, so the ECO stage's port pass and the derivative's
+clock root changed no earlier layout.
+
+``make handoff`` wrote the three packages, each with the SDC of each mode for each corner.
+``make handoff-compare`` compared all 18 views of the three packages and passed on every
+one; the largest difference from flat timing on any port but the resets is 10 ps::
+
+   ss_100C_1v60: PASS  440 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   shift tt_025C_1v80: PASS  444 port slacks compared, 0 beyond 25 ps, 2 known differences, 0 ports on one side only
+   (the six views of rapd_lp, rapd_100_eco4 and rapd_compact_eco4 alike)
+
 Release 1.7
 -----------
 
